@@ -1,0 +1,136 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the requirements and the
+plan. They worked concrete cases through it and reported only faults they could show. A
+second reading of the plan later added the cases S1 to S5. Each row gives the failing case,
+its severity, the fix now in the plan, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pipelined dump reads collide on the response chain: the last answer of ``u_part0`` and
+       the first of ``u_part1`` meet in one register, and an APB read overtakes a dump read.
+     - high
+     - One bus master issues every request and reserves each answer's return cycle; the
+       collector sweeps the partition nearest the top first.
+     - bench run with collector bursts and APB reads; assertions in the top and in each
+       partition that two answers never meet
+   * - R2
+     - The bias filter's first update reads an SRAM word nothing has written, so X spreads
+       into every rotated dump and gate simulation never matches the model.
+     - high
+     - A valid flag per estimate, cleared by reset and BIST; the first update loads; dumps
+       without a valid estimate pass unrotated and marked.
+     - bench from reset on RTL and netlists, from random start states
+   * - R3
+     - North-south supply current crosses partition TopMetal1, which neither level's IR run
+       sees (about 5% drop for the north-east partition).
+     - high
+     - Partitions use at most half of TopMetal1; the top runs its own TopMetal1 over them; the
+       EM script bounds the current still crossing partition TopMetal1.
+     - IR runs of both levels and the EM script (not run yet)
+   * - R4
+     - With a plain queue of coefficients, one late entry shifts a channel's model by an epoch
+       for good.
+     - medium
+     - Entries are bound to their epoch by address and tag; a stale entry is never applied and
+       the miss is counted.
+     - bench run with a late entry, checking that epoch and the next ones against the model
+   * - R5
+     - The sample latency was stated as six registers and as seven.
+     - medium
+     - One statement: a sample on the pins before edge ``k`` is in every accumulator after edge
+       ``k+5``.
+     - bench impulse test on every stream and partition
+   * - R6
+     - Accumulators run from reset to the first strobe, wrap, and that pseudo-epoch is dumped.
+     - medium
+     - Start restarts every accumulator without a dump; a channel enabled while running starts
+       at the next boundary.
+     - bench run with a late start and a channel enabled mid-run
+   * - R7
+     - BIST started during traffic breaks the SRAM's rule on the BIST enable and sends March
+       patterns as dumps.
+     - medium
+     - Start accepted only with the bank stopped and empty; enables low around the edge; queue
+       and estimates cleared after.
+     - bench BIST run with a refused start during traffic; BIST on the final netlist (not run yet)
+   * - R8
+     - The top's arm cannot reach 62% utilization, whatever the channel count.
+     - medium
+     - 62% applies to each partition's core; the top's figure is reported.
+     - floorplan check's utilization report
+   * - R9
+     - One Via1 to Via4 cut limits a clock trunk stage to 46 fF at 60% of its DC limit.
+     - medium
+     - At least 2x2 cuts on widened pads at every layer change of the trunk; a cap on each
+       stage's load.
+     - EM script on the trunk (not run yet)
+   * - R10
+     - Per-tap current was miscounted; the south tap next to the neck carries about 85 mA.
+     - medium
+     - Taps near the neck sized for 100 mA, TopMetal2 wider than 5 um with 5 um spacing.
+     - IR run's per-tap currents and the TopMetal2 spacing script (not run yet)
+   * - R11
+     - Lags one sample apart span 0.03 chip and all sit on one slope of the peak.
+     - medium
+     - Lag spacing programmable in 2^-11 chip, from one sample to about two chips.
+     - bench runs at several spacings against the model
+   * - R12
+     - SRAM clock-to-output (5.1 and 6.4 ns slow) leaves under 1 ns for logic.
+     - medium
+     - Every SRAM output is registered at the macro with no logic in front.
+     - placed timing at the slow corner
+   * - R13
+     - Interface pins on the partitions' east edges congest the vertical channel.
+     - medium
+     - Interface pins face the horizontal channel near the grid centre.
+     - global-route congestion map of the top (not run yet)
+   * - R14
+     - An APB access while the sample domain is in reset waits forever.
+     - medium
+     - The APB side sees a synchronized copy of the sample reset and a time-out, and ends such
+       accesses with ``apb_pslverr``.
+     - bench reset runs, with an access in the first cycle after each reset ends
+   * - S1
+     - A bias estimate stays valid after its occultation channel is enabled again with a new
+       carrier phase, so the new occultation starts with a wrong, moving phase.
+     - high
+     - Each dump carries a first bit; the header pass clears every estimate that a first
+       occultation or navigation channel touches, before any word of the epoch is rotated.
+     - bench run that disables and re-enables a channel and reassigns a navigation channel
+   * - S2
+     - The stream's 3.6 ns output budget leaves no room for the planned 4.3 ns insertion delay
+       if it counts from the clock pin.
+     - medium
+     - Port budgets count from the mean clock arrival at the port registers. The integration
+       notes give the consumer's required clock latency at each corner.
+     - sign-off port budgets; integration notes
+   * - S3
+     - A channel reassigned during epoch ``n`` is collected during ``n+1`` under its new
+       assignment, which corrupts the estimator.
+     - high
+     - Configuration changes apply only at a boundary, and every dump word carries the stream,
+       slot, prompt and first bits that were active in its own epoch.
+     - bench run with a reassignment mid-epoch
+   * - S4
+     - A timed-out APB access leaves a request in the crossing that can complete the next
+       access with wrong data.
+     - medium
+     - After a time-out, new accesses end with ``apb_pslverr`` until the old handshake has
+       ended; a timed-out access may still take effect.
+     - bench run with the sample clock stopped during an access
+   * - S5
+     - Two enabled channels on one stream and slot share one estimate with no defined result.
+     - medium
+     - The register file refuses such a configuration write with ``apb_pslverr``.
+     - bench register run
