@@ -1,0 +1,109 @@
+# Fantail-OLC build
+#
+# Use: make NAME LEVEL=olc_partition|fantail_olc THREADS=4   (make place, make synth, make times)
+# Level: flow/LEVEL/level.mk lists STAGES (NN_NAME) and REPORT_STAGES
+# Stage script: flow/LEVEL/NAME.tcl, else flow/common/NAME.tcl
+# Checkpoint: build/LEVEL/NN_NAME.odb
+# Logs and wall times: build/LEVEL/logs
+# Stamp: build/LEVEL/stamps/STAGE.hash, the hash of the stage's inputs and of the stamp before it;
+# a stage reruns when that content changes, whatever the files' dates
+
+LEVEL ?= olc_partition
+THREADS ?= 4
+.DEFAULT_GOAL := place
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD_DIR := build/$(LEVEL)
+STAMP_DIR := $(BUILD_DIR)/stamps
+LOG_DIR := $(BUILD_DIR)/logs
+
+# Kit
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LIB_SLOW := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIB_SLOW = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TIE_HIGH := sg13g2_tiehi L_HI
+TIE_LOW := sg13g2_tielo L_LO
+# Clock gates only as instantiated; scan cells come in with the scan swap
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+REGISTER_CELLS := sg13g2_*df*
+
+# The sign-off command's SDC procedures, which the constraints source
+SIGNOFF_SDC_DIR := /opt/signoff
+
+include tools/tools.mk
+include flow/$(LEVEL)/level.mk
+
+# Hardened blocks that a level's synthesis keeps as instances
+SYNTH_BLACKBOXES ?=
+export SYNTH_BLACKBOXES
+
+# Stage description, each overridable in level.mk:
+#   STAGE_SCRIPT, STAGE_AFTER (stage before), STAGE_OUTPUT, STAGE_RUN,
+#   STAGE_COMMON and STAGE_FILES (input files), STAGE_VARIABLES (settings made in make)
+stage_name = $(if $(filter 0% 1% 2% 3% 4% 5% 6% 7% 8% 9%,$(1)),$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)),$(1))
+default_script = $(firstword $(wildcard flow/$(LEVEL)/$(call stage_name,$(1)).tcl) flow/common/$(call stage_name,$(1)).tcl)
+stages_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call stages_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
+
+SDC_FILES = $(SDC) $(shell sed -n 's|^source \(constraints/[^ ]*\).*|\1|p' $(SDC))
+PNR_COMMON_FILES = flow/common/stage.tcl flow/common/kit.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) tools/tools.mk
+
+define stage_defaults
+$(1)_SCRIPT ?= $(call default_script,$(1))
+$(1)_OUTPUT ?= $(BUILD_DIR)/$(1).odb
+$(1)_RUN ?= $$(PNR_RUN)
+$(1)_COMMON ?= $$(PNR_COMMON_FILES) $$(wildcard $$(HOOK_DIR)/$(1).tcl)
+$(1)_VARIABLES ?= $$(TOP) $$(MACROS)
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_defaults,$(stage))))
+$(foreach stage,$(STAGES),$(if $(filter undefined,$(origin $(stage)_AFTER)),$(eval $(stage)_AFTER := $(lastword $(call stages_before,$(stage),$(STAGES))))))
+$(foreach stage,$(REPORT_STAGES),$(eval $(call stage_defaults,$(stage))))
+
+export LEVEL THREADS BUILD_DIR TOP MACROS SDC SIGNOFF_SDC_DIR HOOK_DIR
+
+# Hash of a stage's inputs, its variables and the stamp of the stage before
+stage_hash = { echo '$(strip $($(1)_VARIABLES))'; \
+	sha256sum $($(1)_SCRIPT) $($(1)_COMMON) $($(1)_FILES) $(if $($(1)_AFTER),$(STAMP_DIR)/$($(1)_AFTER).hash); } | sha256sum
+
+# Stage run with its log and wall time
+run_stage = mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports; \
+	echo "[$(LEVEL)] $(1)"; \
+	start=$$(date +%s); \
+	if ! STAGE=$(1) STAGE_INPUT=$(if $($(1)_AFTER),$($($(1)_AFTER)_OUTPUT)) STAGE_OUTPUT=$($(1)_OUTPUT) \
+		$($(1)_RUN) $($(1)_SCRIPT) > $(LOG_DIR)/$(1).log 2>&1; then \
+		tail -n 30 $(LOG_DIR)/$(1).log; \
+		echo "[$(LEVEL)] $(1) failed, log in $(LOG_DIR)/$(1).log"; \
+		exit 1; \
+	fi; \
+	test -e $($(1)_OUTPUT); \
+	echo "$(1) $$(( $$(date +%s) - start ))" > $(LOG_DIR)/$(1).seconds
+
+define stage_rules
+$(STAMP_DIR)/$(1).hash: $(if $($(1)_AFTER),$(STAMP_DIR)/$($(1)_AFTER).hash) FORCE
+	@mkdir -p $$(@D)
+	@$$(call stage_hash,$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$($(1)_OUTPUT): $(STAMP_DIR)/$(1).hash | $(if $($(1)_AFTER),$($($(1)_AFTER)_OUTPUT))
+	@$$(call run_stage,$(1))
+
+.PHONY: $(call stage_name,$(1))
+$(call stage_name,$(1)): $($(1)_OUTPUT)
+endef
+$(foreach stage,$(STAGES) $(REPORT_STAGES),$(eval $(call stage_rules,$(stage))))
+
+# Run times of the stages built so far
+.PHONY: times
+times:
+	@cat $(LOG_DIR)/*.seconds
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_DIR)
+
+.PHONY: FORCE
+FORCE:

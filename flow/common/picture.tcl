@@ -1,0 +1,16 @@
+# Picture of the placed layout
+
+source flow/common/kit.tcl
+source flow/$::env(LEVEL)/settings.tcl
+
+read_lef $kit(tech_lef)
+read_lef $kit(cell_lef)
+foreach macro $::env(MACROS) {
+  read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -width $report(image_width) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE)

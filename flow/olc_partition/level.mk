@@ -1,0 +1,47 @@
+# Partition level
+
+TOP := olc_partition
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SDC ?= constraints/olc_partition_func.sdc
+DESIGN_JSON := designs/olc_partition.json
+
+# Sources from the design description once it exists; the kit's own models stay out, since macros come from Liberty
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES ?= $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); print(" ".join(f for f in map(os.path.expandvars, design["files"]) if not f.startswith(os.environ["PDK_ROOT"])))' $(DESIGN_JSON))
+RTL_INCLUDES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+else
+RTL_FILES ?= rtl/olc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+RTL_INCLUDES ?=
+endif
+RTL_PARAMETERS ?=
+SYNTH_KEEP_MODULES := olc_sync* olc_reset_sync*
+
+# Stages
+STAGES := 01_synth 02_floorplan 03_macros 04_pins 05_scan_swap 06_grid 07_global_place 08_scan_stitch 09_detail_place
+REPORT_STAGES := place_report place_picture
+
+01_synth_SCRIPT := $(SYNTH_SCRIPT)
+01_synth_OUTPUT := $(BUILD_DIR)/01_synth.v
+01_synth_RUN := $(SYNTH_RUN)
+01_synth_COMMON = $(SDC_FILES) tools/tools.mk
+01_synth_FILES = $(RTL_FILES) $(wildcard $(DESIGN_JSON))
+01_synth_VARIABLES := $(TOP) $(MACROS) $(RTL_INCLUDES) $(RTL_PARAMETERS) $(SYNTH_KEEP_MODULES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
+
+
+place_report_AFTER := 09_detail_place
+place_report_OUTPUT := $(BUILD_DIR)/placed.def
+place_picture_AFTER := place_report
+place_picture_SCRIPT := flow/common/picture.tcl
+place_picture_OUTPUT := $(BUILD_DIR)/reports/placed.png
+place_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=$(place_picture_OUTPUT) $(PICTURE_RUN)
+
+.PHONY: place
+place: place_report place_picture
+
+# Synthesis inputs
+export RTL_FILES RTL_INCLUDES RTL_PARAMETERS SYNTH_KEEP_MODULES SYNTH_DONT_USE SYNTH_EFFORT REGISTER_CELLS TECH_LEF
+export SYNTH_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIB_SLOW)
+export SYNTH_NETLIST = $(BUILD_DIR)/01_synth.v
+export SYNTH_REPORT = $(BUILD_DIR)/reports/synth.txt
+export SYNTH_TIE_HIGH = $(TIE_HIGH)
+export SYNTH_TIE_LOW = $(TIE_LOW)
