@@ -1,0 +1,113 @@
+{
+  "top": "fantail_olc",
+  "files": [
+    "rtl/olc_pkg.sv",
+    "rtl/common/olc_clock_gate.sv",
+    "rtl/common/olc_march_bist.sv",
+    "rtl/common/olc_reset_sync.sv",
+    "rtl/common/olc_sram_256x32.sv",
+    "rtl/common/olc_sram_256x64.sv",
+    "rtl/common/olc_sram_512x64.sv",
+    "rtl/common/olc_sync.sv",
+    "rtl/partition/olc_carrier_nco.sv",
+    "rtl/partition/olc_channel.sv",
+    "rtl/partition/olc_channel_registers.sv",
+    "rtl/partition/olc_code_nco.sv",
+    "rtl/partition/olc_coef_fetch.sv",
+    "rtl/partition/olc_correlator.sv",
+    "rtl/partition/olc_drain.sv",
+    "rtl/partition/olc_lag_chips.sv",
+    "rtl/partition/olc_partition.sv",
+    "rtl/partition/olc_partition_input.sv",
+    "rtl/partition/olc_request_slave.sv",
+    "rtl/top/fantail_olc.sv",
+    "rtl/top/olc_apb_slave.sv",
+    "rtl/top/olc_bank_bist.sv",
+    "rtl/top/olc_bias_estimator.sv",
+    "rtl/top/olc_bias_multiplier.sv",
+    "rtl/top/olc_bias_update.sv",
+    "rtl/top/olc_bus_master.sv",
+    "rtl/top/olc_cordic_rotate.sv",
+    "rtl/top/olc_cordic_vector.sv",
+    "rtl/top/olc_dump_collector.sv",
+    "rtl/top/olc_dump_queue.sv",
+    "rtl/top/olc_register_file.sv",
+    "rtl/top/olc_sample_router.sv",
+    "rtl/top/olc_time_base.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "smp_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "smp_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fantail_olc_tb",
+    "files": [
+      "model/olc_model_pkg.sv",
+      "tb/olc_tb_pkg.sv",
+      "tb/fantail_olc_tb.sv",
+      "tb/olc_apb_master.sv",
+      "tb/olc_model_check.sv",
+      "tb/olc_stream_sink.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=timebase",
+      "+test=coefficients",
+      "+test=bias",
+      "+test=stall",
+      "+test=registers",
+      "+test=bist",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": [
+    "model/olc_model_pkg.sv"
+  ],
+  "macros": [
+    "olc_partition",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/fantail_olc/level.mk",
+    "sdc": [
+      "constraints/fantail_olc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_words_per_channel_epoch",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

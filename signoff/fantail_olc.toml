@@ -1,0 +1,129 @@
+include = "signoff/fantail_olc.limits.toml"
+design = "designs/fantail_olc.json"
+
+# The partition's hand-off views; -D partition_views=FOLDER points at another copy
+[vars]
+partition_views = "build/olc_partition"
+
+[files]
+synth = "build/fantail_olc/01_synth.v"
+def = "build/fantail_olc/placed.def"
+gds = "build/fantail_olc/final.gds"
+
+# The flow's technology and cell views are the kit's own, whose via rules and TopMetal2 spacing
+# differ from the stock flow's copy
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fantail_olc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fantail_olc_shift.sdc"]
+
+# Hardened partition, from its own run's hand-off views
+[[macro]]
+name = "olc_partition"
+lef = "$partition_views/olc_partition.lef"
+gds = "$partition_views/olc_partition.gds"
+lib = { slow = "$partition_views/olc_partition_slow.lib", typical = "$partition_views/olc_partition_typ.lib", fast = "$partition_views/olc_partition_fast.lib" }
+
+# SRAMs, the partitions' too
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# Scan ports outside the functional budgets
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address's two low bits are ignored"
+
+# Register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request"]
+reason = "four-phase request into the sample clock, through u_apb_slave.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.acknowledge"]
+reason = "four-phase acknowledge back into the APB clock, through u_apb_slave.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_reset_sync.held"]
+reason = "the sample domain's released reset, seen by the APB slave through u_apb_slave.u_smp_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_*"]
+reason = "direction, address and write data, held while the request is high and taken once its synchronized copy rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.answer_*"]
+reason = "read data and error, held while the acknowledge is high and taken once its synchronized copy rises"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets inactive through a shift"
+
+# Supply taps as build/fantail_olc/power_sources.toml gives them, which flow/fantail_olc/grid.tcl
+# writes from its settings; copy them again after a change of the outline or the taps.
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 558.00, 38.00], ["TopMetal2", 1206.00, 38.00], ["TopMetal2", 2022.00, 38.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1778.00]]
+sources.VSS = [["TopMetal2", 558.00, 8.00], ["TopMetal2", 1206.00, 8.00], ["TopMetal2", 2022.00, 8.00], ["TopMetal2", 6.00, 788.00], ["TopMetal2", 6.00, 1808.00]]
