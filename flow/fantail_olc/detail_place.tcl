@@ -1,0 +1,26 @@
+# Placement with the chains, repair of slew, load and fan-out, then legal placement
+
+source flow/common/stage.tcl
+source flow/fantail_olc/level.tcl
+open_stage
+
+set_routing
+
+set options [list -incremental -density $place(density)]
+if { $place(timing_driven) } {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+# The functional constraints hold the scan controls constant, which keeps repair off their nets
+foreach port $scan(control_ports) {
+  unset_case_analysis [get_ports $port]
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage

@@ -1,0 +1,88 @@
+# Top layout settings, by stage
+
+# Floorplan
+set floorplan(channel_max) 40.0
+set floorplan(notch_height_share) 0.4
+set floorplan(partition) olc_partition
+
+# Macros
+set macros(queue) RM_IHPSG13_1P_512x64_c2_bm_bist
+set macros(bias) RM_IHPSG13_1P_256x32_c2_bm_bist
+set macros(halo_pin_side) 12.0
+set macros(halo_other_side) 4.0
+# Rows between the two dump queue SRAMs, for their registers
+set macros(queue_channel) 60.0
+set macros(partition_keepout) 2.0
+
+# Pins
+set pins(vertical_layers) {Metal2 Metal4}
+set pins(horizontal_layers) {Metal3 Metal5}
+set pins(clock) smp_clk
+set pins(notch_layer) Metal4
+set pins(notch_pin_depth) 2.0
+set pins(notch_clearance) 0.3
+set pins(edge_margin) 10.0
+set pins(corner_avoidance) 10.0
+
+# Power grid
+set grid(power_net) VDD
+set grid(ground_net) VSS
+set grid(rail_width) 0.44
+set grid(top_metal1_width) 6.0
+set grid(top_metal1_pitch) 60.0
+set grid(top_metal1_offset) 20.0
+set grid(top_metal1_spacing) 24.0
+set grid(top_metal2_width) 12.0
+set grid(top_metal2_pitch) 60.0
+set grid(top_metal2_offset) 8.0
+set grid(top_metal2_spacing) 18.0
+set grid(partition_strap_clearance) 2.0
+set grid(partition_strap_widest) 10.0
+set grid(partition_strap_narrowest) 2.0
+# TopMetal1 over a partition, its pins and the top's straps, against the kit's 70%
+set grid(top_metal1_density_max) 0.6
+set grid(sram_metal5_width) 2.0
+set grid(sram_metal5_pitch) 20.0
+set grid(sram_metal5_offset) 5.0
+set grid(tap_size) 12.0
+# Along the south edge as shares of the notch line's x, along the west edge of the die height
+set grid(taps_south) {0.25 0.55 0.92}
+set grid(taps_west) {0.3 0.7}
+# TM2.bR: lines wider than 5 um keep 5 um to parallel neighbours over 50 um
+set grid(wide_top_metal2) 5.0
+set grid(wide_top_metal2_spacing) 5.0
+
+# Scan
+set scan(map) {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan(pins) {enable SCE data SCD output Q}
+set scan(enable) scan_en
+set scan(control_ports) {scan_en scan_mode}
+set scan(input_port) scan_in
+set scan(output_port) scan_out
+# The top's own chains by clock; scan_in[15:0] and scan_out[15:0] belong to the partitions
+set scan(chains) {
+  smp_clk {16 17 18}
+  apb_pclk {19}
+}
+set scan(max_length) 3000
+set scan(synchronizers) {olc_sync olc_reset_sync}
+set scan(band) 50.0
+
+# Routing
+set routing(signal_layers) Metal2-Metal5
+set routing(signal_estimate_layers) {Metal2 Metal3}
+set routing(clock_estimate_layers) {Metal4 Metal5}
+set routing(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Placement
+set place(density) 0.55
+set place(timing_driven) 1
+
+# Reports
+set report(path_count) 10
+set report(image_width) 1200
