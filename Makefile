@@ -22,6 +22,8 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR := $(BUILD_DIR)/logs
 
 # Kit
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LIB_SLOW := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
