@@ -211,14 +211,21 @@ accumulators (chip as +1 or -1).
 Accumulators and dump registers
 -------------------------------
 
-Each channel holds 16 accumulators of 22 bits, two's complement, and 16 dump registers of
-22 bits. The boundary sample belongs to the new epoch. When the strobe reaches S6, each dump
-register takes the accumulator's sum over the epoch just ended and each accumulator restarts
-with the boundary sample's product. With a restart strobe the dump registers keep their value
-and no dump follows. Dump registers are loaded through a clock gate that is enabled only at
-the strobe.
+Each channel holds 16 accumulators of 22 bits, two's complement. The boundary sample belongs
+to the new epoch. When the strobe reaches S6, the accumulators' sums over the epoch just ended
+are captured and each accumulator restarts with the boundary sample's product. With a restart
+strobe nothing is captured and no dump follows. A disabled channel's sums read zero and its
+dumps are marked not valid.
 
-A disabled channel keeps its accumulators at zero and its dumps are marked not valid.
+The capture uses a split dump register, which saves 159 flops a channel. Each accumulator is
+kept as a 12-bit low part and a 10-bit high part, and only the low part is copied, into a
+12-bit dump register behind a clock gate that is enabled only at the strobe. The low part then
+restarts at 2048 plus the boundary sample's product, while the high part holds the closed
+epoch's high bits until the drain has read the channel's 16 words (a ``dump_release`` pulse).
+The high part then becomes 0 and accumulation goes on with carries, so from then on the stored
+value is the true sum plus 2048, and the drain subtracts 2048 once, after its channel
+multiplexer. While the high part is frozen no carry can leave the low part: at most 6 is added
+per sample over at most ``16N + 16`` cycles, which is 1,344 for ``N`` = 13, below 2,048.
 
 Rate updates from the coefficient memory
 ----------------------------------------
@@ -248,6 +255,12 @@ it. A channel that starts at that boundary uses the initial-value registers' rat
 
 Software writes an entry as two 32-bit words, high word first, then the low word with the
 tag. An entry is only safe to write while its epoch has not begun (at most 15 epochs ahead).
+Memory BIST leaves every entry zero, whose tag matches epoch 0: after BIST, software writes
+the entries of epoch 0 before it starts the bank.
+
+Fetch reads channel ``c``'s entry in cycle ``t + 1 + c``, where ``t`` is the cycle in which
+the strobe is in S3, and the channel takes the result in cycle ``t + 3 + c``. It runs after
+every strobe, a restart included, because a restart opens epoch 0.
 
 Partition
 =========
@@ -311,7 +324,9 @@ whose ``part_id`` equals ``req_part``. Writes have no answer. A read is answered
 cycles after the partition's input register captures it: the answer is in the partition's
 ``rsp_out`` register after edge ``i + 3`` for a request captured at edge ``i``. The chain runs
 ``u_part0`` to ``u_part3`` and then into the top. Each partition passes ``rsp_in`` into its
-``rsp_out`` register when it has no answer of its own, so each hop is one register. Two
+``rsp_out`` register when it has no answer of its own, so each hop is one register. Every read
+addressed to a partition is answered; an address that holds nothing, or a channel at or above
+``N``, reads 0. Writes to the dump SRAMs or to unlisted addresses are ignored. Two
 answers in one register in the same cycle would be lost. The bus master prevents it by
 reserving each answer's return cycle, and an assertion in each partition checks it.
 
@@ -466,7 +481,10 @@ epoch ``E``:
 4. angle: ``theta = atan2(si, sr)`` by the vectoring CORDIC below;
 5. history: the estimate's history word for epoch ``E`` is written.
 
-An estimate without both prompts in an epoch keeps its state, angle and valid flag.
+An estimate without both prompts in an epoch keeps its state, angle and valid flag. An
+estimate becomes valid when its angle and history are written, so ``BIAS_VALID`` read during
+an update can show some estimates updated and others not. Slots 14 and 15 and streams 6 and
+7 have no estimate: their dumps pass unrotated and their prompts are not kept.
 
 CORDIC
 ------
@@ -491,7 +509,8 @@ same for ``y`` (19898 / 32768 is 0.60724), and the results saturate to 24 bits.
 Dump queue and stream
 ---------------------
 
-The queue holds 1,024 64-bit words in two 512x64 SRAMs used as one FIFO. Words leave on the
+The queue holds 1,024 64-bit words in two 512x64 SRAMs used as one FIFO. Words are written
+and read in pairs, one in each SRAM, which an epoch of ``16V`` words always completes. Words leave on the
 AXI4-Stream in order. ``dump_tvalid`` never depends combinationally on ``dump_tready``. The
 queue never drops a word once an epoch has passed the room check, and the stream may stall
 for any time.
@@ -557,3 +576,125 @@ The stream's consumer is reset with ``smp_rst_n``.
 Full scan: in ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz.
 Clock gates take ``scan_en`` as their test enable. Chains never mix clocks and hold at most
 3,000 flops; the partition has four, the top three for ``smp_clk`` and one for ``apb_pclk``.
+
+Sizing
+======
+
+``CHANNELS`` is the largest value from 6 to 13 whose partition fits an L under 7 mm2 at 62%
+starting utilization of the partition's free core (core less SRAMs and halos, every flop
+counted as its scan twin). The L is the bounding rectangle ``W x H`` less its north-east
+corner (``W/3`` by ``0.4H``), so its area is ``0.867 W H``, and each partition slot is
+``W/3`` by ``H/2`` with half of a 40 um channel on its inner sides. Four slots are 77% of the
+L, which limits a partition slot to 1.35 mm2 and the partition itself to about 1.30 mm2.
+
+Trial synthesis at the slow corner gave these partitions (synthesis report and floorplan
+stage of the partition flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHANNELS``
+     - Cells
+     - Cell area (um2)
+     - Flops
+     - Partition (um)
+     - L (mm2)
+   * - 12
+     - 55,477
+     - 1,077,015
+     - 13,394
+     - 1414.6 x 1655.6
+     - 12.5
+   * - 8
+     - 37,030
+     - 724,108
+     - 9,062
+     - 1192.8 x 1394.8
+     - 9.4
+   * - 6
+     - 28,074
+     - 549,618
+     - 6,896
+     - 1065.6 x 1247.4
+     - 7.15
+   * - 6, split dump register
+     - 27,200
+     - 503,590
+     - 5,942
+     - see the run records
+     - see the run records
+
+A channel came out at about 4,480 cells and 0.087 mm2 before scan, above the architecture's
+estimate of 0.075 mm2, because flops are 70% of it. Even six channels missed 7 mm2 until the
+split dump register took 159 flops out of every channel. Seven channels would add about
+0.13 mm2 of core to each partition and give an L of about 7.1 mm2, so ``CHANNELS`` is 6. The
+planned cell counts are therefore about 27,000 for each partition and 24 channels in the
+bank, and the bank delivers at most ``64N`` = 384 words per epoch.
+
+Partition port budgets
+======================
+
+The partition is signed off on its own, so each of its ports gets a budget: the share of the
+clock period that lies outside the partition, counted from the mean clock arrival at the
+partition's registers. The clock plan keeps the top's sinks within 0.15 ns of the partitions'
+mean and the partition clock pins within 0.1 ns of each other, and every functional port is
+registered next to its pin on both sides, so the outside part of a path is a register, a few
+repeaters and the wire.
+
+We estimated that part by hand with the kit's slow and fast Liberty: a scan flop driving two
+``sg13g2_buf_8`` repeaters, each loaded with 500 um of Metal3, plus the wire's RC. This was
+not a run of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Slow corner
+     - Fast corner
+   * - Clock to output of the top's register
+     - 0.36 ns
+     - 0.15 ns
+   * - 1 mm of repeated Metal3
+     - 0.45 ns
+     - 0.16 ns
+   * - Offset of the top's sinks from the partitions' mean
+     - +0.15 ns
+     - -0.15 ns
+   * - Outside part, with 5% derate
+     - about 1.0 ns
+     - about 0.15 ns
+
+Inputs from the top (samples, strobe, restart, request bus, ``part_id``) get 3.0 ns, three
+times the estimate, which leaves the partition 4.76 ns from pin to input register. An answer
+leaves through a buffer (about 0.6 ns) and a hop of under 300 um at the grid centre (0.2 ns)
+into the next partition, whose clock may be 0.1 ns away. For that partition's 3.0 ns input
+budget to hold, the output budget must be at least 5.3 ns, and we take 5.5 ns, which leaves
+2.26 ns from register to pin. ``scan_out`` gets 4.0 ns because a chain stitched by location
+can end far from its pin. Minimum delays are 0.0 ns everywhere; the hold of the short chain
+hops is repaired in the top, which times them with the partitions' fast views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` (min, max)
+     - ``shift`` (min, max)
+   * - ``smp_data``, ``smp_epoch``, ``smp_restart``, ``req_*``, ``part_id``, ``rsp_in_*``, ``scan_in``
+     - input 0.0, 3.0 ns
+     - input 0.0, 16.0 ns
+   * - ``rsp_out_*``
+     - output 0.0, 5.5 ns
+     - output 0.0, 16.0 ns
+   * - ``scan_out``
+     - output 0.0, 4.0 ns
+     - output 0.0, 16.0 ns
+   * - ``smp_rst_n``
+     - ``set_max_delay`` 8.0 ns, no hold check
+     - ``set_max_delay`` 20.0 ns, no hold check
+   * - ``scan_en``, ``scan_mode``
+     - held at 0
+     - held at 1
+
+At the top the specification's budgets apply in ``func``. The top's scan ports, which the
+specification does not budget, get 2.0 ns each way in ``func``, and every top port gets
+16.0 ns in ``shift``.
