@@ -40,9 +40,14 @@ SIGNOFF_SDC_DIR := /opt/signoff
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
 
-# Hardened blocks that a level's synthesis keeps as instances
+# Hardened blocks that a level's synthesis keeps as instances, and their views for layout
 SYNTH_BLACKBOXES ?=
-export SYNTH_BLACKBOXES
+BLOCK_LEFS ?=
+BLOCK_LIBS_SLOW ?=
+BLOCK_LIBS_FAST ?=
+BLOCK_LIBS_TYP ?=
+BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(BLOCK_LIBS_TYP)
+export SYNTH_BLACKBOXES BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYP
 
 # Stage description, each overridable in level.mk:
 #   STAGE_SCRIPT, STAGE_AFTER (stage before), STAGE_OUTPUT, STAGE_RUN,
@@ -52,7 +57,8 @@ default_script = $(firstword $(wildcard flow/$(LEVEL)/$(call stage_name,$(1)).tc
 stages_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call stages_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
 
 SDC_FILES = $(SDC) $(shell sed -n 's|^source \(constraints/[^ ]*\).*|\1|p' $(SDC))
-PNR_COMMON_FILES = flow/common/stage.tcl flow/common/kit.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) tools/tools.mk
+PNR_COMMON_FILES = flow/common/stage.tcl flow/common/kit.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) tools/tools.mk \
+	$(wildcard $(BLOCK_VIEWS))
 
 define stage_defaults
 $(1)_SCRIPT ?= $(call default_script,$(1))
@@ -109,3 +115,6 @@ clean:
 
 .PHONY: FORCE
 FORCE:
+
+# The project's own checks
+include checks/checks.mk

@@ -3,7 +3,7 @@ design = "designs/olc_partition.json"
 
 [files]
 synth = "build/olc_partition/01_synth.v"
-def = "build/olc_partition/placed.def"
+def = "build/olc_partition/final.def"
 gds = "build/olc_partition/final.gds"
 
 # The flow's technology and cell views are the kit's own, whose via rules and TopMetal2 spacing

@@ -5,10 +5,22 @@ open_stage
 
 set_routing
 
+# A level may place again around the chains stitched after global placement
+if { $place(after_stitch) } {
+  set options [list -incremental -density $place(density)]
+  if { $place(timing_driven) } {
+    lappend options -timing_driven
+  }
+  global_placement {*}$options
+}
+
 # The functional constraints hold the scan controls constant, which keeps repair off their nets
 foreach port $scan(control_ports) {
   unset_case_analysis [get_ports $port]
 }
+
+# A buffer at every switching port, which sign-off asks for and repair keeps
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design

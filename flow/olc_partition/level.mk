@@ -17,7 +17,8 @@ RTL_PARAMETERS ?=
 SYNTH_KEEP_MODULES := olc_sync* olc_reset_sync*
 
 # Stages
-STAGES := 01_synth 02_floorplan 03_macros 04_pins 05_scan_swap 06_grid 07_global_place 08_scan_stitch 09_detail_place
+STAGES := 01_synth 02_floorplan 03_macros 04_pins 05_scan_swap 06_grid 07_global_place 08_scan_stitch 09_detail_place \
+	10_cts 11_global_route 12_antennas 13_detail_route 14_fill 15_eco 16_final
 REPORT_STAGES := place_report place_picture
 
 01_synth_SCRIPT := $(SYNTH_SCRIPT)
@@ -27,6 +28,16 @@ REPORT_STAGES := place_report place_picture
 01_synth_FILES = $(RTL_FILES) $(wildcard $(DESIGN_JSON))
 01_synth_VARIABLES := $(TOP) $(MACROS) $(RTL_INCLUDES) $(RTL_PARAMETERS) $(SYNTH_KEEP_MODULES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
 
+10_cts_FILES := flow/common/clock_report.tcl
+16_final_FILES := flow/common/clock_report.tcl
+16_final_RUN = CORNERS="slow typ fast" $(PNR_RUN)
+
+# Stream-out from the final DEF
+REPORT_STAGES += gds
+gds_AFTER := 16_final
+gds_SCRIPT := flow/common/gds.tcl
+gds_OUTPUT := $(BUILD_DIR)/final.gds
+gds_RUN = STAGE_INPUT=$(BUILD_DIR)/final.def $(PNR_RUN)
 
 place_report_AFTER := 09_detail_place
 place_report_OUTPUT := $(BUILD_DIR)/placed.def
@@ -37,6 +48,31 @@ place_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=$(place_picture_
 
 .PHONY: place
 place: place_report place_picture
+
+.PHONY: final
+final: gds views
+
+# Hand-off views from the latest checkpoint of the layout, the placed one until the block is routed
+VIEW_SOURCES := 09_detail_place 10_cts 16_final
+VIEWS_FROM ?= $(or $(lastword $(foreach stage,$(VIEW_SOURCES),$(if $(wildcard $($(stage)_OUTPUT)),$(stage)))),$(lastword $(VIEW_SOURCES)))
+VIEW_CORNERS := slow typ fast
+REPORT_STAGES += abstract $(addprefix timing_,$(VIEW_CORNERS))
+
+abstract_AFTER = $(VIEWS_FROM)
+abstract_OUTPUT := $(BUILD_DIR)/$(TOP).lef
+abstract_SCRIPT := flow/common/abstract.tcl
+
+define timing_view
+timing_$(1)_AFTER = $$(VIEWS_FROM)
+timing_$(1)_OUTPUT := $(BUILD_DIR)/$(TOP)_$(1).lib
+timing_$(1)_SCRIPT := flow/common/timing_model.tcl
+timing_$(1)_RUN = CORNERS=$(1) $$(PNR_RUN)
+timing_$(1)_VARIABLES = $$(TOP) $$(MACROS) $(1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+.PHONY: views
+views: abstract $(addprefix timing_,$(VIEW_CORNERS))
 
 # Synthesis inputs
 export RTL_FILES RTL_INCLUDES RTL_PARAMETERS SYNTH_KEEP_MODULES SYNTH_DONT_USE SYNTH_EFFORT REGISTER_CELLS TECH_LEF

@@ -57,12 +57,42 @@ set scan(column_width) 60.0
 set routing(signal_layers) Metal2-Metal5
 set routing(signal_estimate_layers) {Metal2 Metal3}
 set routing(clock_estimate_layers) {Metal4 Metal5}
-# Capacity held back on the crowded lower layers, for pin access and the grid's vias
-set routing(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Capacity held back on the crowded lower layers, for pin access and the grid's vias. Metal2 and Metal4
+# keep 0.6 and 0.1: at 0.65 and 0.15 global routing overflowed by one track on a few edges in the strap
+# columns, where the straps' via stacks already close Metal2 to Metal4 and the router counts them.
+set routing(layer_adjustment) {Metal2 0.6 Metal3 0.5 Metal4 0.1 Metal5 0.15}
+set routing(congestion_iterations) 100
+set routing(antenna_cell) sg13g2_antennanp
+set routing(antenna_margin) 30
+
+# Detailed route and fill
+# Decap capacitance from the cells' gate area in the kit's netlists, at about 14 fF/um2
+set route(decap_cells) {sg13g2_decap_8 0.040 sg13g2_decap_4 0.020}
+set route(decap_target) 50.0
+set route(end_iteration) 64
+set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco(hold_margin) 0.05
 
 # Placement
 set place(density) 0.70
 set place(timing_driven) 1
+set place(after_stitch) 0
+
+# Clock tree and its repair
+set cts(cluster_size) 8
+# Spread of 0.3 ns allowed from the clock pin to the sinks, SRAMs included
+set cts(max_skew) 0.15
+set cts(max_sink_slew) 0.2
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(setup_margin) 0.0
+# Hold into the SRAMs needs about 0.1 ns of margin
+set cts(hold_margin) 0.1
+
+# Hand-off views: the parent routes over the block on TopMetal1 between its supply straps
+set views(closed_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+set views(strap_layer) TopMetal1
 
 # Reports
 set report(path_count) 10

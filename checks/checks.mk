@@ -1,0 +1,118 @@
+# The project's own checks: scan flush, four-state reset, TopMetal2 spacing, utilization
+#
+# make checks runs them on the newest layouts, make checks-bad shows each failing on a bad input.
+# The layout variables point at a later stage once the flow has one. Databases carry their own
+# views; a DEF of the top needs the partition's LEF of the same run.
+
+CHECK_DIR := build/checks
+CHECK_PARTITION_BUILD ?= build/olc_partition
+CHECK_TOP_BUILD ?= build/fantail_olc
+CHECK_PARTITION_LAYOUT ?= $(CHECK_PARTITION_BUILD)/09_detail_place.odb
+CHECK_TOP_LAYOUT ?= $(CHECK_TOP_BUILD)/09_detail_place.odb
+CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/placed.def
+CHECK_PARTITION_LEF ?= $(CHECK_PARTITION_BUILD)/olc_partition.lef
+CHECK_PARTITION_START ?= $(CHECK_PARTITION_BUILD)/05_scan_swap.odb
+CHECK_TOP_START ?= $(CHECK_TOP_BUILD)/05_scan_swap.odb
+CHECK_DESIGN ?= designs/fantail_olc.json
+CHECK_CUT_CHAIN ?= 1
+
+# Layout scripts keep to OpenROAD's commands and run in the place-and-route tool
+CHECK_LAYOUT_RUN = $(PNR_RUN)
+
+CHECK_PARTITION_NETLIST := $(CHECK_DIR)/olc_partition/netlist.v
+CHECK_TOP_NETLIST := $(CHECK_DIR)/fantail_olc/netlist.v
+
+.PHONY: checks checks-bad check-netlists check-scan check-reset check-reset-netlist check-topmetal2
+.PHONY: check-utilization check-scan-bad check-reset-bad check-topmetal2-bad
+checks: check-scan check-reset check-topmetal2 check-utilization
+checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad
+
+# A check that must fail, each line of a file beginning one of its FAIL lines
+# $(1) name, $(2) log, $(3) file of expected line starts, $(4) command
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(4) > $(2) 2>&1; then \
+		echo "FAIL  $(1): the check passed on a bad input, log in $(2)"; \
+		exit 1; \
+	fi
+	@if grep -q 'cannot run' $(2); then \
+		grep 'cannot run' $(2); \
+		echo "FAIL  $(1): the check could not run on the bad input, log in $(2)"; \
+		exit 1; \
+	fi
+	@missing=0; \
+	while IFS= read -r line; do \
+		grep '^FAIL' $(2) | cut -c1-$${#line} | grep -qxF -- "$$line" || { echo "      not seen: $$line"; missing=1; }; \
+	done < $(3); \
+	if [ $$missing -ne 0 ]; then \
+		echo "FAIL  $(1): expected failures not seen, log in $(2)"; \
+		exit 1; \
+	fi
+	@echo "PASS  $(1): fails as expected, $$(grep -c '^FAIL' $(2)) FAIL lines in $(2)"
+endef
+
+# Netlists of the stitched layouts, written anew each time
+check-netlists:
+	@mkdir -p $(dir $(CHECK_PARTITION_NETLIST)) $(dir $(CHECK_TOP_NETLIST))
+	@CHECK_LAYOUT=$(CHECK_PARTITION_LAYOUT) CHECK_NETLIST=$(CHECK_PARTITION_NETLIST) \
+		$(CHECK_LAYOUT_RUN) checks/write_netlist.tcl > $(CHECK_DIR)/olc_partition/netlist.log 2>&1 \
+		|| { tail -n 3 $(CHECK_DIR)/olc_partition/netlist.log; echo "FAIL  netlist: cannot run: no netlist of $(CHECK_PARTITION_LAYOUT)"; exit 1; }
+	@CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) CHECK_NETLIST=$(CHECK_TOP_NETLIST) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
+		$(CHECK_LAYOUT_RUN) checks/write_netlist.tcl > $(CHECK_DIR)/fantail_olc/netlist.log 2>&1 \
+		|| { tail -n 3 $(CHECK_DIR)/fantail_olc/netlist.log; echo "FAIL  netlist: cannot run: no netlist of $(CHECK_TOP_LAYOUT)"; exit 1; }
+
+# Scan flush of both levels, the top's chains through the partitions' netlists
+SCAN_PARTITION = CHECK_LEVEL=olc_partition CHECK_NETLIST=$(CHECK_PARTITION_NETLIST) \
+	CHECK_CHAINS=$(CHECK_PARTITION_BUILD)/scan_chains.txt
+SCAN_TOP = CHECK_LEVEL=fantail_olc CHECK_NETLIST=$(CHECK_TOP_NETLIST) CHECK_CHAINS=$(CHECK_TOP_BUILD)/scan_chains.txt \
+	CHECK_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) CHECK_PARTITION_CHAINS=$(CHECK_PARTITION_BUILD)/scan_chains.txt
+
+check-scan: check-netlists
+	@status=0; \
+	$(SCAN_PARTITION) CHECK_OUT=$(CHECK_DIR)/olc_partition/flush tclsh checks/scan_flush.tcl || status=1; \
+	$(SCAN_TOP) CHECK_OUT=$(CHECK_DIR)/fantail_olc/flush tclsh checks/scan_flush.tcl || status=1; \
+	exit $$status
+
+check-scan-bad: check-netlists
+	@mkdir -p $(CHECK_DIR)/bad
+	@echo "FAIL  scan-flush olc_partition chain $(CHECK_CUT_CHAIN):" > $(CHECK_DIR)/bad/scan_expected.txt
+	$(call expect_failure,scan-flush-bad,$(CHECK_DIR)/bad/scan.log,$(CHECK_DIR)/bad/scan_expected.txt,\
+		env CHECK_CUT=$(CHECK_CUT_CHAIN) $(SCAN_PARTITION) CHECK_OUT=$(CHECK_DIR)/bad/scan tclsh checks/scan_flush.tcl)
+
+# Four-state reset check of the top's RTL, and of its netlists once they are final
+check-reset:
+	@CHECK_OUT=$(CHECK_DIR)/reset_x/rtl CHECK_DESIGN=$(CHECK_DESIGN) tclsh checks/reset_x.tcl
+
+check-reset-netlist: check-netlists
+	@CHECK_OUT=$(CHECK_DIR)/reset_x/netlist CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)" \
+		tclsh checks/reset_x.tcl
+
+check-reset-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@echo "FAIL  reset-x RTL with olc_reset_sync.patch, first resets both:" > $(CHECK_DIR)/bad/reset_expected.txt
+	$(call expect_failure,reset-x-bad,$(CHECK_DIR)/bad/reset.log,$(CHECK_DIR)/bad/reset_expected.txt,\
+		env CHECK_OUT=$(CHECK_DIR)/bad/reset CHECK_DESIGN=$(CHECK_DESIGN) \
+		CHECK_PATCH=tests/cases/reset_x_bad/olc_reset_sync.patch tclsh checks/reset_x.tcl)
+
+# TopMetal2 spacing of the top's layout
+check-topmetal2:
+	@python3 checks/topmetal2_spacing.py $(CHECK_TOP_DEF)
+
+check-topmetal2-bad:
+	$(call expect_failure,topmetal2-bad,$(CHECK_DIR)/bad/topmetal2.log,tests/cases/topmetal2_bad/expected.txt,\
+		python3 checks/topmetal2_spacing.py tests/cases/topmetal2_bad/top.def)
+
+# Utilization at the start and in the newest layout, one layout a run
+UTILIZATION_FILTER := grep -E '^(PASS|FAIL|utilization|      |Error)'
+
+check-utilization:
+	@status=0; \
+	CHECK_LEVEL=olc_partition CHECK_STAGE=start CHECK_START=1 CHECK_LAYOUT=$(CHECK_PARTITION_START) \
+		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
+	CHECK_LEVEL=olc_partition CHECK_STAGE=layout CHECK_LAYOUT=$(CHECK_PARTITION_LAYOUT) \
+		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
+	CHECK_LEVEL=fantail_olc CHECK_STAGE=start CHECK_LAYOUT=$(CHECK_TOP_START) \
+		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
+	CHECK_LEVEL=fantail_olc CHECK_STAGE=layout CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
+		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
+	exit $$status
