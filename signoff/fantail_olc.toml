@@ -7,7 +7,7 @@ partition_views = "build/olc_partition"
 
 [files]
 synth = "build/fantail_olc/01_synth.v"
-def = "build/fantail_olc/placed.def"
+def = "build/fantail_olc/final.def"
 gds = "build/fantail_olc/final.gds"
 
 # The flow's technology and cell views are the kit's own, whose via rules and TopMetal2 spacing
@@ -122,8 +122,10 @@ modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets inactive through a shift"
 
 # Supply taps as build/fantail_olc/power_sources.toml gives them, which flow/fantail_olc/grid.tcl
-# writes from its settings; copy them again after a change of the outline or the taps.
+# writes from its settings; copy them again after a change of the outline or the taps. Every tap
+# touches the die edge: south taps are TopMetal2 stubs from the edge to their rail's lowest strap,
+# west taps the ends of straps.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 558.00, 38.00], ["TopMetal2", 1206.00, 38.00], ["TopMetal2", 2022.00, 38.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1778.00]]
-sources.VSS = [["TopMetal2", 558.00, 8.00], ["TopMetal2", 1206.00, 8.00], ["TopMetal2", 2022.00, 8.00], ["TopMetal2", 6.00, 788.00], ["TopMetal2", 6.00, 1808.00]]
+sources.VDD = [["TopMetal2", 534.00, 22.00], ["TopMetal2", 1158.00, 22.00], ["TopMetal2", 1926.00, 22.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1718.00]]
+sources.VSS = [["TopMetal2", 551.00, 7.00], ["TopMetal2", 1175.00, 7.00], ["TopMetal2", 1943.00, 7.00], ["TopMetal2", 6.00, 728.00], ["TopMetal2", 6.00, 1688.00]]

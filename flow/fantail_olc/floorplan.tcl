@@ -4,9 +4,9 @@ source flow/common/stage.tcl
 source flow/fantail_olc/level.tcl
 open_stage
 
+# Hard placement blockage; a new blockage is hard unless made soft
 proc keep_out { x1 y1 x2 y2 } {
-  set blockage [odb::dbBlockage_create [block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-  $blockage setSoft 0
+  odb::dbBlockage_create [block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
 }
 
 # Sizes from the partition abstract
@@ -78,9 +78,17 @@ foreach row [[block] getRows] {
 }
 
 # Vertical channel, kept for the sample clock trunk from its pin to the centre of the grid
+# Two rows stay open at each trunk buffer (one at the foot), and nothing else is placed in the channel.
 set east_column [expr { $partition_width + $channel_x }]
 set north_row [expr { $partition_height + $channel_y }]
-keep_out $partition_width 0 $east_column $partition_height
+set bottom 0.0
+foreach y [trunk_stops [expr { $partition_height + $channel_y / 2 }] $row_height] {
+  if { $y - $tree(window) / 2 > $bottom } {
+    keep_out $partition_width $bottom $east_column [expr { $y - $tree(window) / 2 }]
+  }
+  set bottom [expr { $y + $tree(window) / 2 }]
+}
+keep_out $partition_width $bottom $east_column $partition_height
 keep_out $partition_width $north_row $east_column $die_height
 
 set die_area [expr { $die_width * $die_height }]

@@ -110,37 +110,85 @@ foreach inst [[block] getInsts] {
 pdngen
 
 # Supply taps
-# Five a rail on TopMetal2 where the chip's core ring joins: three on the lowest straps along the south
-# edge west of the notch line, the last beside the neck, and two at the west ends of straps. They
-# replace the pins that pdngen makes where straps reach the die edge.
+# Five a rail on TopMetal2 where the chip's core ring joins: three along the south edge west of the
+# notch line, the last beside the neck, and two along the west edge. Every tap touches the die edge,
+# so the ring's TopMetal2 stubs reach each one from outside the block. On the west edge a tap is the
+# end of a strap. On the south edge it is a stub from the edge up to the lowest strap of its rail.
+# The lowest ground strap runs along the edge, so it is cut, with its vias, where a power stub passes,
+# leaving the wide-line spacing on either side, and each ground tap lies just east of that cut.
 lassign [notch_corner] notch_x
 set die [[block] getDieArea]
 set tap_size [dbu $grid(tap_size)]
+set gap [dbu $grid(wide_top_metal2_spacing)]
 set layer [[[ord::get_db] getTech] findLayer TopMetal2]
 
-proc straps_of { net_name layer_name } {
+proc top_metal2_boxes { net_name } {
   set boxes {}
   foreach swire [[[block] findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if { ![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer_name && [$sbox getDX] > [$sbox getDY] } {
-        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if { [$sbox isVia] } {
+        set via [$sbox getTechVia]
+        if { $via eq "NULL" } {
+          set via [$sbox getBlockVia]
+        }
+        if { [[$via getTopLayer] getName] eq "TopMetal2" } {
+          lappend boxes $sbox
+        }
+      } elseif { [[$sbox getTechLayer] getName] eq "TopMetal2" } {
+        lappend boxes $sbox
       }
     }
   }
+  return $boxes
+}
+
+proc straps_of { net_name } {
+  set boxes {}
+  foreach sbox [top_metal2_boxes $net_name] {
+    if { ![$sbox isVia] && [$sbox getDX] > [$sbox getDY] } {
+      lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
   return [lsort -integer -index 1 $boxes]
+}
+
+# Opens the other rail's TopMetal2 where a stub passes
+proc clear_path { net_name x1 y1 x2 y2 } {
+  foreach sbox [top_metal2_boxes $net_name] {
+    if { [$sbox xMax] <= $x1 || [$sbox xMin] >= $x2 || [$sbox yMax] <= $y1 || [$sbox yMin] >= $y2 } {
+      continue
+    }
+    if { ![$sbox isVia] } {
+      set swire [$sbox getSWire]
+      set strap_layer [$sbox getTechLayer]
+      set type [$sbox getWireShapeType]
+      if { [$sbox xMin] < $x1 } {
+        odb::dbSBox_create $swire $strap_layer [$sbox xMin] [$sbox yMin] $x1 [$sbox yMax] $type
+      }
+      if { [$sbox xMax] > $x2 } {
+        odb::dbSBox_create $swire $strap_layer $x2 [$sbox yMin] [$sbox xMax] [$sbox yMax] $type
+      }
+    }
+    odb::dbSBox_destroy $sbox
+  }
 }
 
 set sources [open $build_dir/power_sources.toml w]
 puts $sources "# Supply taps of fantail_olc, written by flow/fantail_olc/grid.tcl"
 puts $sources "\[power\]"
 set taps {}
-foreach net $nets {
-  set straps [straps_of $net TopMetal2]
-  set spots {}
+set shift 0
+foreach net $nets other [lreverse $nets] {
+  set straps [straps_of $net]
   set lowest [lindex $straps 0]
+  set spots {}
   foreach share $grid(taps_south) {
-    set x [expr { $tap_size * round($share * $notch_x / $tap_size) }]
-    lappend spots [list south $x [lindex $lowest 1] [expr { $x + $tap_size }] [lindex $lowest 3]]
+    set x [expr { $tap_size * round($share * $notch_x / $tap_size) + $shift }]
+    set top [lindex $lowest 3]
+    clear_path $other [expr { $x - $gap }] [$die yMin] [expr { $x + $tap_size + $gap }] $top
+    set swire [lindex [[[block] findNet $net] getSWires] 0]
+    odb::dbSBox_create $swire $layer $x [$die yMin] [expr { $x + $tap_size }] $top STRIPE
+    lappend spots [list south $x [$die yMin] [expr { $x + $tap_size }] $top]
   }
   foreach share $grid(taps_west) {
     set target [expr { $share * [$die yMax] }]
@@ -152,6 +200,7 @@ foreach net $nets {
     }
     lappend spots [list west [lindex $nearest 0] [lindex $nearest 1] [expr { [lindex $nearest 0] + $tap_size }] [lindex $nearest 3]]
   }
+  incr shift [expr { $tap_size + $gap }]
 
   set bterm [[block] findBTerm $net]
   if { $bterm eq "NULL" } {
@@ -171,7 +220,8 @@ foreach net $nets {
     set x [microns [expr { ($x1 + $x2) / 2 }]]
     set y [microns [expr { ($y1 + $y2) / 2 }]]
     lappend points [format {["TopMetal2", %.2f, %.2f]} $x $y]
-    lappend taps "$net $edge" [format "TopMetal2 at %.2f %.2f, %.2f um wide" $x $y [microns [expr { $y2 - $y1 }]]]
+    lappend taps "$net $edge" [format "TopMetal2 %.2f %.2f to %.2f %.2f" \
+      [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
   }
   puts $sources "sources.$net = \[[join $points {, }]\]"
 }

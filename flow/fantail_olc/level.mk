@@ -5,12 +5,11 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SDC ?= constraints/fantail_olc_func.sdc
 DESIGN_JSON := designs/fantail_olc.json
 
-# Partition abstract, from the partition level's hand-off
-PARTITION_DIR ?= build/olc_partition
-PARTITION_LEF ?= $(PARTITION_DIR)/olc_partition.lef
-PARTITION_LIB_SLOW ?= $(PARTITION_DIR)/olc_partition_slow.lib
-PARTITION_LIB_FAST ?= $(PARTITION_DIR)/olc_partition_fast.lib
-PARTITION_VIEWS = $(PARTITION_LEF) $(wildcard $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST))
+# Partition views, from the partition level's hand-off
+BLOCK_LEFS := build/olc_partition/olc_partition.lef
+BLOCK_LIBS_SLOW := build/olc_partition/olc_partition_slow.lib
+BLOCK_LIBS_FAST := build/olc_partition/olc_partition_fast.lib
+BLOCK_LIBS_TYP := build/olc_partition/olc_partition_typ.lib
 
 # Sources: the top's own RTL, with the partition as a black box
 ifneq ($(wildcard $(DESIGN_JSON)),)
@@ -25,37 +24,54 @@ SYNTH_KEEP_MODULES := olc_sync olc_reset_sync
 SYNTH_BLACKBOXES := olc_partition
 
 # Stages
-STAGES := 01_synth 02_floorplan 03_macros 04_pins 05_scan_swap 06_grid 07_global_place 08_scan_stitch 09_detail_place
-REPORT_STAGES := place_report place_picture
+STAGES := 01_synth 02_floorplan 03_macros 04_pins 05_scan_swap 06_grid 07_global_place 08_scan_stitch 09_detail_place \
+  10_clock_tree 11_repair 12_antennas 13_global_route 14_detail_route 15_fill
+REPORT_STAGES := place_report place_picture final_report abstract gds
 
 01_synth_SCRIPT := $(SYNTH_SCRIPT)
 01_synth_OUTPUT := $(BUILD_DIR)/01_synth.v
 01_synth_RUN := $(SYNTH_RUN)
 01_synth_COMMON := $(SDC) tools/tools.mk
-01_synth_FILES := $(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(wildcard $(PARTITION_LIB_SLOW))
+01_synth_FILES := $(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(wildcard $(BLOCK_LIBS_SLOW))
 01_synth_VARIABLES := $(TOP) $(MACROS) $(RTL_INCLUDES) $(RTL_PARAMETERS) $(SYNTH_KEEP_MODULES) $(SYNTH_BLACKBOXES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
 
-# Every layout stage reads the partition abstract
-$(foreach stage,$(filter-out 01_synth,$(STAGES)) place_report,$(eval $(stage)_FILES := flow/fantail_olc/level.tcl $(PARTITION_VIEWS)))
+# Every layout stage reads the level's own procedures
+$(foreach stage,$(filter-out 01_synth,$(STAGES)) place_report,$(eval $(stage)_FILES := flow/fantail_olc/level.tcl))
 
 place_report_AFTER := 09_detail_place
 place_report_OUTPUT := $(BUILD_DIR)/placed.def
 place_picture_AFTER := place_report
-place_picture_SCRIPT := flow/fantail_olc/picture.tcl
-place_picture_COMMON := flow/common/kit.tcl flow/fantail_olc/settings.tcl $(PARTITION_LEF)
+place_picture_SCRIPT := flow/common/picture.tcl
 place_picture_OUTPUT := $(BUILD_DIR)/reports/placed.png
 place_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=$(place_picture_OUTPUT) $(PICTURE_RUN)
 
-.PHONY: place
+final_report_AFTER := 15_fill
+final_report_OUTPUT := $(BUILD_DIR)/final.def
+
+abstract_AFTER := 15_fill
+abstract_OUTPUT := $(BUILD_DIR)/$(TOP).lef
+
+# Merged GDS: partitions' own layouts from their hand-off
+PARTITION_GDS ?= build/olc_partition/olc_partition.gds
+GDS_RUN := klayout -zz -r
+gds_AFTER := final_report
+gds_OUTPUT := $(BUILD_DIR)/final.gds
+gds_SCRIPT := flow/fantail_olc/merge_gds.py
+gds_COMMON := $(BLOCK_LEFS) $(wildcard $(PARTITION_GDS))
+gds_RUN = MERGE_DEF=$(BUILD_DIR)/final.def MERGE_OUTPUT=$(gds_OUTPUT) \
+	MERGE_LEFS="$(TECH_LEF) $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef) $(BLOCK_LEFS)" \
+	MERGE_GDS="$(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds) $(PARTITION_GDS)" \
+	MERGE_LYT=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt MERGE_MAP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	$(GDS_RUN)
+
+.PHONY: place final
 place: place_report place_picture
+final: final_report abstract gds
 
 # Synthesis inputs
 export RTL_FILES RTL_INCLUDES RTL_PARAMETERS SYNTH_KEEP_MODULES SYNTH_BLACKBOXES SYNTH_DONT_USE SYNTH_EFFORT REGISTER_CELLS TECH_LEF
-export SYNTH_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIB_SLOW) $(wildcard $(PARTITION_LIB_SLOW))
+export SYNTH_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIB_SLOW) $(wildcard $(BLOCK_LIBS_SLOW))
 export SYNTH_NETLIST = $(BUILD_DIR)/01_synth.v
 export SYNTH_REPORT = $(BUILD_DIR)/reports/synth.txt
 export SYNTH_TIE_HIGH = $(TIE_HIGH)
 export SYNTH_TIE_LOW = $(TIE_LOW)
-
-# Layout inputs
-export PARTITION_LEF PARTITION_LIB_SLOW PARTITION_LIB_FAST

@@ -1,21 +1,5 @@
 # Top-level additions to the stage set-up
 
-# Partition abstract beside the kit's views
-rename read_views read_kit_views
-
-proc read_views {} {
-  read_kit_views
-  read_lef $::env(PARTITION_LEF)
-  foreach corner {slow fast} {
-    set lib $::env(PARTITION_LIB_[string toupper $corner])
-    if { [file exists $lib] } {
-      read_liberty -corner $corner $lib
-    } else {
-      puts "WARNING: no $corner timing view of the partition ($lib); paths through the partitions are not timed"
-    }
-  }
-}
-
 # Lower-left corner of the notch in database units, from its TopMetal2 obstruction
 proc notch_corner {} {
   foreach obstruction [[block] getObstructions] {
@@ -30,4 +14,15 @@ proc notch_corner {} {
 # Largest multiple of a step not above a value
 proc snap { value step } {
   return [expr { floor($value / $step + 1e-6) * $step }]
+}
+
+# Heights of the trunk buffers in the vertical channel, the first at the foot and the rest evenly
+# spaced below the grid centre, each on a row boundary
+proc trunk_stops { centre_y row_height } {
+  set stops {}
+  for {set index 0} {$index < $::tree(trunk_stages)} {incr index} {
+    set y [expr { $index * $centre_y / $::tree(trunk_stages) }]
+    lappend stops [expr { 2 * $row_height * round($y / (2 * $row_height)) }]
+  }
+  return $stops
 }

@@ -32,8 +32,10 @@ set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
 # Partitions
-# u_part0 south-west R0, u_part1 south-east MY, u_part2 north-west MX, u_part3 north-east R180: each
-# copy turns its interface corner (north-east in R0) to the centre of the grid.
+# u_part0 south-west R0, u_part1 north-west MX, u_part2 north-east R180, u_part3 south-east MY: each
+# copy turns its interface corner (north-east in R0) to the centre of the grid. The response chain runs
+# u_part0 to u_part3 and then into the arm, so in this order only one of its hops crosses the centre,
+# and the last partition of the chain is the one beside the neck.
 set partitions [instances_of $floorplan(partition) 4]
 set partition_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
 set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
@@ -41,9 +43,9 @@ set east_column [expr { $notch_x - $partition_width }]
 set north_row [expr { $die_height - $partition_height }]
 foreach inst $partitions spot [list \
     [list 0 0 R0] \
-    [list $east_column 0 MY] \
     [list 0 $north_row MX] \
-    [list $east_column $north_row R180]] {
+    [list $east_column $north_row R180] \
+    [list $east_column 0 MY]] {
   put_macro $inst {*}$spot
 }
 
@@ -70,7 +72,7 @@ set west_x [snap [expr { $east_x - 2 * $halo_other - $bias_width }] 0.48]
 put_macro [lindex $biases 0] $west_x 0 MX
 put_macro [lindex $biases 1] $east_x 0 MX
 
-# SRAM halos, wider on the pin side (south in R0), kept free of cells
+# SRAM halos, wider on the pin side (south in R0), kept free of cells by hard placement blockages
 foreach inst [concat $queues $biases] {
   set box [$inst getBBox]
   set south $halo_other
@@ -84,14 +86,14 @@ foreach inst [concat $queues $biases] {
   set right [expr { min([microns [$box xMax]] + $halo_other, $die_width) }]
   set bottom [expr { max([microns [$box yMin]] - $south, 0) }]
   set top [expr { min([microns [$box yMax]] + $north, $notch_y) }]
-  [odb::dbBlockage_create [block] [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]] setSoft 0
+  odb::dbBlockage_create [block] [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
 }
 
 # Strip beside the partitions' east edges, for pin access from the arm
 foreach inst $partitions {
   set box [$inst getBBox]
   if { [$box xMax] == [dbu $notch_x] } {
-    [odb::dbBlockage_create [block] [$box xMax] [$box yMin] [dbu [expr { $notch_x + $macros(partition_keepout) }]] [$box yMax]] setSoft 0
+    odb::dbBlockage_create [block] [$box xMax] [$box yMin] [dbu [expr { $notch_x + $macros(partition_keepout) }]] [$box yMax]
   }
 }
 cut_rows -halo_width_x $halo_other -halo_width_y $halo_other

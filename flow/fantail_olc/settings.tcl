@@ -11,7 +11,7 @@ set macros(bias) RM_IHPSG13_1P_256x32_c2_bm_bist
 set macros(halo_pin_side) 12.0
 set macros(halo_other_side) 4.0
 # Rows between the two dump queue SRAMs, for their registers
-set macros(queue_channel) 60.0
+set macros(queue_channel) 110.0
 set macros(partition_keepout) 2.0
 
 # Pins
@@ -73,15 +73,48 @@ set scan(max_length) 3000
 set scan(synchronizers) {olc_sync olc_reset_sync}
 set scan(band) 50.0
 
+# Clock tree
+# The trunk runs from the sample clock pin north to the grid centre in this many stages; a stage's
+# load stays under what four via cuts pass at the current density limit.
+set tree(trunk_stages) 3
+set tree(window) 7.56
+set tree(trunk_cell) sg13g2_buf_16
+set tree(branch_cell) sg13g2_buf_16
+# Branch buffers: just east of the centre buffer, halfway along the channel, and just inside the arm
+set tree(branch_offset) 12.0
+set tree(trunk_width) *2
+set tree(trunk_spacing) *2
+set tree(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The kit's fan-out limit of 8 binds the clock tree too
+set tree(cluster_size) 8
+set tree(max_skew) 0.15
+# Top sinks within 0.15 ns of the partitions' mean: delay cells, slowest first, in steps of half that
+set tree(delay_cells) {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set tree(balance_step) 0.075
+set tree(balance_cells_max) 8
+
+# Timing repair
+set repair(setup_margin) 0.0
+# SRAM inputs need some hold margin on this kit
+set repair(hold_margin) 0.1
+
+# Antenna protection of the partitions' pins
+set antenna(cell) sg13g2_antennanp
+set antenna(ratio_margin) 30
+
+# Fill: no decap cells, which break the kit's Metal1 rules
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Routing
 set routing(signal_layers) Metal2-Metal5
 set routing(signal_estimate_layers) {Metal2 Metal3}
 set routing(clock_estimate_layers) {Metal4 Metal5}
-set routing(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing(layer_adjustment) {Metal2 0.45 Metal3 0.2 Metal4 0.1 Metal5 0.05}
 
 # Placement
 set place(density) 0.55
 set place(timing_driven) 1
+set place(after_stitch) 1
 
 # Reports
 set report(path_count) 10
