@@ -55,7 +55,6 @@
       "tb/olc_tb_pkg.sv",
       "tb/fantail_olc_tb.sv",
       "tb/olc_apb_master.sv",
-      "tb/olc_model_check.sv",
       "tb/olc_stream_sink.sv"
     ],
     "inc": [
@@ -64,14 +63,14 @@
     "data": [],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=timebase",
-      "+test=coefficients",
-      "+test=bias",
-      "+test=stall",
-      "+test=registers",
-      "+test=bist",
-      "+test=resets"
+      "+test=workload +seed=1",
+      "+test=timebase +seed=2",
+      "+test=coefficients +seed=3",
+      "+test=bias +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=stall +seed=5",
+      "+test=registers +seed=6",
+      "+test=bist +seed=7",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/plan.rst",

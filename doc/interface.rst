@@ -239,7 +239,7 @@ Top registers
      - ``EPOCH_LEN``
      - RW
      - 125000
-     - [16:0] epoch length in cycles, 2,000 to 131,072
+     - [17:0] epoch length in cycles, 2,000 to 131,072
    * - ``0x000C``
      - ``START_AT``
      - RW
@@ -308,14 +308,15 @@ Top registers
 
 Writes that end with ``apb_pslverr`` and change nothing:
 
-- ``CTRL`` arm while armed or running;
+- ``CTRL`` arm while armed or running, or while memory BIST runs;
 - ``EPOCH_LEN`` outside 2,000 to 131,072, or while armed or running;
 - ``START_AT`` while armed;
 - ``BIAS_CTRL`` with ``G`` = 0;
 - ``BIST_CTRL`` start unless the time base is stopped and not armed, the collector and
   estimator are idle, the queue is empty and no BIST runs;
 - a channel's ``CFG`` with enable set, where another channel's last written ``CFG`` has enable
-  set with the same stream and slot.
+  set with the same stream and slot;
+- a write to a partition's ``BIST`` register, which only the bank's BIST start writes.
 
 Bias SRAM 0 holds the filter state of estimate ``e`` at word ``e`` (``{si, sr}``), its angle at
 word ``64 + e`` (``[15:0]``), and the normalized prompt of stream ``s`` and slot ``t`` at word

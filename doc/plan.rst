@@ -125,7 +125,9 @@ every ``EPOCH_LEN`` samples after that a strobe is raised without it, for epochs
 on. The 16-bit epoch number wraps. A stop command ends the run at once: no further strobe is
 raised, and the epoch in progress is never dumped.
 
-Starting restarts every accumulator without a dump, so the first epoch delivered is whole. A
+Starting restarts every accumulator without a dump, so the first epoch delivered is whole.
+At a start every enabled channel starts as if newly configured (phases and rates from its
+initial-value registers, first bit set), whether or not it was written since the last run. A
 restart also returns each partition's epoch number to 0. A start while running is refused.
 
 Channel

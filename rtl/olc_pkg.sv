@@ -2,6 +2,7 @@ package olc_pkg;
 
   // Sizes
   localparam int PARTITIONS = 4;
+  localparam int CHANNELS = 6;
   localparam int STREAMS = 6;
   localparam int LAGS = 8;
   localparam int ACC_WIDTH = 22;

@@ -1,6 +1,6 @@
 // Partition: input stage, channel array, coefficient fetch, drain, request slave and memory BIST
 module olc_partition #(
-  parameter int CHANNELS = 6
+  parameter int CHANNELS = olc_pkg::CHANNELS
 ) (
   input  logic smp_clk,
   input  logic smp_rst_n,
