@@ -3,7 +3,17 @@
 source flow/common/stage.tcl
 open_stage
 
-# Synthesized area, cells and macros apart, with every flop counted as its scan twin
+# Synthesis buffers, rebuilt by placement and repair
+if { $floorplan(remove_synthesis_buffers) } {
+  remove_buffers
+}
+
+# A tie cell for each constant pin, counted in the starting area
+foreach pin $kit(tie_pins) {
+  repair_tie_fanout [lindex [get_lib_pins */$pin] 0]
+}
+
+# Cell area at the start, macros apart, with every flop counted as its scan twin
 set cell_area 0.0
 set synthesized_area 0.0
 set macro_keepout 0.0
@@ -14,7 +24,8 @@ foreach inst [[block] getInsts] {
   set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
   if { [$master isBlock] } {
-    set macro_keepout [expr { $macro_keepout + ($width + 2 * $halo_other) * ($height + $halo_pin + $halo_other) }]
+    # Each SRAM lies on a core edge, so its back and one end keep no halo inside the core
+    set macro_keepout [expr { $macro_keepout + ($width + $halo_other) * ($height + $halo_pin) }]
     continue
   }
   set synthesized_area [expr { $synthesized_area + $width * $height }]
@@ -53,16 +64,6 @@ foreach {layer x_pitch y_pitch} $kit(tracks) {
     set offset [dict get $kit(track_offsets) $layer]
   }
   make_tracks $layer -x_offset $offset -x_pitch $x_pitch -y_offset $offset -y_pitch $y_pitch
-}
-
-# Synthesis buffers, rebuilt by placement and repair
-if { $floorplan(remove_synthesis_buffers) } {
-  remove_buffers
-}
-
-# A tie cell for each constant pin
-foreach pin $kit(tie_pins) {
-  repair_tie_fanout [lindex [get_lib_pins */$pin] 0]
 }
 
 write_figures $report_dir/floorplan.txt [list \
