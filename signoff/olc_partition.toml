@@ -87,4 +87,4 @@ modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizer, and the tester holds the reset inactive through a shift"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
