@@ -27,7 +27,7 @@ sdc = ["constraints/fantail_olc_shift.sdc"]
 [[macro]]
 name = "olc_partition"
 lef = "$partition_views/olc_partition.lef"
-gds = "$partition_views/olc_partition.gds"
+gds = "$partition_views/final.gds"
 lib = { slow = "$partition_views/olc_partition_slow.lib", typical = "$partition_views/olc_partition_typ.lib", fast = "$partition_views/olc_partition_fast.lib" }
 
 # SRAMs, the partitions' too
@@ -126,6 +126,6 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 # touches the die edge: south taps are TopMetal2 stubs from the edge to their rail's lowest strap,
 # west taps the ends of straps.
 [power]
-workload = "test=workload"
-sources.VDD = [["TopMetal2", 534.00, 22.00], ["TopMetal2", 1158.00, 22.00], ["TopMetal2", 1926.00, 22.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1718.00]]
-sources.VSS = [["TopMetal2", 551.00, 7.00], ["TopMetal2", 1175.00, 7.00], ["TopMetal2", 1943.00, 7.00], ["TopMetal2", 6.00, 728.00], ["TopMetal2", 6.00, 1688.00]]
+workload = "test=workload,seed=1"
+sources.VDD = [["TopMetal2", 534.00, 22.00], ["TopMetal2", 1170.00, 22.00], ["TopMetal2", 1950.00, 22.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1718.00]]
+sources.VSS = [["TopMetal2", 551.00, 7.00], ["TopMetal2", 1187.00, 7.00], ["TopMetal2", 1967.00, 7.00], ["TopMetal2", 6.00, 728.00], ["TopMetal2", 6.00, 1748.00]]

@@ -233,11 +233,13 @@ while { $partition_tree && [llength $delay_cells] < $tree(balance_cells_max) } {
   lappend trunk_cells $inst
   lappend delay_cells $cell
 }
-# Repair keeps off the trunk and its delay cells
+# Repair keeps off the trunk and its delay cells, whose nets are clock nets too
 foreach inst $trunk_cells {
   $inst setDoNotTouch 1
+  lappend trunk_nets [[$inst findITerm X] getNet]
 }
-foreach net $trunk_nets {
+foreach net [lsort -unique $trunk_nets] {
+  $net setSigType CLOCK
   $net setDoNotTouch 1
 }
 detailed_placement

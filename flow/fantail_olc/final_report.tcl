@@ -16,7 +16,9 @@ report_checks -corner fast -path_delay min -to [get_pins -quiet {u_part*/rsp_in_
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_clock_latency > $report_dir/final_clock_latency.rpt
 
-set markers [open $report_dir/route_drc.rpt r]
+# Design rules checked afresh, after the ECO's routes
+drt::check_drc -output_file $report_dir/final_drc.rpt
+set markers [open $report_dir/final_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type} [read $markers]]
 close $markers
 

@@ -62,9 +62,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   odb::dbObstruction_create [block] [$tech findLayer $layer] \
     [dbu $notch_x] [dbu $bottom] [dbu $die_width] [dbu $die_height]
 }
+# The arm's last row under the notch goes too: its upper rail would lie half in the notch, where the
+# grid draws no rail, and its cells' supply pins were left open.
 foreach row [[block] getRows] {
   set box [$row getBBox]
-  if { [microns [$box yMax]] <= $notch_y + 0.001 || [microns [$box xMax]] <= $notch_x + 0.001 } {
+  if { [microns [$box yMax]] < $notch_y - 0.001 || [microns [$box xMax]] <= $notch_x + 0.001 } {
     continue
   }
   lassign [$row getOrigin] x y
@@ -76,6 +78,13 @@ foreach row [[block] getRows] {
   odb::dbRow_create [block] $name $row_site $x $y $orient HORIZONTAL \
     [expr { ([dbu $notch_x] - $x) / $spacing }] $spacing
 }
+
+# Neck
+# Every wire between the arm and the horizontal channel turns at the channel's mouth, right where a
+# TopMetal1 strap's via stacks close most vertical tracks. Cells packed there took the rest, and the
+# global route overflowed, so the strap's column at the mouth stays free of cells.
+keep_out $notch_x [expr { $partition_height - $floorplan(neck_reach) }] [expr { $notch_x + $floorplan(neck_width) }] \
+  [expr { $partition_height + $channel_y + $floorplan(neck_reach) }]
 
 # Vertical channel, kept for the sample clock trunk from its pin to the centre of the grid
 # Two rows stay open at each trunk buffer (one at the foot), and nothing else is placed in the channel.

@@ -25,7 +25,7 @@ SYNTH_BLACKBOXES := olc_partition
 
 # Stages
 STAGES := 01_synth 02_floorplan 03_macros 04_pins 05_scan_swap 06_grid 07_global_place 08_scan_stitch 09_detail_place \
-  10_clock_tree 11_repair 12_antennas 13_global_route 14_detail_route 15_fill
+  10_clock_tree 11_repair 12_antennas 13_global_route 14_detail_route 15_fill 16_eco
 REPORT_STAGES := place_report place_picture final_report abstract gds
 
 01_synth_SCRIPT := $(SYNTH_SCRIPT)
@@ -45,28 +45,35 @@ place_picture_SCRIPT := flow/common/picture.tcl
 place_picture_OUTPUT := $(BUILD_DIR)/reports/placed.png
 place_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=$(place_picture_OUTPUT) $(PICTURE_RUN)
 
-final_report_AFTER := 15_fill
+final_report_AFTER := 16_eco
 final_report_OUTPUT := $(BUILD_DIR)/final.def
 
-abstract_AFTER := 15_fill
+# Picture of the finished top
+REPORT_STAGES += final_picture
+final_picture_AFTER := final_report
+final_picture_SCRIPT := flow/common/picture.tcl
+final_picture_OUTPUT := $(BUILD_DIR)/reports/final.png
+final_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$(final_picture_OUTPUT) $(PICTURE_RUN)
+
+abstract_AFTER := 16_eco
 abstract_OUTPUT := $(BUILD_DIR)/$(TOP).lef
 
 # Merged GDS: partitions' own layouts from their hand-off
-PARTITION_GDS ?= build/olc_partition/olc_partition.gds
+PARTITION_GDS ?= build/olc_partition/final.gds
 GDS_RUN := klayout -zz -r
 gds_AFTER := final_report
 gds_OUTPUT := $(BUILD_DIR)/final.gds
 gds_SCRIPT := flow/fantail_olc/merge_gds.py
 gds_COMMON := $(BLOCK_LEFS) $(wildcard $(PARTITION_GDS))
 gds_RUN = MERGE_DEF=$(BUILD_DIR)/final.def MERGE_OUTPUT=$(gds_OUTPUT) \
-	MERGE_LEFS="$(TECH_LEF) $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef) $(BLOCK_LEFS)" \
+	MERGE_BLOCK_LEFS="$(BLOCK_LEFS)" MERGE_LEFS="$(TECH_LEF) $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef) $(BLOCK_LEFS)" \
 	MERGE_GDS="$(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds) $(PARTITION_GDS)" \
 	MERGE_LYT=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt MERGE_MAP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
 	$(GDS_RUN)
 
 .PHONY: place final
 place: place_report place_picture
-final: final_report abstract gds
+final: final_report final_picture abstract gds
 
 # Synthesis inputs
 export RTL_FILES RTL_INCLUDES RTL_PARAMETERS SYNTH_KEEP_MODULES SYNTH_BLACKBOXES SYNTH_DONT_USE SYNTH_EFFORT REGISTER_CELLS TECH_LEF

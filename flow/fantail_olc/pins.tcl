@@ -51,19 +51,42 @@ set_io_pin_constraint -pin_names [ports_like scan_*] \
 set notch_pins [concat [ports_like apb_*] [ports_like dump_*]]
 set first_x [expr { $notch_x + $pins(edge_margin) }]
 set last_x [expr { [lindex [lindex [macro_boxes $macros(queue)] 0] 0] - $macros(halo_other_side) - $pins(edge_margin) }]
-set pitch [expr { 0.48 * floor(($last_x - $first_x) / [llength $notch_pins] / 0.48) }]
-if { $pitch < 0.96 } {
-  error "the notch edge has no room for [llength $notch_pins] pins"
+
+# Spots on every other Metal4 track, clear of the columns of the top's TopMetal1 straps, whose via
+# stacks to the rails close the vertical tracks beneath them: pins over a strap overflowed the global
+# route there.
+set strap_pair [expr { $grid(top_metal1_width) + $grid(top_metal1_spacing) }]
+set spots {}
+for {set x [expr { 0.96 * ceil($first_x / 0.96) }]} {$x <= $last_x} {set x [expr { $x + 0.96 }]} {
+  set strap [expr { fmod($x - $grid(top_metal1_offset), $grid(top_metal1_pitch)) }]
+  if { $strap < 0 } {
+    set strap [expr { $strap + $grid(top_metal1_pitch) }]
+  }
+  set clear 1
+  foreach left [list 0.0 $strap_pair $grid(top_metal1_pitch)] {
+    if { $strap > $left - $pins(strap_clearance) && $strap < $left + $grid(top_metal1_width) + $pins(strap_clearance) } {
+      set clear 0
+    }
+  }
+  if { $clear } {
+    lappend spots $x
+  }
 }
+if { [llength $spots] < [llength $notch_pins] } {
+  error "the notch edge has [llength $spots] spots for [llength $notch_pins] pins"
+}
+
 set layer [[[ord::get_db] getTech] findLayer $pins(notch_layer)]
 set half_width [expr { [$layer getWidth] / 2 }]
-set x [expr { 0.48 * ceil($first_x / 0.48) }]
+set step [expr { double([llength $spots]) / [llength $notch_pins] }]
+set index 0
 foreach name $notch_pins {
+  set x [lindex $spots [expr { int($index * $step) }]]
   set pin [odb::dbBPin_create [[block] findBTerm $name]]
   odb::dbBox_create $pin $layer [expr { [dbu $x] - $half_width }] [dbu [expr { $notch_y - $pins(notch_pin_depth) }]] \
     [expr { [dbu $x] + $half_width }] [dbu $notch_y]
   $pin setPlacementStatus FIRM
-  set x [expr { $x + $pitch }]
+  incr index
 }
 
 place_pins -hor_layers $pins(horizontal_layers) -ver_layers $pins(vertical_layers) \
@@ -88,7 +111,7 @@ foreach bterm [[block] getBTerms] {
   }
   dict incr counts $edge
 }
-write_figures $report_dir/pins.txt [concat $counts [list notch_pin_pitch_um $pitch]]
+write_figures $report_dir/pins.txt [concat $counts [list notch_pin_spots [llength $spots]]]
 if { [dict exists $counts other] } {
   error "[dict get $counts other] pins off their edges"
 }

@@ -4,6 +4,10 @@
 set floorplan(channel_max) 40.0
 set floorplan(notch_height_share) 0.4
 set floorplan(partition) olc_partition
+# Cell-free column at the mouth of the horizontal channel, up to the branch buffer: width into the
+# arm, reach above and below
+set floorplan(neck_width) 6.0
+set floorplan(neck_reach) 20.0
 
 # Macros
 set macros(queue) RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -21,6 +25,8 @@ set pins(clock) smp_clk
 set pins(notch_layer) Metal4
 set pins(notch_pin_depth) 2.0
 set pins(notch_clearance) 0.3
+# Notch pins keep this far from the columns of the top's TopMetal1 straps
+set pins(strap_clearance) 2.0
 set pins(edge_margin) 10.0
 set pins(corner_avoidance) 10.0
 
@@ -102,14 +108,21 @@ set repair(hold_margin) 0.1
 set antenna(cell) sg13g2_antennanp
 set antenna(ratio_margin) 30
 
-# Fill: no decap cells, which break the kit's Metal1 rules
-set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Detailed route and fill: no decap cells, which break the kit's Metal1 rules
+set route(end_iteration) 64
+set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed top, on extracted wires
+set eco(hold_margin) 0.05
 
 # Routing
 set routing(signal_layers) Metal2-Metal5
 set routing(signal_estimate_layers) {Metal2 Metal3}
 set routing(clock_estimate_layers) {Metal4 Metal5}
-set routing(layer_adjustment) {Metal2 0.45 Metal3 0.2 Metal4 0.1 Metal5 0.05}
+# Metal3 keeps back a tenth for pin access: the arm's cells fill about 37% of it, and the channels,
+# which carry every wire between the arm and the partitions, hold almost no cells. With a fifth kept
+# back the horizontal channel overflowed by one track beside the west partitions' clock pins.
+set routing(layer_adjustment) {Metal2 0.45 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 
 # Placement
 set place(density) 0.55
@@ -118,4 +131,4 @@ set place(after_stitch) 1
 
 # Reports
 set report(path_count) 10
-set report(image_width) 1200
+set report(image_width) 800
