@@ -1,4 +1,5 @@
-# The project's own checks: scan flush, four-state reset, TopMetal2 spacing, utilization
+# The project's own checks: scan flush, four-state reset, TopMetal2 spacing, utilization, flat
+# timing, clock insertion and skew, supply EM and IR
 #
 # make checks runs them on the newest layouts, make checks-bad shows each failing on a bad input.
 # The layout variables point at a later stage once the flow has one. Databases carry their own
@@ -24,8 +25,10 @@ CHECK_TOP_NETLIST := $(CHECK_DIR)/fantail_olc/netlist.v
 
 .PHONY: checks checks-bad check-netlists check-scan check-reset check-reset-netlist check-topmetal2
 .PHONY: check-utilization check-scan-bad check-reset-bad check-topmetal2-bad
-checks: check-scan check-reset check-topmetal2 check-utilization
-checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad
+checks: check-scan check-reset check-topmetal2 check-utilization check-flat-timing check-clock-tree \
+	check-supply-runs check-em check-ir
+checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-clock-tree-bad \
+	check-em-bad check-ir-bad
 
 # A check that must fail, each line of a file beginning one of its FAIL lines
 # $(1) name, $(2) log, $(3) file of expected line starts, $(4) command
@@ -116,3 +119,95 @@ check-utilization:
 	CHECK_LEVEL=fantail_olc CHECK_STAGE=layout CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
 		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
 	exit $$status
+
+# Flat timing and the clock tree across both levels: the top's final netlist with every partition
+# copy's own netlist and parasitics. The top writes its typical parasitics as the nominal extraction.
+CHECK_FLAT_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/final.v
+CHECK_FLAT_PARTITION_NETLIST ?= $(CHECK_PARTITION_BUILD)/final.v
+CHECK_FLAT_TOP_SPEF ?= slow $(CHECK_TOP_BUILD)/reports/slow.spef typ $(CHECK_TOP_BUILD)/reports/nominal.spef \
+	fast $(CHECK_TOP_BUILD)/reports/fast.spef
+CHECK_FLAT_PARTITION_SPEF ?= slow $(CHECK_PARTITION_BUILD)/final_slow.spef typ $(CHECK_PARTITION_BUILD)/final_typ.spef \
+	fast $(CHECK_PARTITION_BUILD)/final_fast.spef
+CHECK_FLAT_MODES ?= func shift
+CHECK_FLAT_CORNERS ?= slow fast
+CHECK_CLOCK_CORNERS ?= slow typ fast
+CHECK_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+CHECK_RESULT_FILTER := grep -E '^(PASS|FAIL|      |Error|\[ERROR)'
+
+FLAT = CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_FLAT_PARTITION_NETLIST) \
+	CHECK_TOP_SPEF="$(CHECK_FLAT_TOP_SPEF)" CHECK_PARTITION_SPEF="$(CHECK_FLAT_PARTITION_SPEF)" \
+	CHECK_PARTITIONS="$(CHECK_PARTITIONS)"
+
+.PHONY: check-flat-timing check-clock-tree check-flat-timing-bad check-clock-tree-bad
+check-flat-timing:
+	@status=0; \
+	for mode in $(CHECK_FLAT_MODES); do \
+		$(FLAT) CHECK_MODE=$$mode CHECK_CORNERS="$(CHECK_FLAT_CORNERS)" \
+			$(CHECK_LAYOUT_RUN) checks/flat_timing.tcl 2>&1 | $(CHECK_RESULT_FILTER) || status=1; \
+	done; \
+	exit $$status
+
+check-clock-tree:
+	@status=0; \
+	for corner in $(CHECK_CLOCK_CORNERS); do \
+		$(FLAT) CHECK_CORNER=$$corner $(CHECK_LAYOUT_RUN) checks/clock_tree.tcl 2>&1 | $(CHECK_RESULT_FILTER) || status=1; \
+	done; \
+	exit $$status
+
+check-flat-timing-bad:
+	$(call expect_failure,flat-timing-bad,$(CHECK_DIR)/bad/flat_timing.log,tests/cases/flat_timing_bad/expected.txt,\
+		env $(FLAT) CHECK_MODE=func CHECK_CORNERS=slow CHECK_SDC=tests/cases/flat_timing_bad/fantail_olc_func.sdc \
+		$(CHECK_LAYOUT_RUN) checks/flat_timing.tcl)
+
+check-clock-tree-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@sed -f tests/cases/clock_tree_bad/weak_stub.sed $(CHECK_FLAT_TOP_NETLIST) > $(CHECK_DIR)/bad/weak_stub.v
+	@cmp -s $(CHECK_FLAT_TOP_NETLIST) $(CHECK_DIR)/bad/weak_stub.v && { echo "FAIL  clock-tree-bad: no stub buffer in $(CHECK_FLAT_TOP_NETLIST)"; exit 1; } || true
+	$(call expect_failure,clock-tree-bad,$(CHECK_DIR)/bad/clock_tree.log,tests/cases/clock_tree_bad/expected.txt,\
+		env $(FLAT) CHECK_TOP_NETLIST=$(CHECK_DIR)/bad/weak_stub.v CHECK_CORNER=slow $(CHECK_LAYOUT_RUN) checks/clock_tree.tcl)
+
+# Supply EM and IR from the sign-off command's power and IR runs, one level at a time
+CHECK_IR_OUT = build/signoff-ir-$(1)
+CHECK_SLOW_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(CHECK_PARTITION_BUILD)/olc_partition_slow.lib
+SUPPLY = CHECK_PARTITION_IR=$(call CHECK_IR_OUT,olc_partition)/ir CHECK_PARTITION_DEF=$(CHECK_PARTITION_BUILD)/final.def \
+	CHECK_TOP_IR=$(call CHECK_IR_OUT,fantail_olc)/ir CHECK_TOP_DEF=$(CHECK_TOP_BUILD)/final.def \
+	CHECK_TOP_CONFIG=signoff/fantail_olc.toml CHECK_TOP_SPEF_SLOW=$(CHECK_TOP_BUILD)/reports/slow.spef \
+	CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_TOP_REPORT=$(call CHECK_IR_OUT,fantail_olc)/report.json \
+	CHECK_PARTITION_REPORT=$(call CHECK_IR_OUT,olc_partition)/report.json CHECK_PARTITIONS="$(CHECK_PARTITIONS)" \
+	CHECK_PARTITION_LIMITS=signoff/olc_partition.limits.toml CHECK_TOP_LIMITS=signoff/fantail_olc.limits.toml
+
+# The runs' verdicts are the sign-off's own; EM and IR fail on any file that a run did not write.
+.PHONY: check-supply-runs check-em check-ir check-em-bad check-ir-bad
+check-supply-runs:
+	@for level in olc_partition fantail_olc; do \
+		signoff run signoff/$$level.toml --only power,ir --out $(call CHECK_IR_OUT,$$level) -j $(THREADS) \
+			| grep -E '^(PASS|FAIL|ERROR|SIGNOFF|        )' || true; \
+	done
+
+check-em:
+	@$(SUPPLY) python3 checks/supply_em.py
+
+check-ir:
+	@$(SUPPLY) python3 checks/supply_ir.py
+
+check-em-bad:
+	@mkdir -p $(CHECK_DIR)/bad/hot_current
+	@for rail in VDD VSS; do \
+		awk -f tests/cases/supply_em_bad/hot_current.awk $(call CHECK_IR_OUT,olc_partition)/ir/$$rail.current.csv \
+			> $(CHECK_DIR)/bad/hot_current/$$rail.current.csv || exit 1; \
+	done
+	$(call expect_failure,em-bad,$(CHECK_DIR)/bad/em.log,tests/cases/supply_em_bad/expected.txt,\
+		env $(SUPPLY) CHECK_PARTITION_IR=$(CHECK_DIR)/bad/hot_current CHECK_EM_PARTS=partition python3 checks/supply_em.py)
+
+# The partition's sagging run stands in for both levels, so the sum is judged too
+check-ir-bad:
+	@mkdir -p $(CHECK_DIR)/bad/sagging_supply
+	@cp $(call CHECK_IR_OUT,olc_partition)/ir/VDD.log $(CHECK_DIR)/bad/sagging_supply/
+	@for rail in VDD VSS; do \
+		awk -v RAIL=$$rail -f tests/cases/supply_ir_bad/sagging_supply.awk $(call CHECK_IR_OUT,olc_partition)/ir/$$rail.voltage.csv \
+			> $(CHECK_DIR)/bad/sagging_supply/$$rail.voltage.csv || exit 1; \
+	done
+	$(call expect_failure,ir-bad,$(CHECK_DIR)/bad/ir.log,tests/cases/supply_ir_bad/expected.txt,\
+		env $(SUPPLY) CHECK_PARTITION_IR=$(CHECK_DIR)/bad/sagging_supply CHECK_TOP_IR=$(CHECK_DIR)/bad/sagging_supply \
+		python3 checks/supply_ir.py)

@@ -1,0 +1,109 @@
+# Flat view of the top with its partitions' own netlists and parasitics, for one or more corners
+
+set failures 0
+
+proc fail { item text } {
+  incr ::failures
+  puts "FAIL  $item: $text"
+}
+
+proc pass { item text } {
+  puts "PASS  $item: $text"
+}
+
+proc stop { item text } {
+  fail $item "cannot run: $text"
+  exit 1
+}
+
+proc need_file { item path } {
+  if { ![file isfile $path] } {
+    stop $item "no file $path"
+  }
+}
+
+proc need_env { item names } {
+  foreach name $names {
+    if { ![info exists ::env($name)] || $::env($name) eq "" } {
+      stop $item "$name is not set"
+    }
+  }
+}
+
+# Kit corner names of cells and SRAMs
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# CHECK_TOP_SPEF and CHECK_PARTITION_SPEF are lists of corner and file
+proc load_flat { item corners } {
+  need_env $item {PDK_ROOT CHECK_TOP_NETLIST CHECK_PARTITION_NETLIST CHECK_TOP_SPEF CHECK_PARTITION_SPEF CHECK_PARTITIONS}
+  set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set top_spef $::env(CHECK_TOP_SPEF)
+  set partition_spef $::env(CHECK_PARTITION_SPEF)
+  foreach corner $corners {
+    if { ![dict exists $::corner_views $corner] } {
+      stop $item "unknown corner $corner"
+    }
+    foreach files [list $top_spef $partition_spef] {
+      if { ![dict exists $files $corner] } {
+        stop $item "no parasitics named for corner $corner in '$files'"
+      }
+      need_file $item [dict get $files $corner]
+    }
+  }
+  need_file $item $::env(CHECK_TOP_NETLIST)
+  need_file $item $::env(CHECK_PARTITION_NETLIST)
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $::corner_views $corner] cells macros
+    read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    foreach sram $::srams {
+      read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${sram}_$macros.lib
+    }
+  }
+  read_verilog $::env(CHECK_PARTITION_NETLIST)
+  read_verilog $::env(CHECK_TOP_NETLIST)
+  link_design fantail_olc
+
+  foreach corner $corners {
+    read_spef -corner $corner [dict get $top_spef $corner]
+    foreach partition $::env(CHECK_PARTITIONS) {
+      read_spef -corner $corner -path $partition [dict get $partition_spef $corner]
+    }
+  }
+
+  # Every driver annotated, across the partition boundaries too
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
+       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
+    stop $item "no annotation counts in: $annotation"
+  }
+  if { $bare + $partial > 0 } {
+    fail "$item parasitics" "$bare drivers without parasitics, $partial only in part"
+  } else {
+    pass "$item parasitics" "every driver annotated ([join $corners {, }])"
+  }
+}
+
+# Constraints of the top in one mode (CHECK_SDC for another file), timed behind the built trees
+proc read_mode { item mode } {
+  set sdc constraints/fantail_olc_$mode.sdc
+  if { [info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" } {
+    set sdc $::env(CHECK_SDC)
+  }
+  need_file $item $sdc
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
+  # Sign-off derates, whatever the SDC sets
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -net_delay 1.05
+}
