@@ -35,10 +35,12 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages beside the netlist, which guide the equivalence proof
+set netlist $::env(SYNTH_NETLIST)
+file delete -force [file rootname $netlist].stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages [file rootname $netlist].stages
 report_results
 
-set netlist $::env(SYNTH_NETLIST)
 write_netlist $netlist
 write_register_record [file rootname $netlist].registers.tsv
 report_cell_usage > [file rootname $netlist].cells.rpt
