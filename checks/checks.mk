@@ -28,7 +28,7 @@ CHECK_TOP_NETLIST := $(CHECK_DIR)/fantail_olc/netlist.v
 checks: check-scan check-reset check-topmetal2 check-utilization check-flat-timing check-clock-tree \
 	check-supply-runs check-em check-ir
 checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-clock-tree-bad \
-	check-em-bad check-ir-bad
+	check-em-bad check-ir-bad check-gate-bad
 
 # A check that must fail, each line of a file beginning one of its FAIL lines
 # $(1) name, $(2) log, $(3) file of expected line starts, $(4) command
@@ -211,3 +211,14 @@ check-ir-bad:
 	$(call expect_failure,ir-bad,$(CHECK_DIR)/bad/ir.log,tests/cases/supply_ir_bad/expected.txt,\
 		env $(SUPPLY) CHECK_PARTITION_IR=$(CHECK_DIR)/bad/sagging_supply CHECK_TOP_IR=$(CHECK_DIR)/bad/sagging_supply \
 		python3 checks/supply_ir.py)
+
+# The flow's final gate on a damaged copy of the partition's final database
+.PHONY: check-gate-bad
+check-gate-bad:
+ifeq ($(LEVEL),olc_partition)
+	$(call expect_failure,gate-bad,$(CHECK_DIR)/bad/gate.log,tests/cases/flow_gate_bad/expected.txt,\
+		env STAGE=gate STAGE_INPUT=$(BUILD_DIR)/16_final.odb STAGE_OUTPUT=$(CHECK_DIR)/bad/gate.txt \
+		$(CHECK_LAYOUT_RUN) tests/cases/flow_gate_bad/damage.tcl)
+else
+	@$(MAKE) -s check-gate-bad LEVEL=olc_partition
+endif

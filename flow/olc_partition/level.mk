@@ -49,8 +49,16 @@ place_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=$(place_picture_
 .PHONY: place
 place: place_report place_picture
 
+# Final gate: constraints, macros, supplies, routes and slack against signoff/pending
+REPORT_STAGES += gate
+gate_AFTER := 16_final
+gate_SCRIPT := flow/common/gate.tcl
+gate_OUTPUT := $(BUILD_DIR)/reports/gate.txt
+gate_FILES := flow/common/gate_items.tcl signoff/pending
+gate_RUN = GATE_PENDING=signoff/pending $(PNR_RUN)
+
 .PHONY: final
-final: gds views
+final: gds views gate
 
 # Hand-off views from the latest checkpoint of the layout, the placed one until the block is routed
 VIEW_SOURCES := 09_detail_place 10_cts 16_final
