@@ -70,7 +70,9 @@
       "+test=stall +seed=5",
       "+test=registers +seed=6",
       "+test=bist +seed=7",
-      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=restart +seed=8",
+      "+test=long_epoch +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
