@@ -461,6 +461,9 @@ def tap_currents(config, top_rows, top_text, units, reports):
             inside = lambda px, py: abs(px - cx) <= width / 2 + 1e-3 and abs(py - cy) <= width / 2 + 1e-3
             current = sum(row[6] for row in top_rows[rail] if row[0] == layer and row[3] == layer
                           and inside(row[1], row[2]) != inside(row[4], row[5]))
+            # and over the vias down from the square itself
+            current += sum(row[6] for row in top_rows[rail] if layer in (row[0], row[3]) and row[0] != row[3]
+                           and inside(row[1], row[2]))
             total += current
             print(f"      tap {rail} {layer} ({x:.1f}, {y:.1f}): {1e3 * current:.2f} mA at workload, "
                   f"{1e3 * SCALE * current:.2f} mA at {SCALE} times")
@@ -471,13 +474,14 @@ def tap_currents(config, top_rows, top_text, units, reports):
             figures = json.load(open(need(path))).get("figures", {})
             if "power_mw" not in figures:
                 raise CannotRun(f"no power_mw in {path}")
-            power[level] = figures["power_mw"]
+            # The top's figure holds the partitions' power where its run was given it; its own share is the rest
+            power[level] = figures["power_mw"] - (figures.get("macro_power_mw", 0.0) if level == "fantail_olc" else 0.0)
         copies = len(re.findall(r"^\s+- \S+ olc_partition \+", top_text, re.M))
         expected = (power["fantail_olc"] + copies * power["olc_partition"]) * 1e-3 / VOLTS
         text = (f"{1e3 * SCALE * total:.2f} mA in all at {SCALE} times, against {1e3 * SCALE * expected:.2f} mA "
                 f"for the top's {power['fantail_olc']:.1f} mW and {copies} partitions of {power['olc_partition']:.1f} mW")
         if total < 0.95 * expected:
-            fail(f"fantail_olc {rail} taps", f"{text}: the top's run leaves load out, so its figures are low")
+            fail(f"fantail_olc {rail} taps", f"{text}: the taps carry less than the bank draws, so their figures are low")
         else:
             pass_(f"fantail_olc {rail} taps", text)
 

@@ -54,6 +54,12 @@ def rail_drop(ir_dir, rail):
     return 100.0 * drop / supply, 1e3 * drop
 
 
+
+def own_power(figures):
+    if "power_mw" not in figures:
+        return None
+    return figures["power_mw"] - figures.get("macro_power_mw", 0.0)
+
 def main():
     try:
         drops = {}
@@ -81,8 +87,10 @@ def main():
         for variable in ("CHECK_TOP_REPORT", "CHECK_PARTITION_REPORT", "CHECK_PARTITIONS"):
             if not os.environ.get(variable):
                 raise CannotRun(f"{variable} is not set")
-        power = {level: json.load(open(need(os.environ[variable]))).get("figures", {}).get("power_mw")
-                 for level, variable in (("fantail_olc", "CHECK_TOP_REPORT"), ("olc_partition", "CHECK_PARTITION_REPORT"))}
+        figures = {level: json.load(open(need(os.environ[variable]))).get("figures", {})
+                   for level, variable in (("fantail_olc", "CHECK_TOP_REPORT"), ("olc_partition", "CHECK_PARTITION_REPORT"))}
+        # The top's power figure holds the partitions' power where its run was given it; its own share is the rest
+        power = {"fantail_olc": own_power(figures["fantail_olc"]), "olc_partition": figures["olc_partition"].get("power_mw")}
         log = open(need(os.path.join(os.environ["CHECK_TOP_IR"], "VDD.log"))).read()
         solved = re.search(r"Total power\s*:\s*(\S+)\s*W", log)
         if None in power.values() or not solved:
@@ -90,7 +98,7 @@ def main():
         copies = len(os.environ["CHECK_PARTITIONS"].split())
         expected = power["fantail_olc"] + copies * power["olc_partition"]
         solved = 1e3 * float(solved.group(1))
-        report("fantail_olc load", solved < 0.95 * expected,
+        report("fantail_olc load", abs(solved - expected) > 0.05 * expected,
                f"the top's solver carries {solved:.1f} mW, the top and {copies} partitions draw {expected:.1f} mW")
     except (CannotRun, OSError, json.JSONDecodeError) as error:
         report("load", True, f"cannot run: {error}")
