@@ -24,7 +24,13 @@ foreach bterm [[block] getBTerms] {
   }
 }
 set clock_start [expr { $pin_end - $pins(clock_span) }]
-set_io_pin_constraint -pin_names $pins(clock) -region top:$clock_start-$pin_end
+
+# The clock pin at twice the minimum width, so that the top's trunk keeps its width onto the pin
+set pitch 0.96
+set edge_y [microns [$die yMax]]
+set clock_x [expr { $pitch * floor(($clock_start + $pin_end) / 2 / $pitch) }]
+place_pin -pin_name $pins(clock) -layer Metal2 -location [list $clock_x $edge_y] -pin_size $pins(clock_size) \
+  -force_to_die_boundary
 
 # Response chain next to the clock, each answer bit's input and output on one spot
 # The copies face each other in pairs across the horizontal channel at the same x, so a hop within a
@@ -36,8 +42,6 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 
 # Spots on every other vertical track, input on Metal2 and output on Metal4
-set pitch 0.96
-set edge_y [microns [$die yMax]]
 set x [expr { $pitch * floor($clock_start / $pitch) - $pitch }]
 foreach {input output} $chain_pairs {
   place_pin -pin_name $input -layer Metal2 -location [list $x $edge_y] -pin_size {0.2 0.72} -force_to_die_boundary

@@ -19,6 +19,7 @@ set pins(vertical_layers) {Metal2 Metal4}
 set pins(horizontal_layers) {Metal3}
 set pins(clock) smp_clk
 set pins(clock_span) 20.0
+set pins(clock_size) {0.4 0.72}
 set pins(corner_avoidance) 10.0
 
 # Power grid
