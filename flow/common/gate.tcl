@@ -19,8 +19,17 @@ if { $sdc_error } {
   error "constraints not read: $sdc_result"
 }
 set_propagated_clock [all_clocks]
+# Extracted parasitics of each corner, by default the final stage's; GATE_SPEF names them with %s for the corner
+set spef_pattern $build_dir/final_%s.spef
+if { [info exists ::env(GATE_SPEF)] } {
+  set spef_pattern $::env(GATE_SPEF)
+}
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/final_$corner.spef
+  set spef [format $spef_pattern $corner]
+  if { ![file exists $spef] } {
+    error "cannot run: no parasitics $spef"
+  }
+  read_spef -corner $corner $spef
 }
 
 gate_constraints $sdc_messages

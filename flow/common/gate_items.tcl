@@ -43,12 +43,40 @@ proc gate_endpoints {} {
     gate_fail endpoints "cannot run: unparsed answer of check_setup: [string range $text 0 200]"
     return
   }
-  if { $count } {
-    set names [lsearch -all -inline -regexp -not [split [string trim $text] "\n"] {unconstrained|^\s*\[|^Warning}]
-    gate_fail endpoints "$count unconstrained endpoints, such as [string trim [lindex $names 0]]"
-  } else {
-    gate_pass endpoints "no unconstrained endpoint"
+  set names [lmap name [lsearch -all -inline -regexp -not [split [string trim $text] "\n"] {unconstrained|^\s*\[|^Warning}] {
+    string trim $name
+  }]
+  if { [llength $names] != $count } {
+    gate_fail endpoints "cannot run: check_setup counts $count unconstrained endpoints and names [llength $names]"
+    return
   }
+  # An input port that no pin reads ends at itself: it is listed as unread, not as unconstrained
+  set unread {}
+  set endpoints {}
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    if { $port ne "" && [get_property $port direction] eq "input" && [unread_port $port] } {
+      lappend unread $name
+    } else {
+      lappend endpoints $name
+    }
+  }
+  set note [expr { [llength $unread] ? " ([llength $unread] input ports read by nothing: [join $unread {, }])" : "" }]
+  if { [llength $endpoints] } {
+    gate_fail endpoints "[llength $endpoints] unconstrained endpoints, such as [join [lrange $endpoints 0 4] {, }]$note"
+  } else {
+    gate_pass endpoints "no unconstrained endpoint$note"
+  }
+}
+
+# True where the port's net reaches no instance pin
+proc unread_port { port } {
+  set bterm [[block] findBTerm [get_full_name $port]]
+  if { $bterm eq "NULL" } {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr { $net eq "NULL" || [llength [$net getITerms]] == 0 }]
 }
 
 # Macros placed, fixed, inside the core, on the manufacturing grid, in a legal orientation, apart
