@@ -129,3 +129,7 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 workload = "test=workload,seed=1"
 sources.VDD = [["TopMetal2", 534.00, 22.00], ["TopMetal2", 1170.00, 22.00], ["TopMetal2", 1950.00, 22.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1718.00]]
 sources.VSS = [["TopMetal2", 551.00, 7.00], ["TopMetal2", 1187.00, 7.00], ["TopMetal2", 1967.00, 7.00], ["TopMetal2", 6.00, 728.00], ["TopMetal2", 6.00, 1748.00]]
+# Each partition copy draws what its own power run gives on the same workload at the typical
+# corner: 32.12 mW (signoff/olc_partition.toml, --only power,ir, power_mw, on the partition layout
+# of the wide clock pin)
+macro_mw.olc_partition = 32.12

@@ -120,9 +120,134 @@ foreach iterm $top_sinks {
 set trunk_nets [lrange $trunk_nets 0 end-1]
 
 # Twice the minimum width and spacing on every net from the pin to the branch end
-create_ndr -name clock_trunk -width $tree(trunk_width) -spacing $tree(trunk_spacing)
+create_ndr -name $tree(rule) -width $tree(trunk_width) -spacing $tree(trunk_spacing)
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  assign_ndr -ndr $tree(rule) -net [$net getName]
+}
+
+# Trunk wiring
+# Every stage from the clock pin to the partitions is drawn here. The router, given the rule alone,
+# lands the wide wire on a buffer pin at its default width through single cuts, and one cut passes
+# far less than a stage's current. Here every layer change is a 2x2 cut array on pads as wide as the
+# array, and every wire keeps the rule's width. A buffer pin is left on Metal1 sideways, through the
+# gap that the cell leaves between its supply fingers at the input pin's height. The partitions'
+# clock pins are as wide as the rule's wire, so the trunk keeps its width onto each.
+source flow/fantail_olc/trunk.tcl
+array set trunk_wires {}
+array set trunk_vias {}
+set stage_nets [lrange $trunk_nets 1 $tree(trunk_stages)]
+set trunk_drawn [concat [list $clock_net] $stage_nets [list $stub_net]]
+
+# Clock pin right under the first buffer's input pad
+set first [lindex $trunk_cells 0]
+lassign [pin_exit $clock_net $first $tree(input_pin)] pad_x pad_y
+set bterm [[block] findBTerm $pins(clock)]
+set bpin [lindex [$bterm getBPins] 0]
+set pin_box [lindex [$bpin getBoxes] 0]
+set pin_layer [$pin_box getTechLayer]
+set pin_half [expr { [$pin_box dx] / 2 }]
+set pin_bottom [$pin_box yMin]
+set pin_top [$pin_box yMax]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $pin_layer [expr { $pad_x - $pin_half }] $pin_bottom [expr { $pad_x + $pin_half }] $pin_top
+$bpin setPlacementStatus FIRM
+add_wire $clock_net [$pin_layer getName] $pad_x [expr { ($pin_bottom + $pin_top) / 2 }] $pad_x $pad_y
+add_stack $clock_net Metal1 [$pin_layer getName] $pad_x $pad_y
+
+# Buffer to buffer
+set supply [supply_shapes [dbu [expr { [microns $centre_x] - $tree(stub_reach) }]] [dbu [expr { [microns $centre_x] + $tree(stub_reach) }]]]
+foreach net $stage_nets driver [lrange $trunk_cells 0 [expr { $tree(trunk_stages) - 1 }]] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  buffer_stage $net $driver $loads $supply
+}
+
+# Stub: Metal3 along the horizontal channel from the centre buffer to a column near each partition
+# pin, clear of the channel's via stacks, and Metal2 from there to the pin
+lassign [pin_exit $stub_net $stub_driver $tree(output_pin)] out_x out_y
+add_stack $stub_net Metal1 Metal3 $out_x $out_y
+set columns [list $out_x]
+set clearance [dbu $tree(clearance)]
+foreach iterm $partition_pins {
+  set box [$iterm getBBox]
+  set outline [[$iterm getInst] getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { [$box yMax] == [$outline yMax] } {
+    set edge [$box yMax]
+    set outward 1
+  } elseif { [$box yMin] == [$outline yMin] } {
+    set edge [$box yMin]
+    set outward -1
+  } else {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on a north or south edge"
+  }
+  set jog_y [expr { $edge + $outward * [dbu $tree(pin_jog)] }]
+  set end_y [expr { $edge + $outward * [dbu $tree(pin_gap)] }]
+  set column [clear_column $pin_x $out_x $out_y $jog_y $supply]
+  add_stack $stub_net Metal2 Metal3 $column $out_y
+  add_wire $stub_net Metal2 $column $out_y $column $jog_y
+  if { $column != $pin_x } {
+    add_wire $stub_net Metal2 $column $jog_y $pin_x $jog_y
+  }
+  add_wire $stub_net Metal2 $pin_x $jog_y $pin_x $end_y
+  add_wire $stub_net Metal2 $pin_x $end_y $pin_x [expr { $edge - $outward * [dbu $tree(pin_reach)] }]
+  lappend columns $column
+}
+add_wire $stub_net Metal3 [tcl::mathfunc::min {*}$columns] $out_y [tcl::mathfunc::max {*}$columns] $out_y
+
+# Drawn pieces against the grid and each other, then into the database; placement keeps off their
+# Metal1 and Metal2 beside the trunk's cells
+set drawn {}
+foreach net $trunk_drawn {
+  foreach shape [trunk_shapes $net] {
+    foreach other $supply {
+      if { [near $shape $other $clearance] } {
+        error "trunk wire of [$net getName] at [lmap value [lrange $shape 1 end] { microns $value }] meets the grid on [lindex $shape 0] at [lmap value [lrange $other 1 end] { microns $value }]"
+      }
+    }
+    foreach {other_net other} $drawn {
+      if { $other_net ne $net && [near $shape $other $clearance] } {
+        error "trunk wires of [$net getName] and [$other_net getName] meet on [lindex $shape 0]"
+      }
+    }
+    lappend drawn $net $shape
+  }
+}
+set margin [dbu $tree(pad_offset)]
+set keep_outs 0
+foreach {net shape} $drawn {
+  lassign $shape layer x1 y1 x2 y2
+  if { $layer ni {Metal1 Metal2} } {
+    continue
+  }
+  set x1 [expr { $x1 - $margin }]
+  set x2 [expr { $x2 + $margin }]
+  foreach inst $trunk_cells {
+    set cell [$inst getBBox]
+    if { $x1 < [$cell xMax] && $x2 > [$cell xMin] && $y1 < [$cell yMax] && $y2 > [$cell yMin] } {
+      if { $x1 + $x2 < [$cell xMin] + [$cell xMax] } {
+        set x2 [$cell xMin]
+      } else {
+        set x1 [$cell xMax]
+      }
+    }
+  }
+  if { $x2 > $x1 } {
+    odb::dbBlockage_create [block] $x1 $y1 $x2 $y2
+    incr keep_outs
+  }
+}
+set trunk_via_count 0
+foreach net $trunk_drawn {
+  incr trunk_via_count [llength $trunk_vias($net)]
+}
+foreach net $trunk_drawn {
+  write_trunk $net
 }
 detailed_placement
 
@@ -137,87 +262,26 @@ detailed_placement
 # Balance
 # The top's sinks are brought within reach of the partitions' mean register latency, which is the
 # arrival at each partition pin plus the clock tree inside it from the partition's slow view. Delay
-# cells go ahead of the branch end when the top is early, or ahead of the stub buffer when the
-# partitions are, so that the four stubs stay matched.
-proc clock_tree_paths { lib_file } {
-  set channel [open $lib_file r]
-  set text [read $channel]
-  close $channel
-  set templates [dict create scalar {0.0 1.0}]
-  foreach {- name values} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\s*\("([^"]*)"\)} $text] {
-    dict set templates $name [split $values ,]
-  }
-  set paths {}
-  foreach {- kind template values} [regexp -all -inline {timing_type\s*:\s*(min|max)_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text] {
-    set values [split $values ,]
-    if { [llength $values] == 1 } {
-      lappend values [lindex $values 0]
-    }
-    dict set paths $kind [list [dict get $templates $template] $values]
-  }
-  if { [dict size $paths] != 2 } {
-    error "no min and max clock tree paths in $lib_file"
-  }
-  return $paths
-}
-
-proc table_at { table slew } {
-  lassign $table slews values
-  set last [expr { [llength $slews] - 2 }]
-  for {set i 0} {$i < $last && $slew > [lindex $slews $i+1]} {incr i} {}
-  set x0 [lindex $slews $i]
-  set x1 [lindex $slews $i+1]
-  set share [expr { min(1.0, max(0.0, ($slew - $x0) / ($x1 - $x0))) }]
-  return [expr { [lindex $values $i] + $share * ([lindex $values $i+1] - [lindex $values $i]) }]
-}
-
+# cells go ahead of the branch end, since the top's own tree is the shallower one. The partitions'
+# side is the drawn trunk, which takes no cell, so a top that comes out late is only reported.
 # A partition view written before its own tree has none, and the balance then waits for one that has.
 set partition_paths [clock_tree_paths [lindex $::env(BLOCK_LIBS_SLOW) 0]]
 set partition_tree [expr { [table_at [dict get $partition_paths max] 0.0] > 0.0 }]
-proc latencies {} {
-  global partition_paths
-  estimate_parasitics -placement
-  set partition {}
-  set pins {}
-  foreach name {u_part0 u_part1 u_part2 u_part3} {
-    set pin [get_pins $name/$::pins(clock)]
-    set arrival [get_property $pin arrival_max_rise]
-    set slew [get_property $pin slew_max_rise]
-    set inside [expr { ([table_at [dict get $partition_paths min] $slew] + [table_at [dict get $partition_paths max] $slew]) / 2 }]
-    lappend pins $arrival
-    lappend partition [expr { $arrival + $inside }]
-  }
-  set top {}
-  foreach pin [all_registers -clock [get_clocks $::pins(clock)] -clock_pins] {
-    if { [string match u_part* [get_full_name $pin]] } {
-      continue
-    }
-    lappend top [get_property $pin arrival_max_rise]
-  }
-  return [list $pins $partition $top]
-}
-
-proc mean { values } {
-  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
-}
-
 # Each new delay cell starts as the slowest, and is swapped for a faster one while it overshoots.
 proc shortfall {} {
+  estimate_parasitics -placement
   lassign [latencies] pin_arrivals partition_latencies top_latencies
   return [expr { [mean $partition_latencies] - [mean $top_latencies] }]
 }
 
 set delay_cells {}
 while { $partition_tree && [llength $delay_cells] < $tree(balance_cells_max) } {
-  set early [shortfall]
-  if { abs($early) < $tree(balance_step) } {
+  if { [shortfall] < $tree(balance_step) } {
     break
   }
-  set late_side [expr { $early > 0 ? $branch_end : $stub_driver }]
-  set sign [expr { $early > 0 ? 1 : -1 }]
   set name clock_delay_[llength $delay_cells]
-  lassign [$late_side getLocation] x y
-  insert_buffer -buffer_cell [lindex $tree(delay_cells) 0] -load_pins [list [$late_side getName]/A] \
+  lassign [$branch_end getLocation] x y
+  insert_buffer -buffer_cell [lindex $tree(delay_cells) 0] -load_pins [list [$branch_end getName]/A] \
     -location [list [microns $x] [microns $y]] -buffer_name $name -net_name smp_clk_delay_[llength $delay_cells]
   foreach inst [[block] getInsts] {
     if { [string match $name* [$inst getName]] } {
@@ -226,7 +290,7 @@ while { $partition_tree && [llength $delay_cells] < $tree(balance_cells_max) } {
   }
   foreach cell $tree(delay_cells) {
     $inst swapMaster [[ord::get_db] findMaster $cell]
-    if { $sign * [shortfall] > -$tree(balance_step) } {
+    if { [shortfall] > -$tree(balance_step) } {
       break
     }
   }
@@ -243,6 +307,7 @@ foreach net [lsort -unique $trunk_nets] {
   $net setDoNotTouch 1
 }
 detailed_placement
+estimate_parasitics -placement
 lassign [latencies] pin_arrivals partition_latencies top_latencies
 
 # Largest fan-out of any clock net
@@ -271,6 +336,8 @@ write_figures $report_dir/clock_tree.txt [list \
   top_sinks [llength $top_latencies] \
   partition_view_has_tree $partition_tree \
   delay_cells $delay_cells \
+  trunk_via_arrays $trunk_via_count \
+  trunk_keep_outs $keep_outs \
   clock_net_max_fanout $widest]
 report_clock_latency > $report_dir/clock_latency.rpt
 

@@ -80,9 +80,9 @@ foreach row [[block] getRows] {
 }
 
 # Neck
-# Every wire between the arm and the horizontal channel turns at the channel's mouth, right where a
-# TopMetal1 strap's via stacks close most vertical tracks. Cells packed there took the rest, and the
-# global route overflowed, so the strap's column at the mouth stays free of cells.
+# Every wire between the arm and the horizontal channel turns at the channel's mouth. Cells packed
+# there took its vertical tracks, and the global route overflowed, so a column at the mouth stays
+# free of cells. The grid keeps its channel straps, whose via stacks close those tracks, away too.
 keep_out $notch_x [expr { $partition_height - $floorplan(neck_reach) }] [expr { $notch_x + $floorplan(neck_width) }] \
   [expr { $partition_height + $channel_y + $floorplan(neck_reach) }]
 

@@ -6,7 +6,15 @@ open_stage
 
 set_routing
 
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# The router writes its congestion report only when overflow is left, so an old one goes first
+set congestion $report_dir/congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+set overflow 0
+set category [[block] findMarkerCategory "Global route"]
+if { $category ne "NULL" } {
+  set overflow [$category getMarkerCount]
+}
 repair_antennas $antenna(cell) -ratio_margin $antenna(ratio_margin)
 detailed_placement
 check_placement -verbose
@@ -20,6 +28,10 @@ write_figures $report_dir/global_route.txt [list \
   setup_wns_ns [format %.3f [worst_slack -corner slow -max]] \
   setup_tns_ns [format %.3f [total_negative_slack -corner slow -max]] \
   hold_wns_ns [format %.3f [worst_slack -corner fast -min]] \
-  hold_tns_ns [format %.3f [total_negative_slack -corner fast -min]]]
+  hold_tns_ns [format %.3f [total_negative_slack -corner fast -min]] \
+  overflow_edges $overflow]
+if { $overflow > 0 } {
+  error "global route leaves $overflow gcell edges over capacity, see $congestion"
+}
 
 save_stage

@@ -109,6 +109,51 @@ foreach inst [[block] getInsts] {
 
 pdngen
 
+# Horizontal channel
+# The core straps that fall in the channel between the partition rows drop a via stack onto every
+# rail there, and each stack closes the vertical tracks under its strap. The channel's wires turn
+# there to the partitions' pins and, at the neck, into the arm, and the global route overflowed
+# under those columns. The channel's rails keep a strap of each net only every channel_strap_pitch,
+# and only outside the partitions' pin field about the grid centre, which the vertical channel's
+# straps feed, and away from the neck, where the arm's straps feed them.
+set partition_boxes [lmap inst [[block] getInsts] { expr { [[$inst getMaster] getName] eq $floorplan(partition) ? [$inst getBBox] : [continue] } }]
+set channel_north [tcl::mathfunc::min {*}[lmap box $partition_boxes { expr { [$box yMin] > 0 ? [$box yMin] : [continue] } }]]
+set channel_south [tcl::mathfunc::max {*}[lmap box $partition_boxes { expr { [$box yMin] == 0 ? [$box yMax] : [continue] } }]]
+lassign [notch_corner] arm_x
+set centre_x [expr { ([tcl::mathfunc::min {*}[lmap box $partition_boxes { expr { [$box xMin] > 0 ? [$box xMin] : [continue] } }]]
+  + [tcl::mathfunc::max {*}[lmap box $partition_boxes { expr { [$box xMin] == 0 ? [$box xMax] : [continue] } }]]) / 2 }]
+set slack [dbu $grid(top_metal1_width)]
+set removed_straps 0
+foreach net $nets {
+  set pieces {}
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal1" && [$sbox getDY] > [$sbox getDX]
+           && [$sbox yMin] >= $channel_south - $slack && [$sbox yMax] <= $channel_north + $slack } {
+        lappend pieces [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set last_kept {}
+  foreach piece [lsort -integer -index 0 $pieces] {
+    lassign $piece x1 y1 x2 y2
+    if { $x2 < $arm_x - [dbu $grid(channel_neck_clearance)] && abs(($x1 + $x2) / 2 - $centre_x) > [dbu $grid(channel_pin_field)]
+         && ($last_kept eq {} || $x1 - $last_kept >= [dbu $grid(channel_strap_pitch)]) } {
+      set last_kept $x1
+      continue
+    }
+    foreach swire [[[block] findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        set layer [expr { [$sbox isVia] ? "" : [[$sbox getTechLayer] getName] }]
+        if { $layer ne "TopMetal2" && [$sbox xMin] >= $x1 && [$sbox xMax] <= $x2 && [$sbox yMin] >= $y1 && [$sbox yMax] <= $y2 } {
+          odb::dbSBox_destroy $sbox
+        }
+      }
+    }
+    incr removed_straps
+  }
+}
+
 # Supply taps
 # Five a rail on TopMetal2 where the chip's core ring joins: three along the south edge west of the
 # notch line, the last beside the neck, and two along the west edge. Every tap touches the die edge,
@@ -262,6 +307,7 @@ foreach a $lines {
 }
 
 write_figures $report_dir/grid.txt [concat $partition_straps [list \
+  channel_straps_removed $removed_straps \
   top_metal2_lines [llength $lines] \
   top_metal2_wide_spacing_faults $too_close]]
 if { $too_close > 0 } {

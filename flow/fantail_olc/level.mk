@@ -37,6 +37,7 @@ REPORT_STAGES := place_report place_picture final_report abstract gds
 
 # Every layout stage reads the level's own procedures
 $(foreach stage,$(filter-out 01_synth,$(STAGES)) place_report,$(eval $(stage)_FILES := flow/fantail_olc/level.tcl))
+10_clock_tree_FILES += flow/fantail_olc/trunk.tcl
 
 place_report_AFTER := 09_detail_place
 place_report_OUTPUT := $(BUILD_DIR)/placed.def
@@ -73,7 +74,15 @@ gds_RUN = MERGE_DEF=$(BUILD_DIR)/final.def MERGE_OUTPUT=$(gds_OUTPUT) \
 
 .PHONY: place final
 place: place_report place_picture
-final: final_report final_picture abstract gds
+final: final_report final_picture abstract gds gate
+
+# Final gate: constraints, macros, supplies, routes, router violations and slack against signoff/pending
+REPORT_STAGES += gate
+gate_AFTER := final_report
+gate_SCRIPT := flow/common/gate.tcl
+gate_OUTPUT := $(BUILD_DIR)/reports/gate.txt
+gate_FILES := flow/common/gate_items.tcl signoff/pending
+gate_RUN = STAGE_INPUT=$(BUILD_DIR)/16_eco.odb GATE_SPEF=$(BUILD_DIR)/reports/%s.spef GATE_PENDING=signoff/pending $(PNR_RUN)
 
 # Synthesis inputs
 export RTL_FILES RTL_INCLUDES RTL_PARAMETERS SYNTH_KEEP_MODULES SYNTH_BLACKBOXES SYNTH_DONT_USE SYNTH_EFFORT REGISTER_CELLS TECH_LEF

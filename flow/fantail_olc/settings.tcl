@@ -47,6 +47,11 @@ set grid(partition_strap_widest) 10.0
 set grid(partition_strap_narrowest) 2.0
 # TopMetal1 over a partition, its pins and the top's straps, against the kit's 70%
 set grid(top_metal1_density_max) 0.6
+# Core straps in the horizontal channel between the partition rows: one a net every pitch, none
+# in the pin field about the grid centre or within the clearance of the arm's edge
+set grid(channel_strap_pitch) 240.0
+set grid(channel_pin_field) 300.0
+set grid(channel_neck_clearance) 90.0
 set grid(sram_metal5_width) 2.0
 set grid(sram_metal5_pitch) 20.0
 set grid(sram_metal5_offset) 5.0
@@ -86,10 +91,23 @@ set tree(trunk_stages) 3
 set tree(window) 7.56
 set tree(trunk_cell) sg13g2_buf_16
 set tree(branch_cell) sg13g2_buf_16
-# Branch buffers: just east of the centre buffer, halfway along the channel, and just inside the arm
-set tree(branch_offset) 12.0
+# Branch buffers: east of the centre buffer, clear of its input pad, halfway along the channel, and
+# just inside the arm
+set tree(branch_offset) 16.0
+set tree(rule) clock_trunk
 set tree(trunk_width) *2
 set tree(trunk_spacing) *2
+# Drawn trunk: buffer pins, pads beside the cells, clearance to other metal, columns to the
+# partition pins and the last approach to them
+set tree(input_pin) A
+set tree(output_pin) X
+set tree(pad_offset) 0.9
+set tree(clearance) 0.25
+set tree(stub_reach) 60.0
+set tree(column_step) 0.48
+set tree(pin_jog) 1.2
+set tree(pin_gap) 0.5
+set tree(pin_reach) 0.36
 set tree(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The kit's fan-out limit of 8 binds the clock tree too
 set tree(cluster_size) 8
@@ -97,7 +115,13 @@ set tree(max_skew) 0.15
 # Top sinks within 0.15 ns of the partitions' mean: delay cells, slowest first, in steps of half that
 set tree(delay_cells) {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set tree(balance_step) 0.075
+# Late derate of the timing constraints, which the partitions' views leave out
+set tree(view_late_derate) 1.05
 set tree(balance_cells_max) 8
+# On the routed top: smaller sizes of the last two branch buffers, or one cell ahead of the branch
+# end, in steps finer than a buffer's delay
+set tree(branch_sizes) {sg13g2_buf_8 sg13g2_buf_4}
+set tree(balance_cells) {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 # Timing repair
 set repair(setup_margin) 0.0
