@@ -222,3 +222,10 @@ ifeq ($(LEVEL),olc_partition)
 else
 	@$(MAKE) -s check-gate-bad LEVEL=olc_partition
 endif
+
+# Floorplan and scan targets of a placed level: make check-floorplan FLOORPLAN_LEVEL=... FLOORPLAN_DEF=...
+# FLOORPLAN_SETTINGS=... [FLOORPLAN_LEFS=...]
+.PHONY: check-floorplan
+check-floorplan:
+	@CHECK_LEVEL=$(FLOORPLAN_LEVEL) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(FLOORPLAN_SETTINGS) \
+		CHECK_MACRO_LEFS="$(FLOORPLAN_LEFS)" $(CHECK_LAYOUT_RUN) checks/floorplan.tcl

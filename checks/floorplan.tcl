@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level, run by openroad
+# Floorplan and scan targets of a placed level, run in the place-and-route tool
 
 set failures {}
 
