@@ -80,7 +80,9 @@ in the constraints and in the plan.
      - 1
      - ``apb_pclk``
      - notch
-     - APB3 control
+     - APB3 control. A transfer starts on ``apb_psel`` in its setup phase, and ``apb_pready``
+       rises no earlier than the next cycle, the access phase, so ``apb_penable`` is not read: the
+       slave relies on the master keeping the setup phase to one cycle, as APB3 requires
    * - ``apb_paddr``
      - in
      - 16

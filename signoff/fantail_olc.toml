@@ -82,6 +82,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the byte address's two low bits are ignored"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave takes a transfer from apb_psel in its setup phase and raises apb_pready no earlier than the cycle after, the access phase, in which an APB3 master always holds apb_penable high; the bench's APB driver follows the protocol and its register runs check every answer"
+
 # Register crossing
 [[crossing]]
 scheme = "synchroniser"
