@@ -118,3 +118,10 @@ FORCE:
 
 # The project's own checks
 include checks/checks.mk
+
+# Small copies of both levels' final pictures for runs/, made from the final layouts by save_image
+# and reduced with ImageMagick; the committed files are this target's output
+.PHONY: run-pictures
+run-pictures:
+	convert build/olc_partition/reports/final.png -resize 640x -colors 64 runs/partition.png
+	convert build/fantail_olc/reports/final.png -resize 720x -colors 64 runs/top.png

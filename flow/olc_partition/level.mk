@@ -57,8 +57,15 @@ gate_OUTPUT := $(BUILD_DIR)/reports/gate.txt
 gate_FILES := flow/common/gate_items.tcl signoff/pending
 gate_RUN = GATE_PENDING=signoff/pending $(PNR_RUN)
 
+# Picture of the finished partition
+REPORT_STAGES += final_picture
+final_picture_AFTER := 16_final
+final_picture_SCRIPT := flow/common/picture.tcl
+final_picture_OUTPUT := $(BUILD_DIR)/reports/final.png
+final_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$(final_picture_OUTPUT) $(PICTURE_RUN)
+
 .PHONY: final
-final: gds views gate
+final: gds views gate final_picture
 
 # Hand-off views from the latest checkpoint of the layout, the placed one until the block is routed
 VIEW_SOURCES := 09_detail_place 10_cts 16_final
