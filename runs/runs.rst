@@ -71,6 +71,42 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - 124
      - 0
      - --
+   * - part-final-3 (ed8dbc9)
+     - partition
+     - GDS and views, clock pin at twice the minimum width
+     - +1.253
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 636,078
+   * - top-final-1 (be3401f)
+     - top
+     - merged GDS on part-final-3's views, drawn trunk, final gate
+     - +0.546
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 402,233 (top's own cells)
+   * - part-signoff-3 (caaeb86)
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +1.290
+     - 0
+     - +0.070
+     - --
+     - 0
+     - 636,078
+   * - top-signoff-1 (3c7a454)
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +0.609
+     - 0
+     - +0.101
+     - --
+     - 0
+     - 402,233
 
 Records
 =======
@@ -140,3 +176,101 @@ gcell edges in the horizontal channel at the grid centre and near the neck, and 
 fast hold after extraction on scan_in into the partitions. Widening the gap between the queue
 SRAMs from 60 to 110 um had taken the overflow down from 7,917. The trunk vias are single cuts,
 not the 2x2 the plan asks for. These are open.
+
+Final layouts
+-------------
+The partition flow (part-final-3, ``make final LEVEL=olc_partition THREADS=8``, commit
+``ed8dbc9``, 18:03 to 18:09 on 2026-12-24) and the top flow on its views (top-final-1, ``make
+place final LEVEL=fantail_olc THREADS=8``, commit ``be3401f``, rebuilt from the clock stage 18:34
+to 18:35) both end with their final gate passing. Lines of the top's gate report::
+
+    PASS  constraints: every object that the constraints name exists
+    PASS  endpoints: no unconstrained endpoint (3 input ports read by nothing: apb_paddr[0], apb_paddr[1], apb_penable)
+    PASS  macros: 8 macros fixed, inside the core, on the grid, legally oriented, apart
+    PASS  supplies: 179628 supply pins on wired supply nets
+    PASS  routes: 24016 signal nets routed
+    PASS  router: no routing violation
+    PASS  slack: setup slack 0.546 ns at slow
+    PASS  slack: hold slack 0.097 ns at fast
+
+The top's global route ended with no overflowed gcell edge (setup +0.571 ns, hold -0.011 ns before
+the ECO); the ECO's hold repair brought hold to +0.097 ns. The top has 89,812 instances, the
+partition 31,972.
+
+Whole sign-off of the partition (part-signoff-3)
+------------------------------------------------
+``signoff run signoff/olc_partition.toml -j 6 --record`` on part-final-3's layout with the tree
+of commit ``caaeb86``, 18:36 to 19:28, gave SIGNOFF PASS and wrote runs/signoff.csv. Lines of
+its summary::
+
+    PASS  bench        13 of 13 items passed, 1266 s
+    PASS  coverage     3 of 3 items passed, 1268 s
+    PASS  slack        39 of 39 items passed, 1273 s
+    PASS  clocks       10 of 10 items passed, 1407 s
+    PASS  routing      6 of 6 items passed, 1616 s
+    PASS  rtl          6 of 6 items passed, 1702 s
+    PASS  power        3 of 3 items passed, 1750 s
+    PASS  lvs          11 of 11 items passed, 1796 s
+    PASS  ir           2 of 2 items passed, 1850 s
+    PASS  gatesim      20 of 20 items passed, 1957 s
+    PASS  mutants      2 of 2 items passed, 2392 s
+    PASS  drc          3 of 3 items passed, 2545 s
+    SIGNOFF PASS olc_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures: setup slack +1.290 ns (func, slow), hold +0.070 ns (fast), clock latency 1.281 ns
+and skew 0.130 ns (slow), 32.12 mW at the workload, IR drop 0.030%, coverage 100% of lines and
+branches, mutants 86.7% (control 90%). Survivors 10, 15, 27, 34, 93 and 94 are listed in the
+README as known weaknesses of the bench.
+
+Whole sign-off of the top (top-signoff-1)
+-----------------------------------------
+``signoff run signoff/fantail_olc.toml -j 8 --record`` on top-final-1's layout and merged GDS, with
+the tree of commit ``3c7a454``, 19:29 to 20:21, gave SIGNOFF PASS and added the top's rows to
+runs/signoff.csv. The levels check found part-signoff-3's PASS on the same GDS and RTL. Lines of
+its summary::
+
+    PASS  bench        14 of 14 items passed, 286 s
+    PASS  slack        45 of 45 items passed, 286 s
+    PASS  crossings    9 of 9 items passed, 290 s
+    PASS  clocks       16 of 16 items passed, 319 s
+    PASS  coverage     3 of 3 items passed, 653 s
+    PASS  gatesim      20 of 20 items passed, 1761 s
+    PASS  power        4 of 4 items passed, 2230 s
+    PASS  ir           2 of 2 items passed, 2300 s
+    PASS  lvs          12 of 12 items passed, 2384 s
+    PASS  mutants      2 of 2 items passed, 2726 s
+    PASS  drc          3 of 3 items passed, 2943 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS fantail_olc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup slack +0.609 ns (func, slow), hold +0.101 ns (fast), sample-clock latency
+1.892 ns (slow), 1.231 ns (typ) and 0.858 ns (fast) at the top's own registers, skew 0.113 ns,
+155.7 mW at the workload with the partitions counted at 32.12 mW each, IR drop 0.547%, no DRC
+violation on the merged GDS, coverage 99.55% of lines and 98.85% of branches, mutants 86.7%
+(control 90%), 124,117 cells over both levels. The gate simulation ran the memory BIST on the
+top's final netlist. Survivors 10, 16, 20, 23, 103 and 106 are listed in the README.
+
+Project checks (checks-final)
+-----------------------------
+``make -k checks THREADS=8`` on top-final-1 and part-final-3, 18:36 to 18:45: every check passed
+(scan flush of 4 and 20 chains, reset on the RTL in three orders, TopMetal2 spacing, utilization,
+flat timing in both modes, clock tree at three corners, EM and IR). The supply runs were made
+again from 19:41 (``make check-supply-runs check-em check-ir THREADS=4``) after the top's
+configuration took the partition's power of 32.12 mW from part-signoff-3; all passed. Lines::
+
+    PASS  flat-timing func slow setup: worst slack 0.546 ns, u_bias_estimator.u_rotate.hold_valid$_DFF_PN0_/Q to u_bias_estimator.u_rotate.gain_high[31]$_DFF_P_/D
+    PASS  flat-timing func fast hold: worst slack 0.058 ns, u_part0/u_drain.sram_addr[0]$_DFF_P_/Q to u_part0/u_dump_sram0.u_macro/A_ADDR[0]
+    PASS  clock-tree slow insertion: 1.968 ns at u_register_file.shadow_enable[18]$_DFFE_PN0P_/CLK (limit 5.1)
+    PASS  clock-tree slow skew: 0.369 ns with common-path credit, u_register_file.shadow_enable[18]$_DFFE_PN0P_/CLK late against u_part1/u_dump_sram0.u_macro/A_BIST_CLK early (limit 0.8)
+    PASS  em clock trunk worst via: smp_clk_stub trunk_via1_2x2 at (1051.26, 1233.96), 4 cuts, 0.0232 mA, 40.2% of the DC limit
+    PASS  em clock trunk width: every piece at twice the minimum width or more
+    PASS  em fantail_olc VDD worst wire: Metal1 (2115.40, 1229.13)-(2115.66, 1228.50), 0.064 mA in 0.16 um, 39.9% of the DC limit
+    PASS  em fantail_olc VSS taps: 162.14 mA in all at 1.25 times, against 161.39 mA for the top's 26.5 mW and 4 partitions of 32.1 mW
+    PASS  ir both levels VDD: 0.674% at 1.25 times peak, top and partition added (limit 2.0%)
+    PASS  ir both levels VSS: 0.720% at 1.25 times peak, top and partition added (limit 2.0%)
+    PASS  topmetal2: no TopMetal2 within 5.0 um of a line wider than 5.0 um over more than 50.0 um
+
+The four-state reset check on the final netlists (``make check-reset-netlist``), outside
+``make checks``, ran at 19:58 and passed with both resets first and with the APB reset first. With
+the sample reset first it found 70,867 unknown control outputs, as before; it stays a listed miss
+(signoff/pending, reset_x_sample_first).
