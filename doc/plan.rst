@@ -12,8 +12,8 @@ drained into dump memories. The top collects the dumps, removes the inter-freque
 occultation dumps and sends them out on a 64-bit AXI4-Stream. Software configures the bank
 over APB3.
 
-This page is the specification. Ports and registers are in the interface description, and the
-review of this plan in the design review table.
+This page is the specification. Ports and registers are in the interface description, the
+review of this plan in the design review table, and the hand-off views in the integration notes.
 
 Names and levels
 ================
@@ -575,6 +575,13 @@ keeps correlating and streaming, and a request already taken by the register fil
 with its answer discarded. No port accepts a transfer while the logic behind it is in reset.
 The stream's consumer is reset with ``smp_rst_n``.
 
+At power-up both resets are asserted together, and ``smp_rst_n`` is released only after
+``apb_presetn`` has been low for its minimum length: until the APB half has been reset once, its
+request toggle, address and data are undefined, and the sample domain would run one undefined
+register access. After that first reset either reset may be applied alone. The four-state reset
+check on the placed netlists shows the order that this rule excludes (the sample reset alone first)
+leaving ``dump_tvalid`` and ``dump_tlast`` unknown; it stays in the check as a listed miss.
+
 Full scan: in ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz.
 Clock gates take ``scan_en`` as their test enable. Chains never mix clocks and hold at most
 3,000 flops; the partition has four, the top three for ``smp_clk`` and one for ``apb_pclk``.
@@ -632,6 +639,725 @@ split dump register took 159 flops out of every channel. Seven channels would ad
 0.13 mm2 of core to each partition and give an L of about 7.1 mm2, so ``CHANNELS`` is 6. The
 planned cell counts are therefore about 27,000 for each partition and 24 channels in the
 bank, and the bank delivers at most ``64N`` = 384 words per epoch.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``fa82d31``, the last commit that changed ``rtl/``
+(the partition's RTL last changed at ``f8ad1cb``). Coverage from the sign-off passed at both
+levels on it: 100% of lines and branches in the partition, 99.55% of lines and 98.85% of
+branches at the top, with no exclusion. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
+
+At 62% starting utilization of the partition's free core (0.622 measured by the utilization
+check) the frozen RTL gives a partition of 1038.24 x 1213.38 um, and the top's outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - bounding width ``W``
+     - 3173.76 um
+     - top flow floorplan report
+   * - bounding height ``H``
+     - 2464.56 um
+     - top flow floorplan report
+   * - bounding box area (``die_area_um2``)
+     - 7,821,922 um2
+     - top sign-off
+   * - the L's area
+     - 6.778 mm2, under 7 mm2
+     - top flow floorplan report
+
+Floorplan
+=========
+
+The floorplan, power plan and clock tree below are those that the flow scripts build. The
+figures come from the final layouts of both levels, built on 2026-12-24 from commit ``ed8dbc9``
+(partition) and commit ``be3401f`` (top, on that partition's views), and from these runs on them.
+Later runs rebuild the same folders, so the figures are those of the runs named here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What was run
+     - Figures read
+   * - partition flow
+     - ``make final LEVEL=olc_partition`` through GDS, hand-off views and the final gate, 18:03 to 18:09
+     - the partition's floorplan, macros, pins, grid and final reports
+   * - top flow
+     - ``make place final LEVEL=fantail_olc`` on that partition's views, through the ECO, abstract, merged GDS and final gate, 18:34 to 18:35 (from the clock stage; the stages before it from 18:12)
+     - the top's floorplan, macros, pins, grid, taps, clock-tree and ECO reports
+   * - partition sign-off
+     - the partition's whole sign-off, ``signoff run signoff/olc_partition.toml --record``, 18:36 to 19:28, SIGNOFF PASS
+     - its report's figures and items
+   * - top sign-off
+     - the top's whole sign-off, ``signoff run signoff/fantail_olc.toml --record``, from 19:29
+     - its report's figures and items
+   * - project checks
+     - ``make checks``, 18:36 to 18:45, every check passing
+     - their printed results
+   * - supply runs
+     - ``make check-supply-runs check-em check-ir``, from 19:41, with the partitions' power of 32.12 mW in the top's run
+     - the power and IR reports of each level, read by the EM and IR checks
+
+Power, IR drop and EM figures rest on typical-corner power with the partition's and the SRAMs'
+Liberty power models, so they are estimates.
+
+Partition
+---------
+
+The partition is a rectangle of 1038.24 x 1213.38 um (die area 1,259,780 um2) with a core of
+1022.88 x 1198.26 um, 7.68 um inside the die at the sides and two rows (7.56 um) at the top and
+bottom. The floorplan stage sizes the core from the synthesized cells, every flop counted as its
+scan twin, at 62% of the free core (the core less the SRAMs and their halos), with the aspect
+ratio of a partition slot, 1.04 by 1.22 mm. The figures are from the partition flow's floorplan
+report, and the die area from the partition sign-off.
+
+The SRAMs lie on the core edges with their pins towards the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Orientation
+     - Lower-left corner (um)
+     - Place
+   * - ``u_coef_sram``
+     - 256x64
+     - 784.48 x 118.78
+     - MX, pins up
+     - 7.68, 7.56
+     - south edge, from the west corner
+   * - ``u_dump_sram0``
+     - 256x32
+     - 416.64 x 118.78
+     - R0, pins down
+     - 7.68, 1087.04
+     - north edge, west part
+   * - ``u_dump_sram1``
+     - 256x32
+     - 416.64 x 118.78
+     - R0, pins down
+     - 436.32, 1087.04
+     - north edge, 12 um east of ``u_dump_sram0``
+
+The macro stage finds the SRAMs by master and picks each orientation from the side on which the
+master has its signal pins. Each SRAM keeps a halo of 24 um on its pin side and 6 um on the
+others, as a hard placement blockage clipped to the core, and the rows are cut 6 um around it.
+
+All 141 signal ports sit on the north edge between x = 858.96 um (6 um east of the dump SRAMs)
+and 1028.24 um (10 um from the north-east corner), which becomes the interface corner at the
+centre of the top's grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Stretch of the north edge (x, um)
+     - Layers
+   * - ``smp_clk``
+     - 1017.40 to 1017.80, in the middle of the 20 um clock stretch (1008.24 to 1028.24) at the corner
+     - Metal2, 0.4 um wide (twice the minimum) and 0.72 um deep, so that the top's trunk keeps its
+       doubled width onto it
+   * - ``rsp_in_*`` and ``rsp_out_*`` (33 pairs)
+     - 975.84 to 1008.24, beside the clock pin
+     - each pair on one spot, input on Metal2 and output on Metal4, every other track
+   * - all other ports (samples, strobe, restart, request bus, ``part_id``, reset, scan)
+     - 858.96 to 975.84
+     - Metal2 and Metal4
+
+Each response-chain input and output share one x, so the copies that face each other across
+the horizontal channel meet with a one-track jog. Spread over the stretch, the chain's hops took
+the same gcells and overflowed the channel. The supply pins are the TopMetal1 straps (see Power
+plan).
+
+The project's utilization check (project checks) measures the partition against the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cell area (um2)
+     - Free core (um2)
+     - Utilization
+     - Target
+   * - start (after the scan swap)
+     - 616,098
+     - 991,266
+     - 0.622
+     - 0.62
+   * - placed
+     - 620,890
+     - 991,266
+     - 0.626
+     - reported
+
+Top
+---
+
+The top is the L of the requirements, drawn as its bounding rectangle with the north-east corner
+blocked. The floorplan stage derives every size from the partition abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Value (um)
+   * - vertical channel
+     - widest multiple of two sites (0.96 um) under 40 um
+     - 39.36
+   * - bounding width ``W``
+     - three partitions and one and a half vertical channels
+     - 3173.76
+   * - bounding height ``H``
+     - two partitions and 40 um, down to whole rows (3.78 um)
+     - 2464.56
+   * - horizontal channel
+     - ``H`` less two partitions
+     - 37.80
+   * - notch
+     - ``W/3`` wide, from 60% of ``H`` (on a row boundary) to the top
+     - 1057.92 x 986.58, from x = 2115.84 and y = 1477.98
+   * - east arm
+     - under the notch, one partition and half a channel wide
+     - 1057.92 x 1477.98
+
+The bounding rectangle is 7,821,922 um2 (``die_area_um2`` of the top sign-off) and the L is
+6.7782 mm2 (top flow floorplan report), under the 7 mm2 of the requirements. Both channels stay
+under the 40 um limit.
+
+The four copies fill the west two-thirds as a 2x2 grid, each turned so that its interface corner
+(north-east in R0) meets the centre of the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Quadrant
+     - Orientation
+     - Extent (um)
+   * - ``u_part0``
+     - south-west
+     - R0
+     - 0.00, 0.00 to 1038.24, 1213.38
+   * - ``u_part1``
+     - north-west
+     - MX
+     - 0.00, 1251.18 to 1038.24, 2464.56
+   * - ``u_part2``
+     - north-east
+     - R180
+     - 1077.60, 1251.18 to 2115.84, 2464.56
+   * - ``u_part3``
+     - south-east
+     - MY
+     - 1077.60, 0.00 to 2115.84, 1213.38
+
+The orientation of each quadrant is the one in the architecture (Fantail-OLC architecture,
+Floorplan), but the instance numbers differ from the order in which it lists the copies (south-
+west, south-east, north-west, north-east). The numbers run round the centre because the response
+chain runs ``u_part0`` to ``u_part3`` and then into the arm. In this order only one hop crosses
+the centre (``u_part1`` to ``u_part2``), the other two cross the horizontal channel between
+facing copies, and the last partition of the chain, ``u_part3``, lies beside the neck. The dump
+collector's sweep (``u_part3`` first) follows the same numbering.
+
+The top's SRAMs lie in the east arm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Extent (um)
+     - Place
+   * - ``u_dump_queue.u_sram0``
+     - 512x64
+     - MX, pins up
+     - 2388.96, 952.56 to 3173.44, 1143.90
+     - east edge, lower of the pair
+   * - ``u_dump_queue.u_sram1``
+     - 512x64
+     - R0, pins down
+     - 2388.96, 1281.42 to 3173.44, 1472.76
+     - east edge, just under the notch
+   * - ``u_bias_estimator.u_sram0``
+     - 256x32
+     - MX, pins up
+     - 2332.32, 0.00 to 2748.96, 118.78
+     - south-east corner
+   * - ``u_bias_estimator.u_sram1``
+     - 256x32
+     - MX, pins up
+     - 2757.12, 0.00 to 3173.76, 118.78
+     - south-east corner
+
+The queue SRAMs face each other across 110 um of rows for their registers, next to the stream
+pins on the notch edge. The bias SRAMs face north, towards the estimator in the middle of the
+arm. Top SRAMs keep halos of 12 um on the pin side and 4 um elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Placement
+   * - south
+     - ``smp_clk``
+     - 1
+     - Metal2, at the foot of the vertical channel (x = 1057.92 um)
+   * - south
+     - ``smp_data``, ``smp_rst_n``
+     - 13
+     - under the east arm, x = 2125.84 to 2322.32 um, west of the bias SRAMs
+   * - notch, south-facing edge
+     - APB, then ``dump_*``
+     - 154
+     - Metal4, x = 2125.84 to 2374.96 um, on every other track clear of the top's TopMetal1 strap columns (173 spots); APB to the west, the stream to the east next to the queue SRAMs
+   * - west
+     - ``scan_*``
+     - 42
+     - at the mouth of the horizontal channel, y = 1215.38 to 1249.18 um
+
+The notch edge lies inside the bounding rectangle, where the pin placer cannot reach, so the pins
+stage draws those pins itself. The top flow's pins report counts 14 pins on the south edge
+(``smp_clk`` included), 42 on the west edge and 154 on the notch, and none elsewhere.
+
+Hard placement blockages keep cells out of these areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Extent
+     - Reason
+   * - notch
+     - the whole notch, with no rows and an obstruction on every layer from Metal1 to TopMetal2 (on Metal2 to Metal5 from 0.3 um above the notch edge)
+     - it belongs to the chip, and the notch pins sit on its edge
+   * - vertical channel
+     - south of the horizontal channel except a two-row window (7.56 um) at each trunk buffer, and all of it north of the horizontal channel
+     - it carries only the clock trunk
+   * - neck
+     - a column 6 um wide at the mouth of the horizontal channel, from 20 um below to 20 um above the channel
+     - every wire between the arm and the channel turns there, and cells packed there took its vertical tracks
+   * - east edges of ``u_part2`` and ``u_part3``
+     - a strip 2 um wide
+     - pin access from the arm
+   * - top SRAMs
+     - their halos
+     - SRAM pin access
+
+The horizontal channel stays open to cells. The utilization check (project checks) measures the
+top's cells against the east arm's free area, the arm less its SRAMs and halos
+(1,122,672 um2): 0.328 at the start and 0.341 placed, with 4,037 um2 of cells placed outside the
+arm. This figure has no target, because four equal partitions fix the arm's size (review case
+R8).
+
+Power plan
+==========
+
+Supply enters the top at five TopMetal2 taps per rail and reaches the partitions through TopVia2
+arrays onto their TopMetal1 supply pins. The IR-drop target of 2% at 1.25 times peak power is
+1.6% at the workload power, which the sign-off measures. It is split into 1.1% for the top and
+0.5% for the partition, and the two drops add. Every supply wire and via must carry at most 60%
+of the technology LEF's DC limit at 1.25 times the workload current.
+
+Partition grid
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - rails on every row, horizontal
+     - 0.44
+     - one row
+   * - TopMetal1
+     - VDD and VSS straps over the core, vertical, offset 10 um; they are the partition's supply pins
+     - 3.0
+     - 40
+   * - Metal5
+     - straps over each SRAM, across its Metal4 supply pins, offset 6 um
+     - 1.6
+     - 30
+
+Metal5 runs parallel to the rails, so the core's rails go straight up to TopMetal1 and Metal5
+carries straps only over the SRAMs, joined to their Metal4 pins and to TopMetal1. The grid stage
+measures what the straps and their spacing take of each layer and stops when a limit is broken
+(partition flow grid report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Share taken
+     - Limit
+   * - TopMetal1
+     - 0.313
+     - at most 0.5, so that the top can run its own TopMetal1 over the partition (R3)
+   * - Metal5, over the core
+     - 0.037
+     - --
+   * - Metal5, over an SRAM
+     - 0.135
+     - at least 80% of the tracks free
+
+The partition abstract closes Metal1 to Metal5 over the whole block and TopMetal1 only over the
+block's own 51 TopMetal1 supply shapes, so the top can route TopMetal1 between them.
+
+Top grid
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - rails on the top's rows
+     - 0.44
+     - one row
+   * - TopMetal1
+     - vertical straps in the top's own area, offset 20 um, VSS and VDD 24 um apart
+     - 6.0
+     - 60
+   * - TopMetal1
+     - vertical straps over each partition, one in each gap between two of its TopMetal1 pins, VDD and VSS in turn
+     - the gap less 2 um on each side, at most 10 and at most an equal share of 60% of the layer (9.39 as built)
+     - one a gap, 50 a partition
+   * - TopMetal2
+     - horizontal straps over the whole L but the notch, to the die edge, offset 8 um, VSS and VDD 18 um apart
+     - 12.0
+     - 60
+   * - Metal5
+     - straps over the top's SRAMs, offset 5 um
+     - 2.0
+     - 20
+
+The rails join TopMetal1, TopMetal1 joins TopMetal2, and the SRAMs' Metal4 pins join Metal5 and
+then TopMetal1. TopVia2 arrays join each partition's TopMetal1 pins to the TopMetal2 straps. The
+top's TopMetal1 straps over a partition carry the north-south current, so that it need not flow
+in the partition's own TopMetal1. Their width is also held so that TopMetal1 over a partition
+(its pins and the top's straps) stays under 60% density, against the kit's 70%.
+
+In the horizontal channel between the partition rows the grid stage thins the core TopMetal1
+straps. Each of them drops a via stack onto every rail there and closes the vertical tracks
+beneath it, just where the channel's wires turn to the partitions' pins and, at the neck, into
+the arm. The channel keeps a strap of each net only every 240 um, and none within 300 um of the
+grid centre (the partitions' pin field, whose rails the vertical channel's straps feed) or within
+90 um of the arm's edge (whose straps feed the rails there). The top flow's grid report counts 57
+channel straps removed so.
+
+Every TopMetal2 strap is 12 um wide because a tap near the neck was planned for up to 100 mA,
+which at 60% of the layer's DC limit (16 mA/um) takes 10.4 um (R10). Lines wider than 5 um keep
+5 um to any parallel neighbour over 50 um (the kit's TM2.bR). At a 60 um pitch with 18 um between
+VDD and VSS, every strap keeps 18 um to the next.
+
+Supply taps
+-----------
+
+The taps lie where the chip's core ring joins, three along the south edge west of the notch line
+and two along the west edge, none on the notch. Each touches the die edge, so the ring's TopMetal2
+reaches it from outside. A south tap is a 12 um wide TopMetal2 stub from the edge up to the lowest
+strap of its rail, and the lowest ground strap is cut, with the 5 um spacing, where a power stub
+passes. A west tap is the end of a strap. The grid stage writes the taps for the sign-off's
+``power.sources`` (top flow taps report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - TopMetal2 shape (um)
+   * - VDD
+     - south
+     - 528.00, 0.00 to 540.00, 44.00
+   * - VDD
+     - south
+     - 1164.00, 0.00 to 1176.00, 44.00
+   * - VDD
+     - south, beside the neck
+     - 1944.00, 0.00 to 1956.00, 44.00
+   * - VDD
+     - west
+     - 0.00, 752.00 to 12.00, 764.00
+   * - VDD
+     - west
+     - 0.00, 1712.00 to 12.00, 1724.00
+   * - VSS
+     - south
+     - 545.00, 0.00 to 557.00, 14.00
+   * - VSS
+     - south
+     - 1181.00, 0.00 to 1193.00, 14.00
+   * - VSS
+     - south, beside the neck
+     - 1961.00, 0.00 to 1973.00, 14.00
+   * - VSS
+     - west
+     - 0.00, 722.00 to 12.00, 734.00
+   * - VSS
+     - west
+     - 0.00, 1742.00 to 12.00, 1754.00
+
+Current through partition TopMetal1
+-----------------------------------
+
+The partition's own IR run feeds its TopMetal1 pins as ideal sources, so it does not see current
+that runs along a partition strap from one of the top's connections to another. The EM check
+bounds that current (R3). For each TopMetal1 strap of each placed copy it finds the top's TopVia2
+landings on it and sums the partition's load (1.25 times its IR run's current into the strap)
+on each piece between two landings or beyond the last. The largest piece, which could all be fed
+from one end, is added to every partition TopMetal1 segment before the segment is judged. In the
+supply runs the bound was 0.162 mA on VDD (``u_part0``, strap at x = 877.68 um) and 0.203 mA on
+VSS (``u_part1``, strap at x = 897.68 um).
+
+Checks
+------
+
+The power plan is judged by the sign-off's grid and IR items at each level and by three of the
+project's checks. The top's power run counts each partition copy at its own run's 32.12 mW
+(``power.macro_mw``), so the top's solver carries 156.0 mW. The supply runs gave these results,
+all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it judges
+     - Result
+   * - ``make check-em``
+     - every wire and via of both rails at both levels at 1.25 times the workload current against 60% of the DC limit, partition TopMetal1 with the bound above, the clock trunk, and the current out of each tap
+     - partition worst 20.3% (VSS, Metal1) and 34.0% (VDD, Via1); top worst 39.9% (VDD, Metal1 at the neck, x = 2115.4 um) and 32.8% (VDD, Via4 over a bias SRAM); taps below
+   * - ``make check-ir``
+     - each level's static drop against its share, and the sum of both levels at 1.25 times against 2%
+     - partition 0.030% (VDD and VSS) against 0.5%; top 0.513% (VDD) and 0.546% (VSS) against 1.1%; sum 0.674% and 0.720% at 1.25 times
+   * - ``make check-topmetal2``
+     - TM2.bR on the top's TopMetal2, straps and taps included (project checks)
+     - passes, no TopMetal2 within 5 um of a line wider than 5 um over more than 50 um
+
+Current out of each tap at 1.25 times the workload current (supply runs, check-em):
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD tap (TopMetal2 centre, um)
+     - mA
+     - VSS tap (TopMetal2 centre, um)
+     - mA
+   * - 534.0, 22.0
+     - 24.33
+     - 551.0, 7.0
+     - 22.59
+   * - 1170.0, 22.0
+     - 26.89
+     - 1187.0, 7.0
+     - 23.81
+   * - 1950.0, 22.0, beside the neck
+     - 34.17
+     - 1967.0, 7.0, beside the neck
+     - 31.33
+   * - 6.0, 758.0
+     - 22.94
+     - 6.0, 728.0
+     - 27.43
+   * - 6.0, 1718.0
+     - 53.83
+     - 6.0, 1748.0
+     - 56.99
+   * - all five
+     - 162.15
+     - all five
+     - 162.14
+
+The largest, 57.0 mA at the north-west VSS tap, is under the 100 mA for which the straps are sized
+(R10).
+
+Clock tree
+==========
+
+``smp_clk`` has one tree across both levels. Its limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Source
+   * - insertion delay, sample-clock pin to any sink of either level
+     - 5.1 ns
+     - requirements
+   * - skew over every sink of both levels, with sign-off derates and common-path credit, at every corner
+     - 0.8 ns
+     - requirements
+   * - top pin to each partition's clock pin, at the slow corner
+     - 1.5 ns, the four within 0.1 ns
+     - plan budget
+   * - partition clock pin to its sinks, SRAM clock pins included, at the slow corner
+     - 2.8 ns, spread 0.3 ns
+     - plan budget
+   * - the top's sinks against the partitions' mean latency, at the slow corner
+     - within 0.15 ns
+     - plan budget
+   * - trunk from the pin to each partition's clock pin
+     - twice the minimum width and spacing, at least 2x2 cuts on widened pads at every layer change (R9), 60% of the DC limit at 1.25 times
+     - requirements, R9
+
+The two budgets of 1.5 and 2.8 ns add up to 4.3 ns, under the 5.1 ns limit.
+
+Partition tree
+--------------
+
+The partition's clock stage builds one tree from its ``smp_clk`` pin to all 5,945 sinks (flops
+and the three SRAM clock pins), with at most 8 loads a driver (the kit's fan-out limit), a skew
+target of 0.15 ns, a sink slew of at most 0.2 ns and buffers from ``sg13g2_buf_2`` to
+``sg13g2_buf_16``. The constraints are then read again with propagated clocks, so that the port
+budgets count from the mean clock arrival, and setup and hold are repaired, with 0.1 ns of hold
+margin for the SRAM inputs. The partition flow's final report gives, pin to sink, midway between
+early and late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ns)
+     - Spread (ns)
+     - SRAM clock pins (ns)
+   * - slow
+     - 1.138 to 1.305
+     - 0.167
+     - 1.138 to 1.166
+   * - typ
+     - 0.709 to 0.816
+     - 0.107
+     - 0.709 to 0.724
+   * - fast
+     - 0.472 to 0.541
+     - 0.069
+     - 0.472 to 0.479
+
+The partition's Liberty views carry this tree as their clock-tree path, which the top's balance
+step reads.
+
+Top tree
+--------
+
+The top's clock stage builds the trunk by hand and the trees below it with the clock tree
+builder:
+
+1. Trunk. Three ``sg13g2_buf_16`` stand in the vertical channel, the first at its foot beside the
+   ``smp_clk`` pin and the others one and two thirds of the way to the grid centre, each on a
+   boundary of two rows. Each drives one stage of the trunk north.
+2. Stubs. One ``sg13g2_buf_16`` at the grid centre drives the four partition clock pins, which lie
+   symmetric about it at the copies' interface corners, so the four stubs are matched by
+   construction.
+3. Branch. From the trunk's end three ``sg13g2_buf_16`` run east along the horizontal channel,
+   16 um east of the centre (clear of the stub buffer's input pad), halfway to the notch line and
+   16 um inside the arm. The last one feeds the top's own tree.
+4. Wide rule. Every net from the pin through the trunk to the stubs, and along the branch up to
+   its last buffer, gets a non-default rule of twice the minimum width and twice the minimum
+   spacing.
+5. Drawn trunk. From the clock pin to the four partition pins the stage draws the wiring itself,
+   because the router, given the rule alone, lands the wide wire on a buffer pin at its default
+   width through single cuts, and one cut passes far less than a stage's current (R9). Every layer
+   change is a 2x2 cut array on pads as wide as the array, built from the kit's via rule, and every
+   wire keeps the rule's width. Each buffer pin leaves sideways on Metal1 to a pad just beyond the
+   cell, through the gap between the cell's supply fingers, and the clock pin is moved under the
+   first buffer's input pad. Between buffers the trunk runs on Metal3 to a column clear of the
+   grid's via stacks, on Metal2 north to the row under the loads, on Metal3 across it and on Metal2
+   up to each input's pad. The stubs run on Metal3 along the horizontal channel to a column near
+   each partition pin, clear of the channel's via stacks, and on Metal2 to the pin. The partitions'
+   clock pins are 0.4 um wide, twice the minimum, so the trunk keeps the rule's width onto each
+   pin. The stage stops if a drawn piece comes within
+   0.25 um of the grid or of another trunk net, and keeps placement off the drawn Metal1 and Metal2
+   beside the trunk's cells. The drawn wires are fixed, so that neither the router nor the ECO's
+   routes redo them. The branch is left to the router with the wide rule.
+6. Top's trees. The clock tree builder builds the tree below the branch end and the ``apb_pclk``
+   tree, with at most 8 loads a driver, a skew target of 0.15 ns and ``sg13g2_buf_4`` to
+   ``sg13g2_buf_16``.
+7. Balance on placement. The stage compares the partitions' mean register latency (the arrival at
+   each partition pin plus the partition's own tree, from the clock-tree path of its slow Liberty
+   view at that pin's slew, with the 1.05 late derate that the views leave out) with the mean
+   arrival at the top's registers. While the top is early by 0.075 ns or more, it inserts a delay
+   cell ahead of the branch end, up to 8 cells. Each new cell starts as ``sg13g2_dlygate4sd3_1``
+   and is swapped for a faster one (``dlygate4sd2_1``, ``dlygate4sd1_1``, ``buf_4``) while it
+   overshoots. The partitions' side is the drawn trunk, which takes no cell, so a top that comes
+   out late is only reported.
+8. The trunk, stub, branch and delay cells and their nets are marked as clock and kept from
+   timing repair.
+9. Balance on the routed top. The ECO stage repeats the balance on extracted wires, since the
+   placement estimates are off by up to 0.1 ns. When the middle of the top's sinks lies more than
+   half a step (0.0375 ns) before the partitions' mean, it tries smaller sizes (``sg13g2_buf_8``,
+   ``sg13g2_buf_4``) of the branch end and of the branch buffer that feeds it, and one cell ahead
+   of the branch end (``sg13g2_buf_4``, ``buf_2``, ``buf_1``). It keeps only the change that
+   leaves the smallest distance from the partitions' mean to the farthest top sink, and then
+   repairs setup and hold with incremental routes.
+
+The top flow's clock-tree report (slow corner, placement estimates) gives 0.621 ns from the pin to
+each of the four partition pins and a partitions' mean latency of 1.882 ns against 2.018 ns for the
+top's 3,255 sinks, so no delay cell went in. The stage drew 25 via arrays of 2x2 cuts. On the
+routed top the ECO measured the farthest top sink 0.130 ns from the partitions' mean; none of its
+trial changes brought that closer, so it changed no clock cell (top flow ECO report).
+
+The project's clock-tree check times the flat tree, the top's final netlist with every copy's own
+netlist and parasitics, over all 27,051 sinks, the 32 SRAM clock pins among them (project checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - slow
+     - typ
+     - fast
+     - Limit
+   * - insertion delay (ns)
+     - 1.968
+     - 1.228
+     - 0.821
+     - 5.1
+   * - skew with common-path credit (ns)
+     - 0.369
+     - 0.231
+     - 0.154
+     - 0.8
+   * - pin to each partition's first clock cell (ns)
+     - 0.578, the four within 0.000
+     - --
+     - --
+     - 1.5, within 0.1
+   * - partition pin to its latest sink (ns)
+     - 1.361
+     - --
+     - --
+     - 2.8
+   * - spread inside each partition (ns)
+     - 0.186
+     - --
+     - --
+     - 0.3
+   * - top's sinks from the partitions' mean of 1.854 ns (ns)
+     - 0.114
+     - --
+     - --
+     - 0.15
+
+The check judges the plan's budgets at the slow corner only, and every item passes. The EM check
+finds every trunk piece at twice the minimum width or more; its worst via is a 2x2 array on the
+stub net at 40.2% of the derated limit (23.2 uA), and its worst wire 7.3% (project checks).
 
 Partition port budgets
 ======================
