@@ -125,3 +125,13 @@ include checks/checks.mk
 run-pictures:
 	convert build/olc_partition/reports/final.png -resize 640x -colors 64 runs/partition.png
 	convert build/fantail_olc/reports/final.png -resize 720x -colors 64 runs/top.png
+
+# Every result from committed files: both layouts, the own checks, both whole sign-offs, the pictures
+.PHONY: rebuild
+rebuild:
+	$(MAKE) place final LEVEL=olc_partition THREADS=$(THREADS)
+	$(MAKE) place final LEVEL=fantail_olc THREADS=$(THREADS)
+	$(MAKE) checks THREADS=$(THREADS)
+	signoff run signoff/olc_partition.toml -j $(THREADS)
+	signoff run signoff/fantail_olc.toml -j $(THREADS)
+	$(MAKE) run-pictures

@@ -94,6 +94,7 @@ is open.
     make equiv LEVEL=olc_partition                  # equivalence of the final netlist with the RTL
     signoff run signoff/olc_partition.toml          # sign-off of a level, then signoff/fantail_olc.toml
     bash .ci/run                                    # the test command
+    make rebuild THREADS=8                          # every result above, from committed files
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files. A stage
 reruns when the content of its inputs changes.
