@@ -107,6 +107,24 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 402,233
+   * - part-signoff-4 (6f9e408)
+     - partition
+     - whole sign-off with the new bench checks, SIGNOFF PASS
+     - +1.290
+     - 0
+     - +0.070
+     - --
+     - 0
+     - 636,078
+   * - top-signoff-2 (6f9e408)
+     - top
+     - whole sign-off with the new bench checks, SIGNOFF PASS
+     - +0.609
+     - 0
+     - +0.101
+     - --
+     - 0
+     - 402,233
 
 Records
 =======
@@ -249,6 +267,35 @@ Its figures: setup slack +0.609 ns (func, slow), hold +0.101 ns (fast), sample-c
 violation on the merged GDS, coverage 99.55% of lines and 98.85% of branches, mutants 86.7%
 (control 90%), 124,117 cells over both levels. The gate simulation ran the memory BIST on the
 top's final netlist. Survivors 10, 16, 20, 23, 103 and 106 are listed in the README.
+
+Bench checks for surviving mutants, and both sign-offs again (part-signoff-4, top-signoff-2)
+--------------------------------------------------------------------------------------------
+Commit ``6f9e408`` added two checks to the bench aimed at survivors of the top: reads of
+``EPOCH_LEN`` with ``smp_clk`` stopped and restarted in half-cycle steps so that the answer lands
+around the APB time-out (10 of 14 answered, 4 timed out, each with its own outcome), and the bias
+history words of one estimate, checked before BIST and cleared after it. Run directly on the
+mutated designs, neither caught its mutant (top 16 and 10); the README gives what was found of
+every survivor. The bench still has 10 runs and simulates in 16.6 s (partition's run) and
+14.9 s (top's run).
+
+Both whole sign-offs were run again on the same layouts with the new bench:
+``signoff run signoff/olc_partition.toml -j 12 --record``, 21:21 to 21:57, and
+``signoff run signoff/fantail_olc.toml -j 12 --record``, 21:57 to 22:43, with the tree of commit
+``6f9e408``. Both gave SIGNOFF PASS with the same figures as before (the record file did not
+change), the same coverage and the same survivors. The partition's lines::
+
+    PASS  gatesim      20 of 20 items passed, 1424 s
+    PASS  mutants      2 of 2 items passed, 1520 s
+    PASS  drc          3 of 3 items passed, 2123 s
+    SIGNOFF PASS olc_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The top's lines::
+
+    PASS  gatesim      20 of 20 items passed, 804 s
+    PASS  mutants      2 of 2 items passed, 2380 s
+    PASS  drc          3 of 3 items passed, 2726 s
+    SIGNOFF PASS fantail_olc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
 
 Project checks (checks-final)
 -----------------------------

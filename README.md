@@ -11,36 +11,37 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 
 ## Status
 
-**Both levels signed off.** The partition's whole sign-off (part-signoff-3) and the top's
-(top-signoff-1, with DRC and LVS on the GDS merged with the four partition copies) each end in
+**Both levels signed off.** The partition's whole sign-off (part-signoff-4) and the top's
+(top-signoff-2, with DRC and LVS on the GDS merged with the four partition copies) each end in
 SIGNOFF PASS. The project's own checks (flat timing, clock insertion and skew, supply EM and IR,
 tap current, TopMetal2 spacing, utilization, scan flush, four-state reset on the RTL) pass on the
 same layouts. The one listed miss is the four-state reset check on the netlists in one reset
 order (below).
 
 The figures below come from the final layouts of commit `ed8dbc9` (partition) and `be3401f`
-(top), from the partition's whole sign-off (part-signoff-3, SIGNOFF PASS), the top's whole
-sign-off (top-signoff-1) and the project checks on those layouts; runs/runs.rst records each
+(top), from the partition's whole sign-off (part-signoff-4, SIGNOFF PASS), the top's whole
+sign-off (top-signoff-2), both run on the tree of commit `6f9e408`, and the project checks on
+those layouts; runs/runs.rst records each
 run with its commit and report lines, and runs/signoff.csv holds the recorded sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, `func`, slow corner | >= 0 | partition +1.290 ns, top +0.609 ns, flat +0.546 ns | part-signoff-3, top-signoff-1, flat-timing check |
-| Hold slack, every corner and mode | >= 0 | partition +0.070 ns, top +0.101 ns, flat +0.058 ns | part-signoff-3, top-signoff-1, flat-timing check |
+| Setup slack, `func`, slow corner | >= 0 | partition +1.290 ns, top +0.609 ns, flat +0.546 ns | part-signoff-4, top-signoff-2, flat-timing check |
+| Hold slack, every corner and mode | >= 0 | partition +0.070 ns, top +0.101 ns, flat +0.058 ns | part-signoff-4, top-signoff-2, flat-timing check |
 | Sample-clock insertion, pin to any sink of both levels | <= 5.1 ns | 1.968 ns (slow) | clock-tree check |
 | Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.369 ns (slow), 0.231 (typ), 0.154 (fast) | clock-tree check |
 | Partition tree, pin to sinks / spread (slow) | <= 2.8 ns / 0.3 ns | 1.361 ns / 0.186 ns | clock-tree check |
 | Throughput | 16 words per channel per epoch | 16 | bench workload run |
 | Shortest epoch | 2,000 cycles | 2,000 (bench figure 1,998, measured from the stream) | bench workload run |
 | Partition starting utilization | 62% | 62.2% | utilization check |
-| L outline | < 7 mm2 | 6.778 mm2 (bounding box 7,821,922 um2) | top floorplan stage, top-signoff-1 |
+| L outline | < 7 mm2 | 6.778 mm2 (bounding box 7,821,922 um2) | top floorplan stage, top-signoff-2 |
 | IR drop at 1.25 times peak, both levels added | <= 2% | 0.674% VDD, 0.720% VSS | supply runs |
 | Supply EM at 1.25 times peak | <= 60% of the DC limit | worst 39.9% (top Metal1), trunk via 40.2% | supply runs |
 | Largest tap current at 1.25 times peak | planned for 100 mA | 57.0 mA (north-west VSS tap) | supply runs |
 | Router violations, overflow | 0, 0 | 0, 0 at both levels | part-final-3, top-final-1 |
-| DRC and LVS (kit decks) | clean | partition clean; top clean on the merged GDS | part-signoff-3, top-signoff-1 |
-| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.55% / 98.85% | part-signoff-3, top-signoff-1 |
-| Mutants caught | >= 85% | partition 86.7%, top 86.7% | part-signoff-3, top-signoff-1 |
+| DRC and LVS (kit decks) | clean | partition clean; top clean on the merged GDS | part-signoff-4, top-signoff-2 |
+| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.55% / 98.85% | part-signoff-4, top-signoff-2 |
+| Mutants caught | >= 85% | partition 86.7%, top 86.7% | part-signoff-4, top-signoff-2 |
 
 ## RTL freeze
 
@@ -64,14 +65,31 @@ is open.
   does not guard the crossing against the other order. This is a listed miss
   (signoff/pending, `reset_x_sample_first`); the same check passes with both resets first and
   with the APB reset first, and on the RTL in all three orders.
-- Mutants that the bench does not catch. Partition (part-signoff-3): 10 (the March BIST's start
-  condition inverted), 15 and 94 (reset synchronizer stages stuck or never reset), 27 (a
-  channel's restart freeze), 34 (the request slave's dump-space condition), 93 (the top bit of
-  the coefficient fetch's epoch count). Top (top-signoff-1): 10 (a constant in the bank BIST's March state test), 16 (the
-  APB crossing's answer never taken, so every access would time out), 20 (one bit of the bus
-  master's blackout count), 23 (one channel register's write clock gate clocked on the other
-  edge), 103 (the missed-epoch counter's saturation), 106 (a correlator's restart flag never
-  reset). The bench does not yet see these changes.
+- Mutants that the bench does not catch, with what was found of each by reading the RTL and by
+  directed runs on the mutated design (two checks added for top 10 and 16 catch neither):
+  - Partition 10 (the March BIST's start condition inverted): matters only for a start in the
+    first idle cycle after a pass, which the bank's BIST rule never gives.
+  - Partition 15 and 94 (a reset synchronizer stage stuck at 1, or never reset): the partition
+    leaves or enters reset one cycle off, and nothing reaches its ports that soon.
+  - Partition 27 (a channel's freeze on restart never set): shows only for a restart within
+    about 35 samples of a strobe, which the bench's restart run does not reach.
+  - Partition 34 (an extra dump read): its data is used by no answer.
+  - Partition 93 and top 103 (the epoch count's top bit, the missed-epoch counter's
+    saturation): need 32,768 or 65,535 epochs, far beyond the bench's 40 s.
+  - Top 10 (one SRAM enable in the bank BIST's March state): by inference a queue SRAM, whose
+    contents cannot be seen after BIST.
+  - Top 16 (the answer branch dropped from the APB slave's waiting flag alone): by reading the
+    RTL, when the answer arrives in the time-out cycle the flag falls while the answer is still
+    taken, so the same transfer is issued a second time and ends a few cycles later with the
+    first answer's data. For the idempotent registers that the bench reads and writes this
+    gives the same outcome, so only a check of the access's length at that exact cycle would
+    see it. A sweep of reads around the time-out did not hit it. This is an open weakness of
+    the bench.
+  - Top 20 (one bit of the bus master's blackout count) and 23 (one channel register's write
+    gate on the other clock edge): a request two cycles early, or a register written half a
+    cycle early, with no effect that the specification fixes at the ports.
+  - Top 106 (a correlator's restart flag never reset): equivalent by reasoning, since every
+    use is gated by a flag that is reset; the sign-off's prover did not decide it.
 - The bench holds `scan_mode` at 1 for the first 1.5 ns at power-up, because the simulator
   applies an asynchronous reset only on an edge.
 - `apb_penable` is not read: the APB slave takes a transfer from `apb_psel` in the setup phase
