@@ -114,6 +114,9 @@ is open.
     bash .ci/run                                    # the test command
     make rebuild THREADS=8                          # every result above, from committed files
 
+`bash .ci/run` on commit `80b964a`, from an empty build folder and an empty HOME, ended with
+20 passed and 0 failed in 18 minutes (22:44 to 23:02 on 2026-12-24, 8 threads for the flows).
+
 `build/` may be a link to a cache folder; every result rebuilds from committed files. A stage
 reruns when the content of its inputs changes.
 
