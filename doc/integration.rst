@@ -139,6 +139,17 @@ current, as the EM check derives it from that run (supply runs, 2026-12-24 from 
 
 The chip's stubs to each tap must carry these currents within its own EM rules.
 
+Resets
+======
+
+``smp_rst_n`` and ``apb_presetn`` are asynchronous, active low, and may be applied in any order,
+alone or together, at power-up and later. Hold ``smp_rst_n`` low for at least 16 ``smp_clk``
+cycles and 4 ``apb_pclk`` cycles, and ``apb_presetn`` for at least 4 cycles of each clock, with
+both clocks running. The sample reset stops the bank, drops ``dump_tvalid`` and resets the APB
+slave as well; APB accesses during it end with ``apb_pslverr``. The APB reset alone leaves the
+bank streaming. Reset the stream's consumer with ``smp_rst_n``. The interface description
+(section Resets) gives what each reset does at the ports.
+
 Stream clock reference
 ======================
 

@@ -209,6 +209,35 @@ Partition ports
      - 4
      - Four chains
 
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through two flops in the top
+(and two more in each partition for ``smp_rst_n``). ``scan_mode`` bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Shortest assertion
+     - What it does at the ports
+   * - ``smp_rst_n``
+     - 16 ``smp_clk`` cycles and 4 ``apb_pclk`` cycles
+     - ``dump_tvalid`` and ``dump_tlast`` fall; the bank stops (time base stopped and not armed,
+       registers at their reset values); every APB access, and one that was waiting for its
+       answer, ends in its access phase with ``apb_pslverr``. It also resets the APB slave.
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles and 4 ``smp_clk`` cycles
+     - ``apb_pready`` and ``apb_pslverr`` fall and the APB slave starts idle. The sample domain
+       runs on and keeps streaming; a register access already taken completes in the sample
+       domain and its answer is discarded.
+
+The resets may be applied in any order, alone or together, at power-up and later. A transfer
+started in the two ``apb_pclk`` cycles after the APB slave leaves reset waits until they have
+passed. The stream's consumer is reset with ``smp_rst_n``. In the release frozen at ``fa82d31``
+the sample reset had to be released only after ``apb_presetn`` had been asserted once; that rule
+no longer applies (Fantail-OLC plan, section Clocks, resets and test).
+
 Registers
 =========
 

@@ -551,7 +551,10 @@ Clocks, resets and test
 
 ``smp_clk`` clocks everything but the APB slave. Each reset is synchronized in the top:
 assertion is asynchronous, release passes two flops, and ``scan_mode`` bypasses the
-synchronizer. Each partition releases its copy through two more flops.
+synchronizer. Each partition releases its copy through two more flops. The APB slave's
+synchronizer takes both reset ports (their AND), so either reset clears the APB half of the
+register crossing. The slave sees the sample domain's reset through a reset synchronizer of its
+own in ``apb_pclk``, which only the sample reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +564,7 @@ synchronizer. Each partition releases its copy through two more flops.
      - Clears
    * - ``smp_rst_n``
      - 16 ``smp_clk`` cycles and 4 ``apb_pclk`` cycles
-     - everything in ``smp_clk``: time base (stopped, not armed), partitions, collector, estimator valid flags, queue, stream outputs, register file
+     - everything in ``smp_clk``: time base (stopped, not armed), partitions, collector, estimator valid flags, queue, stream outputs, register file; and the APB slave's transfer control and its half of the handshake
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles and 4 ``smp_clk`` cycles
      - the APB slave and its half of the handshake
@@ -569,18 +572,23 @@ synchronizer. Each partition releases its copy through two more flops.
      - the longer of the two
      - everything
 
-While ``smp_rst_n`` is asserted the stream sends nothing, and APB accesses end with
-``apb_pslverr``. While ``apb_presetn`` alone is asserted, the sample domain runs on: the bank
+While ``smp_rst_n`` is asserted the stream sends nothing, and every APB access ends with
+``apb_pslverr`` in its access phase. A transfer that was waiting for its answer when the sample
+reset came ends the same way. The refusal comes from a register with no reset of its own, set
+from ``apb_psel`` and the slave's view of the sample reset, because the transfer control is held
+in reset at that time. While ``apb_presetn`` alone is asserted, the sample domain runs on: the bank
 keeps correlating and streaming, and a request already taken by the register file completes
 with its answer discarded. No port accepts a transfer while the logic behind it is in reset.
 The stream's consumer is reset with ``smp_rst_n``.
 
-At power-up both resets are asserted together, and ``smp_rst_n`` is released only after
-``apb_presetn`` has been low for its minimum length: until the APB half has been reset once, its
-request toggle, address and data are undefined, and the sample domain would run one undefined
-register access. After that first reset either reset may be applied alone. The four-state reset
-check on the placed netlists shows the order that this rule excludes (the sample reset alone first)
-leaving ``dump_tvalid`` and ``dump_tlast`` unknown; it stays in the check as a listed miss.
+The resets may be applied in any order, alone or together, at power-up as later. Until the APB
+slave has been reset, its request, address and data are undefined, and if the sample domain ran
+with them it would carry out one undefined register access. Because the sample reset clears the
+APB half as well, this cannot happen even when ``apb_presetn`` is never asserted. The four-state
+reset check on the placed netlists runs three orders (both resets together, the APB reset first,
+and the sample reset released before the APB reset was ever asserted). The last order left
+``dump_tvalid``, ``dump_tlast`` and ``apb_pready`` unknown in the design frozen at ``fa82d31``,
+which had the APB slave reset by ``apb_presetn`` alone, and passes with the shared reset.
 
 Full scan: in ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz.
 Clock gates take ``scan_en`` as their test enable. Chains never mix clocks and hold at most

@@ -99,9 +99,9 @@ from = ["u_apb_slave.acknowledge"]
 reason = "four-phase acknowledge back into the APB clock, through u_apb_slave.u_acknowledge_sync"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_smp_reset_sync.held"]
-reason = "the sample domain's released reset, seen by the APB slave through u_apb_slave.u_smp_ready_sync"
+reason = "the sample domain's reset, seen by the APB slave through the reset synchronizer u_apb_slave.u_smp_ready_sync: cleared at once, released through two flops in apb_pclk"
 
 [[crossing]]
 scheme = "qualified"

@@ -28,6 +28,7 @@ module fantail_olc #(
   import olc_pkg::*;
 
   logic rst_n;
+  logic apb_reset_n;
   logic apb_rst_n;
 
   // Sample path
@@ -154,9 +155,13 @@ module fantail_olc #(
     .rst_n_out(rst_n)
   );
 
+  // The APB half is reset by either reset, so that its handshake is known after a sample reset
+  // even where apb_presetn was never asserted
+  assign apb_reset_n = apb_presetn && smp_rst_n;
+
   olc_reset_sync u_apb_reset_sync (
     .clk(apb_pclk),
-    .rst_n_in(apb_presetn),
+    .rst_n_in(apb_reset_n),
     .scan_mode(scan_mode),
     .rst_n_out(apb_rst_n)
   );
@@ -197,6 +202,7 @@ module fantail_olc #(
     .apb_rst_n(apb_rst_n),
     .smp_clk(smp_clk),
     .smp_rst_n(rst_n),
+    .scan_mode(scan_mode),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

@@ -3,11 +3,14 @@
 // through the register file and raises acknowledge with the answer held, and both fall
 // again before the next access. Accesses end at once with an error while the sample domain
 // is in reset or the previous handshake has not ended, and after 1,024 wait cycles.
+// The APB half is reset by either reset (apb_rst_n), and refuses through a sample reset with
+// a register of its own.
 module olc_apb_slave (
   input  logic apb_pclk,
   input  logic apb_rst_n,
   input  logic smp_clk,
   input  logic smp_rst_n,
+  input  logic scan_mode,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -42,6 +45,7 @@ module olc_apb_slave (
   logic complete;
   logic finish;
   logic error;
+  logic refuse;
 
   // Sample half
   logic request_seen;
@@ -51,12 +55,13 @@ module olc_apb_slave (
   logic [31:0] answer_rdata;
   logic answer_error;
 
-  // Sample domain out of reset, as seen in apb_pclk
-  olc_sync u_smp_ready_sync (
+  // Sample domain out of reset, as seen in apb_pclk. It is cleared by the sample reset itself,
+  // not by the APB reset, so that it is known whichever reset came first.
+  olc_reset_sync u_smp_ready_sync (
     .clk(apb_pclk),
-    .rst_n(apb_rst_n),
-    .d(smp_rst_n),
-    .q(smp_ready)
+    .rst_n_in(smp_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(smp_ready)
   );
 
   olc_sync u_acknowledge_sync (
@@ -66,8 +71,7 @@ module olc_apb_slave (
     .q(acknowledge_seen)
   );
 
-  // After our own reset the view of the sample reset needs two cycles to settle; a transfer
-  // in that time waits instead of being refused.
+  // A transfer waits two cycles after our own reset before it is taken or refused
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       settle <= '0;
@@ -82,8 +86,14 @@ module olc_apb_slave (
   assign start = apb_psel && !waiting && !apb_pready && settle[1];
   assign accept = start && smp_ready && !handshake_busy;
   assign complete = waiting && answered && !acknowledge_seen;
-  assign apb_pready = finish || complete;
-  assign apb_pslverr = apb_pready && error;
+  assign apb_pready = finish || complete || refuse;
+  assign apb_pslverr = apb_pready && (error || refuse);
+
+  // Refusal while the sample domain is in reset. A sample reset holds the transfer control below
+  // in reset too, so this register has no reset and answers from the port and the reset view.
+  always_ff @(posedge apb_pclk) begin
+    refuse <= apb_psel && !apb_pready && !smp_ready;
+  end
 
   // Transfer control
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin

@@ -45,26 +45,23 @@ run with its commit and report lines, and runs/signoff.csv holds the recorded si
 
 ## RTL freeze
 
-The RTL is frozen at commit `fa82d31`, the last commit that changed `rtl/` (the partition's RTL
-last changed at `f8ad1cb`). At 62% starting utilization of the partition cores (0.622 measured)
-the partition is 1038.24 x 1213.38 um, and the top's outline is W = 3173.76 um by
-H = 2464.56 um, a bounding box (`die_area_um2`) of 7,821,922 um2 and an L of 6.778 mm2, under
-7 mm2. After the freeze an RTL change needs a reason from a report, a review or a failing test;
-none has been made.
+The RTL was frozen at commit `fa82d31` (the partition's RTL last changed at `f8ad1cb`). At 62%
+starting utilization of the partition cores (0.622 measured) the partition is
+1038.24 x 1213.38 um, and the top's outline is W = 3173.76 um by H = 2464.56 um, a bounding box
+(`die_area_um2`) of 7,821,922 um2 and an L of 6.778 mm2, under 7 mm2. After the freeze an RTL
+change needs a reason from a report, a review or a failing test. One was made, in the top only:
+the four-state reset check on the placed netlists failed with `smp_rst_n` released before
+`apb_presetn` was ever asserted (70,867 unknown outputs), so the APB slave is now reset by either
+reset and refuses accesses through a sample reset from a register of its own. The check passes in
+all three orders on the new netlists, and the bench's reset runs pass.
 
 ## Open items and known weaknesses
 
-signoff/pending lists one row, `reset_x_sample_first`, an own check's miss; no sign-off item
-is open.
+signoff/pending is empty. The top's RTL changed after the sign-off figures above (the APB
+slave's reset, below), and both levels are being rebuilt and signed off again; until then the
+figures are those of the earlier layouts.
 
 
-- Four-state reset check on the final netlists (`make check-reset-netlist`): with `smp_rst_n`
-  released before `apb_presetn` was ever asserted, the APB half's power-up state reaches the
-  register file and `dump_tvalid`, `dump_tlast` and `apb_pready` go unknown (70,867 unknown
-  outputs, run of 19:58). The plan's power-up rule asserts both resets together, and the design
-  does not guard the crossing against the other order. This is a listed miss
-  (signoff/pending, `reset_x_sample_first`); the same check passes with both resets first and
-  with the APB reset first, and on the RTL in all three orders.
 - Mutants that the bench does not catch, with what was found of each by reading the RTL and by
   directed runs on the mutated design (two checks added for top 10 and 16 catch neither):
   - Partition 10 (the March BIST's start condition inverted): matters only for a start in the
