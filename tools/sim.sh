@@ -15,7 +15,8 @@ need() {
 command=${1:-}
 shift || true
 case $command in
-  # Four states from X; non-zero on $error, $fatal, a failed assertion or the time limit
+  # Four states from X; non-zero on $error, $fatal, a failed assertion or the time limit.
+  # --threads caps the simulation and its build; without it the simulator takes what it finds.
   run)
     need "$SIMULATOR"
     need timeout
@@ -29,6 +30,7 @@ case $command in
         --define) options+=("-D" "$2"); shift 2 ;;
         --gate) options+=("-nospecify"); shift ;;
         --limit) limit=$2; shift 2 ;;
+        --threads) options+=("--threads" "$2" "--build-threads" "$2"); shift 2 ;;
         *) inputs+=("$1"); shift ;;
       esac
     done
