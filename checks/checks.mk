@@ -1,5 +1,5 @@
 # The project's own checks: scan flush, four-state reset, TopMetal2 spacing, utilization, flat
-# timing, clock insertion and skew, supply EM and IR
+# timing, clock insertion and skew, supply EM and IR, memory BIST on the final netlists
 #
 # make checks runs them on the newest layouts, make checks-bad shows each failing on a bad input.
 # The layout variables point at a later stage once the flow has one. Databases carry their own
@@ -26,9 +26,9 @@ CHECK_TOP_NETLIST := $(CHECK_DIR)/fantail_olc/netlist.v
 .PHONY: checks checks-bad check-netlists check-scan check-reset check-reset-netlist check-topmetal2
 .PHONY: check-utilization check-scan-bad check-reset-bad check-topmetal2-bad
 checks: check-scan check-reset check-topmetal2 check-utilization check-flat-timing check-clock-tree \
-	check-supply-runs check-em check-ir
+	check-supply-runs check-em check-ir check-bist-netlist
 checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-clock-tree-bad \
-	check-em-bad check-ir-bad check-gate-bad
+	check-em-bad check-ir-bad check-gate-bad check-bist-netlist-bad
 
 # A check that must fail, each line of a file beginning one of its FAIL lines
 # $(1) name, $(2) log, $(3) file of expected line starts, $(4) command
@@ -229,3 +229,20 @@ endif
 check-floorplan:
 	@CHECK_LEVEL=$(FLOORPLAN_LEVEL) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(FLOORPLAN_SETTINGS) \
 		CHECK_MACRO_LEFS="$(FLOORPLAN_LEFS)" $(CHECK_LAYOUT_RUN) checks/floorplan.tcl
+
+# Memory BIST of all 16 SRAMs on the final netlists of both levels, started and read over APB.
+# Beside the threads it is given, the simulator runs one of its own and a build process, so 2
+# keeps the run within 4 cores.
+CHECK_BIST_THREADS ?= 2
+CHECK_BIST_CYCLES ?= 6000
+BIST_NETLIST = CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_FLAT_PARTITION_NETLIST) \
+	CHECK_THREADS=$(CHECK_BIST_THREADS) CHECK_CYCLE_LIMIT=$(CHECK_BIST_CYCLES)
+
+.PHONY: check-bist-netlist check-bist-netlist-bad
+check-bist-netlist:
+	@$(BIST_NETLIST) CHECK_OUT=$(CHECK_DIR)/bist_netlist tclsh checks/bist_netlist.tcl
+
+check-bist-netlist-bad:
+	$(call expect_failure,bist-netlist-bad,$(CHECK_DIR)/bist_netlist/bad.log,tests/cases/bist_netlist_bad/expected.txt,\
+		env $(BIST_NETLIST) CHECK_OUT=$(CHECK_DIR)/bist_netlist/bad CHECK_FAULT_SED=tests/cases/bist_netlist_bad/stuck_cell.sed \
+		CHECK_FAULTS="u_part2/u_dump_sram0.u_macro fantail_olc/u_dump_queue.u_sram1.u_macro" tclsh checks/bist_netlist.tcl)
