@@ -1,5 +1,6 @@
 # The project's own checks: scan flush, four-state reset, TopMetal2 spacing, utilization, flat
-# timing, clock insertion and skew, supply EM and IR, memory BIST on the final netlists
+# timing, clock insertion and skew, supply EM and IR, memory BIST on the final netlists, the top's
+# timing views
 #
 # make checks runs them on the newest layouts, make checks-bad shows each failing on a bad input.
 # The layout variables point at a later stage once the flow has one. Databases carry their own
@@ -26,9 +27,9 @@ CHECK_TOP_NETLIST := $(CHECK_DIR)/fantail_olc/netlist.v
 .PHONY: checks checks-bad check-netlists check-scan check-reset check-reset-netlist check-topmetal2
 .PHONY: check-utilization check-scan-bad check-reset-bad check-topmetal2-bad
 checks: check-scan check-reset check-topmetal2 check-utilization check-flat-timing check-clock-tree \
-	check-supply-runs check-em check-ir check-bist-netlist
+	check-supply-runs check-em check-ir check-bist-netlist check-top-views
 checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-clock-tree-bad \
-	check-em-bad check-ir-bad check-gate-bad check-bist-netlist-bad
+	check-em-bad check-ir-bad check-gate-bad check-bist-netlist-bad check-top-views-bad
 
 # A check that must fail, each line of a file beginning one of its FAIL lines
 # $(1) name, $(2) log, $(3) file of expected line starts, $(4) command
@@ -229,6 +230,42 @@ endif
 check-floorplan:
 	@CHECK_LEVEL=$(FLOORPLAN_LEVEL) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(FLOORPLAN_SETTINGS) \
 		CHECK_MACRO_LEFS="$(FLOORPLAN_LEFS)" $(CHECK_LAYOUT_RUN) checks/floorplan.tcl
+
+# The top's timing views: each corner's arcs, then interface ports timed through the view in a
+# wrapper and through the flat design, setup and hold, which must agree within the tolerance (ns).
+# 20 ps lies well above what the wrapper alone changes (a few ps on the APB ports, where it hangs
+# the clock pin's capacitance on the driver as one lump) and under half the 50 ps hold uncertainty.
+# A view written with the 5% derates left in lies beyond it at every input at the slow corner.
+CHECK_VIEW_CORNERS ?= slow typ fast
+CHECK_VIEW_slow ?= $(CHECK_TOP_BUILD)/fantail_olc_slow.lib
+CHECK_VIEW_typ ?= $(CHECK_TOP_BUILD)/fantail_olc_typ.lib
+CHECK_VIEW_fast ?= $(CHECK_TOP_BUILD)/fantail_olc_fast.lib
+CHECK_VIEW_PORTS ?= smp_data[0] smp_data[11] dump_tready dump_tdata[0] dump_tdata[63] dump_tvalid \
+	apb_psel apb_pwdata[31] apb_prdata[0] apb_pready
+CHECK_VIEW_TOLERANCE ?= 0.020
+CHECK_VIEW_OUT ?= $(CHECK_DIR)/views
+VIEW_TIMING = $(FLAT) CHECK_VIEW_PORTS="$(CHECK_VIEW_PORTS)" CHECK_VIEW_TOLERANCE=$(CHECK_VIEW_TOLERANCE)
+
+.PHONY: check-top-views check-top-views-bad
+check-top-views:
+	@mkdir -p $(CHECK_VIEW_OUT)
+	@status=0; \
+	for view in $(foreach corner,$(CHECK_VIEW_CORNERS),$(corner):$(CHECK_VIEW_$(corner))); do \
+		corner=$${view%%:*}; \
+		$(VIEW_TIMING) CHECK_SIDE=model CHECK_CORNER=$$corner CHECK_VIEW=$${view#*:} \
+			CHECK_FIGURES=$(CHECK_VIEW_OUT)/$${corner}_model.txt \
+			$(CHECK_LAYOUT_RUN) checks/view_timing.tcl 2>&1 | $(CHECK_RESULT_FILTER) || status=1; \
+		$(VIEW_TIMING) CHECK_SIDE=flat CHECK_CORNER=$$corner CHECK_MODEL_FIGURES=$(CHECK_VIEW_OUT)/$${corner}_model.txt \
+			CHECK_FIGURES=$(CHECK_VIEW_OUT)/$${corner}_flat.txt \
+			$(CHECK_LAYOUT_RUN) checks/view_timing.tcl 2>&1 | $(CHECK_RESULT_FILTER) || status=1; \
+	done; \
+	exit $$status
+
+# The slow view in place of the fast one
+check-top-views-bad:
+	$(call expect_failure,top-views-bad,$(CHECK_DIR)/bad/top_views.log,tests/cases/top_views_bad/expected.txt,\
+		$(MAKE) -s --no-print-directory check-top-views CHECK_VIEW_CORNERS=fast CHECK_VIEW_fast=$(CHECK_VIEW_slow) \
+		CHECK_VIEW_OUT=$(CHECK_DIR)/bad/top_views)
 
 # Memory BIST of all 16 SRAMs on the final netlists of both levels, started and read over APB.
 # Beside the threads it is given, the simulator runs one of its own and a build process, so 2

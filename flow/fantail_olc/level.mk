@@ -59,6 +59,25 @@ final_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$(final_picture_O
 abstract_AFTER := 16_eco
 abstract_OUTPUT := $(BUILD_DIR)/$(TOP).lef
 
+# Timing views, one corner a session, on the final database and the final report's parasitics
+VIEW_CORNERS := slow typ fast
+VIEW_SPEF_slow := $(BUILD_DIR)/reports/slow.spef
+VIEW_SPEF_typ := $(BUILD_DIR)/reports/nominal.spef
+VIEW_SPEF_fast := $(BUILD_DIR)/reports/fast.spef
+REPORT_STAGES += $(addprefix timing_,$(VIEW_CORNERS))
+
+define timing_view
+timing_$(1)_AFTER := final_report
+timing_$(1)_OUTPUT := $(BUILD_DIR)/$(TOP)_$(1).lib
+timing_$(1)_SCRIPT := flow/fantail_olc/timing_model.tcl
+timing_$(1)_RUN = STAGE_INPUT=$(BUILD_DIR)/16_eco.odb CORNERS=$(1) VIEW_SPEF=$(VIEW_SPEF_$(1)) $$(PNR_RUN)
+timing_$(1)_VARIABLES = $$(TOP) $$(MACROS) $(1) $(VIEW_SPEF_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+.PHONY: views
+views: abstract $(addprefix timing_,$(VIEW_CORNERS))
+
 # Merged GDS: partitions' own layouts from their hand-off
 PARTITION_GDS ?= build/olc_partition/final.gds
 GDS_RUN := klayout -zz -r
@@ -74,7 +93,7 @@ gds_RUN = MERGE_DEF=$(BUILD_DIR)/final.def MERGE_OUTPUT=$(gds_OUTPUT) \
 
 .PHONY: place final
 place: place_report place_picture
-final: final_report final_picture abstract gds gate
+final: final_report final_picture views gds gate
 
 # Final gate: constraints, macros, supplies, routes, router violations and slack against signoff/pending
 REPORT_STAGES += gate
