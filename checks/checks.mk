@@ -167,8 +167,10 @@ check-clock-tree-bad:
 	$(call expect_failure,clock-tree-bad,$(CHECK_DIR)/bad/clock_tree.log,tests/cases/clock_tree_bad/expected.txt,\
 		env $(FLAT) CHECK_TOP_NETLIST=$(CHECK_DIR)/bad/weak_stub.v CHECK_CORNER=slow $(CHECK_LAYOUT_RUN) checks/clock_tree.tcl)
 
-# Supply EM and IR from the sign-off command's power and IR runs, one level at a time
+# Supply EM and IR from the sign-off command's power and IR runs, one level at a time. Both checks
+# write their findings into CHECK_SUPPLY_DIR, with one report per level and rail and the tap table.
 CHECK_IR_OUT = build/signoff-ir-$(1)
+CHECK_SUPPLY_DIR := $(CHECK_DIR)/supply
 CHECK_SLOW_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECK_PARTITION_BUILD)/olc_partition_slow.lib
 SUPPLY = CHECK_PARTITION_IR=$(call CHECK_IR_OUT,olc_partition)/ir CHECK_PARTITION_DEF=$(CHECK_PARTITION_BUILD)/final.def \
@@ -176,7 +178,8 @@ SUPPLY = CHECK_PARTITION_IR=$(call CHECK_IR_OUT,olc_partition)/ir CHECK_PARTITIO
 	CHECK_TOP_CONFIG=signoff/fantail_olc.toml CHECK_TOP_SPEF_SLOW=$(CHECK_TOP_BUILD)/reports/slow.spef \
 	CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_TOP_REPORT=$(call CHECK_IR_OUT,fantail_olc)/report.json \
 	CHECK_PARTITION_REPORT=$(call CHECK_IR_OUT,olc_partition)/report.json CHECK_PARTITIONS="$(CHECK_PARTITIONS)" \
-	CHECK_PARTITION_LIMITS=signoff/olc_partition.limits.toml CHECK_TOP_LIMITS=signoff/fantail_olc.limits.toml
+	CHECK_PARTITION_LIMITS=signoff/olc_partition.limits.toml CHECK_TOP_LIMITS=signoff/fantail_olc.limits.toml \
+	CHECK_SUPPLY_OUT=$(CHECK_SUPPLY_DIR)
 
 # The runs' verdicts are the sign-off's own; EM and IR fail on any file that a run did not write.
 .PHONY: check-supply-runs check-em check-ir check-em-bad check-ir-bad
@@ -193,16 +196,21 @@ check-ir:
 	@$(SUPPLY) python3 checks/supply_ir.py
 
 check-em-bad:
+	@rm -rf $(CHECK_DIR)/bad/hot_current_reports
 	@mkdir -p $(CHECK_DIR)/bad/hot_current
 	@for rail in VDD VSS; do \
 		awk -f tests/cases/supply_em_bad/hot_current.awk $(call CHECK_IR_OUT,olc_partition)/ir/$$rail.current.csv \
 			> $(CHECK_DIR)/bad/hot_current/$$rail.current.csv || exit 1; \
 	done
 	$(call expect_failure,em-bad,$(CHECK_DIR)/bad/em.log,tests/cases/supply_em_bad/expected.txt,\
-		env $(SUPPLY) CHECK_PARTITION_IR=$(CHECK_DIR)/bad/hot_current CHECK_EM_PARTS=partition python3 checks/supply_em.py)
+		env $(SUPPLY) CHECK_PARTITION_IR=$(CHECK_DIR)/bad/hot_current CHECK_EM_PARTS=partition \
+		CHECK_SUPPLY_OUT=$(CHECK_DIR)/bad/hot_current_reports python3 checks/supply_em.py)
+	@grep -q '^  worst wire   FAIL' $(CHECK_DIR)/bad/hot_current_reports/olc_partition_VDD.txt || \
+		{ echo "FAIL  em-bad: the report olc_partition_VDD.txt does not show the failing wire"; exit 1; }
 
 # The partition's sagging run stands in for both levels, so the sum is judged too
 check-ir-bad:
+	@rm -rf $(CHECK_DIR)/bad/sagging_supply_reports
 	@mkdir -p $(CHECK_DIR)/bad/sagging_supply
 	@cp $(call CHECK_IR_OUT,olc_partition)/ir/VDD.log $(CHECK_DIR)/bad/sagging_supply/
 	@for rail in VDD VSS; do \
@@ -211,7 +219,9 @@ check-ir-bad:
 	done
 	$(call expect_failure,ir-bad,$(CHECK_DIR)/bad/ir.log,tests/cases/supply_ir_bad/expected.txt,\
 		env $(SUPPLY) CHECK_PARTITION_IR=$(CHECK_DIR)/bad/sagging_supply CHECK_TOP_IR=$(CHECK_DIR)/bad/sagging_supply \
-		python3 checks/supply_ir.py)
+		CHECK_SUPPLY_OUT=$(CHECK_DIR)/bad/sagging_supply_reports python3 checks/supply_ir.py)
+	@grep -A3 '^  both levels added' $(CHECK_DIR)/bad/sagging_supply_reports/fantail_olc_VDD.txt | grep -q '^ *FAIL' || \
+		{ echo "FAIL  ir-bad: the report fantail_olc_VDD.txt does not show the failing sum"; exit 1; }
 
 # The flow's final gate on a damaged copy of the partition's final database
 .PHONY: check-gate-bad

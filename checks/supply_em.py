@@ -10,6 +10,8 @@ import tomllib
 
 import numpy
 
+import supply_report
+
 SCALE = 1.25
 SHARE = 0.60
 RAILS = ("VDD", "VSS")
@@ -42,8 +44,9 @@ def need(path):
 def judge(item, ratio, text):
     if ratio > SHARE:
         fail(item, f"{text}, {100 * ratio:.1f}% of the DC limit (allowed {100 * SHARE:.0f}%)")
-    else:
-        pass_(item, f"{text}, {100 * ratio:.1f}% of the DC limit")
+        return "FAIL"
+    pass_(item, f"{text}, {100 * ratio:.1f}% of the DC limit")
+    return "PASS"
 
 
 # Technology LEF: layer order, DC limits (mA/um of width, mA/um2 of cut), widths, vias
@@ -229,6 +232,7 @@ def level_em(level, ir_dir, def_text, units, tech, extra_tm1):
     layers, order, tech_vias = tech
     vias = read_def_vias(def_text, units, tech_vias)
     results = {}
+    findings = {}
     for rail in RAILS:
         rows = read_current(os.path.join(ir_dir, f"{rail}.current.csv"))
         wires, placed, _ = read_supply(def_text, units, rail)
@@ -246,10 +250,11 @@ def level_em(level, ir_dir, def_text, units, tech, extra_tm1):
                 currents = currents + extra_tm1[rail]
             ratios = currents / (widths * limit(layers, layer))
             index = int(ratios.argmax())
-            if worst_wire is None or ratios[index] > worst_wire[0]:
+            if worst_wire is None or ratios[index] > worst_wire["ratio"]:
                 row = picked[index]
-                worst_wire = (ratios[index], f"{layer} ({row[1]:.2f}, {row[2]:.2f})-({row[4]:.2f}, {row[5]:.2f}), "
-                              f"{1e3 * currents[index]:.3f} mA in {widths[index]:.2f} um")
+                worst_wire = {"ratio": float(ratios[index]), "layer": layer, "segment": [row[1], row[2], row[4], row[5]],
+                              "current_ma": 1e3 * float(currents[index]), "width_um": float(widths[index]),
+                              "limit": layers[layer]["limit"]}
 
         # Vias: each array shares its current evenly over its cuts
         centres = {}
@@ -264,9 +269,11 @@ def level_em(level, ir_dir, def_text, units, tech, extra_tm1):
             cut = cut_between(order, layers, row[0], row[3])
             # Via1 states no cut size, so it takes the 0.19 um of the kit's other lower cuts
             cuts, area, name = 1, layers[cut].get("width", 0.19) ** 2, "no array found, one cut"
+            near = None
             if cut in centre_arrays:
                 distance = numpy.hypot(centre_arrays[cut][:, 0] - row[4], centre_arrays[cut][:, 1] - row[5])
                 nearest = int(distance.argmin())
+                near = {"array": centres[cut][nearest][2], "distance_um": float(distance[nearest])}
                 if distance[nearest] < 3.0:
                     name = centres[cut][nearest][2]
                     cuts, area = vias[name]["cuts"], vias[name]["area"]
@@ -274,15 +281,27 @@ def level_em(level, ir_dir, def_text, units, tech, extra_tm1):
                 unmatched += 1
             current = row[6] * SCALE
             ratio = current / cuts / (area * limit(layers, cut))
-            if worst_via is None or ratio > worst_via[0]:
-                worst_via = (ratio, f"{cut} at ({row[4]:.2f}, {row[5]:.2f}), {1e3 * current:.3f} mA over {cuts} cuts of {name}")
+            if worst_via is None or ratio > worst_via["ratio"]:
+                worst_via = {"ratio": ratio, "layer": cut, "x": row[4], "y": row[5], "current_ma": 1e3 * current,
+                             "cuts": cuts, "array": name, "limit": layers[cut]["limit"],
+                             "nearest": near if name.startswith("no array") else None}
+        if worst_wire is None or worst_via is None:
+            raise CannotRun(f"{level} {rail}: the IR run holds no {'wire' if worst_wire is None else 'via'} segment")
 
         print(f"      {level} {rail}: {len(rows)} segments, {unmatched} outside the level's supply shapes "
               f"(taken at minimum width or one cut)")
-        judge(f"{level} {rail} worst wire", worst_wire[0], worst_wire[1])
-        judge(f"{level} {rail} worst via", worst_via[0], worst_via[1])
+        x1, y1, x2, y2 = worst_wire["segment"]
+        worst_wire["verdict"] = judge(f"{level} {rail} worst wire", worst_wire["ratio"],
+                                      f"{worst_wire['layer']} ({x1:.2f}, {y1:.2f})-({x2:.2f}, {y2:.2f}), "
+                                      f"{worst_wire['current_ma']:.3f} mA in {worst_wire['width_um']:.2f} um")
+        worst_via["verdict"] = judge(f"{level} {rail} worst via", worst_via["ratio"],
+                                     f"{worst_via['layer']} at ({worst_via['x']:.2f}, {worst_via['y']:.2f}), "
+                                     f"{worst_via['current_ma']:.3f} mA over {worst_via['cuts']} cuts of {worst_via['array']}")
+        for worst in (worst_wire, worst_via):
+            worst["percent"] = 100 * worst.pop("ratio")
         results[rail] = rows
-    return results
+        findings[rail] = {"wire": worst_wire, "via": worst_via, "segments": len(rows), "outside": unmatched}
+    return results, findings
 
 
 # Partition TopMetal1 between the top's connections: the load of the strap piece between two
@@ -295,6 +314,7 @@ def partition_strap_bound(partition_text, units, partition_rows, top_text, top_u
         raise CannotRun("the top places no partition")
     top_vias = read_def_vias(top_text, top_units, top_layers[2])
     bounds = {}
+    unfed = {rail: [] for rail in RAILS}
     for rail in RAILS:
         straps = [w for w in read_supply(partition_text, units, rail)[0].get("TopMetal1", []) if w[4]]
         downward = [(row[4], row[5], row[6]) for row in partition_rows[rail] if row[3] == "TopMetal1" and row[0] != row[3]]
@@ -323,8 +343,10 @@ def partition_strap_bound(partition_text, units, partition_rows, top_text, top_u
                 feeds = sorted(along(x, y) for x, y in local if on(x, y))
                 loads = [(along(x, y), current) for x, y, current in downward if on(x, y)]
                 if not feeds:
-                    fail(f"olc_partition {rail} TopMetal1 R3", f"{instance} strap at {x1:.2f} carries "
-                         f"{1e3 * SCALE * sum(c for _, c in loads):.3f} mA with no connection of the top")
+                    text = (f"{instance} strap at {x1:.2f} carries {1e3 * SCALE * sum(c for _, c in loads):.3f} mA "
+                            f"with no connection of the top")
+                    fail(f"olc_partition {rail} TopMetal1 R3", text)
+                    unfed[rail].append(f"TopMetal1 R3, {text}")
                     continue
                 edges = [-math.inf] + feeds + [math.inf]
                 for low, high in zip(edges, edges[1:]):
@@ -334,7 +356,7 @@ def partition_strap_bound(partition_text, units, partition_rows, top_text, top_u
         bounds[rail] = worst
         print(f"      olc_partition {rail}: at most {1e3 * worst[0]:.3f} mA crosses a partition TopMetal1 strap "
               f"between the top's connections ({worst[1]}), added to every TopMetal1 segment")
-    return {rail: bounds[rail][0] for rail in RAILS}
+    return bounds, unfed
 
 
 def pin_capacitance(libraries, cell, pin):
@@ -401,7 +423,7 @@ def clock_trunk(top_text, units, tech, cell_lef, spef, libraries):
     if rules:
         ndr = {layer: int(width) / units for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rules.group(1))}
 
-    worst_wire = worst_via = (0.0, "")
+    worst_wire = worst_via = None
     narrow = []
     for name in stages:
         if name not in capacitance:
@@ -422,34 +444,83 @@ def clock_trunk(top_text, units, tech, cell_lef, spef, libraries):
                     narrow.append(f"{name} on {layer}")
                 width = width or layers[layer]["width"]
                 ratio = current / (width * limit(layers, layer))
-                if ratio > worst_wire[0]:
-                    worst_wire = (ratio, f"{name} on {layer} {width:.2f} um, {1e3 * current:.4f} mA "
-                                  f"({1e15 * charged:.1f} fF)")
+                if worst_wire is None or ratio > worst_wire["ratio"]:
+                    worst_wire = {"ratio": ratio, "net": name, "layer": layer, "segment": [x1, y1, x2, y2],
+                                  "width_um": width, "current_ma": 1e3 * current, "charged_ff": 1e15 * charged}
         for via, x, y in placed:
             if via not in vias or not vias[via]["layer"]:
                 raise CannotRun(f"trunk via {via} is defined nowhere")
             cut = vias[via]["layer"]
             ratio = current / vias[via]["cuts"] / (vias[via]["area"] * limit(layers, cut))
-            if ratio > worst_via[0]:
-                worst_via = (ratio, f"{name} {via} at ({x:.2f}, {y:.2f}), {vias[via]['cuts']} cuts, {1e3 * current:.4f} mA")
+            if worst_via is None or ratio > worst_via["ratio"]:
+                worst_via = {"ratio": ratio, "net": name, "array": via, "layer": cut, "x": x, "y": y,
+                             "cuts": vias[via]["cuts"], "current_ma": 1e3 * current}
+    if worst_wire is None or worst_via is None:
+        raise CannotRun(f"the trunk has no routed {'wire' if worst_wire is None else 'via'}")
     print(f"      clock trunk: {len(stages)} stages, {', '.join(reversed(stages))}")
-    judge("clock trunk worst wire", worst_wire[0], worst_wire[1])
-    judge("clock trunk worst via", worst_via[0], worst_via[1])
+    worst_wire["verdict"] = judge("clock trunk worst wire", worst_wire["ratio"],
+                                  f"{worst_wire['net']} on {worst_wire['layer']} {worst_wire['width_um']:.2f} um, "
+                                  f"{worst_wire['current_ma']:.4f} mA ({worst_wire['charged_ff']:.1f} fF)")
+    worst_via["verdict"] = judge("clock trunk worst via", worst_via["ratio"],
+                                 f"{worst_via['net']} {worst_via['array']} at ({worst_via['x']:.2f}, {worst_via['y']:.2f}), "
+                                 f"{worst_via['cuts']} cuts, {worst_via['current_ma']:.4f} mA")
+    for worst in (worst_wire, worst_via):
+        worst["percent"] = 100 * worst.pop("ratio")
     if narrow:
-        fail("clock trunk width", f"under twice the minimum width: {'; '.join(narrow)}")
+        width = {"verdict": "FAIL", "text": f"under twice the minimum width: {'; '.join(narrow)}"}
+        fail("clock trunk width", width["text"])
     else:
-        pass_("clock trunk width", "every piece at twice the minimum width or more")
+        width = {"verdict": "PASS", "text": "every piece at twice the minimum width or more"}
+        pass_("clock trunk width", width["text"])
+    return {"wire": worst_wire, "via": worst_via, "width": width, "stages": list(reversed(stages))}
 
 
 # Current out of each tap: a source is the square of its wire's width around the feed point, and
 # its current leaves over the segments that cross the square's edge.
+# The top's IR run spreads the power of its own power check (each partition copy counted at
+# power.macro_mw) over the grid, so these are the workload currents. The 1.25 times figure is the
+# same current scaled, as for every wire above.
 def tap_currents(config, top_rows, top_text, units, reports):
     settings = tomllib.load(open(need(config), "rb"))
     sources = settings.get("power", {}).get("sources", {})
+    partition_mw = settings.get("power", {}).get("macro_mw", {}).get("olc_partition")
+    if partition_mw is None:
+        raise CannotRun(f"{config} has no power.macro_mw.olc_partition")
+    runs = {level: json.load(open(need(path))) for level, path in reports.items()}
+    power_text = [item.get("text") for item in runs["fantail_olc"].get("checks", {}).get("power", {}).get("items", [])
+                  if item.get("name") == "total"]
+    if not power_text:
+        raise CannotRun(f"no total item of the power check in {reports['fantail_olc']}")
+    copies = len(re.findall(r"^\s+- \S+ olc_partition \+", top_text, re.M))
+
+    # The top's own share is its figure less the copies, which its run counts at power.macro_mw
+    figures = {}
+    for level, run in runs.items():
+        if "power_mw" not in run.get("figures", {}):
+            raise CannotRun(f"no power_mw in {reports[level]}")
+        figures[level] = run["figures"]["power_mw"]
+    power = {"fantail_olc": figures["fantail_olc"] - copies * partition_mw, "olc_partition": figures["olc_partition"]}
+    expected_mw = power["fantail_olc"] + copies * power["olc_partition"]
+    expected = expected_mw * 1e-3 / VOLTS
+
+    # Edge nearest each tap; the south tap nearest the notch line is the one beside the neck
+    die = [int(value) / units for value in
+           re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", top_text).groups()]
+    notch_line = die[0] + 2 * (die[2] - die[0]) / 3
+
+    def edge(x, y):
+        distances = {"west": x - die[0], "south": y - die[1], "east": die[2] - x, "north": die[3] - y}
+        return min(distances, key=distances.get)
+
+    findings = {"run": None, "volts": VOLTS, "scale": SCALE, "run_power_mw": figures["fantail_olc"],
+                "power_text": power_text[0], "copies": copies, "partition_mw": partition_mw,
+                "partition_run_mw": power["olc_partition"], "top_own_mw": power["fantail_olc"],
+                "workload_mw": expected_mw, "taps": {}}
     for rail in RAILS:
         if rail not in sources:
             raise CannotRun(f"{config} has no power.sources.{rail}")
         wires = read_supply(top_text, units, rail)[0]
+        taps = []
         total = 0.0
         for layer, x, y in sources[rail]:
             holding = [w for w in wires.get(layer, []) if w[4] and w[0] - w[4] / 2 <= x <= w[2] + w[4] / 2
@@ -465,25 +536,43 @@ def tap_currents(config, top_rows, top_text, units, reports):
             current += sum(row[6] for row in top_rows[rail] if layer in (row[0], row[3]) and row[0] != row[3]
                            and inside(row[1], row[2]))
             total += current
+            taps.append({"layer": layer, "x": x, "y": y, "edge": edge(x, y),
+                         "workload_ma": 1e3 * current, "scaled_ma": 1e3 * SCALE * current})
             print(f"      tap {rail} {layer} ({x:.1f}, {y:.1f}): {1e3 * current:.2f} mA at workload, "
                   f"{1e3 * SCALE * current:.2f} mA at {SCALE} times")
 
+        # Names along each edge: south taps west to east, west taps south to north
+        for side, letter, key in (("south", "S", "x"), ("west", "W", "y"), ("east", "E", "y"), ("north", "N", "x")):
+            along = sorted((tap for tap in taps if tap["edge"] == side), key=lambda tap: tap[key])
+            for number, tap in enumerate(along, 1):
+                tap["name"] = f"{letter}{number}"
+        south = [tap for tap in taps if tap["edge"] == "south" and tap["x"] < notch_line]
+        if south:
+            max(south, key=lambda tap: tap["x"])["edge"] = "south, beside the neck"
+
         # The taps carry the top's own load and every partition's
-        power = {}
-        for level, path in reports.items():
-            figures = json.load(open(need(path))).get("figures", {})
-            if "power_mw" not in figures:
-                raise CannotRun(f"no power_mw in {path}")
-            # The top's figure holds the partitions' power where its run was given it; its own share is the rest
-            power[level] = figures["power_mw"] - (figures.get("macro_power_mw", 0.0) if level == "fantail_olc" else 0.0)
-        copies = len(re.findall(r"^\s+- \S+ olc_partition \+", top_text, re.M))
-        expected = (power["fantail_olc"] + copies * power["olc_partition"]) * 1e-3 / VOLTS
         text = (f"{1e3 * SCALE * total:.2f} mA in all at {SCALE} times, against {1e3 * SCALE * expected:.2f} mA "
                 f"for the top's {power['fantail_olc']:.1f} mW and {copies} partitions of {power['olc_partition']:.1f} mW")
         if total < 0.95 * expected:
+            verdict = "FAIL"
             fail(f"fantail_olc {rail} taps", f"{text}: the taps carry less than the bank draws, so their figures are low")
         else:
+            verdict = "PASS"
             pass_(f"fantail_olc {rail} taps", text)
+        findings["taps"][rail] = {"taps": taps, "workload_ma": 1e3 * total, "scaled_ma": 1e3 * SCALE * total,
+                                  "power_mw": 1e3 * total * VOLTS, "percent": 100 * total / expected,
+                                  "verdict": verdict}
+    return findings
+
+
+# Segment currents only fit the layout that their run read
+def layout(level, def_path, ir_dir):
+    stamp = supply_report.layout_stamp(def_path, ir_dir)
+    if not stamp["same"]:
+        fail(f"{level} layout", f"{stamp['note']}: the run's currents do not fit {def_path}, so run the supply runs again")
+    elif stamp.get("note"):
+        print(f"      {level} layout: {stamp['note']}")
+    return stamp
 
 
 def main():
@@ -493,14 +582,17 @@ def main():
         "partition": ["CHECK_PARTITION_IR", "CHECK_PARTITION_DEF", "CHECK_TOP_DEF"],
         "top": ["CHECK_TOP_IR", "CHECK_TOP_DEF", "CHECK_TOP_CONFIG", "CHECK_TOP_REPORT", "CHECK_PARTITION_REPORT"],
     }
+    findings_of = {"trunk": "em_trunk", "partition": "em_partition", "top": "em_top"}
+    out = os.environ.get("CHECK_SUPPLY_OUT")
     cannot = False
     for part in parts:
         try:
             if part not in needed:
                 raise CannotRun(f"unknown part {part}")
-            for name in needed[part] + ["PDK_ROOT"]:
+            for name in needed[part] + ["PDK_ROOT", "CHECK_SUPPLY_OUT"]:
                 if not os.environ.get(name):
                     raise CannotRun(f"{name} is not set")
+            supply_report.forget(out, findings_of[part])
             kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef")
             tech = read_tech(os.path.join(kit, "sg13g2_tech.lef"))
             top_text = open(need(os.environ["CHECK_TOP_DEF"])).read()
@@ -509,8 +601,10 @@ def main():
             # Clock trunk: the top's layout and parasitics alone
             if part == "trunk":
                 libraries = [open(need(path)).read() for path in os.environ["CHECK_SLOW_LIBS"].split()]
-                clock_trunk(top_text, top_units, tech, os.path.join(kit, "sg13g2_stdcell.lef"),
-                            os.environ["CHECK_TOP_SPEF_SLOW"], libraries)
+                findings = clock_trunk(top_text, top_units, tech, os.path.join(kit, "sg13g2_stdcell.lef"),
+                                       os.environ["CHECK_TOP_SPEF_SLOW"], libraries)
+                findings["run"] = (f"{supply_report.file_stamp(os.environ['CHECK_TOP_DEF'])}; "
+                                   f"{supply_report.file_stamp(os.environ['CHECK_TOP_SPEF_SLOW'])}")
 
             # Partition, with what crosses its TopMetal1 between the top's connections
             if part == "partition":
@@ -518,17 +612,56 @@ def main():
                 text = open(need(os.environ["CHECK_PARTITION_DEF"])).read()
                 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
                 rows = {rail: read_current(os.path.join(ir_dir, f"{rail}.current.csv")) for rail in RAILS}
-                extra = partition_strap_bound(text, units, rows, top_text, top_units, tech)
-                level_em("olc_partition", ir_dir, text, units, tech, extra)
+                bounds, unfed = partition_strap_bound(text, units, rows, top_text, top_units, tech)
+                extra = {rail: bounds[rail][0] for rail in RAILS}
+                rails = level_em("olc_partition", ir_dir, text, units, tech, extra)[1]
+                for rail in RAILS:
+                    rails[rail]["topmetal1_extra"] = {"current_ma": 1e3 * bounds[rail][0], "where": bounds[rail][1]}
+                    rails[rail]["other"] = unfed[rail]
+
+                # The trunk ends at the partition's pins; its own tree has no trunk rule
+                rules = []
+                if re.search(r"^NONDEFAULTRULES \d+ ;", text, re.M):
+                    rules = re.findall(r"^\s+- (\S+)", section(text, "NONDEFAULTRULES"), re.M)
+                trunk_nets = len(re.findall(r"\+ NONDEFAULTRULE clock_trunk\b", section(text, "NETS")))
+                findings = {"run": supply_report.run_stamp(ir_dir), "rails": rails,
+                            "layout": layout("olc_partition", os.environ["CHECK_PARTITION_DEF"], ir_dir),
+                            "trunk": {"trunk_nets": trunk_nets, "rules": rules}}
 
             # Top, and its taps
             if part == "top":
-                rows = level_em("fantail_olc", os.environ["CHECK_TOP_IR"], top_text, top_units, tech, None)
-                reports = {"fantail_olc": os.environ["CHECK_TOP_REPORT"], "olc_partition": os.environ["CHECK_PARTITION_REPORT"]}
-                tap_currents(os.environ["CHECK_TOP_CONFIG"], rows, top_text, top_units, reports)
-        except (CannotRun, OSError, tomllib.TOMLDecodeError, json.JSONDecodeError, AttributeError) as error:
+                rows, rails = level_em("fantail_olc", os.environ["CHECK_TOP_IR"], top_text, top_units, tech, None)
+                reports = {"fantail_olc": os.environ["CHECK_TOP_REPORT"],
+                           "olc_partition": os.environ["CHECK_PARTITION_REPORT"]}
+                findings = tap_currents(os.environ["CHECK_TOP_CONFIG"], rows, top_text, top_units, reports)
+                findings["run"] = supply_report.run_stamp(os.environ["CHECK_TOP_IR"])
+                findings["layout"] = layout("fantail_olc", os.environ["CHECK_TOP_DEF"], os.environ["CHECK_TOP_IR"])
+                findings["rails"] = rails
+            supply_report.save(out, findings_of[part], findings)
+        except (CannotRun, supply_report.NotWritten, OSError, tomllib.TOMLDecodeError, json.JSONDecodeError,
+                AttributeError) as error:
             fail(part, f"cannot run: {error}")
             cannot = True
+
+    # Reports of the levels just judged; the IR sections are the IR check's
+    if out:
+        levels = [level for level, part in (("olc_partition", "partition"), ("fantail_olc", "top"),
+                                            ("fantail_olc", "trunk")) if part in parts]
+        levels = list(dict.fromkeys(levels))
+        try:
+            unfilled = supply_report.write(out, levels)
+        except (OSError, KeyError, TypeError, ValueError, json.JSONDecodeError) as error:
+            fail("report", f"cannot run: no report written to {out}: {error}")
+            unfilled = []
+        owned = {findings_of[part] for part in parts if part in findings_of}
+        for level, rail, title, name in unfilled:
+            if name in owned:
+                fail(f"report {level} {rail}", f"cannot run: the {title} section cannot be filled, see {out}")
+            else:
+                print(f"      report {level} {rail}: the {title} section waits for {supply_report.FINDINGS[name]}")
+        if levels:
+            print(f"      reports in {out}: {', '.join(f'{level}_{rail}.txt' for level in levels for rail in RAILS)}"
+                  f"{', taps.txt, taps.csv' if 'fantail_olc' in levels else ''}")
     return 1 if failures or cannot else 0
 
 
