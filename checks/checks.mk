@@ -2,16 +2,15 @@
 # timing, clock insertion and skew, supply EM and IR, memory BIST on the final netlists, the top's
 # timing views
 #
-# make checks runs them on the newest layouts, make checks-bad shows each failing on a bad input.
-# The layout variables point at a later stage once the flow has one. Databases carry their own
-# views; a DEF of the top needs the partition's LEF of the same run.
+# make checks runs them on the final layouts, make checks-bad shows each failing on a bad input.
+# Databases carry their own views; a DEF of the top needs the partition's LEF of the same run.
 
 CHECK_DIR := build/checks
 CHECK_PARTITION_BUILD ?= build/olc_partition
 CHECK_TOP_BUILD ?= build/fantail_olc
-CHECK_PARTITION_LAYOUT ?= $(CHECK_PARTITION_BUILD)/09_detail_place.odb
-CHECK_TOP_LAYOUT ?= $(CHECK_TOP_BUILD)/09_detail_place.odb
-CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/placed.def
+CHECK_PARTITION_LAYOUT ?= $(CHECK_PARTITION_BUILD)/16_final.odb
+CHECK_TOP_LAYOUT ?= $(CHECK_TOP_BUILD)/16_eco.odb
+CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/final.def
 CHECK_PARTITION_LEF ?= $(CHECK_PARTITION_BUILD)/olc_partition.lef
 CHECK_PARTITION_START ?= $(CHECK_PARTITION_BUILD)/05_scan_swap.odb
 CHECK_TOP_START ?= $(CHECK_TOP_BUILD)/05_scan_swap.odb
@@ -26,7 +25,7 @@ CHECK_TOP_NETLIST := $(CHECK_DIR)/fantail_olc/netlist.v
 
 .PHONY: checks checks-bad check-netlists check-scan check-reset check-reset-netlist check-topmetal2
 .PHONY: check-utilization check-scan-bad check-reset-bad check-topmetal2-bad
-checks: check-scan check-reset check-topmetal2 check-utilization check-flat-timing check-clock-tree \
+checks: check-scan check-reset check-reset-netlist check-topmetal2 check-utilization check-flat-timing check-clock-tree \
 	check-supply-runs check-em check-ir check-bist-netlist check-top-views
 checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-clock-tree-bad \
 	check-em-bad check-ir-bad check-gate-bad check-bist-netlist-bad check-top-views-bad
@@ -55,7 +54,7 @@ define expect_failure
 	@echo "PASS  $(1): fails as expected, $$(grep -c '^FAIL' $(2)) FAIL lines in $(2)"
 endef
 
-# Netlists of the stitched layouts, written anew each time
+# Netlists of the final layouts, written anew each time
 check-netlists:
 	@mkdir -p $(dir $(CHECK_PARTITION_NETLIST)) $(dir $(CHECK_TOP_NETLIST))
 	@CHECK_LAYOUT=$(CHECK_PARTITION_LAYOUT) CHECK_NETLIST=$(CHECK_PARTITION_NETLIST) \
