@@ -10,6 +10,12 @@
 
 LEVEL ?= olc_partition
 THREADS ?= 4
+
+# A make of one level started from a make of the other inherits that level's exported settings:
+# drop them, so that each level sets its own
+LEVEL_SETTINGS := TOP MACROS SDC DESIGN_JSON RTL_FILES RTL_INCLUDES RTL_PARAMETERS SYNTH_KEEP_MODULES SYNTH_BLACKBOXES \
+	SYNTH_EFFORT SYNTH_LIBS SYNTH_NETLIST SYNTH_REPORT BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYP HOOK_DIR
+$(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting))),$(eval undefine $(setting))))
 .DEFAULT_GOAL := place
 
 SHELL := bash
@@ -59,6 +65,22 @@ stages_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call 
 SDC_FILES = $(SDC) $(shell sed -n 's|^source \(constraints/[^ ]*\).*|\1|p' $(SDC))
 PNR_COMMON_FILES = flow/common/stage.tcl flow/common/kit.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) tools/tools.mk \
 	$(wildcard $(BLOCK_VIEWS))
+
+# Constraints of each mode, written on the level's final database for the hand-off
+HANDOFF_MODES := func shift
+mode_sdc_files = constraints/$(TOP)_$(1).sdc $(shell sed -n 's|^source \(constraints/[^ ]*\).*|\1|p' constraints/$(TOP)_$(1).sdc)
+define mode_sdc
+REPORT_STAGES += sdc_$(1)
+sdc_$(1)_AFTER := $(lastword $(STAGES))
+sdc_$(1)_SCRIPT := flow/common/mode_sdc.tcl
+sdc_$(1)_OUTPUT := $(BUILD_DIR)/$(TOP)_$(1).sdc
+sdc_$(1)_FILES = $(call mode_sdc_files,$(1))
+sdc_$(1)_RUN = MODE_SDC=constraints/$(TOP)_$(1).sdc $$(PNR_RUN)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,$(mode))))
+
+.PHONY: mode-sdc
+mode-sdc: $(addprefix sdc_,$(HANDOFF_MODES))
 
 define stage_defaults
 $(1)_SCRIPT ?= $(call default_script,$(1))
@@ -125,6 +147,22 @@ include checks/checks.mk
 run-pictures:
 	convert build/olc_partition/reports/final.png -resize 640x -colors 64 runs/partition.png
 	convert build/fantail_olc/reports/final.png -resize 720x -colors 64 runs/top.png
+
+# Hand-off package from the final layouts of both levels: GDS, LEF, Liberty a corner, netlists, SPEF a
+# corner, SDC a mode, the tap table and supply reports (written by make checks), the integration notes.
+# The views and SDC are stages, redone only when their inputs changed; the collection fails on any
+# missing file. HANDOFF_RUN names the run in the manifest.
+HANDOFF_DIR := build/handoff
+HANDOFF_RUN ?= make handoff, $(shell date -u '+%Y-%m-%d %H:%M UTC')
+.PHONY: handoff handoff-record
+handoff:
+	$(MAKE) final mode-sdc LEVEL=olc_partition THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS)
+	python3 flow/handoff.py $(HANDOFF_DIR) "$(HANDOFF_RUN)"
+
+# The manifest's committed copy
+handoff-record:
+	cp $(HANDOFF_DIR)/MANIFEST.tsv runs/handoff_manifest.tsv
 
 # Every result from committed files: both layouts, the own checks, both whole sign-offs, the pictures
 .PHONY: rebuild
