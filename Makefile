@@ -164,6 +164,32 @@ handoff:
 handoff-record:
 	cp $(HANDOFF_DIR)/MANIFEST.tsv runs/handoff_manifest.tsv
 
+# Release sign-off from committed files into an empty build: both levels, the own checks and their
+# bad inputs, both whole sign-offs with the release bars (recording their figures in
+# runs/signoff.csv), the hand-off, and a table of the README's figures with their verdicts. Every
+# step runs even after a failure; the target fails if any step or verdict did.
+RELEASE_DIR := build/release
+.PHONY: signoff
+signoff:
+	@mkdir -p $(RELEASE_DIR); status=0; \
+	step() { name=$$1; shift; start=$$(date -u '+%H:%M:%S'); \
+		if "$$@" > $(RELEASE_DIR)/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+		echo "$$verdict  $$name ($$start to $$(date -u '+%H:%M:%S') UTC), log in $(RELEASE_DIR)/$$name.log" \
+			| tee -a $(RELEASE_DIR)/steps.txt; }; \
+	echo "release sign-off of $$(git rev-parse --short HEAD), from $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" \
+		| tee $(RELEASE_DIR)/steps.txt; \
+	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
+	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
+	step checks $(MAKE) -k checks THREADS=$(THREADS); \
+	step checks-bad $(MAKE) -k checks-bad THREADS=$(THREADS); \
+	step signoff-olc_partition signoff run signoff/olc_partition.toml --release --record -j $(THREADS); \
+	step signoff-fantail_olc signoff run signoff/fantail_olc.toml --release --record -j $(THREADS); \
+	step handoff $(MAKE) handoff THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step pictures $(MAKE) run-pictures; \
+	echo "release sign-off ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt; \
+	python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
+	exit $$status
+
 # Every result from committed files: both layouts, the own checks, both whole sign-offs, the pictures
 .PHONY: rebuild
 rebuild:
