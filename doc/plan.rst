@@ -332,9 +332,12 @@ addressed to a partition is answered; an address that holds nothing, or a channe
 answers in one register in the same cycle would be lost. The bus master prevents it by
 reserving each answer's return cycle, and an assertion in each partition checks it.
 
-The bus master issues nothing from the cycle it sends a strobe into S2 until ``16N + 32``
-cycles later. Coefficient fetch and drain therefore never meet a request, and the partition
-needs no arbitration for its SRAMs.
+The bus master issues nothing in cycle ``b``, in which a strobe is in S1, nor in the
+``16N + 32`` cycles after it, so a waiting request leaves in cycle ``b + 16N + 33`` at the
+earliest. Coefficient fetch and drain therefore never meet a request, and the partition needs
+no arbitration for its SRAMs. A channel register write that leaves the bus master in cycle
+``b - 1`` or earlier takes effect at that boundary, and one held by the blackout takes effect at
+the next.
 
 Partition address map
 ---------------------
@@ -408,6 +411,15 @@ the response chain first (``u_part3``, then 2, 1, 0).
 So the bank delivers 16 words for each valid channel and epoch, ``16V`` in all, at most
 ``64N``. The last word of an epoch carries ``dump_tlast``. An epoch with no valid channel sends
 nothing.
+
+The collector's first header read leaves the bus master in cycle ``b + 16N + 34``, where ``b``
+is the cycle in which the boundary sample that closes the epoch is in S1. When no register
+access uses the request bus from 40 cycles before the boundary until the epoch's first word has
+left, the estimator is idle, the queue is empty and ``dump_tready`` is high, ``dump_tvalid``
+rises for the first word in cycle ``b + 20N + 79`` (199 for ``N = 6``), and the first words of
+consecutive epochs are exactly ``EPOCH_LEN`` cycles apart. Register accesses on the request bus
+go ahead of the collector and delay the rest of the dump, so the spacing of the epochs' last
+words varies by a few cycles.
 
 Stream word
 -----------
@@ -527,9 +539,15 @@ or acknowledge is high. ``apb_pready`` is low while the access waits.
 
 An access ends at once with ``apb_pslverr`` when the sample domain is in reset (as seen through
 a synchronized copy of its reset), when the previous handshake has not finished, and after
-1,024 ``apb_pclk`` cycles without an answer (time-out). A timed-out access may still be
-carried out in the sample domain when its clock resumes; its read data is discarded. Until
-that handshake has ended, every new access ends with ``apb_pslverr`` and has no effect.
+1,024 ``apb_pclk`` cycles without an answer (time-out). An access that has not ended 1,024
+``apb_pclk`` cycles after the edge that takes it ends with ``apb_pslverr``, even when its answer
+arrived in its last cycles. A timed-out access may still be carried out in the sample domain
+when its clock resumes; its read data is discarded. Until that handshake has ended, every new
+access ends with ``apb_pslverr`` and has no effect.
+
+An access whose request is stable in the APB slave at a rising edge of ``smp_clk`` is taken by
+the register file in the cycle that the third such edge opens. A partition access then leaves
+the bus master in the cycle that the fifth edge opens, unless the blackout holds it.
 
 Partition registers are reached through the bus master. A write ends on APB once the bus
 master has issued it; a read once its answer has arrived.
@@ -579,7 +597,9 @@ from ``apb_psel`` and the slave's view of the sample reset, because the transfer
 in reset at that time. While ``apb_presetn`` alone is asserted, the sample domain runs on: the bank
 keeps correlating and streaming, and a request already taken by the register file completes
 with its answer discarded. No port accepts a transfer while the logic behind it is in reset.
-The stream's consumer is reset with ``smp_rst_n``.
+The stream's consumer is reset with ``smp_rst_n``. A sample reset stops a partition's drain at
+once: a dump word not written by the last rising edge of ``smp_clk`` before ``smp_rst_n`` falls
+keeps the buffer's previous contents.
 
 The resets may be applied in any order, alone or together, at power-up as later. Until the APB
 slave has been reset, its request, address and data are undefined, and if the sample domain ran
