@@ -10,49 +10,76 @@ which is left to the chip. The block holds four placed copies of the hardened pa
 description. These notes give what the integrator receives, how the supply connects, and which
 clock edge the port budgets count from.
 
-Both levels are signed off: the partition's whole sign-off (part-signoff-3) and the top's
-(top-signoff-1) each end in SIGNOFF PASS. The views below are those of the final layouts, the
-partition from commit ``ed8dbc9`` (flow run 18:03 to 18:09 on 2026-12-24) and the top from commit
-``be3401f`` (flow run finished at 18:35).
+The views and figures below are those of the final layouts of commit ``29fff90``'s design, built
+in release-1, the release sign-off run (``make signoff`` from a clean checkout, whose commit the
+README gives). Both levels are built there and both whole sign-offs are run. Every item of the
+top's sign-off that judges the layout passes: slack at every corner and mode, the clocks, the grid
+and IR drop, and DRC and LVS of the merged GDS. The README gives the verdict of each level.
 
-Hand-off views
-==============
+Hand-off package
+================
+
+``make handoff`` collects the package from the final layouts of both levels into
+``build/handoff`` and writes ``MANIFEST.tsv`` there: each file's size and SHA-256, the make target
+that built it and when, the commit and the run. The manifest of the release run is committed as
+``runs/handoff_manifest.tsv``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - View
-     - File in the build folder
-     - Made by
-   * - partition
-     - LEF abstract
-     - ``olc_partition/olc_partition.lef``
-     - ``make views LEVEL=olc_partition``
-   * - partition
-     - Liberty, one file a corner
-     - ``olc_partition/olc_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make views LEVEL=olc_partition``
-   * - partition
-     - netlist, SPEF a corner, GDS
-     - ``olc_partition/final.v``, ``final_slow.spef`` (also ``typ``, ``fast``), ``final.gds``
-     - ``make final LEVEL=olc_partition``
-   * - top
-     - GDS, merged with the partitions
-     - ``fantail_olc/final.gds``
-     - ``make final LEVEL=fantail_olc``
-   * - top
-     - LEF abstract with the notch
-     - ``fantail_olc/fantail_olc.lef``
-     - ``make final LEVEL=fantail_olc``
-   * - top
-     - netlist, constraints as written by the flow
-     - ``fantail_olc/final.v``, ``final.sdc``
-     - ``make final LEVEL=fantail_olc``
-   * - top
-     - SPEF, slow, nominal and fast
-     - ``fantail_olc/reports/slow.spef``, ``nominal.spef``, ``fast.spef``
-     - ``make final LEVEL=fantail_olc``
+   * - File
+     - What it is
+     - How to use it
+   * - ``gds/fantail_olc.gds``
+     - The bank's layout, merged with the four partition copies and the kit's cell and SRAM layouts
+     - Place it as the block ``fantail_olc``; it passed the kit's DRC and LVS decks in the top's
+       sign-off. Fill and the chip's ring are the chip's.
+   * - ``gds/olc_partition.gds``
+     - The partition's own layout
+     - Already inside the bank's GDS; given for a chip-level LVS that extracts the partitions apart.
+   * - ``lef/fantail_olc.lef``
+     - Abstract of the bank: the L as an overlap polygon, every layer from Metal1 to TopMetal2
+       closed over the L, the notch open, signal pins on three edges, supply pins at the taps
+     - Read it in the chip's floorplan and router. The block occupies every routing and supply
+       layer over the L, so the chip routes nothing across it; it routes to the pins on the notch's
+       south-facing edge (APB, stream), the west edge (scan) and the south edge (samples, resets,
+       ``smp_clk``).
+   * - ``lef/olc_partition.lef``
+     - Abstract of the partition
+     - Needed only with the partition views, for a chip-level timing run that reads the bank's
+       netlist hierarchically.
+   * - ``lib/fantail_olc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Liberty views of the bank, one a corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast
+       1.32 V -40 C): setup and hold on the inputs, clock-to-output on the outputs, the clock pins'
+       insertion, written without derates
+     - Time the chip with the bank as one cell; apply the chip's own derates. Checked against flat
+       timing at ten ports (Top timing views, below).
+   * - ``lib/olc_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Liberty views of the partition, one a corner
+     - For a hierarchical timing run of the bank's netlist with the partition as a cell.
+   * - ``netlist/fantail_olc.v``, ``netlist/olc_partition.v``
+     - Final netlists of both levels; the bank's instantiates ``olc_partition`` four times
+     - Gate-level simulation with the kit's cell and SRAM models, chip-level LVS, flat timing.
+   * - ``spef/fantail_olc_CORNER.spef``, ``spef/olc_partition_CORNER.spef``
+     - Parasitics of both levels, slow, typical and fast
+     - Flat timing: read the partition's SPEF once for each of ``u_part0`` to ``u_part3``.
+   * - ``sdc/fantail_olc_func.sdc``, ``_shift.sdc``; ``sdc/olc_partition_func.sdc``, ``_shift.sdc``
+     - Each mode's constraints, read on the final database and written as plain SDC, without
+       derates; port delays carry the reference pin of the mean clock arrival (Stream clock
+       reference, below)
+     - The budgets that the chip must meet at the bank's ports, and the mode settings
+       (``scan_en``, ``scan_mode`` held by case analysis in ``shift``).
+   * - ``supply/taps.csv``, ``supply/taps.txt``
+     - Every tap of both rails: place, edge, current at the workload and at 1.25 times
+     - Size the chip's stubs to each tap for these currents (Supply, below).
+   * - ``supply/LEVEL_RAIL.txt`` (four files)
+     - EM and IR report of each level and rail: worst wire and worst via with layer, place,
+       current and percentage of the DC limit, the clock trunk, the IR drop alone and both levels
+       added
+     - Evidence of the supply targets; the chip adds the drop in its own ring and stubs.
+   * - ``doc/integration.rst``, ``doc/interface.rst``
+     - These notes and the interface description (ports, resets, registers)
+     - Read first.
 
 Partition abstract
 ------------------
@@ -86,9 +113,27 @@ lie on three edges (top flow abstract report): 154 on the notch's south-facing e
 dump stream, on Metal4), 42 on the west edge (scan) and 14 on the south edge (samples, reset and
 ``smp_clk``).
 
-No timing view of the top itself is built, so the chip times the bank from its netlist, its SPEF
-and the partition views. The merged GDS passed the kit's DRC and LVS decks in the top's
-sign-off (top-signoff-1), and the partition's GDS in its own (part-signoff-3).
+The merged GDS passed the kit's DRC and LVS decks in the top's whole sign-off of the release run
+(release-1), and the partition's GDS in its own.
+
+Top timing views
+----------------
+
+Each corner's view of the bank is written in a session of its own from the top's final database,
+that corner's SPEF and the partition views of the same corner, with the driving cells left out
+of the constraints and the arcs written without derates, as for the partition. The views hold 210
+pins: 61 inputs with setup and hold (13 against ``smp_clk``, 48 against ``apb_pclk``), 100
+outputs with clock-to-output, the two clock pins with their insertion as clock-tree paths, and the
+five unread inputs (``apb_penable``, ``apb_paddr[1:0]``, ``scan_en``, ``scan_mode``) without arcs.
+The reset inputs carry setup arcs for their release. Path exceptions between the clocks are not in
+the views (the writer leaves out exceptions with ``-through`` or ``-to``); the crossings are the
+bank's own.
+
+``make check-top-views`` times ten ports (samples, stream, APB) through each view in a wrapper and
+through the flat design with parasitics, setup and hold, and fails where the two differ by more
+than 20 ps. In release-1 the largest difference is 5 ps, on the APB ports, where the wrapper
+hangs the clock pin's capacitance on the driver as one lump. The check counts budgets from the
+clock pin, because a view has no registers to take a mean arrival from.
 
 Supply
 ======
@@ -101,13 +146,16 @@ the whole L, so the chip routes nothing across it.
 
 The bank's IR figures count from ideal sources at the taps. The drop in the chip's ring and stubs
 comes on top of them and is the chip's to judge. The plan's limits are 1.1% for the top and 0.5%
-for a partition at the workload power, 2% for both together at 1.25 times; the supply runs
-(Fantail-OLC plan, Power plan, Checks) measured 0.513% (VDD) and 0.546% (VSS) for the top, 0.030%
-for a partition, and 0.674% and 0.720% for both at 1.25 times.
+for a partition at the workload power, 2% for both together at 1.25 times. The supply checks of
+release-1 (Fantail-OLC plan, Power plan, Checks) measured 0.510% (VDD) and 0.564% (VSS) for the
+top, 0.030% for a partition, and 0.674% and 0.742% for both at 1.25 times. At 1.25 times the
+workload current the worst supply wire carries 35.4% of the DC limit (top, VSS, Metal4 over a bias
+SRAM) and the worst supply via 34.0% (partition, VDD, Via1), against the target of 60%. The clock
+trunk's worst via, a 2x2 array on the stub net, carries 40.3%.
 
-The top's power run counts each partition copy at the 32.12 mW of the partition's own run, so the
-top's solver carries 156.0 mW in all. The current out of each tap at 1.25 times the workload
-current, as the EM check derives it from that run (supply runs, 2026-12-24 from 19:41):
+The top's power run counts each partition copy at 32.12 mW (the partition's own power run gives
+32.13 mW), and the top's solver carries 156.0 mW in all. The current out of each tap at 1.25 times
+the workload current, as the EM check derives it from that run (release-1, ``supply/taps.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -117,25 +165,25 @@ current, as the EM check derives it from that run (supply runs, 2026-12-24 from 
      - Tap (TopMetal2 centre, um)
      - VSS at 1.25 times (mA)
    * - 534.0, 22.0
-     - 24.33
+     - 24.34
      - 551.0, 7.0
      - 22.59
    * - 1170.0, 22.0
      - 26.89
      - 1187.0, 7.0
-     - 23.81
+     - 23.82
    * - 1950.0, 22.0, beside the neck
-     - 34.17
+     - 34.23
      - 1967.0, 7.0, beside the neck
-     - 31.33
+     - 31.38
    * - 6.0, 758.0
-     - 22.94
+     - 22.95
      - 6.0, 728.0
-     - 27.43
+     - 27.44
    * - 6.0, 1718.0
-     - 53.83
+     - 53.86
      - 6.0, 1748.0
-     - 56.99
+     - 57.02
 
 The chip's stubs to each tap must carry these currents within its own EM rules.
 
@@ -213,22 +261,22 @@ Required consumer latency
      - Mean ``smp_clk`` arrival at the top's registers (ns)
      - Consumer latency required (ns)
    * - slow, 1.08 V, 125 C
-     - 1.892
-     - 1.892
+     - 1.878
+     - 1.878
    * - typical, 1.20 V, 25 C
-     - 1.231
-     - 1.231
+     - 1.214
+     - 1.214
    * - fast, 1.32 V, -40 C
-     - 0.858
-     - 0.858
+     - 0.842
+     - 0.842
 
 The consumer's registers on ``dump_tdata``, ``dump_tvalid``, ``dump_tlast`` and ``dump_tready``
 must see the rising edge of ``smp_clk`` this long after it reaches the bank's ``smp_clk`` pin, at
-each corner. The means are the top sign-off's own figures (top-signoff-1, its clocks items,
+each corner. The means are the top sign-off's own figures (release-1, its clocks items,
 ``clock_arrival_smp_clk_func_*`` in its report). The timer takes the reference pin's late arrival
 for the maximum delays and its early arrival for the minimum ones; at the top's registers these
-lie within the skew of 0.113 ns (slow) that the same run gives, so the consumer's own skew and
-on-chip variation must fit within that.
+lie within the skew of 0.128 ns (``clock_skew_ns``) that the same run gives, so the consumer's own
+skew and on-chip variation must fit within that.
 
 The required latency belongs to one layout of the top. Every new layout moves the mean, and the
 top sign-off gives it again with every run. The consumer's clock tree is built to the figures of
@@ -245,17 +293,17 @@ notch pins, taken at the mean arrival:
      - Stream outputs held, at least until (ns after the next edge)
      - ``dump_tready`` expected at the pin (ns after its launching edge)
    * - slow
-     - 6.052
-     - 1.942
-     - 1.892 to 5.492
+     - 6.038
+     - 1.928
+     - 1.878 to 5.478
    * - typical
-     - 5.391
-     - 1.281
-     - 1.231 to 4.831
+     - 5.374
+     - 1.264
+     - 1.214 to 4.814
    * - fast
-     - 5.018
-     - 0.908
-     - 0.858 to 4.458
+     - 5.002
+     - 0.892
+     - 0.842 to 4.442
 
 The stream figures include the setup uncertainty of 0.24 ns and the hold uncertainty of 0.05 ns.
 The top sign-off's slack items meet every port budget at every corner in both modes; the layout's
@@ -282,12 +330,13 @@ If the consumer's clock arrives a time ``d`` before the mean, every budget moves
 
 For example, a consumer clocked straight from the chip's clock at the bank's pin is about 1.9 ns
 early at the slow corner and keeps only about 1.7 ns of the 3.6 ns for its setup path. At the fast
-corner it is about 0.86 ns early, so on ``dump_tready`` its clock-to-output and wire must add at
+corner it is about 0.84 ns early, so on ``dump_tready`` its clock-to-output and wire must add at
 least that much delay beyond the top's hold margin.
 
 The sample source and the APB master follow the same rule. The samples' 3.0 ns count from the
 ``smp_clk`` mean above. The APB budgets count from the ``apb_pclk`` mean, which the top sign-off
-gives as 0.410 ns (slow), 0.257 ns (typical) and 0.167 ns (fast) (top-signoff-1).
+gives as 0.378 ns (slow), 0.238 ns (typical) and 0.158 ns (fast) (release-1,
+``clock_arrival_apb_pclk_func_*``).
 
 What was run
 ============
@@ -298,11 +347,40 @@ What was run
    * - Item
      - State
    * - partition views, top views and merged GDS
-     - built from commits ``ed8dbc9`` and ``be3401f`` (part-final-3, top-final-1)
-   * - whole sign-off of both levels, with DRC and LVS of the merged GDS and the memory BIST on
-       the top's final netlist
-     - run, SIGNOFF PASS at both levels (part-signoff-3, top-signoff-1)
-   * - per-tap current with the partitions' load
-     - run (supply runs, from 19:41)
-   * - timing view of the top
-     - not built
+     - built in release-1 from commit ``29fff90``'s design
+   * - whole sign-off of both levels, with DRC and LVS of the merged GDS
+     - run in release-1; every layout item of the top passes, and the README gives each level's
+       verdict
+   * - top timing views against flat timing at ten ports, setup and hold at three corners
+       (``make check-top-views``)
+     - run in release-1, passing; largest difference 5 ps against the 20 ps allowed
+   * - memory BIST of all 16 SRAMs on the final netlists of both levels together, started and
+       read over APB (``make check-bist-netlist``)
+     - run in release-1, 16 of 16 SRAMs pass
+   * - EM and IR report of each level and rail, and the current out of each tap with the
+       partitions' load (``make check-supply-runs check-em check-ir``)
+     - run in release-1, every item within target
+   * - four-state reset check on the RTL and on the final netlists, in the three reset orders of
+       the plan (Fantail-OLC plan, Clocks, resets and test)
+     - run in release-1, passing in all three orders on both
+   * - flat timing, clock tree, scan flush through every chain of both levels, utilization,
+       TopMetal2 spacing (the rest of ``make checks``)
+     - run in release-1, every check passing
+
+Known misses and limits
+=======================
+
+The sign-off's pending list is empty for both levels. These are known and stay as they are:
+
+- The bench does not catch every mutant of the design. The README lists the survivors with what
+  was found of each. By reading the RTL, each shows only after 32,768 or more epochs, is
+  equivalent, or has no effect that the interface description fixes at the ports.
+- ``apb_penable`` is not read. The APB slave takes a transfer from ``apb_psel`` in the setup
+  phase and answers no earlier than the access phase, so a master that stretches the setup phase,
+  which APB3 does not allow, would start the access early.
+- The stream's port budgets count from the mean clock arrival at the top's registers, so the
+  consumer in the notch must clock its registers that much later (Stream clock reference, above).
+- Power, IR drop and EM figures rest on typical-corner power from the workload run's activity
+  with the Liberty power models, without glitch power, so they are estimates.
+- The bench holds ``scan_mode`` at 1 for the first 1.5 ns at power-up, because the simulator
+  applies an asynchronous reset only on an edge.

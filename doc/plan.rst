@@ -703,34 +703,30 @@ Floorplan
 =========
 
 The floorplan, power plan and clock tree below are those that the flow scripts build. The
-figures come from the final layouts of both levels, built on 2026-12-24 from commit ``ed8dbc9``
-(partition) and commit ``be3401f`` (top, on that partition's views), and from these runs on them.
-Later runs rebuild the same folders, so the figures are those of the runs named here.
+figures come from the final layouts of commit ``29fff90``'s design, built in the release sign-off
+run (release-1, ``make signoff`` from a clean checkout), and from these steps of that run:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Step of release-1
      - What was run
      - Figures read
    * - partition flow
-     - ``make final LEVEL=olc_partition`` through GDS, hand-off views and the final gate, 18:03 to 18:09
+     - ``make place final mode-sdc LEVEL=olc_partition`` through GDS, hand-off views and the final gate
      - the partition's floorplan, macros, pins, grid and final reports
    * - top flow
-     - ``make place final LEVEL=fantail_olc`` on that partition's views, through the ECO, abstract, merged GDS and final gate, 18:34 to 18:35 (from the clock stage; the stages before it from 18:12)
+     - ``make place final mode-sdc LEVEL=fantail_olc`` on that partition's views, through the ECO, abstract, merged GDS and final gate
      - the top's floorplan, macros, pins, grid, taps, clock-tree and ECO reports
+   * - project checks
+     - ``make -k checks``, every check passing, with the power and IR runs of each level (``check-supply-runs``, the partitions counted at 32.12 mW in the top's run) read by the EM and IR checks
+     - their printed results and the supply reports of each level and rail
    * - partition sign-off
-     - the partition's whole sign-off, ``signoff run signoff/olc_partition.toml --record``, 18:36 to 19:28, SIGNOFF PASS
+     - the partition's whole sign-off, ``signoff run signoff/olc_partition.toml --release --record``
      - its report's figures and items
    * - top sign-off
-     - the top's whole sign-off, ``signoff run signoff/fantail_olc.toml --record``, from 19:29
+     - the top's whole sign-off, ``signoff run signoff/fantail_olc.toml --release --record``
      - its report's figures and items
-   * - project checks
-     - ``make checks``, 18:36 to 18:45, every check passing
-     - their printed results
-   * - supply runs
-     - ``make check-supply-runs check-em check-ir``, from 19:41, with the partitions' power of 32.12 mW in the top's run
-     - the power and IR reports of each level, read by the EM and IR checks
 
 Power, IR drop and EM figures rest on typical-corner power with the partition's and the SRAMs'
 Liberty power models, so they are estimates.
@@ -805,7 +801,7 @@ the horizontal channel meet with a one-track jog. Spread over the stretch, the c
 the same gcells and overflowed the channel. The supply pins are the TopMetal1 straps (see Power
 plan).
 
-The project's utilization check (project checks) measures the partition against the plan:
+The project's utilization check (release-1) measures the partition against the plan:
 
 .. list-table::
    :header-rows: 1
@@ -820,10 +816,10 @@ The project's utilization check (project checks) measures the partition against 
      - 991,266
      - 0.622
      - 0.62
-   * - placed
-     - 620,890
+   * - final layout
+     - 636,078
      - 991,266
-     - 0.626
+     - 0.642
      - reported
 
 Top
@@ -983,11 +979,11 @@ Hard placement blockages keep cells out of these areas:
      - their halos
      - SRAM pin access
 
-The horizontal channel stays open to cells. The utilization check (project checks) measures the
+The horizontal channel stays open to cells. The utilization check (release-1) measures the
 top's cells against the east arm's free area, the arm less its SRAMs and halos
-(1,122,672 um2): 0.328 at the start and 0.341 placed, with 4,037 um2 of cells placed outside the
-arm. This figure has no target, because four equal partitions fix the arm's size (review case
-R8).
+(1,122,672 um2): 0.328 at the start and 0.353 in the final layout, with 6,906 um2 of cells
+outside the arm. This figure has no target, because four equal partitions fix the arm's size
+(review case R8).
 
 Power plan
 ==========
@@ -1150,17 +1146,17 @@ that runs along a partition strap from one of the top's connections to another. 
 bounds that current (R3). For each TopMetal1 strap of each placed copy it finds the top's TopVia2
 landings on it and sums the partition's load (1.25 times its IR run's current into the strap)
 on each piece between two landings or beyond the last. The largest piece, which could all be fed
-from one end, is added to every partition TopMetal1 segment before the segment is judged. In the
-supply runs the bound was 0.162 mA on VDD (``u_part0``, strap at x = 877.68 um) and 0.203 mA on
+from one end, is added to every partition TopMetal1 segment before the segment is judged. In
+release-1 the bound was 0.163 mA on VDD (``u_part0``, strap at x = 877.68 um) and 0.204 mA on
 VSS (``u_part1``, strap at x = 897.68 um).
 
 Checks
 ------
 
 The power plan is judged by the sign-off's grid and IR items at each level and by three of the
-project's checks. The top's power run counts each partition copy at its own run's 32.12 mW
-(``power.macro_mw``), so the top's solver carries 156.0 mW. The supply runs gave these results,
-all passing:
+project's checks. The top's power run counts each partition copy at the 32.12 mW of
+``power.macro_mw`` (the partition's own power run gives 32.13 mW), and the top's solver carries
+156.0 mW. The checks of release-1 gave these results, all passing:
 
 .. list-table::
    :header-rows: 1
@@ -1170,15 +1166,15 @@ all passing:
      - Result
    * - ``make check-em``
      - every wire and via of both rails at both levels at 1.25 times the workload current against 60% of the DC limit, partition TopMetal1 with the bound above, the clock trunk, and the current out of each tap
-     - partition worst 20.3% (VSS, Metal1) and 34.0% (VDD, Via1); top worst 39.9% (VDD, Metal1 at the neck, x = 2115.4 um) and 32.8% (VDD, Via4 over a bias SRAM); taps below
+     - partition worst 20.3% (VSS, Metal1) and 34.0% (VDD, Via1); top worst 35.4% (VSS, Metal4 over a bias SRAM, x = 2354.84 um) and 32.9% (VDD, Via4 over a bias SRAM); taps below
    * - ``make check-ir``
      - each level's static drop against its share, and the sum of both levels at 1.25 times against 2%
-     - partition 0.030% (VDD and VSS) against 0.5%; top 0.513% (VDD) and 0.546% (VSS) against 1.1%; sum 0.674% and 0.720% at 1.25 times
+     - partition 0.030% (VDD and VSS) against 0.5%; top 0.510% (VDD) and 0.564% (VSS) against 1.1%; sum 0.674% and 0.742% at 1.25 times
    * - ``make check-topmetal2``
-     - TM2.bR on the top's TopMetal2, straps and taps included (project checks)
+     - TM2.bR on the top's TopMetal2, straps and taps included
      - passes, no TopMetal2 within 5 um of a line wider than 5 um over more than 50 um
 
-Current out of each tap at 1.25 times the workload current (supply runs, check-em):
+Current out of each tap at 1.25 times the workload current (release-1, ``make check-em``):
 
 .. list-table::
    :header-rows: 1
@@ -1188,29 +1184,29 @@ Current out of each tap at 1.25 times the workload current (supply runs, check-e
      - VSS tap (TopMetal2 centre, um)
      - mA
    * - 534.0, 22.0
-     - 24.33
+     - 24.34
      - 551.0, 7.0
      - 22.59
    * - 1170.0, 22.0
      - 26.89
      - 1187.0, 7.0
-     - 23.81
+     - 23.82
    * - 1950.0, 22.0, beside the neck
-     - 34.17
+     - 34.23
      - 1967.0, 7.0, beside the neck
-     - 31.33
+     - 31.38
    * - 6.0, 758.0
-     - 22.94
+     - 22.95
      - 6.0, 728.0
-     - 27.43
+     - 27.44
    * - 6.0, 1718.0
-     - 53.83
+     - 53.86
      - 6.0, 1748.0
-     - 56.99
+     - 57.02
    * - all five
-     - 162.15
+     - 162.26
      - all five
-     - 162.14
+     - 162.25
 
 The largest, 57.0 mA at the north-west VSS tap, is under the 100 mA for which the straps are sized
 (R10).
@@ -1335,14 +1331,14 @@ builder:
    leaves the smallest distance from the partitions' mean to the farthest top sink, and then
    repairs setup and hold with incremental routes.
 
-The top flow's clock-tree report (slow corner, placement estimates) gives 0.621 ns from the pin to
-each of the four partition pins and a partitions' mean latency of 1.882 ns against 2.018 ns for the
-top's 3,255 sinks, so no delay cell went in. The stage drew 25 via arrays of 2x2 cuts. On the
-routed top the ECO measured the farthest top sink 0.130 ns from the partitions' mean; none of its
-trial changes brought that closer, so it changed no clock cell (top flow ECO report).
+The top flow's clock-tree report in release-1 (slow corner, placement estimates) gives 0.621 ns
+from the pin to each of the four partition pins and a partitions' mean latency of 1.882 ns against
+2.052 ns for the top's 3,255 sinks, so no delay cell went in. The stage drew 25 via arrays of 2x2
+cuts. On the routed top the ECO measured the farthest top sink 0.156 ns from the partitions' mean
+and changed no clock cell (top flow ECO report).
 
 The project's clock-tree check times the flat tree, the top's final netlist with every copy's own
-netlist and parasitics, over all 27,051 sinks, the 32 SRAM clock pins among them (project checks):
+netlist and parasitics, over all 27,051 sinks, the 32 SRAM clock pins among them (release-1):
 
 .. list-table::
    :header-rows: 1
@@ -1353,14 +1349,14 @@ netlist and parasitics, over all 27,051 sinks, the 32 SRAM clock pins among them
      - fast
      - Limit
    * - insertion delay (ns)
-     - 1.968
-     - 1.228
-     - 0.821
+     - 1.994
+     - 1.247
+     - 0.829
      - 5.1
    * - skew with common-path credit (ns)
-     - 0.369
-     - 0.231
-     - 0.154
+     - 0.395
+     - 0.250
+     - 0.163
      - 0.8
    * - pin to each partition's first clock cell (ns)
      - 0.578, the four within 0.000
@@ -1378,14 +1374,14 @@ netlist and parasitics, over all 27,051 sinks, the 32 SRAM clock pins among them
      - --
      - 0.3
    * - top's sinks from the partitions' mean of 1.854 ns (ns)
-     - 0.114
+     - 0.140
      - --
      - --
      - 0.15
 
 The check judges the plan's budgets at the slow corner only, and every item passes. The EM check
 finds every trunk piece at twice the minimum width or more; its worst via is a 2x2 array on the
-stub net at 40.2% of the derated limit (23.2 uA), and its worst wire 7.3% (project checks).
+stub net at 40.3% of the DC limit (23.3 uA, target 60%), and its worst wire 7.3% (release-1).
 
 Partition port budgets
 ======================

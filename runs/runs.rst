@@ -321,3 +321,73 @@ The four-state reset check on the final netlists (``make check-reset-netlist``),
 ``make checks``, ran at 19:58 and passed with both resets first and with the APB reset first. With
 the sample reset first it found 70,867 unknown control outputs, as before; it stays a listed miss
 (signoff/pending, reset_x_sample_first).
+
+APB slave reset guard (commit 29fff90)
+--------------------------------------
+Failing case: ``make check-reset-netlist`` on the placed netlists of the layouts of ``be3401f``,
+order 'sample reset first' (``smp_rst_n`` released before ``apb_presetn`` was ever asserted):
+70,867 unknown control outputs (``dump_tvalid``, ``dump_tlast``, ``apb_pready``). The change
+resets the APB slave by either reset and refuses accesses through a sample reset from a register
+of its own (README, RTL freeze). Before it was committed it was built and run in a separate work
+tree on ``aced227`` with the change: the bench's 14 runs passed (``signoff run --only
+design,bench``), the reset check passed in all three orders on the RTL and on the placed
+netlists, its bad input still failed, and ``signoff run --only
+crossings,rtl,structure,equiv,slack,electrical,clocks,constrained,exceptions,sdc`` passed on the
+rebuilt top (crossings 9 of 9, once the sample reset's crossing entry was made a reset crossing).
+
+On this machine both levels were then rebuilt from ``29fff90`` (``make place final``, 8 threads,
+partition 23:43 to 23:45, top 23:45 to 23:48 on 2026-12-24; the top again at 00:05 after a nested make had spoilt its stamps, to the same final DEF) and the reset check run on the final
+netlists (``make check-reset-netlist`` with the final databases, ended 23:53)::
+
+    PASS  reset-x netlist, first resets both: no unknown control output after each reset alone and both, at their minimum lengths
+    PASS  reset-x netlist, first resets smp_first: no unknown control output after each reset alone and both, at their minimum lengths
+    PASS  reset-x netlist, first resets apb_first: no unknown control output after each reset alone and both, at their minimum lengths
+    reset check: 3 runs, 0 failed
+
+Bench checks for the survivors, and the epoch figure (commit cdc801b)
+----------------------------------------------------------------------
+Mutated designs from ``signoff run signoff/LEVEL.toml --only mutants -j 4`` (with the bench of
+``29fff90``, ended 23:50 and 23:55 on 2026-12-24; again with the new bench, ended 01:08 and 01:12
+on 2026-12-25; each mutant's run
+repeated by its ``mutants/runs/NUMBER.log.cmd`` with ``+signoff_mutant=N``). The top's numbers
+after the reset change were matched by description; only top 23 moved (now 22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Check added
+     - Result on the mutated design
+   * - partition 27
+     - restart 20 samples before a strobe, ``smp_clk`` slowed around the boundary
+     - caught, ``test=restart,seed=8``: ``stream: word 19 of epoch 0 got 0000147143fffa8a ...
+       expected 0000147143000a8a``
+   * - partition 94
+     - sample reset in the middle of the drain
+     - caught, ``test=resets``: ``partition 0 dump word 5 after a reset in the drain: 83bfffee,
+       expected c38000c1``
+   * - partition 15
+     - first read after a sample reset, ``smp_clk`` stopped after the release
+     - not caught
+   * - top 16
+     - answer stepped across the APB time-out, length, data and the next read checked
+     - caught, ``test=registers,seed=6``: ``ID read 30 cycles after a stepped read (placement 4)
+       ended with status 1 and 000007d0``
+   * - top 20
+     - first word of each epoch at ``b + 20N + 79``
+     - caught, ``test=workload,seed=1``: ``first word of epoch 0 left 199 cycles after its
+       boundary, expected 200``
+   * - top 22 (formerly 23)
+     - carrier-frequency write in the cycle before the strobe and in the strobe's cycle
+     - not caught
+
+With the new bench the mutants item gave: partition 44 caught, 2 hung, 4 survived (10, 15, 34,
+93); top 44 caught, 2 hung, 4 survived (10, 22, 103, 106). No mutant caught before survives.
+
+The epoch: a probe of the time base in a scratch copy of the bench read 2,000 cycles between
+strobes every time. The old figure (1,998) was the rounded mean spacing of the epochs' last
+words, which register accesses ahead of the collector had pushed back (601 cycles after the
+strobe for epochs 0 to 2, then 589, 588 and 587). The bench now measures the first words of
+consecutive epochs and asserts that they are ``EPOCH_LEN`` apart: ``FIGURE epoch_cycles 2000``.
+``signoff run --only design,bench`` passed at both levels (top 14 of 14 runs, partition 13 of 13
+items; bench time about 19 s).

@@ -32,7 +32,7 @@ run with its commit and report lines, and runs/signoff.csv holds the recorded si
 | Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.369 ns (slow), 0.231 (typ), 0.154 (fast) | clock-tree check |
 | Partition tree, pin to sinks / spread (slow) | <= 2.8 ns / 0.3 ns | 1.361 ns / 0.186 ns | clock-tree check |
 | Throughput | 16 words per channel per epoch | 16 | bench workload run |
-| Shortest epoch | 2,000 cycles | 2,000 (bench figure 1,998, measured from the stream) | bench workload run |
+| Shortest epoch | 2,000 cycles | 2,000 (bench figure, first words of consecutive epochs on the stream) | bench workload run |
 | Partition starting utilization | 62% | 62.2% | utilization check |
 | L outline | < 7 mm2 | 6.778 mm2 (bounding box 7,821,922 um2) | top floorplan stage, top-signoff-2 |
 | IR drop at 1.25 times peak, both levels added | <= 2% | 0.674% VDD, 0.720% VSS | supply runs |
@@ -62,31 +62,33 @@ slave's reset, below), and both levels are being rebuilt and signed off again; u
 figures are those of the earlier layouts.
 
 
-- Mutants that the bench does not catch, with what was found of each by reading the RTL and by
-  directed runs on the mutated design (two checks added for top 10 and 16 catch neither):
-  - Partition 10 (the March BIST's start condition inverted): matters only for a start in the
-    first idle cycle after a pass, which the bank's BIST rule never gives.
-  - Partition 15 and 94 (a reset synchronizer stage stuck at 1, or never reset): the partition
-    leaves or enters reset one cycle off, and nothing reaches its ports that soon.
-  - Partition 27 (a channel's freeze on restart never set): shows only for a restart within
-    about 35 samples of a strobe, which the bench's restart run does not reach.
-  - Partition 34 (an extra dump read): its data is used by no answer.
-  - Partition 93 and top 103 (the epoch count's top bit, the missed-epoch counter's
-    saturation): need 32,768 or 65,535 epochs, far beyond the bench's 40 s.
-  - Top 10 (one SRAM enable in the bank BIST's March state): by inference a queue SRAM, whose
-    contents cannot be seen after BIST.
-  - Top 16 (the answer branch dropped from the APB slave's waiting flag alone): by reading the
-    RTL, when the answer arrives in the time-out cycle the flag falls while the answer is still
-    taken, so the same transfer is issued a second time and ends a few cycles later with the
-    first answer's data. For the idempotent registers that the bench reads and writes this
-    gives the same outcome, so only a check of the access's length at that exact cycle would
-    see it. A sweep of reads around the time-out did not hit it. This is an open weakness of
-    the bench.
-  - Top 20 (one bit of the bus master's blackout count) and 23 (one channel register's write
-    gate on the other clock edge): a request two cycles early, or a register written half a
-    cycle early, with no effect that the specification fixes at the ports.
-  - Top 106 (a correlator's restart flag never reset): equivalent by reasoning, since every
-    use is gated by a flag that is reset; the sign-off's prover did not decide it.
+- Mutants that the bench does not catch. Commit `cdc801b` added a directed check for each
+  survivor that a run within the bench's 40 s can reach, and each was run on its mutated design
+  (`signoff run CONFIG --only mutants` with the new bench, 2026-12-25; runs/runs.rst, Bench checks
+  for the survivors). Caught now: partition 27 (a restart 20 samples before a strobe) and 94 (a
+  sample reset in the middle of the drain), top 16 (an answer stepped across the APB time-out
+  cycle by cycle) and 20 (the first word's cycle after its boundary). Still surviving, and
+  listed:
+  - Partition 15 (a reset synchronizer's first stage stuck at 1): its check, a read with
+    `smp_clk` stopped just after the release, passes on the mutant. The partition leaves reset
+    one edge early (edge 3 for 4), and the earliest request reaches a partition about 8 edges
+    after the release, so nothing reaches the ports.
+  - Top 22, formerly 23 (one channel register's write gate on the other clock edge): its check,
+    a carrier-frequency write in the cycle before the strobe and in the strobe's cycle, passes on
+    the mutant. The blackout keeps every register write at least one edge before the channel
+    loads at the boundary, so a write taken half a cycle early never changes what is loaded.
+  - Partition 93 and top 103 (the epoch count's top bit, the missed-epoch counter's saturation):
+    by reading the RTL they show only after 32,768 or 65,535 epochs, far beyond the bench's 40 s;
+    no check was added or run.
+  - Partition 34 (an extra dump read in the request slave) and top 106 (a correlator's restart
+    flag never reset): equivalent by reading the RTL; partition 34's extra read is used by no
+    answer, and every use of top 106's flag is gated by a flag that is reset. The sign-off's
+    prover did not decide either; no check was added.
+  - Partition 10 (the March BIST's start condition inverted) and top 10 (one SRAM enable in the
+    bank BIST's March state): by reading the RTL, partition 10 matters only for a start in the
+    first idle cycle after a pass, which the bank's BIST rule never gives, and top 10 touches a
+    queue SRAM whose contents cannot be seen after BIST. No new check was added; the bias-history
+    check of `6f9e408` did not catch top 10.
 - The bench holds `scan_mode` at 1 for the first 1.5 ns at power-up, because the simulator
   applies an asynchronous reset only on an edge.
 - `apb_penable` is not read: the APB slave takes a transfer from `apb_psel` in the setup phase
