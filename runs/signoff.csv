@@ -1,10 +1,10 @@
 name,figure,value
-fantail_olc,bench_epoch_cycles,1998
+fantail_olc,bench_epoch_cycles,2000
 fantail_olc,bench_words_per_channel_epoch,16
 fantail_olc,cell_area_um2,402233
 fantail_olc,core_area_um2,7.82192e+06
 fantail_olc,die_area_um2,7.82192e+06
-fantail_olc,excepted_endpoints,2184
+fantail_olc,excepted_endpoints,2422
 fantail_olc,exceptions,20
 fantail_olc,hold_slack_ns,0.100624
 fantail_olc,max_delays_ns,68
@@ -12,9 +12,9 @@ fantail_olc,period_ns,8
 fantail_olc,power_mw,155.659
 fantail_olc,setup_slack_ns,0.609054
 fantail_olc,synth_cells,20033
-fantail_olc,timed_endpoints,17152
+fantail_olc,timed_endpoints,17154
 fantail_olc,wire_length_um,1.47236e+06
-olc_partition,bench_epoch_cycles,1998
+olc_partition,bench_epoch_cycles,2000
 olc_partition,bench_words_per_channel_epoch,16
 olc_partition,cell_area_um2,636078
 olc_partition,core_area_um2,1.22568e+06
