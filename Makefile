@@ -165,9 +165,10 @@ handoff-record:
 	cp $(HANDOFF_DIR)/MANIFEST.tsv runs/handoff_manifest.tsv
 
 # Release sign-off from committed files into an empty build: both levels, the own checks and their
-# bad inputs, both whole sign-offs with the release bars (recording their figures in
-# runs/signoff.csv), the hand-off, and a table of the README's figures with their verdicts. Every
-# step runs even after a failure; the target fails if any step or verdict did.
+# bad inputs, both whole sign-offs with the release bars (which compare the figures with the
+# committed record, runs/signoff.csv, written by signoff run --record in a run of its own), the
+# hand-off, and a table of the README's figures with their verdicts. Every step runs even after a
+# failure; the target fails if any step or verdict did.
 RELEASE_DIR := build/release
 .PHONY: signoff
 signoff:
@@ -182,20 +183,14 @@ signoff:
 	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
 	step checks $(MAKE) -k checks THREADS=$(THREADS); \
 	step checks-bad $(MAKE) -k checks-bad THREADS=$(THREADS); \
-	step signoff-olc_partition signoff run signoff/olc_partition.toml --release --record -j $(THREADS); \
-	step signoff-fantail_olc signoff run signoff/fantail_olc.toml --release --record -j $(THREADS); \
+	step signoff-olc_partition signoff run signoff/olc_partition.toml --release -j $(THREADS); \
+	step signoff-fantail_olc signoff run signoff/fantail_olc.toml --release -j $(THREADS); \
 	step handoff $(MAKE) handoff THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
 	step pictures $(MAKE) run-pictures; \
 	echo "release sign-off ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt; \
 	python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
 	exit $$status
 
-# Every result from committed files: both layouts, the own checks, both whole sign-offs, the pictures
+# Every result from committed files: the release sign-off above
 .PHONY: rebuild
-rebuild:
-	$(MAKE) place final LEVEL=olc_partition THREADS=$(THREADS)
-	$(MAKE) place final LEVEL=fantail_olc THREADS=$(THREADS)
-	$(MAKE) checks THREADS=$(THREADS)
-	signoff run signoff/olc_partition.toml -j $(THREADS)
-	signoff run signoff/fantail_olc.toml -j $(THREADS)
-	$(MAKE) run-pictures
+rebuild: signoff
