@@ -10,11 +10,10 @@ which is left to the chip. The block holds four placed copies of the hardened pa
 description. These notes give what the integrator receives, how the supply connects, and which
 clock edge the port budgets count from.
 
-The views and figures below are those of the final layouts of commit ``29fff90``'s design, built
-in release-1, the release sign-off run (``make signoff`` from a clean checkout, whose commit the
-README gives). Both levels are built there and both whole sign-offs are run. Every item of the
-top's sign-off that judges the layout passes: slack at every corner and mode, the clocks, the grid
-and IR drop, and DRC and LVS of the merged GDS. The README gives the verdict of each level.
+The views and figures below are those of the final layouts built in release-1, the release
+sign-off run (``make signoff`` from a clean checkout of commit ``e56f981`` into an empty build
+folder, 2026-12-25 02:34 to 04:01). Both whole sign-offs end in SIGNOFF PASS in release-1, the
+top's with DRC and LVS of the merged GDS, and the project's own checks pass on the same layouts.
 
 Hand-off package
 ================
@@ -348,9 +347,8 @@ What was run
      - State
    * - partition views, top views and merged GDS
      - built in release-1 from commit ``29fff90``'s design
-   * - whole sign-off of both levels, with DRC and LVS of the merged GDS
-     - run in release-1; every layout item of the top passes, and the README gives each level's
-       verdict
+   * - whole sign-off of both levels, with DRC and LVS of the merged GDS, with the release bars
+     - run in release-1, SIGNOFF PASS at both levels
    * - top timing views against flat timing at ten ports, setup and hold at three corners
        (``make check-top-views``)
      - run in release-1, passing; largest difference 5 ps against the 20 ps allowed

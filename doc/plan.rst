@@ -704,7 +704,8 @@ Floorplan
 
 The floorplan, power plan and clock tree below are those that the flow scripts build. The
 figures come from the final layouts of commit ``29fff90``'s design, built in the release sign-off
-run (release-1, ``make signoff`` from a clean checkout), and from these steps of that run:
+run (release-1, ``make signoff`` from a clean checkout of ``e56f981``), and from these steps of
+that run:
 
 .. list-table::
    :header-rows: 1
@@ -722,10 +723,10 @@ run (release-1, ``make signoff`` from a clean checkout), and from these steps of
      - ``make -k checks``, every check passing, with the power and IR runs of each level (``check-supply-runs``, the partitions counted at 32.12 mW in the top's run) read by the EM and IR checks
      - their printed results and the supply reports of each level and rail
    * - partition sign-off
-     - the partition's whole sign-off, ``signoff run signoff/olc_partition.toml --release --record``
+     - the partition's whole sign-off, ``signoff run signoff/olc_partition.toml --release``, SIGNOFF PASS
      - its report's figures and items
    * - top sign-off
-     - the top's whole sign-off, ``signoff run signoff/fantail_olc.toml --release --record``
+     - the top's whole sign-off, ``signoff run signoff/fantail_olc.toml --release``, SIGNOFF PASS, with DRC and LVS of the merged GDS
      - its report's figures and items
 
 Power, IR drop and EM figures rest on typical-corner power with the partition's and the SRAMs'

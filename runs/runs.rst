@@ -125,6 +125,24 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 402,233
+   * - release-1 (e56f981)
+     - partition
+     - make signoff: layout, own checks, whole sign-off with the release bars, SIGNOFF PASS
+     - +1.290
+     - 0
+     - +0.070
+     - --
+     - 0
+     - 636,078
+   * - release-1 (e56f981)
+     - top
+     - make signoff: layout, own checks, whole sign-off with the release bars, SIGNOFF PASS
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 402,675
 
 Records
 =======
@@ -391,3 +409,118 @@ strobe for epochs 0 to 2, then 589, 588 and 587). The bench now measures the fir
 consecutive epochs and asserts that they are ``EPOCH_LEN`` apart: ``FIGURE epoch_cycles 2000``.
 ``signoff run --only design,bench`` passed at both levels (top 14 of 14 runs, partition 13 of 13
 items; bench time about 19 s).
+
+Release run (release-1)
+-----------------------
+A first try of ``make signoff THREADS=8`` from a clean clone of ``ad2bd8d`` into an empty build
+folder (02:06 to 02:19 on 2026-12-25) built both levels and passed the own checks, their bad
+inputs and the hand-off, but both whole sign-offs stopped at once: the sign-off refuses
+``--record`` together with ``--release`` ("CI and releases compare figures with the record; write
+it in a run of your own"). The record was then written in runs of its own (commit ``891ed85``:
+``--only constrained,exceptions`` at the top, ``--only bench`` at both levels) and ``--record``
+taken out of the target (``e56f981``).
+
+release-1 is ``make signoff THREADS=8`` from a clean clone of ``e56f981`` into an empty build
+folder, from 02:34:12 on 2026-12-25. Its steps (build/release/steps.txt)::
+
+    release sign-off of e56f981, from 2026-12-25 02:34:12 UTC
+    PASS  partition (02:34:12 to 02:36:05 UTC), log in build/release/partition.log
+    PASS  top (02:36:05 to 02:38:14 UTC), log in build/release/top.log
+    PASS  checks (02:38:14 to 02:46:22 UTC), log in build/release/checks.log
+    PASS  checks-bad (02:46:22 to 02:46:53 UTC), log in build/release/checks-bad.log
+    PASS  signoff-olc_partition (02:46:53 to 03:18:17 UTC), log in build/release/signoff-olc_partition.log
+    PASS  signoff-fantail_olc (03:18:17 to 03:59:53 UTC), log in build/release/signoff-fantail_olc.log
+    PASS  handoff (03:59:53 to 04:01:06 UTC), log in build/release/handoff.log
+    PASS  pictures (04:01:06 to 04:01:09 UTC), log in build/release/pictures.log
+    release sign-off ended 2026-12-25 04:01:09 UTC
+
+The own checks (build/release/checks.log), among them::
+
+    PASS  flat-timing func slow setup: worst slack 0.583 ns, u_dump_queue.u_sram1.u_macro/A_DOUT[60] to u_dump_queue.u_sram1.dout_q[60]$_DFF_P_/D
+    PASS  flat-timing func fast hold: worst slack 0.058 ns, u_part2/u_drain.sram_addr[0]$_DFF_P_/Q to u_part2/u_dump_sram0.u_macro/A_ADDR[0]
+    PASS  clock-tree slow insertion: 1.994 ns at u_dump_queue.skid_odd[0][34]$_DFFE_PP_/CLK (limit 5.1)
+    PASS  clock-tree slow skew: 0.395 ns with common-path credit, u_dump_queue.skid_odd[0][34]$_DFFE_PP_/CLK late against u_part1/u_dump_sram0.u_macro/A_BIST_CLK early (limit 0.8)
+    PASS  ir both levels VDD: 0.674% at 1.25 times peak, top and partition added (limit 2.0%)
+    PASS  ir both levels VSS: 0.742% at 1.25 times peak, top and partition added (limit 2.0%)
+    PASS  view-timing slow view arcs: 13 inputs smp_clk, 48 inputs apb_pclk, 66 outputs smp_clk, 34 outputs apb_pclk, 2 clock pins, 5 untimed inputs as wanted (210 pins; ...)
+    PASS  view-timing slow dump_tdata[63] setup: slack from the clock pin, model 0.763 ns, flat 0.764 ns, difference -0.001 ns (tolerance 0.020)
+    PASS  view-timing slow apb_pwdata[31] hold: slack from the clock pin, model 0.125 ns, flat 0.129 ns, difference -0.004 ns (tolerance 0.020)
+    reset check: 3 runs, 0 failed
+
+Memory BIST on the final netlists (``make check-bist-netlist``, part of ``make checks``): the
+top's final netlist with the four partitions' final netlists and the kit's SRAM and cell models,
+BIST started by a write of ``BIST_CTRL`` over APB and ``BIST_STATUS`` polled to its end::
+
+    BISTNET start done at smp_clk cycle 72
+    BISTNET status 00000000000000000000000000000010 done after 5175 smp_clk cycles and 207 reads
+    BISTNET sram bist_netlist_tb.dut.u_dump_queue.u_sram0.u_macro.probe writes 2560 reads 2560 unknown 0
+    PASS  bist-netlist fantail_olc u_dump_queue.u_sram0.u_macro: queue SRAM 0 (512x64_c2_bm_bist), fail bit 2 clear, 2560 writes and 2560 reads
+    PASS  bist-netlist u_part3 u_dump_sram1.u_macro: dump SRAM 1 (256x32_c2_bm_bist), fail bit 17 clear, and fail bit 4 in its partition's register, 1280 writes and 1280 reads
+    PASS  bist-netlist: 16 of 16 SRAMs pass, done read 5175 smp_clk cycles (41.4 us) after the start, simulation 1.7 s, log in build/checks/bist_netlist/simulation.log
+
+Its bad input (``make check-bist-netlist-bad``, part of ``make checks-bad``), with bit 5 of word
+200 stuck at 1 in run-time copies of the SRAM model for dump SRAM 0 of ``u_part2`` and queue SRAM 1
+of the top::
+
+    FAIL  bist-netlist fantail_olc u_dump_queue.u_sram1.u_macro: queue SRAM 1 (512x64_c2_bm_bist), BIST_STATUS fail bit 3 set, 2560 writes and 2560 reads
+    FAIL  bist-netlist u_part2 u_dump_sram0.u_macro: dump SRAM 0 (256x32_c2_bm_bist), BIST_STATUS fail bit 13 set; fail bit 3 set in its partition's register, 1280 writes and 1280 reads
+    FAIL  bist-netlist: 2 of 16 SRAMs failed, done read 5175 smp_clk cycles (41.4 us) after the start, simulation 2.0 s, log in build/checks/bist_netlist/bad/simulation.log
+    PASS  bist-netlist-bad: fails as expected, 3 FAIL lines in build/checks/bist_netlist/bad.log
+
+The sign-off's gate simulation runs the bench, BIST run included, on each level's synthesized and
+final netlist with the other level in RTL: the partition's sign-off covers the 12 partition SRAMs
+on partition gates (the top in RTL), the top's covers the 4 top SRAMs on top gates (the
+partitions in RTL). The check above is the only run of both final netlists together.
+
+Every bad input failed as expected (build/release/checks-bad.log)::
+
+    PASS  scan-flush-bad: fails as expected, 1 FAIL lines in build/checks/bad/scan.log
+    PASS  reset-x-bad: fails as expected, 3 FAIL lines in build/checks/bad/reset.log
+    PASS  topmetal2-bad: fails as expected, 4 FAIL lines in build/checks/bad/topmetal2.log
+    PASS  flat-timing-bad: fails as expected, 1 FAIL lines in build/checks/bad/flat_timing.log
+    PASS  clock-tree-bad: fails as expected, 2 FAIL lines in build/checks/bad/clock_tree.log
+    PASS  em-bad: fails as expected, 4 FAIL lines in build/checks/bad/em.log
+    PASS  ir-bad: fails as expected, 5 FAIL lines in build/checks/bad/ir.log
+    PASS  gate-bad: fails as expected, 8 FAIL lines in build/checks/bad/gate.log
+    PASS  bist-netlist-bad: fails as expected, 3 FAIL lines in build/checks/bist_netlist/bad.log
+    PASS  top-views-bad: fails as expected, 22 FAIL lines in build/checks/bad/top_views.log
+
+runs/supply_reports.txt holds excerpts of the four supply reports and the tap table of this run.
+
+The partition's whole sign-off (``signoff run signoff/olc_partition.toml --release -j 8``,
+02:46:53 to 03:18:17)::
+
+    PASS  slack        39 of 39 items passed, 1228 s
+    PASS  gatesim      20 of 20 items passed, 1730 s
+    PASS  lvs          11 of 11 items passed, 1763 s
+    PASS  drc          3 of 3 items passed, 1791 s
+    PASS  mutants      2 of 2 items passed, 1881 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS olc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Figures: setup slack +1.290 ns, hold +0.070 ns, die area 1,259,780 um2 (goal at most 1,260,000),
+coverage 100% of lines and branches, mutants 90.0% of all and 95.0% of control logic (survivors
+10, 15, 34 and 93), power 32.13 mW, epoch 2,000 cycles.
+
+The top's whole sign-off (``signoff run signoff/fantail_olc.toml --release -j 8``, 03:18:17 to
+03:59:53), with DRC and LVS of the GDS merged with the four partition copies::
+
+    PASS  slack        45 of 45 items passed, 272 s
+    PASS  gatesim      20 of 20 items passed, 1721 s
+    PASS  lvs          12 of 12 items passed, 2275 s
+    PASS  drc          3 of 3 items passed, 2284 s
+    PASS  mutants      2 of 2 items passed, 2491 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fantail_olc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Figures: setup slack +0.597 ns, hold +0.102 ns, die area 7,821,922 um2 (goal at most 7,822,000),
+coverage 99.17% of lines and 98.69% of branches, mutants 93.3% of all and 90.0% of control logic
+(survivors 10, 22, 103 and 106), power 155.76 mW with the partitions at 32.12 mW each, mean
+``smp_clk`` arrival at the top's registers 1.878 ns (slow), 1.214 ns (typical), 0.842 ns (fast),
+124,189 cells over both levels. Both records compared equal (record 17 of 17 at each level).
+
+The table that ends the run is committed as runs/release-1.txt; the hand-off manifest as
+runs/handoff_manifest.tsv (30 files), and the pictures runs/top.png and runs/partition.png are
+this run's.

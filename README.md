@@ -7,41 +7,48 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
 
-![Final top, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures from the final layout of commit be3401f)](runs/top.png)
+![Final top, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures in the release run release-1 from the final layout of commit e56f981)](runs/top.png)
 
-## Status
+## Release 1.0
 
-**Both levels signed off.** The partition's whole sign-off (part-signoff-4) and the top's
-(top-signoff-2, with DRC and LVS on the GDS merged with the four partition copies) each end in
-SIGNOFF PASS. The project's own checks (flat timing, clock insertion and skew, supply EM and IR,
-tap current, TopMetal2 spacing, utilization, scan flush, four-state reset on the RTL) pass on the
-same layouts. The one listed miss is the four-state reset check on the netlists in one reset
-order (below).
+**Release 1.0 is commit `e56f981`.** Both levels are signed off: in the release run release-1,
+`make signoff THREADS=8` from a clean checkout of that commit into an empty build folder
+(02:34:12 to 04:01:09 UTC on 2026-12-25), the partition's and the top's whole sign-offs, with the
+release bars, each end in SIGNOFF PASS, the top's with DRC and LVS of the GDS merged with the four
+partition copies. The project's own checks pass on the same layouts and each fails on its bad
+input, and the hand-off package is built. Every figure below is this run's: the table that ends
+it is committed as runs/release-1.txt, runs/runs.rst (Release run) records its steps and report
+lines, runs/signoff.csv holds the sign-off's recorded figures, runs/handoff_manifest.tsv the
+package's manifest and runs/supply_reports.txt excerpts of the supply reports. Commits after
+`e56f981` change only documents and records (README, doc/, runs/, tools/README.rst).
 
-The figures below come from the final layouts of commit `ed8dbc9` (partition) and `be3401f`
-(top), from the partition's whole sign-off (part-signoff-4, SIGNOFF PASS), the top's whole
-sign-off (top-signoff-2), both run on the tree of commit `6f9e408`, and the project checks on
-those layouts; runs/runs.rst records each
-run with its commit and report lines, and runs/signoff.csv holds the recorded sign-off figures.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in release-1 | Check |
 |---|---|---|---|
-| Setup slack, `func`, slow corner | >= 0 | partition +1.290 ns, top +0.609 ns, flat +0.546 ns | part-signoff-4, top-signoff-2, flat-timing check |
-| Hold slack, every corner and mode | >= 0 | partition +0.070 ns, top +0.101 ns, flat +0.058 ns | part-signoff-4, top-signoff-2, flat-timing check |
-| Sample-clock insertion, pin to any sink of both levels | <= 5.1 ns | 1.968 ns (slow) | clock-tree check |
-| Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.369 ns (slow), 0.231 (typ), 0.154 (fast) | clock-tree check |
-| Partition tree, pin to sinks / spread (slow) | <= 2.8 ns / 0.3 ns | 1.361 ns / 0.186 ns | clock-tree check |
+| Setup slack, every mode and corner | >= 0 | partition +1.290 ns, top +0.597 ns, flat +0.583 ns | sign-off slack, flat-timing check |
+| Hold slack, every mode and corner | >= 0 | partition +0.070 ns, top +0.102 ns, flat +0.058 ns | sign-off slack, flat-timing check |
+| Sample-clock insertion, pin to any sink of both levels | <= 5.1 ns | 1.994 ns (slow) | clock-tree check |
+| Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.395 ns (slow), 0.250 (typ), 0.163 (fast) | clock-tree check |
+| Partition tree, entry to sinks / spread (slow) | <= 2.8 ns / 0.3 ns | 1.361 ns / 0.186 ns | clock-tree check |
 | Throughput | 16 words per channel per epoch | 16 | bench workload run |
-| Shortest epoch | 2,000 cycles | 2,000 (bench figure, first words of consecutive epochs on the stream) | bench workload run |
+| Shortest epoch | 2,000 cycles | 2,000 (first words of consecutive epochs on the stream, asserted equal to `EPOCH_LEN`) | bench workload run |
 | Partition starting utilization | 62% | 62.2% | utilization check |
-| L outline | < 7 mm2 | 6.778 mm2 (bounding box 7,821,922 um2) | top floorplan stage, top-signoff-2 |
-| IR drop at 1.25 times peak, both levels added | <= 2% | 0.674% VDD, 0.720% VSS | supply runs |
-| Supply EM at 1.25 times peak | <= 60% of the DC limit | worst 39.9% (top Metal1), trunk via 40.2% | supply runs |
-| Largest tap current at 1.25 times peak | planned for 100 mA | 57.0 mA (north-west VSS tap) | supply runs |
-| Router violations, overflow | 0, 0 | 0, 0 at both levels | part-final-3, top-final-1 |
-| DRC and LVS (kit decks) | clean | partition clean; top clean on the merged GDS | part-signoff-4, top-signoff-2 |
-| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.55% / 98.85% | part-signoff-4, top-signoff-2 |
-| Mutants caught | >= 85% | partition 86.7%, top 86.7% | part-signoff-4, top-signoff-2 |
+| Outline goal, top (`die_area_um2`) | <= 7,822,000 um2 | 7,821,922 um2 (an L of 6.778 mm2, under 7 mm2) | sign-off goals |
+| Outline goal, partition (`die_area_um2`) | <= 1,260,000 um2 | 1,259,780 um2 | sign-off goals |
+| IR drop at 1.25 times peak, both levels added | <= 2% | 0.674% VDD, 0.742% VSS | IR check |
+| Supply EM at 1.25 times peak | <= 60% of the DC limit | wire 35.4% (top VSS Metal4), via 34.0% (partition VDD Via1), clock trunk via 40.3% | EM check, supply reports |
+| Largest tap current at 1.25 times peak | planned for 100 mA | 57.0 mA (west VSS tap W2) | tap table |
+| Router violations, overflow, antennas | 0 | 0 at both levels | sign-off routing, antenna |
+| DRC and LVS (kit decks) | clean | clean at both levels, the top on the merged GDS | sign-off drc, lvs |
+| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.17% / 98.69% | sign-off coverage |
+| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 95.0%, top 93.3% / 90.0% | sign-off mutants |
+| Memory BIST, all 16 SRAMs, on both final netlists together | pass | 16 of 16; fails and names both SRAMs of its bad input | BIST check |
+| Top timing views against flat timing, 10 ports, 3 corners | within 20 ps | largest difference 5 ps; the slow view as the fast one fails | view check |
+| Four-state reset, final netlists, three reset orders | no unknown output | 0 of 3 orders failed | reset check |
+
+What is closed: every target of the requirements above, both whole sign-offs, the hand-off
+package (GDS, both LEF abstracts, Liberty of both levels at three corners, netlists, SPEF a corner,
+SDC a mode, tap table, supply reports of both levels and rails, integration notes). What is open
+is listed below under Open items; signoff/pending is empty.
 
 ## RTL freeze
 
@@ -57,10 +64,8 @@ all three orders on the new netlists, and the bench's reset runs pass.
 
 ## Open items and known weaknesses
 
-signoff/pending is empty. The top's RTL changed after the sign-off figures above (the APB
-slave's reset, below), and both levels are being rebuilt and signed off again; until then the
-figures are those of the earlier layouts.
-
+signoff/pending is empty. None of the following stops a sign-off item; each is a known limit
+or an untested corner of the bench.
 
 - Mutants that the bench does not catch. Commit `cdc801b` added a directed check for each
   survivor that a run within the bench's 40 s can reach, and each was run on its mutated design
@@ -101,20 +106,35 @@ figures are those of the earlier layouts.
   that latency from its 3.6 ns.
 - Power, IR and EM figures rest on typical-corner power from the workload run's activity with
   the Liberty power models, without glitch power, so they are estimates.
+- A possible race in the bench, found by reading it and not seen in any run: the bench restarts
+  `smp_clk` on an `apb_pclk` rising edge, and if the random APB clock offset came out as an even
+  whole number of nanoseconds, that edge would fall on a `smp_clk` toggle and the restart could
+  come half a cycle later. The checks count edges from the restart, so no outcome is expected to
+  change; the seeds in the run list do not hit it.
+- The partition's own clock tree (from its `smp_clk` pin to its sinks) has no EM check; the
+  supply reports say so. The top's clock trunk is checked.
 
 ## Use
 
-    make final LEVEL=olc_partition THREADS=8        # partition to GDS, LEF, Liberty a corner, final gate
-    make place final LEVEL=fantail_olc THREADS=8    # top on the partition's views, merged GDS, final gate
+    make signoff THREADS=8                          # the release run: every result below, from committed files
+    make place final LEVEL=olc_partition THREADS=8  # partition to GDS, LEF, Liberty a corner, final gate
+    make place final LEVEL=fantail_olc THREADS=8    # top on the partition's views: merged GDS, LEF, Liberty a corner
+    make mode-sdc LEVEL=fantail_olc                 # each mode's SDC written on the final database (also the partition)
     make checks THREADS=8                           # the project's own checks (both levels)
     make checks-bad THREADS=8                       # each own check on its bad input, where it must fail
+    make handoff THREADS=8                          # the hand-off package in build/handoff, with MANIFEST.tsv
     make equiv LEVEL=olc_partition                  # equivalence of the final netlist with the RTL
     signoff run signoff/olc_partition.toml          # sign-off of a level, then signoff/fantail_olc.toml
     bash .ci/run                                    # the test command
-    make rebuild THREADS=8                          # every result above, from committed files
 
-`bash .ci/run` on commit `80b964a`, from an empty build folder and an empty HOME, ended with
-20 passed and 0 failed in 18 minutes (22:44 to 23:02 on 2026-12-24, 8 threads for the flows).
+`make rebuild` is `make signoff`. `make signoff` builds both levels, runs the own checks and their
+bad inputs, both whole sign-offs with the release bars, the hand-off and the pictures, each step
+into build/release with its log, and ends with the table of figures and verdicts
+(build/release/figures.txt). It takes about an hour with 8 threads.
+
+`bash .ci/run` on commit `ad2bd8d` (the code of release 1.0 but the release target's
+`--record`, which CI does not use), from an empty build folder and an empty HOME, ended with
+20 passed and 0 failed in 14 minutes (02:26 to 02:40 on 2026-12-25, 8 threads for the flows).
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files. A stage
 reruns when the content of its inputs changes.
@@ -132,6 +152,7 @@ kit is read from `$PDK_ROOT` (default /opt/pdk).
 doc/plan.rst is the specification (with the floorplan, power plan and clock tree as built),
 doc/interface.rst the ports and registers, doc/design_review.rst the review table,
 doc/integration.rst the hand-off notes. rtl/, model/ and tb/ hold the design, its reference
-model and its bench, constraints/ the SDC by level and mode, flow/ the stage scripts, checks/
-the project's own checks, tests/cases/ their bad inputs, runs/ the run table, the records and
-the pictures.
+model and its bench, constraints/ the SDC by level and mode, flow/ the stage scripts with the
+hand-off collection (flow/handoff.py) and the release table (flow/figures.py), checks/ the
+project's own checks, tests/cases/ their bad inputs, runs/ the run table, the records, the
+hand-off manifest, the supply report excerpts and the pictures.
