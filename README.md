@@ -37,7 +37,7 @@ package's manifest and runs/supply_reports.txt excerpts of the supply reports. C
 | IR drop at 1.25 times peak, both levels added | <= 2% | 0.674% VDD, 0.742% VSS | IR check |
 | Supply EM at 1.25 times peak | <= 60% of the DC limit | wire 35.4% (top VSS Metal4), via 34.0% (partition VDD Via1), clock trunk via 40.3% | EM check, supply reports |
 | Largest tap current at 1.25 times peak | planned for 100 mA | 57.0 mA (west VSS tap W2) | tap table |
-| Router violations, overflow, antennas | 0 | 0 at both levels | sign-off routing, antenna |
+| Router violations, antennas; global-route overflow | 0 | 0 at both levels | sign-off routing, antenna; flow global-route reports |
 | DRC and LVS (kit decks) | clean | clean at both levels, the top on the merged GDS | sign-off drc, lvs |
 | Line and branch coverage | >= 90% | partition 100% / 100%, top 99.17% / 98.69% | sign-off coverage |
 | Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 95.0%, top 93.3% / 90.0% | sign-off mutants |
@@ -73,7 +73,7 @@ or an untested corner of the bench.
   for the survivors). Caught now: partition 27 (a restart 20 samples before a strobe) and 94 (a
   sample reset in the middle of the drain), top 16 (an answer stepped across the APB time-out
   cycle by cycle) and 20 (the first word's cycle after its boundary). Still surviving, and
-  listed:
+  listed (the same eight survive in release-1's mutants items):
   - Partition 15 (a reset synchronizer's first stage stuck at 1): its check, a read with
     `smp_clk` stopped just after the release, passes on the mutant. The partition leaves reset
     one edge early (edge 3 for 4), and the earliest request reaches a partition about 8 edges
@@ -130,7 +130,7 @@ or an untested corner of the bench.
 `make rebuild` is `make signoff`. `make signoff` builds both levels, runs the own checks and their
 bad inputs, both whole sign-offs with the release bars, the hand-off and the pictures, each step
 into build/release with its log, and ends with the table of figures and verdicts
-(build/release/figures.txt). It takes about an hour with 8 threads.
+(build/release/figures.txt). release-1 took 87 minutes with 8 threads.
 
 `bash .ci/run` on commit `ad2bd8d` (the code of release 1.0 but the release target's
 `--record`, which CI does not use), from an empty build folder and an empty HOME, ended with
