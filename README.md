@@ -132,9 +132,9 @@ bad inputs, both whole sign-offs with the release bars, the hand-off and the pic
 into build/release with its log, and ends with the table of figures and verdicts
 (build/release/figures.txt). release-1 took 87 minutes with 8 threads.
 
-`bash .ci/run` on commit `ad2bd8d` (the code of release 1.0 but the release target's
-`--record`, which CI does not use), from an empty build folder and an empty HOME, ended with
-20 passed and 0 failed in 14 minutes (02:26 to 02:40 on 2026-12-25, 8 threads for the flows).
+`bash .ci/run` on commit `6a46547` (release 1.0 with its record), from an empty build folder and
+an empty HOME, ended with 20 passed and 0 failed in 16 minutes (04:09 to 04:25 on 2026-12-25,
+8 threads for the flows); the same on `ad2bd8d` in 14 minutes (02:26 to 02:40).
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files. A stage
 reruns when the content of its inputs changes.
