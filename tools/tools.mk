@@ -47,3 +47,7 @@ equiv-bad:
 	$(call expect_failure,equiv-bad,$(BUILD_DIR)/equiv_bad/run.log,$(BUILD_DIR)/equiv_bad/expected.txt,\
 		env EQUIV_NAME=$(TOP)-bad EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(BUILD_DIR)/equiv_bad/work \
 		EQUIV_CHANGE_GATE=$(EQUIV_BAD_GATE) $(EQUIV_RUN))
+
+# Points that an ECO changes: the release's netlist against the patched one, register by register
+ECO_POINTS_SCRIPT := tools/eco_points.sh
+ECO_POINTS_RUN = EQUIV_THREADS=$(THREADS) ECO_REGISTER_CELLS='$(REGISTER_CELLS)' bash
