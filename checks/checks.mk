@@ -4,16 +4,23 @@
 #
 # make checks runs them on the final layouts, make checks-bad shows each failing on a bad input.
 # Databases carry their own views; a DEF of the top needs the partition's LEF of the same run.
+#
+# Another pair of layouts, such as an ECO's, is checked into a folder of its own:
+#   make checks CHECK_DIR=build/checks_eco1 CHECK_PARTITION_BUILD=build/olc_partition_eco1
+#     CHECK_TOP_BUILD=build/fantail_olc_eco1 CHECK_PARTITION_LAYOUT=... CHECK_TOP_LAYOUT=...
+# Every result then goes under CHECK_DIR, and the layouts and views are read from the two builds.
+# Only the utilization check's start layouts stay those of the release builds, the only builds
+# that have them.
 
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_PARTITION_BUILD ?= build/olc_partition
 CHECK_TOP_BUILD ?= build/fantail_olc
 CHECK_PARTITION_LAYOUT ?= $(CHECK_PARTITION_BUILD)/16_final.odb
 CHECK_TOP_LAYOUT ?= $(CHECK_TOP_BUILD)/16_eco.odb
 CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/final.def
 CHECK_PARTITION_LEF ?= $(CHECK_PARTITION_BUILD)/olc_partition.lef
-CHECK_PARTITION_START ?= $(CHECK_PARTITION_BUILD)/05_scan_swap.odb
-CHECK_TOP_START ?= $(CHECK_TOP_BUILD)/05_scan_swap.odb
+CHECK_PARTITION_START ?= build/olc_partition/05_scan_swap.odb
+CHECK_TOP_START ?= build/fantail_olc/05_scan_swap.odb
 CHECK_DESIGN ?= designs/fantail_olc.json
 CHECK_CUT_CHAIN ?= 1
 
@@ -168,23 +175,31 @@ check-clock-tree-bad:
 
 # Supply EM and IR from the sign-off command's power and IR runs, one level at a time. Both checks
 # write their findings into CHECK_SUPPLY_DIR, with one report per level and rail and the tap table.
-CHECK_IR_OUT = build/signoff-ir-$(1)
+# Each build has a sign-off configuration of its own name (signoff/olc_partition_eco1.toml for
+# build/olc_partition_eco1). The runs of the default check folder stay in build/ as before, and
+# those of any other go inside it.
+CHECK_PARTITION_CONFIG ?= signoff/$(notdir $(CHECK_PARTITION_BUILD)).toml
+CHECK_TOP_CONFIG ?= signoff/$(notdir $(CHECK_TOP_BUILD)).toml
+CHECK_PARTITION_LIMITS ?= signoff/olc_partition.limits.toml
+CHECK_TOP_LIMITS ?= signoff/fantail_olc.limits.toml
+CHECK_IR_DIR ?= $(if $(filter build/checks,$(CHECK_DIR)),build,$(CHECK_DIR))
+CHECK_IR_OUT = $(CHECK_IR_DIR)/signoff-ir-$(1)
 CHECK_SUPPLY_DIR := $(CHECK_DIR)/supply
 CHECK_SLOW_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECK_PARTITION_BUILD)/olc_partition_slow.lib
 SUPPLY = CHECK_PARTITION_IR=$(call CHECK_IR_OUT,olc_partition)/ir CHECK_PARTITION_DEF=$(CHECK_PARTITION_BUILD)/final.def \
 	CHECK_TOP_IR=$(call CHECK_IR_OUT,fantail_olc)/ir CHECK_TOP_DEF=$(CHECK_TOP_BUILD)/final.def \
-	CHECK_TOP_CONFIG=signoff/fantail_olc.toml CHECK_TOP_SPEF_SLOW=$(CHECK_TOP_BUILD)/reports/slow.spef \
+	CHECK_TOP_CONFIG=$(CHECK_TOP_CONFIG) CHECK_TOP_SPEF_SLOW=$(CHECK_TOP_BUILD)/reports/slow.spef \
 	CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_TOP_REPORT=$(call CHECK_IR_OUT,fantail_olc)/report.json \
 	CHECK_PARTITION_REPORT=$(call CHECK_IR_OUT,olc_partition)/report.json CHECK_PARTITIONS="$(CHECK_PARTITIONS)" \
-	CHECK_PARTITION_LIMITS=signoff/olc_partition.limits.toml CHECK_TOP_LIMITS=signoff/fantail_olc.limits.toml \
+	CHECK_PARTITION_LIMITS=$(CHECK_PARTITION_LIMITS) CHECK_TOP_LIMITS=$(CHECK_TOP_LIMITS) \
 	CHECK_SUPPLY_OUT=$(CHECK_SUPPLY_DIR)
 
 # The runs' verdicts are the sign-off's own; EM and IR fail on any file that a run did not write.
 .PHONY: check-supply-runs check-em check-ir check-em-bad check-ir-bad
 check-supply-runs:
-	@for level in olc_partition fantail_olc; do \
-		signoff run signoff/$$level.toml --only power,ir --out $(call CHECK_IR_OUT,$$level) -j $(THREADS) \
+	@for run in olc_partition:$(CHECK_PARTITION_CONFIG) fantail_olc:$(CHECK_TOP_CONFIG); do \
+		signoff run $${run#*:} --only power,ir --out $(call CHECK_IR_OUT,$${run%%:*}) -j $(THREADS) \
 			| grep -E '^(PASS|FAIL|ERROR|SIGNOFF|        )' || true; \
 	done
 
@@ -222,13 +237,14 @@ check-ir-bad:
 	@grep -A3 '^  both levels added' $(CHECK_DIR)/bad/sagging_supply_reports/fantail_olc_VDD.txt | grep -q '^ *FAIL' || \
 		{ echo "FAIL  ir-bad: the report fantail_olc_VDD.txt does not show the failing sum"; exit 1; }
 
-# The flow's final gate on a damaged copy of the partition's final database
+# The flow's final gate on a damaged copy of the partition's final database, with the parasitics
+# of its build
 .PHONY: check-gate-bad
 check-gate-bad:
 ifeq ($(LEVEL),olc_partition)
 	$(call expect_failure,gate-bad,$(CHECK_DIR)/bad/gate.log,tests/cases/flow_gate_bad/expected.txt,\
-		env STAGE=gate STAGE_INPUT=$(BUILD_DIR)/16_final.odb STAGE_OUTPUT=$(CHECK_DIR)/bad/gate.txt \
-		$(CHECK_LAYOUT_RUN) tests/cases/flow_gate_bad/damage.tcl)
+		env STAGE=gate STAGE_INPUT=$(CHECK_PARTITION_LAYOUT) STAGE_OUTPUT=$(CHECK_DIR)/bad/gate.txt \
+		BUILD_DIR=$(CHECK_PARTITION_BUILD) $(CHECK_LAYOUT_RUN) tests/cases/flow_gate_bad/damage.tcl)
 else
 	@$(MAKE) -s check-gate-bad LEVEL=olc_partition
 endif

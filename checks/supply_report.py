@@ -1,7 +1,6 @@
 # Supply reports of each level and rail, put together from what the EM and IR checks found
 
 import csv
-import datetime
 import fcntl
 import glob
 import hashlib
@@ -26,10 +25,6 @@ class NotWritten(Exception):
     pass
 
 
-def written(path):
-    return f"{datetime.datetime.fromtimestamp(os.path.getmtime(path)):%Y-%m-%d %H:%M}"
-
-
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -47,26 +42,29 @@ def run_report(folder):
         return json.load(stream), path
 
 
+# Runs and files are named by content, not by date, so that the same run gives the same report
 def run_stamp(folder, patterns=("*.csv", "*.log")):
-    files = [path for pattern in patterns for path in glob.glob(os.path.join(folder, pattern))]
+    files = sorted(path for pattern in patterns for path in glob.glob(os.path.join(folder, pattern)))
     if not files:
         raise NotWritten(f"no file of a run in {folder}")
-    newest = max(files, key=os.path.getmtime)
+    digest = hashlib.sha256()
+    for path in files:
+        digest.update(f"{os.path.basename(path)} {sha256(path)}\n".encode())
     run, path = run_report(folder)
     if run is None:
-        return f"{os.path.normpath(folder)}, written {written(newest)}"
+        return f"{os.path.normpath(folder)}, files sha256 {digest.hexdigest()[:12]}"
     return (f"{os.path.dirname(path)}, sign-off {run.get('version', '')} power and IR run, "
-            f"solver files written {written(newest)}")
+            f"solver files sha256 {digest.hexdigest()[:12]}")
 
 
 def file_stamp(path):
-    return f"{os.path.normpath(path)}, written {written(path)}"
+    return f"{os.path.normpath(path)}, sha256 {sha256(path)[:12]}"
 
 
 # The layout that a check reads, against the one that the run beside an IR folder read
 def layout_stamp(def_path, folder):
     digest = sha256(def_path)
-    stamp = {"text": f"{os.path.normpath(def_path)}, written {written(def_path)}, sha256 {digest[:12]}",
+    stamp = {"text": f"{os.path.normpath(def_path)}, sha256 {digest[:12]}",
              "known": False, "same": True}
     run, path = run_report(folder)
     if run is None:

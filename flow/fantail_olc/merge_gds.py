@@ -72,5 +72,10 @@ if empty:
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.delete()
-layout.write(os.environ["MERGE_OUTPUT"])
+
+# Library and cell dates written as zeros, as in the partition's GDS, so that a rebuild repeats the file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(os.environ["MERGE_OUTPUT"], save)
 print("wrote", os.environ["MERGE_OUTPUT"], "cells", layout.cells())
