@@ -43,6 +43,10 @@ REGISTER_CELLS := sg13g2_*df*
 # The sign-off command's SDC procedures, which the constraints source
 SIGNOFF_SDC_DIR := /opt/signoff
 
+# ECO 1: the frozen sources with the patches of eco/eco1, in a copy that the ECO levels read
+ECO1_SOURCE := build/eco1/src
+ECO1_PATCHES := eco/eco1/rtl.patch
+
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
 
@@ -125,6 +129,16 @@ $($(1)_OUTPUT): $(STAMP_DIR)/$(1).hash | $(if $($(1)_AFTER),$($($(1)_AFTER)_OUTP
 $(call stage_name,$(1)): $($(1)_OUTPUT)
 endef
 $(foreach stage,$(STAGES) $(REPORT_STAGES),$(eval $(call stage_rules,$(stage))))
+
+# The patched copy, made anew when a patch, the script or a frozen source changed
+.PHONY: eco1-source
+eco1-source:
+	@hash=$$( { sha256sum $(ECO1_PATCHES) flow/eco/source.sh; find rtl tb model designs -type f | sort | xargs sha256sum; } | sha256sum); \
+	if [ "$$hash" != "$$(cat $(ECO1_SOURCE).hash 2> /dev/null)" ]; then \
+		echo "[eco1] source"; \
+		flow/eco/source.sh $(ECO1_SOURCE) $(ECO1_PATCHES); \
+		echo "$$hash" > $(ECO1_SOURCE).hash; \
+	fi
 
 # Run times of the stages built so far
 .PHONY: times
