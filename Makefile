@@ -155,6 +155,9 @@ FORCE:
 # The project's own checks
 include checks/checks.mk
 
+# The failing case of ECO 1 on release 1.0's RTL, and the same run on the ECO's
+-include eco/eco1/case.mk
+
 # Small copies of both levels' final pictures for runs/, made from the final layouts by save_image
 # and reduced with ImageMagick; the committed files are this target's output
 .PHONY: run-pictures
@@ -178,30 +181,82 @@ handoff:
 handoff-record:
 	cp $(HANDOFF_DIR)/MANIFEST.tsv runs/handoff_manifest.tsv
 
-# Release sign-off from committed files into an empty build: both levels, the own checks and their
-# bad inputs, both whole sign-offs with the release bars (which compare the figures with the
-# committed record, runs/signoff.csv, written by signoff run --record in a run of its own), the
-# hand-off, and a table of the README's figures with their verdicts. Every step runs even after a
-# failure; the target fails if any step or verdict did.
+# Release sign-offs from committed files into an empty build. Every step runs even after a failure,
+# with its log in RELEASE_DIR; the target fails if any step or verdict did. The whole sign-offs use
+# the release bars, which compare the figures with the committed record, runs/signoff.csv (written by
+# signoff run --record in runs of their own). Each ends in the table of the README's figures.
 RELEASE_DIR := build/release
-.PHONY: signoff
+release_step = step() { name=$$1; shift; start=$$(date -u '+%H:%M:%S'); \
+	if "$$@" > $(RELEASE_DIR)/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	echo "$$verdict  $$name ($$start to $$(date -u '+%H:%M:%S') UTC), log in $(RELEASE_DIR)/$$name.log" \
+		| tee -a $(RELEASE_DIR)/steps.txt; }
+release_start = mkdir -p $(RELEASE_DIR); status=0; $(release_step); \
+	echo "$(1) of $$(git rev-parse --short HEAD), from $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee $(RELEASE_DIR)/steps.txt
+release_end = echo "$(1) ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt
+
+# Release 1.1: release 1.0's layouts from the frozen files, ECO 1 on them at both levels, the failing
+# case of release 1.0, the own checks on the ECO layouts and their bad inputs, both ECO sign-offs,
+# the hand-off from the ECO layouts
+ECO1_CHECKS = CHECK_DIR=build/checks_eco1 CHECK_PARTITION_BUILD=build/olc_partition_eco1 \
+	CHECK_TOP_BUILD=build/fantail_olc_eco1 CHECK_PARTITION_LAYOUT=build/olc_partition_eco1/05_final.odb \
+	CHECK_TOP_LAYOUT=build/fantail_olc_eco1/04_repair.odb CHECK_DESIGN=$(ECO1_SOURCE)/designs/fantail_olc.json \
+	CHECK_SOURCE=$(ECO1_SOURCE)
+ECO1_FIGURES = FIGURES_PARTITION=olc_partition_eco1 FIGURES_TOP=fantail_olc_eco1 FIGURES_CHECK_DIR=build/checks_eco1
+
+.PHONY: signoff eco1 eco1-checks eco1-checks-bad handoff-eco1 run-pictures-eco1
 signoff:
-	@mkdir -p $(RELEASE_DIR); status=0; \
-	step() { name=$$1; shift; start=$$(date -u '+%H:%M:%S'); \
-		if "$$@" > $(RELEASE_DIR)/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-		echo "$$verdict  $$name ($$start to $$(date -u '+%H:%M:%S') UTC), log in $(RELEASE_DIR)/$$name.log" \
-			| tee -a $(RELEASE_DIR)/steps.txt; }; \
-	echo "release sign-off of $$(git rev-parse --short HEAD), from $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" \
-		| tee $(RELEASE_DIR)/steps.txt; \
+	@$(call release_start,release 1.1 sign-off); \
+	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
+	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
+	step eco1-partition $(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS); \
+	step eco1-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS); \
+	step eco1-case $(MAKE) eco1-case THREADS=$(THREADS); \
+	step checks $(MAKE) -k checks $(ECO1_CHECKS) THREADS=$(THREADS); \
+	step checks-bad $(MAKE) -k checks-bad $(ECO1_CHECKS) THREADS=$(THREADS); \
+	step signoff-olc_partition_eco1 signoff run signoff/olc_partition_eco1.toml --release -j $(THREADS); \
+	step signoff-fantail_olc_eco1 signoff run signoff/fantail_olc_eco1.toml --release -j $(THREADS); \
+	step handoff $(MAKE) handoff-eco1 THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step pictures $(MAKE) run-pictures-eco1; \
+	$(call release_end,release 1.1 sign-off); \
+	$(ECO1_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
+	exit $$status
+
+# Both ECO levels on release 1.0's layouts
+eco1:
+	$(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS)
+	$(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS)
+
+eco1-checks:
+	$(MAKE) -k checks $(ECO1_CHECKS) THREADS=$(THREADS)
+
+eco1-checks-bad:
+	$(MAKE) -k checks-bad $(ECO1_CHECKS) THREADS=$(THREADS)
+
+handoff-eco1:
+	$(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS)
+	python3 flow/handoff.py build/handoff_eco1 "$(HANDOFF_RUN)" --partition-build build/olc_partition_eco1 \
+		--top-build build/fantail_olc_eco1 --check-dir build/checks_eco1
+
+run-pictures-eco1:
+	convert build/olc_partition_eco1/reports/final.png -resize 640x -colors 64 runs/partition.png
+	convert build/fantail_olc_eco1/reports/final.png -resize 720x -colors 64 runs/top.png
+
+# Release 1.0's own sign-off, as recorded in release-1, from the same tree
+.PHONY: signoff-1.0
+signoff-1.0:
+	@$(call release_start,release 1.0 sign-off); \
 	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
 	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
 	step checks $(MAKE) -k checks THREADS=$(THREADS); \
 	step checks-bad $(MAKE) -k checks-bad THREADS=$(THREADS); \
 	step signoff-olc_partition signoff run signoff/olc_partition.toml --release -j $(THREADS); \
 	step signoff-fantail_olc signoff run signoff/fantail_olc.toml --release -j $(THREADS); \
-	step handoff $(MAKE) handoff THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff $(MAKE) handoff THREADS=$(THREADS) HANDOFF_RUN="make signoff-1.0 of $$(git rev-parse --short HEAD)"; \
 	step pictures $(MAKE) run-pictures; \
-	echo "release sign-off ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt; \
+	$(call release_end,release 1.0 sign-off); \
 	python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
 	exit $$status
 

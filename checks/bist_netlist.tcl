@@ -186,14 +186,20 @@ if { [info exists extra_netlists] } {
   lappend netlists {*}$extra_netlists
 }
 
-# Bench: the bank's APB master and the packages it needs
-set bench {}
-foreach path {rtl/olc_pkg.sv model/olc_model_pkg.sv tb/olc_tb_pkg.sv tb/olc_apb_master.sv checks/bist_netlist_tb.sv} {
-  if { ![file isfile [file join $root $path]] } {
-    stop "no bench file $path"
-  }
-  lappend bench [file join $root $path]
+# Bench: the bank's APB master and the packages it needs, from CHECK_SOURCE (an ECO's patched copy)
+# where it is set
+set source $root
+if { [info exists ::env(CHECK_SOURCE)] && $::env(CHECK_SOURCE) ne "" } {
+  set source [file join $root $::env(CHECK_SOURCE)]
 }
+set bench {}
+foreach path {rtl/olc_pkg.sv model/olc_model_pkg.sv tb/olc_tb_pkg.sv tb/olc_apb_master.sv} {
+  if { ![file isfile [file join $source $path]] } {
+    stop "no bench file $path in $source"
+  }
+  lappend bench [file join $source $path]
+}
+lappend bench [file join $root checks/bist_netlist_tb.sv]
 
 # Simulation
 set log [file join $out simulation.log]

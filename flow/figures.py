@@ -1,9 +1,12 @@
 """Table of Fantail-OLC's headline figures with their verdicts, from a release sign-off run.
 
 Use: python3 flow/figures.py RELEASE_DIR
-Reads the two whole sign-offs' reports (build/signoff/LEVEL/report.json), the own checks' log
-(RELEASE_DIR/checks.log) and the tap table (build/checks/supply/taps.csv). Every row must find its
-figure: a missing report, figure or line is a FAIL row, and any FAIL row gives exit 1.
+Reads the two whole sign-offs' reports (build/signoff/NAME/report.json), the own checks' log
+(RELEASE_DIR/checks.log) and the tap table (CHECK_DIR/supply/taps.csv). FIGURES_PARTITION and
+FIGURES_TOP name the two configurations (olc_partition and fantail_olc by default), FIGURES_CHECK_DIR
+the own checks' folder (build/checks); configurations with a [frozen] table add the ECO's figures.
+Every row must find its figure: a missing report, figure or line is a FAIL row, and any FAIL row
+gives exit 1.
 """
 
 import csv
@@ -12,7 +15,13 @@ import os
 import re
 import sys
 
-LEVELS = ("olc_partition", "fantail_olc")
+PARTITION = os.environ.get("FIGURES_PARTITION", "olc_partition")
+TOP = os.environ.get("FIGURES_TOP", "fantail_olc")
+LEVELS = (PARTITION, TOP)
+CHECK_DIR = os.environ.get("FIGURES_CHECK_DIR", "build/checks")
+# The own checks name the designs
+DESIGNS = {PARTITION: "olc_partition", TOP: "fantail_olc"}
+ECO_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 
 
 class Missing(Exception):
@@ -72,8 +81,8 @@ def sections(reports, log):
     text = "\n".join(log)
 
     def slack(kind):
-        part = figure(reports, "olc_partition", f"{kind}_slack_ns")
-        top = figure(reports, "fantail_olc", f"{kind}_slack_ns")
+        part = figure(reports, PARTITION, f"{kind}_slack_ns")
+        top = figure(reports, TOP, f"{kind}_slack_ns")
         values = [float(m) for m in re.findall(rf"flat-timing \w+ \w+ {kind}: worst slack (-?[\d.]+) ns", text)]
         if not values:
             raise Missing(f"no flat-timing {kind} line")
@@ -99,8 +108,8 @@ def sections(reports, log):
         ]
 
     def bench():
-        words = figure(reports, "fantail_olc", "bench_words_per_channel_epoch")
-        epoch = figure(reports, "fantail_olc", "bench_epoch_cycles")
+        words = figure(reports, TOP, "bench_words_per_channel_epoch")
+        epoch = figure(reports, TOP, "bench_epoch_cycles")
         return [
             ("Throughput", "16 words per channel per epoch", f"{words:.0f}", words == 16, "sign-off bench figure"),
             ("Shortest epoch", "<= 2,000 cycles", f"{epoch:.0f} cycles", epoch <= 2000, "sign-off bench figure"),
@@ -110,7 +119,7 @@ def sections(reports, log):
         start = float(line(log, r"utilization olc_partition start: ([\d.]+) of the free core").group(1))
         result = [("Partition starting utilization", "62%", f"{100 * start:.1f}%", abs(start - 0.62) <= 0.005,
                    "utilization check")]
-        for level, limit in (("fantail_olc", 7822000), ("olc_partition", 1260000)):
+        for level, limit in ((TOP, 7822000), (PARTITION, 1260000)):
             area = figure(reports, level, "die_area_um2")
             result.append((f"Outline of {level} (die_area_um2)", f"<= {limit:,} um2", f"{area:,.0f} um2",
                            area <= limit, "sign-off goals"))
@@ -172,7 +181,7 @@ def sections(reports, log):
              f"{reset.group(1)} orders, {reset.group(2)} failed", reset.group(2) == "0", "reset check"),
         ]
         for level in LEVELS:
-            match = line(log, rf"scan flush {level}: (\d+) chains, (\d+) failed")
+            match = line(log, rf"scan flush {DESIGNS[level]}: (\d+) chains, (\d+) failed")
             result.append((f"Scan flush of {level}", "every chain", f"{match.group(1)} chains, {match.group(2)} failed",
                            match.group(2) == "0", "scan check"))
         views = [entry for entry in log if entry.startswith(("PASS  view-timing", "FAIL  view-timing"))]
@@ -193,12 +202,24 @@ def sections(reports, log):
                            "sign-off"))
         return result
 
+    def eco():
+        result = []
+        for level in LEVELS:
+            if "frozen" not in reports.get(level, {}).get("checks", {}):
+                continue
+            frozen = check_status(reports, level, "frozen")
+            goals = check_status(reports, level, "goals")
+            values = ", ".join(f"{name} {figure(reports, level, name):.0f}" for name in ECO_FIGURES)
+            result.append((f"ECO of {level}: frozen check, goals", "pass, pass", f"{frozen}, {goals}; {values}",
+                           frozen == "pass" and goals == "pass", "sign-off frozen, goals"))
+        return result
+
     return [lambda: slack("setup"), lambda: slack("hold"), clock_tree, bench, outline, supply, taps, layout,
-            function, own, verdicts]
+            function, own, eco, verdicts]
 
 
 def largest_tap():
-    path = "build/checks/supply/taps.csv"
+    path = os.path.join(CHECK_DIR, "supply", "taps.csv")
     if not os.path.isfile(path):
         raise Missing(f"no tap table {path}")
     with open(path) as stream:

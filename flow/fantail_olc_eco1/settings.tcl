@@ -10,3 +10,5 @@ set eco(setup_margin) 0.3
 set eco(antenna_cell) $antenna(cell)
 # The partition's abstract has no antenna areas: a new gate that a partition drives gets a diode
 set eco(block_input_diodes) 1
+# The cells' Liberty fanout limit, which the ECO's nets keep
+set eco(max_fanout) 8

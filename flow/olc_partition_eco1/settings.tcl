@@ -13,3 +13,5 @@ set eco(placement_rounds) 30
 # Setup margin that the ECO's repair aims at on its own paths
 set eco(setup_margin) 0.3
 set eco(antenna_cell) $routing(antenna_cell)
+# The cells' Liberty fanout limit, which the ECO's nets keep
+set eco(max_fanout) 8
