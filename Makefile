@@ -45,7 +45,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 # ECO 1: the frozen sources with the patches of eco/eco1, in a copy that the ECO levels read
 ECO1_SOURCE := build/eco1/src
-ECO1_PATCHES := eco/eco1/rtl.patch
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
@@ -156,7 +156,7 @@ FORCE:
 include checks/checks.mk
 
 # The failing case of ECO 1 on release 1.0's RTL, and the same run on the ECO's
--include eco/eco1/case.mk
+include eco/eco1/case.mk
 
 # Small copies of both levels' final pictures for runs/, made from the final layouts by save_image
 # and reduced with ImageMagick; the committed files are this target's output
