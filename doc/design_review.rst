@@ -144,3 +144,72 @@ its severity, the fix now in the plan, and the test or run that covers it.
      - medium
      - The register file refuses such a configuration write with ``apb_pslverr``.
      - bench register run
+
+ECO 1 interface review
+======================
+
+ECO 1 (revision 2) was reviewed in the same way, from the requirements, the interface
+description and the change to the RTL alone. The fixes are in the interface description, the
+plan and the integration notes, with no change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After a sample reset alone, software that kept 100 as the last value of ``DROPPED`` reads
+       3 and counts ``(3 - 100) mod 65,536`` = 65,439 dropped epochs, where 3 is right. No
+       register shows the reset, and a counter read during it ends with ``apb_pslverr`` as a
+       time-out does, for which the rule was to keep the last value.
+     - high
+     - No register is added, since the ECO adds none. The chip must tell software of every
+       sample reset, and software then sets its last values to 0, also after a read that failed
+       in the reset.
+     - none; a documentation rule
+   * - E2
+     - Software written for revision 1 reads 5 from ``MISSED``, clears it with a write, and after
+       3 more misses reads 8. It counts 13 for 8, because in revision 2 the write ends without
+       error and changes nothing.
+     - high
+     - Software reads the version in ``ID`` first. One method serves both revisions: never write
+       a counter and count differences modulo 65,536, and in version 1 take 65,535 as
+       saturated, with the count since unknown. The interface and the integration notes say that
+       revision-1 software overcounts in revision 2.
+     - none for the rule, which is documentation. The ECO bench's ``+test=counters`` checks the
+       behaviour it rests on: read-then-clear sequences with a drop and a miss between the read
+       and the write, and a write in the same cycle as an event, with the total counted by the
+       rule of the version in ``ID``.
+   * - E3
+     - A read of ``DROPPED`` times out with ``smp_clk`` stopped, a read of ``MISSED`` starts, and
+       the clock resumes. The interface gave no time-out and did not say that the second read
+       fails and never gets the first one's late answer, so software could take the
+       ``DROPPED`` value as ``MISSED``. A refused read was not defined.
+     - medium
+     - The interface (section APB transfers) gives the time-out in ``apb_pclk`` cycles, every
+       case that ends with ``apb_pslverr``, the refusal while a timed-out access is pending and
+       the discarded late answer. The plan keeps the mechanism and cites it.
+     - none for the text, which is documentation. The ECO bench's ``+test=counters`` reads a
+       counter that times out with ``smp_clk`` stopped and checks the total, and the bench run of
+       S4 covers the refusal while the access is pending.
+   * - E4
+     - The interface said that revision 1 differs only in the counters and the version, yet its
+       Resets section named a release frozen at ``fa82d31`` with a reset-order rule that no
+       longer applied. ``fa82d31`` is the RTL freeze, and the shared APB reset came in before
+       release 1.0, so neither revision has that rule.
+     - medium
+     - The sentence is removed and the interface names release 1.0's commit. The plan calls
+       ``fa82d31`` the RTL freeze and says that both revisions have the shared reset.
+     - none; documentation
+   * - E5
+     - The read interval of 1.05 s rests on boundaries at least 2,000 cycles apart, but a start
+       raises the boundary of epoch 0, which can count a miss, so stopping and starting the bank
+       brings boundaries closer. The rule also said "read" where only a successful read counts.
+     - low
+     - The interface states the premise: a stop raises no boundary, and each start can add one
+       to each enabled channel's ``MISSED`` and none to ``DROPPED``. It says "successful read".
+     - none; documentation

@@ -77,7 +77,8 @@ that built it and when, the commit and the run. The manifest of the release run 
        added
      - Evidence of the supply targets; the chip adds the drop in its own ring and stubs.
    * - ``doc/integration.rst``, ``doc/interface.rst``
-     - These notes and the interface description (ports, resets, registers)
+     - These notes and the interface description (ports, resets, registers, and how the two
+       revisions differ)
      - Read first.
 
 Partition abstract
@@ -196,6 +197,26 @@ both clocks running. The sample reset stops the bank, drops ``dump_tvalid`` and 
 slave as well; APB accesses during it end with ``apb_pslverr``. The APB reset alone leaves the
 bank streaming. Reset the stream's consumer with ``smp_rst_n``. The interface description
 (section Resets) gives what each reset does at the ports.
+
+The bank keeps no record of a sample reset that software can read, and its event counters start
+again from 0 after one. The chip must therefore tell the software that reads ``DROPPED`` and
+``MISSED`` of every assertion of ``smp_rst_n``, a sample reset alone as well as one with
+``apb_presetn``, in time for the rule in the interface description (section Event counters).
+How it does so is the chip's choice, for example because that software drives the reset itself.
+
+Registers and revisions
+=======================
+
+Two revisions of the bank build from the same tree. Release 1.0 is revision 1, and release 1.1
+is revision 2. Apart from the version that they report, they differ only in the event counters,
+``DROPPED`` and each channel's ``MISSED`` (interface description, section Event counters).
+Software tells them apart by the version in bits 7:0 of the ``ID`` register at ``0x0000``, which
+reads 1 in revision 1 and 2 in revision 2. Software written for revision 1, which clears a
+counter by a write after reading it, counts wrongly on revision 2 without any error: the write
+changes nothing, so every later read counts the same events again. Such software must be changed
+before it runs on revision 2. The interface description (section Event counters) gives one
+method that serves both revisions. The views and figures in these notes are those of release
+1.0.
 
 Stream clock reference
 ======================

@@ -3,7 +3,9 @@ Fantail-OLC interface
 =====================
 
 This page gives what is seen at the ports and registers of both levels, ``fantail_olc`` and
-``olc_partition``. The behaviour behind it is in the plan. ``N`` is the parameter ``CHANNELS``,
+``olc_partition``, in revision 2 of the design (release 1.1). Revision 1 (release 1.0, commit
+``e56f981``) differs only in the event counters and the version in the ``ID`` register (section
+Event counters). The behaviour behind it is in the plan. ``N`` is the parameter ``CHANNELS``,
 the number of channels in each partition.
 
 Top-level ports
@@ -234,16 +236,36 @@ Both resets are active low, asserted asynchronously and released through two flo
 
 The resets may be applied in any order, alone or together, at power-up and later. A transfer
 started in the two ``apb_pclk`` cycles after the APB slave leaves reset waits until they have
-passed. The stream's consumer is reset with ``smp_rst_n``. In the release frozen at ``fa82d31``
-the sample reset had to be released only after ``apb_presetn`` had been asserted once; that rule
-no longer applies (Fantail-OLC plan, section Clocks, resets and test).
+passed. The stream's consumer is reset with ``smp_rst_n``. The bank keeps no record of a
+sample reset that software can read (section Event counters).
+
+APB transfers
+=============
+
+Every transfer ends with ``apb_pready``. It ends with ``apb_pslverr`` in these cases:
+
+- The sample domain is in reset. A transfer that starts then is refused: it ends in its access
+  phase and has no effect. One that was already waiting for its answer ends the same way
+  (section Resets).
+- A timed-out transfer is still pending (below). A transfer that starts then is refused.
+- The transfer has not ended 1,024 ``apb_pclk`` cycles after the edge that took it, for example
+  because ``smp_clk`` is stopped (time-out). It then ends with ``apb_pslverr`` even when its
+  answer arrived in its last cycles.
+- A write that the register file refuses (the list in section Registers). It changes nothing.
+
+No read is refused by the register file, so a read ends with ``apb_pslverr`` only in the first
+three cases. A transfer that times out stays pending in the sample domain until its handshake
+has ended. It may still be carried out there when ``smp_clk`` runs again, so a timed-out write
+can take effect late. The answer of a timed-out read is discarded and is never returned to a
+later transfer. A sample reset ends a pending transfer as well.
 
 Registers
 =========
 
 APB addresses are byte addresses. Every register is 32 bits, and bits not listed read 0 and
-ignore writes. An access to an address that is not listed reads 0, ignores writes and ends
-without error. Top registers live in ``smp_clk``.
+ignore writes. A write to an RO register ends without error and changes nothing. An access to an
+address that is not listed reads 0, ignores writes and ends without error. Top registers live in
+``smp_clk``.
 
 Top registers
 -------------
@@ -259,8 +281,8 @@ Top registers
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x0F1C_0001 | N << 8``
-     - [31:16] ``0x0F1C``, [15:8] ``N``, [7:0] version 1
+     - ``0x0F1C_0002 | N << 8``
+     - [31:16] ``0x0F1C``, [15:8] ``N``, [7:0] version, 2 (1 in revision 1)
    * - ``0x0004``
      - ``CTRL``
      - RW
@@ -288,9 +310,9 @@ Top registers
      - [15:0] number of the epoch in progress
    * - ``0x0018``
      - ``DROPPED``
-     - RW
+     - RO
      - 0
-     - [15:0] dropped epochs, saturating; any write clears
+     - [15:0] dropped epochs, modulo 2^16 (Event counters)
    * - ``0x001C``
      - ``STATUS``
      - RO
@@ -400,9 +422,9 @@ the channel reconfigured: they take effect at the next epoch boundary (see the p
      - [23:0] initial code rate word
    * - 6
      - ``MISSED``
-     - RW
+     - RO
      - 0
-     - [15:0] epochs without a matching coefficient entry, saturating; any write clears
+     - [15:0] epochs without a matching coefficient entry, modulo 2^16 (Event counters)
    * - 7
      - ``STATUS``
      - RO
@@ -431,6 +453,66 @@ Partition registers
      - ``BIST``
      - RW
      - write [0] start; read [0] busy, [1] done, [2] fail coefficient SRAM, [3] fail dump SRAM 0, [4] fail dump SRAM 1
+
+Event counters
+--------------
+
+``DROPPED`` counts the epochs that the collector drops for lack of room in the dump queue, and
+each channel's ``MISSED`` counts the epochs at whose start the channel found no coefficient entry
+with a matching tag (Fantail-OLC plan, sections Dump collector and Rate updates from the
+coefficient memory). Both count modulo 2^16, from 0 after the sample reset, and only that reset
+clears them. For ``DROPPED`` it is ``smp_rst_n`` through the top's synchronizer. For ``MISSED`` it
+is the partition's ``smp_rst_n`` port, which the top drives from the same synchronizer and which
+the partition releases through two more flops. ``apb_presetn`` does not touch them. A write to a
+counter ends without ``apb_pslverr`` and changes nothing.
+
+Software keeps the last value that it read from each counter. When a read succeeds, the number
+of events since the last successful read is ``(new - last) mod 65,536``, and the new value
+becomes the last. The result is exact as long as a counter counts at most 65,535 events between
+two successful reads of it.
+
+A counter counts at most one event at each epoch boundary. While the bank runs, its boundaries
+are ``EPOCH_LEN`` cycles apart, so with the shortest epoch of 2,000 cycles (16 us at 125 MHz) a
+successful read of each counter at least once every 131,070,000 cycles, which is 1.05 s, is
+enough. At the 1 ms epoch this interval is 65.5 s. A stop raises no boundary. A start raises the
+boundary of epoch 0, which can count one in each enabled channel's ``MISSED`` but never counts in
+``DROPPED``, because it closes no epoch (Fantail-OLC plan, section Epoch time base). Each start
+between two reads therefore adds one to the events that a ``MISSED`` can count between them, on
+top of the bound above.
+
+A read that ends with ``apb_pslverr`` (refused or timed out, section APB transfers) gives no
+value. Software keeps its last value, and the next successful read counts every event since
+then, none lost. A timed-out write to a counter changes nothing whenever it is carried out.
+
+For example, software last read 65,534 from a channel's ``MISSED`` and now reads 3. The counter
+has wrapped, and the channel missed ``(3 - 65,534) mod 65,536`` = 5 epochs in between. Software
+keeps 3. If its next read of the counter times out, it still keeps 3, and when a later read
+returns 9 it counts 6 more.
+
+The bank keeps no record of a sample reset that software can read, and after one the counters
+start again from 0. Software must therefore know of every sample reset, which the system that
+drives ``smp_rst_n`` tells it (Fantail-OLC integration notes, section Resets). After each one it
+sets its last values to 0, before it uses any counter value read after the reset began. This
+rule comes before the rule for a failed read: a counter read that ended with ``apb_pslverr``
+while the sample domain was in reset is such a case, and software sets its last value to 0
+instead of keeping it. Software can confirm a reset that it was told of, because every RW
+register then reads its reset value until it is written again (``CTRL`` reads 0 and each
+channel's ``CFG`` has enable clear). These reads cannot show a reset that software was not told
+of, since software may have stopped the bank and written the same values itself.
+
+Software must read the version in bits 7:0 of ``ID`` before it uses the counters, because the two
+revisions count differently. In revision 1 (version 1) both counters saturate at 65,535 and any
+write clears them, with the clear winning over a count in the same cycle. One method serves both
+revisions: software never writes a counter and counts differences as above. In version 1 a
+counter does not wrap, so the difference is exact until the counter reads 65,535. There that
+value means that the counter may have saturated: at least ``65,535 - last`` events have
+happened since the last read, how many more is unknown, and the counter stays at 65,535 until
+the next sample reset.
+
+Software written for revision 1 reads a counter, adds the value and then clears the counter
+with a write. In revision 2 that write ends without ``apb_pslverr`` and changes nothing, so such
+software counts every event again at each later read. For example, it reads 5 from ``MISSED``,
+writes to clear it, and after 3 more misses reads 8, which gives 13 for 8 missed epochs.
 
 Shared resources
 ================
@@ -462,8 +544,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - estimator, APB read
      - the estimator goes first; an APB read waits until the estimator is idle
    * - ``MISSED``, ``DROPPED``
-     - count by hardware, clear by software
-     - in the same cycle the clear wins and that count is lost
+     - count by hardware, read or write by software
+     - no count is lost: a write in the same cycle changes nothing, and a read in the same cycle
+       either shows the count or leaves it to the next read
    * - ``CTRL``
      - arm by software, start by the time base
      - the time base starts in the first cycle in which it is armed and the sample counter equals ``START_AT``

@@ -14,6 +14,9 @@ over APB3.
 
 This page is the specification. Ports and registers are in the interface description, the
 review of this plan in the design review table, and the hand-off views in the integration notes.
+It describes revision 2 of the design (release 1.1), which ECO 1 makes from revision 1 (release
+1.0, commit ``e56f981``) by changing the event counters (section Registers and the APB crossing).
+Both revisions build from the same tree, and the ``ID`` register gives the revision.
 
 Names and levels
 ================
@@ -250,10 +253,10 @@ holds the rates for that channel in the epoch whose number has those low four bi
 At the boundary that opens epoch ``e``, channel ``c`` reads entry ``{c, e[3:0]}``. If its tag
 equals ``e[7:0]``, the new rates are used from sample ``b + 4 + c`` on, where ``b`` is the
 boundary sample: ``f(n)`` and ``r(n)`` take the entry's values for ``n >= b + 4 + c``. If
-the tag differs, the channel keeps its rates and its missed-epoch counter counts one. A late
-entry is therefore never applied to a later epoch, and a later epoch's entry is not delayed by
-it. A channel that starts at that boundary uses the initial-value registers' rates until
-``b + 4 + c`` and then the entry's, if its tag matches.
+the tag differs, the channel keeps its rates and its missed-epoch counter (``MISSED``) counts
+one. A late entry is therefore never applied to a later epoch, and a later epoch's entry is not
+delayed by it. A channel that starts at that boundary uses the initial-value registers' rates
+until ``b + 4 + c`` and then the entry's, if its tag matches.
 
 Software writes an entry as two 32-bit words, high word first, then the low word with the
 tag. An entry is only safe to write while its epoch has not begun (at most 15 epochs ahead).
@@ -403,7 +406,7 @@ the response chain first (``u_part3``, then 2, 1, 0).
    valid, first, stream and slot bits. It counts the valid channels ``V`` and clears the
    estimates that a first channel touches (see the bias estimator).
 2. Room check. If the dump queue has fewer than ``16V`` free words, the whole epoch is
-   dropped: nothing of it is read or sent and the dropped-epoch counter counts one.
+   dropped: nothing of it is read or sent and the dropped-epoch counter (``DROPPED``) counts one.
 3. Data pass. Otherwise it reads the 16 words of each valid channel in order of partition and
    channel, I and Q of each lag in turn, passes them through the rotator and writes them into
    the queue. The prompt words are also given to the estimator.
@@ -537,13 +540,14 @@ The APB slave runs in ``apb_pclk`` and passes each access to the register file i
 two-flop synchronizer. Write data, address and read data are held stable while their request
 or acknowledge is high. ``apb_pready`` is low while the access waits.
 
-An access ends at once with ``apb_pslverr`` when the sample domain is in reset (as seen through
-a synchronized copy of its reset), when the previous handshake has not finished, and after
-1,024 ``apb_pclk`` cycles without an answer (time-out). An access that has not ended 1,024
-``apb_pclk`` cycles after the edge that takes it ends with ``apb_pslverr``, even when its answer
-arrived in its last cycles. A timed-out access may still be carried out in the sample domain
-when its clock resumes; its read data is discarded. Until that handshake has ended, every new
-access ends with ``apb_pslverr`` and has no effect.
+The APB slave refuses an access while the sample domain is in reset, which it sees through a
+synchronized copy of that reset, and while the previous handshake has not finished. A timer in
+``apb_pclk`` ends an access that waits too long for its answer. The interface description
+(section APB transfers) gives these cases at the ports, with the time-out's length. A timed-out
+access leaves its request in the handshake, and the sample half may still carry it out when its
+clock resumes. The APB half therefore takes no new access until that handshake has returned to
+zero, and drops the late answer, so that it cannot complete a later access with wrong data
+(S4).
 
 An access whose request is stable in the APB slave at a rising edge of ``smp_clk`` is taken by
 the register file in the cycle that the third such edge opens. A partition access then leaves
@@ -551,6 +555,18 @@ the bus master in the cycle that the fifth edge opens, unless the blackout holds
 
 Partition registers are reached through the bus master. A write ends on APB once the bus
 master has issued it; a read once its answer has arrived.
+
+The event counters, ``DROPPED`` in the top and ``MISSED`` in each channel, count modulo 2^16 and
+are cleared only by the sample reset. A write to them changes nothing. Software does not clear
+them. It counts the difference between two reads instead, by the rule in the interface
+description (section Event counters). We chose this because an access and its effect can be
+separated by a time-out. Revision 1 clears a counter with any write. Software then loses every
+event between its read and the clearing write, and a timed-out clearing write that is carried
+out later can clear counts that software never saw. In revision 2 a read that fails loses
+nothing, because the next read counts the same events, and a write has no effect at any time.
+ECO 1 changes only the counters and the version and adds no register, so the bank has none that
+records a sample reset. Software learns of each sample reset from the system that drives
+``smp_rst_n`` instead (Fantail-OLC integration notes, section Resets).
 
 Memory BIST
 ===========
@@ -607,8 +623,10 @@ with them it would carry out one undefined register access. Because the sample r
 APB half as well, this cannot happen even when ``apb_presetn`` is never asserted. The four-state
 reset check on the placed netlists runs three orders (both resets together, the APB reset first,
 and the sample reset released before the APB reset was ever asserted). The last order left
-``dump_tvalid``, ``dump_tlast`` and ``apb_pready`` unknown in the design frozen at ``fa82d31``,
-which had the APB slave reset by ``apb_presetn`` alone, and passes with the shared reset.
+``dump_tvalid``, ``dump_tlast`` and ``apb_pready`` unknown in the RTL frozen at ``fa82d31``,
+which had the APB slave reset by ``apb_presetn`` alone, and passes with the shared reset. The
+shared reset came in before release 1.0, so both revisions have it and neither needs a reset
+order.
 
 Full scan: in ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz.
 Clock gates take ``scan_en`` as their test enable. Chains never mix clocks and hold at most
