@@ -104,3 +104,73 @@ added at most the copies plus 20 cells of repair, cells removed exactly the swee
 released cell resized or moved, and nets rerouted at most a fifth over the nets touched, for
 neighbours that the router moves. The ``[frozen]`` table's ``except`` names exactly the removed
 cells, written from the flow's removal list by ``flow/eco/frozen_except.py``.
+
+Failing case
+============
+
+The ECO's bench patch adds a directed run, ``+test=counters +seed=11``. Memory BIST leaves every
+coefficient entry at tag 0, all 24 channels are enabled and the stream is stalled, so epochs 0 and
+1 fill the dump queue and epochs 2, 3 and 4 are dropped; partition 2's channel 3 gets no entry for
+epochs 2, 4 and 5. Software reads each counter before the run, after epoch 2's events and after
+the run, and writes the counter after each read, the middle write only after epoch 3's drop and
+epoch 4's miss. One ``DROPPED`` write falls in the cycle of epoch 4's drop, and one ``DROPPED``
+read and one ``MISSED`` write time out with ``smp_clk`` stopped. The bench counts the events
+itself (drops from the epoch numbers on the stream, misses from its own list) and accounts by
+the rule of the version that ``ID`` gives.
+
+A write can never meet a miss in the same cycle: the blackout keeps partition writes away from
+the channels from the strobe until the fetch ends. The test's ``MISSED`` write comes in the last
+cycle that the bus allows, 7 cycles before the miss.
+
+``make eco1-case`` runs it in the four-state simulator on release 1.0's RTL with the ECO's bench
+and on the ECO's RTL, and passes only if the first fails on the shortfall alone and the second
+passes (run of 2026-12-25, commit ``1171adc``)::
+
+    release-1.0: COUNTERS version 1: events 6, accounted 2 (DROPPED 1 of 3, MISSED 1 of 3)
+    ERROR: build/eco1/case-1.0/tb/fantail_olc_tb.sv:2479: counters: shortfall, software accounted 2 of 6 events (DROPPED 1 of 3, MISSED 1 of 3)
+    eco1: COUNTERS version 2: events 6, accounted 6 (DROPPED 3 of 3, MISSED 3 of 3)
+    PASS  eco1-case: release 1.0 fails on the shortfall alone and ECO 1 passes, logs in build/eco1/case
+
+On release 1.0 the events between a read and its clearing write are lost, and the timed-out
+``MISSED`` write, carried out when ``smp_clk`` resumes, clears a miss that software never saw.
+The target was also seen to fail on bad inputs made in a scratch folder: an RTL patch left at
+version 1, a bench that refuses version 1, a time limit of 0.2 s and a patch that does not apply.
+
+Steps
+=====
+
+Partition (``make final LEVEL=olc_partition_eco1``), from ``build/olc_partition/16_final.odb``::
+
+    02_points   eco points: 96
+    03_patch    points 96, cells_added 230, cells_removed 444, nets_touched 831,
+                largest_displacement_um 23.4, mean_displacement_um 6.9, route_violations 0, antenna_violations 0
+    04_repair   setup_wns_before_ns 0.282, hold_wns_before_ns 0.058, cells_inserted 3, eco_cells_resized 1,
+                route_violations 0, fanout_violations 0, setup_wns_ns 0.450, hold_wns_ns 0.058
+
+Top (``make final LEVEL=fantail_olc_eco1``), from ``build/fantail_olc/16_eco.odb`` with the ECO
+partition's views. The partition's LEF is unchanged byte for byte; its Liberty views differ by
+about a picosecond::
+
+    02_points   eco points: 18 registers and 1 removed (u_register_file.dropped_clear)
+    03_patch    points 18, cells_added 163, diodes_added 0, cells_removed 91, nets_touched 399,
+                largest_displacement_um 8.7, mean_displacement_um 2.7, route_violations 0, antenna_violations 0
+    04_repair   setup_wns_before_ns 0.503, hold_wns_before_ns 0.098, cells_inserted 6, eco_cells_resized 0,
+                route_violations 0, fanout_violations 0, setup_wns_ns 0.503, hold_wns_ns 0.098
+
+The removed register's scan input now feeds its scan load directly, and the top's chain list has
+one flop fewer. The equivalence checker proves both ECO netlists equal to the patched RTL
+(``make equiv``, 2026-12-25 08:44 UTC)::
+
+    PASS  equiv olc_partition: equivalent in 11 s, 39924 fill and decap cells and 104 diodes unread
+    PASS  equiv fantail_olc: equivalent in 5 s, 65904 fill and decap cells and 463 diodes unread
+
+Two first tries failed and were fixed before the plan was written. The first placement put each
+new cell at the mean of its placed neighbours alone, which stretched the copied epoch compare
+across the partition (setup -0.520 ns after the patch); targets that settle over 30 rounds
+between the new cells gave +0.282 ns before repair. The first repair stage held the released
+registers' outputs too, and the sign-off's electrical check then found fanouts of up to 13 on
+them (limit 8) at both levels; those nets now count as the ECO's, and repair buffers them.
+
+The point finder was seen to fail on two bad inputs (2026-12-25 08:45 UTC): the release's netlist
+against itself ends with "the patched netlist equals the release's: nothing to change", and a
+patched netlist with renamed registers with "the patch adds registers, which is not handled".

@@ -14,6 +14,21 @@ fantail_olc,setup_slack_ns,0.609054
 fantail_olc,synth_cells,20033
 fantail_olc,timed_endpoints,17154
 fantail_olc,wire_length_um,1.47236e+06
+fantail_olc_eco1,bench_epoch_cycles,2000
+fantail_olc_eco1,bench_words_per_channel_epoch,16
+fantail_olc_eco1,cell_area_um2,403223
+fantail_olc_eco1,core_area_um2,7.82192e+06
+fantail_olc_eco1,die_area_um2,7.82192e+06
+fantail_olc_eco1,excepted_endpoints,2420
+fantail_olc_eco1,exceptions,20
+fantail_olc_eco1,hold_slack_ns,0.101899
+fantail_olc_eco1,max_delays_ns,68
+fantail_olc_eco1,period_ns,8
+fantail_olc_eco1,power_mw,155.768
+fantail_olc_eco1,setup_slack_ns,0.59717
+fantail_olc_eco1,synth_cells,20053
+fantail_olc_eco1,timed_endpoints,17148
+fantail_olc_eco1,wire_length_um,1.48017e+06
 olc_partition,bench_epoch_cycles,2000
 olc_partition,bench_words_per_channel_epoch,16
 olc_partition,cell_area_um2,636078
@@ -29,3 +44,18 @@ olc_partition,setup_slack_ns,1.28986
 olc_partition,synth_cells,27200
 olc_partition,timed_endpoints,27503
 olc_partition,wire_length_um,1.73551e+06
+olc_partition_eco1,bench_epoch_cycles,2000
+olc_partition_eco1,bench_words_per_channel_epoch,16
+olc_partition_eco1,cell_area_um2,634512
+olc_partition_eco1,core_area_um2,1.22568e+06
+olc_partition_eco1,die_area_um2,1.25978e+06
+olc_partition_eco1,excepted_endpoints,2886
+olc_partition_eco1,exceptions,8
+olc_partition_eco1,hold_slack_ns,0.069412
+olc_partition_eco1,max_delays_ns,28
+olc_partition_eco1,period_ns,8
+olc_partition_eco1,power_mw,32.1336
+olc_partition_eco1,setup_slack_ns,0.762411
+olc_partition_eco1,synth_cells,26968
+olc_partition_eco1,timed_endpoints,27503
+olc_partition_eco1,wire_length_um,1.73958e+06
