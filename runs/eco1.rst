@@ -174,3 +174,29 @@ them (limit 8) at both levels; those nets now count as the ECO's, and repair buf
 The point finder was seen to fail on two bad inputs (2026-12-25 08:45 UTC): the release's netlist
 against itself ends with "the patched netlist equals the release's: nothing to change", and a
 patched netlist with renamed registers with "the patch adds registers, which is not handled".
+
+Record runs
+===========
+
+Both ECO levels were signed off whole with ``--record`` at commit ``882209d`` plus the bench patch
+(the configurations of ``6efef8c`` less its last change), side by side, 08:43 UTC on
+2026-12-25. The partition's run ended in SIGNOFF PASS, 30 checks passed, with the kit's extra DRC
+rules, which a release run leaves out. Its figures::
+
+    setup_slack_ns=0.76241 hold_slack_ns=0.069412 power_mw=32.134 cell_area_um2=6.3451e+05
+    cells_added=233 cells_removed=444 cells_resized=0 cells_moved=0 nets_rerouted=895
+
+The top's run passed 28 checks, its goals and frozen check among them
+(``cells_added=169 cells_removed=91 cells_resized=0 cells_moved=0 nets_rerouted=442``,
+``setup_slack_ns=0.59717 hold_slack_ns=0.1019 power_mw=155.77``), and failed three:
+
+- ``lvs`` and ``levels`` looked for the partition's own run under its macro name and found
+  release 1.0's, which judged the other GDS ("no run of its own has judged this GDS"). The top's
+  ECO configuration now names the ECO partition's report; ``--only levels`` then passed.
+- ``drc``: the extra rules' last script had run 52 minutes on one core, holding 25 GB, when it
+  was stopped so that the record could be written; the main rules had passed. A release run
+  leaves the extra rules out at this size, so the top's extra rules were not run to the end on
+  the ECO layout.
+
+runs/signoff.csv holds both runs' 15 recorded figures. The top's configuration then took the ECO
+partition's power (32.13 mW a copy, for 32.12).

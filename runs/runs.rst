@@ -143,6 +143,25 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 402,675
+   * - eco1-part-record (6efef8c, flow of 50a7fe6)
+     - partition ECO 1
+     - whole sign-off with --record, SIGNOFF PASS (extra DRC rules included)
+     - +0.762
+     - 0
+     - +0.069
+     - --
+     - 0
+     - 634,512
+   * - eco1-top-record (6efef8c, flow of 50a7fe6)
+     - top ECO 1
+     - whole sign-off with --record; DRC's extra rules stopped after 52 minutes, LVS and levels
+       found the release partition's run (mended in the configuration), SIGNOFF FAIL
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 403,223
 
 Records
 =======
