@@ -178,8 +178,8 @@ patched netlist with renamed registers with "the patch adds registers, which is 
 Record runs
 ===========
 
-Both ECO levels were signed off whole with ``--record`` at commit ``882209d`` plus the bench patch
-(the configurations of ``6efef8c`` less its last change), side by side, 08:43 UTC on
+Both ECO levels were signed off whole with ``--record`` at commit ``e619e37`` (the configurations of
+``6efef8c`` less its last change), side by side, 08:43 UTC on
 2026-12-25. The partition's run ended in SIGNOFF PASS, 30 checks passed, with the kit's extra DRC
 rules, which a release run leaves out. Its figures::
 

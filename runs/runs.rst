@@ -143,7 +143,7 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 402,675
-   * - eco1-part-record (6efef8c, flow of 50a7fe6)
+   * - eco1-part-record (e619e37)
      - partition ECO 1
      - whole sign-off with --record, SIGNOFF PASS (extra DRC rules included)
      - +0.762
@@ -152,7 +152,7 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 634,512
-   * - eco1-top-record (6efef8c, flow of 50a7fe6)
+   * - eco1-top-record (e619e37)
      - top ECO 1
      - whole sign-off with --record; DRC's extra rules stopped after 52 minutes, LVS and levels
        found the release partition's run (mended in the configuration), SIGNOFF FAIL
