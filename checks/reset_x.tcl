@@ -84,7 +84,10 @@ if { [info exists ::env(CHECK_NETLISTS)] && $::env(CHECK_NETLISTS) ne "" } {
       file mkdir [file dirname [file join $copy $relative]]
       file copy $path [file join $copy $relative]
     }
-    if { [catch { exec patch --batch --forward -p1 -d $copy -i $patch 2>@1 } message] } {
+    # The patch names files from the folder that holds rtl/, which an ECO's copy has deeper down
+    set first [string range [lindex $design_files 0] [string length $root/] end]
+    set base [string range $first 0 [expr { [string first rtl/ $first] - 1 }]]
+    if { [catch { exec patch --batch --forward -p1 -d [file join $copy $base] -i $patch 2>@1 } message] } {
       stop "the patch does not apply: $message"
     }
     set design_files [lmap path $design_files { file join $copy [string range $path [string length $root/] end] }]
