@@ -195,8 +195,9 @@ release_start = mkdir -p $(RELEASE_DIR); status=0; $(release_step); \
 release_end = echo "$(1) ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt
 
 # Release 1.1: release 1.0's layouts from the frozen files, ECO 1 on them at both levels, the failing
-# case of release 1.0, the own checks on the ECO layouts and their bad inputs, both ECO sign-offs,
-# the hand-off from the ECO layouts
+# case of release 1.0, the ECO partition's sign-off (whose report the top's configuration names,
+# its supply runs too), the own checks on the ECO layouts and their bad inputs, the ECO top's
+# sign-off, the hand-off from the ECO layouts
 ECO1_CHECKS = CHECK_DIR=build/checks_eco1 CHECK_PARTITION_BUILD=build/olc_partition_eco1 \
 	CHECK_TOP_BUILD=build/fantail_olc_eco1 CHECK_PARTITION_LAYOUT=build/olc_partition_eco1/05_final.odb \
 	CHECK_TOP_LAYOUT=build/fantail_olc_eco1/04_repair.odb CHECK_DESIGN=$(ECO1_SOURCE)/designs/fantail_olc.json \
@@ -211,9 +212,9 @@ signoff:
 	step eco1-partition $(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS); \
 	step eco1-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS); \
 	step eco1-case $(MAKE) eco1-case THREADS=$(THREADS); \
+	step signoff-olc_partition_eco1 signoff run signoff/olc_partition_eco1.toml --release -j $(THREADS); \
 	step checks $(MAKE) -k checks $(ECO1_CHECKS) THREADS=$(THREADS); \
 	step checks-bad $(MAKE) -k checks-bad $(ECO1_CHECKS) THREADS=$(THREADS); \
-	step signoff-olc_partition_eco1 signoff run signoff/olc_partition_eco1.toml --release -j $(THREADS); \
 	step signoff-fantail_olc_eco1 signoff run signoff/fantail_olc_eco1.toml --release -j $(THREADS); \
 	step handoff $(MAKE) handoff-eco1 THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
 	step pictures $(MAKE) run-pictures-eco1; \
