@@ -10,18 +10,32 @@ which is left to the chip. The block holds four placed copies of the hardened pa
 description. These notes give what the integrator receives, how the supply connects, and which
 clock edge the port budgets count from.
 
-The views and figures below are those of the final layouts built in release-1, the release
-sign-off run (``make signoff`` from a clean checkout of commit ``e56f981`` into an empty build
-folder, 2026-12-25 02:34 to 04:01). Both whole sign-offs end in SIGNOFF PASS in release-1, the
-top's with DRC and LVS of the merged GDS, and the project's own checks pass on the same layouts.
+These notes describe release 1.1, which is revision 2 of the bank. It was made by ECO 1 on
+release 1.0's routed layouts, which changed the event counters and the ``ID`` version in place
+(Registers and revisions, below). The ports, pins, outline, clock tree and the place of every
+released cell are those of release 1.0, less the cells that the ECO removed (one of them a
+register on the clock tree). The views and figures below are those of the ECO layouts built in
+release-2, the release run of release 1.1 (``make signoff`` from a clean checkout of commit
+``507acfa`` into an empty build folder, 2026-12-25 10:57 to 12:19). Both ECO sign-offs end in
+SIGNOFF PASS in release-2, the top's with DRC and LVS of the merged GDS, and the project's own
+checks pass on the ECO layouts.
 
 Hand-off package
 ================
 
-``make handoff`` collects the package from the final layouts of both levels into
-``build/handoff`` and writes ``MANIFEST.tsv`` there: each file's size and SHA-256, the make target
-that built it and when, the commit and the run. The manifest of the release run is committed as
-``runs/handoff_manifest.tsv``.
+``make handoff-eco1`` collects the package of release 1.1 from the ECO layouts of both levels
+into ``build/handoff_eco1`` and writes ``MANIFEST.tsv`` there: each file's size and SHA-256, the
+make target that built it and when, the commit and the run. In release-2 it ran as a step of
+``make signoff`` (run ``make signoff of 507acfa`` in the manifest). The ECO levels keep the names
+``fantail_olc`` and ``olc_partition``, so the package holds the same files as release 1.0's,
+which ``make handoff`` still collects from the release layouts into ``build/handoff``.
+Release-1's manifest is committed as ``runs/handoff_manifest.tsv``.
+
+ECO 1 moved no port, pin or outline and changed no constraint, and both abstracts and all four
+SDC files of release 1.1 are the same bytes as release 1.0's (the SHA-256 in release-2's manifest
+and in release-1's). A chip floorplan and constraints set up on release 1.0 can stay. The GDS,
+the Liberty views, the netlists, the SPEF and the supply reports are new and must replace
+release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +45,8 @@ that built it and when, the commit and the run. The manifest of the release run 
      - How to use it
    * - ``gds/fantail_olc.gds``
      - The bank's layout, merged with the four partition copies and the kit's cell and SRAM layouts
-     - Place it as the block ``fantail_olc``; it passed the kit's DRC and LVS decks in the top's
-       sign-off. Fill and the chip's ring are the chip's.
+     - Place it as the block ``fantail_olc``; it passed the kit's LVS deck and the main rules of
+       its DRC deck in the top's ECO sign-off. Fill and the chip's ring are the chip's.
    * - ``gds/olc_partition.gds``
      - The partition's own layout
      - Already inside the bank's GDS; given for a chip-level LVS that extracts the partitions apart.
@@ -87,7 +101,9 @@ Partition abstract
 The abstract keeps the pins of the tool's own abstract and replaces its obstructions. Metal1 to
 Metal5 are closed over the whole block. TopMetal1 is closed only over the block's own supply
 shapes (51 of them), so that the top runs its own TopMetal1 straps between them. The supply pins
-``VDD`` and ``VSS`` are the partition's TopMetal1 straps.
+``VDD`` and ``VSS`` are the partition's TopMetal1 straps. The ECO partition's abstract is written
+by the same script from its final database and comes out the same, byte for byte, as release
+1.0's.
 
 Partition timing views
 ----------------------
@@ -109,12 +125,14 @@ The top's GDS is its routed layout streamed with the kit's cell and SRAM layouts
 partition instance filled from the partition's own GDS at the place and orientation that the
 layout gives it. The top's abstract draws the L as a polygon on the overlap layer and closes every
 layer from Metal1 to TopMetal2 over the L, leaving the notch open on every layer. Its signal pins
-lie on three edges (top flow abstract report): 154 on the notch's south-facing edge (APB and the
-dump stream, on Metal4), 42 on the west edge (scan) and 14 on the south edge (samples, reset and
-``smp_clk``).
+lie on three edges (the top ECO flow's abstract report): 154 on the notch's south-facing edge
+(APB and the dump stream, on Metal4), 42 on the west edge (scan) and 14 on the south edge
+(samples, reset and ``smp_clk``).
 
-The merged GDS passed the kit's DRC and LVS decks in the top's whole sign-off of the release run
-(release-1), and the partition's GDS in its own.
+The merged GDS holds the ECO partition's layout in each of the four places. It passed the kit's
+LVS deck and the main rules of its DRC deck in the top's ECO sign-off in release-2, and the
+partition's GDS passed both in the partition's own ECO sign-off (Known misses and limits, below,
+for the extra rules).
 
 Top timing views
 ----------------
@@ -131,7 +149,7 @@ bank's own.
 
 ``make check-top-views`` times ten ports (samples, stream, APB) through each view in a wrapper and
 through the flat design with parasitics, setup and hold, and fails where the two differ by more
-than 20 ps. In release-1 the largest difference is 5 ps, on the APB ports, where the wrapper
+than 20 ps. In release-2 the largest difference is 5 ps, on the APB ports, where the wrapper
 hangs the clock pin's capacitance on the driver as one lump. The check counts budgets from the
 clock pin, because a view has no registers to take a mean arrival from.
 
@@ -146,16 +164,16 @@ the whole L, so the chip routes nothing across it.
 
 The bank's IR figures count from ideal sources at the taps. The drop in the chip's ring and stubs
 comes on top of them and is the chip's to judge. The plan's limits are 1.1% for the top and 0.5%
-for a partition at the workload power, 2% for both together at 1.25 times. The supply checks of
-release-1 (Fantail-OLC plan, Power plan, Checks) measured 0.510% (VDD) and 0.564% (VSS) for the
-top, 0.030% for a partition, and 0.674% and 0.742% for both at 1.25 times. At 1.25 times the
-workload current the worst supply wire carries 35.4% of the DC limit (top, VSS, Metal4 over a bias
-SRAM) and the worst supply via 34.0% (partition, VDD, Via1), against the target of 60%. The clock
-trunk's worst via, a 2x2 array on the stub net, carries 40.3%.
+for a partition at the workload power, 2% for both together at 1.25 times. The supply checks
+(Fantail-OLC plan, Power plan, Checks) of release-2 on the ECO layouts measured 0.510% (VDD) and
+0.564% (VSS) for the top, 0.030% for a partition, and 0.675% and 0.742% for both at 1.25 times.
+At 1.25 times the workload current the worst supply wire carries 35.4% of the DC limit (top, VSS,
+Metal4 over a bias SRAM) and the worst supply via 33.8% (partition, Via1, on both rails), against
+the target of 60%. The clock trunk's worst via, a 2x2 array on the stub net, carries 40.3%.
 
-The top's power run counts each partition copy at 32.12 mW (the partition's own power run gives
-32.13 mW), and the top's solver carries 156.0 mW in all. The current out of each tap at 1.25 times
-the workload current, as the EM check derives it from that run (release-1, ``supply/taps.csv``):
+The top's power run counts each partition copy at 32.13 mW, the ECO partition's own power run's
+figure, and the top's solver carries 156.0 mW in all. The current out of each tap at 1.25 times
+the workload current, as the EM check derives it from that run (release-2, ``supply/taps.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +185,13 @@ the workload current, as the EM check derives it from that run (release-1, ``sup
    * - 534.0, 22.0
      - 24.34
      - 551.0, 7.0
-     - 22.59
+     - 22.60
    * - 1170.0, 22.0
-     - 26.89
+     - 26.90
      - 1187.0, 7.0
-     - 23.82
+     - 23.84
    * - 1950.0, 22.0, beside the neck
-     - 34.23
+     - 34.24
      - 1967.0, 7.0, beside the neck
      - 31.38
    * - 6.0, 758.0
@@ -181,9 +199,9 @@ the workload current, as the EM check derives it from that run (release-1, ``sup
      - 6.0, 728.0
      - 27.44
    * - 6.0, 1718.0
-     - 53.86
+     - 53.88
      - 6.0, 1748.0
-     - 57.02
+     - 57.05
 
 The chip's stubs to each tap must carry these currents within its own EM rules.
 
@@ -216,7 +234,9 @@ counter by a write after reading it, counts wrongly on revision 2 without any er
 changes nothing, so every later read counts the same events again. Such software must be changed
 before it runs on revision 2. The interface description (section Event counters) gives one
 method that serves both revisions. The views and figures in these notes are those of release
-1.0.
+1.1 (revision 2), from release-2. Release 1.0's package, which ``make signoff-1.0`` builds, has
+the same abstracts and SDC files but its own GDS, Liberty views, netlists, SPEF and supply
+reports, and its figures are those of release-1.
 
 Stream clock reference
 ======================
@@ -281,26 +301,28 @@ Required consumer latency
      - Mean ``smp_clk`` arrival at the top's registers (ns)
      - Consumer latency required (ns)
    * - slow, 1.08 V, 125 C
-     - 1.878
-     - 1.878
+     - 1.880
+     - 1.880
    * - typical, 1.20 V, 25 C
-     - 1.214
-     - 1.214
+     - 1.216
+     - 1.216
    * - fast, 1.32 V, -40 C
-     - 0.842
-     - 0.842
+     - 0.844
+     - 0.844
 
 The consumer's registers on ``dump_tdata``, ``dump_tvalid``, ``dump_tlast`` and ``dump_tready``
 must see the rising edge of ``smp_clk`` this long after it reaches the bank's ``smp_clk`` pin, at
-each corner. The means are the top sign-off's own figures (release-1, its clocks items,
+each corner. The means are the top ECO sign-off's own figures (release-2, its clocks items,
 ``clock_arrival_smp_clk_func_*`` in its report). The timer takes the reference pin's late arrival
 for the maximum delays and its early arrival for the minimum ones; at the top's registers these
-lie within the skew of 0.128 ns (``clock_skew_ns``) that the same run gives, so the consumer's own
+lie within the skew of 0.126 ns (``clock_skew_ns``) that the same run gives, so the consumer's own
 skew and on-chip variation must fit within that.
 
 The required latency belongs to one layout of the top. Every new layout moves the mean, and the
 top sign-off gives it again with every run. The consumer's clock tree is built to the figures of
-the layout that the chip takes.
+the layout that the chip takes. ECO 1 kept the clock tree but for the one register that it
+removed, and the means lie 2 ps later than release 1.0's (1.878, 1.214 and 0.842 ns in
+release-1).
 
 Relative to the rising edge at the bank's ``smp_clk`` pin, the budgets give this window at the
 notch pins, taken at the mean arrival:
@@ -313,17 +335,17 @@ notch pins, taken at the mean arrival:
      - Stream outputs held, at least until (ns after the next edge)
      - ``dump_tready`` expected at the pin (ns after its launching edge)
    * - slow
-     - 6.038
-     - 1.928
-     - 1.878 to 5.478
+     - 6.040
+     - 1.930
+     - 1.880 to 5.480
    * - typical
-     - 5.374
-     - 1.264
-     - 1.214 to 4.814
+     - 5.376
+     - 1.266
+     - 1.216 to 4.816
    * - fast
-     - 5.002
-     - 0.892
-     - 0.842 to 4.442
+     - 5.004
+     - 0.894
+     - 0.844 to 4.444
 
 The stream figures include the setup uncertainty of 0.24 ns and the hold uncertainty of 0.05 ns.
 The top sign-off's slack items meet every port budget at every corner in both modes; the layout's
@@ -355,7 +377,7 @@ least that much delay beyond the top's hold margin.
 
 The sample source and the APB master follow the same rule. The samples' 3.0 ns count from the
 ``smp_clk`` mean above. The APB budgets count from the ``apb_pclk`` mean, which the top sign-off
-gives as 0.378 ns (slow), 0.238 ns (typical) and 0.158 ns (fast) (release-1,
+gives as 0.378 ns (slow), 0.238 ns (typical) and 0.158 ns (fast) (release-2,
 ``clock_arrival_apb_pclk_func_*``).
 
 What was run
@@ -366,34 +388,47 @@ What was run
 
    * - Item
      - State
-   * - partition views, top views and merged GDS
-     - built in release-1 from commit ``29fff90``'s design
-   * - whole sign-off of both levels, with DRC and LVS of the merged GDS, with the release bars
-     - run in release-1, SIGNOFF PASS at both levels
+   * - release 1.0's layouts, ECO 1 on them at both levels, the views of the ECO layouts and the
+       merged GDS
+     - built in release-2 from commit ``507acfa``
+   * - whole ECO sign-off of both levels with the release bars, with the frozen check against
+       release 1.0's layouts and DRC and LVS of the merged GDS
+     - run in release-2, SIGNOFF PASS at both levels
+   * - the counters test on release 1.0's RTL and on the ECO's (``make eco1-case``)
+     - run in release-2, release 1.0 fails on the lost counts alone and the ECO passes
    * - top timing views against flat timing at ten ports, setup and hold at three corners
        (``make check-top-views``)
-     - run in release-1, passing; largest difference 5 ps against the 20 ps allowed
+     - run in release-2, passing; largest difference 5 ps against the 20 ps allowed
    * - memory BIST of all 16 SRAMs on the final netlists of both levels together, started and
        read over APB (``make check-bist-netlist``)
-     - run in release-1, 16 of 16 SRAMs pass
+     - run in release-2 on the ECO netlists, 16 of 16 SRAMs pass
    * - EM and IR report of each level and rail, and the current out of each tap with the
        partitions' load (``make check-supply-runs check-em check-ir``)
-     - run in release-1, every item within target
+     - run in release-2 on the ECO layouts, every item within target
    * - four-state reset check on the RTL and on the final netlists, in the three reset orders of
        the plan (Fantail-OLC plan, Clocks, resets and test)
-     - run in release-1, passing in all three orders on both
+     - run in release-2 on the ECO's RTL and netlists, passing in all three orders on both
    * - flat timing, clock tree, scan flush through every chain of both levels, utilization,
        TopMetal2 spacing (the rest of ``make checks``)
-     - run in release-1, every check passing
+     - run in release-2 on the ECO layouts, every check passing
+   * - release 1.0's own sign-off and package (``make signoff-1.0``)
+     - not run again for release 1.1; release-1 holds its results
 
 Known misses and limits
 =======================
 
-The sign-off's pending list is empty for both levels. These are known and stay as they are:
+The sign-off's pending list is empty for both ECO levels. These are known and stay as they are:
 
-- The bench does not catch every mutant of the design. The README lists the survivors with what
-  was found of each. By reading the RTL, each shows only after 32,768 or more epochs, is
-  equivalent, or has no effect that the interface description fixes at the ports.
+- The bench does not catch every mutant of the design. In release-2 the ECO sign-offs found 4
+  survivors at the partition and 3 at the top, and the README lists them with what was found of
+  each. By reading the RTL, each shows only after 32,768 or more epochs, is equivalent, or has no
+  effect that the interface description fixes at the ports.
+- The counters' wrap from 65,535 to 0 is not simulated, because no bench run reaches 65,535
+  events.
+- The sign-off leaves the kit's extra DRC rules out of a release run of this size, so the DRC of
+  release-2 ran the deck's main rules only (590 rules at each level). On the ECO layouts the
+  extra rules passed at the partition in its record run, and at the top they were stopped
+  unfinished after 52 minutes (ECO 1 record, section Record runs).
 - ``apb_penable`` is not read. The APB slave takes a transfer from ``apb_psel`` in the setup
   phase and answers no earlier than the access phase, so a master that stretches the setup phase,
   which APB3 does not allow, would start the access early.

@@ -200,3 +200,57 @@ The top's run passed 28 checks, its goals and frozen check among them
 
 runs/signoff.csv holds both runs' 15 recorded figures. The top's configuration then took the ECO
 partition's power (32.13 mW a copy, for 32.12).
+
+Release run
+===========
+
+``make signoff THREADS=8`` of commit ``507acfa`` in a clean checkout with an empty build folder
+(release-2; runs/release-2.txt holds its steps and its table of figures). It rebuilt release
+1.0's layouts with the DEFs of release-1, applied ECO 1 at both levels with the DEFs of the
+record runs, ran the failing case, the ECO partition's sign-off with the release bars (SIGNOFF
+PASS, 31 checks), the own checks and their bad inputs on the ECO layouts, the ECO top's sign-off,
+the hand-off and the pictures.
+
+Before and after
+================
+
+Release 1.0's figures are release-1's, release 1.1's are release-2's. Slack is the sign-off's, in
+ns (setup at the slow corner, hold at the fast one); power at the typical corner on the workload
+run, an estimate; supply figures at 1.25 times peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Partition setup / hold slack
+     - +1.290 / +0.070
+     - +0.762 / +0.069
+   * - Top setup / hold slack
+     - +0.597 / +0.102
+     - +0.597 / +0.102
+   * - Flat setup / hold slack over both levels
+     - +0.583 / +0.058
+     - +0.450 / +0.058
+   * - Partition cell area (um2), synthesized cells
+     - 636,078, 27,200
+     - 634,512, 26,968
+   * - Top cell area (um2), synthesized cells
+     - 402,675, 20,033
+     - 403,223, 20,053
+   * - Power, partition / top (mW)
+     - 32.117 / 155.66
+     - 32.134 / 155.81
+   * - IR drop, both levels added, VDD / VSS
+     - 0.674% / 0.742%
+     - 0.675% / 0.742%
+   * - Worst supply EM (clock trunk via)
+     - 40.3%
+     - 40.3%
+   * - Largest tap current
+     - 57.0 mA
+     - 57.0 mA
+   * - Sample-clock insertion / skew (slow)
+     - 1.994 / 0.395 ns
+     - 1.997 / 0.396 ns

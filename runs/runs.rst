@@ -162,6 +162,26 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 403,223
+   * - release-2 (507acfa)
+     - partition ECO 1
+     - make signoff: release layouts, ECO 1, failing case, own checks, sign-off with the release
+       bars, SIGNOFF PASS
+     - +0.762
+     - 0
+     - +0.069
+     - --
+     - 0
+     - 634,512
+   * - release-2 (507acfa)
+     - top ECO 1
+     - make signoff: as above, SIGNOFF PASS
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 403,223
+
 
 Records
 =======

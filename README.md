@@ -7,7 +7,104 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
 
-![Final top, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures in the release run release-1 from the final layout of commit e56f981)](runs/top.png)
+![Final top after ECO 1, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-eco1 in the release run release-2 from the ECO layout of commit 507acfa)](runs/top.png)
+
+## Release 1.1
+
+**Release 1.1 is commit `507acfa`.** It is release 1.0 with ECO 1, a functional ECO made on
+release 1.0's routed layouts. Both ECO levels are signed off: in the release run release-2,
+`make signoff THREADS=8` from a clean checkout of that commit into an empty build folder
+(10:57:05 to 12:19:32 UTC on 2026-12-25), the partition's and the top's ECO sign-offs (signoff/olc_partition_eco1.toml,
+signoff/fantail_olc_eco1.toml), with the release bars, each end in SIGNOFF PASS, their frozen
+checks and the ECO's own goals included. The project's own checks pass on the ECO layouts and
+each fails on its bad input, release 1.0's failing case fails and the ECO's passes, and the
+hand-off package is built from the ECO layouts. Every figure in this section is release-2's
+unless it names another run: runs/release-2.txt holds the run's steps and table, runs/eco1.rst
+the ECO's reason, plan, steps, report lines and a before-and-after table, runs/signoff.csv the
+recorded figures, runs/handoff_manifest_eco1.tsv the package's manifest and
+runs/supply_reports_eco1.txt excerpts of the supply reports.
+Commits after `507acfa` change only documents and records.
+
+### What changed against 1.0, and why
+
+In release 1.0, `DROPPED` (top) and each channel's `MISSED` (partition) saturate, and any write
+clears them. Software can only read a counter and then clear it, so every event between the read
+and the clearing write is lost, and a clearing write that times out with `smp_clk` stopped may
+still clear counts later. The ECO's counters test shows it on release 1.0's RTL: software
+accounts for 2 of 6 events (runs/eco1.rst, Failing case).
+
+In revision 2 both counters count modulo 2^16, only the sample reset clears them, and a write to
+them changes nothing; software accounts by the difference between reads
+(doc/interface.rst, Event counters). `ID[7:0]` reads 2. Of the two mechanisms that meet the rule,
+this one is the smaller change: synthesis of each gave -232 and -127 cells at the partition and
+the top for it, against +601 and +92 for a write that subtracts (runs/eco1.rst, Plan). The ECO
+adds no register and removes one, the top's clear pulse.
+
+The RTL, bench and flow of release 1.0 are unchanged. The change is two patches, eco/eco1/rtl.patch
+and eco/eco1/bench.patch, which make applies to a copy in build/eco1/src. Each ECO level
+synthesizes the patched copy, finds the changed points with the equivalence checker, copies their
+cones into the released routed database, removes what then drives nothing, places the new cells
+in fill sites beside the logic they serve, routes the touched nets again and repairs timing on
+its own cells and nets (flow/eco/). The ECO netlists are proved equal to the patched RTL by the
+equivalence checker and by the sign-off's equiv and rtl checks.
+
+| ECO figure (sign-off frozen check) | Partition | Top | Goal from the plan |
+|---|---|---|---|
+| Cells added | 233 | 169 | at most the cones' 230 / 163 cells plus 20 |
+| Cells removed | 444 | 91 (one of them the register `dropped_clear`, a clock-tree sink) | exactly 444 / 91 |
+| Released cells resized / moved | 0 / 0 | 0 / 0 | 0 / 0 |
+| Nets rerouted | 895 | 442 | at most 997 / 478 (the 831 / 399 touched nets and a fifth) |
+
+Ports, pins, pin order, outline, clock tree and placement of both levels are held to release 1.0
+by the frozen check, which excepts only the removed cells. The partition's LEF abstract is
+unchanged byte for byte.
+
+### Figures, release 1.0 and release 1.1
+
+| Target | Limit | Release 1.0 (release-1) | Release 1.1 (release-2) | Check |
+|---|---|---|---|---|
+| Setup slack, every mode and corner | >= 0 | partition +1.290 ns, top +0.597 ns, flat +0.583 ns | partition +0.762 ns, top +0.597 ns, flat +0.450 ns | sign-off slack, flat-timing check |
+| Hold slack, every mode and corner | >= 0 | partition +0.070 ns, top +0.102 ns, flat +0.058 ns | partition +0.069 ns, top +0.102 ns, flat +0.058 ns | sign-off slack, flat-timing check |
+| Sample-clock insertion, pin to any sink of both levels | <= 5.1 ns | 1.994 ns (slow) | 1.997 ns (slow) | clock-tree check |
+| Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.395 ns (slow), 0.250 (typ), 0.163 (fast) | 0.396 ns (slow), 0.251 (typ), 0.163 (fast) | clock-tree check |
+| Partition tree, entry to sinks / spread (slow) | <= 2.8 ns / 0.3 ns | 1.361 ns / 0.186 ns | 1.364 ns / 0.187 ns | clock-tree check |
+| Throughput | 16 words per channel per epoch | 16 | 16 | bench workload run |
+| Shortest epoch | 2,000 cycles | 2,000 | 2,000 | bench workload run |
+| Outline goals (`die_area_um2`), top / partition | <= 7,822,000 / 1,260,000 um2 | 7,821,922 / 1,259,780 um2 | the same | sign-off goals |
+| Partition starting utilization | 62% | 62.2% | 62.2% (release 1.0's start) | utilization check |
+| Power, typical corner, workload run | (reported) | partition 32.117 mW, top 155.66 mW | partition 32.134 mW, top 155.81 mW | sign-off power (estimates) |
+| IR drop at 1.25 times peak, both levels added | <= 2% | 0.674% VDD, 0.742% VSS | 0.675% VDD, 0.742% VSS | IR check |
+| Supply EM at 1.25 times peak, worst wire or via | <= 60% of the DC limit | 40.3% (clock trunk via) | 40.3% (clock trunk via) | EM check, supply reports |
+| Largest tap current at 1.25 times peak | planned for 100 mA | 57.0 mA | 57.0 mA | tap table |
+| Router violations, antennas; DRC and LVS (kit decks) | clean | clean at both levels | clean at both levels | sign-off routing, antenna, drc, lvs |
+| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.17% / 98.69% | partition 100% / 100%, top 99.17% / 98.68% | sign-off coverage |
+| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 95.0%, top 93.3% / 90.0% | partition 90.0% / 95.0%, top 93.3% / 95.0% | sign-off mutants |
+| Memory BIST, all 16 SRAMs, on both final netlists | pass | 16 of 16 | 16 of 16 | BIST check |
+| Top timing views against flat timing | within 20 ps | 66 of 66 | 66 of 66 | view check |
+| Four-state reset, final netlists, three orders | no unknown output | 0 of 3 failed | 0 of 3 failed | reset check |
+| Scan flush | every chain | 4 and 20 chains | 4 and 20 chains | scan check |
+
+The partition's setup slack fell from +1.290 to +0.762 ns because its worst path is now the ECO's
+own: the copied epoch compare and the counter's ripple increment, from `u_coef_fetch.epoch` to
+`missed[15]`. Flat timing's worst setup path is the same path in `u_part2`.
+
+What is closed: every target above at release 1.1, both ECO sign-offs with their frozen checks
+and goals, the failing case, the hand-off package from the ECO layouts. What is open is listed
+under Open items; signoff/pending is empty.
+
+### Rebuilding each release
+
+`make signoff THREADS=8` is release 1.1: it builds release 1.0's layouts from the frozen files,
+applies ECO 1 at both levels, runs the failing case, the own checks and their bad inputs on the
+ECO layouts, both ECO sign-offs with the release bars and the hand-off (build/handoff_eco1), and
+ends with the table of figures (build/release/figures.txt). release-2 took 82
+minutes. `make signoff-1.0 THREADS=8` is release 1.0's own sign-off as release-1 ran it, from the
+same tree: both levels, the own checks on the release layouts, the sign-offs of
+signoff/olc_partition.toml and signoff/fantail_olc.toml and the hand-off (build/handoff). It was
+not run again at release 1.1; after it, `make signoff-1.0`'s release layouts come out with the same
+DEFs, netlists and partition GDS as release-1 (seen at 08:36 UTC on 2026-12-25, when the flow's
+make include changed and both levels were rebuilt). The top's merged GDS is now written without
+dates, so its SHA-256 differs from release-1's manifest in the date fields alone.
 
 ## Release 1.0
 
@@ -16,39 +113,16 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 (02:34:12 to 04:01:09 UTC on 2026-12-25), the partition's and the top's whole sign-offs, with the
 release bars, each end in SIGNOFF PASS, the top's with DRC and LVS of the GDS merged with the four
 partition copies. The project's own checks pass on the same layouts and each fails on its bad
-input, and the hand-off package is built. Every figure below is this run's: the table that ends
-it is committed as runs/release-1.txt, runs/runs.rst (Release run) records its steps and report
-lines, runs/signoff.csv holds the sign-off's recorded figures, runs/handoff_manifest.tsv the
-package's manifest and runs/supply_reports.txt excerpts of the supply reports. Commits after
-`e56f981` change only documents and records (README, doc/, runs/, tools/README.rst).
+input, and the hand-off package is built. The run's table is committed as runs/release-1.txt,
+runs/runs.rst (Release run) records its steps and report lines, runs/signoff.csv holds the
+sign-off's recorded figures (rows `olc_partition` and `fantail_olc`), runs/handoff_manifest.tsv the
+package's manifest and runs/supply_reports.txt excerpts of the supply reports. At release 1.0
+every target of the requirements was closed, with both whole sign-offs and the hand-off package.
 
-| Target | Limit | Measured in release-1 | Check |
-|---|---|---|---|
-| Setup slack, every mode and corner | >= 0 | partition +1.290 ns, top +0.597 ns, flat +0.583 ns | sign-off slack, flat-timing check |
-| Hold slack, every mode and corner | >= 0 | partition +0.070 ns, top +0.102 ns, flat +0.058 ns | sign-off slack, flat-timing check |
-| Sample-clock insertion, pin to any sink of both levels | <= 5.1 ns | 1.994 ns (slow) | clock-tree check |
-| Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.395 ns (slow), 0.250 (typ), 0.163 (fast) | clock-tree check |
-| Partition tree, entry to sinks / spread (slow) | <= 2.8 ns / 0.3 ns | 1.361 ns / 0.186 ns | clock-tree check |
-| Throughput | 16 words per channel per epoch | 16 | bench workload run |
-| Shortest epoch | 2,000 cycles | 2,000 (first words of consecutive epochs on the stream, asserted equal to `EPOCH_LEN`) | bench workload run |
-| Partition starting utilization | 62% | 62.2% | utilization check |
-| Outline goal, top (`die_area_um2`) | <= 7,822,000 um2 | 7,821,922 um2 (an L of 6.778 mm2, under 7 mm2) | sign-off goals |
-| Outline goal, partition (`die_area_um2`) | <= 1,260,000 um2 | 1,259,780 um2 | sign-off goals |
-| IR drop at 1.25 times peak, both levels added | <= 2% | 0.674% VDD, 0.742% VSS | IR check |
-| Supply EM at 1.25 times peak | <= 60% of the DC limit | wire 35.4% (top VSS Metal4), via 34.0% (partition VDD Via1), clock trunk via 40.3% | EM check, supply reports |
-| Largest tap current at 1.25 times peak | planned for 100 mA | 57.0 mA (west VSS tap W2) | tap table |
-| Router violations, antennas; global-route overflow | 0 | 0 at both levels | sign-off routing, antenna; flow global-route reports |
-| DRC and LVS (kit decks) | clean | clean at both levels, the top on the merged GDS | sign-off drc, lvs |
-| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.17% / 98.69% | sign-off coverage |
-| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 95.0%, top 93.3% / 90.0% | sign-off mutants |
-| Memory BIST, all 16 SRAMs, on both final netlists together | pass | 16 of 16; fails and names both SRAMs of its bad input | BIST check |
-| Top timing views against flat timing, 10 ports, 3 corners | within 20 ps | largest difference 5 ps; the slow view as the fast one fails | view check |
-| Four-state reset, final netlists, three reset orders | no unknown output | 0 of 3 orders failed | reset check |
-
-What is closed: every target of the requirements above, both whole sign-offs, the hand-off
-package (GDS, both LEF abstracts, Liberty of both levels at three corners, netlists, SPEF a corner,
-SDC a mode, tap table, supply reports of both levels and rails, integration notes). What is open
-is listed below under Open items; signoff/pending is empty.
+After `e56f981` the RTL, bench, constraints and layout scripts of release 1.0 are unchanged but
+for one line of the top's GDS merge, which now writes no dates. The project's own checks, the
+hand-off collection, the release table and the Makefile's release targets changed so that they
+also serve the ECO levels, and the release layouts rebuild as before.
 
 ## RTL freeze
 
@@ -72,8 +146,13 @@ or an untested corner of the bench.
   (`signoff run CONFIG --only mutants` with the new bench, 2026-12-25; runs/runs.rst, Bench checks
   for the survivors). Caught now: partition 27 (a restart 20 samples before a strobe) and 94 (a
   sample reset in the middle of the drain), top 16 (an answer stepped across the APB time-out
-  cycle by cycle) and 20 (the first word's cycle after its boundary). Still surviving, and
-  listed (the same eight survive in release-1's mutants items):
+  cycle by cycle) and 20 (the first word's cycle after its boundary). Release-1's mutants
+  items listed the eight survivors below. On the ECO's RTL the sign-off draws its mutants anew:
+  in release-2 partition 10, 15, 34 and 93 survive, the same mutants as below, and top 10, 22
+  and 105 (the correlator's restart flag never reset, release 1.0's 106); top 103, the
+  saturation, has no counterpart in revision 2. In the top's record run (runs/eco1.rst, Record
+  runs) top 22 was caught, so its outcome varies between runs. The survivors and the reasons
+  given for them:
   - Partition 15 (a reset synchronizer's first stage stuck at 1): its check, a read with
     `smp_clk` stopped just after the release, passes on the mutant. The partition leaves reset
     one edge early (edge 3 for 4), and the earliest request reaches a partition about 8 edges
@@ -94,6 +173,17 @@ or an untested corner of the bench.
     first idle cycle after a pass, which the bank's BIST rule never gives, and top 10 touches a
     queue SRAM whose contents cannot be seen after BIST. No new check was added; the bias-history
     check of `6f9e408` did not catch top 10.
+- Sample resets are not visible to software. After `smp_rst_n` the counters start again from
+  0, and software must set its last values to 0; no register shows that a sample reset happened,
+  so the system that drives the reset must tell the software (doc/integration.rst, Resets). The
+  ECO adds no register for it (doc/design_review.rst, E1).
+- The counters' wrap from 65,535 to 0 is not simulated: no bench run reaches 65,535 events.
+- The ECO copies each changed point's whole cone from the patched netlist, shared logic
+  included, so the partition carries a second copy of the epoch compare for the counters; its
+  ripple increment and that compare make the partition's worst path (+0.762 ns).
+- The top's ECO layout was checked with the kit's extra DRC rules only in part: the non-release
+  record run was stopped in their last script after 52 minutes (runs/eco1.rst, Record runs). The
+  release run leaves them out at this size, as it did at release 1.0.
 - The bench holds `scan_mode` at 1 for the first 1.5 ns at power-up, because the simulator
   applies an asynchronous reset only on an edge.
 - `apb_penable` is not read: the APB slave takes a transfer from `apb_psel` in the setup phase
@@ -116,25 +206,30 @@ or an untested corner of the bench.
 
 ## Use
 
-    make signoff THREADS=8                          # the release run: every result below, from committed files
-    make place final LEVEL=olc_partition THREADS=8  # partition to GDS, LEF, Liberty a corner, final gate
-    make place final LEVEL=fantail_olc THREADS=8    # top on the partition's views: merged GDS, LEF, Liberty a corner
-    make mode-sdc LEVEL=fantail_olc                 # each mode's SDC written on the final database (also the partition)
-    make checks THREADS=8                           # the project's own checks (both levels)
-    make checks-bad THREADS=8                       # each own check on its bad input, where it must fail
-    make handoff THREADS=8                          # the hand-off package in build/handoff, with MANIFEST.tsv
-    make equiv LEVEL=olc_partition                  # equivalence of the final netlist with the RTL
-    signoff run signoff/olc_partition.toml          # sign-off of a level, then signoff/fantail_olc.toml
+    make signoff THREADS=8                          # release 1.1: every result of the release from committed files
+    make signoff-1.0 THREADS=8                      # release 1.0's own sign-off, from the same tree
+    make place final LEVEL=olc_partition THREADS=8  # release 1.0's partition to GDS, LEF, Liberty a corner, final gate
+    make place final LEVEL=fantail_olc THREADS=8    # release 1.0's top on the partition's views
+    make eco1 THREADS=8                             # both release levels, then ECO 1 on them (LEVEL=olc_partition_eco1, fantail_olc_eco1)
+    make eco1-case                                  # the counters test on release 1.0's RTL (must fail) and the ECO's (must pass)
+    make eco1-checks THREADS=8                      # the project's own checks on the ECO layouts (make checks: on release 1.0's)
+    make eco1-checks-bad THREADS=8                  # each own check on its bad input, where it must fail
+    make handoff-eco1 THREADS=8                     # the hand-off package from the ECO layouts in build/handoff_eco1
+    make mode-sdc LEVEL=fantail_olc_eco1            # each mode's SDC written on the final database
+    make equiv LEVEL=olc_partition_eco1             # equivalence of a level's final netlist with its RTL
+    signoff run signoff/olc_partition_eco1.toml     # sign-off of a level, then signoff/fantail_olc_eco1.toml
     bash .ci/run                                    # the test command
 
-`make rebuild` is `make signoff`. `make signoff` builds both levels, runs the own checks and their
-bad inputs, both whole sign-offs with the release bars, the hand-off and the pictures, each step
-into build/release with its log, and ends with the table of figures and verdicts
-(build/release/figures.txt). release-1 took 87 minutes with 8 threads.
+`make rebuild` is `make signoff`. Each release target runs its steps into build/release with
+their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
+release-1 took 87 minutes with 8 threads.
 
-`bash .ci/run` on commit `6a46547` (release 1.0 with its record), from an empty build folder and
-an empty HOME, ended with 20 passed and 0 failed in 16 minutes (04:09 to 04:25 on 2026-12-25,
-8 threads for the flows); the same on `ad2bd8d` in 14 minutes (02:26 to 02:40).
+`bash .ci/run` on commit `2b5ff56` (release 1.1 but for the order of `make signoff`'s steps, which
+CI does not run), from an empty build folder and an empty HOME, ended with 28 passed and 0 failed
+in 20 minutes (10:37 to 10:57 UTC on 2026-12-25, 8 threads for the flows), beside a release run
+that shared the machine. It builds both ECO levels after the flow, proves them equal to the
+patched RTL, runs their frozen checks with the patched bench and runs the failing case. At
+release 1.0 it ended with 20 passed in 16 minutes (`6a46547`).
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files. A stage
 reruns when the content of its inputs changes.
@@ -152,7 +247,9 @@ kit is read from `$PDK_ROOT` (default /opt/pdk).
 doc/plan.rst is the specification (with the floorplan, power plan and clock tree as built),
 doc/interface.rst the ports and registers, doc/design_review.rst the review table,
 doc/integration.rst the hand-off notes. rtl/, model/ and tb/ hold the design, its reference
-model and its bench, constraints/ the SDC by level and mode, flow/ the stage scripts with the
-hand-off collection (flow/handoff.py) and the release table (flow/figures.py), checks/ the
+model and its bench (release 1.0's), eco/eco1/ the ECO's RTL and bench patches and its failing
+case, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
+and the levels olc_partition_eco1 and fantail_olc_eco1), the hand-off collection
+(flow/handoff.py) and the release table (flow/figures.py), checks/ the
 project's own checks, tests/cases/ their bad inputs, runs/ the run table, the records, the
-hand-off manifest, the supply report excerpts and the pictures.
+hand-off manifest, the supply report excerpts and the pictures (of the ECO layouts since release 1.1).
