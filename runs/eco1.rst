@@ -254,3 +254,12 @@ run, an estimate; supply figures at 1.25 times peak.
    * - Sample-clock insertion / skew (slow)
      - 1.994 / 0.395 ns
      - 1.997 / 0.396 ns
+
+Repeat
+======
+
+The 30 files of release-2's hand-off (runs/handoff_manifest_eco1.tsv) have the same SHA-256 as
+those of ``make handoff-eco1`` in the working build folder at 10:35 UTC the same day, built from
+the same flow inputs in another folder, the top's merged GDS among them. The manifest's "made
+by" column names the release levels' targets for the ECO files too (``make final
+LEVEL=fantail_olc`` where ``make final LEVEL=fantail_olc_eco1`` made the file).

@@ -57,7 +57,8 @@ equivalence checker and by the sign-off's equiv and rtl checks.
 
 Ports, pins, pin order, outline, clock tree and placement of both levels are held to release 1.0
 by the frozen check, which excepts only the removed cells. The partition's LEF abstract is
-unchanged byte for byte.
+unchanged byte for byte. The 30 files of release-2's hand-off repeat byte for byte those of an
+earlier build of the same inputs in another folder (runs/eco1.rst, Repeat).
 
 ### Figures, release 1.0 and release 1.1
 
