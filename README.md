@@ -14,8 +14,8 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 **Release 1.1 is commit `507acfa`.** It is release 1.0 with ECO 1, a functional ECO made on
 release 1.0's routed layouts. Both ECO levels are signed off: in the release run release-2,
 `make signoff THREADS=8` from a clean checkout of that commit into an empty build folder
-(10:57:05 to 12:19:32 UTC on 2026-12-25), the partition's and the top's ECO sign-offs (signoff/olc_partition_eco1.toml,
-signoff/fantail_olc_eco1.toml), with the release bars, each end in SIGNOFF PASS, their frozen
+(10:57:05 to 12:19:32 UTC on 2026-12-25), the partition's and the top's ECO sign-offs
+(signoff/olc_partition_eco1.toml, signoff/fantail_olc_eco1.toml), with the release bars, each end in SIGNOFF PASS, their frozen
 checks and the ECO's own goals included. The project's own checks pass on the ECO layouts and
 each fails on its bad input, release 1.0's failing case fails and the ECO's passes, and the
 hand-off package is built from the ECO layouts. Every figure in this section is release-2's
@@ -102,10 +102,10 @@ ends with the table of figures (build/release/figures.txt). release-2 took 82
 minutes. `make signoff-1.0 THREADS=8` is release 1.0's own sign-off as release-1 ran it, from the
 same tree: both levels, the own checks on the release layouts, the sign-offs of
 signoff/olc_partition.toml and signoff/fantail_olc.toml and the hand-off (build/handoff). It was
-not run again at release 1.1; after it, `make signoff-1.0`'s release layouts come out with the same
-DEFs, netlists and partition GDS as release-1 (seen at 08:36 UTC on 2026-12-25, when the flow's
-make include changed and both levels were rebuilt). The top's merged GDS is now written without
-dates, so its SHA-256 differs from release-1's manifest in the date fields alone.
+not run again at release 1.1. The release layouts that it builds, which release-2 builds first,
+came out in release-2 with release-1's SHA-256 for both final DEFs and the partition's GDS. The
+top's merged GDS is now written without dates, so its SHA-256 differs from release-1's manifest in
+the date fields alone.
 
 ## Release 1.0
 
