@@ -185,6 +185,11 @@ or an untested corner of the bench.
 - The top's ECO layout was checked with the kit's extra DRC rules only in part: the non-release
   record run was stopped in their last script after 52 minutes (runs/eco1.rst, Record runs). The
   release run leaves them out at this size, as it did at release 1.0.
+- Release-2's hand-off package carries doc/integration.rst as it stood at `507acfa`, with
+  release-1's figures; the notes were brought to release 1.1's figures after the run. Its
+  manifest names the release levels' make targets for the ECO's files (runs/eco1.rst, Repeat).
+- doc/plan.rst and doc/design_review.rst still quote release-1's figures where they give
+  measured ones; release 1.1's are in the table above and in the integration notes.
 - The bench holds `scan_mode` at 1 for the first 1.5 ns at power-up, because the simulator
   applies an asynchronous reset only on an edge.
 - `apb_penable` is not read: the APB slave takes a transfer from `apb_psel` in the setup phase
