@@ -1469,3 +1469,237 @@ hops is repaired in the top, which times them with the partitions' fast views.
 At the top the specification's budgets apply in ``func``. The top's scan ports, which the
 specification does not budget, get 2.0 ns each way in ``func``, and every top port gets
 16.0 ns in ``shift``.
+
+Spare cells
+===========
+
+Release 1.1's layouts carry no spare cells, so any later change needs new base layers. Release
+1.2 puts groups of spare cells into release 1.1's routed layouts of both levels, as a base-layer
+change that moves no released cell, so that the next change can be made in the metal layers
+alone. Its likely first use is item E1 of the design review (no register tells software that a
+sample reset happened alone), which needs a register in the sample domain, a gate or two and a
+path into the top's register read data. This section was written before the first run of the
+spare stages; the figures that it quotes from the layouts come from queries of release 1.1's
+final databases (build of ``507acfa``, the same layouts as release-2), not from a run that
+changed them.
+
+Mix
+---
+
+The mix follows the logic that ECO 1 needed. Its copied cones held 230 cells in the partition
+and 163 in the top (``build/*_eco1/cones.tcl``, counted by cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Partition cones
+     - Top cones
+   * - XOR2, XNOR2
+     - 91
+     - 10
+   * - NAND2, NOR2 (with the ``b`` forms)
+     - 83
+     - 56
+   * - Inverters
+     - 13
+     - 30
+   * - AOI, OAI (``a21oi``, ``a22oi``, ``o21ai``, ``a221oi``)
+     - 14
+     - 23
+   * - NAND3, NOR3, NOR4, NAND4 and their ``b`` forms
+     - 18
+     - 13
+   * - AND2, AND3, AND4, OR2
+     - 11
+     - 18
+   * - Buffers
+     - 0
+     - 13
+
+One group holds the whole mix, 18 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Why
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's register (5,884 of the partition's 5,942), scan flop with asynchronous reset
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+     - inverters of two drive strengths
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1, 1
+     - buffers of two drive strengths; the stronger one drives a long new wire
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nor2b_1``
+     - 2, 2, 1
+     - the commonest gates of both cones; AND and OR from a NAND or NOR and an inverter
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1, 1, 1
+     - AOI and OAI; ``a22oi`` is the commonest of them at both levels (3,301 and 3,175 cells)
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1, 1
+     - counters and compares, most of the partition's cones
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select in a data path, such as a new read-data source
+
+A spare register is a scan flop. Its scan data and scan enable are tied low like its other
+inputs, so it stays out of the chains, whose order stays release 1.1's. A metal-only change that
+uses one cuts those two ties and connects scan data to a chain's neighbouring register and scan
+enable to a ``scan_en`` leaf net, and writes the chain's new order into ``scan_chains.txt``; a
+change that leaves it out of the chains lists it as an untested register.
+
+Count
+-----
+
+About 1 to 2% of each level's placed cells (every cell but fill, on release 1.1's final
+layouts), in whole groups of 24 cells (the 18 of the mix and 6 ties):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - Groups
+     - Spare and tie cells
+     - Share
+   * - Partition (one master for the four copies)
+     - 31,764
+     - 18
+     - 432
+     - 1.36%
+   * - Top
+     - 24,091
+     - 15
+     - 360
+     - 1.49%
+
+Places
+------
+
+Groups lie on a regular grid over each level's die, from the settings (``spare(pitch)``,
+``spare(origin)``), found by query by the pattern stage (``flow/spares/pattern.tcl``). A grid
+point is kept where it is at least 10 um (``spare(clearance)``) from every keep-out and has free
+sites (fill) for two groups within 30 um. Keep-outs are the placement blockages (the SRAMs' halos,
+the partitions' keep-outs and the trunk channel with its buffer stops at the top), the macros,
+the clock trunk's ``sg13g2_buf_16`` cells and the band along the core's edge. Neither grid has
+placement blockages under its supply straps (none were found by the same query); the tie wires
+route round the strap vias. A grid cell with more registers than 1.25 (partition) or 1.2 (top)
+times the mean of the cells that hold any gets a second group at the free site nearest those
+registers' centre. Last, while some register lies farther than the pattern's reach bound from
+every group, a group goes to the free site nearest the farthest one.
+
+The pitch comes from timing. A metal-only change that takes a spare gate reroutes a register's
+fan-in through the spare: the old driver drives a wire of length L to the group, and the spare
+gate drives a wire of length L back. ``flow/spares/reach.py`` adds the drivers' extra delay for
+the wire's load (from the slow corner's Liberty tables at 0.33 ns input slew; a
+``sg13g2_sdfrbpq_1`` output as the old driver, the weakest that the design uses, and a
+``sg13g2_nand2_1`` spare), the wires' distributed delay, the spare gate's delay, at the slow
+corner's capacitance scale (1.12) and the late derate (1.05). The wire values are the kit's, per
+um: Metal2 2.54 ohm and 0.169 fF, Metal3 1.54 ohm and 0.183 fF, Metal4 0.63 ohm and 0.166 fF,
+Metal5 0.68 ohm and 0.086 fF. The added delay for 1 mm out and 1 mm back is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Added delay, 1 mm each way
+   * - Metal2
+     - 2.98 ns
+   * - Metal3
+     - 2.98 ns
+   * - Metal4
+     - 2.56 ns
+   * - Metal5
+     - 1.45 ns
+
+Most of it is the one-drive cells charging the wire, so the delay grows faster than the length
+only a little. The slack that such a change may spend is that of a path of typical depth. The
+slacks of every register's data pin at the slow corner, with on-chip variation and setup
+uncertainty, on release 1.1's final layouts (``flow/spares/path_slack.tcl``): the partition's
+5,941 endpoints have a median of 4.18 ns and a tenth percentile of 1.82 ns, the top's 3,429 a
+median of 3.84 ns and a tenth percentile of 1.54 ns. We take the tenth percentile, a path deeper
+than the typical one. On the slowest layer (Metal3) the reach, one way, is then 600 um in the
+partition and 500 um at the top (1,340 um at the partition's median), with transitions of 1.15
+and 0.97 ns against the library's 2.51 ns.
+
+For a grid of pitch px by py the farthest point of a cell lies (px + py) / 2 from its centre, so
+timing allows a pitch of up to 600 um (partition) and 500 um (top). The count asks for more
+groups than that: the partition takes 250 by 240 um (245 um to a cell's farthest point) and the
+top 350 by 300 um (325 um). The reach bound, which the pattern's last rule and the reach check
+keep, is 300 um in the partition and 400 um at the top, both inside the timing reach.
+
+The pattern stage's query of release 1.1's layouts gives these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Dense
+     - Cover
+     - Farthest register from a group
+   * - Partition
+     - 15 (one grid point beside the coefficient SRAM lacks free sites)
+     - 0 (the registers are spread evenly: 353 a cell on average, none above 1.25 times)
+     - 3 (beside the SRAMs' right-hand ends, and above the coefficient SRAM)
+     - 266 um
+   * - Top
+     - 8 (the right-hand column beside the SRAMs)
+     - 2 (the register file and APB slave's column, 438 and 368 registers against a mean of 296)
+     - 5 (two in the horizontal channel between the partitions, two between the dump SRAMs, one at the column's left edge beside the register file)
+     - 356 um
+
+At the top, the register file's registers (centre at 2,195, 960 um) have a group 118 um away and
+the APB slave's (2,194, 1,243 um) one 159 um away, both well inside the reach.
+
+Ties
+----
+
+Every spare input is tied low through the kit's ``sg13g2_tielo``. The cells' Liberty fanout limit
+is 8, and a group has 42 inputs (five on each register: data, scan data, scan enable, clock and
+reset), so a group has six tie cells rather than one pair. The tie nets are routed on Metal1 and
+Metal2 alone (``set_net_routing``), so that a metal change cuts and reconnects them low in the
+stack; the insertion stage reads each tie net's wires and vias back and fails on any other layer.
+Spare outputs stay open.
+
+A spare register's reset is tied active, so it holds 0 from time zero, a defined state in gate
+simulation from any start. Its clock is tied low, so it is no clock-tree sink and draws no clock
+power. Its data, scan data and scan enable are tied low too. No spare input floats, so no gate
+leaks through a half-on stack, and every tie goes through a tie cell, not straight to a rail.
+
+Bounds for the frozen check
+---------------------------
+
+Written before the runs, as the goals of ``signoff/*_spares.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - ``cells_added`` (spares and ties, exactly)
+     - 432
+     - 360
+   * - ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``, at most: the tie nets and twice as many neighbours that the router moves
+     - 324 (108 tie nets)
+     - 270 (90 tie nets)
+
+The change
+----------
+
+A scripted stage on release 1.1's routed databases (``flow/spares/insert.tcl``), the partition
+first and then the top on the spared partition's GDS and views. Spares take fill sites nearest
+their group's place, clear of the keep-outs; the fill under them is removed and put back around
+them; no released cell is moved, resized or removed; only the tie nets are routed. The function
+does not change: each spared netlist is proved equal to ECO 1's patched RTL. The partition's LEF
+abstract blocks whole routing layers and so should repeat byte for byte; its Liberty views may
+move in the last digits where the router moved a neighbouring wire.
