@@ -61,10 +61,10 @@ REPORT_STAGES += $(addprefix timing_,$(VIEW_CORNERS))
 define timing_view
 timing_$(1)_AFTER := final_report
 timing_$(1)_OUTPUT := $(BUILD_DIR)/$(TOP)_$(1).lib
-timing_$(1)_SCRIPT := flow/fantail_olc/timing_model.tcl
+timing_$(1)_SCRIPT := flow/fantail_olc_spares/timing_model.tcl
 timing_$(1)_RUN = STAGE_INPUT=$(BUILD_DIR)/02_insert.odb CORNERS=$(1) VIEW_SPEF=$(VIEW_SPEF_$(1)) $$(PNR_RUN)
 timing_$(1)_VARIABLES = $$(TOP) $$(MACROS) $(1) $(VIEW_SPEF_$(1))
-timing_$(1)_FILES := flow/fantail_olc/level.tcl
+timing_$(1)_FILES := flow/fantail_olc/level.tcl flow/spares/common.tcl
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
