@@ -28,10 +28,12 @@ EQUIV_TOOL := eqcheck
 EQUIV_NETLIST ?= $(BUILD_DIR)/final.v
 EQUIV_BUDGET ?= 1800
 EQUIV_BAD_GATE ?= sg13g2_nand2_1:sg13g2_nor2_1
+# Synthesis stages that guide the proof; a level that starts from another level's netlist names that one's
+EQUIV_HINTS ?= $(BUILD_DIR)/01_synth.stages
 EQUIV_RUN = EQUIV_TOP=$(TOP) EQUIV_RTL="$(RTL_FILES)" EQUIV_INCLUDES="$(RTL_INCLUDES)" \
 	EQUIV_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	EQUIV_CLOCKS="$$(python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))" \
-	EQUIV_HINTS=$(BUILD_DIR)/01_synth.stages EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
+	EQUIV_HINTS=$(EQUIV_HINTS) EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
 	EQUIV_FILL_CELLS="sg13g2_fill_[0-9]+ sg13g2_decap_[0-9]+" EQUIV_DIODE_CELLS=sg13g2_antennanp \
 	EQUIV_THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh
 TOOLS_NEEDED += $(EQUIV_TOOL)
