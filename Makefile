@@ -194,6 +194,60 @@ release_start = mkdir -p $(RELEASE_DIR); status=0; $(release_step); \
 	echo "$(1) of $$(git rev-parse --short HEAD), from $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee $(RELEASE_DIR)/steps.txt
 release_end = echo "$(1) ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt
 
+# Release 1.2: release 1.1 as above, then spare cells in both levels' routed layouts (partition first,
+# the top on the spared partition's views), the spared netlists proved equal to ECO 1's RTL, the
+# spared partition's sign-off, the own checks and spare reach on the spared layouts with their bad
+# inputs, the spared top's sign-off, the hand-off from the spared layouts
+SPARES_CHECKS = CHECK_DIR=build/checks_spares CHECK_PARTITION_BUILD=build/olc_partition_spares \
+	CHECK_TOP_BUILD=build/fantail_olc_spares CHECK_PARTITION_LAYOUT=build/olc_partition_spares/03_final.odb \
+	CHECK_TOP_LAYOUT=build/fantail_olc_spares/02_insert.odb CHECK_DESIGN=$(ECO1_SOURCE)/designs/fantail_olc.json \
+	CHECK_SOURCE=$(ECO1_SOURCE)
+SPARES_FIGURES = FIGURES_PARTITION=olc_partition_spares FIGURES_TOP=fantail_olc_spares FIGURES_CHECK_DIR=build/checks_spares \
+	FIGURES_SPARES=1
+
+.PHONY: signoff spares spares-equiv spares-checks spares-checks-bad run-pictures-spares
+signoff:
+	@$(call release_start,release 1.2 sign-off); \
+	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
+	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
+	step eco1-partition $(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS); \
+	step eco1-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS); \
+	step eco1-case $(MAKE) eco1-case THREADS=$(THREADS); \
+	step spares-partition $(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS); \
+	step spares-top $(MAKE) final mode-sdc LEVEL=fantail_olc_spares THREADS=$(THREADS); \
+	step equiv-olc_partition_spares $(MAKE) -s equiv LEVEL=olc_partition_spares THREADS=$(THREADS); \
+	step equiv-fantail_olc_spares $(MAKE) -s equiv LEVEL=fantail_olc_spares THREADS=$(THREADS); \
+	step signoff-olc_partition_spares signoff run signoff/olc_partition_spares.toml --release -j $(THREADS); \
+	step checks $(MAKE) -k checks $(SPARES_CHECKS) THREADS=$(THREADS); \
+	step checks-bad $(MAKE) -k checks-bad $(SPARES_CHECKS) THREADS=$(THREADS); \
+	step spare-reach $(MAKE) check-spare-reach $(SPARES_CHECKS) THREADS=$(THREADS); \
+	step spare-reach-bad $(MAKE) check-spare-reach-bad $(SPARES_CHECKS) THREADS=$(THREADS); \
+	step signoff-fantail_olc_spares signoff run signoff/fantail_olc_spares.toml --release -j $(THREADS); \
+	step handoff $(MAKE) handoff-spares THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step pictures $(MAKE) run-pictures-spares; \
+	$(call release_end,release 1.2 sign-off); \
+	$(SPARES_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
+	exit $$status
+
+# Both spared levels on release 1.1's layouts
+spares: eco1
+	$(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_spares THREADS=$(THREADS)
+
+spares-equiv:
+	$(MAKE) -s equiv LEVEL=olc_partition_spares THREADS=$(THREADS)
+	$(MAKE) -s equiv LEVEL=fantail_olc_spares THREADS=$(THREADS)
+
+spares-checks:
+	$(MAKE) -k checks check-spare-reach $(SPARES_CHECKS) THREADS=$(THREADS)
+
+spares-checks-bad:
+	$(MAKE) -k checks-bad check-spare-reach-bad $(SPARES_CHECKS) THREADS=$(THREADS)
+
+run-pictures-spares:
+	convert build/olc_partition_spares/reports/final.png -resize 640x -colors 64 runs/partition.png
+	convert build/fantail_olc_spares/reports/final.png -resize 720x -colors 64 runs/top.png
+
 # Release 1.1: release 1.0's layouts from the frozen files, ECO 1 on them at both levels, the failing
 # case of release 1.0, the ECO partition's sign-off (whose report the top's configuration names,
 # its supply runs too), the own checks on the ECO layouts and their bad inputs, the ECO top's
@@ -204,8 +258,8 @@ ECO1_CHECKS = CHECK_DIR=build/checks_eco1 CHECK_PARTITION_BUILD=build/olc_partit
 	CHECK_SOURCE=$(ECO1_SOURCE)
 ECO1_FIGURES = FIGURES_PARTITION=olc_partition_eco1 FIGURES_TOP=fantail_olc_eco1 FIGURES_CHECK_DIR=build/checks_eco1
 
-.PHONY: signoff eco1 eco1-checks eco1-checks-bad handoff-eco1 run-pictures-eco1
-signoff:
+.PHONY: signoff-1.1 eco1 eco1-checks eco1-checks-bad handoff-eco1 run-pictures-eco1
+signoff-1.1:
 	@$(call release_start,release 1.1 sign-off); \
 	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
 	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
@@ -216,7 +270,7 @@ signoff:
 	step checks $(MAKE) -k checks $(ECO1_CHECKS) THREADS=$(THREADS); \
 	step checks-bad $(MAKE) -k checks-bad $(ECO1_CHECKS) THREADS=$(THREADS); \
 	step signoff-fantail_olc_eco1 signoff run signoff/fantail_olc_eco1.toml --release -j $(THREADS); \
-	step handoff $(MAKE) handoff-eco1 THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff $(MAKE) handoff-eco1 THREADS=$(THREADS) HANDOFF_RUN="make signoff-1.1 of $$(git rev-parse --short HEAD)"; \
 	step pictures $(MAKE) run-pictures-eco1; \
 	$(call release_end,release 1.1 sign-off); \
 	$(ECO1_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \

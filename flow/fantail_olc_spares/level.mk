@@ -96,3 +96,6 @@ gate_RUN = STAGE_INPUT=$(BUILD_DIR)/02_insert.odb GATE_SPEF=$(BUILD_DIR)/reports
 final: final_report final_picture views gds gate
 
 export RTL_FILES RTL_INCLUDES RTL_PARAMETERS SYNTH_BLACKBOXES TECH_LEF
+
+# Equivalence of the spared netlist with ECO 1's patched RTL, guided by ECO 1's synthesis
+EQUIV_HINTS := $(BASE_BUILD)/01_synth.stages

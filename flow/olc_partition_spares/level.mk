@@ -73,3 +73,6 @@ views: abstract $(addprefix timing_,$(VIEW_CORNERS))
 final: gds views gate final_picture
 
 export RTL_FILES RTL_INCLUDES RTL_PARAMETERS TECH_LEF
+
+# Equivalence of the spared netlist with ECO 1's patched RTL, guided by ECO 1's synthesis
+EQUIV_HINTS := $(BASE_BUILD)/01_synth.stages
