@@ -244,6 +244,11 @@ spares-checks:
 spares-checks-bad:
 	$(MAKE) -k checks-bad check-spare-reach-bad $(SPARES_CHECKS) THREADS=$(THREADS)
 
+# The spared layouts' check settings, for scripts that call the checks themselves
+.PHONY: print-spares-checks
+print-spares-checks:
+	@echo '$(SPARES_CHECKS)'
+
 run-pictures-spares:
 	convert build/olc_partition_spares/reports/final.png -resize 640x -colors 64 runs/partition.png
 	convert build/fantail_olc_spares/reports/final.png -resize 720x -colors 64 runs/top.png
@@ -294,6 +299,24 @@ handoff-eco1:
 	$(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS)
 	python3 flow/handoff.py build/handoff_eco1 "$(HANDOFF_RUN)" --partition-build build/olc_partition_eco1 \
 		--top-build build/fantail_olc_eco1 --check-dir build/checks_eco1
+
+# Hand-off from the spared layouts, with each level's table of spare and tie cells
+.PHONY: handoff-spares handoff-spares-bad
+handoff-spares:
+	$(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_spares THREADS=$(THREADS)
+	python3 flow/handoff.py build/handoff_spares "$(HANDOFF_RUN)" --partition-build build/olc_partition_spares \
+		--top-build build/fantail_olc_spares --check-dir build/checks_spares --spares
+
+# The spare tables on a missing partition build and on release 1.1's top, which has no spare cells
+HANDOFF_SPARES_BAD_DIR ?= build/handoff_spares_bad
+handoff-spares-bad:
+	@mkdir -p $(HANDOFF_SPARES_BAD_DIR)
+	@{ echo "FAIL  handoff: $(HANDOFF_SPARES_BAD_DIR)/no_build/final.def is missing"; \
+		echo "FAIL  handoff: no spare cells in build/fantail_olc_eco1/final.def"; } > $(HANDOFF_SPARES_BAD_DIR)/expected.txt
+	$(call expect_failure,handoff-spares-bad,$(HANDOFF_SPARES_BAD_DIR)/handoff.log,$(HANDOFF_SPARES_BAD_DIR)/expected.txt,\
+		python3 flow/handoff.py $(HANDOFF_SPARES_BAD_DIR)/package "bad input" --partition-build $(HANDOFF_SPARES_BAD_DIR)/no_build \
+		--top-build build/fantail_olc_eco1 --check-dir build/checks_spares --spares)
 
 run-pictures-eco1:
 	convert build/olc_partition_eco1/reports/final.png -resize 640x -colors 64 runs/partition.png

@@ -380,6 +380,129 @@ The sample source and the APB master follow the same rule. The samples' 3.0 ns c
 gives as 0.378 ns (slow), 0.238 ns (typical) and 0.158 ns (fast) (release-2,
 ``clock_arrival_apb_pclk_func_*``).
 
+Spare cells
+===========
+
+Release 1.2 adds groups of spare cells to release 1.1's routed layouts of both levels, so that a
+later logic change can be made in the metal and via layers alone. The spare stages place the
+groups in fill sites and move, resize or remove no released cell, and every spare input is tied,
+so the function stays that of revision 2 (Fantail-OLC plan, Spare cells, The change). The
+partition holds 18 groups (432 spare and tie cells) and the top 15 (360 cells) (Fantail-OLC plan,
+Spare cells, Count). The partition's groups are part of its one layout, so each of ``u_part0`` to
+``u_part3`` has them, and a change to a partition spare is made in all four copies.
+
+Groups
+------
+
+Every group holds the same 24 cells, the 18 spares of the mix and six tie cells (Fantail-OLC
+plan, Spare cells, Mix and Ties):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with asynchronous reset)
+     - 2
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1, 1
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nor2b_1``
+     - 2, 2, 1
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1, 1, 1
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1, 1
+   * - ``sg13g2_mux2_1``
+     - 1
+   * - ``sg13g2_tielo``
+     - 6
+
+A spare is named ``spare_gNN_CELL_K`` after its group and its cell without the ``sg13g2_`` prefix
+(for example ``spare_g03_nand2_1_0``), a tie cell ``spare_gNN_tie_K`` and its net
+``spare_gNN_tie_K_lo``. Each tie cell drives at most eight spare inputs of its own group. The tie
+nets are routed on Metal1 and Metal2 only, and the spare outputs are left open. A spare
+register's reset is tied active, so it holds 0, and its clock, data, scan data and scan enable are
+tied low. It is therefore no clock-tree sink and in no scan chain.
+
+Spare tables
+------------
+
+``make handoff-spares`` collects release 1.2's package from the spared layouts into
+``build/handoff_spares``. Next to the files listed under Hand-off package, it holds one table of
+spare and tie cells for each level, ``spares/olc_partition_spares.tsv`` and
+``spares/fantail_olc_spares.tsv``, listed in ``MANIFEST.tsv`` like the other files. The tables are
+read from each level's final DEF, one row a cell, tab-separated after a comment line and a header
+line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - Instance name
+   * - ``cell``
+     - Library cell
+   * - ``x_um``, ``y_um``
+     - Lower-left corner of the placed cell in um, from the level's own origin
+   * - ``orient``
+     - Orientation as the DEF gives it (``N``, ``FS`` and so on)
+   * - ``group``
+     - Group (``g00``, ``g01`` and so on)
+   * - ``tie_nets``
+     - ``PIN=NET`` for each input of a spare, and for the output of a tie cell
+
+In the bank each partition copy sits at the place and orientation that the top's DEF gives it,
+so a partition spare's place in the bank follows from those. The collection stops without writing
+a package when a level's final DEF is missing, holds no spare cells, or has a spare input on no
+net. No release run has built this package yet, so these notes quote no figure from it.
+
+Using a spare
+-------------
+
+A metal-only change takes spares from a group near the logic that it changes. The tie net on each
+spare input that the change uses is cut in Metal1 or Metal2, where the tie nets run, and the new
+nets are connected to those inputs and to the spare's output. Inputs that the change does not use
+stay on their tie nets. Such a change may alter the metal and via layers only, from Metal1 to
+TopMetal2 with Via1 to Via4, TopVia1 and TopVia2. It never alters a base layer (Activ, GatPoly,
+the implants, the contacts and the other layers below Metal1), since those hold the cells.
+
+A spare register needs more than a data input:
+
+- Its clock pin joins a leaf net of its domain's clock tree (``smp_clk``, or ``apb_pclk`` in the
+  top), near the group.
+- Its reset joins the domain's reset, the same synchronized reset as the domain's other registers.
+  The tie that held it in reset is cut.
+- Its scan data and scan enable either join a chain, with scan data from a neighbouring register
+  of the chain, scan enable from a ``scan_en`` leaf net and the chain's new order written into
+  ``scan_chains.txt``, or stay tied. A register left out of the chains is listed as untested in
+  the change's record.
+
+Frozen check of a spare change
+------------------------------
+
+A change of this kind has its own sign-off configuration, whose ``[frozen]`` table starts from
+release 1.2's layout and keeps ``base_layers`` with the other items that the change leaves alone
+(``keep = ["base_layers", ...]``). That item holds when the layout has the same cells in the same
+places as the start, fill cells too (sign-off command help, ``signoff help logic``, section frozen).
+A change that needs a cell that no group offers, or a cell moved, is a base-layer change and fails
+it.
+
+Timing of a spare change
+------------------------
+
+The groups are placed so that every register lies within 300 um of a group in the partition and
+within 400 um at the top (Fantail-OLC plan, Spare cells, Places). The plan derives these bounds
+from an estimate of the delay that a detour through a spare adds at the slow corner, which allows
+600 um in the partition and 500 um at the top on Metal3 against the slack of a deeper than
+typical path (the tenth percentile of the register inputs). That estimate only sets the groups'
+places. The timing of a change must be closed on the changed layout itself, with its own
+extraction and sign-off at every corner and mode. A register that joins the clock tree also moves
+the tree's skew and insertion figures, and in the top the mean arrival that the port budgets count
+from (Stream clock reference, above).
+
 What was run
 ============
 
