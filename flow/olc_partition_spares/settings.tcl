@@ -35,10 +35,12 @@ set spare(keepout_cells) {sg13g2_buf_16}
 set spare(window) 30.0
 # Width of the square round a group's anchor in which its free sites are counted
 set spare(anchor_box) 16.0
+# Greatest distance in x and in y of a group's cells from its anchor
+set spare(group_radius) 30.0
 set spare(dense_factor) 1.25
 set spare(reach_um) 300.0
 set spare(prefix) spare_
 # Rounds in which neighbours that break a rule beside the tie wires keep the router's wiring
 set spare(restore_rounds) 8
 # Rounds in which tie nets that the router took off the tie layers are routed again
-set spare(layer_rounds) 4
+set spare(layer_rounds) 10

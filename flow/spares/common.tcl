@@ -171,11 +171,15 @@ proc spare_distance_to { points location } {
   return $best
 }
 
-# Places each cell at the free place nearest the target {x y}, clear of the keep-outs, in list
-# order; the fill under a cell is removed and the rest of its place stays free. Returns each
-# cell's distance from the target in microns.
-proc spare_place { insts target keepouts } {
+# Places each cell at the free place nearest the target {x y}, clear of the keep-outs and within
+# radius_um (spare(window) by default) of the target in x and in y, in list order; the fill under a
+# cell is removed and the rest of its place stays free. Returns each cell's distance from the
+# target in microns.
+proc spare_place { insts target keepouts { radius_um "" } } {
   global free
+  if { $radius_um eq "" } {
+    set radius_um $::spare(window)
+  }
   set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
   set orient_of [dict create]
   set row_height 0
@@ -184,7 +188,7 @@ proc spare_place { insts target keepouts } {
     set row_height [[$row getBBox] dy]
   }
   lassign $target target_x target_y
-  set radius [dbu $::spare(window)]
+  set radius [dbu $radius_um]
   set displacement {}
   foreach inst $insts {
     set width [[$inst getMaster] getWidth]
@@ -199,7 +203,8 @@ proc spare_place { insts target keepouts } {
         if { $x_max - $x_min >= $width } {
           set x [expr { max($x_min, min($target_x - $width / 2, $x_max - $width)) }]
           set x [expr { $x_min + (($x - $x_min) / $site_width) * $site_width }]
-          if { ![spare_overlaps $keepouts $x $y [expr { $x + $width }] [expr { $y + $row_height }]] } {
+          if { abs($x + $width / 2 - $target_x) <= $radius
+               && ![spare_overlaps $keepouts $x $y [expr { $x + $width }] [expr { $y + $row_height }]] } {
             set cost [expr { abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y) }]
             if { [llength $best] == 0 || $cost < [lindex $best 0] } {
               set best [list $cost $y $index $x]
@@ -210,7 +215,7 @@ proc spare_place { insts target keepouts } {
       }
     }
     if { [llength $best] == 0 } {
-      error "no free sites within $::spare(window) um of [microns $target_x] [microns $target_y] for [$inst getName]"
+      error "no free sites within $radius_um um of [microns $target_x] [microns $target_y] for [$inst getName]"
     }
     lassign $best cost y index x
     lappend displacement [microns $cost]
@@ -241,13 +246,13 @@ proc spare_place { insts target keepouts } {
   return $displacement
 }
 
-# Anchor of a group near its place: the centre of the free run, within spare(window) of the place,
-# that has the most free width around it (spare(anchor_box) um across), so that a group lies
-# compact and its tie nets stay short
-proc spare_anchor { target keepouts } {
+# Anchor of a group near its place: the centre of the free run, within scale times spare(window)
+# of the place and at least min_width wide (the group's widest cell), that has the most free width around it
+# (spare(anchor_box) um across), so that a group lies compact and its tie nets stay short
+proc spare_anchor { target keepouts { min_width 0 } { scale 1 } } {
   global free
   lassign $target target_x target_y
-  set radius [dbu $::spare(window)]
+  set radius [dbu [expr { $scale * $::spare(window) }]]
   set half [expr { [dbu $::spare(anchor_box)] / 2 }]
   set row_height [[lindex [[block] getRows] 0] getBBox]
   set height [$row_height dy]
@@ -267,7 +272,7 @@ proc spare_anchor { target keepouts } {
   foreach run $runs {
     lassign $run x_min x_max cy
     set cx [expr { ($x_min + $x_max) / 2 }]
-    if { abs($cx - $target_x) > $radius || abs($cy - $target_y) > $radius } {
+    if { abs($cx - $target_x) > $radius || abs($cy - $target_y) > $radius || $x_max - $x_min < $min_width } {
       continue
     }
     set width 0
@@ -286,7 +291,7 @@ proc spare_anchor { target keepouts } {
     }
   }
   if { [llength $best] == 0 } {
-    error "no free run within $::spare(window) um of [microns $target_x] [microns $target_y]"
+    error "no free run within [expr { $scale * $::spare(window) }] um of [microns $target_x] [microns $target_y]"
   }
   return [lrange $best 2 3]
 }

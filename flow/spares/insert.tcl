@@ -72,8 +72,18 @@ foreach point $points {
     }
   }
   set members [lsort -command { apply { { a b } { expr { [[$b getMaster] getWidth] - [[$a getMaster] getWidth] } } } } $members]
-  set anchor [spare_anchor [list $x $y] $keepouts]
-  lappend spread {*}[spare_place $members $anchor $keepouts]
+  # The anchor needs room for the widest cell; where the window has none, it widens step by step
+  set anchor {}
+  foreach scale { 1 2 3 } {
+    if { ![catch { spare_anchor [list $x $y] $keepouts [[[lindex $members 0] getMaster] getWidth] $scale } anchor] } {
+      break
+    }
+    set anchor {}
+  }
+  if { [llength $anchor] != 2 } {
+    error "group $group: no free run for its widest cell within [expr { 3 * $spare(window) }] um of its place"
+  }
+  lappend spread {*}[spare_place $members $anchor $keepouts $spare(group_radius)]
 
   # Inputs from left to right, spare(tie_fanout) to a tie, each tie at the free place nearest the
   # middle of its inputs: a tie net then runs mostly across the rows, along Metal2's direction
@@ -104,7 +114,7 @@ foreach point $points {
       incr sx $cx
       incr sy $cy
     }
-    spare_place [list $tie] [list [expr { $sx / [llength $chunk] }] [expr { $sy / [llength $chunk] }]] $keepouts
+    spare_place [list $tie] [list [expr { $sx / [llength $chunk] }] [expr { $sy / [llength $chunk] }]] $keepouts $spare(group_radius)
     lappend ties $tie
     lappend tie_nets $net
   }
