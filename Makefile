@@ -224,6 +224,7 @@ signoff:
 	step spare-reach-bad $(MAKE) check-spare-reach-bad $(SPARES_CHECKS) THREADS=$(THREADS); \
 	step signoff-fantail_olc_spares signoff run signoff/fantail_olc_spares.toml --release -j $(THREADS); \
 	step handoff $(MAKE) handoff-spares THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff-bad $(MAKE) handoff-spares-bad; \
 	step pictures $(MAKE) run-pictures-spares; \
 	$(call release_end,release 1.2 sign-off); \
 	$(SPARES_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \

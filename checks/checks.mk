@@ -3,6 +3,8 @@
 # timing views
 #
 # make checks runs them on the final layouts, make checks-bad shows each failing on a bad input.
+# Spare reach has targets of its own, check-spare-reach and check-spare-reach-bad, because only
+# the spared layouts of release 1.2 have spare cells.
 # Databases carry their own views; a DEF of the top needs the partition's LEF of the same run.
 #
 # Another pair of layouts, such as an ECO's, is checked into a folder of its own:
@@ -309,3 +311,44 @@ check-bist-netlist-bad:
 	$(call expect_failure,bist-netlist-bad,$(CHECK_DIR)/bist_netlist/bad.log,tests/cases/bist_netlist_bad/expected.txt,\
 		env $(BIST_NETLIST) CHECK_OUT=$(CHECK_DIR)/bist_netlist/bad CHECK_FAULT_SED=tests/cases/bist_netlist_bad/stuck_cell.sed \
 		CHECK_FAULTS="u_part2/u_dump_sram0.u_macro fantail_olc/u_dump_queue.u_sram1.u_macro" tclsh checks/bist_netlist.tcl)
+
+# Spare reach of the spared layouts: every register to the nearest spare of each kind of the mix,
+# and at the top the register file's and APB slave's registers to the nearest group. The bad input
+# is a copy of the partition's layout without the group whose loss leaves the largest reach, or
+# without the group CHECK_SPARE_GROUP.
+CHECK_PARTITION_SPARE_SETTINGS ?= flow/olc_partition_spares/settings.tcl
+CHECK_TOP_SPARE_SETTINGS ?= flow/fantail_olc_spares/settings.tcl
+CHECK_SPARE_GROUP ?=
+CHECK_SPARE_BAD_LAYOUT := $(CHECK_DIR)/bad/spare_removed.odb
+
+# $(1) level, $(2) layout, $(3) settings. A run that ends without a verdict on its level cannot run.
+define spare_reach
+	log=$(CHECK_DIR)/$(1)/spare_reach.log; \
+	mkdir -p $(CHECK_DIR)/$(1); \
+	CHECK_LEVEL=$(1) CHECK_LAYOUT=$(2) CHECK_SPARE_SETTINGS=$(3) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
+		CHECK_FIGURES=$(CHECK_DIR)/$(1)/spare_reach.txt $(CHECK_LAYOUT_RUN) checks/spare_reach.tcl > $$log 2>&1 || status=1; \
+	grep -Eq '^(PASS|FAIL)  spare-reach $(1): ' $$log || \
+		{ echo "FAIL  spare-reach $(1): cannot run: no verdict, log in $$log" >> $$log; status=1; }; \
+	$(CHECK_RESULT_FILTER) $$log || true
+endef
+
+.PHONY: check-spare-reach check-spare-reach-bad
+check-spare-reach:
+	@status=0; \
+	$(call spare_reach,olc_partition,$(CHECK_PARTITION_LAYOUT),$(CHECK_PARTITION_SPARE_SETTINGS)); \
+	$(call spare_reach,fantail_olc,$(CHECK_TOP_LAYOUT),$(CHECK_TOP_SPARE_SETTINGS)); \
+	exit $$status
+
+check-spare-reach-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@CHECK_LAYOUT=$(CHECK_PARTITION_LAYOUT) CHECK_SPARE_SETTINGS=$(CHECK_PARTITION_SPARE_SETTINGS) \
+		CHECK_SPARE_GROUP=$(CHECK_SPARE_GROUP) CHECK_OUTPUT=$(CHECK_SPARE_BAD_LAYOUT) \
+		$(CHECK_LAYOUT_RUN) checks/spare_remove_group.tcl > $(CHECK_DIR)/bad/spare_removed.log 2>&1 \
+		|| { tail -n 3 $(CHECK_DIR)/bad/spare_removed.log; \
+			echo "FAIL  spare-reach-bad: cannot run: no copy of $(CHECK_PARTITION_LAYOUT) without a group"; exit 1; }
+	@grep '^removed' $(CHECK_DIR)/bad/spare_removed.log
+	@echo "FAIL  spare-reach olc_partition:" > $(CHECK_DIR)/bad/spare_reach_expected.txt
+	$(call expect_failure,spare-reach-bad,$(CHECK_DIR)/bad/spare_reach.log,$(CHECK_DIR)/bad/spare_reach_expected.txt,\
+		env CHECK_LEVEL=olc_partition CHECK_LAYOUT=$(CHECK_SPARE_BAD_LAYOUT) \
+		CHECK_SPARE_SETTINGS=$(CHECK_PARTITION_SPARE_SETTINGS) CHECK_FIGURES=$(CHECK_DIR)/bad/spare_reach.txt \
+		$(CHECK_LAYOUT_RUN) checks/spare_reach.tcl)
