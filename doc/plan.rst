@@ -692,8 +692,9 @@ RTL freeze
 The RTL is frozen as it stands at commit ``fa82d31``, the last commit that changed ``rtl/``
 (the partition's RTL last changed at ``f8ad1cb``). Coverage from the sign-off passed at both
 levels on it: 100% of lines and branches in the partition, 99.55% of lines and 98.85% of
-branches at the top, with no exclusion. After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+branches at the top, with no exclusion. On revision 2's RTL the ECO sign-offs of release-2 gave
+100% of lines and branches in the partition, 99.17% of lines and 98.68% of branches at the top.
+After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 At 62% starting utilization of the partition's free core (0.622 measured by the utilization
 check) the frozen RTL gives a partition of 1038.24 x 1213.38 um, and the top's outline is:
@@ -717,34 +718,41 @@ check) the frozen RTL gives a partition of 1038.24 x 1213.38 um, and the top's o
      - 6.778 mm2, under 7 mm2
      - top flow floorplan report
 
+Neither release changed these sizes, and release-2 gives the same figures (section Floorplan).
+
 Floorplan
 =========
 
 The floorplan, power plan and clock tree below are those that the flow scripts build. The
-figures come from the final layouts of commit ``29fff90``'s design, built in the release sign-off
-run (release-1, ``make signoff`` from a clean checkout of ``e56f981``), and from these steps of
-that run:
+figures come from release-2, the release run of release 1.1 (``make signoff`` from a clean
+checkout of ``507acfa``). That run builds release 1.0's layouts from the frozen scripts and then
+applies ECO 1 to them. ECO 1 keeps the floorplan, the grid and the clock tree, so their stage
+reports are those of release 1.0's levels, while the checks and sign-offs judge the ECO layouts.
+The figures are read from these steps of release-2:
 
 .. list-table::
    :header-rows: 1
 
-   * - Step of release-1
+   * - Step of release-2
      - What was run
      - Figures read
    * - partition flow
      - ``make place final mode-sdc LEVEL=olc_partition`` through GDS, hand-off views and the final gate
-     - the partition's floorplan, macros, pins, grid and final reports
+     - the partition's floorplan, macros, pins, grid and abstract reports
    * - top flow
      - ``make place final mode-sdc LEVEL=fantail_olc`` on that partition's views, through the ECO, abstract, merged GDS and final gate
      - the top's floorplan, macros, pins, grid, taps, clock-tree and ECO reports
-   * - project checks
-     - ``make -k checks``, every check passing, with the power and IR runs of each level (``check-supply-runs``, the partitions counted at 32.12 mW in the top's run) read by the EM and IR checks
-     - their printed results and the supply reports of each level and rail
+   * - ECO levels
+     - ``make final mode-sdc LEVEL=olc_partition_eco1``, then ``LEVEL=fantail_olc_eco1``, ECO 1 on those routed databases
+     - the ECO partition's final report
    * - partition sign-off
-     - the partition's whole sign-off, ``signoff run signoff/olc_partition.toml --release``, SIGNOFF PASS
+     - the ECO partition's whole sign-off, ``signoff run signoff/olc_partition_eco1.toml --release``, SIGNOFF PASS
      - its report's figures and items
+   * - project checks
+     - ``make -k checks`` on the ECO layouts, every check passing, with the power and IR runs of each level (``check-supply-runs``, the partitions counted at 32.13 mW in the top's run) read by the EM and IR checks
+     - their printed results and the supply reports of each level and rail
    * - top sign-off
-     - the top's whole sign-off, ``signoff run signoff/fantail_olc.toml --release``, SIGNOFF PASS, with DRC and LVS of the merged GDS
+     - the ECO top's whole sign-off, ``signoff run signoff/fantail_olc_eco1.toml --release``, SIGNOFF PASS, with DRC and LVS of the merged GDS
      - its report's figures and items
 
 Power, IR drop and EM figures rest on typical-corner power with the partition's and the SRAMs'
@@ -820,7 +828,8 @@ the horizontal channel meet with a one-track jog. Spread over the stretch, the c
 the same gcells and overflowed the channel. The supply pins are the TopMetal1 straps (see Power
 plan).
 
-The project's utilization check (release-1) measures the partition against the plan:
+The project's utilization check (release-2) measures the partition against the plan, at the start
+on release 1.0's layout and at the end on the ECO layout:
 
 .. list-table::
    :header-rows: 1
@@ -836,9 +845,9 @@ The project's utilization check (release-1) measures the partition against the p
      - 0.622
      - 0.62
    * - final layout
-     - 636,078
+     - 634,512
      - 991,266
-     - 0.642
+     - 0.640
      - reported
 
 Top
@@ -998,7 +1007,7 @@ Hard placement blockages keep cells out of these areas:
      - their halos
      - SRAM pin access
 
-The horizontal channel stays open to cells. The utilization check (release-1) measures the
+The horizontal channel stays open to cells. The utilization check (release-2) measures the
 top's cells against the east arm's free area, the arm less its SRAMs and halos
 (1,122,672 um2): 0.328 at the start and 0.353 in the final layout, with 6,906 um2 of cells
 outside the arm. This figure has no target, because four equal partitions fix the arm's size
@@ -1166,16 +1175,16 @@ bounds that current (R3). For each TopMetal1 strap of each placed copy it finds 
 landings on it and sums the partition's load (1.25 times its IR run's current into the strap)
 on each piece between two landings or beyond the last. The largest piece, which could all be fed
 from one end, is added to every partition TopMetal1 segment before the segment is judged. In
-release-1 the bound was 0.163 mA on VDD (``u_part0``, strap at x = 877.68 um) and 0.204 mA on
+release-2 the bound was 0.162 mA on VDD (``u_part0``, strap at x = 877.68 um) and 0.204 mA on
 VSS (``u_part1``, strap at x = 897.68 um).
 
 Checks
 ------
 
 The power plan is judged by the sign-off's grid and IR items at each level and by three of the
-project's checks. The top's power run counts each partition copy at the 32.12 mW of
-``power.macro_mw`` (the partition's own power run gives 32.13 mW), and the top's solver carries
-156.0 mW. The checks of release-1 gave these results, all passing:
+project's checks. The top's power run counts each partition copy at the 32.13 mW of
+``power.macro_mw`` (the ECO partition's own power run gives 32.13 mW), and the top's solver
+carries 156.0 mW. The checks of release-2 gave these results, all passing:
 
 .. list-table::
    :header-rows: 1
@@ -1185,15 +1194,15 @@ project's checks. The top's power run counts each partition copy at the 32.12 mW
      - Result
    * - ``make check-em``
      - every wire and via of both rails at both levels at 1.25 times the workload current against 60% of the DC limit, partition TopMetal1 with the bound above, the clock trunk, and the current out of each tap
-     - partition worst 20.3% (VSS, Metal1) and 34.0% (VDD, Via1); top worst 35.4% (VSS, Metal4 over a bias SRAM, x = 2354.84 um) and 32.9% (VDD, Via4 over a bias SRAM); taps below
+     - partition worst 20.2% (Metal1) and 33.8% (Via1), the same on both rails; top worst 35.4% (VSS, Metal4 over a bias SRAM, x = 2354.84 um) and 32.9% (VDD, Via4 over a bias SRAM); taps below
    * - ``make check-ir``
      - each level's static drop against its share, and the sum of both levels at 1.25 times against 2%
-     - partition 0.030% (VDD and VSS) against 0.5%; top 0.510% (VDD) and 0.564% (VSS) against 1.1%; sum 0.674% and 0.742% at 1.25 times
+     - partition 0.030% (VDD and VSS) against 0.5%; top 0.510% (VDD) and 0.564% (VSS) against 1.1%; sum 0.675% and 0.742% at 1.25 times
    * - ``make check-topmetal2``
      - TM2.bR on the top's TopMetal2, straps and taps included
      - passes, no TopMetal2 within 5 um of a line wider than 5 um over more than 50 um
 
-Current out of each tap at 1.25 times the workload current (release-1, ``make check-em``):
+Current out of each tap at 1.25 times the workload current (release-2, ``make check-em``):
 
 .. list-table::
    :header-rows: 1
@@ -1205,13 +1214,13 @@ Current out of each tap at 1.25 times the workload current (release-1, ``make ch
    * - 534.0, 22.0
      - 24.34
      - 551.0, 7.0
-     - 22.59
+     - 22.60
    * - 1170.0, 22.0
-     - 26.89
+     - 26.90
      - 1187.0, 7.0
-     - 23.82
+     - 23.84
    * - 1950.0, 22.0, beside the neck
-     - 34.23
+     - 34.24
      - 1967.0, 7.0, beside the neck
      - 31.38
    * - 6.0, 758.0
@@ -1219,15 +1228,15 @@ Current out of each tap at 1.25 times the workload current (release-1, ``make ch
      - 6.0, 728.0
      - 27.44
    * - 6.0, 1718.0
-     - 53.86
+     - 53.88
      - 6.0, 1748.0
-     - 57.02
+     - 57.05
    * - all five
-     - 162.26
+     - 162.30
      - all five
-     - 162.25
+     - 162.31
 
-The largest, 57.0 mA at the north-west VSS tap, is under the 100 mA for which the straps are sized
+The largest, 57.05 mA at the north-west VSS tap, is under the 100 mA for which the straps are sized
 (R10).
 
 Clock tree
@@ -1270,8 +1279,8 @@ and the three SRAM clock pins), with at most 8 loads a driver (the kit's fan-out
 target of 0.15 ns, a sink slew of at most 0.2 ns and buffers from ``sg13g2_buf_2`` to
 ``sg13g2_buf_16``. The constraints are then read again with propagated clocks, so that the port
 budgets count from the mean clock arrival, and setup and hold are repaired, with 0.1 ns of hold
-margin for the SRAM inputs. The partition flow's final report gives, pin to sink, midway between
-early and late:
+margin for the SRAM inputs. ECO 1 keeps this tree, and the ECO partition's final report in
+release-2 gives, pin to sink, midway between early and late:
 
 .. list-table::
    :header-rows: 1
@@ -1281,17 +1290,17 @@ early and late:
      - Spread (ns)
      - SRAM clock pins (ns)
    * - slow
-     - 1.138 to 1.305
-     - 0.167
-     - 1.138 to 1.166
+     - 1.139 to 1.307
+     - 0.168
+     - 1.139 to 1.168
    * - typ
-     - 0.709 to 0.816
+     - 0.710 to 0.818
      - 0.107
-     - 0.709 to 0.724
+     - 0.710 to 0.725
    * - fast
-     - 0.472 to 0.541
-     - 0.069
-     - 0.472 to 0.479
+     - 0.473 to 0.542
+     - 0.070
+     - 0.473 to 0.479
 
 The partition's Liberty views carry this tree as their clock-tree path, which the top's balance
 step reads.
@@ -1350,14 +1359,15 @@ builder:
    leaves the smallest distance from the partitions' mean to the farthest top sink, and then
    repairs setup and hold with incremental routes.
 
-The top flow's clock-tree report in release-1 (slow corner, placement estimates) gives 0.621 ns
+The top flow's clock-tree report in release-2 (slow corner, placement estimates) gives 0.621 ns
 from the pin to each of the four partition pins and a partitions' mean latency of 1.882 ns against
 2.052 ns for the top's 3,255 sinks, so no delay cell went in. The stage drew 25 via arrays of 2x2
-cuts. On the routed top the ECO measured the farthest top sink 0.156 ns from the partitions' mean
-and changed no clock cell (top flow ECO report).
+cuts. On the routed top the ECO stage measured the farthest top sink 0.156 ns from the partitions'
+mean and changed no clock cell (top flow ECO report).
 
 The project's clock-tree check times the flat tree, the top's final netlist with every copy's own
-netlist and parasitics, over all 27,051 sinks, the 32 SRAM clock pins among them (release-1):
+netlist and parasitics, over all 27,050 sinks, the 32 SRAM clock pins among them (release-2, on
+the ECO layouts):
 
 .. list-table::
    :header-rows: 1
@@ -1368,13 +1378,13 @@ netlist and parasitics, over all 27,051 sinks, the 32 SRAM clock pins among them
      - fast
      - Limit
    * - insertion delay (ns)
-     - 1.994
-     - 1.247
-     - 0.829
+     - 1.997
+     - 1.249
+     - 0.830
      - 5.1
    * - skew with common-path credit (ns)
-     - 0.395
-     - 0.250
+     - 0.396
+     - 0.251
      - 0.163
      - 0.8
    * - pin to each partition's first clock cell (ns)
@@ -1383,24 +1393,24 @@ netlist and parasitics, over all 27,051 sinks, the 32 SRAM clock pins among them
      - --
      - 1.5, within 0.1
    * - partition pin to its latest sink (ns)
-     - 1.361
+     - 1.364
      - --
      - --
      - 2.8
    * - spread inside each partition (ns)
-     - 0.186
+     - 0.187
      - --
      - --
      - 0.3
-   * - top's sinks from the partitions' mean of 1.854 ns (ns)
-     - 0.140
+   * - top's sinks from the partitions' mean of 1.855 ns (ns)
+     - 0.141
      - --
      - --
      - 0.15
 
 The check judges the plan's budgets at the slow corner only, and every item passes. The EM check
 finds every trunk piece at twice the minimum width or more; its worst via is a 2x2 array on the
-stub net at 40.3% of the DC limit (23.3 uA, target 60%), and its worst wire 7.3% (release-1).
+stub net at 40.3% of the DC limit (23.3 uA, target 60%), and its worst wire 7.3% (release-2).
 
 Partition port budgets
 ======================
