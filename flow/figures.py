@@ -5,6 +5,8 @@ Reads the two whole sign-offs' reports (build/signoff/NAME/report.json), the own
 (RELEASE_DIR/checks.log) and the tap table (CHECK_DIR/supply/taps.csv). FIGURES_PARTITION and
 FIGURES_TOP name the two configurations (olc_partition and fantail_olc by default), FIGURES_CHECK_DIR
 the own checks' folder (build/checks); configurations with a [frozen] table add the ECO's figures.
+FIGURES_SPARES=1 adds the spare reach check's rows, from RELEASE_DIR/spare-reach.log, and names the
+frozen rows after the spares.
 Every row must find its figure: a missing report, figure or line is a FAIL row, and any FAIL row
 gives exit 1.
 """
@@ -22,6 +24,7 @@ CHECK_DIR = os.environ.get("FIGURES_CHECK_DIR", "build/checks")
 # The own checks name the designs
 DESIGNS = {PARTITION: "olc_partition", TOP: "fantail_olc"}
 ECO_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
+SPARES = os.environ.get("FIGURES_SPARES", "") == "1"
 
 
 class Missing(Exception):
@@ -75,7 +78,7 @@ def line(log, pattern):
     raise Missing(f"no line matching {pattern} in the checks' log")
 
 
-def sections(reports, log):
+def sections(reports, log, spare_log):
     """Functions, each giving rows (target, limit, measured, ok, source); one that cannot find its
     figure raises Missing and becomes a FAIL row."""
     text = "\n".join(log)
@@ -210,12 +213,31 @@ def sections(reports, log):
             frozen = check_status(reports, level, "frozen")
             goals = check_status(reports, level, "goals")
             values = ", ".join(f"{name} {figure(reports, level, name):.0f}" for name in ECO_FIGURES)
-            result.append((f"ECO of {level}: frozen check, goals", "pass, pass", f"{frozen}, {goals}; {values}",
+            kind = "Spare cells" if SPARES else "ECO"
+            result.append((f"{kind} of {level}: frozen check, goals", "pass, pass", f"{frozen}, {goals}; {values}",
                            frozen == "pass" and goals == "pass", "sign-off frozen, goals"))
         return result
 
+    def spares():
+        if not SPARES:
+            return []
+        result = []
+        for level in LEVELS:
+            design = DESIGNS[level]
+            match = line(spare_log, rf"^(PASS|FAIL)  spare-reach {design}: ([\d.]+) um from register (\S+) to the nearest (\S+) .*bound ([\d.]+) um")
+            groups = line(spare_log, rf"^(PASS|FAIL)  spare-reach {design} groups: (\d+) groups")
+            result.append((f"Spare reach of {level}, farthest register to a spare of each kind",
+                           f"<= {float(match.group(5)):.0f} um",
+                           f"{float(match.group(2)):.1f} um ({match.group(4)}), {groups.group(2)} groups",
+                           match.group(1) == "PASS" and groups.group(1) == "PASS", "spare reach check"))
+        for block in ("u_register_file", "u_apb_slave"):
+            match = line(spare_log, rf"^(PASS|FAIL)  spare-reach fantail_olc {block}: ([\d.]+) um .*bound ([\d.]+) um")
+            result.append((f"Spare group near {block}", f"<= {float(match.group(3)):.0f} um",
+                           f"{float(match.group(2)):.1f} um", match.group(1) == "PASS", "spare reach check"))
+        return result
+
     return [lambda: slack("setup"), lambda: slack("hold"), clock_tree, bench, outline, supply, taps, layout,
-            function, own, eco, verdicts]
+            function, own, eco, spares, verdicts]
 
 
 def largest_tap():
@@ -235,9 +257,11 @@ def main():
         sys.exit("use: python3 flow/figures.py RELEASE_DIR")
     log_path = os.path.join(sys.argv[1], "checks.log")
     log = open(log_path).read().splitlines() if os.path.isfile(log_path) else []
+    spare_path = os.path.join(sys.argv[1], "spare-reach.log")
+    spare_log = open(spare_path).read().splitlines() if os.path.isfile(spare_path) else []
     reports = load_reports()
     table = []
-    for section in sections(reports, log):
+    for section in sections(reports, log, spare_log):
         try:
             for target, limit, measured, ok, source in section():
                 table.append(("PASS" if ok else "FAIL", target, limit, measured, source))
