@@ -36,7 +36,7 @@ CHECK_TOP_NETLIST := $(CHECK_DIR)/fantail_olc/netlist.v
 .PHONY: check-utilization check-scan-bad check-reset-bad check-topmetal2-bad
 checks: check-scan check-reset check-reset-netlist check-topmetal2 check-utilization check-flat-timing check-clock-tree \
 	check-supply-runs check-em check-ir check-bist-netlist check-top-views
-checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-clock-tree-bad \
+checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-flat-parasitics-bad check-clock-tree-bad \
 	check-em-bad check-ir-bad check-gate-bad check-bist-netlist-bad check-top-views-bad
 
 # A check that must fail, each line of a file beginning one of its FAIL lines
@@ -147,7 +147,7 @@ FLAT = CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHE
 	CHECK_TOP_SPEF="$(CHECK_FLAT_TOP_SPEF)" CHECK_PARTITION_SPEF="$(CHECK_FLAT_PARTITION_SPEF)" \
 	CHECK_PARTITIONS="$(CHECK_PARTITIONS)"
 
-.PHONY: check-flat-timing check-clock-tree check-flat-timing-bad check-clock-tree-bad
+.PHONY: check-flat-timing check-clock-tree check-flat-timing-bad check-clock-tree-bad check-flat-parasitics-bad
 check-flat-timing:
 	@status=0; \
 	for mode in $(CHECK_FLAT_MODES); do \
@@ -167,6 +167,15 @@ check-flat-timing-bad:
 	$(call expect_failure,flat-timing-bad,$(CHECK_DIR)/bad/flat_timing.log,tests/cases/flat_timing_bad/expected.txt,\
 		env $(FLAT) CHECK_MODE=func CHECK_CORNERS=slow CHECK_SDC=tests/cases/flat_timing_bad/fantail_olc_func.sdc \
 		$(CHECK_LAYOUT_RUN) checks/flat_timing.tcl)
+
+# The partition's slow parasitics without one net's: the count of drivers without parasitics must
+# fail, beside any open outputs of spare cells, which it counts apart
+check-flat-parasitics-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@python3 tests/cases/flat_parasitics_bad/drop_net.py $(CHECK_PARTITION_BUILD)/final_slow.spef $(CHECK_DIR)/bad/partition_slow_less_one_net.spef
+	$(call expect_failure,flat-parasitics-bad,$(CHECK_DIR)/bad/flat_parasitics.log,tests/cases/flat_parasitics_bad/expected.txt,\
+		env $(subst $(CHECK_PARTITION_BUILD)/final_slow.spef,$(CHECK_DIR)/bad/partition_slow_less_one_net.spef,$(FLAT)) \
+		CHECK_MODE=func CHECK_CORNERS=slow $(CHECK_LAYOUT_RUN) checks/flat_timing.tcl)
 
 check-clock-tree-bad:
 	@mkdir -p $(CHECK_DIR)/bad

@@ -77,14 +77,26 @@ proc load_flat { item corners } {
     }
   }
 
-  # Every driver annotated, across the partition boundaries too
-  with_output_to_variable annotation { report_parasitic_annotation }
+  # Every driver annotated, across the partition boundaries too. An output pin on no net (a spare
+  # cell's open output) has no wire to annotate: such pins are counted apart, by name.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if { ![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
     stop $item "no annotation counts in: $annotation"
   }
-  if { $bare + $partial > 0 } {
-    fail "$item parasitics" "$bare drivers without parasitics, $partial only in part"
+  set open 0
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^\s*(\S+/\S+)\s*$} $line -> name] } {
+      set pin [get_pins -quiet $name]
+      if { [llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0 } {
+        incr open
+      }
+    }
+  }
+  if { $bare - $open + $partial > 0 } {
+    fail "$item parasitics" "[expr { $bare - $open }] drivers without parasitics, $partial only in part, besides $open open outputs"
+  } elseif { $open > 0 } {
+    pass "$item parasitics" "every driver on a net annotated ([join $corners {, }]); $open open outputs on no net"
   } else {
     pass "$item parasitics" "every driver annotated ([join $corners {, }])"
   }
