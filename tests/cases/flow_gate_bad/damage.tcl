@@ -7,11 +7,19 @@ read_views
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 
-# A new output port on an inner net, which no constraint names
-foreach iterm [[lindex [[block] getInsts] 100] getITerms] {
-  if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-    set port [odb::dbBTerm_create [$iterm getNet] gate_bad_output]
-    $port setIoType OUTPUT
+# A new output port on an inner net, which no constraint names: the first cell from the hundredth on
+# whose output is on a net (a database read from DEF puts fill and spare cells, with no output net,
+# in other places)
+set port NULL
+foreach inst [lrange [[block] getInsts] 100 end] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set port [odb::dbBTerm_create [$iterm getNet] gate_bad_output]
+      $port setIoType OUTPUT
+      break
+    }
+  }
+  if { $port ne "NULL" } {
     break
   }
 }
