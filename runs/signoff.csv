@@ -29,6 +29,21 @@ fantail_olc_eco1,setup_slack_ns,0.59717
 fantail_olc_eco1,synth_cells,20053
 fantail_olc_eco1,timed_endpoints,17148
 fantail_olc_eco1,wire_length_um,1.48017e+06
+fantail_olc_spares,bench_epoch_cycles,2000
+fantail_olc_spares,bench_words_per_channel_epoch,16
+fantail_olc_spares,cell_area_um2,408149
+fantail_olc_spares,core_area_um2,7.82192e+06
+fantail_olc_spares,die_area_um2,7.82192e+06
+fantail_olc_spares,excepted_endpoints,2420
+fantail_olc_spares,exceptions,20
+fantail_olc_spares,hold_slack_ns,0.101899
+fantail_olc_spares,max_delays_ns,68
+fantail_olc_spares,period_ns,8
+fantail_olc_spares,power_mw,155.849
+fantail_olc_spares,setup_slack_ns,0.597174
+fantail_olc_spares,synth_cells,20053
+fantail_olc_spares,timed_endpoints,17148
+fantail_olc_spares,wire_length_um,1.48407e+06
 olc_partition,bench_epoch_cycles,2000
 olc_partition,bench_words_per_channel_epoch,16
 olc_partition,cell_area_um2,636078
@@ -59,3 +74,18 @@ olc_partition_eco1,setup_slack_ns,0.762411
 olc_partition_eco1,synth_cells,26968
 olc_partition_eco1,timed_endpoints,27503
 olc_partition_eco1,wire_length_um,1.73958e+06
+olc_partition_spares,bench_epoch_cycles,2000
+olc_partition_spares,bench_words_per_channel_epoch,16
+olc_partition_spares,cell_area_um2,640423
+olc_partition_spares,core_area_um2,1.22568e+06
+olc_partition_spares,die_area_um2,1.25978e+06
+olc_partition_spares,excepted_endpoints,2886
+olc_partition_spares,exceptions,8
+olc_partition_spares,hold_slack_ns,0.06941
+olc_partition_spares,max_delays_ns,28
+olc_partition_spares,period_ns,8
+olc_partition_spares,power_mw,32.1368
+olc_partition_spares,setup_slack_ns,0.766152
+olc_partition_spares,synth_cells,26968
+olc_partition_spares,timed_endpoints,27503
+olc_partition_spares,wire_length_um,1.74497e+06

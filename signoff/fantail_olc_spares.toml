@@ -171,7 +171,7 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 workload = "test=workload,seed=1"
 sources.VDD = [["TopMetal2", 534.00, 22.00], ["TopMetal2", 1170.00, 22.00], ["TopMetal2", 1950.00, 22.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1718.00]]
 sources.VSS = [["TopMetal2", 551.00, 7.00], ["TopMetal2", 1187.00, 7.00], ["TopMetal2", 1967.00, 7.00], ["TopMetal2", 6.00, 728.00], ["TopMetal2", 6.00, 1748.00]]
-# Each partition copy draws what the ECO partition's own power run gives on the same workload at the
-# typical corner: 32.13 mW (signoff/olc_partition_eco1.toml, whole run of 2026-12-25 08:43 UTC,
-# power_mw 32.134)
-macro_mw.olc_partition = 32.13
+# Each partition copy draws what the spared partition's own power run gives on the same workload at
+# the typical corner: 32.14 mW (signoff/olc_partition_spares.toml, whole run with --record of
+# 2026-12-25 15:02 UTC, power_mw 32.137)
+macro_mw.olc_partition = 32.14
