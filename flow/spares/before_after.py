@@ -85,7 +85,9 @@ def main():
             b, a = before[(level, key)], after[(level, key)]
             rows.append((f"{label}, {level}", f"{b:.{digits}f}{unit}", f"{a:.{digits}f}{unit}", f"{a - b:+.{digits}f}{unit}"))
 
-    pair("Leakage power, typical corner", "leakage_power_mw", " mW", 4)
+    for level in ("partition", "top"):
+        b, a = 1000 * before[(level, "leakage_power_mw")], 1000 * after[(level, "leakage_power_mw")]
+        rows.append((f"Leakage power, typical corner, {level}", f"{b:.2f} uW", f"{a:.2f} uW", f"{a - b:+.2f} uW"))
     pair("Workload power, typical corner", "power_mw", " mW", 3)
     pair("Setup slack, worst of modes and corners", "setup_slack_ns", " ns", 3)
     rows.append(("Setup slack, flat", f"{before['flat_setup']:+.3f} ns", f"{after['flat_setup']:+.3f} ns",
@@ -95,7 +97,6 @@ def main():
                  f"{after['flat_hold'] - before['flat_hold']:+.3f} ns"))
     pair("Utilization of the core (sign-off placement)", "utilisation_pct", "%", 2)
     pair("Placed cells", "placed_cells", "", 0)
-    pair("Logic cells (netlist)", "logic_cells", "", 0)
     pair("Cell area", "cell_area_um2", " um2", 0)
     pair("Static drop, sign-off ir check", "ir_drop_pct", "%", 4)
     for rail, key in (("VDD", "ir_vdd"), ("VSS", "ir_vss")):
