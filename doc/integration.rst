@@ -10,32 +10,62 @@ which is left to the chip. The block holds four placed copies of the hardened pa
 description. These notes give what the integrator receives, how the supply connects, and which
 clock edge the port budgets count from.
 
-These notes describe release 1.1, which is revision 2 of the bank. It was made by ECO 1 on
-release 1.0's routed layouts, which changed the event counters and the ``ID`` version in place
-(Registers and revisions, below). The ports, pins, outline, clock tree and the place of every
-released cell are those of release 1.0, less the cells that the ECO removed (one of them a
-register on the clock tree). The views and figures below are those of the ECO layouts built in
-release-2, the release run of release 1.1 (``make signoff`` from a clean checkout of commit
-``507acfa`` into an empty build folder, 2026-12-25 10:57 to 12:19). Both ECO sign-offs end in
-SIGNOFF PASS in release-2, the top's with DRC and LVS of the merged GDS, and the project's own
-checks pass on the ECO layouts.
+These notes describe release 1.2, which is release 1.1 (revision 2 of the bank) with groups of
+spare cells in the routed layouts of both levels (Spare cells, below). Release 1.1 was made by
+ECO 1 on release 1.0's routed layouts, which changed the event counters and the ``ID`` version in
+place (Registers and revisions, below). The spare stages move, resize and remove no released cell,
+so the ports, pins, outline, clock tree and the place of every released cell are those of release
+1.1. These in turn are release 1.0's, less the cells that ECO 1 removed (one of them a register on
+the clock tree).
+
+The package of release 1.2 is built by ``make handoff-spares`` as a step of the release run
+(``make signoff`` from a clean checkout). The figures below come from the record runs and the
+project's own checks on the spared layouts, which the release run rebuilds byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is (2026-12-25, UTC)
+     - Result
+   * - the spared partition's record run
+     - ``signoff run signoff/olc_partition_spares.toml --record``, 14:30 to 15:02
+     - SIGNOFF PASS, 30 checks, DRC with the kit's extra rules
+   * - the spared top's record run
+     - ``signoff run signoff/fantail_olc_spares.toml --record``, every check but DRC, 15:02 to 15:28
+     - 30 checks passed
+   * - the spared top's DRC run
+     - ``signoff run signoff/fantail_olc_spares.toml --only drc`` with the kit's extra rules, 15:02
+       to 15:36
+     - DRC passed, 862 rules, no marker
+   * - ``make spares-checks`` of 2026-12-25 15:03
+     - The project's own checks on the spared layouts; flat timing and the clock tree run again at
+       15:15 after a fix
+     - every check passing
+
+Figures of release 1.1 come from release-2, its release run (``make signoff`` from a clean checkout
+of commit ``507acfa`` into an empty build folder, 2026-12-25 10:57 to 12:19).
 
 Hand-off package
 ================
 
-``make handoff-eco1`` collects the package of release 1.1 from the ECO layouts of both levels
-into ``build/handoff_eco1`` and writes ``MANIFEST.tsv`` there: each file's size and SHA-256, the
-make target that built it and when, the commit and the run. In release-2 it ran as a step of
-``make signoff`` (run ``make signoff of 507acfa`` in the manifest). The ECO levels keep the names
-``fantail_olc`` and ``olc_partition``, so the package holds the same files as release 1.0's,
-which ``make handoff`` still collects from the release layouts into ``build/handoff``.
-Release-1's manifest is committed as ``runs/handoff_manifest.tsv``.
+``make handoff-spares`` collects the package of release 1.2 from the spared layouts of both
+levels into ``build/handoff_spares`` and writes ``MANIFEST.tsv`` there: each file's size and
+SHA-256, the make target that built it and when, the commit and the run. The spared levels keep
+the names ``fantail_olc`` and ``olc_partition``, so the package holds the same files as release
+1.1's, and in addition one table of spare cells for each level under ``spares/`` (Spare tables,
+below). ``make handoff-eco1`` still collects release 1.1's package from the ECO layouts into
+``build/handoff_eco1``, and ``make handoff`` release 1.0's into ``build/handoff``. Release-1's
+manifest is committed as ``runs/handoff_manifest.tsv``.
 
-ECO 1 moved no port, pin or outline and changed no constraint, and both abstracts and all four
-SDC files of release 1.1 are the same bytes as release 1.0's (the SHA-256 in release-2's manifest
-and in release-1's). A chip floorplan and constraints set up on release 1.0 can stay. The GDS,
-the Liberty views, the netlists, the SPEF and the supply reports are new and must replace
-release 1.0's.
+The spare stages moved no port, pin or outline and changed no constraint. Both abstracts hold the
+same pins, shapes and obstructions as release 1.1's, but the two supply pins now come first in the
+file, because the spared database is read back from DEF, so the files are not the same bytes.
+The partition's Liberty views keep every pin and arc of release 1.1's, and their values move by at
+most 15 ps where the router moved a neighbouring wire. A chip floorplan set up on release 1.1 can
+stay. The GDS, the Liberty views, the netlists, the SPEF and the supply reports are new and must
+replace release 1.1's. (ECO 1 had left both abstracts and all four SDC files the same bytes as
+release 1.0's.)
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +75,9 @@ release 1.0's.
      - How to use it
    * - ``gds/fantail_olc.gds``
      - The bank's layout, merged with the four partition copies and the kit's cell and SRAM layouts
-     - Place it as the block ``fantail_olc``; it passed the kit's LVS deck and the main rules of
-       its DRC deck in the top's ECO sign-off. Fill and the chip's ring are the chip's.
+     - Place it as the block ``fantail_olc``; it passed the kit's LVS deck in the spared top's
+       record run and its DRC deck with the extra rules in the spared top's DRC run. Fill and the
+       chip's ring are the chip's.
    * - ``gds/olc_partition.gds``
      - The partition's own layout
      - Already inside the bank's GDS; given for a chip-level LVS that extracts the partitions apart.
@@ -90,6 +121,10 @@ release 1.0's.
        current and percentage of the DC limit, the clock trunk, the IR drop alone and both levels
        added
      - Evidence of the supply targets; the chip adds the drop in its own ring and stubs.
+   * - ``spares/olc_partition_spares.tsv``, ``spares/fantail_olc_spares.tsv``
+     - Every spare and tie cell of each level: instance, cell, place, orientation, group and tie
+       nets
+     - Pick spares for a metal-only change (Spare cells, below).
    * - ``doc/integration.rst``, ``doc/interface.rst``
      - These notes and the interface description (ports, resets, registers, and how the two
        revisions differ)
@@ -101,9 +136,10 @@ Partition abstract
 The abstract keeps the pins of the tool's own abstract and replaces its obstructions. Metal1 to
 Metal5 are closed over the whole block. TopMetal1 is closed only over the block's own supply
 shapes (51 of them), so that the top runs its own TopMetal1 straps between them. The supply pins
-``VDD`` and ``VSS`` are the partition's TopMetal1 straps. The ECO partition's abstract is written
-by the same script from its final database and comes out the same, byte for byte, as release
-1.0's.
+``VDD`` and ``VSS`` are the partition's TopMetal1 straps. Each release's abstract is written by
+the same script from its final database. The ECO partition's came out the same, byte for byte, as
+release 1.0's. The spared partition's holds the same pins, shapes and obstructions, but lists the
+two supply pins first.
 
 Partition timing views
 ----------------------
@@ -125,14 +161,14 @@ The top's GDS is its routed layout streamed with the kit's cell and SRAM layouts
 partition instance filled from the partition's own GDS at the place and orientation that the
 layout gives it. The top's abstract draws the L as a polygon on the overlap layer and closes every
 layer from Metal1 to TopMetal2 over the L, leaving the notch open on every layer. Its signal pins
-lie on three edges (the top ECO flow's abstract report): 154 on the notch's south-facing edge
-(APB and the dump stream, on Metal4), 42 on the west edge (scan) and 14 on the south edge
-(samples, reset and ``smp_clk``).
+lie on three edges (the top ECO flow's abstract report; the spare stages move no pin): 154 on the
+notch's south-facing edge (APB and the dump stream, on Metal4), 42 on the west edge (scan) and 14
+on the south edge (samples, reset and ``smp_clk``).
 
-The merged GDS holds the ECO partition's layout in each of the four places. It passed the kit's
-LVS deck and the main rules of its DRC deck in the top's ECO sign-off in release-2, and the
-partition's GDS passed both in the partition's own ECO sign-off (Known misses and limits, below,
-for the extra rules).
+The merged GDS holds the spared partition's layout in each of the four places. It passed the
+kit's LVS deck in the spared top's record run and the DRC deck with the extra rules (862 rules) in
+the spared top's DRC run. The partition's GDS passed both, DRC with the extra rules, in the spared
+partition's record run.
 
 Top timing views
 ----------------
@@ -149,7 +185,8 @@ bank's own.
 
 ``make check-top-views`` times ten ports (samples, stream, APB) through each view in a wrapper and
 through the flat design with parasitics, setup and hold, and fails where the two differ by more
-than 20 ps. In release-2 the largest difference is 5 ps, on the APB ports, where the wrapper
+than 20 ps. In ``make spares-checks`` of 2026-12-25 15:03 the largest difference is 5 ps, on the
+APB ports, where the wrapper
 hangs the clock pin's capacitance on the driver as one lump. The check counts budgets from the
 clock pin, because a view has no registers to take a mean arrival from.
 
@@ -165,15 +202,17 @@ the whole L, so the chip routes nothing across it.
 The bank's IR figures count from ideal sources at the taps. The drop in the chip's ring and stubs
 comes on top of them and is the chip's to judge. The plan's limits are 1.1% for the top and 0.5%
 for a partition at the workload power, 2% for both together at 1.25 times. The supply checks
-(Fantail-OLC plan, Power plan, Checks) of release-2 on the ECO layouts measured 0.510% (VDD) and
-0.564% (VSS) for the top, 0.030% for a partition, and 0.675% and 0.742% for both at 1.25 times.
-At 1.25 times the workload current the worst supply wire carries 35.4% of the DC limit (top, VSS,
-Metal4 over a bias SRAM) and the worst supply via 33.8% (partition, Via1, on both rails), against
-the target of 60%. The clock trunk's worst via, a 2x2 array on the stub net, carries 40.3%.
+(Fantail-OLC plan, Power plan, Checks) in ``make spares-checks`` of 2026-12-25 15:03 measured
+0.510% (VDD) and 0.565% (VSS) for the top, 0.030% for a partition, and 0.675% and 0.743% for both
+at 1.25 times. At 1.25 times the workload current the worst supply wire carries 35.4% of the DC
+limit (top, VSS, Metal4 over a bias SRAM) and the worst supply via 33.8% (partition, Via1, VDD;
+33.7% on VSS), against the target of 60%. The clock trunk's worst via, a 2x2 array on the stub
+net, carries 40.3%.
 
-The top's power run counts each partition copy at 32.13 mW, the ECO partition's own power run's
-figure, and the top's solver carries 156.0 mW in all. The current out of each tap at 1.25 times
-the workload current, as the EM check derives it from that run (release-2, ``supply/taps.csv``):
+The top's power run counts each partition copy at 32.14 mW, the spared partition's own power
+run's figure, and the top's solver carries 156.0 mW in all. The current out of each tap at 1.25
+times the workload current, as the EM check derives it from that run (``make spares-checks`` of
+2026-12-25 15:03, ``supply/taps.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -183,25 +222,25 @@ the workload current, as the EM check derives it from that run (release-2, ``sup
      - Tap (TopMetal2 centre, um)
      - VSS at 1.25 times (mA)
    * - 534.0, 22.0
-     - 24.34
+     - 24.35
      - 551.0, 7.0
      - 22.60
    * - 1170.0, 22.0
-     - 26.90
+     - 26.91
      - 1187.0, 7.0
      - 23.84
    * - 1950.0, 22.0, beside the neck
      - 34.24
      - 1967.0, 7.0, beside the neck
-     - 31.38
+     - 31.40
    * - 6.0, 758.0
-     - 22.95
+     - 22.96
      - 6.0, 728.0
-     - 27.44
+     - 27.45
    * - 6.0, 1718.0
-     - 53.88
+     - 53.89
      - 6.0, 1748.0
-     - 57.05
+     - 57.06
 
 The chip's stubs to each tap must carry these currents within its own EM rules.
 
@@ -225,18 +264,20 @@ How it does so is the chip's choice, for example because that software drives th
 Registers and revisions
 =======================
 
-Two revisions of the bank build from the same tree. Release 1.0 is revision 1, and release 1.1
-is revision 2. Apart from the version that they report, they differ only in the event counters,
-``DROPPED`` and each channel's ``MISSED`` (interface description, section Event counters).
+Two revisions of the bank build from the same tree. Release 1.0 is revision 1, and releases 1.1
+and 1.2 are revision 2, since the spare cells change no function. Apart from the version that they
+report, the two revisions differ only in the event counters, ``DROPPED`` and each channel's
+``MISSED`` (interface description, section Event counters).
 Software tells them apart by the version in bits 7:0 of the ``ID`` register at ``0x0000``, which
 reads 1 in revision 1 and 2 in revision 2. Software written for revision 1, which clears a
 counter by a write after reading it, counts wrongly on revision 2 without any error: the write
 changes nothing, so every later read counts the same events again. Such software must be changed
 before it runs on revision 2. The interface description (section Event counters) gives one
 method that serves both revisions. The views and figures in these notes are those of release
-1.1 (revision 2), from release-2. Release 1.0's package, which ``make signoff-1.0`` builds, has
-the same abstracts and SDC files but its own GDS, Liberty views, netlists, SPEF and supply
-reports, and its figures are those of release-1.
+1.2, from the runs named at the start. Release 1.1's package, which ``make handoff-eco1`` builds,
+has its own views, and its figures are those of release-2. Release 1.0's package, which
+``make signoff-1.0`` builds, has the same abstracts and SDC files as release 1.1's but its own GDS,
+Liberty views, netlists, SPEF and supply reports, and its figures are those of release-1.
 
 Stream clock reference
 ======================
@@ -301,8 +342,8 @@ Required consumer latency
      - Mean ``smp_clk`` arrival at the top's registers (ns)
      - Consumer latency required (ns)
    * - slow, 1.08 V, 125 C
-     - 1.880
-     - 1.880
+     - 1.881
+     - 1.881
    * - typical, 1.20 V, 25 C
      - 1.216
      - 1.216
@@ -312,8 +353,8 @@ Required consumer latency
 
 The consumer's registers on ``dump_tdata``, ``dump_tvalid``, ``dump_tlast`` and ``dump_tready``
 must see the rising edge of ``smp_clk`` this long after it reaches the bank's ``smp_clk`` pin, at
-each corner. The means are the top ECO sign-off's own figures (release-2, its clocks items,
-``clock_arrival_smp_clk_func_*`` in its report). The timer takes the reference pin's late arrival
+each corner. The means are the top sign-off's own figures (the spared top's record run, its
+clocks items, ``clock_arrival_smp_clk_func_*`` in its report). The timer takes the reference pin's late arrival
 for the maximum delays and its early arrival for the minimum ones; at the top's registers these
 lie within the skew of 0.126 ns (``clock_skew_ns``) that the same run gives, so the consumer's own
 skew and on-chip variation must fit within that.
@@ -321,8 +362,10 @@ skew and on-chip variation must fit within that.
 The required latency belongs to one layout of the top. Every new layout moves the mean, and the
 top sign-off gives it again with every run. The consumer's clock tree is built to the figures of
 the layout that the chip takes. ECO 1 kept the clock tree but for the one register that it
-removed, and the means lie 2 ps later than release 1.0's (1.878, 1.214 and 0.842 ns in
-release-1).
+removed, and its means lay 2 ps later than release 1.0's (1.880, 1.216 and 0.844 ns in
+release-2, against 1.878, 1.214 and 0.842 ns in release-1). The spare stages kept the tree, since
+no spare register is a sink, and the means moved by less than 0.1 ps, which is enough to round the
+slow corner's up to 1.881 ns.
 
 Relative to the rising edge at the bank's ``smp_clk`` pin, the budgets give this window at the
 notch pins, taken at the mean arrival:
@@ -335,9 +378,9 @@ notch pins, taken at the mean arrival:
      - Stream outputs held, at least until (ns after the next edge)
      - ``dump_tready`` expected at the pin (ns after its launching edge)
    * - slow
-     - 6.040
-     - 1.930
-     - 1.880 to 5.480
+     - 6.041
+     - 1.931
+     - 1.881 to 5.481
    * - typical
      - 5.376
      - 1.266
@@ -377,7 +420,7 @@ least that much delay beyond the top's hold margin.
 
 The sample source and the APB master follow the same rule. The samples' 3.0 ns count from the
 ``smp_clk`` mean above. The APB budgets count from the ``apb_pclk`` mean, which the top sign-off
-gives as 0.378 ns (slow), 0.238 ns (typical) and 0.158 ns (fast) (release-2,
+gives as 0.378 ns (slow), 0.238 ns (typical) and 0.158 ns (fast) (the spared top's record run,
 ``clock_arrival_apb_pclk_func_*``).
 
 Spare cells
@@ -457,7 +500,7 @@ line:
 In the bank each partition copy sits at the place and orientation that the top's DEF gives it,
 so a partition spare's place in the bank follows from those. The collection stops without writing
 a package when a level's final DEF is missing, holds no spare cells, or has a spare input on no
-net. No release run has built this package yet, so these notes quote no figure from it.
+net. The tables of both levels are in the package.
 
 Using a spare
 -------------
@@ -494,7 +537,10 @@ Timing of a spare change
 ------------------------
 
 The groups are placed so that every register lies within 300 um of a group in the partition and
-within 400 um at the top (Fantail-OLC plan, Spare cells, Places). The plan derives these bounds
+within 400 um at the top (Fantail-OLC plan, Spare cells, Places). On the spared layouts
+(``make check-spare-reach``, 2026-12-25) no register lies farther than 286.4 um from the nearest
+spare of any kind in the partition, or 375.7 um at the top. The top's register file has a group 58.8 um
+from the centre of its registers, and the APB slave one 113.4 um away. The plan derives the bounds
 from an estimate of the delay that a detour through a spare adds at the slow corner, which allows
 600 um in the partition and 500 um at the top on Metal3 against the slack of a deeper than
 typical path (the tenth percentile of the register inputs). That estimate only sets the groups'
@@ -511,47 +557,66 @@ What was run
 
    * - Item
      - State
-   * - release 1.0's layouts, ECO 1 on them at both levels, the views of the ECO layouts and the
-       merged GDS
-     - built in release-2 from commit ``507acfa``
-   * - whole ECO sign-off of both levels with the release bars, with the frozen check against
-       release 1.0's layouts and DRC and LVS of the merged GDS
-     - run in release-2, SIGNOFF PASS at both levels
-   * - the counters test on release 1.0's RTL and on the ECO's (``make eco1-case``)
-     - run in release-2, release 1.0 fails on the lost counts alone and the ECO passes
+   * - release 1.1's ECO layouts with the spare stages at both levels, the views of the spared
+       layouts and the merged GDS
+     - built by ``make final LEVEL=olc_partition_spares`` and ``LEVEL=fantail_olc_spares``; the
+       release run rebuilds them byte for byte
+   * - spared partition's sign-off with the frozen check against release 1.1's layout, and DRC
+       with the kit's extra rules and LVS
+     - the spared partition's record run, SIGNOFF PASS, 30 checks
+   * - spared top's sign-off, every check but DRC, with the frozen check and LVS of the merged GDS
+     - the spared top's record run, 30 checks passed
+   * - DRC of the spared top's merged GDS with the kit's extra rules
+     - the spared top's DRC run, passing, 862 rules, no marker
+   * - both spared netlists against ECO 1's patched RTL (``make spares-equiv``)
+     - passing, 9 s for the partition and 6 s for the top
+   * - spare reach from every register to the nearest spare of each kind
+       (``make check-spare-reach``)
+     - passing, 286.4 um in the partition (bound 300 um), 375.7 um at the top (bound 400 um)
    * - top timing views against flat timing at ten ports, setup and hold at three corners
        (``make check-top-views``)
-     - run in release-2, passing; largest difference 5 ps against the 20 ps allowed
+     - ``make spares-checks`` of 2026-12-25 15:03, passing; largest difference 5 ps against the
+       20 ps allowed
    * - memory BIST of all 16 SRAMs on the final netlists of both levels together, started and
        read over APB (``make check-bist-netlist``)
-     - run in release-2 on the ECO netlists, 16 of 16 SRAMs pass
+     - ``make spares-checks`` of 2026-12-25 15:03, 16 of 16 SRAMs pass
    * - EM and IR report of each level and rail, and the current out of each tap with the
        partitions' load (``make check-supply-runs check-em check-ir``)
-     - run in release-2 on the ECO layouts, every item within target
+     - ``make spares-checks`` of 2026-12-25 15:03, every item within target
    * - four-state reset check on the RTL and on the final netlists, in the three reset orders of
        the plan (Fantail-OLC plan, Clocks, resets and test)
-     - run in release-2 on the ECO's RTL and netlists, passing in all three orders on both
+     - ``make spares-checks`` of 2026-12-25 15:03, passing in all three orders on both
    * - flat timing, clock tree, scan flush through every chain of both levels, utilization,
-       TopMetal2 spacing (the rest of ``make checks``)
-     - run in release-2 on the ECO layouts, every check passing
-   * - release 1.0's own sign-off and package (``make signoff-1.0``)
-     - not run again for release 1.1; release-1 holds its results
+       TopMetal2 spacing (the rest of the own checks)
+     - ``make spares-checks`` of 2026-12-25 15:03, every check passing. Flat timing and the clock
+       tree first failed on the spare cells' open outputs, counted as drivers without parasitics,
+       and pass in their rerun at 15:15 after the checks were fixed.
+   * - every own check on its bad input (``make spares-checks-bad``)
+     - each fails as expected; the final gate's bad input first did not fail, and fails as expected
+       in its rerun after a fix
+   * - the counters test on release 1.0's RTL and on the ECO's (``make eco1-case``)
+     - run in release-2 (release 1.0 fails on the lost counts alone and the ECO passes); not run
+       again for release 1.2, whose RTL is ECO 1's
+   * - the release runs of release 1.1 and 1.0 (``make signoff-1.0`` for the latter)
+     - not run again for release 1.2; release-2 and release-1 hold their results
 
 Known misses and limits
 =======================
 
-The sign-off's pending list is empty for both ECO levels. These are known and stay as they are:
+The sign-off's pending list is empty for both spared levels. These are known and stay as they
+are:
 
-- The bench does not catch every mutant of the design. In release-2 the ECO sign-offs found 4
-  survivors at the partition and 3 at the top, and the README lists them with what was found of
-  each. By reading the RTL, each shows only after 32,768 or more epochs, is equivalent, or has no
+- The bench does not catch every mutant of the design. In the record runs the spared sign-offs
+  found 4 survivors at the partition (10, 15, 34 and 93) and 3 at the top (10, 22 and 105), and
+  the README lists them with what was found of each. By reading the RTL, each shows only after 32,768 or more epochs, is equivalent, or has no
   effect that the interface description fixes at the ports.
 - The counters' wrap from 65,535 to 0 is not simulated, because no bench run reaches 65,535
   events.
-- The sign-off leaves the kit's extra DRC rules out of a release run of this size, so the DRC of
-  release-2 ran the deck's main rules only (590 rules at each level). On the ECO layouts the
-  extra rules passed at the partition in its record run, and at the top they were stopped
-  unfinished after 52 minutes (ECO 1 record, section Record runs).
+- The sign-off leaves the kit's extra DRC rules out of a release run of this size, so a release
+  run checks the deck's main rules only (590 rules at each level in release-2). On the spared
+  layouts the whole deck with the extra rules (862 rules) passed at the partition in its record
+  run and at the top in the spared top's DRC run. On release 1.1's layouts the top's extra rules
+  were stopped unfinished after 52 minutes (ECO 1 record, section Record runs).
 - ``apb_penable`` is not read. The APB slave takes a transfer from ``apb_psel`` in the setup
   phase and answers no earlier than the access phase, so a master that stretches the setup phase,
   which APB3 does not allow, would start the access early.

@@ -692,8 +692,9 @@ RTL freeze
 The RTL is frozen as it stands at commit ``fa82d31``, the last commit that changed ``rtl/``
 (the partition's RTL last changed at ``f8ad1cb``). Coverage from the sign-off passed at both
 levels on it: 100% of lines and branches in the partition, 99.55% of lines and 98.85% of
-branches at the top, with no exclusion. On revision 2's RTL the ECO sign-offs of release-2 gave
-100% of lines and branches in the partition, 99.17% of lines and 98.68% of branches at the top.
+branches at the top, with no exclusion. On revision 2's RTL, which the spared layouts of release
+1.2 keep, the spared partition's record run and the spared top's record run gave 100% of lines
+and branches in the partition, 99.17% of lines and 98.68% of branches at the top.
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 At 62% starting utilization of the partition's free core (0.622 measured by the utilization
@@ -713,47 +714,71 @@ check) the frozen RTL gives a partition of 1038.24 x 1213.38 um, and the top's o
      - top flow floorplan report
    * - bounding box area (``die_area_um2``)
      - 7,821,922 um2
-     - top sign-off
+     - the spared top's record run
    * - the L's area
      - 6.778 mm2, under 7 mm2
      - top flow floorplan report
 
-Neither release changed these sizes, and release-2 gives the same figures (section Floorplan).
+No release changed these sizes. The floorplan report is release 1.0's top flow report, which
+release-2 (the release run of release 1.1) rebuilt identically, and the spares of release 1.2
+leave the outline as it is (section Floorplan).
 
 Floorplan
 =========
 
-The floorplan, power plan and clock tree below are those that the flow scripts build. The
-figures come from release-2, the release run of release 1.1 (``make signoff`` from a clean
-checkout of ``507acfa``). That run builds release 1.0's layouts from the frozen scripts and then
-applies ECO 1 to them. ECO 1 keeps the floorplan, the grid and the clock tree, so their stage
-reports are those of release 1.0's levels, while the checks and sign-offs judge the ECO layouts.
-The figures are read from these steps of release-2:
+The floorplan, power plan and clock tree below are those that the flow scripts build. They
+describe release 1.2, which puts spare-cell groups into release 1.1's routed layouts (section
+Spare cells). Its release run, ``make signoff``, builds release 1.0's layouts from the frozen
+scripts, applies ECO 1 to them, inserts the spares and then checks and signs off the spared
+layouts. That run has not finished, so no figure here comes from it. The spares keep the
+floorplan, the grid and the clock tree, so their stage reports are those of release 1.0's levels
+(rebuilt identically in release-2, the release run of release 1.1), while the checks and
+sign-offs judge the spared layouts, ``build/olc_partition_spares/03_final.odb`` and
+``build/fantail_olc_spares/02_insert.odb``. The release run rebuilds these byte for byte, and the
+figures for them come from these runs of the same layouts:
 
 .. list-table::
    :header-rows: 1
 
-   * - Step of release-2
+   * - Run
      - What was run
      - Figures read
-   * - partition flow
-     - ``make place final mode-sdc LEVEL=olc_partition`` through GDS, hand-off views and the final gate
-     - the partition's floorplan, macros, pins, grid and abstract reports
-   * - top flow
-     - ``make place final mode-sdc LEVEL=fantail_olc`` on that partition's views, through the ECO, abstract, merged GDS and final gate
-     - the top's floorplan, macros, pins, grid, taps, clock-tree and ECO reports
-   * - ECO levels
-     - ``make final mode-sdc LEVEL=olc_partition_eco1``, then ``LEVEL=fantail_olc_eco1``, ECO 1 on those routed databases
-     - the ECO partition's final report
-   * - partition sign-off
-     - the ECO partition's whole sign-off, ``signoff run signoff/olc_partition_eco1.toml --release``, SIGNOFF PASS
+   * - the spared levels' build
+     - ``make final LEVEL=olc_partition_spares``, then ``LEVEL=fantail_olc_spares``, the spares stage on release 1.1's routed databases
+     - the spared partition's and the spared top's final and spare reports
+   * - the spared partition's record run
+     - ``signoff run signoff/olc_partition_spares.toml --record`` (2026-12-25, 14:30 to 15:02 UTC), SIGNOFF PASS
      - its report's figures and items
-   * - project checks
-     - ``make -k checks`` on the ECO layouts, every check passing, with the power and IR runs of each level (``check-supply-runs``, the partitions counted at 32.13 mW in the top's run) read by the EM and IR checks
+   * - make spares-checks (2026-12-25)
+     - the project's checks on the spared layouts (``make spares-checks``, ``make -k checks check-spare-reach`` on the spared levels), with the power and IR runs of each level (the partitions counted at 32.14 mW in the top's run) read by the EM and IR checks. Its first pass failed the parasitics lines of the flat-timing and clock-tree checks, which took the spare cells' 1,566 outputs on no net for drivers without parasitics. Those checks now count such outputs apart; a second run of the two checks passed every line, with the same timing figures, and its lines are the ones quoted. Every other check passed in the first pass.
      - their printed results and the supply reports of each level and rail
-   * - top sign-off
-     - the ECO top's whole sign-off, ``signoff run signoff/fantail_olc_eco1.toml --release``, SIGNOFF PASS, with DRC and LVS of the merged GDS
+   * - the spared top's record run
+     - ``signoff run signoff/fantail_olc_spares.toml --record`` (15:02 to 15:28 UTC), every check but DRC, 30 passing: SIGNOFF PARTIAL, not signed off
      - its report's figures and items
+
+Release 1.2's ``make signoff`` runs these steps, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+   * - partition, top
+     - ``make place final mode-sdc LEVEL=olc_partition``, then ``LEVEL=fantail_olc``: release 1.0's layouts from the frozen scripts
+   * - eco1-partition, eco1-top, eco1-case
+     - ``make final mode-sdc LEVEL=olc_partition_eco1``, then ``LEVEL=fantail_olc_eco1``, and ``make eco1-case``: ECO 1 on those routed databases
+   * - spares-partition, spares-top
+     - ``make final mode-sdc LEVEL=olc_partition_spares``, then ``LEVEL=fantail_olc_spares``: the spares on release 1.1's layouts
+   * - equiv
+     - ``make equiv`` of each spared level
+   * - partition sign-off
+     - ``signoff run signoff/olc_partition_spares.toml --release``
+   * - checks
+     - ``make -k checks`` and ``make -k checks-bad``, ``make check-spare-reach`` and ``check-spare-reach-bad``, on the spared layouts
+   * - top sign-off
+     - ``signoff run signoff/fantail_olc_spares.toml --release``
+   * - hand-off and pictures
+     - ``make handoff-spares``, ``make handoff-spares-bad``, ``make run-pictures-spares``, then the figures of the run
 
 Power, IR drop and EM figures rest on typical-corner power with the partition's and the SRAMs'
 Liberty power models, so they are estimates.
@@ -766,7 +791,7 @@ The partition is a rectangle of 1038.24 x 1213.38 um (die area 1,259,780 um2) wi
 bottom. The floorplan stage sizes the core from the synthesized cells, every flop counted as its
 scan twin, at 62% of the free core (the core less the SRAMs and their halos), with the aspect
 ratio of a partition slot, 1.04 by 1.22 mm. The figures are from the partition flow's floorplan
-report, and the die area from the partition sign-off.
+report, and the die area from the spared partition's record run.
 
 The SRAMs lie on the core edges with their pins towards the logic:
 
@@ -828,8 +853,9 @@ the horizontal channel meet with a one-track jog. Spread over the stretch, the c
 the same gcells and overflowed the channel. The supply pins are the TopMetal1 straps (see Power
 plan).
 
-The project's utilization check (release-2) measures the partition against the plan, at the start
-on release 1.0's layout and at the end on the ECO layout:
+The project's utilization check (make spares-checks (2026-12-25)) measures the partition against
+the plan, at the start on release 1.0's layout (``build/olc_partition/05_scan_swap.odb``) and at
+the end on the spared layout (``build/olc_partition_spares/03_final.odb``):
 
 .. list-table::
    :header-rows: 1
@@ -844,10 +870,10 @@ on release 1.0's layout and at the end on the ECO layout:
      - 991,266
      - 0.622
      - 0.62
-   * - final layout
-     - 634,512
+   * - final layout, with the spares
+     - 640,423
      - 991,266
-     - 0.640
+     - 0.646
      - reported
 
 Top
@@ -881,7 +907,7 @@ blocked. The floorplan stage derives every size from the partition abstract:
      - under the notch, one partition and half a channel wide
      - 1057.92 x 1477.98
 
-The bounding rectangle is 7,821,922 um2 (``die_area_um2`` of the top sign-off) and the L is
+The bounding rectangle is 7,821,922 um2 (``die_area_um2`` of the spared top's record run) and the L is
 6.7782 mm2 (top flow floorplan report), under the 7 mm2 of the requirements. Both channels stay
 under the 40 um limit.
 
@@ -1007,9 +1033,10 @@ Hard placement blockages keep cells out of these areas:
      - their halos
      - SRAM pin access
 
-The horizontal channel stays open to cells. The utilization check (release-2) measures the
-top's cells against the east arm's free area, the arm less its SRAMs and halos
-(1,122,672 um2): 0.328 at the start and 0.353 in the final layout, with 6,906 um2 of cells
+The horizontal channel stays open to cells. The utilization check (make spares-checks
+(2026-12-25)) measures the top's cells against the east arm's free area, the arm less its SRAMs
+and halos (1,122,672 um2): 0.328 at the start (``build/fantail_olc/05_scan_swap.odb``) and 0.357
+in the spared layout (``build/fantail_olc_spares/02_insert.odb``), with 7,562 um2 of cells
 outside the arm. This figure has no target, because four equal partitions fix the arm's size
 (review case R8).
 
@@ -1175,16 +1202,17 @@ bounds that current (R3). For each TopMetal1 strap of each placed copy it finds 
 landings on it and sums the partition's load (1.25 times its IR run's current into the strap)
 on each piece between two landings or beyond the last. The largest piece, which could all be fed
 from one end, is added to every partition TopMetal1 segment before the segment is judged. In
-release-2 the bound was 0.162 mA on VDD (``u_part0``, strap at x = 877.68 um) and 0.204 mA on
-VSS (``u_part1``, strap at x = 897.68 um).
+make spares-checks (2026-12-25) the bound was 0.159 mA on VDD (``u_part0``, strap at
+x = 877.68 um) and 0.201 mA on VSS (``u_part1``, strap at x = 897.68 um).
 
 Checks
 ------
 
 The power plan is judged by the sign-off's grid and IR items at each level and by three of the
-project's checks. The top's power run counts each partition copy at the 32.13 mW of
-``power.macro_mw`` (the ECO partition's own power run gives 32.13 mW), and the top's solver
-carries 156.0 mW. The checks of release-2 gave these results, all passing:
+project's checks. The top's power run counts each partition copy at the 32.14 mW of
+``power.macro_mw`` (the spared partition's own power run in make spares-checks (2026-12-25) gives
+32.14 mW), and the top's solver carries 156.0 mW. The checks of make spares-checks (2026-12-25)
+gave these results, all passing:
 
 .. list-table::
    :header-rows: 1
@@ -1194,15 +1222,16 @@ carries 156.0 mW. The checks of release-2 gave these results, all passing:
      - Result
    * - ``make check-em``
      - every wire and via of both rails at both levels at 1.25 times the workload current against 60% of the DC limit, partition TopMetal1 with the bound above, the clock trunk, and the current out of each tap
-     - partition worst 20.2% (Metal1) and 33.8% (Via1), the same on both rails; top worst 35.4% (VSS, Metal4 over a bias SRAM, x = 2354.84 um) and 32.9% (VDD, Via4 over a bias SRAM); taps below
+     - partition worst 20.2% (Metal1, both rails) and 33.8% (Via1, VDD; 33.7% on VSS); top worst 35.4% (VSS, Metal4 over a bias SRAM, x = 2354.84 um) and 33.0% (VDD, Via4 over a bias SRAM); taps below
    * - ``make check-ir``
      - each level's static drop against its share, and the sum of both levels at 1.25 times against 2%
-     - partition 0.030% (VDD and VSS) against 0.5%; top 0.510% (VDD) and 0.564% (VSS) against 1.1%; sum 0.675% and 0.742% at 1.25 times
+     - partition 0.030% (VDD and VSS) against 0.5%; top 0.510% (VDD) and 0.565% (VSS) against 1.1%; sum 0.675% and 0.743% at 1.25 times
    * - ``make check-topmetal2``
      - TM2.bR on the top's TopMetal2, straps and taps included
      - passes, no TopMetal2 within 5 um of a line wider than 5 um over more than 50 um
 
-Current out of each tap at 1.25 times the workload current (release-2, ``make check-em``):
+Current out of each tap at 1.25 times the workload current (make spares-checks (2026-12-25),
+``make check-em``):
 
 .. list-table::
    :header-rows: 1
@@ -1212,31 +1241,31 @@ Current out of each tap at 1.25 times the workload current (release-2, ``make ch
      - VSS tap (TopMetal2 centre, um)
      - mA
    * - 534.0, 22.0
-     - 24.34
+     - 24.35
      - 551.0, 7.0
      - 22.60
    * - 1170.0, 22.0
-     - 26.90
+     - 26.91
      - 1187.0, 7.0
      - 23.84
    * - 1950.0, 22.0, beside the neck
      - 34.24
      - 1967.0, 7.0, beside the neck
-     - 31.38
+     - 31.39
    * - 6.0, 758.0
-     - 22.95
+     - 22.96
      - 6.0, 728.0
-     - 27.44
+     - 27.45
    * - 6.0, 1718.0
-     - 53.88
+     - 53.89
      - 6.0, 1748.0
-     - 57.05
+     - 57.06
    * - all five
-     - 162.30
+     - 162.35
      - all five
-     - 162.31
+     - 162.34
 
-The largest, 57.05 mA at the north-west VSS tap, is under the 100 mA for which the straps are sized
+The largest, 57.06 mA at the north-west VSS tap, is under the 100 mA for which the straps are sized
 (R10).
 
 Clock tree
@@ -1279,8 +1308,9 @@ and the three SRAM clock pins), with at most 8 loads a driver (the kit's fan-out
 target of 0.15 ns, a sink slew of at most 0.2 ns and buffers from ``sg13g2_buf_2`` to
 ``sg13g2_buf_16``. The constraints are then read again with propagated clocks, so that the port
 budgets count from the mean clock arrival, and setup and hold are repaired, with 0.1 ns of hold
-margin for the SRAM inputs. ECO 1 keeps this tree, and the ECO partition's final report in
-release-2 gives, pin to sink, midway between early and late:
+margin for the SRAM inputs. ECO 1 and the spares keep this tree, and the spared partition's final
+report (the spared levels' build, ``build/olc_partition_spares/reports/final.txt``) gives, pin to
+sink, midway between early and late:
 
 .. list-table::
    :header-rows: 1
@@ -1366,8 +1396,9 @@ cuts. On the routed top the ECO stage measured the farthest top sink 0.156 ns fr
 mean and changed no clock cell (top flow ECO report).
 
 The project's clock-tree check times the flat tree, the top's final netlist with every copy's own
-netlist and parasitics, over all 27,050 sinks, the 32 SRAM clock pins among them (release-2, on
-the ECO layouts):
+netlist and parasitics, over all 27,050 sinks, the 32 SRAM clock pins among them (make
+spares-checks (2026-12-25), on the spared layouts; its second run of the check, whose parasitics
+lines pass, gives the same figures as the first):
 
 .. list-table::
    :header-rows: 1
@@ -1402,7 +1433,7 @@ the ECO layouts):
      - --
      - --
      - 0.3
-   * - top's sinks from the partitions' mean of 1.855 ns (ns)
+   * - top's sinks from the partitions' mean of 1.856 ns (ns)
      - 0.141
      - --
      - --
@@ -1410,7 +1441,8 @@ the ECO layouts):
 
 The check judges the plan's budgets at the slow corner only, and every item passes. The EM check
 finds every trunk piece at twice the minimum width or more; its worst via is a 2x2 array on the
-stub net at 40.3% of the DC limit (23.3 uA, target 60%), and its worst wire 7.3% (release-2).
+stub net at 40.3% of the DC limit (23.3 uA, target 60%), and its worst wire 7.3% (make
+spares-checks (2026-12-25)).
 
 Partition port budgets
 ======================
