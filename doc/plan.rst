@@ -730,7 +730,9 @@ The floorplan, power plan and clock tree below are those that the flow scripts b
 describe release 1.2, which puts spare-cell groups into release 1.1's routed layouts (section
 Spare cells). Its release run, ``make signoff``, builds release 1.0's layouts from the frozen
 scripts, applies ECO 1 to them, inserts the spares and then checks and signs off the spared
-layouts. That run has not finished, so no figure here comes from it. The spares keep the
+layouts. Its run release-3 (``make signoff`` of ``0cdeb85``, the commit that holds this text)
+rebuilt the spared layouts with the same SHA-256 as the runs below and gave the same figures
+(runs/release-3.txt); the figures here were read before it, from those runs. The spares keep the
 floorplan, the grid and the clock tree, so their stage reports are those of release 1.0's levels
 (rebuilt identically in release-2, the release run of release 1.1), while the checks and
 sign-offs judge the spared layouts, ``build/olc_partition_spares/03_final.odb`` and

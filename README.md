@@ -7,7 +7,162 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
 
-![Final top after ECO 1, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-eco1 in the release run release-2 from the ECO layout of commit 507acfa)](runs/top.png)
+![Final top with spare cells, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-spares in the release run release-3 from the spared layout of commit 0cdeb85)](runs/top.png)
+
+## Release 1.2
+
+**Release 1.2 is commit `0cdeb85`.** It is release 1.1 with spare cells in the routed layouts
+of both levels, a base-layer change that moves, resizes and removes no released cell, so that the
+next logic change can be made in the metal layers alone. Both spared levels are signed off: in the
+release run release-3, `make signoff THREADS=8` from a clean checkout of that commit into an empty
+build folder (15:41:56 to 16:56:14 UTC on 2026-12-25), the partition's and the top's sign-offs
+(signoff/olc_partition_spares.toml, signoff/fantail_olc_spares.toml), with the release bars, each
+end in SIGNOFF PASS, their frozen checks and the plan's goals included. Both spared netlists are
+proved equal to ECO 1's patched RTL, the project's own checks and the spare reach check pass on the
+spared layouts and each fails on its bad input, and the hand-off package is built from the spared
+layouts with a table of spare cells for each level. Every figure in this section is release-3's
+unless it names another run: runs/release-3.txt holds the run's steps and table, runs/spares.rst
+the steps, the record runs, the before-and-after table and the extra DRC run, runs/signoff.csv the
+recorded figures, runs/handoff_manifest_spares.tsv the package's manifest and
+runs/supply_reports_spares.txt excerpts of the supply reports.
+Commits after `0cdeb85` change only documents and records.
+
+### What changed against 1.1, and why
+
+Release 1.1's layouts carried no spare cells, so ECO 1 needed new base layers. A block that goes
+to masks carries spares, so that a late fix costs metal masks alone. The likely first use is item
+E1 of the design review (no register tells software that a sample reset happened alone), which
+needs a register in the sample domain, a gate or two and a path into the top's register read data.
+
+The plan (doc/plan.rst, Spare cells, committed as `6a06ce6` before the first run) derives:
+
+- **Mix.** One group holds 18 spares, the kinds of ECO 1's copied cones (XOR2 and XNOR2, NAND2
+  and NOR2, AOI and OAI, inverters) and the design's register: two `sg13g2_sdfrbpq_1` (the
+  design's scan flop with asynchronous reset), `inv_1` x2, `inv_4`, `buf_1`, `buf_4`, `nand2_1` x2,
+  `nor2_1` x2, `nor2b_1`, `a21oi_1`, `o21ai_1`, `a22oi_1`, `xor2_1`, `xnor2_1`, `mux2_1`, and six
+  `sg13g2_tielo`, since the library's fanout limit of 8 allows no fewer for the group's 42 inputs.
+  Every input is tied low; a spare register is held in reset, its clock is no clock-tree sink,
+  and it is in no scan chain.
+- **Count.** Partition: 18 groups, 432 cells, 1.36% of its 31,764 placed cells (one master for
+  the four copies). Top: 15 groups, 360 cells, 1.49% of its 24,091.
+- **Places and pitch.** A grid over each die, kept clear of the SRAM halos, keep-outs, the clock
+  trunk's buffers and the core's edge, a second group where registers are dense, and a group beside
+  any register beyond the reach bound. A metal-only change that routes a register's fan-in out to a
+  spare and back adds, at the slow corner, 2.98 ns for 1 mm each way on Metal2 and Metal3 (2.56 on
+  Metal4, 1.45 on Metal5, one-drive cells charging the wire), which the tenth percentile of the
+  register inputs' slack (1.82 ns partition, 1.54 ns top) allows up to 600 um and 500 um away. The
+  count asks for more groups: a pitch of 250 x 240 um in the partition and 350 x 300 um at the top,
+  with a reach bound of 300 um and 400 um.
+- **Ties.** On Metal1 and Metal2 only, so that a metal change cuts and reconnects them low in the
+  stack; the insertion stage reads every tie net's wires and vias back and fails on any other
+  layer.
+
+The change is a scripted stage on release 1.1's routed databases (flow/spares/, levels
+olc_partition_spares and fantail_olc_spares), partition first, the top on the spared partition's
+views. Spares take fill sites near an anchor by their group's place, and the fill is put back round
+them. Only the tie nets are routed; the router moves neighbours to make way, and every neighbour
+goes back to its wiring from before but those that then break a rule beside the tie wires
+(runs/spares.rst, Steps). Release 1.0's and 1.1's RTL, bench, constraints, flow scripts and ECO 1's
+patches are unchanged.
+
+| Frozen figure (sign-off frozen check) | Partition | Top | Goal from the plan |
+|---|---|---|---|
+| Cells added (spares and ties) | 432 | 360 | exactly 432 / 360 |
+| Released cells removed / resized / moved | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
+| Nets rerouted | 303 (108 tie nets, 195 neighbours) | 224 (90 tie nets, 134 neighbours) | at most 324 / 270 (the tie nets and twice as many) |
+
+Ports, pins, pin order, outline, clock tree and placement of both levels are held to release 1.1
+by the frozen check, which excepts only the spare registers (counted as added clock-tree sinks
+although their clock pins are tied low). Spare reach on the final layouts, from every register to
+the nearest spare of each kind: 286.4 um in the partition against 300 um, 375.7 um at the top
+against 400 um; the register file's registers have a group 58.8 um away and the APB slave's one
+113.4 um away.
+
+Hand-off files: the partition's LEF abstract holds the same pins, shapes and obstructions as
+release 1.1's, but its two supply pins now come first in the file (the spared database is read
+back from DEF), so it does not repeat byte for byte. Its Liberty views keep every pin and arc; their
+values move by at most 15 ps (a hold constraint of `rsp_in_data[19]`) where the router moved a
+neighbouring wire. GDS, netlists, SPEF and the top's views change with the added cells; the
+spare tables are new (runs/spares.rst, Equivalence, reach and views).
+
+Before and after, from both release runs' sign-off reports and own checks (made by
+`flow/spares/before_after.py`; runs/spares.rst, Before and after):
+
+| Figure that the spares can move | Release 1.1 (release-2) | Release 1.2 (release-3) | Change |
+|---|---|---|---|
+| Leakage power, typical corner, partition | 9.13 uW | 9.20 uW | +0.07 uW |
+| Leakage power, typical corner, top | 5.89 uW | 5.95 uW | +0.06 uW |
+| Workload power, typical corner, partition | 32.134 mW | 32.137 mW | +0.003 mW |
+| Workload power, typical corner, top | 155.808 mW | 155.849 mW | +0.041 mW |
+| Setup slack, worst of modes and corners, partition | 0.762 ns | 0.766 ns | +0.004 ns |
+| Setup slack, worst of modes and corners, top | 0.597 ns | 0.597 ns | +0.000 ns |
+| Setup slack, flat | +0.450 ns | +0.453 ns | +0.003 ns |
+| Hold slack, worst of modes and corners, partition | 0.069 ns | 0.069 ns | -0.000 ns |
+| Hold slack, worst of modes and corners, top | 0.102 ns | 0.102 ns | +0.000 ns |
+| Hold slack, flat | +0.058 ns | +0.058 ns | +0.000 ns |
+| Utilization of the core (sign-off placement), partition | 67.45% | 67.93% | +0.48% |
+| Utilization of the core (sign-off placement), top | 74.68% | 74.74% | +0.06% |
+| Placed cells, partition | 31761 | 32193 | +432 |
+| Placed cells, top | 24083 | 24443 | +360 |
+| Cell area, partition | 634512 um2 | 640423 um2 | +5911 um2 |
+| Cell area, top | 403223 um2 | 408149 um2 | +4926 um2 |
+| Static drop, sign-off ir check, partition | 0.0299% | 0.0299% | +0.0000% |
+| Static drop, sign-off ir check, top | 0.5640% | 0.5647% | +0.0008% |
+| IR drop at 1.25 times peak, both levels added, VDD | 0.675% | 0.675% | +0.000% |
+| IR drop at 1.25 times peak, both levels added, VSS | 0.742% | 0.743% | +0.001% |
+| Supply EM at 1.25 times peak, worst wire or via | 40.3% | 40.3% | +0.0% |
+
+The spares add 0.8% to the leakage and nothing to the timing paths beyond 4 ps: they drive
+nothing, and the tie wires change only the coupling of the neighbours that they pass.
+
+What is closed: both spared sign-offs with their frozen checks and goals, the equivalence of both
+spared netlists with ECO 1's RTL, every target of the table below at release 1.2, spare reach,
+the hand-off package from the spared layouts. What is open is listed under Open items;
+signoff/pending is empty.
+
+### Figures, release 1.1 and release 1.2
+
+| Target | Limit | Release 1.1 (release-2) | Release 1.2 (release-3) | Check |
+|---|---|---|---|---|
+| Setup slack, every mode and corner | >= 0 | partition +0.762 ns, top +0.597 ns, flat +0.450 ns | partition +0.766 ns, top +0.597 ns, flat +0.453 ns | sign-off slack, flat-timing check |
+| Hold slack, every mode and corner | >= 0 | partition +0.069 ns, top +0.102 ns, flat +0.058 ns | partition +0.069 ns, top +0.102 ns, flat +0.058 ns | sign-off slack, flat-timing check |
+| Sample-clock insertion, pin to any sink of both levels | <= 5.1 ns | 1.997 ns (slow) | 1.997 ns (slow) | clock-tree check |
+| Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.396 ns (slow), 0.251 (typ), 0.163 (fast) | 0.396 ns (slow), 0.251 (typ), 0.163 (fast) | clock-tree check |
+| Partition tree, entry to sinks / spread (slow) | <= 2.8 ns / 0.3 ns | 1.364 ns / 0.187 ns | 1.364 ns / 0.187 ns | clock-tree check |
+| Throughput | 16 words per channel per epoch | 16 | 16 | bench workload run |
+| Shortest epoch | 2,000 cycles | 2,000 | 2,000 | bench workload run |
+| Outline goals (`die_area_um2`), top / partition | <= 7,822,000 / 1,260,000 um2 | 7,821,922 / 1,259,780 um2 | the same | sign-off goals |
+| Partition starting utilization | 62% | 62.2% (release 1.0's start) | 62.2% (release 1.0's start) | utilization check |
+| Power, typical corner, workload run | (reported) | partition 32.134 mW, top 155.81 mW | partition 32.137 mW, top 155.85 mW | sign-off power (estimates) |
+| IR drop at 1.25 times peak, both levels added | <= 2% | 0.675% VDD, 0.742% VSS | 0.675% VDD, 0.743% VSS | IR check |
+| Supply EM at 1.25 times peak, worst wire or via | <= 60% of the DC limit | 40.3% (clock trunk via) | 40.3% (clock trunk via) | EM check, supply reports |
+| Largest tap current at 1.25 times peak | planned for 100 mA | 57.0 mA | 57.1 mA | tap table |
+| Router violations, antennas; DRC and LVS (kit decks) | clean | clean at both levels | clean at both levels | sign-off routing, antenna, drc, lvs |
+| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.17% / 98.68% | partition 100% / 100%, top 99.17% / 98.68% | sign-off coverage |
+| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 95.0%, top 93.3% / 95.0% | partition 90.0% / 95.0%, top 93.3% / 95.0% | sign-off mutants |
+| Gate simulation, both levels' netlists | bench passes | pass | pass | sign-off gatesim |
+| Memory BIST, all 16 SRAMs, on both final netlists | pass | 16 of 16 | 16 of 16 | BIST check |
+| Top timing views against flat timing | within 20 ps | 66 of 66 | 66 of 66 | view check |
+| Four-state reset, final netlists, three orders | no unknown output | 0 of 3 failed | 0 of 3 failed | reset check |
+| Scan flush | every chain | 4 and 20 chains | 4 and 20 chains | scan check |
+| Frozen check and goals | pass | ECO 1: pass, pass | spares: pass, pass (432 and 360 cells added, 303 and 224 nets rerouted) | sign-off frozen, goals |
+| Spare reach, farthest register to a spare of each kind | <= 300 / 400 um (plan) | no spares | partition 286.4 um, top 375.7 um; register file 58.8 um, APB slave 113.4 um | spare reach check |
+
+Release 1.0's figures are in the release 1.0 section's run, runs/release-1.txt, and beside release
+1.1's under Release 1.1.
+
+### Rebuilding each release
+
+`make signoff THREADS=8` is release 1.2: it builds release 1.0's layouts from the frozen files,
+applies ECO 1 and then the spare cells at both levels, proves the spared netlists equal to ECO 1's
+RTL, runs the failing case, both spared sign-offs with the release bars, the own checks, spare
+reach and their bad inputs on the spared layouts, the hand-off (build/handoff_spares) and its bad
+input, and ends with the table of figures (build/release/figures.txt). release-3 took
+74 minutes. `make signoff-1.1 THREADS=8` is release 1.1's sign-off as release-2 ran
+it (ECO levels, build/handoff_eco1), and `make signoff-1.0 THREADS=8` release 1.0's as release-1
+ran it, both from the same tree; neither was run again at release 1.2. release-3 rebuilt ECO 1's
+final DEFs of both levels with release-2's SHA-256, and its spared layouts with the SHA-256 of the
+record runs' build.
 
 ## Release 1.1
 
@@ -23,7 +178,8 @@ unless it names another run: runs/release-2.txt holds the run's steps and table,
 the ECO's reason, plan, steps, report lines and a before-and-after table, runs/signoff.csv the
 recorded figures, runs/handoff_manifest_eco1.tsv the package's manifest and
 runs/supply_reports_eco1.txt excerpts of the supply reports.
-Commits after `507acfa` change only documents and records.
+The commits between `507acfa` and the plan of release 1.2 (`6a06ce6`) changed only documents and
+records.
 
 ### What changed against 1.0, and why
 
@@ -93,19 +249,15 @@ What is closed: every target above at release 1.1, both ECO sign-offs with their
 and goals, the failing case, the hand-off package from the ECO layouts. What is open is listed
 under Open items; signoff/pending is empty.
 
-### Rebuilding each release
+### Rebuilding release 1.1
 
-`make signoff THREADS=8` is release 1.1: it builds release 1.0's layouts from the frozen files,
-applies ECO 1 at both levels, runs the failing case, the own checks and their bad inputs on the
-ECO layouts, both ECO sign-offs with the release bars and the hand-off (build/handoff_eco1), and
-ends with the table of figures (build/release/figures.txt). release-2 took 82
-minutes. `make signoff-1.0 THREADS=8` is release 1.0's own sign-off as release-1 ran it, from the
-same tree: both levels, the own checks on the release layouts, the sign-offs of
-signoff/olc_partition.toml and signoff/fantail_olc.toml and the hand-off (build/handoff). It was
-not run again at release 1.1. The release layouts that it builds, which release-2 builds first,
-came out in release-2 with release-1's SHA-256 for both final DEFs and the partition's GDS. The
-top's merged GDS is now written without dates, so its SHA-256 differs from release-1's manifest in
-the date fields alone.
+`make signoff-1.1 THREADS=8` is release 1.1 as release-2 ran it (then named `make signoff`): it
+builds release 1.0's layouts from the frozen files, applies ECO 1 at both levels, runs the failing
+case, the own checks and their bad inputs on the ECO layouts, both ECO sign-offs with the release
+bars and the hand-off (build/handoff_eco1), and ends with the table of figures. release-2 took 82
+minutes. The release layouts that it builds came out in release-2 with release-1's SHA-256 for both
+final DEFs and the partition's GDS. The top's merged GDS is now written without dates, so its
+SHA-256 differs from release-1's manifest in the date fields alone.
 
 ## Release 1.0
 
@@ -152,7 +304,8 @@ or an untested corner of the bench.
   in release-2 partition 10, 15, 34 and 93 survive, the same mutants as below, and top 10, 22
   and 105 (the correlator's restart flag never reset, release 1.0's 106); top 103, the
   saturation, has no counterpart in revision 2. In the top's record run (runs/eco1.rst, Record
-  runs) top 22 was caught, so its outcome varies between runs. The survivors and the reasons
+  runs) top 22 was caught, so its outcome varies between runs. Release 1.2's runs (both record
+  runs and release-3) leave the same survivors: partition 10, 15, 34 and 93, top 10, 22 and 105. The survivors and the reasons
   given for them:
   - Partition 15 (a reset synchronizer's first stage stuck at 1): its check, a read with
     `smp_clk` stopped just after the release, passes on the mutant. The partition leaves reset
@@ -182,14 +335,27 @@ or an untested corner of the bench.
 - The ECO copies each changed point's whole cone from the patched netlist, shared logic
   included, so the partition carries a second copy of the epoch compare for the counters; its
   ripple increment and that compare make the partition's worst path (+0.762 ns).
-- The top's ECO layout was checked with the kit's extra DRC rules only in part: the non-release
-  record run was stopped in their last script after 52 minutes (runs/eco1.rst, Record runs). The
-  release run leaves them out at this size, as it did at release 1.0.
+- The top's DRC with the kit's extra rules ran to its end once, on the spared top (34 minutes,
+  862 rules, no marker; runs/spares.rst, The top's extra DRC rules), in a run of its own: the
+  release bars leave those rules out, so release-3's sign-off of the top did not run them. The
+  deck's density rules are not checked at either level.
 - Release-2's hand-off package carries doc/integration.rst as it stood at `507acfa`, with
   release-1's figures; the notes were brought to release 1.1's figures after the run. Its
   manifest names the release levels' make targets for the ECO's files (runs/eco1.rst, Repeat).
-- doc/plan.rst and doc/design_review.rst still quote release-1's figures where they give
-  measured ones; release 1.1's are in the table above and in the integration notes.
+- doc/plan.rst, doc/design_review.rst and doc/integration.rst quote the spared layouts' figures
+  from their record runs and the own checks' run of the same layouts (each names its run), not
+  from release-3, which ran on the commit that holds them; release-3 rebuilt those layouts byte
+  for byte (runs/spares.rst, Release run).
+- The spare registers are in no scan chain. A change that uses one either joins it into a chain
+  (its scan data and scan enable are tied, so the metal change rewires them and the chain list)
+  or leaves it out as an untested register (doc/integration.rst, Spare cells).
+- The spares' pitch comes from a model, not from a routed trial: Liberty tables at one input slew
+  and the wire's distributed delay, with the tenth percentile of the register inputs' slack as the
+  budget (doc/plan.rst, Spare cells, Places). No metal-only change has been made on the spares yet;
+  the first one must close its own timing on its changed layout.
+- The spare route changed the wiring of 195 neighbouring nets in the partition and 134 at the top
+  (within the plan's bounds), so the partition's Liberty values moved by up to 15 ps, and its LEF
+  lists the supply pins first; both are listed under Release 1.2.
 - The bench holds `scan_mode` at 1 for the first 1.5 ns at power-up, because the simulator
   applies an asynchronous reset only on an edge.
 - `apb_penable` is not read: the APB slave takes a transfer from `apb_psel` in the setup phase
@@ -212,7 +378,8 @@ or an untested corner of the bench.
 
 ## Use
 
-    make signoff THREADS=8                          # release 1.1: every result of the release from committed files
+    make signoff THREADS=8                          # release 1.2: every result of the release from committed files
+    make signoff-1.1 THREADS=8                      # release 1.1's own sign-off, from the same tree
     make signoff-1.0 THREADS=8                      # release 1.0's own sign-off, from the same tree
     make place final LEVEL=olc_partition THREADS=8  # release 1.0's partition to GDS, LEF, Liberty a corner, final gate
     make place final LEVEL=fantail_olc THREADS=8    # release 1.0's top on the partition's views
@@ -221,14 +388,19 @@ or an untested corner of the bench.
     make eco1-checks THREADS=8                      # the project's own checks on the ECO layouts (make checks: on release 1.0's)
     make eco1-checks-bad THREADS=8                  # each own check on its bad input, where it must fail
     make handoff-eco1 THREADS=8                     # the hand-off package from the ECO layouts in build/handoff_eco1
+    make spares THREADS=8                           # release 1.1's levels, then the spare cells on them (LEVEL=olc_partition_spares, fantail_olc_spares)
+    make spares-equiv THREADS=8                     # both spared netlists against ECO 1's RTL
+    make spares-checks THREADS=8                    # the own checks and spare reach on the spared layouts
+    make spares-checks-bad THREADS=8                # each of them on its bad input, where it must fail
+    make handoff-spares THREADS=8                   # the hand-off package from the spared layouts in build/handoff_spares
     make mode-sdc LEVEL=fantail_olc_eco1            # each mode's SDC written on the final database
     make equiv LEVEL=olc_partition_eco1             # equivalence of a level's final netlist with its RTL
-    signoff run signoff/olc_partition_eco1.toml     # sign-off of a level, then signoff/fantail_olc_eco1.toml
+    signoff run signoff/olc_partition_spares.toml   # sign-off of a level, then signoff/fantail_olc_spares.toml
     bash .ci/run                                    # the test command
 
 `make rebuild` is `make signoff`. Each release target runs its steps into build/release with
 their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
-release-1 took 87 minutes with 8 threads.
+release-1 took 87 minutes with 8 threads, release-2 82 and release-3 74.
 
 `bash .ci/run` on commit `2b5ff56` (release 1.1 but for the order of `make signoff`'s steps, which
 CI does not run), from an empty build folder and an empty HOME, ended with 28 passed and 0 failed
@@ -255,7 +427,9 @@ doc/interface.rst the ports and registers, doc/design_review.rst the review tabl
 doc/integration.rst the hand-off notes. rtl/, model/ and tb/ hold the design, its reference
 model and its bench (release 1.0's), eco/eco1/ the ECO's RTL and bench patches and its failing
 case, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
-and the levels olc_partition_eco1 and fantail_olc_eco1), the hand-off collection
+and the levels olc_partition_eco1 and fantail_olc_eco1) and the spares' (flow/spares/ and the
+levels olc_partition_spares and fantail_olc_spares), the hand-off collection
 (flow/handoff.py) and the release table (flow/figures.py), checks/ the
 project's own checks, tests/cases/ their bad inputs, runs/ the run table, the records, the
-hand-off manifest, the supply report excerpts and the pictures (of the ECO layouts since release 1.1).
+hand-off manifests, the supply report excerpts, runs/eco1.rst and runs/spares.rst, and the pictures
+(of the spared layouts since release 1.2).
