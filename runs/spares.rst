@@ -187,6 +187,11 @@ netlists and SPEF (such as ``make final LEVEL=olc_partition``), which build rele
 and its ``repeats`` column gives release 1.0's comparison for them; for the spared files both are
 wrong, and the comparison above stands in.
 
+Against release-2's package (build/handoff_eco1 of release 1.1), by SHA-256: the four SDC files and
+doc/interface.rst are the same bytes; both LEF abstracts have the same pins (143 and 212), shapes,
+obstructions and header, with the supply pins first; the GDS, LEF, Liberty, netlists, SPEF, supply
+reports and integration notes differ; the two spare tables are new.
+
 Before and after
 ================
 

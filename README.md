@@ -78,12 +78,14 @@ the nearest spare of each kind: 286.4 um in the partition against 300 um, 375.7 
 against 400 um; the register file's registers have a group 58.8 um away and the APB slave's one
 113.4 um away.
 
-Hand-off files: the partition's LEF abstract holds the same pins, shapes and obstructions as
-release 1.1's, but its two supply pins now come first in the file (the spared database is read
-back from DEF), so it does not repeat byte for byte. Its Liberty views keep every pin and arc; their
-values move by at most 15 ps (a hold constraint of `rsp_in_data[19]`) where the router moved a
-neighbouring wire. GDS, netlists, SPEF and the top's views change with the added cells; the
-spare tables are new (runs/spares.rst, Equivalence, reach and views).
+Hand-off files against release-2's package: the four SDC files and doc/interface.rst repeat byte
+for byte. Both LEF abstracts hold the same pins, shapes and obstructions as release 1.1's but list
+the two supply pins first (the spared databases are read back from DEF), so they are not the same
+bytes. The partition's Liberty views keep every pin and arc, with values moved by at most 15 ps (a
+hold constraint of `rsp_in_data[19]`) where the router moved a neighbouring wire. GDS, netlists,
+SPEF, the top's views, the supply reports and the integration notes change; the two spare tables
+are new. Release-3's 32 files repeat byte for byte in a second build in another folder
+(runs/spares.rst, Release run).
 
 Before and after, from both release runs' sign-off reports and own checks (made by
 `flow/spares/before_after.py`; runs/spares.rst, Before and after):
@@ -339,6 +341,10 @@ or an untested corner of the bench.
   862 rules, no marker; runs/spares.rst, The top's extra DRC rules), in a run of its own: the
   release bars leave those rules out, so release-3's sign-off of the top did not run them. The
   deck's density rules are not checked at either level.
+- Release-3's manifest (runs/handoff_manifest_spares.tsv) names the release levels' make targets
+  in its `made by` column for the spared GDS, LEF, views, netlists and SPEF, and its `repeats`
+  column gives release 1.0's comparison for them; the spared files were compared with a second
+  build instead (runs/spares.rst, Release run), and flow/handoff.py does not yet write that.
 - Release-2's hand-off package carries doc/integration.rst as it stood at `507acfa`, with
   release-1's figures; the notes were brought to release 1.1's figures after the run. Its
   manifest names the release levels' make targets for the ECO's files (runs/eco1.rst, Repeat).
@@ -402,12 +408,13 @@ or an untested corner of the bench.
 their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
 release-1 took 87 minutes with 8 threads, release-2 82 and release-3 74.
 
-`bash .ci/run` on commit `2b5ff56` (release 1.1 but for the order of `make signoff`'s steps, which
-CI does not run), from an empty build folder and an empty HOME, ended with 28 passed and 0 failed
-in 20 minutes (10:37 to 10:57 UTC on 2026-12-25, 8 threads for the flows), beside a release run
-that shared the machine. It builds both ECO levels after the flow, proves them equal to the
-patched RTL, runs their frozen checks with the patched bench and runs the failing case. At
-release 1.0 it ended with 20 passed in 16 minutes (`6a46547`).
+`bash .ci/run` on commit `0cdeb85` (release 1.2), from an empty build folder and an empty HOME,
+ended with 38 passed and 0 failed in 20 minutes (16:57 to 17:17 UTC on 2026-12-25, 8 threads for
+the flows). It builds both ECO levels and then both spared levels after the flow, proves each
+equal to the patched RTL, runs the ECO levels' frozen checks with the patched bench and the spared
+levels' frozen checks, spare reach with its bad input, the failing case, and the own checks on
+the release layouts. Release 1.1's CI (`2b5ff56`) ended with 28 passed in 20 minutes, release
+1.0's (`6a46547`) with 20 passed in 16.
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files. A stage
 reruns when the content of its inputs changes.
