@@ -4,7 +4,8 @@
 #
 # Use (from the project's root, with the level's settings in the environment as a stage has them):
 #   DB=build/LEVEL/FINAL.odb SPEF=SLOW.spef OUT=FILE STAGE=path_slack LEVEL=... BUILD_DIR=... \
-#     TOP=... MACROS=... SDC=... [BLOCK_LEFS=... BLOCK_LIBS_SLOW=...] laypnr -exit flow/spares/path_slack.tcl
+#     TOP=... MACROS=... SDC=... [BLOCK_LEFS=... BLOCK_LIBS_SLOW=...] $(PNR_RUN) flow/spares/path_slack.tcl
+# ($(PNR_RUN) as tools/tools.mk gives it, the place-and-route tool)
 # OUT gets one line per data pin: pin, slack, arrival, required (ns).
 
 source flow/common/stage.tcl
