@@ -294,8 +294,9 @@ The figures that the spares can move, release 1.1 (release-2, reports in its bui
 The leakage is the sign-off's typical-corner figure; the spares add about 0.8% of it. Utilization
 is the sign-off's share of the core that cells take; the project's own utilization check, which
 leaves the SRAMs and their halos out of the core, gives 0.640 and 0.646 of the partition's free
-core. No timing path moved by more than 4 ps: the spares drive nothing, and the tie wires changed
-only the coupling of the neighbours that they pass.
+core. No worst slack moved by more than 4 ps: the spares drive nothing, and the tie route changed
+only the wiring and coupling of the neighbours that it moved (the partition's views moved by up to
+15 ps on one port).
 
 The top's extra DRC rules
 =========================

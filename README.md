@@ -114,8 +114,9 @@ Before and after, from both release runs' sign-off reports and own checks (made 
 | IR drop at 1.25 times peak, both levels added, VSS | 0.742% | 0.743% | +0.001% |
 | Supply EM at 1.25 times peak, worst wire or via | 40.3% | 40.3% | +0.0% |
 
-The spares add 0.8% to the leakage and nothing to the timing paths beyond 4 ps: they drive
-nothing, and the tie wires change only the coupling of the neighbours that they pass.
+The spares add 0.8% to the leakage, and no worst slack moved by more than 4 ps: the spares drive
+nothing, and the tie route changed only the wiring and coupling of the neighbours that it moved
+(the partition's views moved by up to 15 ps on one port).
 
 What is closed: both spared sign-offs with their frozen checks and goals, the equivalence of both
 spared netlists with ECO 1's RTL, every target of the table below at release 1.2, spare reach,
