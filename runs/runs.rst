@@ -181,6 +181,52 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 403,223
+   * - spares-part-record (9b7e0b2)
+     - partition spares
+     - whole sign-off with --record (DRC with the kit's extra rules), SIGNOFF PASS
+     - +0.766
+     - 0
+     - +0.069
+     - --
+     - 0
+     - 640,423
+   * - spares-top-record (9b7e0b2)
+     - top spares
+     - sign-off with --record, every check but drc, 30 passed, SIGNOFF PARTIAL
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 408,149
+   * - spares-top-drc (9b7e0b2)
+     - top spares
+     - drc alone with the kit's extra rules, to its end in 34 minutes, 862 rules, no marker
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 408,149
+   * - release-3 (0cdeb85)
+     - partition spares
+     - make signoff: release layouts, ECO 1, spares, equivalence, own checks and spare reach,
+       sign-off with the release bars, SIGNOFF PASS
+     - +0.766
+     - 0
+     - +0.069
+     - --
+     - 0
+     - 640,423
+   * - release-3 (0cdeb85)
+     - top spares
+     - make signoff: as above, SIGNOFF PASS
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 408,149
 
 
 Records
