@@ -333,11 +333,13 @@ or an untested corner of the bench.
 - Sample resets are not visible to software. After `smp_rst_n` the counters start again from
   0, and software must set its last values to 0; no register shows that a sample reset happened,
   so the system that drives the reset must tell the software (doc/integration.rst, Resets). The
-  ECO adds no register for it (doc/design_review.rst, E1).
+  ECO adds no register for it (doc/design_review.rst, E1). Release 1.2's spares hold the register
+  and gates that a metal-only fix of it would take; no such fix has been made.
 - The counters' wrap from 65,535 to 0 is not simulated: no bench run reaches 65,535 events.
 - The ECO copies each changed point's whole cone from the patched netlist, shared logic
   included, so the partition carries a second copy of the epoch compare for the counters; its
-  ripple increment and that compare make the partition's worst path (+0.762 ns).
+  ripple increment and that compare make the partition's worst path (+0.762 ns at release 1.1,
+  +0.766 ns at release 1.2).
 - The top's DRC with the kit's extra rules ran to its end once, on the spared top (34 minutes,
   862 rules, no marker; runs/spares.rst, The top's extra DRC rules), in a run of its own: the
   release bars leave those rules out, so release-3's sign-off of the top did not run them. The
@@ -360,9 +362,12 @@ or an untested corner of the bench.
   and the wire's distributed delay, with the tenth percentile of the register inputs' slack as the
   budget (doc/plan.rst, Spare cells, Places). No metal-only change has been made on the spares yet;
   the first one must close its own timing on its changed layout.
-- The spare route changed the wiring of 195 neighbouring nets in the partition and 134 at the top
-  (within the plan's bounds), so the partition's Liberty values moved by up to 15 ps, and its LEF
-  lists the supply pins first; both are listed under Release 1.2.
+- The partition's timing views are not unchanged in timing, as the spares were meant to leave them: the spare
+  route changed the wiring of 195 neighbouring nets in the partition and 134 at the top (within
+  the plan's bounds), and the partition's Liberty values moved by up to 15 ps (slow), 8 ps
+  (typical) and 4 ps (fast) on the same pins and arcs. The top was signed off on the new views and
+  flat timing covers both levels. Both LEF abstracts keep their pins but list the supply pins
+  first, so they are not the same bytes as release 1.1's.
 - The bench holds `scan_mode` at 1 for the first 1.5 ns at power-up, because the simulator
   applies an asynchronous reset only on an edge.
 - `apb_penable` is not read: the APB slave takes a transfer from `apb_psel` in the setup phase
