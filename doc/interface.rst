@@ -3,9 +3,10 @@ Fantail-OLC interface
 =====================
 
 This page gives what is seen at the ports and registers of both levels, ``fantail_olc`` and
-``olc_partition``, in revision 2 of the design (release 1.1). Revision 1 (release 1.0, commit
-``e56f981``) differs only in the event counters and the version in the ``ID`` register (section
-Event counters). The behaviour behind it is in the plan. ``N`` is the parameter ``CHANNELS``,
+``olc_partition``, in revision 3 of the design (release 1.3). Revision 2 (releases 1.1 and 1.2)
+differs only in bit 2 of ``CTRL``, which it lacks, and the version in ``ID`` (section Sample reset
+record). Revision 1 (release 1.0, commit ``e56f981``) differs from revision 2 only in the event
+counters and the version in ``ID`` (section Event counters). The behaviour behind it is in the plan. ``N`` is the parameter ``CHANNELS``,
 the number of channels in each partition.
 
 Top-level ports
@@ -231,13 +232,18 @@ Both resets are active low, asserted asynchronously and released through two flo
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles and 4 ``smp_clk`` cycles
      - ``apb_pready`` and ``apb_pslverr`` fall and the APB slave starts idle. The sample domain
-       runs on and keeps streaming; a register access already taken completes in the sample
-       domain and its answer is discarded.
+       runs on and keeps streaming. A register access already taken is carried out in the sample
+       domain, or not if the reset withdraws it before the sample domain has seen it (in the
+       last ``smp_clk`` cycles before the reset); either way its answer is discarded. The four
+       ``smp_clk`` cycles need ``smp_clk`` running: ``apb_presetn`` alone while ``smp_clk`` is
+       stopped is outside this interface, and a system that may stop ``smp_clk`` applies
+       ``smp_rst_n`` with it.
 
 The resets may be applied in any order, alone or together, at power-up and later. A transfer
 started in the two ``apb_pclk`` cycles after the APB slave leaves reset waits until they have
-passed. The stream's consumer is reset with ``smp_rst_n``. The bank keeps no record of a
-sample reset that software can read (section Event counters).
+passed. The stream's consumer is reset with ``smp_rst_n``. Every sample reset sets bit 2 of
+``CTRL``, which stays set until software acknowledges it (section Sample reset record);
+``apb_presetn`` alone leaves that bit as it is.
 
 APB transfers
 =============
@@ -281,13 +287,14 @@ Top registers
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x0F1C_0002 | N << 8``
-     - [31:16] ``0x0F1C``, [15:8] ``N``, [7:0] version, 2 (1 in revision 1)
+     - ``0x0F1C_0003 | N << 8``
+     - [31:16] ``0x0F1C``, [15:8] ``N``, [7:0] version, 3 (2 in revision 2, 1 in revision 1)
    * - ``0x0004``
      - ``CTRL``
      - RW
-     - 0
-     - write: [0] arm, [1] stop; read: [0] armed, [1] running
+     - ``0x4``
+     - write: [0] arm, [1] stop, [2] acknowledge a sample reset; read: [0] armed, [1] running,
+       [2] sample reset seen (section Sample reset record)
    * - ``0x0008``
      - ``EPOCH_LEN``
      - RW
@@ -489,19 +496,14 @@ has wrapped, and the channel missed ``(3 - 65,534) mod 65,536`` = 5 epochs in be
 keeps 3. If its next read of the counter times out, it still keeps 3, and when a later read
 returns 9 it counts 6 more.
 
-The bank keeps no record of a sample reset that software can read, and after one the counters
-start again from 0. Software must therefore know of every sample reset, which the system that
-drives ``smp_rst_n`` tells it (Fantail-OLC integration notes, section Resets). After each one it
-sets its last values to 0, before it uses any counter value read after the reset began. This
-rule comes before the rule for a failed read: a counter read that ended with ``apb_pslverr``
-while the sample domain was in reset is such a case, and software sets its last value to 0
-instead of keeping it. Software can confirm a reset that it was told of, because every RW
-register then reads its reset value until it is written again (``CTRL`` reads 0 and each
-channel's ``CFG`` has enable clear). These reads cannot show a reset that software was not told
-of, since software may have stopped the bank and written the same values itself.
+After a sample reset the counters start again from 0, and software learns of the reset from
+bit 2 of ``CTRL`` by the rule in section Sample reset record. In revision 2, which lacks that bit,
+software must be told of every sample reset by the system that drives ``smp_rst_n``
+(Fantail-OLC integration notes, section Resets), and after each one it sets its last values to
+0, before it uses any counter value read after the reset began.
 
-Software must read the version in bits 7:0 of ``ID`` before it uses the counters, because the two
-revisions count differently. In revision 1 (version 1) both counters saturate at 65,535 and any
+Software must read the version in bits 7:0 of ``ID`` before it uses the counters, because
+revisions 1 and 2 count differently. In revision 1 (version 1) both counters saturate at 65,535 and any
 write clears them, with the clear winning over a count in the same cycle. One method serves both
 revisions: software never writes a counter and counts differences as above. In version 1 a
 counter does not wrap, so the difference is exact until the counter reads 65,535. There that
@@ -513,6 +515,86 @@ Software written for revision 1 reads a counter, adds the value and then clears 
 with a write. In revision 2 that write ends without ``apb_pslverr`` and changes nothing, so such
 software counts every event again at each later read. For example, it reads 5 from ``MISSED``,
 writes to clear it, and after 3 more misses reads 8, which gives 13 for 8 missed epochs.
+
+Sample reset record
+-------------------
+
+Bit 2 of ``CTRL`` (revision 3) tells software that a sample reset has happened since it last
+acknowledged one. Two registers of the sample domain, both cleared by the sample reset through
+the top's synchronizer, hold it:
+
+- *acknowledged*, read inverted as ``CTRL`` bit 2. It is 0 after every sample reset, so the bit
+  reads 1, and it becomes 1 only by an acknowledge.
+- *CTRL read*, which is 0 after every sample reset and becomes 1 when a read of ``CTRL`` is
+  carried out in the sample domain. Software cannot read it.
+
+An acknowledge is a write to ``CTRL`` with bit 2 set that the register file carries out (one that
+ends with ``apb_pslverr``, an arm while armed say, changes nothing) while *CTRL read* is 1. It
+sets *acknowledged*, so that bit 2 reads 0 until the next sample reset. A write with bit 2 set
+before any read of ``CTRL`` since the last sample reset ends without ``apb_pslverr`` and changes
+nothing in bit 2. Bits 0 and 1 of the same write act as before: arm, stop, or both.
+
+**Software rule.** Software reads the counters it uses, then reads ``CTRL``.
+
+- If that read succeeds with bit 2 at 0, no sample reset has happened since software's last
+  acknowledge, and the counter values read before it are used as section Event counters says.
+- If bit 2 reads 1, a sample reset has happened since the last acknowledge, before or between
+  the counter reads. Software does not use the counter values of this round, sets every last
+  value to 0, and writes ``CTRL`` with bit 2 set and bits 1:0 clear. The next round counts every
+  event since the reset: the counters restarted from 0 at the reset, and none has been read as a
+  last value since.
+- If the ``CTRL`` read ends with ``apb_pslverr``, software reads ``CTRL`` again before it uses
+  the counter values.
+
+For example, software last read 100 from ``DROPPED``. The bank is reset alone and counts 3
+dropped epochs after it. Software reads 3 from ``DROPPED`` and then 1 in bit 2 of ``CTRL``: it
+sets its last value to 0 and acknowledges. In its next round it reads 3 again and bit 2 at 0, and
+counts ``(3 - 0) mod 65,536`` = 3 dropped epochs, where revision 2 without notice counted
+``(3 - 100) mod 65,536`` = 65,439. The drops between the read of 100 and the reset are lost with
+the counter's value; no register keeps them.
+
+Where a reset and an access can meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Sample reset between software's read of ``CTRL`` and its acknowledge
+     - The reset clears *CTRL read*, so the acknowledge changes nothing and bit 2 still reads 1 at
+       the next read. The reset is never lost.
+   * - Sample reset in any cycle of a transfer to ``CTRL``, before the register file has carried
+       it out
+     - The transfer ends with ``apb_pslverr`` (section APB transfers) and is never carried out;
+       bit 2 reads 1 after the reset.
+   * - Sample reset after the register file has carried out an acknowledge, in the same transfer
+     - The acknowledge took effect and the reset then clears *acknowledged*: bit 2 reads 1. If the
+       answer had not yet reached the APB side, the transfer ends with ``apb_pslverr``.
+   * - ``apb_presetn`` alone, at any time
+     - Neither register is reset. An access to ``CTRL`` already taken may or may not be carried
+       out, and its answer is discarded (section Resets): an acknowledge may have taken effect, and
+       a read may have set *CTRL read*. Software reads ``CTRL`` again to learn the outcome.
+   * - Both resets together
+     - As a sample reset: bit 2 reads 1 once the sample domain is out of reset.
+   * - An acknowledge that times out
+     - As any timed-out write: it may take effect late, but only while no sample reset has
+       followed the read of ``CTRL``, since a sample reset ends the pending transfer and clears
+       *CTRL read*.
+   * - First access after a reset ends
+     - Section APB transfers applies; bit 2 reads 1 from the first access that is carried out.
+
+At power-up software applies both resets, so bit 2 reads 1 until the first acknowledge.
+
+**Limit.** ``smp_rst_n`` also resets the APB half of the slave, asynchronously. A sample reset that
+starts in a short window before the ``apb_pclk`` edge at which a transfer completes can clear
+``apb_prdata`` and ``apb_pslverr`` before ``apb_pready`` falls, so that the master takes that edge
+as a completion without error with read data 0 (a window of about 0.3 ns, 1.3 to 1.6 ns before the
+edge, in one gate-level simulation at the slow corner; design review, ECO 2, finding F1). A ``CTRL``
+read so cut short shows bit 2 at 0 although a reset has just begun; the bit still reads 1 at the next
+read, so the reset is not lost, but the round's counter values are then used once as if no reset had
+happened. A system that cannot rule this out applies ``smp_rst_n`` only while no APB transfer is in
+its access phase, or has software read ``CTRL`` once more whenever it reads 0 in every bit and use
+that second read: a reset in progress ends it with ``apb_pslverr`` or shows in it as bit 2 at 1.
 
 Shared resources
 ================
