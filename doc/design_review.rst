@@ -216,3 +216,71 @@ plan and the integration notes, with no change to the RTL.
      - The interface states the premise: a stop raises no boundary, and each start can add one
        to each enabled channel's ``MISSED`` and none to ``DROPPED``. It says "successful read".
      - none; documentation
+
+ECO 2 architecture review
+=========================
+
+ECO 2 (revision 3, bit 2 of ``CTRL``) was reviewed by one reviewer who had only the requirements
+and the ECO's plan: the interface sections that the change touches or rests on (Resets, APB
+transfers, Top registers, Event counters and the new Sample reset record), the RTL change and the
+RTL of the APB slave, register file and synchronizers. The reviewer worked the cases below by hand
+and in simulations of copies of that RTL: a random two-state bench of the software rule against the
+patched RTL (960 seeds, about 445,000 resets of either kind or both, at their minimum and random
+lengths, with ``smp_clk`` stopped for up to 40 us), directed benches, and one gate-level run with
+delays of a synthesized copy at the slow corner. The reviewer's benches are not in the project.
+
+Cases worked with no fault found: each reset alone and both together in the setup, access and
+answer phases of a transfer to ``CTRL``; both orders of release, with an access in the first cycle
+after each reset ends; the read-then-acknowledge race with the sample reset in every cycle of the
+acknowledge; the crossing of bit 2 to ``apb_prdata``; the new registers' reset release against
+``smp_clk``; a sample reset with ``smp_clk`` stopped; a refused arm together with an acknowledge;
+the software rule across timed-out reads and a timed-out acknowledge; the register map, reset values
+and scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``smp_rst_n`` resets the APB half too, and its reset asserts asynchronously, so the flops
+       behind ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` clear at any time against
+       ``apb_pclk``. In the reviewer's gate-level run at the slow corner, ``apb_prdata`` cleared
+       1.99 ns after ``smp_rst_n`` fell and ``apb_pready`` 2.29 ns after: a sample reset that starts
+       1.30 to 1.60 ns before the edge at which a ``CTRL`` read completes gives the master
+       ``apb_pready`` high, ``apb_pslverr`` low and ``apb_prdata`` 0. Software then reads bit 2 at 0
+       after a reset and counts ``(3 - 100) mod 65,536`` = 65,439 dropped epochs once; the bit
+       still reads 1 at its next read. A refused write can end without ``apb_pslverr`` in the same
+       window. The fault is release 1.0's and not ECO 2's, but it reaches the new bit.
+     - medium
+     - Not fixed in ECO 2, which changes only the register file: the fix resets the APB half by
+       ``apb_presetn`` alone and ends a transfer at a sample reset through a two-flop synchronizer
+       in ``apb_pclk``, a change of the APB slave for a later revision. The interface (section
+       Sample reset record) states the window and the software rule's limit.
+     - none; open. The project's bench runs without delays and cannot show it; the reviewer's
+       gate-level sweep is not part of the project.
+   * - F2
+     - ``smp_clk`` stops during a ``DROPPED`` read, which times out; ``apb_presetn`` alone follows
+       with ``smp_clk`` still stopped. The APB half then sees the handshake idle, takes a ``CTRL``
+       read, and when ``smp_clk`` runs again the old access answers it: ``CTRL`` reads the old
+       ``DROPPED`` value without error and is never carried out.
+     - low
+     - ``apb_presetn`` needs four ``smp_clk`` cycles while it is asserted (section Resets), which
+       this case breaks. The interface now says so plainly: ``apb_presetn`` applied while
+       ``smp_clk`` is stopped is outside the interface, and the system applies ``smp_rst_n`` with
+       it in that case.
+     - none; documentation
+   * - F3
+     - The interface said that an acknowledge taken before ``apb_presetn`` completes in the sample
+       domain. An access taken in the last ``smp_clk`` cycles before the reset is withdrawn before
+       the sample domain sees it, so it is not carried out; and a ``CTRL`` read taken then can still
+       set *CTRL read*.
+     - low
+     - The interface (sections Resets and Sample reset record) says that such an access may or may
+       not be carried out, and that software reads ``CTRL`` again to learn the outcome.
+     - none; documentation. ECO 2's bench checks the outcome of an acknowledge cut by
+       ``apb_presetn`` against a read of ``CTRL`` afterwards.
