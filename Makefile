@@ -46,6 +46,9 @@ SIGNOFF_SDC_DIR := /opt/signoff
 # ECO 1: the frozen sources with the patches of eco/eco1, in a copy that the ECO levels read
 ECO1_SOURCE := build/eco1/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
+# ECO 2: ECO 1's copy with the patches of eco/eco2 on top (revision 3)
+ECO2_SOURCE := build/eco2/src
+ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2/rtl.patch eco/eco2/bench.patch
 
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
@@ -140,6 +143,16 @@ eco1-source:
 		echo "$$hash" > $(ECO1_SOURCE).hash; \
 	fi
 
+# ECO 2's patched copy, made anew in the same way
+.PHONY: eco2-source
+eco2-source:
+	@hash=$$( { sha256sum $(ECO2_PATCHES) flow/eco/source.sh; find rtl tb model designs -type f | sort | xargs sha256sum; } | sha256sum); \
+	if [ "$$hash" != "$$(cat $(ECO2_SOURCE).hash 2> /dev/null)" ]; then \
+		echo "[eco2] source"; \
+		flow/eco/source.sh $(ECO2_SOURCE) $(ECO2_PATCHES); \
+		echo "$$hash" > $(ECO2_SOURCE).hash; \
+	fi
+
 # Run times of the stages built so far
 .PHONY: times
 times:
@@ -168,14 +181,28 @@ run-pictures:
 # Hand-off package from the final layouts of both levels: GDS, LEF, Liberty a corner, netlists, SPEF a
 # corner, SDC a mode, the tap table and supply reports (written by make checks), the integration notes.
 # The views and SDC are stages, redone only when their inputs changed; the collection fails on any
-# missing file. HANDOFF_RUN names the run in the manifest.
+# missing file and on a file whose maker is not found. HANDOFF_RUN names the run in the manifest.
+# HANDOFF_COMPARE names a second package of the same commit, built in another folder (its folder or
+# its MANIFEST.tsv), whose files the repeats column is compared with; HANDOFF_COMPARE_RUN names that
+# run where its manifest should not.
 HANDOFF_DIR := build/handoff
 HANDOFF_RUN ?= make handoff, $(shell date -u '+%Y-%m-%d %H:%M UTC')
-.PHONY: handoff handoff-record
+HANDOFF_COMPARE ?=
+HANDOFF_COMPARE_RUN ?=
+handoff_compare = $(if $(HANDOFF_COMPARE),--compare $(HANDOFF_COMPARE) $(if $(HANDOFF_COMPARE_RUN),--compare-run "$(HANDOFF_COMPARE_RUN)"))
+.PHONY: handoff handoff-record handoff-stages
 handoff:
 	$(MAKE) final mode-sdc LEVEL=olc_partition THREADS=$(THREADS)
 	$(MAKE) final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS)
-	python3 flow/handoff.py $(HANDOFF_DIR) "$(HANDOFF_RUN)"
+	python3 flow/handoff.py $(HANDOFF_DIR) "$(HANDOFF_RUN)" $(handoff_compare)
+
+# The stages of LEVEL, from which flow/handoff.py names each file's maker: the level's design and
+# folders, each stage's make target, output and script, and the partition layout that a top level
+# merges into its GDS. It builds nothing.
+handoff-stages:
+	@printf 'level\t%s\t%s\t%s\t%s\n' '$(LEVEL)' '$(TOP)' '$(BUILD_DIR)' '$(LOG_DIR)'
+	@$(foreach stage,$(STAGES) $(REPORT_STAGES),printf 'stage\t%s\t%s\t%s\t%s\n' '$(stage)' '$(call stage_name,$(stage))' '$($(stage)_OUTPUT)' '$($(stage)_SCRIPT)';)
+	@$(if $(PARTITION_GDS),printf 'merges\t%s\n' '$(PARTITION_GDS)',:)
 
 # The manifest's committed copy
 handoff-record:
@@ -299,7 +326,7 @@ handoff-eco1:
 	$(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS)
 	$(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS)
 	python3 flow/handoff.py build/handoff_eco1 "$(HANDOFF_RUN)" --partition-build build/olc_partition_eco1 \
-		--top-build build/fantail_olc_eco1 --check-dir build/checks_eco1
+		--top-build build/fantail_olc_eco1 --check-dir build/checks_eco1 $(handoff_compare)
 
 # Hand-off from the spared layouts, with each level's table of spare and tie cells
 .PHONY: handoff-spares handoff-spares-bad
@@ -307,7 +334,7 @@ handoff-spares:
 	$(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS)
 	$(MAKE) final mode-sdc LEVEL=fantail_olc_spares THREADS=$(THREADS)
 	python3 flow/handoff.py build/handoff_spares "$(HANDOFF_RUN)" --partition-build build/olc_partition_spares \
-		--top-build build/fantail_olc_spares --check-dir build/checks_spares --spares
+		--top-build build/fantail_olc_spares --check-dir build/checks_spares --spares $(handoff_compare)
 
 # The spare tables on a missing partition build and on release 1.1's top, which has no spare cells
 HANDOFF_SPARES_BAD_DIR ?= build/handoff_spares_bad
@@ -318,6 +345,40 @@ handoff-spares-bad:
 	$(call expect_failure,handoff-spares-bad,$(HANDOFF_SPARES_BAD_DIR)/handoff.log,$(HANDOFF_SPARES_BAD_DIR)/expected.txt,\
 		python3 flow/handoff.py $(HANDOFF_SPARES_BAD_DIR)/package "bad input" --partition-build $(HANDOFF_SPARES_BAD_DIR)/no_build \
 		--top-build build/fantail_olc_eco1 --check-dir build/checks_spares --spares)
+
+# The manifest on bad inputs, from the spared builds without building them: a build folder whose
+# name is no level (a link to the spared partition's build), where no maker may be found and no
+# package written, and a second package in which doc/interface.rst gained a byte, whose row must
+# say that it differs while every other row repeats
+HANDOFF_MANIFEST_BAD_DIR ?= build/handoff_manifest_bad
+HANDOFF_MANIFEST_BAD_BUILDS = --top-build build/fantail_olc_spares --check-dir build/checks_spares --spares
+.PHONY: handoff-manifest-bad
+handoff-manifest-bad:
+	@rm -rf $(HANDOFF_MANIFEST_BAD_DIR)
+	@mkdir -p $(HANDOFF_MANIFEST_BAD_DIR)/build
+	@ln -s $(abspath build/olc_partition_spares) $(HANDOFF_MANIFEST_BAD_DIR)/build/olc_partition_renamed
+	@echo "FAIL  handoff: no maker for $(HANDOFF_MANIFEST_BAD_DIR)/build/olc_partition_renamed: no level olc_partition_renamed" \
+		> $(HANDOFF_MANIFEST_BAD_DIR)/maker_expected.txt
+	$(call expect_failure,handoff-maker-bad,$(HANDOFF_MANIFEST_BAD_DIR)/maker.log,$(HANDOFF_MANIFEST_BAD_DIR)/maker_expected.txt,\
+		python3 flow/handoff.py $(HANDOFF_MANIFEST_BAD_DIR)/renamed "bad input" \
+		--partition-build $(HANDOFF_MANIFEST_BAD_DIR)/build/olc_partition_renamed $(HANDOFF_MANIFEST_BAD_BUILDS))
+	@if [ -e $(HANDOFF_MANIFEST_BAD_DIR)/renamed ]; then \
+		echo "FAIL  handoff-maker-bad: a package was written without its makers"; exit 1; fi
+	@python3 flow/handoff.py $(HANDOFF_MANIFEST_BAD_DIR)/first "bad input, first" \
+		--partition-build build/olc_partition_spares $(HANDOFF_MANIFEST_BAD_BUILDS) > $(HANDOFF_MANIFEST_BAD_DIR)/first.log
+	@cp -al $(HANDOFF_MANIFEST_BAD_DIR)/first $(HANDOFF_MANIFEST_BAD_DIR)/changed
+	@rm $(HANDOFF_MANIFEST_BAD_DIR)/changed/doc/interface.rst
+	@{ cat $(HANDOFF_MANIFEST_BAD_DIR)/first/doc/interface.rst; echo; } > $(HANDOFF_MANIFEST_BAD_DIR)/changed/doc/interface.rst
+	@python3 flow/handoff.py $(HANDOFF_MANIFEST_BAD_DIR)/second "bad input, second" \
+		--partition-build build/olc_partition_spares $(HANDOFF_MANIFEST_BAD_BUILDS) \
+		--compare $(HANDOFF_MANIFEST_BAD_DIR)/changed --compare-run "changed copy" > $(HANDOFF_MANIFEST_BAD_DIR)/second.log
+	@awk -F '\t' '!/^#/ { rows++; \
+		if ($$1 == "doc/interface.rst") { if ($$6 !~ /^no \(differs from changed copy\)/) bad++; else seen++ } \
+		else if ($$6 !~ /^yes \(same bytes in changed copy\)/) bad++ } \
+		END { if (rows == 0 || bad || !seen) exit 1 }' $(HANDOFF_MANIFEST_BAD_DIR)/second/MANIFEST.tsv \
+		|| { echo "FAIL  handoff-compare-bad: the changed file is not the only one marked as differing, manifest in $(HANDOFF_MANIFEST_BAD_DIR)/second/MANIFEST.tsv"; exit 1; }
+	@grep -P '^doc/interface.rst\t' $(HANDOFF_MANIFEST_BAD_DIR)/second/MANIFEST.tsv | cut -f1,6
+	@echo "PASS  handoff-manifest-bad: no maker and no package for a build of no level; the changed file differs, the other files repeat"
 
 run-pictures-eco1:
 	convert build/olc_partition_eco1/reports/final.png -resize 640x -colors 64 runs/partition.png

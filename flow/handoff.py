@@ -1,16 +1,23 @@
 """Hand-off package of Fantail-OLC: collects the final views of both levels into one folder and
-writes its manifest (file, size, SHA-256, the make target that made it and when, and whether a
-rebuild repeats it byte for byte).
+writes its manifest (file, size, SHA-256, the stage that made it and when, and whether a second
+package of the same commit holds the same bytes).
 
 Use: python3 flow/handoff.py OUT_DIR RUN_NAME [--partition-build DIR] [--top-build DIR] [--check-dir DIR]
-                            [--spares]
+                            [--spares] [--compare PACKAGE [--compare-run NAME]]
 The folders default to build/olc_partition, build/fantail_olc and build/checks, or to
 HANDOFF_PARTITION_BUILD, HANDOFF_TOP_BUILD and HANDOFF_CHECK_DIR where these are set. An ECO's
 package is collected from the ECO's level builds and the folder of its own checks.
+A level build's folder is named after its level (build/LEVEL). A file's maker is the stage of that
+level that writes it, as make handoff-stages LEVEL=LEVEL lists the stages of flow/LEVEL/level.mk;
+a supply report's maker is the supply check on the layouts that the report names.
 With --spares the package also holds a table of each level's spare and tie cells, read from the
 level's final.def (spares/LEVEL_spares.tsv).
-Every file of the package must exist and be non-empty; a missing one stops the collection with a
-non-zero exit and no manifest. So does a final DEF without spare cells when --spares is given.
+With --compare, each file's SHA-256 is compared with the same file in a second package of the same
+commit: its folder, whose files are read, or its MANIFEST.tsv alone. NAME defaults to the run that
+the second manifest names.
+Every file of the package must exist and be non-empty and have exactly one maker; otherwise the
+collection stops with a non-zero exit and no package. So does a final DEF without spare cells when
+--spares is given, or a second package of another commit.
 """
 
 import argparse
@@ -24,81 +31,181 @@ import sys
 
 CORNERS = ("slow", "typ", "fast")
 TOP_SPEF = {"slow": "slow", "typ": "nominal", "fast": "fast"}
+LEVEL_TOPS = {"partition": "olc_partition", "top": "fantail_olc"}
 
-# Whether a rebuild from the same commit gives the same bytes, seen on the SHA-256 of every file in
-# two hand-offs of the same flow inputs (every stage's input hash equal) built in different folders:
-# release-1 (make signoff of e56f981, 2026-12-25 04:01 UTC) and make handoff of 35d17b0 (2026-12-25
-# 00:07 UTC). Every file not listed here was the same in both.
-# The top's GDS differed only in the dates of its library and cell headers, which merge_gds.py now
-# writes as zeros. The supply reports differed in the write dates of the files and runs that they
-# name, which they now name by SHA-256 instead. Those of 35d17b0, the tap table too, also came from a
-# power run on an older bench, 0.1 mW apart; written again from both builds' runs on the release
-# bench, all six are identical. The reports name the folders that they read, so they repeat only
-# under the same folder names. The documents differed because they changed between the two commits.
-REPEATS = {
-    "gds/fantail_olc.gds": "yes, GDS dates written as zeros",
-    "supply/taps.csv": "yes",
-    "supply/": "yes, under the same folder names",
-    "doc/": "yes, a committed file",
-    "spares/": "not compared, no second build of the spared levels",
+# Files that a stage script writes beside its stage's output, so that the stage running the script
+# is their maker. A new final script needs its line here, or the collection finds no maker.
+SIDE_OUTPUTS = {
+    "flow/common/final.tcl": ("final.def", "final.v", "final_slow.spef", "final_typ.spef", "final_fast.spef"),
+    "flow/fantail_olc/final_report.tcl": ("final.def", "final.v", "final.sdc", "reports/nominal.spef",
+                                          "reports/slow.spef", "reports/fast.spef"),
 }
-REPEATS_HEADER = [
-    "# repeats: whether a rebuild from the same commit gives the same bytes, from the SHA-256 of each file in the",
-    "#   hand-offs of release-1 (make signoff of e56f981) and of make handoff of 35d17b0, two builds of the same",
-    "#   flow inputs in different folders; REPEATS in flow/handoff.py says what differed and how it was fixed.",
-    "#   This manifest itself does not repeat (commit, run, written and built).",
-]
+
+# What lets a file repeat in another folder, or keeps it from doing so, written after the verdict.
+# The top's GDS once differed in the dates of its library and cell headers, and the supply reports
+# in the write dates of the files that they name (release-1 against make handoff of 35d17b0).
+REPEAT_NOTES = (
+    ("gds/fantail_olc.gds", "GDS dates written as zeros"),
+    ("supply/taps.csv", ""),
+    ("supply/", "the report names the folders that it read"),
+)
 
 
-def repeats(name):
-    for start, verdict in REPEATS.items():
-        if name.startswith(start):
-            return verdict
-    return "yes"
+class MakerError(Exception):
+    pass
 
 
-# (name in the package, source, what makes it)
+# (name in the package, source, origin): ("level", build, file in the build), ("supply",) or ("committed",)
 def package(part, top, checks):
     supply = os.path.join(checks, "supply")
+
+    def level_file(name, build, relative):
+        return (name, os.path.join(build, relative), ("level", build, relative))
+
     files = [
-        ("gds/fantail_olc.gds", f"{top}/final.gds", "make final LEVEL=fantail_olc (gds: top merged with the partition copies)"),
-        ("gds/olc_partition.gds", f"{part}/final.gds", "make final LEVEL=olc_partition (gds)"),
-        ("lef/fantail_olc.lef", f"{top}/fantail_olc.lef", "make final LEVEL=fantail_olc (abstract)"),
-        ("lef/olc_partition.lef", f"{part}/olc_partition.lef", "make final LEVEL=olc_partition (abstract)"),
+        level_file("gds/fantail_olc.gds", top, "final.gds"),
+        level_file("gds/olc_partition.gds", part, "final.gds"),
+        level_file("lef/fantail_olc.lef", top, "fantail_olc.lef"),
+        level_file("lef/olc_partition.lef", part, "olc_partition.lef"),
     ]
-    for corner in CORNERS:
-        files.append((f"lib/fantail_olc_{corner}.lib", f"{top}/fantail_olc_{corner}.lib",
-                      f"make final LEVEL=fantail_olc (timing_{corner})"))
-    for corner in CORNERS:
-        files.append((f"lib/olc_partition_{corner}.lib", f"{part}/olc_partition_{corner}.lib",
-                      f"make final LEVEL=olc_partition (timing_{corner})"))
+    files += [level_file(f"lib/fantail_olc_{corner}.lib", top, f"fantail_olc_{corner}.lib") for corner in CORNERS]
+    files += [level_file(f"lib/olc_partition_{corner}.lib", part, f"olc_partition_{corner}.lib") for corner in CORNERS]
     files += [
-        ("netlist/fantail_olc.v", f"{top}/final.v", "make final LEVEL=fantail_olc (final_report)"),
-        ("netlist/olc_partition.v", f"{part}/final.v", "make final LEVEL=olc_partition (16_final)"),
+        level_file("netlist/fantail_olc.v", top, "final.v"),
+        level_file("netlist/olc_partition.v", part, "final.v"),
     ]
-    for corner in CORNERS:
-        files.append((f"spef/fantail_olc_{corner}.spef", f"{top}/reports/{TOP_SPEF[corner]}.spef",
-                      "make final LEVEL=fantail_olc (final_report)"))
-    for corner in CORNERS:
-        files.append((f"spef/olc_partition_{corner}.spef", f"{part}/final_{corner}.spef",
-                      "make final LEVEL=olc_partition (16_final)"))
+    files += [level_file(f"spef/fantail_olc_{corner}.spef", top, f"reports/{TOP_SPEF[corner]}.spef") for corner in CORNERS]
+    files += [level_file(f"spef/olc_partition_{corner}.spef", part, f"final_{corner}.spef") for corner in CORNERS]
     for level, build in (("fantail_olc", top), ("olc_partition", part)):
-        for mode in ("func", "shift"):
-            files.append((f"sdc/{level}_{mode}.sdc", f"{build}/{level}_{mode}.sdc",
-                          f"make mode-sdc LEVEL={level} (sdc_{mode})"))
-    files += [
-        ("supply/taps.csv", f"{supply}/taps.csv", "make check-em (supply runs of both levels)"),
-        ("supply/taps.txt", f"{supply}/taps.txt", "make check-em (supply runs of both levels)"),
-    ]
-    for level in ("olc_partition", "fantail_olc"):
-        for rail in ("VDD", "VSS"):
-            files.append((f"supply/{level}_{rail}.txt", f"{supply}/{level}_{rail}.txt",
-                          "make check-em check-ir (supply runs of both levels)"))
-    files += [
-        ("doc/integration.rst", "doc/integration.rst", "committed source"),
-        ("doc/interface.rst", "doc/interface.rst", "committed source"),
-    ]
+        files += [level_file(f"sdc/{level}_{mode}.sdc", build, f"{level}_{mode}.sdc") for mode in ("func", "shift")]
+    names = ["taps.csv", "taps.txt"] + [f"{level}_{rail}.txt" for level in ("olc_partition", "fantail_olc") for rail in ("VDD", "VSS")]
+    files += [(f"supply/{name}", os.path.join(supply, name), ("supply",)) for name in names]
+    files += [(f"doc/{name}", f"doc/{name}", ("committed",)) for name in ("integration.rst", "interface.rst")]
     return files
+
+
+def level_stages(build, role):
+    level = os.path.basename(os.path.normpath(build))
+    if not os.path.isfile(os.path.join("flow", level, "level.mk")):
+        raise MakerError(f"no maker for {build}: no level {level} (flow/{level}/level.mk)")
+
+    # A fresh make of the level, free of the settings of any make that runs this script
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "LEVEL")}
+    command = ["make", "-s", "--no-print-directory", "handoff-stages", f"LEVEL={level}"]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, env=environment, timeout=300)
+    except subprocess.TimeoutExpired:
+        raise MakerError(f"no maker for {build}: {' '.join(command)} took over 300 s")
+    if result.returncode != 0:
+        reason = (result.stderr.strip().splitlines() or ["no message"])[-1]
+        raise MakerError(f"no maker for {build}: {' '.join(command)} ended with {result.returncode}: {reason}")
+
+    info = {"level": level, "stages": {}, "merges": None}
+    for line in result.stdout.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "level" and len(fields) == 5:
+            info["top"], info["build_dir"], info["log_dir"] = fields[2:]
+        elif fields[0] == "stage" and len(fields) == 5:
+            info["stages"][fields[1]] = {"target": fields[2], "output": fields[3], "script": fields[4]}
+        elif fields[0] == "merges" and len(fields) == 2:
+            info["merges"] = fields[1]
+        else:
+            raise MakerError(f"no maker for {build}: unparsed line from {' '.join(command)}: {line!r}")
+    if "top" not in info or not info["stages"]:
+        raise MakerError(f"no maker for {build}: {' '.join(command)} listed no level or no stages")
+    if info["top"] != LEVEL_TOPS[role]:
+        raise MakerError(f"no maker for {build}: level {level} builds {info['top'] or 'no design'}, not {LEVEL_TOPS[role]}")
+    return info
+
+
+def level_maker(info, build, relative):
+    level = info["level"]
+    outputs = [stage for stage, item in info["stages"].items()
+               if item["output"] and os.path.normpath(os.path.relpath(item["output"], info["build_dir"])) == relative]
+    sides = [stage for stage, item in info["stages"].items() if relative in SIDE_OUTPUTS.get(item["script"], ())]
+    candidates = outputs or sides
+    if len(candidates) != 1:
+        which = f"stages {', '.join(candidates)} all write it" if candidates else "no stage writes it"
+        raise MakerError(f"no maker for {os.path.join(build, relative)}: {which} in level {level} (flow/{level}/level.mk)")
+    stage = candidates[0]
+    log = os.path.join(build, os.path.relpath(info["log_dir"], info["build_dir"]), f"{stage}.log")
+    if not os.path.isfile(log):
+        raise MakerError(f"no maker for {os.path.join(build, relative)}: stage {stage} of level {level} has no log {log}")
+    return stage
+
+
+# The layouts that the supply reports name must be the final DEFs of the package's own builds
+LAYOUT_LINE = re.compile(r"^\s*layout:\s+(\S+?)[,.]?\s.*?sha256 ([0-9a-f]+)", re.IGNORECASE | re.MULTILINE)
+
+
+def supply_maker(checks, reports, builds):
+    definitions = {os.path.realpath(os.path.join(build, "final.def")): build for build in builds}
+    digests, used, failures = {}, set(), []
+    for report in reports:
+        with open(report, errors="replace") as stream:
+            layouts = LAYOUT_LINE.findall(stream.read())
+        if not layouts:
+            failures.append(f"no maker for {report}: it names no layout")
+        for layout, digest in layouts:
+            build = definitions.get(os.path.realpath(layout))
+            if build is None:
+                failures.append(f"no maker for {report}: made on {layout}, not on a final DEF of {' or '.join(builds)}")
+                continue
+            if build not in digests:
+                digests[build] = sha256(os.path.join(build, "final.def"))
+            if not digests[build].startswith(digest):
+                failures.append(f"no maker for {report}: made on {layout} of sha256 {digest}, but it is now {digests[build][:12]}")
+                continue
+            used.add(build)
+    if failures:
+        raise MakerError("\n".join(failures))
+    levels = " and ".join(os.path.basename(os.path.normpath(build)) for build in builds if build in used)
+    return f"make check-em check-ir CHECK_DIR={checks} (layouts of {levels})"
+
+
+def other_package(path, name, commit_here, out):
+    manifest = os.path.join(path, "MANIFEST.tsv") if os.path.isdir(path) else path
+    if os.path.realpath(os.path.dirname(os.path.abspath(manifest))) == os.path.realpath(out):
+        raise ValueError(f"--compare {path} is this package's own folder")
+    if not os.path.isfile(manifest):
+        raise ValueError(f"no manifest {manifest} to compare with")
+    header, digests = {}, {}
+    with open(manifest) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                key, colon, value = line[1:].strip().partition(":")
+                if colon and key in ("commit", "run", "from"):
+                    header[key] = value.strip()
+                continue
+            fields = line.split("\t")
+            if len(fields) != 6 or not re.fullmatch(r"[0-9a-f]{64}", fields[2]):
+                raise ValueError(f"unparsed line {number} of {manifest}")
+            digests[fields[0]] = fields[2]
+    if header.get("commit") != commit_here:
+        raise ValueError(f"{manifest} is a package of commit {header.get('commit') or 'unknown'}, this one of {commit_here}; "
+                         "a repeat needs two packages of one commit")
+    name = " ".join((name or header.get("run") or "").split())
+    if not name:
+        raise ValueError(f"{manifest} names no run; give --compare-run")
+    return {"path": path, "folder": os.path.isdir(path), "digests": digests, "run": name,
+            "from": header.get("from", "folders not recorded")}
+
+
+def repeats(name, digest, other):
+    if other is None:
+        return "not compared (no second build)"
+    if other["folder"]:
+        source = os.path.join(other["path"], name)
+        theirs = sha256(source) if os.path.isfile(source) else None
+    else:
+        theirs = other["digests"].get(name)
+    if theirs is None:
+        return f"not compared (not in {other['run']})"
+    verdict = f"yes (same bytes in {other['run']})" if theirs == digest else f"no (differs from {other['run']})"
+    note = next((note for start, note in REPEAT_NOTES if name.startswith(start)), "")
+    return f"{verdict}; {note}" if note else verdict
 
 
 # Spare and tie cells, as the spare stages name them (flow/spares/common.tcl)
@@ -219,11 +326,21 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def committed(path):
+    state = subprocess.run(["git", "status", "--porcelain", "--", path], capture_output=True, text=True, check=True)
+    tracked = subprocess.run(["git", "ls-files", "--error-unmatch", "--", path], capture_output=True, text=True)
+    return "committed source" if tracked.returncode == 0 and not state.stdout.strip() else "working copy, not committed"
+
+
+# Two packages of one commit with uncommitted changes repeat only with the same changes
 def commit():
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
     state = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
                            text=True, check=True)
-    return head.stdout.strip() + (" with uncommitted changes" if state.stdout.strip() else "")
+    if not state.stdout.strip():
+        return head.stdout.strip()
+    diff = subprocess.run(["git", "diff", "HEAD", "--binary"], capture_output=True, check=True)
+    return f"{head.stdout.strip()} with uncommitted changes (diff sha256 {hashlib.sha256(diff.stdout).hexdigest()[:12]})"
 
 
 def main():
@@ -234,10 +351,13 @@ def main():
     parser.add_argument("--top-build", default=os.environ.get("HANDOFF_TOP_BUILD") or "build/fantail_olc")
     parser.add_argument("--check-dir", default=os.environ.get("HANDOFF_CHECK_DIR") or "build/checks")
     parser.add_argument("--spares", action="store_true")
+    parser.add_argument("--compare", metavar="PACKAGE")
+    parser.add_argument("--compare-run", metavar="NAME")
     arguments = parser.parse_args()
     out, run = arguments.out, arguments.run
-    files = package(arguments.partition_build, arguments.top_build, arguments.check_dir)
-    levels = [("olc_partition", arguments.partition_build), ("fantail_olc", arguments.top_build)] if arguments.spares else []
+    part, top = arguments.partition_build, arguments.top_build
+    files = package(part, top, arguments.check_dir)
+    levels = [("olc_partition", part), ("fantail_olc", top)] if arguments.spares else []
 
     sources = [source for _, source, _ in files]
     if levels:
@@ -245,49 +365,121 @@ def main():
     missing = [source for source in sources if not os.path.isfile(source) or os.path.getsize(source) == 0]
     failures = [f"FAIL  handoff: {source} is missing or empty" for source in missing]
 
-    # Spare tables, read before anything is written so that a failure leaves no package
+    # Makers, found before anything is written so that a failure leaves no package
+    infos = {}
+    for role, build in (("partition", part), ("top", top)):
+        try:
+            infos[build] = level_stages(build, role)
+        except MakerError as error:
+            failures.append(f"FAIL  handoff: {error}")
+    merges = infos[top]["merges"] if top in infos else None
+    if merges and os.path.realpath(merges) != os.path.realpath(os.path.join(part, "final.gds")):
+        failures.append(f"FAIL  handoff: level {infos[top]['level']} merges {merges} into the top's GDS, "
+                        f"not the package's partition layout {os.path.join(part, 'final.gds')}")
+
+    makers = {}
+    supply = [source for name, source, origin in files if origin[0] == "supply" and name.endswith(".txt")]
+    supply_made = None
+    if not any(source in missing for source in supply + [f"{part}/final.def", f"{top}/final.def"]):
+        try:
+            supply_made = supply_maker(arguments.check_dir, supply, (part, top))
+        except MakerError as error:
+            failures += [f"FAIL  handoff: {line}" for line in str(error).splitlines()]
+
+    def made_by(build, relative):
+        if build not in infos:
+            return None
+        try:
+            stage = level_maker(infos[build], build, relative)
+        except MakerError as error:
+            failures.append(f"FAIL  handoff: {error}")
+            return None
+        level = infos[build]["level"]
+        target = infos[build]["stages"][stage]["target"]
+        merged = f", merged with {merges}" if build == top and relative == "final.gds" and merges else ""
+        return f"make {target} LEVEL={level} (stage {stage}{merged})"
+
+    for name, source, origin in files:
+        if origin[0] == "level":
+            makers[name] = made_by(origin[1], origin[2])
+        elif origin[0] == "supply":
+            makers[name] = supply_made
+        else:
+            makers[name] = committed(source)
+
+    # Spare tables, read before anything is written too
     tables = []
     directions = pin_directions(CELL_LEF) if levels and CELL_LEF not in missing else {}
     for level, build in levels:
         definition = f"{build}/final.def"
-        if definition in missing or CELL_LEF in missing:
+        writer = made_by(build, "final.def")
+        if definition in missing or CELL_LEF in missing or writer is None:
             continue
         try:
             table, count, groups = spare_table(definition, directions)
         except ValueError as error:
             failures.append(f"FAIL  handoff: {error}")
             continue
-        tables.append((f"spares/{level}_spares.tsv", definition, table, f"flow/handoff.py --spares (from {definition})"))
+        maker = f"flow/handoff.py --spares on {definition}, written by {writer}"
+        tables.append((f"spares/{level}_spares.tsv", definition, table, maker))
         print(f"spares {level}: {count} spare and tie cells in {groups} groups, from {definition}")
+
+    here = commit()
+    other = None
+    if arguments.compare:
+        try:
+            other = other_package(arguments.compare, arguments.compare_run, here, out)
+        except ValueError as error:
+            failures.append(f"FAIL  handoff: {error}")
+    elif arguments.compare_run:
+        failures.append("FAIL  handoff: --compare-run without --compare")
+
     if failures:
         for failure in failures:
             print(failure)
         sys.exit(1)
+
     if os.path.isdir(out):
         shutil.rmtree(out)
     rows = []
-    for name, source, maker in files:
+    for name, source, _ in files:
         target = os.path.join(out, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copyfile(source, target)
         made = datetime.datetime.fromtimestamp(os.path.getmtime(source), datetime.timezone.utc)
-        rows.append((name, os.path.getsize(target), sha256(target), maker, made.strftime("%Y-%m-%d %H:%M UTC"),
-                     repeats(name)))
+        digest = sha256(target)
+        rows.append((name, os.path.getsize(target), digest, makers[name], made.strftime("%Y-%m-%d %H:%M UTC"),
+                     repeats(name, digest, other)))
     for name, definition, table, maker in tables:
         target = os.path.join(out, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         with open(target, "w") as stream:
             stream.write(table)
         made = datetime.datetime.fromtimestamp(os.path.getmtime(definition), datetime.timezone.utc)
-        rows.append((name, os.path.getsize(target), sha256(target), maker, made.strftime("%Y-%m-%d %H:%M UTC"),
-                     repeats(name)))
+        digest = sha256(target)
+        rows.append((name, os.path.getsize(target), digest, maker, made.strftime("%Y-%m-%d %H:%M UTC"),
+                     repeats(name, digest, other)))
+
+    folders = f"{part}, {top}, {arguments.check_dir}"
+    if other is None:
+        compared = ["# repeats: not compared, since no second package was given (flow/handoff.py --compare PACKAGE)."]
+    else:
+        source = f"the files in {other['path']}" if other["folder"] else f"the manifest {other['path']}"
+        compared = [f"# repeats: each file's SHA-256 against the same file in {other['run']} ({source}),",
+                    f"#   a package of the same commit collected from {other['from']}."]
+        if other["from"] == folders:
+            compared.append("#   Both packages were collected from the same build folders, so this compares the collection, not a rebuild.")
+        compared.append("#   The top's GDS is written with zero dates; the supply reports name the folders that they read, so they")
+        compared.append("#   repeat only under the same folder names.")
     lines = [
-        "# Fantail-OLC hand-off manifest. Generated by flow/handoff.py (make handoff); do not edit.",
-        f"# commit: {commit()}",
+        "# Fantail-OLC hand-off manifest. Generated by flow/handoff.py; do not edit.",
+        f"# commit: {here}",
         f"# run: {run}",
         f"# written: {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
-        f"# from: {arguments.partition_build}, {arguments.top_build}, {arguments.check_dir}",
-        *REPEATS_HEADER,
+        f"# from: {folders}",
+        "# made by: the make target and stage of the level named by each build folder (flow/LEVEL/level.mk).",
+        *compared,
+        "#   This manifest itself does not repeat (commit, run, written and built).",
         "# file\tbytes\tsha256\tmade by\tbuilt\trepeats",
     ]
     lines += ["\t".join(str(field) for field in row) for row in rows]
@@ -295,6 +487,13 @@ def main():
         stream.write("\n".join(lines) + "\n")
     total = sum(row[1] for row in rows)
     print(f"PASS  handoff: {len(rows)} files, {total} bytes, in {out}; manifest {out}/MANIFEST.tsv")
+    if other is not None:
+        verdicts = [row[5] for row in rows]
+        differ = [row[0] for row in rows if row[5].startswith("no ")]
+        absent = [row[0] for row in rows if row[5].startswith("not compared")]
+        print(f"repeats against {other['run']}: {sum(verdict.startswith('yes ') for verdict in verdicts)} the same bytes, "
+              f"{len(differ)} differ{': ' + ', '.join(differ) if differ else ''}, "
+              f"{len(absent)} not in it{': ' + ', '.join(absent) if absent else ''}")
 
 
 if __name__ == "__main__":
