@@ -1747,3 +1747,176 @@ them; no released cell is moved, resized or removed; only the tie nets are route
 does not change: each spared netlist is proved equal to ECO 1's patched RTL. The partition's LEF
 abstract blocks whole routing layers and so should repeat byte for byte; its Liberty views may
 move in the last digits where the router moved a neighbouring wire.
+
+ECO 2: a sample reset record in metal alone
+===========================================
+
+Revision 3 closes item E1 of the design review: after a sample reset alone no register told
+software that one happened. Bit 2 of ``CTRL`` now records every sample reset until software
+acknowledges it after a read of ``CTRL`` (Fantail-OLC interface, section Sample reset record), and
+``ID[7:0]`` reads 3. The change is made on release 1.2's routed top, on its spare cells, in the
+metal layers alone; the partition does not change, and release 1.3's partition is release 1.2's
+spared partition. The RTL change is ``eco/eco2/rtl.patch`` on ECO 1's patched copy, the bench's
+``eco/eco2/bench.patch``; release 1.0's and 1.1's sources and ECO 1's patches stay as they are.
+
+This section was written from the synthesized RTL, the routed netlist and the layout of release
+1.2. The mapping below was worked out before the change stage first ran; the stage was then
+developed on build runs (none recorded), and the bounds for the frozen check were written before
+the recorded sign-off runs.
+
+Logic that the change needs
+---------------------------
+
+Synthesis of revision 3's top (stage ``01_synth`` of level ``fantail_olc_eco2``) gives two new
+registers, ``u_register_file.reset_acknowledged`` and ``u_register_file.ctrl_read``, and new next
+values for read-data bits 0 (the version) and 2. Their cones down to registers hold 112, 18, 69 and
+71 cells, nearly all of it the register file's decode of state, address and refusals, which the
+released top already has. What the change needs beyond nets that the routed top already carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Kind
+     - Function
+   * - rdata0
+     - ``nand2_1``
+     - read-data bit 0's next value ORed with "EXECUTE and ID" (version 3)
+   * - ctrl_n
+     - ``nand2_1``
+     - not (EXECUTE and top register ``CTRL``)
+   * - rdata2
+     - ``o21ai_1``
+     - read-data bit 2's next value ORed with "EXECUTE and ``CTRL`` and not acknowledged"
+   * - read_ctrl, read_hold_n, read_next
+     - ``nor2_1``, ``nor2_1``, ``inv_1``
+     - *CTRL read*'s next value: itself, or a read of ``CTRL`` carried out
+   * - ack_n, ack, ack_hold_n, ack_next
+     - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``inv_1``
+     - *acknowledged*'s next value: itself, or a carried-out ``CTRL`` write with bit 2 while
+       *CTRL read* is 1
+   * - clock
+     - ``buf_4``
+     - the two registers' clock, from an ``smp_clk`` leaf
+   * - acknowledged, ctrl_read
+     - ``sdfrbpq_1``
+     - the two registers, reset by the sample domain's reset
+
+By kind: ``nand2_1`` 3, ``nor2_1`` 3, ``inv_1`` 2, ``o21ai_1`` 1, ``a21oi_1`` 1, ``buf_4`` 1,
+``sdfrbpq_1`` 2: 13 cells. One group holds two ``nand2_1`` and two ``nor2_1``, so the change takes
+two groups. The top's groups ``spare_g04`` and ``spare_g08`` lie side by side about 60 um east of
+the register file's read-data registers (the pattern put a grid group and a dense group at almost
+the same place): their 36 spares cover the change with room to spare. The mix and count suffice.
+
+The existing nets come from the routed netlist by their function: a random simulation of the whole
+top netlist (4,096 patterns, address and state bits weighted towards the top registers) gave every
+net's signature, and the nets whose signature equals a wanted function or its complement are the
+candidates. Among them the change takes one with a free load below the library's fanout limit of 8
+and wiring on Metal1 to Metal4 only, near the groups. The equivalence proofs of the changed netlist
+decide whether the choice is right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Net (fanout before)
+   * - state is EXECUTE
+     - ``net5703`` (5)
+   * - not (EXECUTE and top register ``ID``)
+     - ``_01732_`` (2)
+   * - top register ``CTRL`` (address decode)
+     - ``eco1_net_70`` (2)
+   * - not (read-data bit 0's next value), not (bit 2's)
+     - ``eco1_net_37`` (1), ``_01811_`` (1)
+   * - not (top write carried out, the address aside)
+     - ``_02685_`` (5)
+   * - ``access_write``, ``access_wdata[2]``
+     - ``u_apb_slave.access_write`` (6), ``net5465`` (4)
+   * - the sample domain's reset, scan enable
+     - ``net5899`` (4), ``net983`` (4)
+   * - ``smp_clk`` leaf
+     - ``clknet_leaf_131_smp_clk_branch_2`` (7)
+
+No net that carries the address bits 3 and 4 is wired on Metal1 to Metal3 alone, so the change
+cannot stay below Metal4.
+
+The settings (``flow/fantail_olc_eco2/settings.tcl``) list the gates with their pins and nets; the
+change stage finds each gate's spare by query, the free spare of its kind in ``spare_g04`` and
+``spare_g08`` nearest the cells on its nets. It chose (``build/fantail_olc_eco2/eco2_spares.tsv``):
+rdata0 ``spare_g04_nand2_1_0``, ctrl_n ``spare_g08_nand2_1_1``, rdata2 ``spare_g08_o21ai_1_0``,
+read_ctrl ``spare_g08_nor2_1_0``, read_hold_n ``spare_g04_nor2_1_0``, read_next
+``spare_g04_inv_1_0``, ack_n ``spare_g04_nand2_1_1``, ack ``spare_g04_nor2_1_1``, ack_hold_n
+``spare_g04_a21oi_1_0``, ack_next ``spare_g04_inv_1_1``, clock ``spare_g04_buf_4_0``,
+acknowledged ``spare_g04_sdfrbpq_1_0``, ctrl_read ``spare_g04_sdfrbpq_1_1``. The old drivers of the
+two read-data registers' data pins (``eco1_cell_36``, ``_18523_``) lose their only load and stay in
+place with open outputs, as spares do.
+
+Scan and clock
+--------------
+
+The two registers are full-scan registers like every other. They join chain 17 in metal after
+``u_time_base.sample_count[7]`` (a sink of the same leaf, 57 um away), before
+``u_time_base.sample_count[8]``: their scan data and scan enable move from the tie nets to the chain
+and to the scan-enable leaf ``net983``. Chain 17 grows from 1,083 to 1,085 registers; the stage
+writes the chain list, which the scan flush reads.
+
+``clknet_leaf_131_smp_clk_branch_2`` is the only ``smp_clk`` leaf within 220 um of the groups with
+a free load (7 of 8); every other one drives 8. Both registers need a clock, so the spare
+``buf_4`` hangs on that leaf, as its eighth load, and drives the two clock pins. The registers'
+clock then arrives one buffer later than the leaf's other sinks: 0.154 ns at the slow corner and
+0.060 to 0.069 ns at the fast (the new paths' report below). The registers are not balanced to the
+tree; the paths through them have the slack below.
+
+Masks
+-----
+
+The change may touch Metal1 to Metal4 and Via1 to Via3: the tie nets that it cuts are on Metal1
+and Metal2, and the touched nets are routed on Metal1 to Metal4 (``eco2(route_layers)``). It holds
+every base layer (cells and places, fill too) and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
+TopVia2, which the frozen check keeps (``base_layers`` and ``layers`` in
+``signoff/fantail_olc_eco2.toml``): seven metal and via masks change, six stay.
+
+Timing of the new paths
+-----------------------
+
+From the routed wires (stage ``paths_func`` and ``paths_shift``,
+``build/fantail_olc_eco2/reports/eco2_paths_*.tsv``), setup at the slow corner and hold at the fast
+corner with on-chip variation and uncertainty, nothing resized, added or moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup slack, func, slow (ns)
+     - Hold slack, fast (ns)
+   * - read-data bit 2 (``CTRL`` decode, 295 um out to ``spare_g08_nand2_1_1``, 257 um back)
+     - 1.389 (release 1.2: 2.601)
+     - 0.400
+   * - read-data bit 0 (version)
+     - 1.723 (release 1.2: 1.895)
+     - 0.398
+   * - *acknowledged*, data / scan data
+     - 2.431 / 7.079
+     - 0.250 / 0.143
+   * - *CTRL read*, data / scan data
+     - 2.985 / 6.977
+     - 0.261 / 0.197
+   * - ``sample_count[8]`` scan data (from *CTRL read*)
+     - 6.675
+     - 0.227
+
+The spare plan's reach model (``flow/spares/reach.py``) says that a loss of 1.213 ns, read-data bit
+2's, is what a detour of 270 um each way on Metal3 costs through an ``and2_1`` driver and an
+``o21ai_1`` spare; the routed detour is 295 um out and 257 um back. For bit 0, whose spare sits
+beside the register, the model gives 0.164 ns for the gate alone and the layout lost 0.171 ns. The
+model held within about 5% of the length here.
+
+Bounds for the frozen check
+---------------------------
+
+Written before the recorded runs, as the goals of ``signoff/fantail_olc_eco2.toml``:
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0; ``nets_rerouted`` at
+most 55, the 35 nets that the mapping touches (27 signal nets, among them two that lose their only
+load and go, and 8 tie nets) and a margin of 20 for neighbours that the router moves and that keep
+its wiring. The clock-tree comparison excepts the two registers and the buffer, the only change to
+the tree.
