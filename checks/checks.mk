@@ -329,12 +329,15 @@ CHECK_PARTITION_SPARE_SETTINGS ?= flow/olc_partition_spares/settings.tcl
 CHECK_TOP_SPARE_SETTINGS ?= flow/fantail_olc_spares/settings.tcl
 CHECK_SPARE_GROUP ?=
 CHECK_SPARE_BAD_LAYOUT := $(CHECK_DIR)/bad/spare_removed.odb
+# The top's table of spares that a metal-only change used (gate, spare, cell, ...), whose spares
+# then count as design cells: reach is measured over the spares that are left
+CHECK_TOP_SPARES_USED ?=
 
-# $(1) level, $(2) layout, $(3) settings. A run that ends without a verdict on its level cannot run.
+# $(1) level, $(2) layout, $(3) settings, $(4) the table of used spares or nothing. A run that ends without a verdict on its level cannot run.
 define spare_reach
 	log=$(CHECK_DIR)/$(1)/spare_reach.log; \
 	mkdir -p $(CHECK_DIR)/$(1); \
-	CHECK_LEVEL=$(1) CHECK_LAYOUT=$(2) CHECK_SPARE_SETTINGS=$(3) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
+	CHECK_LEVEL=$(1) CHECK_LAYOUT=$(2) CHECK_SPARE_SETTINGS=$(3) CHECK_SPARES_USED=$(4) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
 		CHECK_FIGURES=$(CHECK_DIR)/$(1)/spare_reach.txt $(CHECK_LAYOUT_RUN) checks/spare_reach.tcl > $$log 2>&1 || status=1; \
 	grep -Eq '^(PASS|FAIL)  spare-reach $(1): ' $$log || \
 		{ echo "FAIL  spare-reach $(1): cannot run: no verdict, log in $$log" >> $$log; status=1; }; \
@@ -345,7 +348,7 @@ endef
 check-spare-reach:
 	@status=0; \
 	$(call spare_reach,olc_partition,$(CHECK_PARTITION_LAYOUT),$(CHECK_PARTITION_SPARE_SETTINGS)); \
-	$(call spare_reach,fantail_olc,$(CHECK_TOP_LAYOUT),$(CHECK_TOP_SPARE_SETTINGS)); \
+	$(call spare_reach,fantail_olc,$(CHECK_TOP_LAYOUT),$(CHECK_TOP_SPARE_SETTINGS),$(CHECK_TOP_SPARES_USED)); \
 	exit $$status
 
 check-spare-reach-bad:
@@ -361,3 +364,17 @@ check-spare-reach-bad:
 		env CHECK_LEVEL=olc_partition CHECK_LAYOUT=$(CHECK_SPARE_BAD_LAYOUT) \
 		CHECK_SPARE_SETTINGS=$(CHECK_PARTITION_SPARE_SETTINGS) CHECK_FIGURES=$(CHECK_DIR)/bad/spare_reach.txt \
 		$(CHECK_LAYOUT_RUN) checks/spare_reach.tcl)
+
+# The used-spares table of the top with one free spare added to it, which the reach check must find
+# still tied
+CHECK_SPARE_FREE_NAME ?= spare_g00_nand2_1_0
+.PHONY: check-spare-used-bad
+check-spare-used-bad:
+	@[ -f "$(CHECK_TOP_SPARES_USED)" ] || { echo "FAIL  spare-used-bad: cannot run: no table of used spares '$(CHECK_TOP_SPARES_USED)'"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/bad
+	@{ cat $(CHECK_TOP_SPARES_USED); printf 'extra\t%s\tsg13g2_nand2_1\n' $(CHECK_SPARE_FREE_NAME); } > $(CHECK_DIR)/bad/spares_used.tsv
+	@echo "FAIL  spare-reach fantail_olc used:" > $(CHECK_DIR)/bad/spare_used_expected.txt
+	$(call expect_failure,spare-used-bad,$(CHECK_DIR)/bad/spare_used.log,$(CHECK_DIR)/bad/spare_used_expected.txt,\
+		env CHECK_LEVEL=fantail_olc CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) CHECK_SPARES_USED=$(CHECK_DIR)/bad/spares_used.tsv \
+		CHECK_SPARE_SETTINGS=$(CHECK_TOP_SPARE_SETTINGS) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
+		CHECK_FIGURES=$(CHECK_DIR)/bad/spare_used.txt $(CHECK_LAYOUT_RUN) checks/spare_reach.tcl)

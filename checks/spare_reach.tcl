@@ -103,13 +103,72 @@ proc centre { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Spares that a metal-only change has used (CHECK_SPARES_USED, the change's table: gate, spare, cell
+# and more, tab-separated, # comments), if any: they count as design cells, and reach is measured
+# over the spares that are left. Each listed spare must be wired into the design, and every other
+# spare must still be free (inputs on its group's tie nets, outputs open).
+set used [dict create]
+if { [info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne "" } {
+  set used_file $::env(CHECK_SPARES_USED)
+  if { ![file isfile $used_file] } {
+    stop "no table of used spares $used_file"
+  }
+  set channel [open $used_file r]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    set fields [split $line "\t"]
+    if { [llength $fields] < 3 || ![string match $prefix* [lindex $fields 1]] } {
+      close $channel
+      stop "unread line in $used_file: $line"
+    }
+    dict set used [lindex $fields 1] [lindex $fields 0]
+  }
+  close $channel
+  if { [dict size $used] == 0 } {
+    stop "no used spares in $used_file"
+  }
+}
+
+proc spare_is_free { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] } {
+      if { $net ne "NULL" && ![regexp "^$::prefix\[^_\]+_tie_\\d+_lo\$" [$net getName]] } {
+        return 0
+      }
+    } elseif { $net eq "NULL" || ![regexp "^$::prefix\[^_\]+_tie_\\d+_lo\$" [$net getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Spare cells by group, and the design's registers: sequential standard cells, not blocks
 set registers {}
 set groups [dict create]
+set used_found 0
+set misused {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   set spare_cell [string match $prefix* $name]
+  if { $spare_cell && [dict size $used] > 0 && ![string match *_tie_* $name] } {
+    set free [spare_is_free $inst]
+    if { [dict exists $used $name] } {
+      incr used_found
+      if { $free } {
+        lappend misused "$name is listed as used but is still tied"
+      }
+      set spare_cell 0
+    } elseif { !$free } {
+      lappend misused "$name is wired into the design but not listed as used"
+    }
+  }
   if { !$spare_cell && (![$master isSequential] || [$master isBlock]) } {
     continue
   }
@@ -128,12 +187,23 @@ foreach inst [$block getInsts] {
 if { [dict size $groups] == 0 } {
   stop "no spare groups (no cell named $prefix*) in $layout"
 }
+if { [dict size $used] > 0 } {
+  if { $used_found != [dict size $used] } {
+    lappend misused "[expr { [dict size $used] - $used_found }] listed spares are not in the layout"
+  }
+  if { [llength $misused] > 0 } {
+    fail "$item used" "[llength $misused] faults: [join [lrange $misused 0 4] {; }]"
+  } else {
+    pass "$item used" "$used_found spares wired in as listed in $used_file, every other spare free"
+  }
+}
 if { [llength $registers] == 0 } {
   stop "no registers in $layout"
 }
 
-# Every group holds the whole mix
+# Every group holds the whole mix, but for the spares that a change used
 set short {}
+set taken_text {}
 set spares_of [dict create]
 dict for { group members } $groups {
   set count [dict create]
@@ -146,8 +216,16 @@ dict for { group members } $groups {
   }
   dict for { cell number } $mix {
     set found [expr { [dict exists $count $cell] ? [dict get $count $cell] : 0 }]
-    if { $found < $number } {
+    set taken 0
+    dict for { used_spare gate } $used {
+      if { [string match ${group}_* $used_spare] && [string match *_[regsub {^sg13g2_} $cell {}]_* $used_spare] } {
+        incr taken
+      }
+    }
+    if { $found + $taken < $number } {
       lappend short "$group $found of $number $cell"
+    } elseif { $taken > 0 } {
+      lappend taken_text "$group $taken $cell"
     }
   }
 }
@@ -155,7 +233,7 @@ set mix_cells [tcl::mathop::+ {*}[dict values $mix]]
 if { [llength $short] > 0 } {
   fail "$item groups" "[llength $short] counts short of the mix: [join [lrange $short 0 9] {, }][expr { [llength $short] > 10 ? ", ..." : "" }]"
 } else {
-  pass "$item groups" "[dict size $groups] groups, each with the whole mix of $mix_cells cells"
+  pass "$item groups" "[dict size $groups] groups, each with the whole mix of $mix_cells cells[expr { [llength $taken_text] > 0 ? ", less those used: [join $taken_text {, }]" : "" }]"
 }
 
 # Nearest spare of each kind from each register, Manhattan distance centre to centre
