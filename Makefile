@@ -171,6 +171,9 @@ include checks/checks.mk
 # The failing case of ECO 1 on release 1.0's RTL, and the same run on the ECO's
 include eco/eco1/case.mk
 
+# The failing case of ECO 2 on release 1.2's RTL, and the same run on the ECO's
+include eco/eco2/case.mk
+
 # Small copies of both levels' final pictures for runs/, made from the final layouts by save_image
 # and reduced with ImageMagick; the committed files are this target's output
 .PHONY: run-pictures
@@ -221,6 +224,80 @@ release_start = mkdir -p $(RELEASE_DIR); status=0; $(release_step); \
 	echo "$(1) of $$(git rev-parse --short HEAD), from $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee $(RELEASE_DIR)/steps.txt
 release_end = echo "$(1) ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt
 
+# Release 1.3: the spared partition of release 1.2 and the ECO 2 top, whose own checks take revision
+# 3's sources and the top's table of used spares
+ECO2_CHECKS = CHECK_DIR=build/checks_eco2 CHECK_PARTITION_BUILD=build/olc_partition_spares \
+	CHECK_TOP_BUILD=build/fantail_olc_eco2 CHECK_PARTITION_LAYOUT=build/olc_partition_spares/03_final.odb \
+	CHECK_TOP_LAYOUT=build/fantail_olc_eco2/03_change.odb CHECK_DESIGN=$(ECO2_SOURCE)/designs/fantail_olc.json \
+	CHECK_SOURCE=$(ECO2_SOURCE) CHECK_TOP_SPARES_USED=build/fantail_olc_eco2/eco2_spares.tsv
+ECO2_FIGURES = FIGURES_PARTITION=olc_partition_spares FIGURES_TOP=fantail_olc_eco2 FIGURES_CHECK_DIR=build/checks_eco2 \
+	FIGURES_SPARES=1
+
+.PHONY: eco2 eco2-equiv eco2-checks eco2-checks-bad print-eco2-checks
+# The ECO 2 top on release 1.2's layouts
+eco2: spares
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_eco2 THREADS=$(THREADS)
+
+eco2-equiv:
+	$(MAKE) -s equiv LEVEL=fantail_olc_eco2 THREADS=$(THREADS)
+
+eco2-checks:
+	$(MAKE) -k checks check-spare-reach $(ECO2_CHECKS) THREADS=$(THREADS)
+
+eco2-checks-bad:
+	$(MAKE) -k checks-bad check-spare-reach-bad check-spare-used-bad $(ECO2_CHECKS) THREADS=$(THREADS)
+
+print-eco2-checks:
+	@echo '$(ECO2_CHECKS)'
+
+# Release 1.3: release 1.2 as above (release 1.0's layouts, ECO 1, the spares), then ECO 2 on the
+# spared top's spare cells and its failing case, the spared partition's and ECO 2 top's netlists
+# proved equal to their RTL, the partition's sign-off (release 1.3's partition is release 1.2's), the
+# own checks, spare reach over the spares left and the used-spares table on the release 1.3 layouts
+# with their bad inputs, the ECO 2 top's sign-off, the hand-off from the release 1.3 layouts
+.PHONY: signoff run-pictures-eco2
+signoff:
+	@$(call release_start,release 1.3 sign-off); \
+	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
+	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
+	step eco1-partition $(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS); \
+	step eco1-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS); \
+	step eco1-case $(MAKE) eco1-case THREADS=$(THREADS); \
+	step spares-partition $(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS); \
+	step spares-top $(MAKE) final mode-sdc LEVEL=fantail_olc_spares THREADS=$(THREADS); \
+	step eco2-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco2 THREADS=$(THREADS); \
+	step eco2-case $(MAKE) eco2-case THREADS=$(THREADS); \
+	step eco2-wrap $(MAKE) eco2-wrap THREADS=$(THREADS); \
+	step eco2-wrap-bad $(MAKE) eco2-wrap-bad THREADS=$(THREADS); \
+	step equiv-olc_partition_spares $(MAKE) -s equiv LEVEL=olc_partition_spares THREADS=$(THREADS); \
+	step equiv-fantail_olc_eco2 $(MAKE) -s equiv LEVEL=fantail_olc_eco2 THREADS=$(THREADS); \
+	step signoff-olc_partition_spares signoff run signoff/olc_partition_spares.toml --release -j $(THREADS); \
+	step checks $(MAKE) -k checks $(ECO2_CHECKS) THREADS=$(THREADS); \
+	step checks-bad $(MAKE) -k checks-bad $(ECO2_CHECKS) THREADS=$(THREADS); \
+	step spare-reach $(MAKE) check-spare-reach $(ECO2_CHECKS) THREADS=$(THREADS); \
+	step spare-reach-bad $(MAKE) check-spare-reach-bad $(ECO2_CHECKS) THREADS=$(THREADS); \
+	step spare-used-bad $(MAKE) check-spare-used-bad $(ECO2_CHECKS) THREADS=$(THREADS); \
+	step signoff-fantail_olc_eco2 signoff run signoff/fantail_olc_eco2.toml --release -j $(THREADS); \
+	step handoff $(MAKE) handoff-eco2 THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff-bad $(MAKE) handoff-manifest-bad; \
+	step pictures $(MAKE) run-pictures-eco2; \
+	$(call release_end,release 1.3 sign-off); \
+	$(ECO2_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
+	exit $$status
+
+run-pictures-eco2:
+	convert build/olc_partition_spares/reports/final.png -resize 640x -colors 64 runs/partition.png
+	convert build/fantail_olc_eco2/reports/final.png -resize 720x -colors 64 runs/top.png
+
+# Hand-off from the release 1.3 layouts: the spared partition and the ECO 2 top, with each level's
+# table of spare and tie cells (those that ECO 2 used appear on their new nets)
+.PHONY: handoff-eco2
+handoff-eco2:
+	$(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_eco2 THREADS=$(THREADS)
+	python3 flow/handoff.py build/handoff_eco2 "$(HANDOFF_RUN)" --partition-build build/olc_partition_spares \
+		--top-build build/fantail_olc_eco2 --check-dir build/checks_eco2 --spares $(handoff_compare)
+
 # Release 1.2: release 1.1 as above, then spare cells in both levels' routed layouts (partition first,
 # the top on the spared partition's views), the spared netlists proved equal to ECO 1's RTL, the
 # spared partition's sign-off, the own checks and spare reach on the spared layouts with their bad
@@ -232,8 +309,8 @@ SPARES_CHECKS = CHECK_DIR=build/checks_spares CHECK_PARTITION_BUILD=build/olc_pa
 SPARES_FIGURES = FIGURES_PARTITION=olc_partition_spares FIGURES_TOP=fantail_olc_spares FIGURES_CHECK_DIR=build/checks_spares \
 	FIGURES_SPARES=1
 
-.PHONY: signoff spares spares-equiv spares-checks spares-checks-bad run-pictures-spares
-signoff:
+.PHONY: signoff-1.2 spares spares-equiv spares-checks spares-checks-bad run-pictures-spares
+signoff-1.2:
 	@$(call release_start,release 1.2 sign-off); \
 	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
 	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
@@ -250,7 +327,7 @@ signoff:
 	step spare-reach $(MAKE) check-spare-reach $(SPARES_CHECKS) THREADS=$(THREADS); \
 	step spare-reach-bad $(MAKE) check-spare-reach-bad $(SPARES_CHECKS) THREADS=$(THREADS); \
 	step signoff-fantail_olc_spares signoff run signoff/fantail_olc_spares.toml --release -j $(THREADS); \
-	step handoff $(MAKE) handoff-spares THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff $(MAKE) handoff-spares THREADS=$(THREADS) HANDOFF_RUN="make signoff-1.2 of $$(git rev-parse --short HEAD)"; \
 	step handoff-bad $(MAKE) handoff-spares-bad; \
 	step pictures $(MAKE) run-pictures-spares; \
 	$(call release_end,release 1.2 sign-off); \
