@@ -18,13 +18,14 @@ gds = "build/fantail_olc_eco2/final.gds"
 start = "build/fantail_olc_spares/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
-reason = "ECO 2 for release 1.3: CTRL bit 2 and ID version 3 on 13 spare cells, rewired in Metal1 to Metal4 and Via1 to Via3"
-# The two spare registers that ECO 2 uses join the smp_clk tree through a spare buffer on leaf
-# clknet_leaf_131_smp_clk_branch_2; the comparison counts them and the buffer as added tree cells
-except = ["spare_g04_sdfrbpq_1_0", "spare_g04_sdfrbpq_1_1", "spare_g04_buf_4_0"]
+reason = "ECO 2 for release 1.3: CTRL bit 2 and ID version 3 on 12 spare cells, rewired in Metal1 to Metal4 and Via1 to Via3"
+# The two spare registers that ECO 2 uses join the smp_clk tree, each on a leaf that had a free
+# load (clknet_leaf_131_smp_clk_branch_2 and clknet_leaf_329_smp_clk_branch_2); the comparison counts
+# them as added sinks
+except = ["spare_g04_sdfrbpq_1_1", "spare_g05_sdfrbpq_1_0"]
 
 # The plan's bounds (doc/plan.rst, ECO 2, Bounds for the frozen check): no cell added, removed,
-# resized or moved, and at most the 35 nets that the mapping touches and 20 neighbours rerouted
+# resized or moved, and at most the 40 nets that the mapping touches and 20 neighbours rerouted
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -43,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 55
+max = 60
 
 # The flow's technology and cell views are the kit's own, whose via rules and TopMetal2 spacing
 # differ from the stock flow's copy

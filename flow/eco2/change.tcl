@@ -107,10 +107,14 @@ proc anchor_of { pins chosen } {
 }
 
 # The query: the free spare of the kind in the settings' groups nearest the anchor, ties broken by name
-proc query_spare { kind anchor used } {
+proc query_spare { gate kind anchor used } {
   global eco2 spare
   set best {}
-  foreach group $eco2(groups) {
+  set groups $eco2(groups)
+  if { [dict exists $eco2(gate_groups) $gate] } {
+    set groups [dict get $eco2(gate_groups) $gate]
+  }
+  foreach group $groups {
     foreach inst [[block] getInsts] {
       set name [$inst getName]
       if { ![string match "${group}_${kind}_*" $name] || [regexp {_tie_} $name] } {
@@ -128,7 +132,7 @@ proc query_spare { kind anchor used } {
     }
   }
   if { $best eq {} } {
-    error "no free spare $kind in $eco2(groups)"
+    error "no free spare $kind in $groups"
   }
   return $best
 }
@@ -142,7 +146,7 @@ foreach { gate kind gate_pins } $eco2(gates) {
   if { $anchor eq {} } {
     error "gate $gate: none of its nets reaches a placed cell yet; list it after a gate on its nets"
   }
-  lassign [query_spare $kind $anchor $used] distance name inst
+  lassign [query_spare $gate $kind $anchor $used] distance name inst
   dict set used $name $gate
   dict set chosen $gate [list $inst $gate_pins]
   lassign [spare_centre $inst] x y
@@ -316,6 +320,25 @@ proc wiring_layers { def names } {
 set used_layers [wiring_layers $routed_def [dict keys $touched]]
 puts "touched nets' wiring: $used_layers"
 
+# A held layer in the wiring of a touched net, before or after, would change a held mask
+proc held_in { layers } {
+  global eco2
+  set found {}
+  foreach layer $layers {
+    foreach held $eco2(held_layers) {
+      if { $layer eq $held || [string match ${held}_* $layer] } {
+        lappend found $layer
+      }
+    }
+  }
+  return $found
+}
+set held_before [held_in [wiring_layers $::env(ECO2_BASE_BUILD)/final.def [dict keys $touched]]]
+set held_after [held_in $used_layers]
+if { [llength $held_before] > 0 || [llength $held_after] > 0 } {
+  error "touched nets have wiring on held layers: before [join $held_before ,], after [join $held_after ,]"
+}
+
 # Neighbours back to their wiring, as in the spare stage (flow/spares/restore.py, check_def.tcl)
 set released {}
 set moved 0
@@ -372,40 +395,39 @@ set channel [open $build_dir/eco2_open_outputs.txt w]
 puts $channel [join $opened \n]
 close $channel
 
-set chain_names {}
-foreach gate $eco2(chain_gates) {
+# Each new register goes into the chain list after the register that the settings name for it
+set chain_after [dict create]
+dict for { gate after } $eco2(chain) {
   set index [lsearch -exact $new_registers $gate]
   if { $index < 0 } {
     error "chain gate $gate is no register of the change"
   }
-  lappend chain_names [lindex $new_registers [expr { $index + 1 }]]
+  dict set chain_after [string map {[ \\[ ] \\]} $after] [lindex $new_registers [expr { $index + 1 }]]
 }
 set channel [open $::env(ECO2_BASE_BUILD)/scan_chains.txt r]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
 set out {}
 set found 0
-set after [string map {[ \\[ ] \\]} $eco2(chain_after)]
 set chain_index -1
 foreach line $lines {
   if { [regexp {^chain\s} $line] } {
     set chain_index [llength $out]
   }
   lappend out $line
-  if { [string trim $line] eq $after } {
+  set flop [string trim $line]
+  if { [dict exists $chain_after $flop] } {
     incr found
-    foreach name $chain_names {
-      lappend out "  $name"
-    }
+    lappend out "  [dict get $chain_after $flop]"
     set header [lindex $out $chain_index]
     if { ![regexp {^(.*\s)(\d+)$} $header -> head length] } {
       error "no chain length in: $header"
     }
-    lset out $chain_index "$head[expr { $length + [llength $chain_names] }]"
+    lset out $chain_index "$head[expr { $length + 1 }]"
   }
 }
-if { $found != 1 } {
-  error "$eco2(chain_after) found $found times in the base's scan chains"
+if { $found != [dict size $chain_after] } {
+  error "$found of [dict size $chain_after] chain places found in the base's scan chains"
 }
 set channel [open $build_dir/scan_chains.txt w]
 puts $channel [join $out \n]

@@ -39,7 +39,7 @@ $(STAMP_DIR)/01_synth.hash: eco2-source
 # The change on release 1.2's routed top; the spliced layout is checked in a session of its own
 03_change_SCRIPT := flow/eco2/change.tcl
 03_change_FILES = flow/spares/common.tcl flow/spares/restore.py flow/spares/check_def.tcl flow/fantail_olc/level.tcl \
-	flow/fantail_olc_spares/settings.tcl flow/fantail_olc_eco1/settings.tcl $(BASE_DATABASE) $(BASE_BUILD)/scan_chains.txt
+	flow/fantail_olc_spares/settings.tcl flow/fantail_olc_eco1/settings.tcl $(BASE_DATABASE) $(BASE_BUILD)/scan_chains.txt $(BASE_BUILD)/final.def
 03_change_RUN = STAGE_INPUT=$(BASE_DATABASE) ECO2_BASE_BUILD=$(BASE_BUILD) ECO2_CHECK_RUN="$(PNR_RUN)" $(PNR_RUN)
 
 REPORT_STAGES :=
