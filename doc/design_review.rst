@@ -170,10 +170,18 @@ plan and the integration notes, with no change to the RTL.
        register shows the reset, and a counter read during it ends with ``apb_pslverr`` as a
        time-out does, for which the rule was to keep the last value.
      - high
-     - No register is added, since the ECO adds none. The chip must tell software of every
-       sample reset, and software then sets its last values to 0, also after a read that failed
-       in the reset.
-     - none; a documentation rule
+     - Closed in revision 3 (ECO 2, release 1.3): bit 2 of ``CTRL`` reads 1 from every sample reset
+       until software acknowledges it with a write after a read of ``CTRL``, and software drops a
+       round's counter values and sets its last values to 0 whenever it reads the bit at 1
+       (Fantail-OLC interface, section Sample reset record). Release 1.1 and 1.2 keep ECO 1's rule
+       that the system tells software of every sample reset. The ECO 2 review's finding F1 remains
+       open against the rule.
+     - ``make eco2-case`` (runs/eco2_case.txt): ECO 2's reset-record test, 335 cases over both
+       resets alone and together, at their minimum lengths and in traffic, an access in the first
+       cycle after each reset, the reset swept over the read-then-acknowledge gap and over every
+       cycle of the acknowledge, and the software rule across sample resets; it fails on release
+       1.2's RTL on bit 2 and the version alone and passes on revision 3's. The ECO 2 top's
+       sign-off runs it on the RTL and on both netlists.
    * - E2
      - Software written for revision 1 reads 5 from ``MISSED``, clears it with a write, and after
        3 more misses reads 8. It counts 13 for 8, because in revision 2 the write ends without

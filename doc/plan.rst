@@ -1795,18 +1795,17 @@ released top already has. What the change needs beyond nets that the routed top 
      - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``inv_1``
      - *acknowledged*'s next value: itself, or a carried-out ``CTRL`` write with bit 2 while
        *CTRL read* is 1
-   * - clock
-     - ``buf_4``
-     - the two registers' clock, from an ``smp_clk`` leaf
    * - acknowledged, ctrl_read
      - ``sdfrbpq_1``
      - the two registers, reset by the sample domain's reset
 
-By kind: ``nand2_1`` 3, ``nor2_1`` 3, ``inv_1`` 2, ``o21ai_1`` 1, ``a21oi_1`` 1, ``buf_4`` 1,
-``sdfrbpq_1`` 2: 13 cells. One group holds two ``nand2_1`` and two ``nor2_1``, so the change takes
-two groups. The top's groups ``spare_g04`` and ``spare_g08`` lie side by side about 60 um east of
-the register file's read-data registers (the pattern put a grid group and a dense group at almost
-the same place): their 36 spares cover the change with room to spare. The mix and count suffice.
+By kind: ``nand2_1`` 3, ``nor2_1`` 3, ``inv_1`` 2, ``o21ai_1`` 1, ``a21oi_1`` 1, ``sdfrbpq_1`` 2:
+12 cells. One group holds two ``nand2_1`` and two ``nor2_1``, so the change takes two groups at
+least. The top's groups ``spare_g04`` and ``spare_g08`` lie side by side about 60 um east of the
+register file's read-data registers (the pattern put a grid group and a dense group at almost the
+same place): their 36 spares cover the change with room to spare. The mix and count suffice. One
+register and the two gates before it go to ``spare_g05``, 330 um east, for its clock (Scan and
+clock, below).
 
 The existing nets come from the routed netlist by their function: a random simulation of the whole
 top netlist (4,096 patterns, address and state bits weighted towards the top registers) gave every
@@ -1832,40 +1831,47 @@ decide whether the choice is right.
      - ``_02685_`` (5)
    * - ``access_write``, ``access_wdata[2]``
      - ``u_apb_slave.access_write`` (6), ``net5465`` (4)
-   * - the sample domain's reset, scan enable
-     - ``net5899`` (4), ``net983`` (4)
-   * - ``smp_clk`` leaf
-     - ``clknet_leaf_131_smp_clk_branch_2`` (7)
+   * - the sample domain's reset, scan enable: leaves near each register
+     - ``net5899`` (4) and ``net2993`` (6); ``net983`` (4) and ``net842`` (4)
+   * - ``smp_clk`` leaves
+     - ``clknet_leaf_131_smp_clk_branch_2`` (7), ``clknet_leaf_329_smp_clk_branch_2`` (7)
 
 No net that carries the address bits 3 and 4 is wired on Metal1 to Metal3 alone, so the change
 cannot stay below Metal4.
 
 The settings (``flow/fantail_olc_eco2/settings.tcl``) list the gates with their pins and nets; the
 change stage finds each gate's spare by query, the free spare of its kind in ``spare_g04`` and
-``spare_g08`` nearest the cells on its nets. It chose (``build/fantail_olc_eco2/eco2_spares.tsv``):
-rdata0 ``spare_g04_nand2_1_0``, ctrl_n ``spare_g08_nand2_1_1``, rdata2 ``spare_g08_o21ai_1_0``,
-read_ctrl ``spare_g08_nor2_1_0``, read_hold_n ``spare_g04_nor2_1_0``, read_next
-``spare_g04_inv_1_0``, ack_n ``spare_g04_nand2_1_1``, ack ``spare_g04_nor2_1_1``, ack_hold_n
-``spare_g04_a21oi_1_0``, ack_next ``spare_g04_inv_1_1``, clock ``spare_g04_buf_4_0``,
-acknowledged ``spare_g04_sdfrbpq_1_0``, ctrl_read ``spare_g04_sdfrbpq_1_1``. The old drivers of the
+``spare_g08`` (``spare_g05`` for *CTRL read* and its two gates) nearest the cells on its nets. It
+chose (``build/fantail_olc_eco2/eco2_spares.tsv``): rdata0 ``spare_g04_nand2_1_0``, ctrl_n
+``spare_g08_nand2_1_1``, rdata2 ``spare_g08_o21ai_1_0``, read_ctrl ``spare_g08_nor2_1_0``,
+read_hold_n ``spare_g05_nor2_1_0``, read_next ``spare_g05_inv_1_0``, ack_n
+``spare_g04_nand2_1_1``, ack ``spare_g04_nor2_1_0``, ack_hold_n ``spare_g08_a21oi_1_0``, ack_next
+``spare_g08_inv_1_1``, acknowledged ``spare_g04_sdfrbpq_1_1``, ctrl_read ``spare_g05_sdfrbpq_1_0``. The old drivers of the
 two read-data registers' data pins (``eco1_cell_36``, ``_18523_``) lose their only load and stay in
 place with open outputs, as spares do.
 
 Scan and clock
 --------------
 
-The two registers are full-scan registers like every other. They join chain 17 in metal after
-``u_time_base.sample_count[7]`` (a sink of the same leaf, 57 um away), before
-``u_time_base.sample_count[8]``: their scan data and scan enable move from the tie nets to the chain
-and to the scan-enable leaf ``net983``. Chain 17 grows from 1,083 to 1,085 registers; the stage
-writes the chain list, which the scan flush reads.
+The two registers are full-scan registers like every other. Each joins chain 17 in metal after a
+register on its own clock leaf, before that register's scan successor: *acknowledged* after
+``u_time_base.sample_count[7]`` (57 um away) and before ``u_time_base.sample_count[8]``, *CTRL
+read* after ``u_bank_bist.u_march.state[0]`` and before ``u_bank_bist.u_march.expect_issue``. Their
+scan data and scan enable move from the tie nets to the chain and to a scan-enable leaf. Both links
+run register to register; the links of the same leaf between the bias estimator's registers pass
+through hold buffers wired on Metal5, which the change must not touch. Chain 17 grows from 1,083
+to 1,085 registers; the stage writes the chain list, which the scan flush reads.
 
-``clknet_leaf_131_smp_clk_branch_2`` is the only ``smp_clk`` leaf within 220 um of the groups with
-a free load (7 of 8); every other one drives 8. Both registers need a clock, so the spare
-``buf_4`` hangs on that leaf, as its eighth load, and drives the two clock pins. The registers'
-clock then arrives one buffer later than the leaf's other sinks: 0.154 ns at the slow corner and
-0.060 to 0.069 ns at the fast (the new paths' report below). The registers are not balanced to the
-tree; the paths through them have the slack below.
+Every ``smp_clk`` leaf drives 8 loads, the library's limit, but for a few with 7. Each register
+hangs on one of those directly, as every other register does:
+``clknet_leaf_131_smp_clk_branch_2``, the only one within 220 um of ``spare_g04``, for
+*acknowledged*, and ``clknet_leaf_329_smp_clk_branch_2``, 80 um from ``spare_g05``, for *CTRL
+read*; each leaf then drives 8. A first mapping put both registers behind a spare ``buf_4`` on leaf
+131: the clock-tree check (``make eco2-checks``, 19:07 UTC) measured them 0.281 ns after the
+partitions' mean clock arrival at the slow corner, against the plan's budget of 0.15 ns for the top's
+sinks, so the buffer went. With each register on a leaf, the clock tree's insertion delay and skew
+stay release 1.2's at every corner (1.997 ns and 0.396 ns at the slow corner): leaf 131's sinks
+arrive at 1.964 ns and leaf 329's at 1.934 ns, both before the latest sink.
 
 Masks
 -----
@@ -1874,14 +1880,17 @@ The change may touch Metal1 to Metal4 and Via1 to Via3: the tie nets that it cut
 and Metal2, and the touched nets are routed on Metal1 to Metal4 (``eco2(route_layers)``). It holds
 every base layer (cells and places, fill too) and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
 TopVia2, which the frozen check keeps (``base_layers`` and ``layers`` in
-``signoff/fantail_olc_eco2.toml``): seven metal and via masks change, six stay.
+``signoff/fantail_olc_eco2.toml``): seven metal and via masks change, six stay. Every existing net
+that the change touches is wired on Metal4 or below in release 1.2, and the stage stops if one is
+not, since routing it again would change a held mask.
 
 Timing of the new paths
 -----------------------
 
 From the routed wires (stage ``paths_func`` and ``paths_shift``,
-``build/fantail_olc_eco2/reports/eco2_paths_*.tsv``), setup at the slow corner and hold at the fast
-corner with on-chip variation and uncertainty, nothing resized, added or moved:
+``build/fantail_olc_eco2/reports/eco2_paths_*.tsv``, of the layout of commit ``c70db4e``), setup at
+the slow corner and hold at the fast corner with on-chip variation and uncertainty, nothing resized,
+added or moved:
 
 .. list-table::
    :header-rows: 1
@@ -1890,33 +1899,34 @@ corner with on-chip variation and uncertainty, nothing resized, added or moved:
      - Setup slack, func, slow (ns)
      - Hold slack, fast (ns)
    * - read-data bit 2 (``CTRL`` decode, 295 um out to ``spare_g08_nand2_1_1``, 257 um back)
-     - 1.389 (release 1.2: 2.601)
-     - 0.400
+     - 1.372 (release 1.2: 2.601)
+     - 0.379
    * - read-data bit 0 (version)
-     - 1.723 (release 1.2: 1.895)
-     - 0.398
+     - 1.753 (release 1.2: 1.895)
+     - 0.396
    * - *acknowledged*, data / scan data
-     - 2.431 / 7.079
-     - 0.250 / 0.143
+     - 2.086 / 6.940
+     - 0.291 / 0.208
    * - *CTRL read*, data / scan data
-     - 2.985 / 6.977
-     - 0.261 / 0.197
-   * - ``sample_count[8]`` scan data (from *CTRL read*)
-     - 6.675
-     - 0.227
+     - 2.258 / 6.940
+     - 0.333 / 0.207
+   * - ``sample_count[8]``, ``expect_issue`` scan data (from the new registers)
+     - over 6.6
+     - 0.187, 0.266
 
-The spare plan's reach model (``flow/spares/reach.py``) says that a loss of 1.213 ns, read-data bit
-2's, is what a detour of 270 um each way on Metal3 costs through an ``and2_1`` driver and an
-``o21ai_1`` spare; the routed detour is 295 um out and 257 um back. For bit 0, whose spare sits
-beside the register, the model gives 0.164 ns for the gate alone and the layout lost 0.171 ns. The
-model held within about 5% of the length here.
+The spare plan's reach model (``flow/spares/reach.py``) says that a loss of 1.213 ns, about read-data
+bit 2's (1.229 ns), is what a detour of 270 um each way on Metal3 costs through an ``and2_1`` driver
+and an ``o21ai_1`` spare; the routed detour is 295 um out and 257 um back. For bit 0, whose spare
+sits beside the register, the model gives 0.164 ns for the gate alone and the layout lost 0.142 ns.
+The model held within about 5% of the length here.
 
 Bounds for the frozen check
 ---------------------------
 
 Written before the recorded runs, as the goals of ``signoff/fantail_olc_eco2.toml``:
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0; ``nets_rerouted`` at
-most 55, the 35 nets that the mapping touches (27 signal nets, among them two that lose their only
-load and go, and 8 tie nets) and a margin of 20 for neighbours that the router moves and that keep
-its wiring. The clock-tree comparison excepts the two registers and the buffer, the only change to
-the tree.
+most 60, the 40 nets that the mapping touches (30 signal nets, among them two that lose their only
+load and go, and 10 tie nets) and a margin of 20 for neighbours that the router moves and that keep
+its wiring. The clock-tree comparison excepts the two registers, the only change to the tree. The
+bound was first 55 for the mapping with a clock buffer (35 nets touched); it was set anew with the
+mapping, before the recorded runs.
