@@ -298,6 +298,13 @@ handoff-eco2:
 	python3 flow/handoff.py build/handoff_eco2 "$(HANDOFF_RUN)" --partition-build build/olc_partition_spares \
 		--top-build build/fantail_olc_eco2 --check-dir build/checks_eco2 --spares $(handoff_compare)
 
+# Before-and-after table of release 1.3 against release 1.2, from the build folders of a make
+# signoff-1.2 run (BEFORE_BUILD) and a make signoff run (AFTER_BUILD)
+.PHONY: before-after-eco2
+before-after-eco2:
+	@test -n "$(BEFORE_BUILD)" -a -n "$(AFTER_BUILD)" || { echo "before-after-eco2: set BEFORE_BUILD and AFTER_BUILD"; exit 1; }
+	python3 flow/eco2/before_after.py $(BEFORE_BUILD) fantail_olc_spares $(AFTER_BUILD) fantail_olc_eco2
+
 # Release 1.2: release 1.1 as above, then spare cells in both levels' routed layouts (partition first,
 # the top on the spared partition's views), the spared netlists proved equal to ECO 1's RTL, the
 # spared partition's sign-off, the own checks and spare reach on the spared layouts with their bad
