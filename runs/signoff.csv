@@ -29,6 +29,21 @@ fantail_olc_eco1,setup_slack_ns,0.59717
 fantail_olc_eco1,synth_cells,20053
 fantail_olc_eco1,timed_endpoints,17148
 fantail_olc_eco1,wire_length_um,1.48017e+06
+fantail_olc_eco2,bench_epoch_cycles,2000
+fantail_olc_eco2,bench_words_per_channel_epoch,16
+fantail_olc_eco2,cell_area_um2,408149
+fantail_olc_eco2,core_area_um2,7.82192e+06
+fantail_olc_eco2,die_area_um2,7.82192e+06
+fantail_olc_eco2,excepted_endpoints,2424
+fantail_olc_eco2,exceptions,20
+fantail_olc_eco2,hold_slack_ns,0.101899
+fantail_olc_eco2,max_delays_ns,68
+fantail_olc_eco2,period_ns,8
+fantail_olc_eco2,power_mw,155.864
+fantail_olc_eco2,setup_slack_ns,0.597175
+fantail_olc_eco2,synth_cells,19907
+fantail_olc_eco2,timed_endpoints,17160
+fantail_olc_eco2,wire_length_um,1.4868e+06
 fantail_olc_spares,bench_epoch_cycles,2000
 fantail_olc_spares,bench_words_per_channel_epoch,16
 fantail_olc_spares,cell_area_um2,408149
