@@ -10,55 +10,61 @@ which is left to the chip. The block holds four placed copies of the hardened pa
 description. These notes give what the integrator receives, how the supply connects, and which
 clock edge the port budgets count from.
 
-These notes describe release 1.2, which is release 1.1 (revision 2 of the bank) with groups of
-spare cells in the routed layouts of both levels (Spare cells, below). Release 1.1 was made by
-ECO 1 on release 1.0's routed layouts, which changed the event counters and the ``ID`` version in
-place (Registers and revisions, below). The spare stages move, resize and remove no released cell,
-so the ports, pins, outline, clock tree and the place of every released cell are those of release
-1.1. These in turn are release 1.0's, less the cells that ECO 1 removed (one of them a register on
-the clock tree).
+These notes describe release 1.3, revision 3 of the bank. It is release 1.2 with ECO 2, a change
+made in the metal layers alone on spare cells of release 1.2's routed top: bit 2 of ``CTRL`` now
+records every sample reset until software acknowledges it, and ``ID[7:0]`` reads 3 (Registers and
+revisions, below; Fantail-OLC interface, section Sample reset record). The partition does not
+change: release 1.3's partition is release 1.2's spared partition, file for file. ECO 2 moves,
+resizes, adds and removes no cell and keeps every base layer and Metal5 to TopMetal2 with their
+vias, so the ports, pins, outline, the place of every cell and the supply are release 1.2's
+(Spare cells, ECO 2, below). Release 1.2 had added groups of spare cells to release 1.1 (revision
+2), which ECO 1 had made on release 1.0's layouts.
 
-The package of release 1.2 is built by ``make handoff-spares`` as a step of the release run
-(``make signoff`` from a clean checkout). The figures below come from the record runs and the
-project's own checks on the spared layouts, which the release run rebuilds byte for byte:
+The package of release 1.3 is built by ``make handoff-eco2`` as a step of the release run (``make
+signoff`` from a clean checkout). The figures below come from these runs (2026-12-25, UTC) unless
+a figure names another:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - What it is (2026-12-25, UTC)
+     - What it is
      - Result
-   * - the spared partition's record run
+   * - the ECO 2 top's record run
+     - ``signoff run signoff/fantail_olc_eco2.toml --record -j 8``, every check, the kit's extra DRC
+       rules among them, 19:19 to 19:56, on the layout of commit ``c70db4e``
+     - SIGNOFF PASS, 31 checks
+   * - the spared partition's record run (release 1.2)
      - ``signoff run signoff/olc_partition_spares.toml --record``, 14:30 to 15:02
      - SIGNOFF PASS, 30 checks, DRC with the kit's extra rules
-   * - the spared top's record run
-     - ``signoff run signoff/fantail_olc_spares.toml --record``, every check but DRC, 15:02 to 15:28
-     - 30 checks passed
-   * - the spared top's DRC run
-     - ``signoff run signoff/fantail_olc_spares.toml --only drc`` with the kit's extra rules, 15:02
-       to 15:36
-     - DRC passed, 862 rules, no marker
-   * - ``make spares-checks`` of 2026-12-25 15:03
-     - The project's own checks on the spared layouts; flat timing and the clock tree run again at
-       15:15 after a fix
-     - every check passing
+   * - ``make eco2-checks`` of 19:19 to 19:27
+     - The project's own checks on the release 1.3 layouts, then ``make eco2-checks-bad``
+     - every check passing, every bad input failing as expected
 
-Figures of release 1.1 come from release-2, its release run (``make signoff`` from a clean checkout
-of commit ``507acfa`` into an empty build folder, 2026-12-25 10:57 to 12:19).
+Figures of release 1.2 come from release-3, its release run (``make signoff`` of commit
+``0cdeb85``, 15:41 to 16:56), and of release 1.1 from release-2 (commit ``507acfa``).
 
 Hand-off package
 ================
 
-``make handoff-spares`` collects the package of release 1.2 from the spared layouts of both
-levels into ``build/handoff_spares`` and writes ``MANIFEST.tsv`` there: each file's size and
-SHA-256, the make target that built it and when, the commit and the run. The spared levels keep
-the names ``fantail_olc`` and ``olc_partition``, so the package holds the same files as release
-1.1's, and in addition one table of spare cells for each level under ``spares/`` (Spare tables,
-below). ``make handoff-eco1`` still collects release 1.1's package from the ECO layouts into
-``build/handoff_eco1``, and ``make handoff`` release 1.0's into ``build/handoff``. Release-1's
-manifest is committed as ``runs/handoff_manifest.tsv``.
+``make handoff-eco2`` collects the package of release 1.3 from the spared partition and the ECO 2
+top into ``build/handoff_eco2`` and writes ``MANIFEST.tsv`` there: each file's size and SHA-256,
+the level and stage that built it and when, whether a second build gave the same bytes, the commit
+and the run. The package holds the same 32 files as release 1.2's, the two spare tables among them
+(Spare tables, below). ``make handoff-spares`` still collects release 1.2's package into
+``build/handoff_spares``, ``make handoff-eco1`` release 1.1's and ``make handoff`` release 1.0's.
 
-The spare stages moved no port, pin or outline and changed no constraint. Both abstracts hold the
+Against release 1.2's package (release-3's manifest, ``runs/handoff_manifest_spares.tsv``), in a
+development build of the release 1.3 layouts at commit ``c70db4e``: every partition file (GDS, LEF,
+Liberty views, netlist, SPEF, SDC, spare table), the top's LEF abstract and the top's two SDC files
+and ``doc/integration.rst`` of that commit are the same bytes. The top's GDS, netlist and SPEF
+change with ECO 2's wires. The top's Liberty views keep every pin and arc, and their values move by
+at most 0.08 ps. The supply reports differ only in the name of the checks' folder that they give.
+The top's spare table lists the twelve spares that ECO 2 used on their new nets. A chip set up on
+release 1.2 can keep its floorplan and abstracts and must take the new GDS, netlist, SPEF and
+views.
+
+The spare stages of release 1.2 moved no port, pin or outline and changed no constraint. Both abstracts hold the
 same pins, shapes and obstructions as release 1.1's, but the two supply pins now come first in the
 file, because the spared database is read back from DEF, so the files are not the same bytes.
 The partition's Liberty views keep every pin and arc of release 1.1's, and their values move by at
@@ -255,27 +261,35 @@ slave as well; APB accesses during it end with ``apb_pslverr``. The APB reset al
 bank streaming. Reset the stream's consumer with ``smp_rst_n``. The interface description
 (section Resets) gives what each reset does at the ports.
 
-The bank keeps no record of a sample reset that software can read, and its event counters start
-again from 0 after one. The chip must therefore tell the software that reads ``DROPPED`` and
-``MISSED`` of every assertion of ``smp_rst_n``, a sample reset alone as well as one with
-``apb_presetn``, in time for the rule in the interface description (section Event counters).
-How it does so is the chip's choice, for example because that software drives the reset itself.
+The event counters start again from 0 after a sample reset. In revision 3 bit 2 of ``CTRL`` records
+every sample reset until software acknowledges it, and software keeps its counts by the rule of
+the interface description (section Sample reset record); the chip need not tell software of a
+sample reset. The record has one limit (same section, Limit): a sample reset that starts in a
+window of a fraction of a nanosecond before the ``apb_pclk`` edge at which a transfer completes can
+end that transfer without ``apb_pslverr`` and with read data 0. A chip that cannot keep
+``smp_rst_n`` away from APB transfers has its software read ``CTRL`` once more whenever it reads 0
+in every bit. Releases 1.1 and 1.2 (revision 2) have no record: there the chip must tell software
+of every sample reset, as their notes say. ``apb_presetn`` is not to be applied alone while
+``smp_clk`` is stopped (interface description, section Resets).
 
 Registers and revisions
 =======================
 
-Two revisions of the bank build from the same tree. Release 1.0 is revision 1, and releases 1.1
-and 1.2 are revision 2, since the spare cells change no function. Apart from the version that they
-report, the two revisions differ only in the event counters, ``DROPPED`` and each channel's
-``MISSED`` (interface description, section Event counters).
-Software tells them apart by the version in bits 7:0 of the ``ID`` register at ``0x0000``, which
-reads 1 in revision 1 and 2 in revision 2. Software written for revision 1, which clears a
+Three revisions of the bank build from the same tree. Release 1.0 is revision 1, releases 1.1 and
+1.2 are revision 2, since the spare cells change no function, and release 1.3 is revision 3.
+Revisions 1 and 2 differ only in the event counters, ``DROPPED`` and each channel's ``MISSED``
+(interface description, section Event counters); revision 3 adds bit 2 of ``CTRL`` to revision 2
+(section Sample reset record), whose reset value is therefore ``0x4``. Software tells them apart by
+the version in bits 7:0 of the ``ID`` register at ``0x0000``, which reads 1, 2 and 3. Software
+written for revision 2 runs on revision 3 unchanged, since it writes 0 to ``CTRL`` bit 2 (an arm
+or a stop does), which changes nothing. Software written for revision 1, which clears a
 counter by a write after reading it, counts wrongly on revision 2 without any error: the write
 changes nothing, so every later read counts the same events again. Such software must be changed
 before it runs on revision 2. The interface description (section Event counters) gives one
 method that serves both revisions. The views and figures in these notes are those of release
-1.2, from the runs named at the start. Release 1.1's package, which ``make handoff-eco1`` builds,
-has its own views, and its figures are those of release-2. Release 1.0's package, which
+1.3, from the runs named at the start. Release 1.2's package, which ``make handoff-spares`` builds,
+has its own top views, and its figures are those of release-3. Release 1.1's package, which
+``make handoff-eco1`` builds, has its own views, and its figures are those of release-2. Release 1.0's package, which
 ``make signoff-1.0`` builds, has the same abstracts and SDC files as release 1.1's but its own GDS,
 Liberty views, netlists, SPEF and supply reports, and its figures are those of release-1.
 
@@ -549,6 +563,38 @@ extraction and sign-off at every corner and mode. A register that joins the cloc
 the tree's skew and insertion figures, and in the top the mean arrival that the port budgets count
 from (Stream clock reference, above).
 
+ECO 2 on the spares
+-------------------
+
+Release 1.3 takes twelve of the top's spares for revision 3 (Fantail-OLC plan, ECO 2), all in
+``spare_g04``, ``spare_g08`` and ``spare_g05`` at the top; the partition's spares are all left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use
+   * - ``spare_g04_sdfrbpq_1_1``
+     - register *acknowledged* (output net ``u_register_file.reset_acknowledged``), on
+       ``smp_clk`` leaf ``clknet_leaf_131_smp_clk_branch_2``, in scan chain 17 after
+       ``u_time_base.sample_count[7]``
+   * - ``spare_g05_sdfrbpq_1_0``
+     - register *CTRL read* (``u_register_file.ctrl_read``), on leaf
+       ``clknet_leaf_329_smp_clk_branch_2``, in chain 17 after ``u_bank_bist.u_march.state[0]``
+   * - ``spare_g04_nand2_1_0``, ``spare_g04_nand2_1_1``, ``spare_g04_nor2_1_0``,
+       ``spare_g08_nand2_1_1``, ``spare_g08_nor2_1_0``, ``spare_g08_o21ai_1_0``,
+       ``spare_g08_a21oi_1_0``, ``spare_g08_inv_1_1``, ``spare_g05_nor2_1_0``, ``spare_g05_inv_1_0``
+     - the two registers' next values, read-data bit 2 and the version in read-data bit 0
+
+Left: 258 of the top's 270 spares (and all its 90 tie cells, whose nets now drive fewer inputs) and
+all 324 of the partition's (108 tie cells). Chain 17 holds 1,085 registers. Both registers sit
+directly on a leaf that had a free load, so the clock tree's insertion and skew are release 1.2's
+(1.997 ns and 0.396 ns at the slow corner, ``make eco2-checks``). ECO 2 changed the masks of
+Metal1 to Metal4 and Via1 to Via3; the frozen check holds every base layer and Metal5, TopMetal1,
+TopMetal2, Via4, TopVia1 and TopVia2 to release 1.2's (the ECO 2 top's record run: no cell added, removed, resized or moved, 45 nets
+rerouted against the plan's bound of 60). The two cells whose loads
+moved to spares (``eco1_cell_36``, ``_18523_``) stay in place with open outputs.
+
 What was run
 ============
 
@@ -557,61 +603,62 @@ What was run
 
    * - Item
      - State
-   * - release 1.1's ECO layouts with the spare stages at both levels, the views of the spared
-       layouts and the merged GDS
-     - built by ``make final LEVEL=olc_partition_spares`` and ``LEVEL=fantail_olc_spares``; the
-       release run rebuilds them byte for byte
-   * - spared partition's sign-off with the frozen check against release 1.1's layout, and DRC
-       with the kit's extra rules and LVS
-     - the spared partition's record run, SIGNOFF PASS, 30 checks
-   * - spared top's sign-off, every check but DRC, with the frozen check and LVS of the merged GDS
-     - the spared top's record run, 30 checks passed
-   * - DRC of the spared top's merged GDS with the kit's extra rules
-     - the spared top's DRC run, passing, 862 rules, no marker
-   * - both spared netlists against ECO 1's patched RTL (``make spares-equiv``)
-     - passing, 9 s for the partition and 6 s for the top
-   * - spare reach from every register to the nearest spare of each kind
-       (``make check-spare-reach``)
-     - passing, 286.4 um in the partition (bound 300 um), 375.7 um at the top (bound 400 um)
+   * - ECO 2 on release 1.2's spared top, its views and the merged GDS
+     - built by ``make final LEVEL=fantail_olc_eco2``; the release run rebuilds it
+   * - ECO 2 top's sign-off with the frozen check against release 1.2's top, DRC and LVS of the
+       merged GDS
+     - the ECO 2 top's record run, SIGNOFF PASS, 31 checks
+   * - spared partition's sign-off (release 1.3's partition is release 1.2's)
+     - the spared partition's record run (release 1.2), SIGNOFF PASS, 30 checks
+   * - the ECO 2 netlist against revision 3's RTL (``make eco2-equiv``, and the sign-off's equiv
+       and rtl checks)
+     - passing, 6 s; the sign-off's equiv and rtl checks in the record run
+   * - ECO 2's reset-record test on release 1.2's RTL and on revision 3's (``make eco2-case``)
+     - release 1.2 fails on bit 2 and the version alone, revision 3 passes (runs/eco2_case.txt)
+   * - the counters' wrap and the epoch count's top bit (``make eco2-wrap``), and the same run on
+       the partition's mutant 93 (``make eco2-wrap-bad``)
+     - passing; the mutant fails it
+   * - spare reach over the spares left and the used-spares table (``make check-spare-reach``
+       with ``CHECK_TOP_SPARES_USED``, ``make check-spare-used-bad``)
+     - passing, 286.4 um in the partition (bound 300 um), 375.7 um at the top (bound 400 um); 12
+       spares wired in as listed, every other one free; the bad input fails
    * - top timing views against flat timing at ten ports, setup and hold at three corners
        (``make check-top-views``)
-     - ``make spares-checks`` of 2026-12-25 15:03, passing; largest difference 5 ps against the
-       20 ps allowed
-   * - memory BIST of all 16 SRAMs on the final netlists of both levels together, started and
-       read over APB (``make check-bist-netlist``)
-     - ``make spares-checks`` of 2026-12-25 15:03, 16 of 16 SRAMs pass
-   * - EM and IR report of each level and rail, and the current out of each tap with the
-       partitions' load (``make check-supply-runs check-em check-ir``)
-     - ``make spares-checks`` of 2026-12-25 15:03, every item within target
-   * - four-state reset check on the RTL and on the final netlists, in the three reset orders of
-       the plan (Fantail-OLC plan, Clocks, resets and test)
-     - ``make spares-checks`` of 2026-12-25 15:03, passing in all three orders on both
-   * - flat timing, clock tree, scan flush through every chain of both levels, utilization,
-       TopMetal2 spacing (the rest of the own checks)
-     - ``make spares-checks`` of 2026-12-25 15:03, every check passing. Flat timing and the clock
-       tree first failed on the spare cells' open outputs, counted as drivers without parasitics,
-       and pass in their rerun at 15:15 after the checks were fixed.
-   * - every own check on its bad input (``make spares-checks-bad``)
-     - each fails as expected; the final gate's bad input first did not fail, and fails as expected
-       in its rerun after a fix
-   * - the counters test on release 1.0's RTL and on the ECO's (``make eco1-case``)
-     - run in release-2 (release 1.0 fails on the lost counts alone and the ECO passes); not run
-       again for release 1.2, whose RTL is ECO 1's
-   * - the release runs of release 1.1 and 1.0 (``make signoff-1.0`` for the latter)
-     - not run again for release 1.2; release-2 and release-1 hold their results
+     - ``make eco2-checks``, passing; largest difference 5 ps against the 20 ps allowed
+   * - memory BIST of all 16 SRAMs on the final netlists of both levels together
+       (``make check-bist-netlist``)
+     - ``make eco2-checks``, 16 of 16 SRAMs pass
+   * - EM and IR report of each level and rail, and the tap currents
+       (``make check-supply-runs check-em check-ir``)
+     - ``make eco2-checks``, every item within target
+   * - four-state reset check on the RTL and on the final netlists, in three reset orders
+     - ``make eco2-checks``, passing in all three orders on both
+   * - flat timing, clock tree, scan flush through every chain of both levels (chain 17 with the
+       two new registers), utilization, TopMetal2 spacing
+     - ``make eco2-checks``, every check passing
+   * - every own check on its bad input (``make eco2-checks-bad``)
+     - each fails as expected
+   * - the release runs of releases 1.2, 1.1 and 1.0 (``make signoff-1.2``, ``signoff-1.1``,
+       ``signoff-1.0``)
+     - not run again for release 1.3; release-3, release-2 and release-1 hold their results
 
 Known misses and limits
 =======================
 
-The sign-off's pending list is empty for both spared levels. These are known and stay as they
-are:
+The sign-off's pending list is empty for both levels of release 1.3. These are known and stay as
+they are:
 
-- The bench does not catch every mutant of the design. In the record runs the spared sign-offs
-  found 4 survivors at the partition (10, 15, 34 and 93) and 3 at the top (10, 22 and 105), and
+- The bench does not catch every mutant of the design. In the record runs the spared partition's
+  sign-off found 4 survivors (10, 15, 34 and 93) and the ECO 2 top's 3 (10, 22 and 105, as at
+  release 1.2); ``make eco2-wrap-bad`` catches the partition's 93 outside the sign-off, and
   the README lists them with what was found of each. By reading the RTL, each shows only after 32,768 or more epochs, is equivalent, or has no
   effect that the interface description fixes at the ports.
-- The counters' wrap from 65,535 to 0 is not simulated, because no bench run reaches 65,535
-  events.
+- The counters' wrap from 65,535 to 0 is simulated only with values deposited near it
+  (``make eco2-wrap``), not by counting 65,535 events; that run is not one of the bench runs that
+  the sign-off makes, since it needs the RTL's names.
+- A sample reset that starts in a short window before the ``apb_pclk`` edge at which an APB
+  transfer completes can end it without ``apb_pslverr`` and with read data 0 (design review,
+  ECO 2, F1; Resets, above). The bench, without delays, cannot show it; no project run covers it.
 - The sign-off leaves the kit's extra DRC rules out of a release run of this size, so a release
   run checks the deck's main rules only (590 rules at each level in release-2). On the spared
   layouts the whole deck with the extra rules (862 rules) passed at the partition in its record
