@@ -1760,9 +1760,11 @@ spared partition. The RTL change is ``eco/eco2/rtl.patch`` on ECO 1's patched co
 ``eco/eco2/bench.patch``; release 1.0's and 1.1's sources and ECO 1's patches stay as they are.
 
 This section was written from the synthesized RTL, the routed netlist and the layout of release
-1.2. The mapping below was worked out before the change stage first ran; the stage was then
-developed on build runs (none recorded), and the bounds for the frozen check were written before
-the recorded sign-off runs.
+1.2. A first mapping was worked out before the change stage first ran and committed with this
+section (``9fb87d4``). Build runs of the stage (none recorded) then changed it twice: the
+registers' clock and one scan link (Scan and clock, below; the ECO 2 record, How the change came
+to this). The mapping below is the final one, and the bounds for the frozen check were set with it
+before the recorded sign-off runs.
 
 Logic that the change needs
 ---------------------------

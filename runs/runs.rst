@@ -227,6 +227,34 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 408,149
+   * - eco2-top-dev (f807b3e)
+     - top ECO 2
+     - first mapping (clock buffer on leaf 131), built and checked, not recorded: clock-tree check
+       failed its top-sink budget (0.281 ns against 0.15)
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 408,149
+   * - eco2-top-record (c70db4e)
+     - top ECO 2
+     - whole sign-off with --record (DRC with the kit's extra rules), SIGNOFF PASS, 31 checks
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 408,149
+   * - eco2-checks (c70db4e)
+     - both, release 1.3
+     - make eco2-checks and eco2-checks-bad: every own check passes, every bad input fails
+     - flat +0.453
+     - 0
+     - flat +0.058
+     - --
+     - --
+     - --
 
 
 Records
