@@ -430,12 +430,13 @@ handoff-spares-bad:
 		python3 flow/handoff.py $(HANDOFF_SPARES_BAD_DIR)/package "bad input" --partition-build $(HANDOFF_SPARES_BAD_DIR)/no_build \
 		--top-build build/fantail_olc_eco1 --check-dir build/checks_spares --spares)
 
-# The manifest on bad inputs, from the spared builds without building them: a build folder whose
-# name is no level (a link to the spared partition's build), where no maker may be found and no
-# package written, and a second package in which doc/interface.rst gained a byte, whose row must
-# say that it differs while every other row repeats
+# The manifest on bad inputs, from release 1.3's builds without building them (the spared partition,
+# the ECO 2 top and its checks' folder, which make signoff builds): a build folder whose name is no
+# level (a link to the spared partition's build), where no maker may be found and no package
+# written, and a second package in which doc/interface.rst gained a byte, whose row must say that
+# it differs while every other row repeats. HANDOFF_MANIFEST_BAD_BUILDS names other builds.
 HANDOFF_MANIFEST_BAD_DIR ?= build/handoff_manifest_bad
-HANDOFF_MANIFEST_BAD_BUILDS = --top-build build/fantail_olc_spares --check-dir build/checks_spares --spares
+HANDOFF_MANIFEST_BAD_BUILDS ?= --top-build build/fantail_olc_eco2 --check-dir build/checks_eco2 --spares
 .PHONY: handoff-manifest-bad
 handoff-manifest-bad:
 	@rm -rf $(HANDOFF_MANIFEST_BAD_DIR)
