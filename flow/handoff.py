@@ -467,8 +467,15 @@ def main():
         source = f"the files in {other['path']}" if other["folder"] else f"the manifest {other['path']}"
         compared = [f"# repeats: each file's SHA-256 against the same file in {other['run']} ({source}),",
                     f"#   a package of the same commit collected from {other['from']}."]
-        if other["from"] == folders:
+        # The build root of each package: the folder that holds it (the package of a folder, or of a manifest's folder)
+        other_folder = other["path"] if other["folder"] else os.path.dirname(other["path"])
+        other_root = os.path.realpath(os.path.dirname(os.path.abspath(other_folder)))
+        our_root = os.path.realpath(os.path.dirname(os.path.abspath(out)))
+        if other_root == our_root:
             compared.append("#   Both packages were collected from the same build folders, so this compares the collection, not a rebuild.")
+        else:
+            compared.append(f"#   That package lies in the folder {other_root}, this one in {our_root}; whether the two")
+            compared.append("#   build folders hold separate builds is not checked here.")
         compared.append("#   The top's GDS is written with zero dates; the supply reports name the folders that they read, so they")
         compared.append("#   repeat only under the same folder names.")
     lines = [
