@@ -54,15 +54,17 @@ and the run. The package holds the same 32 files as release 1.2's, the two spare
 (Spare tables, below). ``make handoff-spares`` still collects release 1.2's package into
 ``build/handoff_spares``, ``make handoff-eco1`` release 1.1's and ``make handoff`` release 1.0's.
 
-Against release 1.2's package (release-3's manifest, ``runs/handoff_manifest_spares.tsv``), in a
-development build of the release 1.3 layouts at commit ``c70db4e``: every partition file (GDS, LEF,
-Liberty views, netlist, SPEF, SDC, spare table), the top's LEF abstract and the top's two SDC files
-and ``doc/integration.rst`` of that commit are the same bytes. The top's GDS, netlist and SPEF
-change with ECO 2's wires. The top's Liberty views keep every pin and arc, and their values move by
-at most 0.08 ps. The supply reports differ only in the name of the checks' folder that they give.
-The top's spare table lists the twelve spares that ECO 2 used on their new nets. A chip set up on
-release 1.2 can keep its floorplan and abstracts and must take the new GDS, netlist, SPEF and
-views.
+Against release 1.2's package (release-3's manifest, ``runs/handoff_manifest_spares.tsv``), release-5's
+package (``make signoff`` of ``03ec882``): every partition file (GDS, LEF, Liberty views, netlist,
+SPEF, SDC, spare table), the top's LEF abstract and the top's two SDC files are the same bytes. The
+top's GDS, netlist and SPEF change with ECO 2's wires. The top's Liberty views keep every pin and
+arc, and their values move by at most 0.08 ps (a development build of the same layout). The supply
+reports name the new layout and checks' folder, and the top's workload power rises by 0.02 mW,
+which moves the tap currents in the last digit. The top's spare table lists the twelve spares that
+ECO 2 used on their new nets. The two documents are revision 3's. A second collection of the package
+from another checkout of ``03ec882`` gave all 32 files with the same bytes as release-5's
+(``runs/handoff_manifest_eco2.tsv``). A chip set up on release 1.2 can keep its floorplan and
+abstracts and must take the new GDS, netlist, SPEF and views.
 
 The spare stages of release 1.2 moved no port, pin or outline and changed no constraint. Both abstracts hold the
 same pins, shapes and obstructions as release 1.1's, but the two supply pins now come first in the

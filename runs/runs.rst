@@ -255,6 +255,35 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - --
      - --
+   * - release-4 (98cbc71)
+     - both, release 1.3
+     - make signoff: every step passed, both sign-offs SIGNOFF PASS, 34 figures, but handoff-bad
+       failed (it read release 1.2's checks' folder); run again as release-5
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 408,149
+   * - release-5 (03ec882)
+     - partition spares
+     - make signoff of release 1.3: release layouts, ECO 1, spares, ECO 2, cases, equivalence, own
+       checks, sign-off with the release bars, SIGNOFF PASS
+     - +0.766
+     - 0
+     - +0.069
+     - --
+     - 0
+     - 640,423
+   * - release-5 (03ec882)
+     - top ECO 2
+     - make signoff: as above, SIGNOFF PASS, 32 checks
+     - +0.597
+     - 0
+     - +0.102
+     - --
+     - 0
+     - 408,149
 
 
 Records

@@ -7,7 +7,139 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
 
-![Final top with spare cells, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-spares in the release run release-3 from the spared layout of commit 0cdeb85)](runs/top.png)
+![Final top of release 1.3, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-eco2 in the release run release-5 from the ECO 2 layout of commit 03ec882)](runs/top.png)
+
+## Release 1.3
+
+**Release 1.3 is commit `03ec882`.** It is revision 3 of the bank: release 1.2 with ECO 2, a
+functional change made in the metal layers alone on the spare cells of release 1.2's routed top.
+Bit 2 of `CTRL` now records every sample reset until software acknowledges it, and `ID[7:0]`
+reads 3. The partition does not change: release 1.3's partition is release 1.2's spared partition.
+Both levels are signed off: in the release run release-5, `make signoff THREADS=8` from a clean
+checkout of that commit into an empty build folder (21:16:40 to 22:27:50 UTC on 2026-12-25), the spared
+partition's sign-off (signoff/olc_partition_spares.toml) and the ECO 2 top's
+(signoff/fantail_olc_eco2.toml), with the release bars, each end in SIGNOFF PASS, the top's frozen
+check against release 1.2's top and the plan's goals included. The ECO 2 netlist is proved equal
+to revision 3's patched RTL, the failing case fails on release 1.2's RTL and passes on revision 3's,
+the project's own checks pass on the release 1.3 layouts and each fails on its bad input, and the
+hand-off package is built from those layouts. Every figure in this section is release-5's unless
+it names another run: runs/release-5.txt holds the run's steps and table, runs/eco2.rst the steps,
+how the change came to its final form, the record run, the own checks and the release run,
+runs/signoff.csv the recorded figures, runs/handoff_manifest_eco2.tsv the package's manifest (a second
+collection from another checkout, compared file by file with release-5's package: all 32 the same
+bytes), runs/supply_reports_eco2.txt excerpts of the supply reports.
+Commits after `03ec882` change only documents, records and the manifest's header wording.
+
+### What changed against 1.2, and why
+
+Item E1 of the design review: after a sample reset alone no register told software that one had
+happened, so software that kept 100 as the last value of `DROPPED` and then read 3 counted
+`(3 - 100) mod 65,536` = 65,439 dropped epochs; releases 1.1 and 1.2 relied on the system to tell
+software of every sample reset. Revision 3 records it in the chip (doc/interface.rst, Sample
+reset record): two registers of the sample domain, both cleared by the sample reset. `CTRL` bit 2
+reads 1 from every sample reset until an acknowledge, a carried-out write of `CTRL` with bit 2
+set, which takes effect only after a read of `CTRL` since the last sample reset; a sample reset
+between software's read and its acknowledge therefore stays seen. Software reads its counters,
+then `CTRL`; when bit 2 reads 1 it drops the round, sets its last values to 0 and acknowledges.
+`make eco2-case` (runs/eco2_case.txt) runs the reset-record test, 335 cases over every reset
+case of the review, on release 1.2's RTL, where it fails on bit 2 and the version alone (software
+accounts 131,076 dropped epochs where 12 happened), and on revision 3's, where it passes.
+
+The review of the change (doc/design_review.rst, ECO 2 architecture review) found one fault that
+stays open, F1: the sample reset also resets the APB half of the slave asynchronously, so a
+sample reset that starts in a window of about 0.3 ns before the edge at which a transfer
+completes can end it without error and with data 0. Fixing it changes the APB slave, more than
+the spares can build; the interface states the window and a software rule that covers it.
+
+The change (doc/plan.rst, ECO 2, committed before the recorded runs) takes 12 spares of the top:
+10 gates and the two registers, in groups `spare_g04`, `spare_g08` (beside the register file) and
+`spare_g05`. Each register hangs directly on an `smp_clk` leaf that had a free load and joins scan
+chain 17 in metal. Only the 40 nets whose pins change are routed again, on Metal1 to Metal4; the
+router's moved neighbours go back to their old wiring but 5. ECO 2 changes the Metal1 to Metal4 and
+Via1 to Via3 masks and holds the base layers and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
+TopVia2, which the frozen check keeps.
+
+| Frozen figure (sign-off frozen check against release 1.2's top) | Top | Goal from the plan |
+|---|---|---|
+| Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| Nets rerouted | 45 (40 touched, 5 neighbours) | at most 60 (the 40 touched nets and 20) |
+| Held layers (base layers, Metal5 and above, Via4 and above) | unchanged | unchanged |
+| Clock tree | unchanged but for the two registers, excepted as added sinks | the same |
+
+Before and after, from both release runs' sign-off reports, own checks and ECO 2's path tables
+(made by `make before-after-eco2 BEFORE_BUILD=<release-3's build> AFTER_BUILD=<release-5's build>`,
+flow/eco2/before_after.py; the partition is the same layout in both, so only the top and flat
+figures are listed):
+
+| Figure | Release 1.2 (release-3) | Release 1.3 (release-5) | Change |
+|---|---|---|---|
+| Leakage power, typical corner, top | 5.95 uW | 5.95 uW | +0.00 uW |
+| Workload power, typical corner, top | 155.849 mW | 155.864 mW | +0.016 mW |
+| Setup slack, worst of modes and corners, top | 0.597 ns | 0.597 ns | +0.000 ns |
+| Setup slack, flat | +0.453 ns | +0.453 ns | +0.000 ns |
+| Hold slack, worst of modes and corners, top | 0.102 ns | 0.102 ns | +0.000 ns |
+| Hold slack, flat | +0.058 ns | +0.058 ns | +0.000 ns |
+| Utilization of the core (sign-off placement), top | 74.74% | 74.74% | +0.00% |
+| Placed cells, top | 24443 | 24443 | +0 |
+| Cell area, top | 408149 um2 | 408149 um2 | +0 um2 |
+| Static drop, sign-off ir check, top | 0.5647% | 0.5647% | +0.0000% |
+| IR drop at 1.25 times peak, both levels added, VDD | 0.675% | 0.675% | +0.000% |
+| IR drop at 1.25 times peak, both levels added, VSS | 0.743% | 0.743% | +0.000% |
+| Supply EM at 1.25 times peak, worst wire or via | 40.3% | 40.3% | +0.0% |
+| Clock insertion delay, slow corner | 1.997 ns | 1.997 ns | +0.000 ns |
+| Clock skew, slow corner | 0.396 ns | 0.396 ns | +0.000 ns |
+| Latest top sink after the partitions' mean arrival, slow corner | 0.141 ns | 0.141 ns | +0.000 ns |
+| Cells added, frozen check | 360 (spares against 1.1) | 0 (ECO 2 against 1.2) | other start |
+| Cells removed, frozen check | 0 (spares against 1.1) | 0 (ECO 2 against 1.2) | other start |
+| Cells resized, frozen check | 0 (spares against 1.1) | 0 (ECO 2 against 1.2) | other start |
+| Cells moved, frozen check | 0 (spares against 1.1) | 0 (ECO 2 against 1.2) | other start |
+| Nets rerouted, frozen check | 224 (spares against 1.1) | 45 (ECO 2 against 1.2) | other start |
+| ECO 2 path tables, worst setup slack, func, slow corner | no ECO 2 path table | 1.372 ns (u_register_file.access_rdata[2]$_DFFE_PP_/D) | not compared |
+| ECO 2 path tables, worst hold slack, fast corner, func and shift | no ECO 2 path table | 0.186 ns (u_register_file.access_rdata[0]$_DFFE_PP_/SCD) | not compared |
+| Masks held by the frozen check | no layer held | base layers, Metal5, TopMetal1, TopMetal2, Via4, TopVia1, TopVia2 unchanged | +6 layers held |
+| Routing and cut layers the configuration does not hold | Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2, Via1, Via2, Via3, Via4, TopVia1, TopVia2 (13 of 13) | Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3 (7 of 13) | -6 layers |
+
+ECO 2 moves no worst slack, no clock figure and no supply figure: the new paths lie in the
+register file's decode with more than 1.3 ns of setup slack, both registers hang on existing leaves
+that had a free load, and the change adds no cell. Workload power rises by 0.016 mW.
+
+The new paths (stage `paths_func`, `paths_shift`): read-data bit 2 has 1.372 ns of setup slack at
+the slow corner (2.601 ns at release 1.2), the worst of them; the worst hold slack of a path from
+a new register is 0.187 ns at the fast corner. The spare plan's reach model held within about 5%
+of the detour's length (doc/plan.rst, ECO 2, Timing of the new paths).
+
+### Figures, release 1.2 and release 1.3
+
+| Target | Limit | Release 1.2 (release-3) | Release 1.3 (release-5) | Check |
+|---|---|---|---|---|
+| Setup slack, every mode and corner | >= 0 | partition +0.766 ns, top +0.597 ns, flat +0.453 ns | partition +0.766 ns, top +0.597 ns, flat +0.453 ns | sign-off slack, flat-timing check |
+| Hold slack, every mode and corner | >= 0 | partition +0.069 ns, top +0.102 ns, flat +0.058 ns | partition +0.069 ns, top +0.102 ns, flat +0.058 ns | sign-off slack, flat-timing check |
+| Sample-clock insertion, pin to any sink of both levels | <= 5.1 ns | 1.997 ns (slow) | 1.997 ns (slow) | clock-tree check |
+| Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.396 ns (slow), 0.251 (typ), 0.163 (fast) | 0.396 ns (slow), 0.251 (typ), 0.163 (fast) | clock-tree check |
+| Top sinks after the partitions' mean arrival (slow) | <= 0.15 ns (plan) | 0.141 ns | 0.141 ns | clock-tree check |
+| Throughput / shortest epoch | 16 words / 2,000 cycles | 16 / 2,000 | 16 / 2,000 | bench workload run |
+| Outline goals (`die_area_um2`), top / partition | <= 7,822,000 / 1,260,000 um2 | 7,821,922 / 1,259,780 um2 | the same | sign-off goals |
+| Power, typical corner, workload run | (reported) | partition 32.137 mW, top 155.85 mW | partition 32.137 mW, top 155.86 mW | sign-off power (estimates) |
+| IR drop at 1.25 times peak, both levels added | <= 2% | 0.675% VDD, 0.743% VSS | 0.675% VDD, 0.743% VSS | IR check |
+| Supply EM at 1.25 times peak, worst wire or via | <= 60% of the DC limit | 40.3% (clock trunk via) | 40.3% (clock trunk via) | EM check, supply reports |
+| Largest tap current at 1.25 times peak | planned for 100 mA | 57.1 mA | 57.1 mA | tap table |
+| Router violations, antennas; DRC and LVS (kit decks) | clean | clean at both levels | clean at both levels | sign-off routing, antenna, drc, lvs |
+| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.17% / 98.68% | partition 100% / 100%, top 99.17% / 98.69% | sign-off coverage |
+| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 95.0%, top 93.3% / 95.0% | partition 90.0% / 95.0%, top 93.3% / 95.0% | sign-off mutants |
+| Gate simulation, both levels' netlists | bench passes | pass | pass (with the reset-record test) | sign-off gatesim |
+| Memory BIST, all 16 SRAMs, on both final netlists | pass | 16 of 16 | 16 of 16 | BIST check |
+| Top timing views against flat timing | within 20 ps | 66 of 66 | 66 of 66 | view check |
+| Four-state reset, final netlists, three orders | no unknown output | 0 of 3 failed | 0 of 3 failed | reset check |
+| Scan flush | every chain | 4 and 20 chains | 4 and 20 chains (chain 17 with 1,085 registers) | scan check |
+| Frozen check and goals | pass | spares: pass, pass | ECO 2: pass, pass (0 cells added, removed, resized or moved, 45 nets rerouted) | sign-off frozen, goals |
+| Spare reach, farthest register to a spare of each kind | <= 300 / 400 um (plan) | partition 286.4 um, top 375.7 um | partition 286.4 um, top 375.7 um over the spares left; 12 used spares wired in as listed | spare reach check |
+| Failing case of the change | fails before, passes after | ECO 1: pass | ECO 2: pass (release 1.2 fails on bit 2 and the version) | make eco2-case |
+
+What is closed: E1, with both release 1.3 sign-offs, the frozen check and goals, the equivalence
+of the ECO 2 netlist with revision 3's RTL, the failing case, every own check on the release 1.3
+layouts, spare reach over the spares left, the counters' wrap (simulated with deposited values,
+`make eco2-wrap`), and the hand-off package. What is open is listed under Open items (F1 among
+them); signoff/pending is empty.
 
 ## Release 1.2
 
@@ -156,16 +288,16 @@ Release 1.0's figures are in the release 1.0 section's run, runs/release-1.txt, 
 
 ### Rebuilding each release
 
-`make signoff THREADS=8` is release 1.2: it builds release 1.0's layouts from the frozen files,
-applies ECO 1 and then the spare cells at both levels, proves the spared netlists equal to ECO 1's
-RTL, runs the failing case, both spared sign-offs with the release bars, the own checks, spare
-reach and their bad inputs on the spared layouts, the hand-off (build/handoff_spares) and its bad
-input, and ends with the table of figures (build/release/figures.txt). release-3 took
-74 minutes. `make signoff-1.1 THREADS=8` is release 1.1's sign-off as release-2 ran
-it (ECO levels, build/handoff_eco1), and `make signoff-1.0 THREADS=8` release 1.0's as release-1
-ran it, both from the same tree; neither was run again at release 1.2. release-3 rebuilt ECO 1's
-final DEFs of both levels with release-2's SHA-256, and its spared layouts with the SHA-256 of the
-record runs' build.
+`make signoff THREADS=8` is release 1.3: it builds release 1.0's layouts from the frozen files,
+applies ECO 1, the spare cells at both levels and ECO 2 on the spared top, runs both failing
+cases and the wrap test with its bad input, proves the spared partition's and the ECO 2 top's
+netlists equal to their RTL, runs both sign-offs with the release bars, the own checks, spare
+reach over the spares left and the used-spares table with their bad inputs, the hand-off
+(build/handoff_eco2) and the manifest's bad inputs, and ends with the table of figures
+(build/release/figures.txt). `make signoff-1.2 THREADS=8` is release 1.2's sign-off as release-3
+ran it (the spared levels, build/handoff_spares), `make signoff-1.1 THREADS=8` release 1.1's as
+release-2 ran it and `make signoff-1.0 THREADS=8` release 1.0's as release-1 ran it, all from the
+same tree; none was run again at release 1.3. release-3 took 74 minutes.
 
 ## Release 1.1
 
@@ -308,8 +440,9 @@ or an untested corner of the bench.
   and 105 (the correlator's restart flag never reset, release 1.0's 106); top 103, the
   saturation, has no counterpart in revision 2. In the top's record run (runs/eco1.rst, Record
   runs) top 22 was caught, so its outcome varies between runs. Release 1.2's runs (both record
-  runs and release-3) leave the same survivors: partition 10, 15, 34 and 93, top 10, 22 and 105. The survivors and the reasons
-  given for them:
+  runs and release-3) leave the same survivors: partition 10, 15, 34 and 93, top 10, 22 and 105,
+  and so does release 1.3's top (its record run, release-4 and release-5) with ECO 2's bench. The survivors
+  and the reasons given for them:
   - Partition 15 (a reset synchronizer's first stage stuck at 1): its check, a read with
     `smp_clk` stopped just after the release, passes on the mutant. The partition leaves reset
     one edge early (edge 3 for 4), and the earliest request reaches a partition about 8 edges
@@ -319,8 +452,11 @@ or an untested corner of the bench.
     the mutant. The blackout keeps every register write at least one edge before the channel
     loads at the boundary, so a write taken half a cycle early never changes what is loaded.
   - Partition 93 and top 103 (the epoch count's top bit, the missed-epoch counter's saturation):
-    by reading the RTL they show only after 32,768 or 65,535 epochs, far beyond the bench's 40 s;
-    no check was added or run.
+    they show only after 32,768 or 65,535 epochs, far beyond the bench's 40 s. ECO 2's wrap test
+    deposits the epoch counts near their top bit and catches partition 93 (`make eco2-wrap-bad`),
+    but it runs outside the sign-off, whose mutant runs compile the bench without the RTL's names
+    that the deposit needs; in the sign-off 93 still survives. Top 103 has no counterpart since
+    revision 2.
   - Partition 34 (an extra dump read in the request slave) and top 106 (a correlator's restart
     flag never reset): equivalent by reading the RTL; partition 34's extra read is used by no
     answer, and every use of top 106's flag is gated by a flag that is reset. The sign-off's
@@ -330,12 +466,16 @@ or an untested corner of the bench.
     first idle cycle after a pass, which the bank's BIST rule never gives, and top 10 touches a
     queue SRAM whose contents cannot be seen after BIST. No new check was added; the bias-history
     check of `6f9e408` did not catch top 10.
-- Sample resets are not visible to software. After `smp_rst_n` the counters start again from
-  0, and software must set its last values to 0; no register shows that a sample reset happened,
-  so the system that drives the reset must tell the software (doc/integration.rst, Resets). The
-  ECO adds no register for it (doc/design_review.rst, E1). Release 1.2's spares hold the register
-  and gates that a metal-only fix of it would take; no such fix has been made.
-- The counters' wrap from 65,535 to 0 is not simulated: no bench run reaches 65,535 events.
+- Design review F1, open: the sample reset resets the APB half of the slave asynchronously, so a
+  sample reset that starts in a window of about 0.3 ns before the `apb_pclk` edge at which a
+  transfer completes can end it without `apb_pslverr` and with read data 0 (one gate-level
+  simulation of the reviewer's, not part of the project). A `CTRL` read cut so shows bit 2 at 0
+  once; the interface gives the window and a software rule that covers it (read `CTRL` again when
+  it reads 0 in every bit). The fix changes the APB slave's reset, which the spares cannot build.
+  No project run covers it: the bench runs without delays.
+- The counters' wrap from 65,535 to 0 and the epoch count's top bit are simulated only with values
+  deposited near them (`make eco2-wrap`, a release step), not by counting; the run is not one of
+  the sign-off's bench runs.
 - The ECO copies each changed point's whole cone from the patched netlist, shared logic
   included, so the partition carries a second copy of the epoch compare for the counters; its
   ripple increment and that compare make the partition's worst path (+0.762 ns at release 1.1,
@@ -345,24 +485,26 @@ or an untested corner of the bench.
   release bars leave those rules out, so release-3's sign-off of the top did not run them. The
   deck's density rules are not checked at either level.
 - Release-3's manifest (runs/handoff_manifest_spares.tsv) names the release levels' make targets
-  in its `made by` column for the spared GDS, LEF, views, netlists and SPEF, and its `repeats`
-  column gives release 1.0's comparison for them; the spared files were compared with a second
-  build instead (runs/spares.rst, Release run), and flow/handoff.py does not yet write that.
+  in its `made by` column for the spared files and gives release 1.0's comparison in `repeats`.
+  flow/handoff.py now names the level and stage that built each file and writes `repeats` only from
+  a comparison with a second package (runs/handoff_manifest_eco2.tsv is release 1.3's); release
+  1.2's committed manifest stays as release-3 wrote it.
 - Release-2's hand-off package carries doc/integration.rst as it stood at `507acfa`, with
   release-1's figures; the notes were brought to release 1.1's figures after the run. Its
   manifest names the release levels' make targets for the ECO's files (runs/eco1.rst, Repeat).
-- doc/plan.rst, doc/design_review.rst and doc/integration.rst quote the spared layouts' figures
-  from their record runs and the own checks' run of the same layouts (each names its run), not
-  from release-3, which ran on the commit that holds them; release-3 rebuilt those layouts byte
-  for byte (runs/spares.rst, Release run).
-- The spare registers are in no scan chain. A change that uses one either joins it into a chain
-  (its scan data and scan enable are tied, so the metal change rewires them and the chain list)
-  or leaves it out as an untested register (doc/integration.rst, Spare cells).
-- The spares' pitch comes from a model, not from a routed trial: Liberty tables at one input slew
-  and the wire's distributed delay, with the tenth percentile of the register inputs' slack as the
-  budget (doc/plan.rst, Spare cells, Places). No metal-only change has been made on the spares yet;
-  the first one must close its own timing on its changed layout.
-- The partition's timing views are not unchanged in timing, as the spares were meant to leave them: the spare
+- doc/plan.rst, doc/design_review.rst and doc/integration.rst quote release 1.3's figures from the
+  ECO 2 top's record run, the own checks' run and the stage reports of the layout of commit
+  `c70db4e` (each names its run), not from release-5; release-5 rebuilt that layout byte for byte
+  and gave the same table of figures (runs/eco2.rst, Release run).
+- The spare registers that ECO 2 did not use are in no scan chain; a change that uses one joins it
+  into a chain in metal, as ECO 2 did with its two.
+- The spares' pitch comes from a model: Liberty tables at one input slew and the wire's
+  distributed delay. On ECO 2's longest detour the model's length for the measured slack loss came
+  within about 5% of the routed one (doc/plan.rst, ECO 2); that is one path, not a calibration.
+- Every `smp_clk` leaf of the top drives 8 loads but a few with 7, so a change that clocks a spare
+  register must find such a leaf near it (ECO 2 used two) or move the register to a group beside
+  one; a buffer after a leaf puts the register past the plan's budget for the top's sinks.
+- Release 1.2's partition timing views, which release 1.3 keeps, are not unchanged in timing against release 1.1's, as the spares were meant to leave them: the spare
   route changed the wiring of 195 neighbouring nets in the partition and 134 at the top (within
   the plan's bounds), and the partition's Liberty values moved by up to 15 ps (slow), 8 ps
   (typical) and 4 ps (fast) on the same pins and arcs. The top was signed off on the new views and
@@ -390,7 +532,8 @@ or an untested corner of the bench.
 
 ## Use
 
-    make signoff THREADS=8                          # release 1.2: every result of the release from committed files
+    make signoff THREADS=8                          # release 1.3: every result of the release from committed files
+    make signoff-1.2 THREADS=8                      # release 1.2's own sign-off, from the same tree
     make signoff-1.1 THREADS=8                      # release 1.1's own sign-off, from the same tree
     make signoff-1.0 THREADS=8                      # release 1.0's own sign-off, from the same tree
     make place final LEVEL=olc_partition THREADS=8  # release 1.0's partition to GDS, LEF, Liberty a corner, final gate
@@ -405,22 +548,32 @@ or an untested corner of the bench.
     make spares-checks THREADS=8                    # the own checks and spare reach on the spared layouts
     make spares-checks-bad THREADS=8                # each of them on its bad input, where it must fail
     make handoff-spares THREADS=8                   # the hand-off package from the spared layouts in build/handoff_spares
+    make eco2 THREADS=8                             # release 1.2's levels, then ECO 2 on the spared top (LEVEL=fantail_olc_eco2)
+    make eco2-case                                  # the reset-record test on release 1.2's RTL (must fail) and revision 3's (must pass)
+    make eco2-wrap                                  # the counters' wrap with deposited values; eco2-wrap-bad on the partition's mutant 93
+    make eco2-equiv THREADS=8                       # the ECO 2 netlist against revision 3's RTL
+    make eco2-checks THREADS=8                      # the own checks, spare reach and used spares on the release 1.3 layouts
+    make eco2-checks-bad THREADS=8                  # each of them on its bad input, where it must fail
+    make handoff-eco2 THREADS=8                     # the hand-off package of release 1.3 in build/handoff_eco2
+    make before-after-eco2 BEFORE_BUILD=... AFTER_BUILD=...  # release 1.3 against 1.2 from two release runs' build folders
     make mode-sdc LEVEL=fantail_olc_eco1            # each mode's SDC written on the final database
     make equiv LEVEL=olc_partition_eco1             # equivalence of a level's final netlist with its RTL
-    signoff run signoff/olc_partition_spares.toml   # sign-off of a level, then signoff/fantail_olc_spares.toml
+    signoff run signoff/olc_partition_spares.toml   # sign-off of a level, then signoff/fantail_olc_eco2.toml
     bash .ci/run                                    # the test command
 
 `make rebuild` is `make signoff`. Each release target runs its steps into build/release with
 their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
-release-1 took 87 minutes with 8 threads, release-2 82 and release-3 74.
+release-1 took 87 minutes with 8 threads, release-2 82, release-3 74 and release-5 71 (release-4, the first run of release 1.3, failed one step; runs/eco2.rst, Release run).
 
-`bash .ci/run` on commit `0cdeb85` (release 1.2), from an empty build folder and an empty HOME,
-ended with 38 passed and 0 failed in 20 minutes (16:57 to 17:17 UTC on 2026-12-25, 8 threads for
-the flows). It builds both ECO levels and then both spared levels after the flow, proves each
-equal to the patched RTL, runs the ECO levels' frozen checks with the patched bench and the spared
-levels' frozen checks, spare reach with its bad input, the failing case, and the own checks on
-the release layouts. Release 1.1's CI (`2b5ff56`) ended with 28 passed in 20 minutes, release
-1.0's (`6a46547`) with 20 passed in 16.
+`bash .ci/run` on commit `03ec882` (release 1.3), from an empty build folder and an empty HOME,
+ended with 47 passed and 0 failed in 18 minutes (21:17 to 21:34 UTC on 2026-12-25, 8 threads for
+the flows, run beside release-5 at a lower priority). It builds both ECO 1 levels, both spared
+levels and the ECO 2 top after the flow, proves each equal to its patched RTL, runs the frozen
+checks of the ECO and spared levels and of the ECO 2 top, spare reach and the used-spares table
+with their bad inputs, both failing cases, the wrap test and its bad input, and the own checks on
+the release layouts. The same command on `98cbc71` ended with 47 passed in 18 minutes. Release
+1.2's CI (`0cdeb85`) ended with 38 passed in 20 minutes, release 1.1's (`2b5ff56`) with 28 in 20,
+release 1.0's (`6a46547`) with 20 in 16.
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files. A stage
 reruns when the content of its inputs changes.
@@ -438,11 +591,12 @@ kit is read from `$PDK_ROOT` (default /opt/pdk).
 doc/plan.rst is the specification (with the floorplan, power plan and clock tree as built),
 doc/interface.rst the ports and registers, doc/design_review.rst the review table,
 doc/integration.rst the hand-off notes. rtl/, model/ and tb/ hold the design, its reference
-model and its bench (release 1.0's), eco/eco1/ the ECO's RTL and bench patches and its failing
-case, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
+model and its bench (release 1.0's), eco/eco1/ and eco/eco2/ the ECOs' RTL and bench patches and
+their failing cases, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
 and the levels olc_partition_eco1 and fantail_olc_eco1) and the spares' (flow/spares/ and the
-levels olc_partition_spares and fantail_olc_spares), the hand-off collection
+levels olc_partition_spares and fantail_olc_spares) and ECO 2's (flow/eco2/ and the level
+fantail_olc_eco2), the hand-off collection
 (flow/handoff.py) and the release table (flow/figures.py), checks/ the
 project's own checks, tests/cases/ their bad inputs, runs/ the run table, the records, the
-hand-off manifests, the supply report excerpts, runs/eco1.rst and runs/spares.rst, and the pictures
-(of the spared layouts since release 1.2).
+hand-off manifests, the supply report excerpts, runs/eco1.rst, runs/spares.rst and runs/eco2.rst,
+and the pictures (of the release 1.3 layouts).
