@@ -37,8 +37,8 @@ its severity, the fix now in the plan, and the test or run that covers it.
      - high
      - Partitions use at most half of TopMetal1; the top runs its own TopMetal1 over them; the
        EM script bounds the current still crossing partition TopMetal1.
-     - IR runs of both levels and the EM script on the spared layouts of release 1.2 (make
-       spares-checks (2026-12-25)): at most 0.201 mA crosses a partition TopMetal1 strap, every
+     - IR runs of both levels and the EM script on the layouts of release 1.3 (release-5's own
+       checks, 2026-12-25): at most 0.201 mA crosses a partition TopMetal1 strap, every
        supply wire and via of both levels stays at or under 35.4% of the DC limit, and the drops
        of both levels add to 0.743% at 1.25 times
    * - R4
@@ -67,8 +67,8 @@ its severity, the fix now in the plan, and the test or run that covers it.
      - Start accepted only with the bank stopped and empty; enables low around the edge; queue
        and estimates cleared after.
      - bench BIST run with a refused start during traffic; memory BIST of all 16 SRAMs on the
-       spared netlists of both levels together (``make check-bist-netlist``, make spares-checks
-       (2026-12-25)), 16 of 16 passing
+       final netlists of release 1.3's levels together (``make check-bist-netlist``, release-5's
+       own checks), 16 of 16 passing
    * - R8
      - The top's arm cannot reach 62% utilization, whatever the channel count.
      - medium
@@ -79,15 +79,15 @@ its severity, the fix now in the plan, and the test or run that covers it.
      - medium
      - At least 2x2 cuts on widened pads at every layer change of the trunk; a cap on each
        stage's load.
-     - EM script on the drawn trunk of the spared top (make spares-checks (2026-12-25)): every
+     - EM script on the drawn trunk of release 1.3's top (release-5's own checks): every
        piece at twice the minimum width or more, worst via a 2x2 array at 40.3% of the DC limit
    * - R10
      - Per-tap current was miscounted; the south tap next to the neck carries about 85 mA.
      - medium
      - Taps near the neck sized for 100 mA, TopMetal2 wider than 5 um with 5 um spacing.
-     - per-tap currents from the top's IR run with the partitions' power (make spares-checks
-       (2026-12-25)): at most 57.1 mA at 1.25 times; the TopMetal2 spacing script passes on the
-       spared top
+     - per-tap currents from the top's IR run with the partitions' power (release-5's own
+       checks): at most 57.1 mA at 1.25 times; the TopMetal2 spacing script passes on release
+       1.3's top
    * - R11
      - Lags one sample apart span 0.03 chip and all sit on one slope of the peak.
      - medium
@@ -97,15 +97,15 @@ its severity, the fix now in the plan, and the test or run that covers it.
      - SRAM clock-to-output (5.1 and 6.4 ns slow) leaves under 1 ns for logic.
      - medium
      - Every SRAM output is registered at the macro with no logic in front.
-     - placed timing at the slow corner; slack items of the spared partition's record run and the
-       spared top's record run, all passing
+     - placed timing at the slow corner; slack items of both release 1.3 sign-offs in release-5,
+       all passing
    * - R13
      - Interface pins on the partitions' east edges congest the vertical channel.
      - medium
      - Interface pins face the horizontal channel near the grid centre.
      - global route of the top (release 1.0's layout, rebuilt identically in release-2; ECO 1
-       and the spares route again only where they changed) with no overflowed gcell edge, and
-       detailed routing of the spared top with no violation (the spared top's record run)
+       and the spares and ECO 2 route again only where they changed) with no overflowed gcell
+       edge, and detailed routing of release 1.3's top with no violation (release-5)
    * - R14
      - An APB access while the sample domain is in reset waits forever.
      - medium
@@ -127,7 +127,7 @@ its severity, the fix now in the plan, and the test or run that covers it.
        notch clocks its registers with that latency, which the integration notes give at each
        corner (Fantail-OLC integration notes, Stream clock reference).
      - sign-off port budgets and clock items; the consumer latency of 1.881, 1.216 and 0.844 ns
-       (slow, typical, fast) from the spared top's record run (every check but DRC)
+       (slow, typical, fast) from the ECO 2 top's sign-off in release-5
    * - S3
      - A channel reassigned during epoch ``n`` is collected during ``n+1`` under its new
        assignment, which corrupts the estimator.

@@ -726,6 +726,18 @@ leave the outline as it is (section Floorplan).
 Floorplan
 =========
 
+Release 1.3 (section ECO 2) keeps release 1.2's partition and changes the top in Metal1 to Metal4
+alone, with no cell added, moved or removed, so the floorplan, power plan and clock tree below are
+release 1.3's too. Its release run release-5 (``make signoff`` of ``03ec882``, runs/release-5.txt)
+gave the same figures as those quoted below from release 1.2's runs: outline, utilization, slack
+of both levels and flat, insertion and skew of the clock tree at every corner, IR drop, supply EM
+and tap currents, coverage and mutants; the top's workload power rose by 0.016 mW to 155.86 mW
+(README, Release 1.3, before and after). Release 1.3's ``make signoff`` runs the steps below and,
+after the spares, ECO 2 on the spared top (``eco2-top``), ECO 2's failing case and wrap test with
+its bad input, the ECO 2 top's proof against revision 3's RTL, the own checks with the ECO 2 top
+and spare reach over the spares left with the used-spares table, and the ECO 2 top's sign-off in
+place of the spared top's.
+
 The floorplan, power plan and clock tree below are those that the flow scripts build. They
 describe release 1.2, which puts spare-cell groups into release 1.1's routed layouts (section
 Spare cells). Its release run, ``make signoff``, builds release 1.0's layouts from the frozen
