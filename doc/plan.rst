@@ -731,7 +731,8 @@ alone, with no cell added, moved or removed, so the floorplan, power plan and cl
 release 1.3's too. Its release run release-5 (``make signoff`` of ``03ec882``, runs/release-5.txt)
 gave the same figures as those quoted below from release 1.2's runs: outline, utilization, slack
 of both levels and flat, insertion and skew of the clock tree at every corner, IR drop, supply EM
-and tap currents, coverage and mutants; the top's workload power rose by 0.016 mW to 155.86 mW
+and tap currents, and mutants; the top's branch coverage reads 98.69% for 98.68% with ECO 2's
+bench, and the top's workload power rose by 0.016 mW to 155.86 mW
 (README, Release 1.3, before and after). Release 1.3's ``make signoff`` runs the steps below and,
 after the spares, ECO 2 on the spared top (``eco2-top``), ECO 2's failing case and wrap test with
 its bad input, the ECO 2 top's proof against revision 3's RTL, the own checks with the ECO 2 top
