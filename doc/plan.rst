@@ -1774,7 +1774,8 @@ spared partition. The RTL change is ``eco/eco2/rtl.patch`` on ECO 1's patched co
 
 This section was written from the synthesized RTL, the routed netlist and the layout of release
 1.2. A first mapping was worked out before the change stage first ran and committed with this
-section (``9fb87d4``). Build runs of the stage (none recorded) then changed it twice: the
+section (``9fb87d4``), about twenty minutes after the stage's first build runs rather than before
+them. Build runs of the stage (none recorded) then changed it twice: the
 registers' clock and one scan link (Scan and clock, below; the ECO 2 record, How the change came
 to this). The mapping below is the final one, and the bounds for the frozen check were set with it
 before the recorded sign-off runs.
