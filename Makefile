@@ -2,7 +2,8 @@
 #
 # Use: make NAME LEVEL=olc_partition|fantail_olc THREADS=4   (make place, make synth, make times)
 # Level: flow/LEVEL/level.mk lists STAGES (NN_NAME) and REPORT_STAGES
-# Stage script: flow/LEVEL/NAME.tcl, else flow/common/NAME.tcl
+# Stage script: flow/LEVEL/NAME.tcl, else flow/LEVEL_FLOW/NAME.tcl (a level that reuses another's flow), else
+# flow/common/NAME.tcl
 # Checkpoint: build/LEVEL/NN_NAME.odb
 # Logs and wall times: build/LEVEL/logs
 # Stamp: build/LEVEL/stamps/STAGE.hash, the hash of the stage's inputs and of the stamp before it;
@@ -49,6 +50,9 @@ ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 # ECO 2: ECO 1's copy with the patches of eco/eco2 on top (revision 3)
 ECO2_SOURCE := build/eco2/src
 ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2/rtl.patch eco/eco2/bench.patch
+# Low power: revision 3's copy with lp/rtl.patch on top, the bench unchanged
+LP_SOURCE := build/lp/src
+LP_PATCHES := $(ECO2_PATCHES) lp/rtl.patch
 
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
@@ -66,7 +70,7 @@ export SYNTH_BLACKBOXES BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TY
 #   STAGE_SCRIPT, STAGE_AFTER (stage before), STAGE_OUTPUT, STAGE_RUN,
 #   STAGE_COMMON and STAGE_FILES (input files), STAGE_VARIABLES (settings made in make)
 stage_name = $(if $(filter 0% 1% 2% 3% 4% 5% 6% 7% 8% 9%,$(1)),$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)),$(1))
-default_script = $(firstword $(wildcard flow/$(LEVEL)/$(call stage_name,$(1)).tcl) flow/common/$(call stage_name,$(1)).tcl)
+default_script = $(firstword $(wildcard flow/$(LEVEL)/$(call stage_name,$(1)).tcl) $(if $(LEVEL_FLOW),$(wildcard flow/$(LEVEL_FLOW)/$(call stage_name,$(1)).tcl)) flow/common/$(call stage_name,$(1)).tcl)
 stages_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call stages_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
 
 SDC_FILES = $(SDC) $(shell sed -n 's|^source \(constraints/[^ ]*\).*|\1|p' $(SDC))
@@ -151,6 +155,16 @@ eco2-source:
 		echo "[eco2] source"; \
 		flow/eco/source.sh $(ECO2_SOURCE) $(ECO2_PATCHES); \
 		echo "$$hash" > $(ECO2_SOURCE).hash; \
+	fi
+
+# The low-power copy, made anew in the same way
+.PHONY: lp-source
+lp-source:
+	@hash=$$( { sha256sum $(LP_PATCHES) flow/eco/source.sh; find rtl tb model designs -type f | sort | xargs sha256sum; } | sha256sum); \
+	if [ "$$hash" != "$$(cat $(LP_SOURCE).hash 2> /dev/null)" ]; then \
+		echo "[lp] source"; \
+		flow/eco/source.sh $(LP_SOURCE) $(LP_PATCHES); \
+		echo "$$hash" > $(LP_SOURCE).hash; \
 	fi
 
 # Run times of the stages built so far
