@@ -1946,3 +1946,187 @@ load and go, and 10 tie nets) and a margin of 20 for neighbours that the router 
 its wiring. The clock-tree comparison excepts the two registers, the only change to the tree. The
 bound was first 55 for the mapping with a clock buffer (35 nets touched); it was set anew with the
 mapping, before the recorded runs.
+
+Power recovery: release 1.4
+===========================
+
+Release 1.3 draws 155.86 mW on the bench's workload at the typical corner (the top's power run,
+which counts each partition copy at the partition's own 32.14 mW). Release 1.4 brings the bank to
+at most 132.5 mW on the same workload, corner and period, 15% less, with the same function,
+register interface, outline, pins and supply taps. Nothing is bought by removing function. The RTL
+change is ``lp/rtl.patch``, applied by make after ECO 1's and ECO 2's patches on a copy
+(``build/lp/src``); the sources and patches of releases 1.0 to 1.3 stay as they are, and ``ID``
+keeps reading revision 3's value. This section was written and committed from release 1.3's power
+runs, the patch and its synthesis, before the first layout run of the new levels.
+
+Where the power goes
+--------------------
+
+Read from the per-instance power tables of release 1.3's sign-off power runs (the spared partition's
+record run and the ECO 2 top's, with the workload's activity from their gate-level runs). The own
+breakdown of the Power recovery record repeats these figures by group and unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Partition (mW)
+     - Top's own cells (mW)
+   * - Registers (5,978 in the partition, 3,383 at the top)
+     - 20.81
+     - 16.89
+   * - Clock tree buffers (1,047 and 510)
+     - 7.39
+     - 6.39
+   * - Other logic
+     - 3.45
+     - 3.32
+   * - SRAM macros
+     - 0.39
+     - 0.72
+   * - Total
+     - 32.14
+     - 27.30
+
+The registers dominate, and most of their power is the clock pin. A register that is clocked every
+cycle while its data stand still draws about 5 uW (the correlator's high parts, 960 of them, draw
+5.17 mW and change less than once in 10,000 cycles). The same register behind a shut clock gate
+draws about 0.2 uW, and an idle gate 1.9 uW. A leaf buffer of the tree draws about 6.8 uW for its
+eight sinks. Registers that are clocked every cycle but load seldom (data toggling less than once in
+100 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Power (mW)
+     - Loads
+   * - Correlator high parts, 16 words of 10 bits a channel
+     - 960
+     - 5.17
+     - on a carry or borrow out of the low part, and at a dump release
+   * - Carrier NCO frequency and code NCO rate
+     - 336
+     - 1.58
+     - at a start and at a coefficient update, once an epoch at most
+   * - Code NCO chip history
+     - 138
+     - 0.68
+     - when the code phase steps
+   * - Missed-epoch counters
+     - 96
+     - 0.53
+     - at a missed coefficient entry
+   * - Other partition registers (SRAM output registers, request and response words, coefficient fetch)
+     - about 380
+     - 1.8
+     - at an access
+   * - Top: dump queue skid buffer
+     - 384
+     - 1.84
+     - when a pair is read from the queue
+   * - Top: register file's CFG shadow
+     - 192
+     - 1.00
+     - at a CFG write
+   * - Top: bias estimator (captured, valid, CORDIC tags and x/y stages)
+     - about 1,000
+     - 3.6
+     - when a dump pair passes
+
+The correlator's low parts (1,152 registers, 6.14 mW) and the NCO phases change every cycle and
+must stay on the clock. The SRAMs are idle when not accessed and draw little, so their enables and
+inputs are left as they are.
+
+Changes
+-------
+
+Each change gates the clock of a register group with the kit's gate (``olc_clock_gate``, with
+``scan_en`` as test enable), so that the group loads only when its value would change. Each keeps
+its unit's function cycle for cycle at the unit's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gates
+     - Expected saving (mW)
+   * - Correlator high parts behind one gate a channel, open when a high part moves or is cleared
+     - 6 a partition
+     - 4.9 a partition
+   * - NCO frequency and rate behind a gate each, open at a start or a rate load
+     - 12 a partition
+     - 1.5 a partition
+   * - Code NCO chip history behind a gate, open when the code phase steps or at a start
+     - 6 a partition
+     - 0.5 a partition
+   * - Missed-epoch counter behind a gate, open at a miss
+     - 6 a partition
+     - 0.5 a partition
+   * - Leaf buffers behind the new gates, idle with them (about 190 of 868 leaves)
+     - none
+     - 1.3 a partition
+   * - Top: each pair of the skid buffer behind a gate, open when the pair is written
+     - 3
+     - 1.7
+   * - Top: CFG shadow behind a gate, open at a CFG write
+     - 1
+     - 0.95
+   * - Top: leaf buffers behind those gates
+     - none
+     - 0.5
+
+A high part moves by one at most in a cycle, since a term is at most 6 in magnitude and the low part
+holds 12 bits, and a move by one always flips its bit 0. So the high part changes exactly when bit 12
+of its new sum differs from its bit 0, and the gate's enable is the OR of those 16 comparisons and
+the clear (a dump release or a restart). No carry chain is added.
+
+Expected figures: partition 32.14 - 8.7 = about 23.4 mW, top's own cells 27.30 - 3.2 = about 24.1
+mW, bank 4 x 23.4 + 24.1 = about 118 mW, 14.5 mW under the target. Without the leaf buffers'
+share, which depends on how the tree builder groups the gated sinks, the bank comes to about 124 mW.
+
+Targets, as goals of the sign-off configurations: the low-power top's ``power_mw`` at most 132.5,
+with each partition copy counted at the low-power partition's own figure rounded up to 0.01 mW; the
+low-power partition's ``power_mw`` at most 26.0 mW, which leaves the top's own cells their release
+1.3 figure (4 x 26.0 + 27.3 = 131.3).
+
+Costs. Synthesis of the patched partition gives 27,069 cells (release 1.3's synthesis: 26,968) and
+503,564 um2 (501,810), 30 more gates and no more registers; the top gets 4 gates. Timing: the new
+enables are short (a 13-bit sum and a 16-input OR for the high parts, a 24-bit sum's carry for the
+chips) against 8 ns, less the gate's setup and the earlier clock at the gate. Test: every gate is
+open while ``scan_en`` is high, so the chains shift as before, and in capture the gates follow the
+function. The clock tree gets 30 more gated branches in each partition and 4 at the top; skew (0.8 ns) and insertion (5.1 ns)
+have release 1.3's margins of 0.40 and 3.1 ns. At the shortest epoch of 2,000 cycles the gates
+open at most once more an epoch for the clear and the rate load, and the skid buffer's gates are
+open while the queue drains, so the saving stays within a few percent of the workload's, which
+runs at that epoch.
+
+Not changed, with the reason:
+
+- SRAM enables and inputs: the macros draw 0.39 mW a partition and 0.72 mW at the top.
+- Operand isolation of the CORDIC stages, whose angle registers toggle on idle data (1.37 mW), and
+  gates on the bias estimator's stages: kept for a second attempt, since they change what the
+  stage registers hold between pairs, which needs a proof under the valid bits.
+- The other partition registers that load at an access (about 1.8 mW in all): each group is small
+  (8 to 64 bits), so a gate and its tree branch save little.
+- Cell sizes on paths with slack, and the clock tree's buffer sizes: left to the flow as at release
+  1.3, since the gates remove the clock where it is idle.
+- The supply grid, the taps and the trunks at twice minimum width stay as at release 1.3; a lower
+  current only adds margin to IR and EM.
+
+Levels and checks
+-----------------
+
+The low-power levels are ``olc_partition_lp`` and ``fantail_olc_lp``. Each runs its release's flow
+from synthesis through scan, clock tree, routing, fill and GDS, at release 1.3's constraints, with
+the partition held at release 1.3's outline, and then inserts release 1.2's spare groups (mix,
+count and pitch as planned there) with the spare stage on the routed database. Each configuration
+holds a frozen check against release 1.3's layout of its level (the spared partition, the ECO 2 top)
+that keeps ports, pins, pin order and outline.
+
+The lp netlists are proved equal to the lp RTL. Each changed unit is proved equal, cycle for cycle
+at its ports and from equal states, to revision 3's unit. The locked bench runs on the lp RTL and
+in gate simulation. A mutant that forces a gate open only costs power, which the bench does not
+see; an own check counts each gate's open cycles over the workload and fails when a gate is open
+more often than its function allows.
