@@ -292,3 +292,69 @@ and scan.
        not be carried out, and that software reads ``CTRL`` again to learn the outcome.
      - none; documentation. ECO 2's bench checks the outcome of an acknowledge cut by
        ``apb_presetn`` against a read of ``CTRL`` afterwards.
+
+Power recovery review
+=====================
+
+The low-power change of release 1.4 (doc/plan.rst, Power recovery) was reviewed by one reviewer
+who had only the requirements, that plan section, ``lp/rtl.patch`` and the RTL before and after it.
+The reviewer ran revision 3's RTL, with its modules renamed, beside the patched RTL on the same
+random inputs in the four-state simulator, with the kit's clock-gate cell, and compared every output
+and every changed register each cycle, unknown bits included: the correlator, the channel, the whole
+partition with the kit's memory models, the dump queue and the register file. Every such bench was
+first seen to fail on a broken gate enable. The reviewer's benches are not in the project.
+
+Cases worked with no fault found: the claim that a high part changes exactly when bit 12 of its sum
+differs from its bit 0 (every high and low value, every term from -6 to 6, with and without the
+strobe, wraps of the high part included); the dump strobe, the frozen period, the release, a carry
+or borrow in the release cycle and the restart with and without a frozen channel (8 seeds of 400,000
+cycles from equal random states); the largest sums at the longest epoch and the 2,000-cycle epoch; a
+channel disabled and enabled mid-epoch; the NCO rates with a start and a rate load alone and
+together; the chip history; the skid buffer with a write and a pop in one cycle and the BIST clear;
+the CFG shadow with refused writes; the sample reset at random times; a two-state run with a zero
+start; scan shift and capture, memory BIST and the enables' timing (by reasoning).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The patch's missed-epoch counter counted on every opening of its gate. With an unknown
+       ``miss`` (a coefficient entry that was never written) the gated clock goes from 0 to X, which
+       the four-state simulator takes as an edge, so ``MISSED`` stepped where revision 3's ``if
+       (miss)`` held: after a start with unwritten entries, 5 of 6 channels read a higher
+       ``MISSED`` (0x1a for 0x17). Silicon behaves the same either way, but the bench and the
+       four-state checks run on this RTL.
+     - medium
+     - Fixed in the patch: the counter keeps its own ``if (miss)`` behind the gate, and the NCO
+       rates keep revision 3's next value, so an unknown enable leaves each register as revision 3
+       does. The reviewer's partition run then showed no difference.
+     - the unit proofs against revision 3 (make lp-proofs); the locked bench on the lp RTL
+   * - P2
+     - The plan said that a gate forced open only costs power. In the reviewed patch that held for
+       the high-part, chip and shadow gates, but the NCO rates, ``MISSED`` and the skid buffer had
+       no hold of their own: forced open, the carrier rate reloaded every cycle and the skid
+       buffer overwrote its words. The unit proofs hold only with ``scan_en`` low, which the plan
+       did not say.
+     - low
+     - After P1's fix the rates and ``MISSED`` hold by themselves, so forcing their gates open
+       only costs power; the skid buffer's gate is its only hold and a forced-open gate there
+       breaks the stream. The plan says so, and that the proofs hold ``scan_en`` at 0.
+     - the gate activity check (make lp-gate-activity) for the gates that only cost power; the
+       locked bench for the skid buffer
+   * - P3
+     - The plan's partition power table added up to 32.04 mW against its total of 32.14.
+     - low
+     - The row of revision 3's 54 clock gates (0.10 mW) is added.
+     - the power breakdown of release 1.3 (runs/power_breakdown_1.3.txt)
+   * - P4
+     - The plan put the skid buffer among registers whose data toggle less than once in 100
+       cycles; at the workload's 2,000-cycle epoch each pair is written about once in 31 cycles.
+     - low
+     - The plan gives its write rate; the saving stays about 1.7 mW.
+     - the gate activity check's open shares

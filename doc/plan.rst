@@ -1984,6 +1984,9 @@ breakdown of the Power recovery record repeats these figures by group and unit.
    * - SRAM macros
      - 0.39
      - 0.72
+   * - Clock gates (54 in the partition, none at the top)
+     - 0.10
+     - 0.00
    * - Total
      - 32.14
      - 27.30
@@ -1993,7 +1996,8 @@ cycle while its data stand still draws about 5 uW (the correlator's high parts, 
 5.17 mW and change less than once in 10,000 cycles). The same register behind a shut clock gate
 draws about 0.2 uW, and an idle gate 1.9 uW. A leaf buffer of the tree draws about 6.8 uW for its
 eight sinks. Registers that are clocked every cycle but load seldom (data toggling less than once in
-100 cycles):
+100 cycles, but for the skid buffer, whose pairs are written about once in 31 cycles at the
+workload's 2,000-cycle epoch):
 
 .. list-table::
    :header-rows: 1
@@ -2091,8 +2095,9 @@ with each partition copy counted at the low-power partition's own figure rounded
 low-power partition's ``power_mw`` at most 26.0 mW, which leaves the top's own cells their release
 1.3 figure (4 x 26.0 + 27.3 = 131.3).
 
-Costs. Synthesis of the patched partition gives 27,069 cells (release 1.3's synthesis: 26,968) and
-503,564 um2 (501,810), 30 more gates and no more registers; the top gets 4 gates. Timing: the new
+Costs. Synthesis of the patched partition gave 27,069 cells (release 1.3's synthesis: 26,968) and
+503,564 um2 (501,810), 30 more gates and no more registers; the top gets 4 gates. With the review's
+fix P1 (the counter and the rates keep their hold) it gives 27,170 cells and 504,829 um2. Timing: the new
 enables are short (a 13-bit sum and a 16-input OR for the high parts, a 24-bit sum's carry for the
 chips) against 8 ns, less the gate's setup and the earlier clock at the gate. Test: every gate is
 open while ``scan_en`` is high, so the chains shift as before, and in capture the gates follow the
@@ -2126,7 +2131,9 @@ holds a frozen check against release 1.3's layout of its level (the spared parti
 that keeps ports, pins, pin order and outline.
 
 The lp netlists are proved equal to the lp RTL. Each changed unit is proved equal, cycle for cycle
-at its ports and from equal states, to revision 3's unit. The locked bench runs on the lp RTL and
-in gate simulation. A mutant that forces a gate open only costs power, which the bench does not
-see; an own check counts each gate's open cycles over the workload and fails when a gate is open
-more often than its function allows.
+at its ports and from equal states, to revision 3's unit, with ``scan_en`` held low. The locked
+bench runs on the lp RTL and in gate simulation. Each gated register but the skid buffer keeps
+revision 3's next value, hold included, so that a gate forced open only costs power, which the bench
+does not see; an own check counts each gate's open cycles over the workload and fails when a gate
+is open more often than its function allows. The skid buffer's gate is its only hold, so a gate
+forced open there breaks the stream, which the bench sees.
