@@ -1,6 +1,7 @@
 # Partition outline of release 1.3, and the utilization that the low-power netlist gives in it
 
 source flow/common/stage.tcl
+source flow/lp/spare_room_boxes.tcl
 open_stage
 
 # Synthesis buffers, rebuilt by placement and repair
@@ -58,6 +59,15 @@ set core_area [expr { $core_width * $core_height }]
 initialize_floorplan -site $kit(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
+
+# Room for the spare groups, given back before the spare stage. Metal2 stays clear over it too,
+# since the groups' tie wires may use only Metal1 and Metal2.
+set room_layer [[[ord::get_db] getTech] findLayer $spare(room_layer)]
+foreach box [spare_room_boxes] {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create [block] $x0 $y0 $x1 $y1
+  odb::dbObstruction_create [block] $room_layer $x0 $y0 $x1 $y1
+}
 
 # Tracks
 foreach {layer x_pitch y_pitch} $kit(tracks) {

@@ -15,7 +15,7 @@ SYNTH_KEEP_MODULES := olc_sync* olc_reset_sync*
 
 # Stages: the partition's flow to the ECO stage, then the spare groups on that database
 STAGES := 01_synth 02_floorplan 03_macros 04_pins 05_scan_swap 06_grid 07_global_place 08_scan_stitch 09_detail_place \
-	10_cts 11_global_route 12_antennas 13_detail_route 14_fill 15_eco 16_spare_pattern 17_spare_insert 18_final
+	10_cts 11_global_route 12_antennas 13_detail_route 14_fill 15_eco 16_spare_room 17_spare_pattern 18_spare_insert 19_final
 REPORT_STAGES := place_report place_picture
 
 01_synth_SCRIPT := $(SYNTH_SCRIPT)
@@ -28,24 +28,29 @@ $(STAMP_DIR)/01_synth.hash: lp-source
 
 10_cts_FILES := flow/common/clock_report.tcl
 
-# Spare groups by the spared partition's pattern, on the routed database
-16_spare_pattern_OUTPUT := $(BUILD_DIR)/spare_points.txt
-16_spare_pattern_SCRIPT := flow/spares/pattern.tcl
-16_spare_pattern_FILES = flow/spares/common.tcl flow/eco/sites.tcl
-16_spare_pattern_RUN = STAGE_INPUT=$(BUILD_DIR)/15_eco.odb SPARE_POINTS=$(BUILD_DIR)/spare_points.txt $(PNR_RUN)
+# Room held for the spare groups since the floorplan, given back as fill
+02_floorplan_FILES := flow/lp/spare_room_boxes.tcl
+16_spare_room_SCRIPT := flow/lp/spare_room.tcl
+16_spare_room_FILES := flow/lp/spare_room_boxes.tcl
 
-17_spare_insert_SCRIPT := flow/spares/insert.tcl
-17_spare_insert_FILES = flow/spares/common.tcl flow/spares/restore.py flow/spares/check_def.tcl flow/eco/sites.tcl
-17_spare_insert_RUN = STAGE_INPUT=$(BUILD_DIR)/15_eco.odb SPARE_BASE_BUILD=$(BUILD_DIR) SPARE_POINTS=$(BUILD_DIR)/spare_points.txt \
+# Spare groups by the spared partition's pattern, on the routed database
+17_spare_pattern_OUTPUT := $(BUILD_DIR)/spare_points.txt
+17_spare_pattern_SCRIPT := flow/spares/pattern.tcl
+17_spare_pattern_FILES = flow/spares/common.tcl flow/eco/sites.tcl
+17_spare_pattern_RUN = STAGE_INPUT=$(BUILD_DIR)/16_spare_room.odb SPARE_POINTS=$(BUILD_DIR)/spare_points.txt $(PNR_RUN)
+
+18_spare_insert_SCRIPT := flow/spares/insert.tcl
+18_spare_insert_FILES = flow/spares/common.tcl flow/spares/restore.py flow/spares/check_def.tcl flow/eco/sites.tcl
+18_spare_insert_RUN = STAGE_INPUT=$(BUILD_DIR)/16_spare_room.odb SPARE_BASE_BUILD=$(BUILD_DIR) SPARE_POINTS=$(BUILD_DIR)/spare_points.txt \
 	SPARE_CHECK_RUN="$(PNR_RUN)" $(PNR_RUN)
 
-18_final_SCRIPT := flow/common/final.tcl
-18_final_FILES := flow/common/clock_report.tcl
-18_final_RUN = CORNERS="slow typ fast" $(PNR_RUN)
+19_final_SCRIPT := flow/common/final.tcl
+19_final_FILES := flow/common/clock_report.tcl
+19_final_RUN = CORNERS="slow typ fast" $(PNR_RUN)
 
 # Stream-out from the final DEF
 REPORT_STAGES += gds
-gds_AFTER := 18_final
+gds_AFTER := 19_final
 gds_SCRIPT := flow/common/gds.tcl
 gds_OUTPUT := $(BUILD_DIR)/final.gds
 gds_RUN = STAGE_INPUT=$(BUILD_DIR)/final.def $(PNR_RUN)
@@ -63,14 +68,14 @@ place: place_report place_picture
 
 # Final gate, picture, views, as at release
 REPORT_STAGES += gate
-gate_AFTER := 18_final
+gate_AFTER := 19_final
 gate_SCRIPT := flow/common/gate.tcl
 gate_OUTPUT := $(BUILD_DIR)/reports/gate.txt
 gate_FILES := flow/common/gate_items.tcl signoff/pending
 gate_RUN = GATE_PENDING=signoff/pending $(PNR_RUN)
 
 REPORT_STAGES += final_picture
-final_picture_AFTER := 18_final
+final_picture_AFTER := 19_final
 final_picture_SCRIPT := flow/common/picture.tcl
 final_picture_OUTPUT := $(BUILD_DIR)/reports/final.png
 final_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$(final_picture_OUTPUT) $(PICTURE_RUN)
@@ -78,12 +83,12 @@ final_picture_RUN = PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$(final_picture_O
 # Hand-off views, one corner a session
 VIEW_CORNERS := slow typ fast
 REPORT_STAGES += abstract $(addprefix timing_,$(VIEW_CORNERS))
-abstract_AFTER := 18_final
+abstract_AFTER := 19_final
 abstract_OUTPUT := $(BUILD_DIR)/$(TOP).lef
 abstract_SCRIPT := flow/common/abstract.tcl
 
 define timing_view
-timing_$(1)_AFTER := 18_final
+timing_$(1)_AFTER := 19_final
 timing_$(1)_OUTPUT := $(BUILD_DIR)/$(TOP)_$(1).lib
 timing_$(1)_SCRIPT := flow/common/timing_model.tcl
 timing_$(1)_RUN = CORNERS=$(1) $$(PNR_RUN)
