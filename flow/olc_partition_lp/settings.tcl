@@ -9,11 +9,12 @@ set floorplan(die_height) 1213.38
 set floorplan(core_width) 1022.88
 set floorplan(core_height) 1198.26
 
-# Global routing keeps no Metal4 reserve. The request pins at the north edge, just east of the dump
-# SRAMs, leave on Metal2 and Metal4 two to a 0.96 um step, and release 1.3's route already filled the
-# column beside the east SRAM's end to its capacity (17 of 17 tracks). The low-power netlist
-# overflowed it or its neighbours by one track with every halo tried; the Metal4 reserve, which
-# serves the grid's vias, gives each column 1.5 tracks more.
+# Global routing reserves 0.5 of Metal2 and none of Metal4 (release 1.3: 0.6 and 0.1). The request
+# pins at the north edge, just east of the dump SRAMs, leave on Metal2 and Metal4 two to a 0.96 um
+# step, and release 1.3's route already filled the column beside the east SRAM's end to its capacity
+# (17 of 17 tracks). The low-power netlist, with about 60 more hold buffers on scan paths into gated
+# registers, overflowed single edges there and in the strap columns by one track with every halo
+# tried; each column now has about 2.3 tracks more.
 set routing(layer_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.0 Metal5 0.15}
 
 # Room for the spare groups: a hard placement blockage of this size at each point of the spare grid
