@@ -1,3 +1,8 @@
 # Low-power top: the top's settings with the spare cells of release 1.2
 
 source flow/fantail_olc_spares/settings.tcl
+
+# Spare groups spread 60 um round their place, not 30: in the low-power top no run of free sites as
+# wide as a scan flop (16.8 um) lay within 30 um of the dense group near (2293, 1295). The spare reach
+# check judges the groups where they land.
+set spare(group_radius) 60.0
