@@ -34,9 +34,15 @@ REPORT_STAGES := place_report place_picture final_report abstract gds
 01_synth_VARIABLES := $(TOP) $(MACROS) $(RTL_INCLUDES) $(RTL_PARAMETERS) $(SYNTH_KEEP_MODULES) $(SYNTH_BLACKBOXES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
 $(STAMP_DIR)/01_synth.hash: lp-source
 
+# Pins copied from release 1.3's layout of the level
+PINS_REFERENCE := build/fantail_olc_eco2/final.def
+04_pins_SCRIPT := flow/lp/pins_from.tcl
+04_pins_RUN = PINS_REFERENCE_DEF=$(PINS_REFERENCE) $(PNR_RUN)
+
 # Every layout stage reads the top's own procedures
 $(foreach stage,$(filter-out 01_synth,$(STAGES)) place_report,$(eval $(stage)_FILES := flow/fantail_olc/level.tcl))
 10_clock_tree_FILES += flow/fantail_olc/trunk.tcl
+04_pins_FILES += $(PINS_REFERENCE)
 
 # Spare groups by the spared top's pattern, on the routed database
 17_spare_pattern_OUTPUT := $(BUILD_DIR)/spare_points.txt

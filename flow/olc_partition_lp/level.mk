@@ -33,6 +33,12 @@ $(STAMP_DIR)/01_synth.hash: lp-source
 16_spare_room_SCRIPT := flow/lp/spare_room.tcl
 16_spare_room_FILES := flow/lp/spare_room_boxes.tcl
 
+# Pins copied from release 1.3's layout of the level
+PINS_REFERENCE := build/olc_partition_spares/final.def
+04_pins_SCRIPT := flow/lp/pins_from.tcl
+04_pins_RUN = PINS_REFERENCE_DEF=$(PINS_REFERENCE) $(PNR_RUN)
+04_pins_FILES := $(PINS_REFERENCE)
+
 # Spare groups by the spared partition's pattern, on the routed database
 17_spare_pattern_OUTPUT := $(BUILD_DIR)/spare_points.txt
 17_spare_pattern_SCRIPT := flow/spares/pattern.tcl

@@ -21,8 +21,8 @@ set routing(layer_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.0 Metal5 0.15}
 # holds the cells off while the layout is built, and goes before the spare stage, which then finds
 # fill there. Without it the low-power placement left no run of free sites as wide as a scan flop
 # (16.8 um) within 30 um of the grid points (125, 240) and (384, 217), against six in release 1.1's
-# layout. A group's cells take about 75 um of row.
-set spare(room) {26.88 15.12}
+# layout. A group's cells take about 75 um of row, and the room, 160 um, leaves them space to spread.
+set spare(room) {40.32 15.12}
 set spare(room_layer) Metal2
 # The grid's last column lies 155 um inside the east edge, so registers in the east band are beyond
 # the reach bound and get groups of their own there: room for them along that band
