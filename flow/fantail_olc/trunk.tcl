@@ -275,8 +275,12 @@ proc buffer_stage { net driver loads supply } {
     lappend inputs [pin_exit $net $load $::tree(input_pin)]
   }
   set column [clear_column $out_x [lindex $inputs 0 0] $out_y $jog_y $supply]
-  add_wire $net Metal3 $out_x $out_y $column $out_y
-  add_stack $net Metal2 Metal3 $column $out_y
+  # Where the pad's own column is clear, the pad's stack already reaches Metal2: a Metal3 jog of no
+  # length there is an open to the router
+  if { $column != $out_x } {
+    add_wire $net Metal3 $out_x $out_y $column $out_y
+    add_stack $net Metal2 Metal3 $column $out_y
+  }
   add_wire $net Metal2 $column $out_y $column $jog_y
   add_stack $net Metal2 Metal3 $column $jog_y
   set columns [list $column]
