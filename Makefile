@@ -188,6 +188,13 @@ include eco/eco1/case.mk
 # The failing case of ECO 2 on release 1.2's RTL, and the same run on the ECO's
 include eco/eco2/case.mk
 
+# Clock-gate activity of the low-power RTL on the bench's workload
+include lp/gate_activity.mk
+include flow/lp/power.mk
+
+# Unit proofs of the low-power RTL against revision 3's
+include lp/proofs.mk
+
 # Small copies of both levels' final pictures for runs/, made from the final layouts by save_image
 # and reduced with ImageMagick; the committed files are this target's output
 .PHONY: run-pictures
@@ -238,6 +245,86 @@ release_start = mkdir -p $(RELEASE_DIR); status=0; $(release_step); \
 	echo "$(1) of $$(git rev-parse --short HEAD), from $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee $(RELEASE_DIR)/steps.txt
 release_end = echo "$(1) ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt
 
+# Release 1.4: the low-power levels, whose own checks take the low-power copy
+LP_CHECKS = CHECK_DIR=build/checks_lp CHECK_PARTITION_BUILD=build/olc_partition_lp \
+	CHECK_TOP_BUILD=build/fantail_olc_lp CHECK_PARTITION_LAYOUT=build/olc_partition_lp/19_final.odb \
+	CHECK_TOP_LAYOUT=build/fantail_olc_lp/18_spare_insert.odb CHECK_DESIGN=$(LP_SOURCE)/designs/fantail_olc.json \
+	CHECK_SOURCE=$(LP_SOURCE) CHECK_PARTITION_START=build/olc_partition_lp/05_scan_swap.odb \
+	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb
+LP_FIGURES = FIGURES_PARTITION=olc_partition_lp FIGURES_TOP=fantail_olc_lp FIGURES_CHECK_DIR=build/checks_lp \
+	FIGURES_SPARES=1
+
+.PHONY: lp lp-equiv lp-checks lp-checks-bad print-lp-checks lp-breakdown run-pictures-lp handoff-lp
+# The low-power levels, the partition first; release 1.3's layouts are the frozen checks' starts
+lp: eco2
+	$(MAKE) place final mode-sdc LEVEL=olc_partition_lp THREADS=$(THREADS)
+	$(MAKE) place final mode-sdc LEVEL=fantail_olc_lp THREADS=$(THREADS)
+
+lp-equiv:
+	$(MAKE) -s equiv LEVEL=olc_partition_lp THREADS=$(THREADS)
+	$(MAKE) -s equiv LEVEL=fantail_olc_lp THREADS=$(THREADS)
+
+lp-checks:
+	$(MAKE) -k checks check-spare-reach $(LP_CHECKS) THREADS=$(THREADS)
+
+lp-checks-bad:
+	$(MAKE) -k checks-bad check-spare-reach-bad $(LP_CHECKS) THREADS=$(THREADS)
+
+print-lp-checks:
+	@echo '$(LP_CHECKS)'
+
+# Power by group and unit of both low-power levels, under their sign-off runs' activity
+lp-breakdown:
+	$(MAKE) power-breakdown LEVEL=olc_partition_lp BREAKDOWN_LEVEL=olc_partition_lp BREAKDOWN_CONFIG=olc_partition_lp THREADS=$(THREADS)
+	$(MAKE) power-breakdown LEVEL=fantail_olc_lp BREAKDOWN_LEVEL=fantail_olc_lp BREAKDOWN_CONFIG=fantail_olc_lp THREADS=$(THREADS)
+
+run-pictures-lp:
+	convert build/olc_partition_lp/reports/final.png -resize 640x -colors 64 runs/partition.png
+	convert build/fantail_olc_lp/reports/final.png -resize 720x -colors 64 runs/top.png
+
+# Hand-off from the release 1.4 layouts, with each level's table of spare and tie cells
+handoff-lp:
+	$(MAKE) final mode-sdc LEVEL=olc_partition_lp THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_lp THREADS=$(THREADS)
+	python3 flow/handoff.py build/handoff_lp "$(HANDOFF_RUN)" --partition-build build/olc_partition_lp \
+		--top-build build/fantail_olc_lp --check-dir build/checks_lp --spares $(handoff_compare)
+
+# Release 1.4: release 1.3's layouts (the frozen checks' starts), the low-power levels, the gate
+# activity and unit proofs with their bad inputs, both low-power netlists proved equal to the
+# low-power RTL, the partition's sign-off, the own checks and spare reach with their bad inputs, the
+# top's sign-off, the power breakdown of both levels, the hand-off from the release 1.4 layouts
+.PHONY: signoff
+signoff:
+	@$(call release_start,release 1.4 sign-off); \
+	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
+	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
+	step eco1-partition $(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS); \
+	step eco1-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS); \
+	step spares-partition $(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS); \
+	step spares-top $(MAKE) final mode-sdc LEVEL=fantail_olc_spares THREADS=$(THREADS); \
+	step eco2-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco2 THREADS=$(THREADS); \
+	step lp-partition $(MAKE) place final mode-sdc LEVEL=olc_partition_lp THREADS=$(THREADS); \
+	step lp-top $(MAKE) place final mode-sdc LEVEL=fantail_olc_lp THREADS=$(THREADS); \
+	step lp-gate-activity $(MAKE) lp-gate-activity THREADS=$(THREADS); \
+	step lp-gate-activity-bad $(MAKE) lp-gate-activity-bad THREADS=$(THREADS); \
+	step lp-proofs $(MAKE) lp-proofs THREADS=$(THREADS); \
+	step lp-proofs-bad $(MAKE) lp-proofs-bad THREADS=$(THREADS); \
+	step equiv-olc_partition_lp $(MAKE) -s equiv LEVEL=olc_partition_lp THREADS=$(THREADS); \
+	step equiv-fantail_olc_lp $(MAKE) -s equiv LEVEL=fantail_olc_lp THREADS=$(THREADS); \
+	step signoff-olc_partition_lp signoff run signoff/olc_partition_lp.toml --release -j $(THREADS); \
+	step checks $(MAKE) -k checks $(LP_CHECKS) THREADS=$(THREADS); \
+	step checks-bad $(MAKE) -k checks-bad $(LP_CHECKS) THREADS=$(THREADS); \
+	step spare-reach $(MAKE) check-spare-reach $(LP_CHECKS) THREADS=$(THREADS); \
+	step spare-reach-bad $(MAKE) check-spare-reach-bad $(LP_CHECKS) THREADS=$(THREADS); \
+	step signoff-fantail_olc_lp signoff run signoff/fantail_olc_lp.toml --release -j $(THREADS); \
+	step breakdown $(MAKE) lp-breakdown THREADS=$(THREADS); \
+	step handoff $(MAKE) handoff-lp THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff-bad $(MAKE) handoff-manifest-bad; \
+	step pictures $(MAKE) run-pictures-lp; \
+	$(call release_end,release 1.4 sign-off); \
+	$(LP_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
+	exit $$status
+
 # Release 1.3: the spared partition of release 1.2 and the ECO 2 top, whose own checks take revision
 # 3's sources and the top's table of used spares
 ECO2_CHECKS = CHECK_DIR=build/checks_eco2 CHECK_PARTITION_BUILD=build/olc_partition_spares \
@@ -269,8 +356,8 @@ print-eco2-checks:
 # proved equal to their RTL, the partition's sign-off (release 1.3's partition is release 1.2's), the
 # own checks, spare reach over the spares left and the used-spares table on the release 1.3 layouts
 # with their bad inputs, the ECO 2 top's sign-off, the hand-off from the release 1.3 layouts
-.PHONY: signoff run-pictures-eco2
-signoff:
+.PHONY: signoff-1.3 run-pictures-eco2
+signoff-1.3:
 	@$(call release_start,release 1.3 sign-off); \
 	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
 	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
@@ -292,7 +379,7 @@ signoff:
 	step spare-reach-bad $(MAKE) check-spare-reach-bad $(ECO2_CHECKS) THREADS=$(THREADS); \
 	step spare-used-bad $(MAKE) check-spare-used-bad $(ECO2_CHECKS) THREADS=$(THREADS); \
 	step signoff-fantail_olc_eco2 signoff run signoff/fantail_olc_eco2.toml --release -j $(THREADS); \
-	step handoff $(MAKE) handoff-eco2 THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff $(MAKE) handoff-eco2 THREADS=$(THREADS) HANDOFF_RUN="make signoff-1.3 of $$(git rev-parse --short HEAD)"; \
 	step handoff-bad $(MAKE) handoff-manifest-bad; \
 	step pictures $(MAKE) run-pictures-eco2; \
 	$(call release_end,release 1.3 sign-off); \
