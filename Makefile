@@ -245,12 +245,14 @@ release_start = mkdir -p $(RELEASE_DIR); status=0; $(release_step); \
 	echo "$(1) of $$(git rev-parse --short HEAD), from $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee $(RELEASE_DIR)/steps.txt
 release_end = echo "$(1) ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt
 
-# Release 1.4: the low-power levels, whose own checks take the low-power copy
+# Release 1.4: the low-power levels, whose own checks take the low-power copy. The low-power
+# partition keeps release 1.3's outline, and its start holds the room of the spare groups, so it
+# starts at 0.63 of the free core (doc/plan.rst, Power recovery, As built).
 LP_CHECKS = CHECK_DIR=build/checks_lp CHECK_PARTITION_BUILD=build/olc_partition_lp \
 	CHECK_TOP_BUILD=build/fantail_olc_lp CHECK_PARTITION_LAYOUT=build/olc_partition_lp/19_final.odb \
 	CHECK_TOP_LAYOUT=build/fantail_olc_lp/18_spare_insert.odb CHECK_DESIGN=$(LP_SOURCE)/designs/fantail_olc.json \
 	CHECK_SOURCE=$(LP_SOURCE) CHECK_PARTITION_START=build/olc_partition_lp/05_scan_swap.odb \
-	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb
+	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb CHECK_START_UTILIZATION=0.63
 LP_FIGURES = FIGURES_PARTITION=olc_partition_lp FIGURES_TOP=fantail_olc_lp FIGURES_CHECK_DIR=build/checks_lp \
 	FIGURES_SPARES=1
 

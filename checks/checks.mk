@@ -25,6 +25,8 @@ CHECK_PARTITION_START ?= build/olc_partition/05_scan_swap.odb
 CHECK_TOP_START ?= build/fantail_olc/05_scan_swap.odb
 CHECK_DESIGN ?= designs/fantail_olc.json
 CHECK_CUT_CHAIN ?= 1
+# The partition's starting utilization in its plan, where it is not release 1.0's 0.62
+CHECK_START_UTILIZATION ?=
 
 # Layout scripts keep to OpenROAD's commands and run in the place-and-route tool
 CHECK_LAYOUT_RUN = $(PNR_RUN)
@@ -120,6 +122,7 @@ UTILIZATION_FILTER := grep -E '^(PASS|FAIL|utilization|      |Error)'
 check-utilization:
 	@status=0; \
 	CHECK_LEVEL=olc_partition CHECK_STAGE=start CHECK_START=1 CHECK_LAYOUT=$(CHECK_PARTITION_START) \
+		CHECK_START_UTILIZATION=$(CHECK_START_UTILIZATION) \
 		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
 	CHECK_LEVEL=olc_partition CHECK_STAGE=layout CHECK_LAYOUT=$(CHECK_PARTITION_LAYOUT) \
 		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \

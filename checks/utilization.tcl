@@ -40,8 +40,15 @@ if { [file extension $path] ni {.odb .def} } {
 }
 
 # Partition's starting utilization in the plan, and the deviation that the core's rounding to
-# whole rows and sites allows
+# whole rows and sites allows. A level whose plan starts elsewhere gives its own figure in
+# CHECK_START_UTILIZATION.
 set start_target 0.62
+if { [info exists ::env(CHECK_START_UTILIZATION)] && $::env(CHECK_START_UTILIZATION) ne "" } {
+  set start_target $::env(CHECK_START_UTILIZATION)
+  if { ![string is double -strict $start_target] || $start_target <= 0 || $start_target >= 1 } {
+    stop "CHECK_START_UTILIZATION is '$start_target'"
+  }
+}
 set start_tolerance 0.005
 
 proc area { rect } {

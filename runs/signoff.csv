@@ -89,6 +89,21 @@ olc_partition_eco1,setup_slack_ns,0.762411
 olc_partition_eco1,synth_cells,26968
 olc_partition_eco1,timed_endpoints,27503
 olc_partition_eco1,wire_length_um,1.73958e+06
+olc_partition_lp,bench_epoch_cycles,2000
+olc_partition_lp,bench_words_per_channel_epoch,16
+olc_partition_lp,cell_area_um2,644515
+olc_partition_lp,core_area_um2,1.22568e+06
+olc_partition_lp,die_area_um2,1.25978e+06
+olc_partition_lp,excepted_endpoints,2898
+olc_partition_lp,exceptions,8
+olc_partition_lp,hold_slack_ns,0.066271
+olc_partition_lp,max_delays_ns,28
+olc_partition_lp,period_ns,8
+olc_partition_lp,power_mw,22.433
+olc_partition_lp,setup_slack_ns,1.07441
+olc_partition_lp,synth_cells,27170
+olc_partition_lp,timed_endpoints,27563
+olc_partition_lp,wire_length_um,1.77832e+06
 olc_partition_spares,bench_epoch_cycles,2000
 olc_partition_spares,bench_words_per_channel_epoch,16
 olc_partition_spares,cell_area_um2,640423
