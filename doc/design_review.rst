@@ -358,3 +358,7 @@ start; scan shift and capture, memory BIST and the enables' timing (by reasoning
      - low
      - The plan gives its write rate; the saving stays about 1.7 mW.
      - the gate activity check's open shares
+
+After the review the top's clock gates were taken out (doc/plan.rst, Power recovery, As built), so
+the skid buffer and the CFG shadow of P2 and P4 are revision 3's again; the unit proofs
+(make lp-proofs) and the gate activity check cover the partition's gates that remain.

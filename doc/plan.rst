@@ -2137,3 +2137,47 @@ revision 3's next value, hold included, so that a gate forced open only costs po
 does not see; an own check counts each gate's open cycles over the workload and fails when a gate
 is open more often than its function allows. The skid buffer's gate is its only hold, so a gate
 forced open there breaks the stream, which the bench sees.
+
+As built
+--------
+
+The layout runs of the low-power levels changed the plan in the points below. Figures name their
+runs; the record of the work (runs/lp.rst) gives the steps.
+
+The top's clock gates were taken out of the patch. The top's clock tree is built below the drawn
+trunk from the nets that it is given, and a net behind a clock gate gets a tree only if it is
+given too. Given, the gated registers of the skid buffer and the CFG shadow came out 1.1 ns after the
+rest of the top's registers (top latency 3.28 ns against a mean of 2.14 ns, slow corner), since the
+gates hung at leaf depth of the arm's tree. Feeding the gates from near the arm's root is a change of
+the top's tree structure, worth about 2.8 mW of the bank's 23.4 mW target, which the partitions'
+gates meet alone. The top is revision 3's RTL, laid out anew.
+
+The partition's gates met their figures. In the partition's record run (olc_partition_lp, whole
+sign-off with --record, 2026-12-26 00:10 to 00:44 UTC) the workload draws 22.433 mW against release
+1.3's 32.137 mW, 9.70 mW less, where the plan expected 8.7 mW. By the power breakdown of both
+layouts (make power-breakdown, 00:16 and 00:45 UTC): the high parts fell from 6.30 to 1.17 mW, the
+NCOs from 5.30 to 3.39 mW, the channel registers from 0.85 to 0.36 mW, and the clock tree's
+ungated part from 7.52 to 5.30 mW.
+
+Layout, for a drop-in of release 1.3:
+
+- Pins are copied shape for shape from release 1.3's layout of each level (``flow/lp/pins_from.tcl``),
+  since the pin placer's choice depends on the netlist. The partition's outline is release 1.3's.
+- The partition's global route keeps 0.5 of Metal2 and none of Metal4 in reserve (release 1.3: 0.6
+  and 0.1). The request pins leave two to a 0.96 um step just east of the dump SRAMs, and release
+  1.3's route already filled the column beside the east SRAM's end to its 17 tracks. The low-power
+  netlist, with about 60 more hold buffers on scan paths into gated registers, overflowed single
+  gcell edges there and in the strap columns by one track, whatever the halos.
+- Spare groups keep release 1.2's mix, pitch and rules. The low-power partition's placement left no
+  run of free sites as wide as a scan flop near two grid points, so room of 40.32 x 15.12 um is held
+  at each grid point, and at five points along the east band, by placement blockages and Metal2
+  obstructions from the floorplan on, and given back as fill before the spare stage. The partition
+  takes release 1.2's 18 groups (432 cells). Its start therefore holds 0.631 of the free core (cells
+  0.622, room 0.009), against 0.62 at release 1.0, and the utilization check takes 0.63 for it.
+- The top's groups spread up to 60 um round their place (release 1.2: 30), since one dense group had
+  no run wide enough for a scan flop within 45 um, and the pattern places cover groups for a reach of
+  350 um from group centres, so that every register stays within the plan's 400 um of a cell of each
+  kind. The same rules give the low-power top 20 groups (480 cells), against 15 at release 1.2.
+- A trunk buffer whose own pad column is clear of the grid took a Metal3 jog of no length, which the
+  router read as an open; the trunk script leaves it out now (release layouts, which never take that
+  case, come out byte for byte the same).
