@@ -2166,8 +2166,8 @@ Layout, for a drop-in of release 1.3:
 - The partition's global route keeps 0.5 of Metal2 and none of Metal4 in reserve (release 1.3: 0.6
   and 0.1). The request pins leave two to a 0.96 um step just east of the dump SRAMs, and release
   1.3's route already filled the column beside the east SRAM's end to its 17 tracks. The low-power
-  netlist, with about 60 more hold buffers on scan paths into gated registers, overflowed single
-  gcell edges there and in the strap columns by one track, whatever the halos.
+  netlist, with about 90 more hold buffers (many on the scan-data pins of gated registers),
+  overflowed single gcell edges there and in the strap columns by one track, whatever the halos.
 - Spare groups keep release 1.2's mix, pitch and rules. The low-power partition's placement left no
   run of free sites as wide as a scan flop near two grid points, so room of 40.32 x 15.12 um is held
   at each grid point, and at five points along the east band, by placement blockages and Metal2

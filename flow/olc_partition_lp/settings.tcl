@@ -12,9 +12,9 @@ set floorplan(core_height) 1198.26
 # Global routing reserves 0.5 of Metal2 and none of Metal4 (release 1.3: 0.6 and 0.1). The request
 # pins at the north edge, just east of the dump SRAMs, leave on Metal2 and Metal4 two to a 0.96 um
 # step, and release 1.3's route already filled the column beside the east SRAM's end to its capacity
-# (17 of 17 tracks). The low-power netlist, with about 60 more hold buffers on scan paths into gated
-# registers, overflowed single edges there and in the strap columns by one track with every halo
-# tried; each column now has about 2.3 tracks more.
+# (17 of 17 tracks). The low-power netlist, with about 90 more hold buffers (many on the scan-data
+# pins of gated registers), overflowed single edges there and in the strap columns by one track with
+# every halo tried; each column now has about 2.3 tracks more.
 set routing(layer_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.0 Metal5 0.15}
 
 # Room for the spare groups: a hard placement blockage of this size at each point of the spare grid
