@@ -99,5 +99,13 @@ from = ["smp_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizer, and the tester holds the reset inactive through a shift"
 
+# Directed bench of the partition alone. Every channel gets two restarts with no dump between
+# them, the first epoch long enough to carry into the high parts, and its dump is checked against
+# sums computed in the bench.
+[[extra_bench]]
+top = "olc_partition_restart_tb"
+files = ["build/lp/src/model/olc_model_pkg.sv", "lp/bench/olc_partition_restart_tb.sv"]
+plusargs = { restart_twice = "" }
+
 [power]
 workload = "test=workload,seed=1"
