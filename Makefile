@@ -408,6 +408,24 @@ before-after-eco2:
 	@test -n "$(BEFORE_BUILD)" -a -n "$(AFTER_BUILD)" || { echo "before-after-eco2: set BEFORE_BUILD and AFTER_BUILD"; exit 1; }
 	python3 flow/eco2/before_after.py $(BEFORE_BUILD) fantail_olc_spares $(AFTER_BUILD) fantail_olc_eco2
 
+# Before-and-after table of release 1.4 against release 1.3, from the build folders of a make
+# signoff-1.3 run (BEFORE_BUILD) and a make signoff run (AFTER_BUILD). Release 1.3's run makes no power
+# breakdown, so BEFORE_PARTITION_POWER and BEFORE_TOP_POWER name the folders of make power-breakdown on
+# its levels. The other inputs can be named apart too (BEFORE_CHECKS_LOG, AFTER_CHECK_DIR and so on).
+.PHONY: before-after-lp
+before-after-lp:
+	@test -n "$(BEFORE_BUILD)" -a -n "$(AFTER_BUILD)" || { echo "before-after-lp: set BEFORE_BUILD and AFTER_BUILD"; exit 1; }
+	@python3 flow/lp/before_after.py $(BEFORE_BUILD) olc_partition_spares fantail_olc_eco2 \
+		$(AFTER_BUILD) olc_partition_lp fantail_olc_lp \
+		$(if $(BEFORE_CHECKS_LOG),--before-checks-log $(BEFORE_CHECKS_LOG)) \
+		$(if $(BEFORE_CHECK_DIR),--before-check-dir $(BEFORE_CHECK_DIR)) \
+		$(if $(BEFORE_PARTITION_POWER),--before-partition-power $(BEFORE_PARTITION_POWER)) \
+		$(if $(BEFORE_TOP_POWER),--before-top-power $(BEFORE_TOP_POWER)) \
+		$(if $(AFTER_CHECKS_LOG),--after-checks-log $(AFTER_CHECKS_LOG)) \
+		$(if $(AFTER_CHECK_DIR),--after-check-dir $(AFTER_CHECK_DIR)) \
+		$(if $(AFTER_PARTITION_POWER),--after-partition-power $(AFTER_PARTITION_POWER)) \
+		$(if $(AFTER_TOP_POWER),--after-top-power $(AFTER_TOP_POWER))
+
 # Release 1.2: release 1.1 as above, then spare cells in both levels' routed layouts (partition first,
 # the top on the spared partition's views), the spared netlists proved equal to ECO 1's RTL, the
 # spared partition's sign-off, the own checks and spare reach on the spared layouts with their bad

@@ -44,6 +44,21 @@ fantail_olc_eco2,setup_slack_ns,0.597175
 fantail_olc_eco2,synth_cells,19907
 fantail_olc_eco2,timed_endpoints,17160
 fantail_olc_eco2,wire_length_um,1.4868e+06
+fantail_olc_lp,bench_epoch_cycles,2000
+fantail_olc_lp,bench_words_per_channel_epoch,16
+fantail_olc_lp,cell_area_um2,409142
+fantail_olc_lp,core_area_um2,7.82192e+06
+fantail_olc_lp,die_area_um2,7.82192e+06
+fantail_olc_lp,excepted_endpoints,2424
+fantail_olc_lp,exceptions,20
+fantail_olc_lp,hold_slack_ns,0.093698
+fantail_olc_lp,max_delays_ns,68
+fantail_olc_lp,period_ns,8
+fantail_olc_lp,power_mw,116.948
+fantail_olc_lp,setup_slack_ns,0.586708
+fantail_olc_lp,synth_cells,19908
+fantail_olc_lp,timed_endpoints,17160
+fantail_olc_lp,wire_length_um,1.47884e+06
 fantail_olc_spares,bench_epoch_cycles,2000
 fantail_olc_spares,bench_words_per_channel_epoch,16
 fantail_olc_spares,cell_area_um2,408149
