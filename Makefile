@@ -254,7 +254,7 @@ LP_CHECKS = CHECK_DIR=build/checks_lp CHECK_PARTITION_BUILD=build/olc_partition_
 	CHECK_SOURCE=$(LP_SOURCE) CHECK_PARTITION_START=build/olc_partition_lp/05_scan_swap.odb \
 	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb CHECK_START_UTILIZATION=0.63
 LP_FIGURES = FIGURES_PARTITION=olc_partition_lp FIGURES_TOP=fantail_olc_lp FIGURES_CHECK_DIR=build/checks_lp \
-	FIGURES_SPARES=1
+	FIGURES_SPARES=1 FIGURES_LOW_POWER=1
 
 .PHONY: lp lp-equiv lp-checks lp-checks-bad print-lp-checks lp-breakdown run-pictures-lp handoff-lp
 # The low-power levels, the partition first; release 1.3's layouts are the frozen checks' starts

@@ -6,7 +6,8 @@ Reads the two whole sign-offs' reports (build/signoff/NAME/report.json), the own
 FIGURES_TOP name the two configurations (olc_partition and fantail_olc by default), FIGURES_CHECK_DIR
 the own checks' folder (build/checks); configurations with a [frozen] table add the ECO's figures.
 FIGURES_SPARES=1 adds the spare reach check's rows, from RELEASE_DIR/spare-reach.log, and names the
-frozen rows after the spares.
+frozen rows after the spares. FIGURES_LOW_POWER=1 gives each frozen row as the drop-in check against
+release 1.3 with the level's power goal.
 Every row must find its figure: a missing report, figure or line is a FAIL row, and any FAIL row
 gives exit 1.
 """
@@ -25,6 +26,7 @@ CHECK_DIR = os.environ.get("FIGURES_CHECK_DIR", "build/checks")
 DESIGNS = {PARTITION: "olc_partition", TOP: "fantail_olc"}
 ECO_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 SPARES = os.environ.get("FIGURES_SPARES", "") == "1"
+LOW_POWER = os.environ.get("FIGURES_LOW_POWER", "") == "1"
 
 
 class Missing(Exception):
@@ -119,9 +121,10 @@ def sections(reports, log, spare_log):
         ]
 
     def outline():
-        start = float(line(log, r"utilization olc_partition start: ([\d.]+) of the free core").group(1))
-        result = [("Partition starting utilization", "62%", f"{100 * start:.1f}%", abs(start - 0.62) <= 0.005,
-                   "utilization check")]
+        match = line(log, r"utilization olc_partition start: ([\d.]+) of the free core at the start(?: \(plan|, the plan starts at) ([\d.]+)")
+        start, plan = float(match.group(1)), float(match.group(2))
+        result = [("Partition starting utilization", f"{100 * plan:.0f}% (plan)", f"{100 * start:.1f}%",
+                   abs(start - plan) <= 0.005, "utilization check")]
         for level, limit in ((TOP, 7822000), (PARTITION, 1260000)):
             area = figure(reports, level, "die_area_um2")
             result.append((f"Outline of {level} (die_area_um2)", f"<= {limit:,} um2", f"{area:,.0f} um2",
@@ -212,6 +215,12 @@ def sections(reports, log, spare_log):
                 continue
             frozen = check_status(reports, level, "frozen")
             goals = check_status(reports, level, "goals")
+            if LOW_POWER:
+                power = figure(reports, level, "power_mw")
+                result.append((f"Drop-in for release 1.3 and power goal of {level}", "pass, pass",
+                               f"{frozen}, {goals}; power {power:.3f} mW", frozen == "pass" and goals == "pass",
+                               "sign-off frozen (ports, pins, pin order, outline), goals"))
+                continue
             values = ", ".join(f"{name} {figure(reports, level, name):.0f}" for name in ECO_FIGURES)
             kind = "Spare cells" if SPARES else "ECO"
             result.append((f"{kind} of {level}: frozen check, goals", "pass, pass", f"{frozen}, {goals}; {values}",
