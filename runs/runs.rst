@@ -284,6 +284,57 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - 0
      - 408,149
+   * - lp-part-dev (0e8a842 to f462232)
+     - partition low power
+     - builds of the level, not recorded: global route one track over on single edges with every
+       halo tried, until the Metal2 and Metal4 reserves of 0.5 and 0; then the spare stage without
+       flop-wide free runs until the spare room; then pins not release 1.3's (frozen check, 62
+       pins) until they were copied (runs/lp.rst)
+     - --
+     - --
+     - --
+     - 1 to 0
+     - --
+     - --
+   * - lp-top-dev (2cd37bb to 2ed0579)
+     - top low power
+     - builds of the level, not recorded: spare groups without flop-wide runs (radius 60 um), three
+       trunk opens with the copied pins (the trunk's jog), the top's gated registers 1.1 ns late
+       (gates taken out)
+     - +0.239 to +0.578
+     - 0
+     - +0.093
+     - 0
+     - 3 to 0
+     - --
+   * - lp-part-record (f462232)
+     - partition low power
+     - whole sign-off with --record (DRC with the kit's extra rules), SIGNOFF PASS, 30 checks,
+       22.433 mW
+     - +1.074
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 644,515
+   * - lp-top-record (9e1daa5)
+     - top low power
+     - whole sign-off with --record, SIGNOFF PASS, 31 checks, bank 116.95 mW
+     - +0.587
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 409,142
+   * - lp-checks (9e1daa5)
+     - both, release 1.4
+     - make lp-checks and lp-checks-bad: every own check passes, every bad input fails
+     - flat +0.578
+     - 0
+     - flat +0.039
+     - --
+     - --
+     - --
 
 
 Records
