@@ -321,7 +321,8 @@ signoff:
 	step signoff-fantail_olc_lp signoff run signoff/fantail_olc_lp.toml --release -j $(THREADS); \
 	step breakdown $(MAKE) lp-breakdown THREADS=$(THREADS); \
 	step handoff $(MAKE) handoff-lp THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
-	step handoff-bad $(MAKE) handoff-manifest-bad; \
+	step handoff-bad $(MAKE) handoff-manifest-bad HANDOFF_MANIFEST_BAD_PARTITION=build/olc_partition_lp \
+		HANDOFF_MANIFEST_BAD_BUILDS="--top-build build/fantail_olc_lp --check-dir build/checks_lp --spares"; \
 	step pictures $(MAKE) run-pictures-lp; \
 	$(call release_end,release 1.4 sign-off); \
 	$(LP_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
@@ -555,14 +556,16 @@ handoff-spares-bad:
 # the ECO 2 top and its checks' folder, which make signoff builds): a build folder whose name is no
 # level (a link to the spared partition's build), where no maker may be found and no package
 # written, and a second package in which doc/interface.rst gained a byte, whose row must say that
-# it differs while every other row repeats. HANDOFF_MANIFEST_BAD_BUILDS names other builds.
+# it differs while every other row repeats. HANDOFF_MANIFEST_BAD_PARTITION and
+# HANDOFF_MANIFEST_BAD_BUILDS name another release's builds.
 HANDOFF_MANIFEST_BAD_DIR ?= build/handoff_manifest_bad
+HANDOFF_MANIFEST_BAD_PARTITION ?= build/olc_partition_spares
 HANDOFF_MANIFEST_BAD_BUILDS ?= --top-build build/fantail_olc_eco2 --check-dir build/checks_eco2 --spares
 .PHONY: handoff-manifest-bad
 handoff-manifest-bad:
 	@rm -rf $(HANDOFF_MANIFEST_BAD_DIR)
 	@mkdir -p $(HANDOFF_MANIFEST_BAD_DIR)/build
-	@ln -s $(abspath build/olc_partition_spares) $(HANDOFF_MANIFEST_BAD_DIR)/build/olc_partition_renamed
+	@ln -s $(abspath $(HANDOFF_MANIFEST_BAD_PARTITION)) $(HANDOFF_MANIFEST_BAD_DIR)/build/olc_partition_renamed
 	@echo "FAIL  handoff: no maker for $(HANDOFF_MANIFEST_BAD_DIR)/build/olc_partition_renamed: no level olc_partition_renamed" \
 		> $(HANDOFF_MANIFEST_BAD_DIR)/maker_expected.txt
 	$(call expect_failure,handoff-maker-bad,$(HANDOFF_MANIFEST_BAD_DIR)/maker.log,$(HANDOFF_MANIFEST_BAD_DIR)/maker_expected.txt,\
@@ -571,12 +574,12 @@ handoff-manifest-bad:
 	@if [ -e $(HANDOFF_MANIFEST_BAD_DIR)/renamed ]; then \
 		echo "FAIL  handoff-maker-bad: a package was written without its makers"; exit 1; fi
 	@python3 flow/handoff.py $(HANDOFF_MANIFEST_BAD_DIR)/first "bad input, first" \
-		--partition-build build/olc_partition_spares $(HANDOFF_MANIFEST_BAD_BUILDS) > $(HANDOFF_MANIFEST_BAD_DIR)/first.log
+		--partition-build $(HANDOFF_MANIFEST_BAD_PARTITION) $(HANDOFF_MANIFEST_BAD_BUILDS) > $(HANDOFF_MANIFEST_BAD_DIR)/first.log
 	@cp -al $(HANDOFF_MANIFEST_BAD_DIR)/first $(HANDOFF_MANIFEST_BAD_DIR)/changed
 	@rm $(HANDOFF_MANIFEST_BAD_DIR)/changed/doc/interface.rst
 	@{ cat $(HANDOFF_MANIFEST_BAD_DIR)/first/doc/interface.rst; echo; } > $(HANDOFF_MANIFEST_BAD_DIR)/changed/doc/interface.rst
 	@python3 flow/handoff.py $(HANDOFF_MANIFEST_BAD_DIR)/second "bad input, second" \
-		--partition-build build/olc_partition_spares $(HANDOFF_MANIFEST_BAD_BUILDS) \
+		--partition-build $(HANDOFF_MANIFEST_BAD_PARTITION) $(HANDOFF_MANIFEST_BAD_BUILDS) \
 		--compare $(HANDOFF_MANIFEST_BAD_DIR)/changed --compare-run "changed copy" > $(HANDOFF_MANIFEST_BAD_DIR)/second.log
 	@awk -F '\t' '!/^#/ { rows++; \
 		if ($$1 == "doc/interface.rst") { if ($$6 !~ /^no \(differs from changed copy\)/) bad++; else seen++ } \

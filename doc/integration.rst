@@ -10,18 +10,48 @@ which is left to the chip. The block holds four placed copies of the hardened pa
 description. These notes give what the integrator receives, how the supply connects, and which
 clock edge the port budgets count from.
 
-These notes describe release 1.3, revision 3 of the bank. It is release 1.2 with ECO 2, a change
-made in the metal layers alone on spare cells of release 1.2's routed top: bit 2 of ``CTRL`` now
-records every sample reset until software acknowledges it, and ``ID[7:0]`` reads 3 (Registers and
-revisions, below; Fantail-OLC interface, section Sample reset record). The partition does not
-change: release 1.3's partition is release 1.2's spared partition, file for file. ECO 2 moves,
-resizes, adds and removes no cell and keeps every base layer and Metal5 to TopMetal2 with their
-vias, so the ports, pins, outline, the place of every cell and the supply are release 1.2's
-(Spare cells, ECO 2, below). Release 1.2 had added groups of spare cells to release 1.1 (revision
-2), which ECO 1 had made on release 1.0's layouts.
+These notes describe release 1.4, the low-power implementation of revision 3 of the bank. It has
+release 1.3's function, register interface (``ID[7:0]`` still reads 3), outline, ports, pins, pin
+order and supply taps, so a chip set up for release 1.3 takes it in the same place. The partition
+gates the clocks of register groups that load seldom (the correlator's high accumulator parts, the
+NCO rates and chip history, the missed-epoch counters), and both levels are laid out anew: the
+partition from the patched RTL, the top from revision 3's RTL on the new partition's views, each
+with its own spare groups (Fantail-OLC plan, Power recovery: release 1.4). For the integrator:
 
-The package of release 1.3 is built by ``make handoff-eco2`` as a step of the release run (``make
-signoff`` from a clean checkout). The figures below come from these runs (2026-12-25, UTC) unless
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 against release 1.3
+   * - Outline, ports, pins, pin order
+     - unchanged; every pin is copied shape for shape from release 1.3's layout
+   * - Supply taps
+     - the same ten taps, carrying about 25% less current in all (Supply, below)
+   * - LEF abstracts
+     - the same pins, shapes and obstructions, but for the antenna figures and one partition
+       supply strap (Hand-off package, below)
+   * - Liberty views of both levels
+     - new: the same pins and arcs, with other values
+   * - Stream consumer latency
+     - 21 ps later at the slow corner (Stream clock reference, below)
+   * - SDC
+     - release 1.3's constraints, each port delay on another reference pin
+   * - GDS, netlists, SPEF, supply reports
+     - new
+   * - Spare tables
+     - new: 18 groups in the partition and 20 at the top, every spare free (Spare cells, below)
+
+Release 1.3 was release 1.2 with ECO 2, a change made in the metal layers alone on spare cells of
+release 1.2's routed top: bit 2 of ``CTRL`` records every sample reset until software acknowledges
+it, and ``ID[7:0]`` reads 3 (Registers and revisions, below; Fantail-OLC interface, section Sample
+reset record). Its partition was release 1.2's spared partition, file for file. Release 1.4 builds
+the same function from revision 3's RTL, so ECO 2's wiring of spares is not in its layout. The
+sections ECO 2 on the spares and, where they say so, Spare cells describe release 1.3's layout and
+are kept as its record. Release 1.2 had added groups of spare cells to release 1.1 (revision 2),
+which ECO 1 had made on release 1.0's layouts.
+
+The package of release 1.4 is built by ``make handoff-lp`` as a step of the release run (``make
+signoff`` from a clean checkout). The figures below come from these runs (2026-12-26, UTC) unless
 a figure names another:
 
 .. list-table::
@@ -30,49 +60,102 @@ a figure names another:
    * - Run
      - What it is
      - Result
-   * - the ECO 2 top's record run
-     - ``signoff run signoff/fantail_olc_eco2.toml --record -j 8``, every check, the kit's extra DRC
-       rules among them, 19:19 to 19:56, on the layout of commit ``c70db4e``
-     - SIGNOFF PASS, 31 checks
-   * - the spared partition's record run (release 1.2)
-     - ``signoff run signoff/olc_partition_spares.toml --record``, 14:30 to 15:02
-     - SIGNOFF PASS, 30 checks, DRC with the kit's extra rules
-   * - ``make eco2-checks`` of 19:19 to 19:27
-     - The project's own checks on the release 1.3 layouts, then ``make eco2-checks-bad``
+   * - the low-power partition's record run
+     - ``signoff run signoff/olc_partition_lp.toml --record``, every check, the kit's extra DRC
+       rules among them (862 rules), 00:10 to 00:44, on the layout of commit ``f462232`` (the
+       same bytes as ``7f69b2d``'s)
+     - SIGNOFF PASS, 30 checks, workload power 22.433 mW
+   * - the low-power top's record run
+     - ``signoff run signoff/fantail_olc_lp.toml --record``, every check, the extra DRC rules
+       among them, 00:45 to 01:24, on the layout of ``9e1daa5`` (the same bytes as ``7f69b2d``'s)
+     - SIGNOFF PASS, 31 checks, bank 116.95 mW
+   * - ``make lp-checks`` of 00:45 to 00:57
+     - The project's own checks on the release 1.4 layouts, then ``make lp-checks-bad`` (00:58)
      - every check passing, every bad input failing as expected
+   * - the test package of 01:27
+     - ``make handoff-lp HANDOFF_RUN=test`` at commit ``858e7b7``, from the layouts of the record
+       runs, compared with release 1.3's package (Hand-off package, below)
+     - 32 files
+   * - release-7, the release run
+     - ``make signoff`` of the release commit (README, section Release 1.4) from a clean checkout
+       into an empty build folder: rebuilds the same layouts, signs off both levels with the
+       release bars and collects the package with these notes
+     - in the README, section Release 1.4; release-6 (commit ``7f69b2d``, 01:28 to 02:49) built the
+       same layouts and passed every step but the manifest's bad input
 
-Figures of release 1.2 come from release-3, its release run (``make signoff`` of commit
-``0cdeb85``, 15:41 to 16:56), and of release 1.1 from release-2 (commit ``507acfa``).
+Figures of release 1.3 come from release-5, its release run (``make signoff`` of commit
+``03ec882``, 2026-12-25 21:16 to 22:27), its record runs (the ECO 2 top's, 19:19 to 19:56 on
+2026-12-25, and the spared partition's, 14:30 to 15:02) and ``make eco2-checks`` (19:19 to 19:27).
+Figures of release 1.2 come from release-3 (``make signoff`` of commit ``0cdeb85``, 15:41 to
+16:56), and of release 1.1 from release-2 (commit ``507acfa``).
 
 Hand-off package
 ================
 
-``make handoff-eco2`` collects the package of release 1.3 from the spared partition and the ECO 2
-top into ``build/handoff_eco2`` and writes ``MANIFEST.tsv`` there: each file's size and SHA-256,
-the level and stage that built it and when, whether a second build gave the same bytes, the commit
-and the run. The package holds the same 32 files as release 1.2's, the two spare tables among them
-(Spare tables, below). ``make handoff-spares`` still collects release 1.2's package into
-``build/handoff_spares``, ``make handoff-eco1`` release 1.1's and ``make handoff`` release 1.0's.
+``make handoff-lp`` collects the package of release 1.4 from the low-power partition and top into
+``build/handoff_lp`` and writes ``MANIFEST.tsv`` there: each file's size and SHA-256, the level and
+stage that built it and when, whether a second build gave the same bytes, the commit and the run.
+The package holds the same 32 files as release 1.3's, the two spare tables among them (Spare
+tables, below). ``make handoff-eco2`` still collects release 1.3's package into
+``build/handoff_eco2`` (``make signoff-1.3`` builds its layouts), ``make handoff-spares`` release
+1.2's, ``make handoff-eco1`` release 1.1's and ``make handoff`` release 1.0's.
 
-Against release 1.2's package (release-3's manifest, ``runs/handoff_manifest_spares.tsv``), release-5's
-package (``make signoff`` of ``03ec882``): every partition file (GDS, LEF, Liberty views, netlist,
-SPEF, SDC, spare table), the top's LEF abstract and the top's two SDC files are the same bytes. The
-top's GDS, netlist and SPEF change with ECO 2's wires. The top's Liberty views keep every pin and
-arc, and their values move by at most 0.08 ps (a development build of the same layout). The supply
-reports name the new layout and checks' folder, and the top's workload power rises by 0.02 mW,
-which moves the tap currents in the last digit. The top's spare table lists the twelve spares that
-ECO 2 used on their new nets. The two documents are revision 3's. A second collection of the package
-from another checkout of ``03ec882`` gave all 32 files with the same bytes as release-5's
-(``runs/handoff_manifest_eco2.tsv``). A chip set up on release 1.2 can keep its floorplan and
-abstracts and must take the new GDS, netlist, SPEF and views.
+We compared the test package of 2026-12-26 01:27 (``make handoff-lp HANDOFF_RUN=test``, built from
+the layouts of the record runs) with release-5's package of release 1.3, file by file by SHA-256,
+the abstracts pin by pin and shape by shape, the Liberty views pin by pin and arc by arc, and the
+SDC files line by line. Release-6 collects its package from a rebuild of the same layouts; the
+comparison was not repeated on it. Of the 32 files only the interface description repeats release
+1.3's bytes. The others change as follows:
 
-The spare stages of release 1.2 moved no port, pin or outline and changed no constraint. Both abstracts hold the
-same pins, shapes and obstructions as release 1.1's, but the two supply pins now come first in the
-file, because the spared database is read back from DEF, so the files are not the same bytes.
-The partition's Liberty views keep every pin and arc of release 1.1's, and their values move by at
-most 15 ps where the router moved a neighbouring wire. A chip floorplan set up on release 1.1 can
-stay. The GDS, the Liberty views, the netlists, the SPEF and the supply reports are new and must
-replace release 1.1's. (ECO 1 had left both abstracts and all four SDC files the same bytes as
+- Abstracts. The top's holds the same 212 pins (210 signal pins and the two supply pins) in the
+  same order, with the same shapes, and the same eight obstructions. The partition's holds the same
+  143 pins in the same order, every signal pin and ``VSS`` with the same shapes, and the same 56
+  obstructions but one: the ``VDD`` strap at x = 876.18 um ends at y = 1206.04 um, 0.41 um short
+  of release 1.3's 1206.45 um, and its TopMetal1 obstruction with it. Only the antenna figures
+  differ otherwise (61 of the top's pins, 140 of the partition's), since the wiring behind the pins
+  is new. A chip floorplan set up on release 1.3 can stay.
+- SDC. The four files set release 1.3's clocks, modes and port delays with the same values. Each
+  port delay names the clock pin of another register as its reference (Stream clock reference,
+  below), for example ``u_dump_queue.odd_word[32]`` for the stream in place of
+  ``u_dump_queue.dump_tdata[39]``.
+- Liberty views. Both levels keep every pin and arc of release 1.3's (the top 210 pins and 413
+  arcs, the partition 141 and 279 at each corner), with the values of the new layouts. At the slow
+  corner, at each table's smallest slew and load, the top's stream outputs come up to 0.64 ns
+  earlier (``dump_tdata[60]``, 2.608 ns against release 1.3's 3.250 ns) and the APB outputs up to
+  0.29 ns later (``apb_pready``). The sample inputs' setup and hold move by at most 0.11 ns, the
+  APB inputs' by at most 0.28 ns, ``smp_rst_n``'s setup by 0.72 ns and the scan ports' by up to
+  1.34 ns, since the chains are stitched anew. The clock pins' insertion moves by at most 0.04 ns.
+  In the partition, on the same terms, setup and hold move by 0.10 ns on the median and by up to
+  0.66 ns, clock-to-output by 0.04 ns on the median and up to 0.20 ns, and the ``smp_clk`` pin
+  presents 32.5 fF in the typical view against 25.2 fF.
+- GDS, netlists and SPEF are those of the new layouts, the supply reports give release 1.4's
+  currents, drops and EM figures (Supply, below), the spare tables list the new groups (Spare
+  cells, below), and the integration notes are a later text.
+
+A chip set up on release 1.3 can keep its floorplan and supply stubs. It must take the new
+abstracts (for their antenna figures), GDS, netlists, SPEF, SDC and views, and be timed again with
+them. The GDS, netlists and SPEF
+were compared by SHA-256 alone.
+
+For release 1.3, against release 1.2's package (release-3's manifest,
+``runs/handoff_manifest_spares.tsv``), release-5's package (``make signoff`` of ``03ec882``): every
+partition file (GDS, LEF, Liberty views, netlist, SPEF, SDC, spare table), the top's LEF abstract
+and the top's two SDC files are the same bytes. The top's GDS, netlist and SPEF change with ECO 2's
+wires. The top's Liberty views keep every pin and arc, and their values move by at most 0.08 ps (a
+development build of the same layout). The supply reports name the new layout and checks' folder,
+and the top's workload power rises by 0.02 mW, which moves the tap currents in the last digit. The
+top's spare table lists the twelve spares that ECO 2 used on their new nets. The two documents are
+revision 3's. A second collection of the package from another checkout of ``03ec882`` gave all 32
+files with the same bytes as release-5's (``runs/handoff_manifest_eco2.tsv``). A chip set up on
+release 1.2 can keep its floorplan and abstracts and must take the new GDS, netlist, SPEF and views.
+
+The spare stages of release 1.2 moved no port, pin or outline and changed no constraint. Both
+abstracts hold the same pins, shapes and obstructions as release 1.1's, but the two supply pins now
+come first in the file, because the spared database is read back from DEF, so the files are not the
+same bytes. The partition's Liberty views keep every pin and arc of release 1.1's, and their values
+move by at most 15 ps where the router moved a neighbouring wire. A chip floorplan set up on release
+1.1 can stay. The GDS, the Liberty views, the netlists, the SPEF and the supply reports are new and
+must replace release 1.1's. (ECO 1 had left both abstracts and all four SDC files the same bytes as
 release 1.0's.)
 
 .. list-table::
@@ -83,9 +166,8 @@ release 1.0's.)
      - How to use it
    * - ``gds/fantail_olc.gds``
      - The bank's layout, merged with the four partition copies and the kit's cell and SRAM layouts
-     - Place it as the block ``fantail_olc``; it passed the kit's LVS deck in the spared top's
-       record run and its DRC deck with the extra rules in the spared top's DRC run. Fill and the
-       chip's ring are the chip's.
+     - Place it as the block ``fantail_olc``; it passed the kit's LVS deck and its DRC deck with
+       the extra rules in the low-power top's record run. Fill and the chip's ring are the chip's.
    * - ``gds/olc_partition.gds``
      - The partition's own layout
      - Already inside the bank's GDS; given for a chip-level LVS that extracts the partitions apart.
@@ -147,7 +229,8 @@ shapes (51 of them), so that the top runs its own TopMetal1 straps between them.
 ``VDD`` and ``VSS`` are the partition's TopMetal1 straps. Each release's abstract is written by
 the same script from its final database. The ECO partition's came out the same, byte for byte, as
 release 1.0's. The spared partition's holds the same pins, shapes and obstructions, but lists the
-two supply pins first.
+two supply pins first. The low-power partition's holds release 1.3's pins in their order, but one
+``VDD`` strap ends 0.41 um lower (Hand-off package, above).
 
 Partition timing views
 ----------------------
@@ -169,14 +252,15 @@ The top's GDS is its routed layout streamed with the kit's cell and SRAM layouts
 partition instance filled from the partition's own GDS at the place and orientation that the
 layout gives it. The top's abstract draws the L as a polygon on the overlap layer and closes every
 layer from Metal1 to TopMetal2 over the L, leaving the notch open on every layer. Its signal pins
-lie on three edges (the top ECO flow's abstract report; the spare stages move no pin): 154 on the
-notch's south-facing edge (APB and the dump stream, on Metal4), 42 on the west edge (scan) and 14
-on the south edge (samples, reset and ``smp_clk``).
+lie on three edges (the top ECO flow's abstract report; the spare stages move no pin, and release
+1.4 copies every pin from release 1.3's layout): 154 on the notch's south-facing edge (APB and the
+dump stream, on Metal4), 42 on the west edge (scan) and 14 on the south edge (samples, reset and
+``smp_clk``).
 
-The merged GDS holds the spared partition's layout in each of the four places. It passed the
-kit's LVS deck in the spared top's record run and the DRC deck with the extra rules (862 rules) in
-the spared top's DRC run. The partition's GDS passed both, DRC with the extra rules, in the spared
-partition's record run.
+The merged GDS holds the low-power partition's layout in each of the four places. It passed the
+kit's LVS deck and the DRC deck with the extra rules (862 rules) in the low-power top's record run,
+with the partition checked in its own run. The partition's GDS passed both, DRC with the extra
+rules, in the low-power partition's record run.
 
 Top timing views
 ----------------
@@ -192,11 +276,11 @@ the views (the writer leaves out exceptions with ``-through`` or ``-to``); the c
 bank's own.
 
 ``make check-top-views`` times ten ports (samples, stream, APB) through each view in a wrapper and
-through the flat design with parasitics, setup and hold, and fails where the two differ by more
-than 20 ps. In ``make spares-checks`` of 2026-12-25 15:03 the largest difference is 5 ps, on the
-APB ports, where the wrapper
-hangs the clock pin's capacitance on the driver as one lump. The check counts budgets from the
-clock pin, because a view has no registers to take a mean arrival from.
+through the flat design with parasitics, setup and hold, and fails where the two differ by more than
+20 ps. In ``make lp-checks`` of 2026-12-26 00:45 the largest difference is 6 ps (5 ps in release
+1.3's ``make eco2-checks``), on the APB ports, where the wrapper hangs the clock pin's capacitance
+on the driver as one lump. The check counts budgets from the clock pin, because a view has no
+registers to take a mean arrival from.
 
 Supply
 ======
@@ -210,47 +294,99 @@ the whole L, so the chip routes nothing across it.
 The bank's IR figures count from ideal sources at the taps. The drop in the chip's ring and stubs
 comes on top of them and is the chip's to judge. The plan's limits are 1.1% for the top and 0.5%
 for a partition at the workload power, 2% for both together at 1.25 times. The supply checks
-(Fantail-OLC plan, Power plan, Checks) in ``make spares-checks`` of 2026-12-25 15:03 measured
-0.510% (VDD) and 0.565% (VSS) for the top, 0.030% for a partition, and 0.675% and 0.743% for both
-at 1.25 times. At 1.25 times the workload current the worst supply wire carries 35.4% of the DC
-limit (top, VSS, Metal4 over a bias SRAM) and the worst supply via 33.8% (partition, Via1, VDD;
-33.7% on VSS), against the target of 60%. The clock trunk's worst via, a 2x2 array on the stub
-net, carries 40.3%.
+(Fantail-OLC plan, Power plan, Checks) in ``make lp-checks`` of 2026-12-26 00:45 measured 0.371%
+(VDD) and 0.421% (VSS) for the top, 0.038% and 0.026% for a partition, and 0.512% and 0.559% for
+both at 1.25 times. Release 1.3's were 0.510% and 0.565% for the top, 0.030% for a partition and
+0.675% and 0.743% for both (release-5's supply reports). At 1.25 times the workload current the
+worst supply wire carries 31.7% of the DC limit (top, VDD, Metal1 at 2332.84, 1099.98 um; release
+1.3: 35.4%, top, VSS, Metal4 over a bias SRAM) and the worst supply via 40.3% (partition, Via1,
+VDD, at 917.68, 1175.58 um; release 1.3: 33.8%), against the target of 60%.
 
-The top's power run counts each partition copy at 32.14 mW, the spared partition's own power
-run's figure, and the top's solver carries 156.0 mW in all. The current out of each tap at 1.25
-times the workload current, as the EM check derives it from that run (``make spares-checks`` of
-2026-12-25 15:03, ``supply/taps.csv``):
+The clock trunk's worst via, the 2x2 array on the stub net at the stub buffer, carries 50.2%
+(release 1.3: 40.3%). The stub charges the four partitions' clock pins, and the low-power
+partition's pin presents 32.5 fF in its typical view against 25.2 fF, so the stub charges
+154.7 fF a cycle against 124.1 fF. It is the worst EM figure of the bank, 9.8 points under the
+target.
+
+The top's power run counts each partition copy at 22.44 mW (the low-power partition's own
+22.433 mW, rounded up; release 1.3: 32.14 mW), and the top's solver carries 117.0 mW in all
+(release 1.3: 156.0 mW). The current out of each tap, as the EM check derives it from that run
+(``make lp-checks`` of 2026-12-26 00:45, ``supply/taps.csv``), with release 1.3's from release-5's
+package:
 
 .. list-table::
    :header-rows: 1
 
-   * - Tap (TopMetal2 centre, um)
-     - VDD at 1.25 times (mA)
-     - Tap (TopMetal2 centre, um)
-     - VSS at 1.25 times (mA)
-   * - 534.0, 22.0
+   * - Rail
+     - Tap
+     - TopMetal2 centre (um)
+     - At the workload (mA)
+     - At 1.25 times (mA)
+     - Release 1.3 at 1.25 times (mA)
+   * - VDD
+     - S1, south
+     - 534.0, 22.0
+     - 14.56
+     - 18.20
      - 24.35
-     - 551.0, 7.0
-     - 22.60
-   * - 1170.0, 22.0
+   * - VDD
+     - S2, south
+     - 1170.0, 22.0
+     - 16.41
+     - 20.51
      - 26.91
-     - 1187.0, 7.0
-     - 23.84
-   * - 1950.0, 22.0, beside the neck
-     - 34.24
-     - 1967.0, 7.0, beside the neck
-     - 31.40
-   * - 6.0, 758.0
+   * - VDD
+     - S3, south, beside the neck
+     - 1950.0, 22.0
+     - 21.62
+     - 27.03
+     - 34.25
+   * - VDD
+     - W1, west
+     - 6.0, 758.0
+     - 13.66
+     - 17.07
      - 22.96
-     - 6.0, 728.0
-     - 27.45
-   * - 6.0, 1718.0
+   * - VDD
+     - W2, west
+     - 6.0, 1718.0
+     - 31.21
+     - 39.01
      - 53.89
+   * - VSS
+     - S1, south
+     - 551.0, 7.0
+     - 13.60
+     - 17.00
+     - 22.60
+   * - VSS
+     - S2, south
+     - 1187.0, 7.0
+     - 14.58
+     - 18.22
+     - 23.84
+   * - VSS
+     - S3, south, beside the neck
+     - 1967.0, 7.0
+     - 19.77
+     - 24.71
+     - 31.40
+   * - VSS
+     - W1, west
+     - 6.0, 728.0
+     - 16.42
+     - 20.53
+     - 27.45
+   * - VSS
+     - W2, west
      - 6.0, 1748.0
+     - 33.09
+     - 41.36
      - 57.06
 
-The chip's stubs to each tap must carry these currents within its own EM rules.
+The rails carry 97.46 mA at the workload and 121.83 mA at 1.25 times (release 1.3: 162.36 mA).
+Every tap carries less than at release 1.3, so stubs sized for release 1.3's currents also carry
+release 1.4's. The chip's stubs to each tap must carry these currents within its own EM rules.
 
 Resets
 ======
@@ -278,20 +414,22 @@ Registers and revisions
 =======================
 
 Three revisions of the bank build from the same tree. Release 1.0 is revision 1, releases 1.1 and
-1.2 are revision 2, since the spare cells change no function, and release 1.3 is revision 3.
-Revisions 1 and 2 differ only in the event counters, ``DROPPED`` and each channel's ``MISSED``
-(interface description, section Event counters); revision 3 adds bit 2 of ``CTRL`` to revision 2
-(section Sample reset record), whose reset value is therefore ``0x4``. Software tells them apart by
-the version in bits 7:0 of the ``ID`` register at ``0x0000``, which reads 1, 2 and 3. Software
-written for revision 2 runs on revision 3 unchanged, since it writes 0 to ``CTRL`` bit 2 (an arm
-or a stop does), which changes nothing. Software written for revision 1, which clears a
-counter by a write after reading it, counts wrongly on revision 2 without any error: the write
-changes nothing, so every later read counts the same events again. Such software must be changed
-before it runs on revision 2. The interface description (section Event counters) gives one
-method that serves both revisions. The views and figures in these notes are those of release
-1.3, from the runs named at the start. Release 1.2's package, which ``make handoff-spares`` builds,
-has its own top views, and its figures are those of release-3. Release 1.1's package, which
-``make handoff-eco1`` builds, has its own views, and its figures are those of release-2. Release 1.0's package, which
+1.2 are revision 2, since the spare cells change no function, and releases 1.3 and 1.4 are revision
+3, since release 1.4's clock gates keep each unit's function at its ports. Revisions 1 and 2 differ
+only in the event counters, ``DROPPED`` and each channel's ``MISSED`` (interface description,
+section Event counters); revision 3 adds bit 2 of ``CTRL`` to revision 2 (section Sample reset
+record), whose reset value is therefore ``0x4``. Software tells them apart by the version in bits
+7:0 of the ``ID`` register at ``0x0000``, which reads 1, 2 and 3. Software written for revision 2
+runs on revision 3 unchanged, since it writes 0 to ``CTRL`` bit 2 (an arm or a stop does), which
+changes nothing. Software written for revision 1, which clears a counter by a write after reading
+it, counts wrongly on revision 2 without any error: the write changes nothing, so every later read
+counts the same events again. Such software must be changed before it runs on revision 2. The
+interface description (section Event counters) gives one method that serves both revisions. The
+views and figures in these notes are those of release 1.4, from the runs named at the start. Release
+1.3's package, which ``make handoff-eco2`` builds, has its own views of both levels, and its figures
+are those of release-5. Release 1.2's package, which ``make handoff-spares`` builds, has its own top
+views, and its figures are those of release-3. Release 1.1's package, which ``make handoff-eco1``
+builds, has its own views, and its figures are those of release-2. Release 1.0's package, which
 ``make signoff-1.0`` builds, has the same abstracts and SDC files as release 1.1's but its own GDS,
 Liberty views, netlists, SPEF and supply reports, and its figures are those of release-1.
 
@@ -357,31 +495,39 @@ Required consumer latency
    * - Corner
      - Mean ``smp_clk`` arrival at the top's registers (ns)
      - Consumer latency required (ns)
+     - Release 1.3 (ns)
    * - slow, 1.08 V, 125 C
-     - 1.881
+     - 1.902
+     - 1.902
      - 1.881
    * - typical, 1.20 V, 25 C
-     - 1.216
+     - 1.230
+     - 1.230
      - 1.216
    * - fast, 1.32 V, -40 C
-     - 0.844
+     - 0.851
+     - 0.851
      - 0.844
 
 The consumer's registers on ``dump_tdata``, ``dump_tvalid``, ``dump_tlast`` and ``dump_tready``
 must see the rising edge of ``smp_clk`` this long after it reaches the bank's ``smp_clk`` pin, at
-each corner. The means are the top sign-off's own figures (the spared top's record run, its
-clocks items, ``clock_arrival_smp_clk_func_*`` in its report). The timer takes the reference pin's late arrival
-for the maximum delays and its early arrival for the minimum ones; at the top's registers these
-lie within the skew of 0.126 ns (``clock_skew_ns``) that the same run gives, so the consumer's own
-skew and on-chip variation must fit within that.
+each corner. The means are the top sign-off's own figures (the low-power top's record run, its
+clocks items, ``clock_arrival_smp_clk_func_*`` in its report; release 1.3's from release-5). The
+timer takes the reference pin's late arrival for the maximum delays and its early arrival for the
+minimum ones; at the top's registers these lie within the skew of 0.124 ns (``clock_skew_ns``,
+0.126 ns at release 1.3) that the same run gives, so the consumer's own skew and on-chip variation
+must fit within that.
 
-The required latency belongs to one layout of the top. Every new layout moves the mean, and the
-top sign-off gives it again with every run. The consumer's clock tree is built to the figures of
-the layout that the chip takes. ECO 1 kept the clock tree but for the one register that it
-removed, and its means lay 2 ps later than release 1.0's (1.880, 1.216 and 0.844 ns in
-release-2, against 1.878, 1.214 and 0.842 ns in release-1). The spare stages kept the tree, since
-no spare register is a sink, and the means moved by less than 0.1 ps, which is enough to round the
-slow corner's up to 1.881 ns.
+The required latency belongs to one layout of the top. Every new layout moves the mean, and the top
+sign-off gives it again with every run. The consumer's clock tree is built to the figures of the
+layout that the chip takes. ECO 1 kept the clock tree but for the one register that it removed, and
+its means lay 2 ps later than release 1.0's (1.880, 1.216 and 0.844 ns in release-2, against 1.878,
+1.214 and 0.842 ns in release-1). The spare stages kept the tree, since no spare register is a sink,
+and the means moved by less than 0.1 ps, which is enough to round the slow corner's up to 1.881 ns.
+ECO 2 hung its two registers on existing leaves, and release 1.3's means are release 1.2's to the
+picosecond. Release 1.4's top is a new layout, and its means lie 21, 14 and 7 ps later than release
+1.3's (slow, typical, fast). A consumer tree built to release 1.3's figures is early by that much
+(Consumer clocked early or late, below).
 
 Relative to the rising edge at the bank's ``smp_clk`` pin, the budgets give this window at the
 notch pins, taken at the mean arrival:
@@ -394,17 +540,17 @@ notch pins, taken at the mean arrival:
      - Stream outputs held, at least until (ns after the next edge)
      - ``dump_tready`` expected at the pin (ns after its launching edge)
    * - slow
-     - 6.041
-     - 1.931
-     - 1.881 to 5.481
+     - 6.062
+     - 1.952
+     - 1.902 to 5.502
    * - typical
-     - 5.376
-     - 1.266
-     - 1.216 to 4.816
+     - 5.390
+     - 1.280
+     - 1.230 to 4.830
    * - fast
-     - 5.004
-     - 0.894
-     - 0.844 to 4.444
+     - 5.011
+     - 0.901
+     - 0.851 to 4.451
 
 The stream figures include the setup uncertainty of 0.24 ns and the hold uncertainty of 0.05 ns.
 The top sign-off's slack items meet every port budget at every corner in both modes; the layout's
@@ -431,24 +577,29 @@ If the consumer's clock arrives a time ``d`` before the mean, every budget moves
 
 For example, a consumer clocked straight from the chip's clock at the bank's pin is about 1.9 ns
 early at the slow corner and keeps only about 1.7 ns of the 3.6 ns for its setup path. At the fast
-corner it is about 0.84 ns early, so on ``dump_tready`` its clock-to-output and wire must add at
+corner it is about 0.85 ns early, so on ``dump_tready`` its clock-to-output and wire must add at
 least that much delay beyond the top's hold margin.
 
 The sample source and the APB master follow the same rule. The samples' 3.0 ns count from the
 ``smp_clk`` mean above. The APB budgets count from the ``apb_pclk`` mean, which the top sign-off
-gives as 0.378 ns (slow), 0.238 ns (typical) and 0.158 ns (fast) (the spared top's record run,
-``clock_arrival_apb_pclk_func_*``).
+gives as 0.374 ns (slow), 0.237 ns (typical) and 0.157 ns (fast) (the low-power top's record run,
+``clock_arrival_apb_pclk_func_*``; release 1.3: 0.378, 0.238 and 0.158 ns).
 
 Spare cells
 ===========
 
-Release 1.2 adds groups of spare cells to release 1.1's routed layouts of both levels, so that a
-later logic change can be made in the metal and via layers alone. The spare stages place the
-groups in fill sites and move, resize or remove no released cell, and every spare input is tied,
-so the function stays that of revision 2 (Fantail-OLC plan, Spare cells, The change). The
-partition holds 18 groups (432 spare and tie cells) and the top 15 (360 cells) (Fantail-OLC plan,
-Spare cells, Count). The partition's groups are part of its one layout, so each of ``u_part0`` to
-``u_part3`` has them, and a change to a partition spare is made in all four copies.
+Both levels carry groups of spare cells, so that a later logic change can be made in the metal and
+via layers alone. Release 1.2 added them to release 1.1's routed layouts (Fantail-OLC plan, Spare
+cells). Release 1.4 inserts groups of the same mix by the same spare stage on its own routed
+layouts, after room for them was held through placement and routing (Fantail-OLC plan, Power
+recovery: release 1.4, As built). The stage places the groups in fill sites and moves, resizes or
+removes no other cell, and every spare input is tied, so the function stays that of the RTL. In
+release 1.4 the partition holds 18 groups (432 spare and tie cells), as in releases 1.2 and 1.3, and
+the top 20 groups (480 cells) against 15 (360 cells), since its groups may spread 60 um round their
+place and cover groups are placed for a 350 um reach. Every spare of both levels is free. The places
+are new (no spare keeps the place of its namesake in release 1.3). The partition's groups are part
+of its one layout, so each of ``u_part0`` to ``u_part3`` has them, and a change to a partition spare
+is made in all four copies.
 
 Groups
 ------
@@ -488,12 +639,11 @@ tied low. It is therefore no clock-tree sink and in no scan chain.
 Spare tables
 ------------
 
-``make handoff-spares`` collects release 1.2's package from the spared layouts into
-``build/handoff_spares``. Next to the files listed under Hand-off package, it holds one table of
-spare and tie cells for each level, ``spares/olc_partition_spares.tsv`` and
-``spares/fantail_olc_spares.tsv``, listed in ``MANIFEST.tsv`` like the other files. The tables are
-read from each level's final DEF, one row a cell, tab-separated after a comment line and a header
-line:
+Every package since release 1.2's (``make handoff-spares``) holds, next to the files listed under
+Hand-off package, one table of spare and tie cells for each level,
+``spares/olc_partition_spares.tsv`` and ``spares/fantail_olc_spares.tsv``, listed in
+``MANIFEST.tsv`` like the other files. The tables are read from each level's final DEF, one row a
+cell, tab-separated after a comment line and a header line:
 
 .. list-table::
    :header-rows: 1
@@ -542,31 +692,36 @@ A spare register needs more than a data input:
 Frozen check of a spare change
 ------------------------------
 
-A change of this kind has its own sign-off configuration, whose ``[frozen]`` table starts from
-release 1.2's layout and keeps ``base_layers`` with the other items that the change leaves alone
-(``keep = ["base_layers", ...]``). That item holds when the layout has the same cells in the same
-places as the start, fill cells too (sign-off command help, ``signoff help logic``, section frozen).
-A change that needs a cell that no group offers, or a cell moved, is a base-layer change and fails
-it.
+A change of this kind has its own sign-off configuration, whose ``[frozen]`` table starts from the
+layout that the change is made on (release 1.2's for ECO 2) and keeps ``base_layers`` with the other
+items that the change leaves alone (``keep = ["base_layers", ...]``). That item holds when the
+layout has the same cells in the same places as the start, fill cells too (sign-off command help,
+``signoff help logic``, section frozen). A change that needs a cell that no group offers, or a cell
+moved, is a base-layer change and fails it.
 
 Timing of a spare change
 ------------------------
 
 The groups are placed so that every register lies within 300 um of a group in the partition and
-within 400 um at the top (Fantail-OLC plan, Spare cells, Places). On the spared layouts
-(``make check-spare-reach``, 2026-12-25) no register lies farther than 286.4 um from the nearest
-spare of any kind in the partition, or 375.7 um at the top. The top's register file has a group 58.8 um
-from the centre of its registers, and the APB slave one 113.4 um away. The plan derives the bounds
-from an estimate of the delay that a detour through a spare adds at the slow corner, which allows
-600 um in the partition and 500 um at the top on Metal3 against the slack of a deeper than
-typical path (the tenth percentile of the register inputs). That estimate only sets the groups'
-places. The timing of a change must be closed on the changed layout itself, with its own
+within 400 um at the top (Fantail-OLC plan, Spare cells, Places). On the release 1.4 layouts (``make
+lp-checks``, 2026-12-26 00:45) no register lies farther than 280.7 um from the nearest spare of any
+kind in the partition, or 367.6 um at the top (release 1.2's spared layouts: 286.4 and 375.7 um).
+The top's register file has group ``spare_g14`` 143.6 um from the centre of its registers, and the
+APB slave ``spare_g15`` 160.6 um away (58.8 and 113.4 um in release 1.2's and 1.3's layout). The
+plan derives the bounds from an estimate of the delay that a detour through a spare adds at the slow
+corner, which allows 600 um in the partition and 500 um at the top on Metal3 against the slack of a
+deeper than typical path (the tenth percentile of the register inputs). That estimate only sets the
+groups' places. The timing of a change must be closed on the changed layout itself, with its own
 extraction and sign-off at every corner and mode. A register that joins the clock tree also moves
 the tree's skew and insertion figures, and in the top the mean arrival that the port budgets count
 from (Stream clock reference, above).
 
 ECO 2 on the spares
 -------------------
+
+This section describes release 1.3's layout. Release 1.4's top is synthesized from revision 3's
+RTL, so its two registers (``u_register_file.reset_acknowledged`` and ``ctrl_read``) and their
+gates are ordinary cells of the netlist, and none of its spares is used.
 
 Release 1.3 takes twelve of the top's spares for revision 3 (Fantail-OLC plan, ECO 2), all in
 ``spare_g04``, ``spare_g08`` and ``spare_g05`` at the top; the partition's spares are all left.
@@ -593,9 +748,9 @@ all 324 of the partition's (108 tie cells). Chain 17 holds 1,085 registers. Both
 directly on a leaf that had a free load, so the clock tree's insertion and skew are release 1.2's
 (1.997 ns and 0.396 ns at the slow corner, ``make eco2-checks``). ECO 2 changed the masks of
 Metal1 to Metal4 and Via1 to Via3; the frozen check holds every base layer and Metal5, TopMetal1,
-TopMetal2, Via4, TopVia1 and TopVia2 to release 1.2's (the ECO 2 top's record run: no cell added, removed, resized or moved, 45 nets
-rerouted against the plan's bound of 60). The two cells whose loads
-moved to spares (``eco1_cell_36``, ``_18523_``) stay in place with open outputs.
+TopMetal2, Via4, TopVia1 and TopVia2 to release 1.2's (the ECO 2 top's record run: no cell added,
+removed, resized or moved, 45 nets rerouted against the plan's bound of 60). The two cells whose
+loads moved to spares (``eco1_cell_36``, ``_18523_``) stay in place with open outputs.
 
 What was run
 ============
@@ -605,66 +760,98 @@ What was run
 
    * - Item
      - State
-   * - ECO 2 on release 1.2's spared top, its views and the merged GDS
-     - built by ``make final LEVEL=fantail_olc_eco2``; the release run rebuilds it
-   * - ECO 2 top's sign-off with the frozen check against release 1.2's top, DRC and LVS of the
-       merged GDS
-     - the ECO 2 top's record run, SIGNOFF PASS, 31 checks
-   * - spared partition's sign-off (release 1.3's partition is release 1.2's)
-     - the spared partition's record run (release 1.2), SIGNOFF PASS, 30 checks
-   * - the ECO 2 netlist against revision 3's RTL (``make eco2-equiv``, and the sign-off's equiv
-       and rtl checks)
-     - passing, 6 s; the sign-off's equiv and rtl checks in the record run
-   * - ECO 2's reset-record test on release 1.2's RTL and on revision 3's (``make eco2-case``)
-     - release 1.2 fails on bit 2 and the version alone, revision 3 passes (runs/eco2_case.txt)
-   * - the counters' wrap and the epoch count's top bit (``make eco2-wrap``), and the same run on
-       the partition's mutant 93 (``make eco2-wrap-bad``)
-     - passing; the mutant fails it
-   * - spare reach over the spares left and the used-spares table (``make check-spare-reach``
-       with ``CHECK_TOP_SPARES_USED``, ``make check-spare-used-bad``)
-     - passing, 286.4 um in the partition (bound 300 um), 375.7 um at the top (bound 400 um); 12
-       spares wired in as listed, every other one free; the bad input fails
-   * - top timing views against flat timing at ten ports, setup and hold at three corners
-       (``make check-top-views``)
-     - ``make eco2-checks``, passing; largest difference 5 ps against the 20 ps allowed
-   * - memory BIST of all 16 SRAMs on the final netlists of both levels together
-       (``make check-bist-netlist``)
-     - ``make eco2-checks``, 16 of 16 SRAMs pass
+   * - the low-power levels, their views and the merged GDS
+     - built by ``make place final LEVEL=olc_partition_lp`` and ``LEVEL=fantail_olc_lp``; the
+       release run rebuilds them
+   * - the low-power partition's sign-off, with the frozen check against release 1.3's partition
+       (ports, pins, pin order, outline), DRC with the extra rules and LVS
+     - the low-power partition's record run, SIGNOFF PASS, 30 checks
+   * - the low-power top's sign-off, with the frozen check against release 1.3's top, DRC with the
+       extra rules and LVS of the merged GDS, the bank's power goal of 132.5 mW
+     - the low-power top's record run, SIGNOFF PASS, 31 checks, 116.95 mW
+   * - both netlists against the low-power RTL (``make lp-equiv``, and the sign-off's equiv and rtl
+       checks)
+     - proved, the partition in 8 s and the top in 11 s (2026-12-25 23:47); the sign-off's checks
+       in the record runs
+   * - the changed units (correlator, both NCOs, channel registers) against revision 3's, cycle
+       for cycle at their ports from equal states (``make lp-proofs``, ``make lp-proofs-bad``)
+     - proved by k-induction and pdr on z3 (2026-12-26 00:30); each proof ends in a
+       counterexample on a wrong edit
+   * - each clock gate's open clocks on the workload (``make lp-gate-activity``), and with every
+       high-part gate forced open (``make lp-gate-activity-bad``)
+     - within every bound; the forced-open gates fail it (Power recovery record)
+   * - the partition's extra bench of two restarts with no dump between them
+       (``signoff run signoff/olc_partition_lp.toml --only design,bench,coverage,mutants``,
+       00:50 to 01:00)
+     - passing; catches mutant 101, 19 of 20 control mutants caught
+   * - flat timing, four-state reset on the RTL and the final netlists in three reset orders,
+       scan flush through every chain of both levels, utilization, TopMetal2 spacing
+     - ``make lp-checks``, every check passing; setup +0.578 ns, hold +0.039 ns
+   * - clock tree over both levels at three corners
+     - ``make lp-checks``, insertion 2.008 ns, skew 0.369 ns, top sinks 0.097 ns after the
+       partitions' mean (slow corner)
    * - EM and IR report of each level and rail, and the tap currents
        (``make check-supply-runs check-em check-ir``)
-     - ``make eco2-checks``, every item within target
-   * - four-state reset check on the RTL and on the final netlists, in three reset orders
-     - ``make eco2-checks``, passing in all three orders on both
-   * - flat timing, clock tree, scan flush through every chain of both levels (chain 17 with the
-       two new registers), utilization, TopMetal2 spacing
-     - ``make eco2-checks``, every check passing
-   * - every own check on its bad input (``make eco2-checks-bad``)
+     - ``make lp-checks``, every item within target (Supply, above)
+   * - memory BIST of all 16 SRAMs on the final netlists of both levels together
+       (``make check-bist-netlist``)
+     - ``make lp-checks``, 16 of 16 SRAMs pass
+   * - top timing views against flat timing at ten ports, setup and hold at three corners
+       (``make check-top-views``)
+     - ``make lp-checks``, passing; largest difference 6 ps against the 20 ps allowed
+   * - spare reach (``make check-spare-reach``) and its bad input
+     - ``make lp-checks``, 280.7 um in the partition (bound 300 um), 367.6 um at the top (bound
+       400 um); the bad input fails
+   * - every own check on its bad input (``make lp-checks-bad``)
      - each fails as expected
-   * - the release runs of releases 1.2, 1.1 and 1.0 (``make signoff-1.2``, ``signoff-1.1``,
-       ``signoff-1.0``)
-     - not run again for release 1.3; release-3, release-2 and release-1 hold their results
+   * - the test package against release 1.3's package
+     - compared as described under Hand-off package; the release run's package against the test
+       package is in the README, section Release 1.4
+   * - ECO 2's reset-record test (``make eco2-case``) and the counters' wrap (``make eco2-wrap``)
+     - run on release 1.3's sources only; on release 1.4 the changed units are proved equal to
+       revision 3's instead
+   * - the release runs of releases 1.3 to 1.0 (``make signoff-1.3`` to ``signoff-1.0``)
+     - not run again for release 1.4; release-5, release-3, release-2 and release-1 hold their
+       results
 
 Known misses and limits
 =======================
 
-The sign-off's pending list is empty for both levels of release 1.3. These are known and stay as
+The sign-off's pending list is empty for both levels of release 1.4. These are known and stay as
 they are:
 
-- The bench does not catch every mutant of the design. In the record runs the spared partition's
-  sign-off found 4 survivors (10, 15, 34 and 93) and the ECO 2 top's 3 (10, 22 and 105, as at
-  release 1.2); ``make eco2-wrap-bad`` catches the partition's 93 outside the sign-off, and
-  the README lists them with what was found of each. By reading the RTL, each shows only after 32,768 or more epochs, is equivalent, or has no
-  effect that the interface description fixes at the ports.
-- The counters' wrap from 65,535 to 0 is simulated only with values deposited near it
-  (``make eco2-wrap``), not by counting 65,535 events; that run is not one of the bench runs that
-  the sign-off makes, since it needs the RTL's names.
+- The bench does not catch every mutant of the design. In the record runs the low-power
+  partition's sign-off found 5 survivors (10, 15 and 93, as at release 1.3, and 35 and 101) and the
+  low-power top's 4 (1, and 11, 24 and 105, which are release 1.3's 10, 22 and 105 under a new
+  draw). Survivor 35 makes the partition's request slave read a dump SRAM once more, which no
+  output sees; in the partition's extra bench a probe of 240 mixed reads gave the same answers on
+  the mutant, byte for byte. The top's survivor 1 holds the clear of one channel's high-part gate
+  at 1, so the gate never shuts and the channel only draws more power. The bench cannot see that,
+  and the gate activity check fails on gates forced open this way (``make
+  lp-gate-activity-bad``). The extra bench catches 101, but the release bars count the
+  design's own bench alone. ``make eco2-wrap-bad`` caught 93 on release 1.3's sources, and the
+  README lists the survivors with what was found of each. By reading the RTL, each of release
+  1.3's shows only after 32,768 or more epochs, is equivalent, or has no effect that the interface
+  description fixes at the ports.
+- The counters' wrap from 65,535 to 0 was simulated only with values deposited near it, on release
+  1.3's sources (``make eco2-wrap``), not by counting 65,535 events. It was not run on release
+  1.4's, whose gated missed counter is proved equal to revision 3's unit (``make lp-proofs``).
+- The top carries no clock gates. The plan's gates on the skid buffer and the ``CFG`` shadow were
+  taken out after the first layout runs, since the top's tree builder hung them at leaf depth and
+  their registers came out 1.1 ns after the rest of the top's (Fantail-OLC plan, Power recovery:
+  release 1.4, As built). Their share of about 2.8 mW stays unrecovered, and the bank meets its
+  target without it.
+- The worst EM figure rose from 40.3% to 50.2% of the DC limit (target 60%), on the clock stub's
+  via at the stub buffer, because the low-power partition's clock pin is heavier (Supply, above).
+  The figure grows with the load of the four clock pins on the stub.
 - A sample reset that starts in a short window before the ``apb_pclk`` edge at which an APB
   transfer completes can end it without ``apb_pslverr`` and with read data 0 (design review,
   ECO 2, F1; Resets, above). The bench, without delays, cannot show it; no project run covers it.
+  Release 1.4 keeps revision 3's APB slave, so F1 stays open.
 - The sign-off leaves the kit's extra DRC rules out of a release run of this size, so a release
-  run checks the deck's main rules only (590 rules at each level in release-2). On the spared
-  layouts the whole deck with the extra rules (862 rules) passed at the partition in its record
-  run and at the top in the spared top's DRC run. On release 1.1's layouts the top's extra rules
+  run checks the deck's main rules only (590 rules at each level in release-2). On the release 1.4
+  layouts the whole deck with the extra rules (862 rules) passed at both levels in their record
+  runs, with the partition a black box at the top. On release 1.1's layouts the top's extra rules
   were stopped unfinished after 52 minutes (ECO 1 record, section Record runs).
 - ``apb_penable`` is not read. The APB slave takes a transfer from ``apb_psel`` in the setup
   phase and answers no earlier than the access phase, so a master that stretches the setup phase,

@@ -140,18 +140,21 @@ mutants 90.0% of all and 95.0% of control logic. Survivors: 1 (the high-part gat
 Proofs and gate activity
 ========================
 
-``make lp-equiv``: both netlists proved equal to the low-power RTL (partition in 8 s, top in 11 s,
-23:47). ``make lp-proofs`` (01:17, 63 s): the correlator, both NCOs and the channel registers equal
+In the release run release-6, the equivalence steps proved both netlists equal to the low-power RTL
+(01:39:01 to 01:39:17). ``make lp-proofs`` (release-6, 01:37:58 to 01:38:55): the correlator, both
+NCOs and the channel registers equal
 revision 3's units cycle for cycle at their ports from equal states, by k-induction on z3 and by
 pdr, with the test enable low and free; the channel's only change is the test-enable wiring.
 ``make lp-proofs-bad``: each unit's proof ends in a counterexample on a wrong edit (steps 1 to 3).
 
-``make lp-gate-activity`` counts each clock gate's open clocks on the workload run (EPOCH_LEN
-2,000): high-part gates 0.049% (bound 0.2%), rate gates 0.036%, missed-counter gates 0%, chip
-gates 14.2% on the mean (bound 45%). ``make lp-gate-activity-bad`` opens every high-part gate in
-every clock: the bench still passes, and the check fails on those 24 gates alone. On the longest
-epoch's test (131,072 cycles, a strong signal) the high-part gates open in 0.8% to 1.6% of the
-clocks.
+``make lp-gate-activity`` (release-6, 01:37:47 to 01:37:52) counts each clock gate's open clocks on
+the workload run (EPOCH_LEN 2,000): 336 gates within the 10 bounds of lp/gate_activity.tsv, the
+high-part gates open in 0.049% of the clocks (bound 0.2%), the rate gates 0.036%, the
+missed-counter gates 0%, the chip gates 14.2% on the mean (bound 45%). ``make
+lp-gate-activity-bad`` opens every high-part gate in every clock: the bench still passes, and the
+check fails on those 24 gates alone. On the longest epoch's test (131,072 cycles, a strong signal,
+a run of the check's count target at 23:20 on 2026-12-25 with the top's gates still in) the high-part
+gates opened in 0.8% to 1.6% of the clocks.
 
 Own checks
 ==========
