@@ -180,3 +180,29 @@ The worst EM figure rose from 40.3% to 50.2% of the DC limit (limit 60%), on the
 release 1.3, the clock stub's 2 x 2 array at the stub buffer's pad: the stub charges 154.7 fF against
 124.1 fF, since the low-power partition's clock pin presents 32.5 fF in its typical view against
 25.2 fF at release 1.3 (four copies on the stub).
+
+Release run
+===========
+
+release-6, ``make signoff THREADS=8`` in a clean checkout of ``7f69b2d`` into an empty build folder
+(01:28:11 to 02:48:59): every step passed, both sign-offs ended in SIGNOFF PASS with the release bars
+and the table of figures had 34 rows and none failed, but the step ``handoff-bad`` failed: the
+manifest's bad input read release 1.3's checks' folder (``build/checks_eco2``), which a release 1.4
+run does not build (release-4 had failed the same way at release 1.3). Commit ``8d7637f`` points it
+at the release's own builds and brings the integration notes to release 1.4; nothing that builds a
+layout changed. Its layouts were byte for byte those of the record runs (final DEF of the partition
+``1201167ac790``, of the top ``89ec0a094a08``).
+
+release-7, ``make signoff THREADS=8`` in a clean checkout of ``8d7637f`` into an empty build folder
+(02:50:33 to 04:08:40, 78 minutes): every step passed, both sign-offs ended in SIGNOFF PASS with the
+release bars (the partition 31 checks, 03:00:32 to 03:23:16; the top 32 checks, 03:32:30 to
+04:07:00), and the table of figures had 34 rows and none failed (runs/release-7.txt). The final
+DEFs were again ``1201167ac790`` and ``89ec0a094a08``. The step ``breakdown`` wrote
+runs/power_breakdown_1.4.txt's tables (partition 22.561 mW against the sign-off's 22.433, top
+117.092 against 116.948); ``make before-after-lp`` of release-5's and release-7's builds wrote
+runs/before_after_lp.txt, row for row the same as against release-6's build. A second collection of
+the package from another checkout of ``8d7637f`` (04:12, on the same layouts) compared with
+release-7's package: all 32 files the same bytes (runs/handoff_manifest_lp.tsv).
+
+``bash .ci/run`` on ``8d7637f`` from an empty build folder and an empty HOME, beside release-7 at a
+lower priority (02:50 to 03:15): 61 passed, 0 failed, 0 skipped.

@@ -335,6 +335,35 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - --
      - --
      - --
+   * - release-6 (7f69b2d)
+     - both, release 1.4
+     - make signoff: every step passed, both sign-offs SIGNOFF PASS, 34 figures, but handoff-bad
+       failed (it read release 1.3's checks' folder); run again as release-7
+     - +0.587
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 409,142
+   * - release-7 (8d7637f)
+     - partition low power
+     - make signoff of release 1.4: release 1.3's layouts, the low-power levels, proofs, gate
+       activity, equivalence, own checks, sign-off with the release bars, SIGNOFF PASS, 22.433 mW
+     - +1.074
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 644,515
+   * - release-7 (8d7637f)
+     - top low power
+     - make signoff: as above, SIGNOFF PASS, 32 checks, bank 116.95 mW
+     - +0.587
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 409,142
 
 
 Records

@@ -7,7 +7,128 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
 
-![Final top of release 1.3, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-eco2 in the release run release-5 from the ECO 2 layout of commit 03ec882)](runs/top.png)
+![Final top of release 1.4, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-lp in the release run release-7 from the low-power top of commit 8d7637f)](runs/top.png)
+
+## Release 1.4
+
+**Release 1.4 is commit `8d7637f`.** It is the low-power implementation of revision 3: the
+same function, register interface (`ID` still reads revision 3's value), outline, pins, pin order and
+supply taps as release 1.3, with clock gates on the partition's registers that load seldom. The
+bank's workload power at the typical corner falls from 155.86 mW to 116.95 mW (-25.0%), under the
+target of 132.5 mW (15% below release 1.3). Both low-power levels are signed off: in the release
+run release-7, `make signoff THREADS=8` from a clean checkout of that commit into an empty build
+folder (02:50:33 to 04:08:40 UTC on 2026-12-26), the low-power partition's sign-off
+(signoff/olc_partition_lp.toml) and top's (signoff/fantail_olc_lp.toml), with the release bars,
+each end in SIGNOFF PASS, the frozen checks against release 1.3's layouts (ports, pins, pin order,
+outline) and the power goals included. Both netlists are proved equal to the low-power RTL, the
+changed units are proved equal to revision 3's, the locked bench passes on the RTL and both
+netlists, the project's own checks pass on the release 1.4 layouts and each fails on its bad input,
+and the hand-off package is built from those layouts. Every figure in this section is release-7's
+unless it names another run: runs/release-7.txt holds the run's steps and table, runs/lp.rst the
+steps, how the layout came to this, the record runs, proofs and own checks,
+runs/power_breakdown_1.3.txt and runs/power_breakdown_1.4.txt the power by group and unit,
+runs/signoff.csv the recorded figures, runs/before_after_lp.txt the whole before-and-after table,
+runs/handoff_manifest_lp.tsv the package's manifest (a second collection from another checkout,
+compared file by file with release-7's package: all 32 the same bytes). Commits after `8d7637f`
+change only documents and records.
+
+### What changed against 1.3, and why
+
+The receiver flies on a fixed power budget, and the bank is most of it. The power breakdown of
+release 1.3 (`make power-breakdown`, OpenROAD's OpenSTA on each level's own layout with the sign-off
+run's workload activity, within 0.6% of the sign-off's figure) showed where it went: in the
+partition, register clock pins took 16.8 of 32.3 mW and the clock tree 7.6 mW, and 2,042 of 5,978
+registers were clocked every cycle while their outputs changed less than once in 100 cycles, the
+correlator's 960 high accumulator parts first (6.3 mW).
+
+The change (`lp/rtl.patch`, applied by make after ECO 1's and ECO 2's patches; doc/plan.rst, Power
+recovery: release 1.4, committed before the first layout run) puts the kit's clock gate, with
+`scan_en` as its test enable, on:
+
+| Registers, each channel | Gate opens | Share of the workload's clocks (make lp-gate-activity) |
+|---|---|---|
+| Correlator high parts, 16 x 10 bits | when bit 12 of a sum differs from its high part's bit 0, or at a clear | 0.049% |
+| Carrier NCO frequency, code NCO rate | at a start or a rate load | 0.036% |
+| Code NCO chip history | when the code phase steps, or at a start | 14.2% (mean) |
+| Missed-epoch counter | at a miss | 0% |
+
+A term moves a high part by one at most, and that always flips its bit 0, so the high gate needs
+no carry chain. Every gated register keeps revision 3's next value, hold included, so a gate
+forced open only costs power. The top's planned gates (skid buffer, CFG shadow) were taken out
+after the first layout runs: the top's tree hung them at leaf depth and their registers came out
+1.1 ns late, and the partitions' gates met the target alone. The top is revision 3's RTL, laid out
+anew on the new partition's views.
+
+The review (doc/design_review.rst, Power recovery review) found four faults with failing cases; P1
+(the gated missed counter counted an unknown miss in four-state simulation) was fixed in the patch,
+P2 to P4 in the plan's text. The layout keeps release 1.3's outline, copies every pin shape from
+release 1.3's layouts, reserves room for release 1.2's spare groups in the partition, and routes
+with a smaller Metal2 and Metal4 reserve in the partition (doc/plan.rst, As built; runs/lp.rst).
+
+| Figure (release runs release-5 and release-7; make before-after-lp) | Release 1.3 | Release 1.4 | Change |
+|---|---|---|---|
+| Workload power, typical corner, bank (top's sign-off) | 155.86 mW | 116.95 mW | -38.92 mW (-25.0%) |
+| Workload power, partition | 32.14 mW | 22.43 mW | -9.70 mW (-30.2%) |
+| Workload power, top's own cells | 27.30 mW | 27.19 mW | -0.12 mW |
+| Partition: register clock pins / clock tree | 16.79 / 7.62 mW | 9.15 / 5.51 mW | -7.65 / -2.11 mW |
+| Partition: correlator high parts / NCOs / channel registers | 6.30 / 5.30 / 0.85 mW | 1.17 / 3.39 / 0.36 mW | -5.14 / -1.92 / -0.50 mW |
+| Leakage, partition / top | 9.20 / 5.95 uW | 9.32 / 5.94 uW | +0.11 / -0.00 uW |
+| Setup slack, partition / top / flat | +0.766 / +0.597 / +0.453 ns | +1.074 / +0.587 / +0.578 ns | +0.308 / -0.010 / +0.125 ns |
+| Hold slack, partition / top / flat | +0.069 / +0.102 / +0.058 ns | +0.066 / +0.094 / +0.039 ns | -0.003 / -0.008 / -0.019 ns |
+| Clock insertion / skew / top sinks after the partitions' mean (slow) | 1.997 / 0.396 / 0.141 ns | 2.008 / 0.369 / 0.097 ns | +0.011 / -0.027 / -0.044 ns |
+| IR drop at 1.25 times peak, both levels added, VDD / VSS | 0.675% / 0.743% | 0.512% / 0.559% | -0.163% / -0.184% |
+| Supply EM at 1.25 times peak, worst wire or via | 40.3% | 50.2% | +9.9% |
+| Largest tap current at 1.25 times peak | 57.1 mA | 41.4 mA | -15.7 mA |
+| Placed cells, partition / top | 32,193 / 24,443 | 32,488 / 24,494 | +295 / +51 |
+| Registers / clock gates, partition | 5,942 / 54 | 5,942 / 84 | +0 / +30 |
+| Cell area, partition / top | 640,423 / 408,149 um2 | 644,515 / 409,142 um2 | +4,091 / +992 um2 |
+| Utilization (sign-off placement), partition / top | 67.93% / 74.74% | 68.26% / 74.76% | +0.33% / +0.01% |
+| Line / branch coverage, partition | 100% / 100% | 100% / 99.40% | +0.00% / -0.60% |
+| Line / branch coverage, top | 99.17% / 98.69% | 99.18% / 98.53% | +0.01% / -0.16% |
+| Mutants, all / control, partition | 90.0% / 95.0% | 90.0% / 90.0% | +0.0% / -5.0% |
+| Mutants, all / control, top | 93.3% / 95.0% | 90.0% / 95.0% | -3.3% / +0.0% |
+
+The worst EM figure is on the same via as at release 1.3 (the clock stub's at the stub buffer): the
+low-power partition's clock pin presents 32.5 fF against 25.2 fF, so the stub carries 24% more
+current. The partition's branch coverage misses one branch, the missed counter's hold behind its
+open gate, which only the test enable reaches. The mutant figures are of a new draw: the partition's
+new survivor 101 (a restart also freezing the channel) is caught by the partition's extra bench
+outside the release bars, which count the design's own bench alone, and the top's new survivor 1
+(the high-part gate always open) costs power only and is caught by the gate activity check
+(`make lp-gate-activity-bad`).
+
+### Figures, release 1.3 and release 1.4
+
+| Target | Limit | Release 1.3 (release-5) | Release 1.4 (release-7) | Check |
+|---|---|---|---|---|
+| Workload power, bank, typical corner | <= 132.5 mW (this release's goal) | 155.86 mW | 116.95 mW | sign-off power and goals |
+| Setup slack, every mode and corner | >= 0 | partition +0.766 ns, top +0.597 ns, flat +0.453 ns | partition +1.074 ns, top +0.587 ns, flat +0.578 ns | sign-off slack, flat-timing check |
+| Hold slack, every mode and corner | >= 0 | partition +0.069 ns, top +0.102 ns, flat +0.058 ns | partition +0.066 ns, top +0.094 ns, flat +0.039 ns | sign-off slack, flat-timing check |
+| Sample-clock insertion, pin to any sink of both levels | <= 5.1 ns | 1.997 ns (slow) | 2.008 ns (slow) | clock-tree check |
+| Sample-clock skew over both levels, with derates | <= 0.8 ns | 0.396 ns (slow) | 0.369 ns (slow), 0.238 (typ), 0.162 (fast) | clock-tree check |
+| Top sinks after the partitions' mean arrival (slow) | <= 0.15 ns (plan) | 0.141 ns | 0.097 ns | clock-tree check |
+| Throughput / shortest epoch | 16 words / 2,000 cycles | 16 / 2,000 | 16 / 2,000 | bench workload run |
+| Outline (`die_area_um2`), top / partition | <= 7,822,000 / 1,260,000 um2 | 7,821,922 / 1,259,780 um2 | the same; ports, pins and pin order as release 1.3 | sign-off goals, frozen check |
+| IR drop at 1.25 times peak, both levels added | <= 2% | 0.675% VDD, 0.743% VSS | 0.512% VDD, 0.559% VSS | IR check |
+| Supply EM at 1.25 times peak, worst wire or via | <= 60% of the DC limit | 40.3% | 50.2% (clock stub via) | EM check, supply reports |
+| Largest tap current at 1.25 times peak | planned for 100 mA | 57.1 mA | 41.4 mA | tap table |
+| Router violations, antennas; DRC and LVS (kit decks) | clean | clean at both levels | clean at both levels | sign-off routing, antenna, drc, lvs |
+| Line and branch coverage | >= 90% | partition 100% / 100%, top 99.17% / 98.69% | partition 100% / 99.40%, top 99.18% / 98.53% | sign-off coverage |
+| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 95.0%, top 93.3% / 95.0% | partition 90.0% / 90.0%, top 90.0% / 95.0% | sign-off mutants |
+| Gate simulation, both levels' netlists | bench passes | pass | pass | sign-off gatesim |
+| Netlists against the RTL; changed units against revision 3 | proved | ECO 2 top proved | both levels proved; 4 units proved (k-induction and pdr) | make lp-equiv, make lp-proofs |
+| Clock gates open on the workload | within their function's bounds | no such check | 336 gates within 10 bounds; a gate forced open fails | make lp-gate-activity |
+| Memory BIST, all 16 SRAMs, on both final netlists | pass | 16 of 16 | 16 of 16 | BIST check |
+| Top timing views against flat timing | within 20 ps | 66 of 66 | 66 of 66 | view check |
+| Four-state reset, final netlists, three orders | no unknown output | 0 of 3 failed | 0 of 3 failed | reset check |
+| Scan flush | every chain | 4 and 20 chains | 4 and 20 chains | scan check |
+| Spare reach, farthest register to a spare of each kind | <= 300 / 400 um (plan) | partition 286.4 um, top 375.7 um | partition 280.7 um (18 groups), top 367.6 um (20 groups) | spare reach check |
+
+What is closed: the power target (116.95 mW against 132.5 mW), with both release 1.4 sign-offs,
+the drop-in frozen checks, the equivalence of both netlists with the low-power RTL and of the
+changed units with revision 3's, every own check on the release 1.4 layouts, the gate activity
+check, the power breakdown of both releases and the hand-off package. What is open is listed under
+Open items (F1 among them); signoff/pending is empty.
 
 ## Release 1.3
 
@@ -288,16 +409,18 @@ Release 1.0's figures are in the release 1.0 section's run, runs/release-1.txt, 
 
 ### Rebuilding each release
 
-`make signoff THREADS=8` is release 1.3: it builds release 1.0's layouts from the frozen files,
-applies ECO 1, the spare cells at both levels and ECO 2 on the spared top, runs both failing
-cases and the wrap test with its bad input, proves the spared partition's and the ECO 2 top's
-netlists equal to their RTL, runs both sign-offs with the release bars, the own checks, spare
-reach over the spares left and the used-spares table with their bad inputs, the hand-off
-(build/handoff_eco2) and the manifest's bad inputs, and ends with the table of figures
-(build/release/figures.txt). `make signoff-1.2 THREADS=8` is release 1.2's sign-off as release-3
-ran it (the spared levels, build/handoff_spares), `make signoff-1.1 THREADS=8` release 1.1's as
-release-2 ran it and `make signoff-1.0 THREADS=8` release 1.0's as release-1 ran it, all from the
-same tree; none was run again at release 1.3. release-3 took 74 minutes.
+`make signoff THREADS=8` is release 1.4: it builds release 1.3's layouts (release 1.0's levels,
+ECO 1, the spares, ECO 2), which the low-power levels copy their pins from and are frozen against,
+then the low-power partition and top, runs the gate activity check and the unit proofs with their
+bad inputs, proves both low-power netlists equal to their RTL, runs both sign-offs with the release
+bars, the own checks and spare reach with their bad inputs, the power breakdown of both levels, the
+hand-off (build/handoff_lp) and the manifest's bad inputs, and ends with the table of figures
+(build/release/figures.txt). `make signoff-1.3 THREADS=8` is release 1.3's sign-off as release-5 ran
+it (build/handoff_eco2), `make signoff-1.2 THREADS=8` release 1.2's as release-3 ran it,
+`make signoff-1.1 THREADS=8` release 1.1's as release-2 ran it and `make signoff-1.0 THREADS=8`
+release 1.0's as release-1 ran it, all from the same tree; none was run again at release 1.4.
+The top flow's trunk script changed once after release 1.3 (the trunk's jog, commit `a9010a5`);
+the tops of releases 1.0 to 1.3 rebuilt from it byte for byte the same.
 
 ## Release 1.1
 
@@ -429,6 +552,37 @@ all three orders on the new netlists, and the bench's reset runs pass.
 signoff/pending is empty. None of the following stops a sign-off item; each is a known limit
 or an untested corner of the bench.
 
+Release 1.4:
+
+- The top keeps no clock gates. Its tree is built below the drawn trunk from the nets that it is
+  given, and gated registers hung at leaf depth came out 1.1 ns late; feeding the gates from near
+  the arm's root is a change of the top's tree structure, worth about 2.8 mW by the plan's
+  estimate. The top draws 27.19 mW, as at release 1.3.
+- The target and the figures are the sign-off's power check, whose OpenSTA adds a flop clock pin's
+  unconditioned internal-power table to its conditioned ones; the layout tool counts that pin at
+  about half (the partition: 18.05 against 22.56 mW by the breakdown; runs/power_breakdown_1.4.txt).
+  The gates' saving is therefore larger in the sign-off's accounting than in the layout tool's.
+- The high-part gates open in 0.05% of the workload's clocks, whose samples are random; on the
+  longest epoch's test, with a strong signal, they open in 0.8% to 1.6%. The chip-history gates
+  open at the code rate's share of the clocks, bounded by the gate activity check on their mean
+  only (one channel of the workload opens in 99% of its clocks).
+- Mutants of the low-power partition: 35 (an extra dump-SRAM read in the request slave) survives;
+  no output sees the read (the extra bench's probe of 240 mixed reads answered alike on the
+  mutant). 101 (a restart also freezing the channel) is caught by the partition's extra bench
+  (lp/bench), which the release bars leave out, so release-7's release run lists it as a survivor.
+  The top's new survivor 1 (the high-part gate always open) costs power only; the gate activity
+  check catches it (`make lp-gate-activity-bad`). The partition's one uncovered branch is the
+  missed counter's hold behind its open gate, which only the test enable reaches.
+- The worst supply EM figure rose from 40.3% to 50.2% of the DC limit (limit 60%) on the clock
+  stub's via, since the low-power partition's clock pin presents 32.5 fF against 25.2 fF.
+- The low-power partition starts at 0.631 of its free core (cells 0.622, spare room 0.009) in
+  release 1.3's outline; the utilization check's target for it, 0.63, was set after the first
+  check failed against release 1.0's 0.62 (runs/lp.rst).
+- The top's spare groups spread up to 60 um (release 1.2: 30), and the same pattern rules give 20
+  groups instead of 15; the plan's reach bound holds (367.6 um against 400).
+
+Releases 1.3 and earlier:
+
 - Mutants that the bench does not catch. Commit `cdc801b` added a directed check for each
   survivor that a run within the bench's 40 s can reach, and each was run on its mutated design
   (`signoff run CONFIG --only mutants` with the new bench, 2026-12-25; runs/runs.rst, Bench checks
@@ -532,7 +686,8 @@ or an untested corner of the bench.
 
 ## Use
 
-    make signoff THREADS=8                          # release 1.3: every result of the release from committed files
+    make signoff THREADS=8                          # release 1.4: every result of the release from committed files
+    make signoff-1.3 THREADS=8                      # release 1.3's own sign-off, from the same tree
     make signoff-1.2 THREADS=8                      # release 1.2's own sign-off, from the same tree
     make signoff-1.1 THREADS=8                      # release 1.1's own sign-off, from the same tree
     make signoff-1.0 THREADS=8                      # release 1.0's own sign-off, from the same tree
@@ -556,24 +711,38 @@ or an untested corner of the bench.
     make eco2-checks-bad THREADS=8                  # each of them on its bad input, where it must fail
     make handoff-eco2 THREADS=8                     # the hand-off package of release 1.3 in build/handoff_eco2
     make before-after-eco2 BEFORE_BUILD=... AFTER_BUILD=...  # release 1.3 against 1.2 from two release runs' build folders
+    make lp THREADS=8                               # release 1.3's levels, then the low-power levels (LEVEL=olc_partition_lp, fantail_olc_lp)
+    make lp-equiv THREADS=8                         # both low-power netlists against the low-power RTL
+    make lp-proofs                                  # the changed units against revision 3's; lp-proofs-bad on wrong edits
+    make lp-gate-activity                           # each clock gate's open share on the workload; lp-gate-activity-bad on a gate forced open
+    make lp-checks THREADS=8                        # the own checks and spare reach on the release 1.4 layouts
+    make lp-checks-bad THREADS=8                    # each of them on its bad input, where it must fail
+    make lp-breakdown THREADS=8                     # power by group and unit of both low-power levels, after their sign-off runs
+    make power-breakdown LEVEL=olc_partition_spares BREAKDOWN_LEVEL=olc_partition_spares  # the same for another level
+    make handoff-lp THREADS=8                       # the hand-off package of release 1.4 in build/handoff_lp
+    make before-after-lp BEFORE_BUILD=... AFTER_BUILD=...  # release 1.4 against 1.3 from two release runs' build folders
     make mode-sdc LEVEL=fantail_olc_eco1            # each mode's SDC written on the final database
     make equiv LEVEL=olc_partition_eco1             # equivalence of a level's final netlist with its RTL
-    signoff run signoff/olc_partition_spares.toml   # sign-off of a level, then signoff/fantail_olc_eco2.toml
+    signoff run signoff/olc_partition_lp.toml       # sign-off of a level, then signoff/fantail_olc_lp.toml
     bash .ci/run                                    # the test command
 
 `make rebuild` is `make signoff`. Each release target runs its steps into build/release with
 their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
-release-1 took 87 minutes with 8 threads, release-2 82, release-3 74 and release-5 71 (release-4, the first run of release 1.3, failed one step; runs/eco2.rst, Release run).
+release-1 took 87 minutes with 8 threads, release-2 82, release-3 74, release-5 71 and release-7 78 (release-4 and release-6, the first runs of releases 1.3 and 1.4, each failed one step; runs/eco2.rst and runs/lp.rst, Release run).
 
-`bash .ci/run` on commit `03ec882` (release 1.3), from an empty build folder and an empty HOME,
-ended with 47 passed and 0 failed in 18 minutes (21:17 to 21:34 UTC on 2026-12-25, 8 threads for
-the flows, run beside release-5 at a lower priority). It builds both ECO 1 levels, both spared
-levels and the ECO 2 top after the flow, proves each equal to its patched RTL, runs the frozen
-checks of the ECO and spared levels and of the ECO 2 top, spare reach and the used-spares table
-with their bad inputs, both failing cases, the wrap test and its bad input, and the own checks on
-the release layouts. The same command on `98cbc71` ended with 47 passed in 18 minutes. Release
-1.2's CI (`0cdeb85`) ended with 38 passed in 20 minutes, release 1.1's (`2b5ff56`) with 28 in 20,
-release 1.0's (`6a46547`) with 20 in 16.
+`bash .ci/run` on commit `8d7637f` (release 1.4), from an empty build folder and an empty HOME,
+ended with 61 passed, 0 failed and 0 skipped in 25 minutes (02:50 to 03:15 UTC on 2026-12-26, 8
+threads for the flows, run beside release-7 at a lower priority); on `7f69b2d` it gave the same in
+27 minutes. After release 1.3's steps below it
+builds both low-power levels, proves each netlist equal to the low-power RTL, runs both levels'
+frozen checks against the release 1.3 layouts of the same run, spare reach with its bad input, the
+unit proofs and the gate activity check with their bad inputs; it runs no whole sign-off of the
+low-power levels. Release 1.3's CI (`03ec882`) ended with 47 passed in 18 minutes: it builds both
+ECO 1 levels, both spared levels and the ECO 2 top after the flow, proves each equal to its patched
+RTL, runs the frozen checks of the ECO and spared levels and of the ECO 2 top, spare reach and the
+used-spares table with their bad inputs, both failing cases, the wrap test and its bad input, and
+the own checks on the release layouts. Release 1.2's CI (`0cdeb85`) ended with 38 passed in 20
+minutes, release 1.1's (`2b5ff56`) with 28 in 20, release 1.0's (`6a46547`) with 20 in 16.
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files. A stage
 reruns when the content of its inputs changes.
@@ -592,11 +761,13 @@ doc/plan.rst is the specification (with the floorplan, power plan and clock tree
 doc/interface.rst the ports and registers, doc/design_review.rst the review table,
 doc/integration.rst the hand-off notes. rtl/, model/ and tb/ hold the design, its reference
 model and its bench (release 1.0's), eco/eco1/ and eco/eco2/ the ECOs' RTL and bench patches and
-their failing cases, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
+their failing cases, lp/ the low-power RTL patch, the partition's extra bench, the gate activity
+check and the unit proofs, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
 and the levels olc_partition_eco1 and fantail_olc_eco1) and the spares' (flow/spares/ and the
 levels olc_partition_spares and fantail_olc_spares) and ECO 2's (flow/eco2/ and the level
-fantail_olc_eco2), the hand-off collection
+fantail_olc_eco2) and the low-power levels' (flow/lp/, with the power breakdown and the
+before-and-after table, and the levels olc_partition_lp and fantail_olc_lp), the hand-off collection
 (flow/handoff.py) and the release table (flow/figures.py), checks/ the
 project's own checks, tests/cases/ their bad inputs, runs/ the run table, the records, the
-hand-off manifests, the supply report excerpts, runs/eco1.rst, runs/spares.rst and runs/eco2.rst,
-and the pictures (of the release 1.3 layouts).
+hand-off manifests, the supply report excerpts, runs/eco1.rst, runs/spares.rst, runs/eco2.rst and runs/lp.rst,
+and the pictures (of the release 1.4 layouts).
