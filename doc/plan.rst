@@ -2154,7 +2154,9 @@ gates meet alone. The top is revision 3's RTL, laid out anew.
 
 The partition's gates met their figures. In the partition's record run (olc_partition_lp, whole
 sign-off with --record, 2026-12-26 00:10 to 00:44 UTC) the workload draws 22.433 mW against release
-1.3's 32.137 mW, 9.70 mW less, where the plan expected 8.7 mW. By the power breakdown of both
+1.3's 32.137 mW, 9.70 mW less, where the plan expected 8.7 mW; the bank draws 116.95 mW (the top's
+record run, 00:45 to 01:24), 25.0% less than release 1.3 against the 15% asked. The release run
+release-7 (make signoff of 8d7637f) rebuilt both layouts byte for byte and gave the same figures. By the power breakdown of both
 layouts (make power-breakdown, 00:16 and 00:45 UTC): the high parts fell from 6.30 to 1.17 mW, the
 NCOs from 5.30 to 3.39 mW, the channel registers from 0.85 to 0.36 mW, and the clock tree's
 ungated part from 7.52 to 5.30 mW.
