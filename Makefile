@@ -53,6 +53,9 @@ ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2/rtl.patch eco/eco2/bench.patch
 # Low power: revision 3's copy with lp/rtl.patch on top, the bench unchanged
 LP_SOURCE := build/lp/src
 LP_PATCHES := $(ECO2_PATCHES) lp/rtl.patch
+# ECO 3: the low-power copy with the patches of eco/eco3 on top (revision 4)
+ECO3_SOURCE := build/eco3/src
+ECO3_PATCHES := $(LP_PATCHES) eco/eco3/rtl.patch eco/eco3/bench.patch
 
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
@@ -165,6 +168,15 @@ lp-source:
 		echo "[lp] source"; \
 		flow/eco/source.sh $(LP_SOURCE) $(LP_PATCHES); \
 		echo "$$hash" > $(LP_SOURCE).hash; \
+	fi
+
+.PHONY: eco3-source
+eco3-source:
+	@hash=$$( { sha256sum $(ECO3_PATCHES) flow/eco/source.sh; find rtl tb model designs -type f | sort | xargs sha256sum; } | sha256sum); \
+	if [ "$$hash" != "$$(cat $(ECO3_SOURCE).hash 2> /dev/null)" ]; then \
+		echo "[eco3] source"; \
+		flow/eco/source.sh $(ECO3_SOURCE) $(ECO3_PATCHES); \
+		echo "$$hash" > $(ECO3_SOURCE).hash; \
 	fi
 
 # Run times of the stages built so far

@@ -2183,3 +2183,157 @@ Layout, for a drop-in of release 1.3:
 - A trunk buffer whose own pad column is clear of the grid took a Metal3 jog of no length, which the
   router read as an open; the trunk script leaves it out now (release layouts, which never take that
   case, come out byte for byte the same).
+
+ECO 3: the APB slave reset by apb_presetn alone (release 1.5)
+=============================================================
+
+Revision 4 closes finding F1 of the design review (ECO 2 review): ``smp_rst_n`` reset the APB half
+of ``olc_apb_slave`` asynchronously through ``apb_reset_n = apb_presetn && smp_rst_n``, so the
+registers behind ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` could clear in the last
+nanoseconds before the edge at which a transfer completes, and ``smp_ready`` fell asynchronously
+into registers that sample it as data. In revision 4 the APB half is reset by ``apb_presetn``
+alone, and the sample domain's reset reaches it only as data, through a two-flop synchronizer in
+``apb_pclk`` (``u_apb_slave.u_smp_ready_sync``, module ``olc_ready_sync``) that only the APB reset
+clears, so that the sample reset's assertion passes two ``apb_pclk`` registers like its release.
+``ID[7:0]`` reads 4. The behaviour at the ports is in the Fantail-OLC interface, revision 4
+(sections Resets and Sample reset record).
+
+The RTL change is ``eco/eco3/rtl.patch`` and the bench's ``eco/eco3/bench.patch``, applied by make
+after ECO 1's, ECO 2's and the low-power patches on a copy (``build/eco3/src``, ``make
+eco3-source``). The change is made on release 1.4's routed top (the low-power top's final database)
+in the metal layers alone; the partition does not change, and release 1.5's partition is release
+1.4's low-power partition. This section was written from the patch, its synthesis (stage
+``01_synth`` of level ``fantail_olc_eco3``), release 1.4's routed netlist and database, and queries
+on that database that change nothing (the change stage with ``ECO3_MAP_ONLY``, which stops before
+the first edit), and committed before the change stage's first layout run.
+
+Logic that the change needs
+---------------------------
+
+Synthesis of revision 4's top against revision 3's (both of level ``fantail_olc_eco3`` and
+``fantail_olc_lp``, stage ``01_synth``) keeps the same 3,355 registers under the same names; the
+two synchronizer flops of ``u_apb_slave.u_smp_ready_sync`` stay, as ``meta`` and ``held``, and lose
+only their scan bypass mux. The rest of the difference in the cell counts is synthesis's own spread
+between two runs of a changed netlist. By function, the change needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Revision 3's top (release 1.4's netlist)
+     - Revision 4's, in metal
+   * - APB reset synchronizer's input
+     - ``and2_2`` ``_17736_`` of ``apb_presetn`` and ``smp_rst_n`` feeds both flops' reset pins and
+       the scan bypass mux
+     - those three pins move to the ``apb_presetn`` net that feeds the AND (``net5237``); the AND
+       keeps its inputs and its output is left open, like a spare's
+   * - sample-ready synchronizer
+     - two flops in ``apb_pclk`` (``clknet_leaf_0_apb_pclk``) reset by the sample domain's reset
+       (``net5670``, ``net5654``), the first fed a constant 1 (``net199``), and a scan bypass mux
+       that passes the sample reset in scan mode
+     - the first flop's data pin moves to the sample domain's reset (``net5670``, which its reset
+       pin left), both reset pins to a leaf of the APB domain's reset tree with two free loads
+       (``net1842``), and the mux's scan input to the second flop's output, so that the mux passes
+       that flop in either mode
+   * - ``ID[7:0]`` from 3 to 4
+     - read-data bits 0 and 2 load ``is_top ? top_rdata : 0`` in ``EXECUTE``; for word address 0
+       (``ID``) bit 0 is 1 and bit 2 is 0
+     - ``id_select`` = ``EXECUTE`` and word address bits 5:2 all 0; bit 0's next value ANDed with
+       not ``id_select``; bit 2's ORed with (bit 0's next value and ``id_select``). In ``EXECUTE``
+       with address bits 5:2 at 0, revision 3's bit 0 is 1 exactly for a top access, so ``is_top``
+       needs no new gate.
+
+The ID change takes four spares: ``nor2_1`` (``id_select``), ``nor2b_1`` (bit 0), ``a21oi_1`` and
+``inv_1`` (bit 2). No register is added, so no spare register joins a clock leaf, the clock tree
+keeps every sink of release 1.4, and no scan chain changes: the two synchronizer flops keep their
+places in chain 19 (``apb_pclk``).
+
+Every net is found by query on the routed database (``eco3(nets)`` in
+``flow/fantail_olc_eco3/settings.tcl``): a net by its logic function over named registers
+(``flow/eco3/query.py`` on release 1.4's final netlist: its cone, followed to register outputs,
+reads those registers alone and its truth table equals the query's), the net on a named register's
+pin, the input of a cell that comes from a port through buffers, and the leaf of a reset tree with
+room under the fanout limit of 8 nearest a register. Spares are found as in ECO 2: the free spare of
+the kind, among all 20 groups, nearest the mean place of the cells on the gate's nets. On release
+1.4's database the queries answer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Query
+     - Net (loads before)
+   * - not (state is ``EXECUTE``), over ``u_register_file.state[2:0]``
+     - ``_01119_`` (3); one other net answers, a buffered copy with 6 loads
+   * - not (word address bits 5:2 all 0), over ``u_apb_slave.access_address[5:2]``
+     - ``_01121_`` (2)
+   * - read-data bits 0 and 2, next values (data pins)
+     - ``_01430_`` (1), ``_01464_`` (1)
+   * - the sample domain's reset at the synchronizer's first flop
+     - ``net5670``
+   * - the APB reset tree's leaf nearest that flop with two free loads
+     - ``net1842``
+   * - ``apb_presetn`` at the AND
+     - ``net5237`` (the port's ``buf_4``)
+
+and the spares: ``id_select`` ``spare_g13_nor2_1_1`` (26 um from its anchor), bit 0
+``spare_g06_nor2b_1_0`` (39 um), bit 2 ``spare_g06_a21oi_1_0`` (40 um) and ``spare_g06_inv_1_0``
+(15 um), all within 45 um of the read-data registers at (2340, 711). The change therefore uses 4 of
+the top's 480 spares and leaves 476; the spare reach check judges the rest after the change.
+
+Masks
+-----
+
+The change may touch Metal1 to Metal4 and Via1 to Via3: the spares' tie nets are on Metal1 and
+Metal2, and the touched nets are routed on Metal1 to Metal4 (``eco3(route_layers)``). It holds the
+base layers (cells, places, fill) and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2, as
+ECO 2 did; the stage stops if a touched net had or gets wiring on a held layer. Seven metal and via
+masks change, six stay.
+
+Timing of the new paths
+-----------------------
+
+Release 1.4's routed top (paths of ``flow/eco3/paths.tcl`` on its database with ``ECO3_BEFORE``,
+setup at the slow corner and hold at the fast one, extracted wires, functional mode): read-data
+bit 0 has 3.148 ns of setup slack and 0.354 ns of hold, bit 2 2.982 and 0.367 ns; the APB
+synchronizer's reset pins (recovery from ``smp_rst_n``, bounded to 8 ns) 6.913 ns; the
+sample-ready flops' reset pins 4.832 and 4.526 ns. With the spares within 45 um, the ID change adds
+two gates to bit 2's path and one to bit 0's and a few tens of micrometres of wire: expected losses
+below 0.4 ns of setup, with hold unchanged or better. The sample domain's reset into the first
+synchronizer flop is a crossing path bounded to 8 ns (``set_max_delay`` between the clocks) and
+runs about 25 um from ``net5670``'s tree; the moved reset pins are recovery paths inside
+``apb_pclk`` (20 ns). The stage ``paths_func`` and ``paths_shift`` report each of them on the
+routed change and fail on a missing path or a negative slack.
+
+The clock trees do not change: insertion delay and skew of both clocks stay release 1.4's (2.008
+and 0.369 ns at the slow corner, release-7), which the clock-tree check measures again.
+
+Bounds for the frozen check
+---------------------------
+
+Written before the change's first layout run, as the goals of ``signoff/fantail_olc_eco3.toml``:
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0; ``nets_rerouted`` at
+most 45: the mapping touches about 21 nets (4 new, 4 that the ID gates read, 8 of the reset and
+synchronizer pins, ``_01189_`` which loses its loads and goes, and up to 4 tie nets of the spares),
+with 20 for neighbours that the router moves and keep its wiring and 4 more for tie nets. The
+frozen check keeps ports, pins, pin order, outline, placement, the base layers and the clock tree,
+with no exception: no register joins or leaves a clock leaf. The top's ``power_mw`` stays at most
+132.5, as in release 1.4.
+
+Checks of the change
+--------------------
+
+- ``make eco3-case``: the bench's revision 4 reset tests fail on revision 3's RTL where the
+  interface changed and pass on revision 4's.
+- ``make eco3-window``: a timed gate-level simulation of the routed top, with delays from its own
+  extraction at the slow and the fast corner, sweeps the sample reset's assertion across one
+  ``apb_pclk`` period before the completing edge of a read and of a write in steps of at most
+  50 ps. It is expected to show the window on release 1.4's top and no failing step on ECO 3's.
+- A reset-crossing check on the final netlist: each register's asynchronous reset comes from its
+  own clock's reset synchronizer, one domain's reset enters the other only through a synchronizer in
+  the receiving clock, and the synchronizers are the named exceptions. It is expected to fail on
+  release 1.4's top and pass on ECO 3's.
+- The changed netlist proved equal to revision 4's RTL with the equivalence checker and with the
+  sign-off's equivalence and RTL checks; the patched bench in gate simulation on it; coverage and
+  mutants at the release bars on revision 4's RTL.
+- Both release 1.5 levels (the low-power partition and the ECO 3 top) signed off with the release
+  bars, and the own checks on the release 1.5 layouts.
