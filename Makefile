@@ -257,6 +257,98 @@ release_start = mkdir -p $(RELEASE_DIR); status=0; $(release_step); \
 	echo "$(1) of $$(git rev-parse --short HEAD), from $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee $(RELEASE_DIR)/steps.txt
 release_end = echo "$(1) ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" | tee -a $(RELEASE_DIR)/steps.txt
 
+# Release 1.5: the low-power partition of release 1.4 and the ECO 3 top, whose own checks take
+# revision 4's sources and the top's table of used spares
+ECO3_CHECKS = CHECK_DIR=build/checks_eco3 CHECK_PARTITION_BUILD=build/olc_partition_lp \
+	CHECK_TOP_BUILD=build/fantail_olc_eco3 CHECK_PARTITION_LAYOUT=build/olc_partition_lp/19_final.odb \
+	CHECK_TOP_LAYOUT=build/fantail_olc_eco3/03_change.odb CHECK_DESIGN=$(ECO3_SOURCE)/designs/fantail_olc.json \
+	CHECK_SOURCE=$(ECO3_SOURCE) CHECK_PARTITION_START=build/olc_partition_lp/05_scan_swap.odb \
+	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb CHECK_START_UTILIZATION=0.63 \
+	CHECK_TOP_SPARES_USED=build/fantail_olc_eco3/eco3_spares.tsv
+ECO3_FIGURES = FIGURES_PARTITION=olc_partition_lp FIGURES_TOP=fantail_olc_eco3 FIGURES_CHECK_DIR=build/checks_eco3 \
+	FIGURES_SPARES=1 FIGURES_LOW_POWER=1
+
+.PHONY: eco3 eco3-equiv eco3-checks eco3-checks-bad print-eco3-checks run-pictures-eco3 handoff-eco3
+# The ECO 3 top on release 1.4's layouts
+eco3: lp
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_eco3 THREADS=$(THREADS)
+
+eco3-equiv:
+	$(MAKE) -s equiv LEVEL=fantail_olc_eco3 THREADS=$(THREADS)
+
+eco3-checks:
+	$(MAKE) -k checks check-spare-reach check-reset-crossing $(ECO3_CHECKS) THREADS=$(THREADS)
+
+eco3-checks-bad:
+	$(MAKE) -k checks-bad check-spare-reach-bad check-spare-used-bad check-reset-crossing-bad $(ECO3_CHECKS) THREADS=$(THREADS)
+
+print-eco3-checks:
+	@echo '$(ECO3_CHECKS)'
+
+# The reset-crossing check on release 1.4's routed top, where it must fail with the five violations
+# that revision 4 removes (tests/cases/reset_crossing_1.4/expected.txt)
+.PHONY: check-reset-crossing-1.4
+check-reset-crossing-1.4:
+	$(call expect_failure,reset-crossing-1.4,build/checks_eco3/reset_crossing_1.4/run.log,tests/cases/reset_crossing_1.4/expected.txt,\
+		$(MAKE) -s check-reset-crossing CHECK_DIR=build/checks_eco3/reset_crossing_1.4 CHECK_TOP_BUILD=build/fantail_olc_lp \
+		CHECK_PARTITION_BUILD=build/olc_partition_lp)
+
+run-pictures-eco3:
+	convert build/olc_partition_lp/reports/final.png -resize 640x -colors 64 runs/partition.png
+	convert build/fantail_olc_eco3/reports/final.png -resize 720x -colors 64 runs/top.png
+
+# Hand-off from the release 1.5 layouts: the low-power partition and the ECO 3 top, with each level's
+# table of spare and tie cells (those that ECO 3 used appear on their new nets)
+handoff-eco3:
+	$(MAKE) final mode-sdc LEVEL=olc_partition_lp THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_eco3 THREADS=$(THREADS)
+	python3 flow/handoff.py build/handoff_eco3 "$(HANDOFF_RUN)" --partition-build build/olc_partition_lp \
+		--top-build build/fantail_olc_eco3 --check-dir build/checks_eco3 --spares $(handoff_compare)
+
+# Release 1.5: release 1.4 as below (every earlier layout, as the frozen checks' starts), then ECO 3
+# in metal on release 1.4's routed top, its failing case, the timed reset window on release 1.4's and
+# ECO 3's tops, the reset-crossing check on both, the low-power partition's and ECO 3 top's netlists
+# proved equal to their RTL, the partition's sign-off (release 1.5's partition is release 1.4's), the
+# own checks, spare reach over the spares left and the used-spares table on the release 1.5 layouts
+# with their bad inputs, the ECO 3 top's sign-off, the hand-off from the release 1.5 layouts
+.PHONY: signoff
+signoff:
+	@$(call release_start,release 1.5 sign-off); \
+	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
+	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
+	step eco1-partition $(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS); \
+	step eco1-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS); \
+	step spares-partition $(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS); \
+	step spares-top $(MAKE) final mode-sdc LEVEL=fantail_olc_spares THREADS=$(THREADS); \
+	step eco2-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco2 THREADS=$(THREADS); \
+	step lp-partition $(MAKE) place final mode-sdc LEVEL=olc_partition_lp THREADS=$(THREADS); \
+	step lp-top $(MAKE) place final mode-sdc LEVEL=fantail_olc_lp THREADS=$(THREADS); \
+	step eco3-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco3 THREADS=$(THREADS); \
+	step eco3-case $(MAKE) eco3-case THREADS=$(THREADS); \
+	step eco3-window-1.4 $(MAKE) eco3-window ECO3_WINDOW_LEVEL=fantail_olc_lp THREADS=$(THREADS); \
+	step eco3-window $(MAKE) eco3-window ECO3_WINDOW_LEVEL=fantail_olc_eco3 THREADS=$(THREADS); \
+	step reset-crossing-1.4 $(MAKE) check-reset-crossing-1.4 THREADS=$(THREADS); \
+	step lp-gate-activity $(MAKE) lp-gate-activity THREADS=$(THREADS); \
+	step lp-gate-activity-bad $(MAKE) lp-gate-activity-bad THREADS=$(THREADS); \
+	step equiv-olc_partition_lp $(MAKE) -s equiv LEVEL=olc_partition_lp THREADS=$(THREADS); \
+	step equiv-fantail_olc_eco3 $(MAKE) -s equiv LEVEL=fantail_olc_eco3 THREADS=$(THREADS); \
+	step signoff-olc_partition_lp signoff run signoff/olc_partition_lp.toml --release -j $(THREADS); \
+	step checks $(MAKE) -k checks $(ECO3_CHECKS) THREADS=$(THREADS); \
+	step checks-bad $(MAKE) -k checks-bad $(ECO3_CHECKS) THREADS=$(THREADS); \
+	step spare-reach $(MAKE) check-spare-reach $(ECO3_CHECKS) THREADS=$(THREADS); \
+	step spare-reach-bad $(MAKE) check-spare-reach-bad $(ECO3_CHECKS) THREADS=$(THREADS); \
+	step spare-used-bad $(MAKE) check-spare-used-bad $(ECO3_CHECKS) THREADS=$(THREADS); \
+	step reset-crossing $(MAKE) check-reset-crossing $(ECO3_CHECKS) THREADS=$(THREADS); \
+	step reset-crossing-bad $(MAKE) check-reset-crossing-bad $(ECO3_CHECKS) THREADS=$(THREADS); \
+	step signoff-fantail_olc_eco3 signoff run signoff/fantail_olc_eco3.toml --release -j $(THREADS); \
+	step handoff $(MAKE) handoff-eco3 THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff-bad $(MAKE) handoff-manifest-bad HANDOFF_MANIFEST_BAD_PARTITION=build/olc_partition_lp \
+		HANDOFF_MANIFEST_BAD_BUILDS="--top-build build/fantail_olc_eco3 --check-dir build/checks_eco3 --spares"; \
+	step pictures $(MAKE) run-pictures-eco3; \
+	$(call release_end,release 1.5 sign-off); \
+	$(ECO3_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
+	exit $$status
+
 # Release 1.4: the low-power levels, whose own checks take the low-power copy. The low-power
 # partition keeps release 1.3's outline, and its start holds the room of the spare groups, so it
 # starts at 0.63 of the free core (doc/plan.rst, Power recovery, As built).
@@ -307,8 +399,8 @@ handoff-lp:
 # activity and unit proofs with their bad inputs, both low-power netlists proved equal to the
 # low-power RTL, the partition's sign-off, the own checks and spare reach with their bad inputs, the
 # top's sign-off, the power breakdown of both levels, the hand-off from the release 1.4 layouts
-.PHONY: signoff
-signoff:
+.PHONY: signoff-1.4
+signoff-1.4:
 	@$(call release_start,release 1.4 sign-off); \
 	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
 	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \

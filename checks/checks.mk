@@ -381,3 +381,65 @@ check-spare-used-bad:
 		env CHECK_LEVEL=fantail_olc CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) CHECK_SPARES_USED=$(CHECK_DIR)/bad/spares_used.tsv \
 		CHECK_SPARE_SETTINGS=$(CHECK_TOP_SPARE_SETTINGS) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
 		CHECK_FIGURES=$(CHECK_DIR)/bad/spare_used.txt $(CHECK_LAYOUT_RUN) checks/spare_reach.tcl)
+
+# Reset crossings of the top's netlist: each register's and partition's reset from its own clock's
+# synchronizer, and another clock's reset taken as data only at a named synchronizer's first stage
+# (checks/reset_crossing.toml). A netlist other than the final one, such as a synthesized one:
+#   make check-reset-crossing CHECK_DIR=build/checks_eco3 CHECK_RESET_CROSSING_NETLIST=build/fantail_olc_eco3/01_synth.v
+#     CHECK_PARTITION_BUILD=build/olc_partition_lp
+# The bad input is a copy of that netlist with one APB register reset from the sample domain's tree
+# and one sample register's D on the APB domain's tree. check-reset-crossing-cannot-run shows the
+# check stopping on inputs that it cannot judge.
+CHECK_RESET_CROSSING_NETLIST ?= $(CHECK_TOP_BUILD)/final.v
+CHECK_RESET_CROSSING_SETTINGS ?= checks/reset_crossing.toml
+CHECK_RESET_CROSSING_MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECK_RESET_CROSSING_LIBS ?= $(CELL_LIB_SLOW) \
+	$(foreach macro,$(CHECK_RESET_CROSSING_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	$(CHECK_PARTITION_BUILD)/olc_partition_slow.lib
+CHECK_RESET_CROSSING_OUT ?= $(CHECK_DIR)/reset_crossing
+CHECK_RESET_CROSSING_APB_REGISTER ?= u_apb_slave.waiting
+CHECK_RESET_CROSSING_APB_DONOR ?= u_apb_slave.request
+CHECK_RESET_CROSSING_SMP_REGISTER ?= u_time_base.armed
+RESET_CROSSING = CHECK_SETTINGS=$(CHECK_RESET_CROSSING_SETTINGS) CHECK_LIBS="$(CHECK_RESET_CROSSING_LIBS)"
+RESET_CROSSING_DAMAGE = python3 tests/cases/reset_crossing_bad/damage.py
+RESET_CROSSING_BAD := $(CHECK_RESET_CROSSING_OUT)/bad
+
+.PHONY: check-reset-crossing check-reset-crossing-bad check-reset-crossing-cannot-run
+check-reset-crossing:
+	@$(RESET_CROSSING) CHECK_NETLIST=$(CHECK_RESET_CROSSING_NETLIST) \
+		CHECK_REPORT=$(CHECK_RESET_CROSSING_OUT)/$(basename $(notdir $(CHECK_RESET_CROSSING_NETLIST))).txt \
+		python3 checks/reset_crossing.py
+
+check-reset-crossing-bad:
+	@mkdir -p $(RESET_CROSSING_BAD)
+	@$(RESET_CROSSING_DAMAGE) move-reset $(CHECK_RESET_CROSSING_NETLIST) $(RESET_CROSSING_BAD)/moved_reset_step.v \
+		$(CHECK_RESET_CROSSING_APB_REGISTER) $(CHECK_RESET_CROSSING_SMP_REGISTER) > $(RESET_CROSSING_BAD)/damage.log
+	@$(RESET_CROSSING_DAMAGE) reset-as-data $(RESET_CROSSING_BAD)/moved_reset_step.v $(RESET_CROSSING_BAD)/moved_reset.v \
+		$(CHECK_RESET_CROSSING_SMP_REGISTER) $(CHECK_RESET_CROSSING_APB_DONOR) >> $(RESET_CROSSING_BAD)/damage.log
+	@rm -f $(RESET_CROSSING_BAD)/moved_reset_step.v
+	$(call expect_failure,reset-crossing-bad,$(RESET_CROSSING_BAD)/moved_reset.log,tests/cases/reset_crossing_bad/expected.txt,\
+		env $(RESET_CROSSING) CHECK_NETLIST=$(RESET_CROSSING_BAD)/moved_reset.v python3 checks/reset_crossing.py)
+
+# Each input must end in a 'cannot run' failure: no netlist, a latch, a pin that the cell lacks, a
+# clock from a register's output, a netlist cut off
+RESET_CROSSING_CANNOT_RUN := missing unknown-kind unknown-pin data-clock cut
+check-reset-crossing-cannot-run:
+	@mkdir -p $(RESET_CROSSING_BAD)
+	@status=0; \
+	for kind in $(RESET_CROSSING_CANNOT_RUN); do \
+		netlist=$(RESET_CROSSING_BAD)/$$kind.v; \
+		rm -f $$netlist; \
+		if [ $$kind != missing ]; then \
+			$(RESET_CROSSING_DAMAGE) $$kind $(CHECK_RESET_CROSSING_NETLIST) $$netlist $(CHECK_RESET_CROSSING_APB_REGISTER) \
+				$(CHECK_RESET_CROSSING_SMP_REGISTER) > /dev/null || { echo "FAIL  reset-crossing-cannot-run $$kind: no damaged copy"; status=1; continue; }; \
+		fi; \
+		if $(RESET_CROSSING) CHECK_NETLIST=$$netlist python3 checks/reset_crossing.py > $(RESET_CROSSING_BAD)/$$kind.log 2>&1; then \
+			echo "FAIL  reset-crossing-cannot-run $$kind: the check passed, log in $(RESET_CROSSING_BAD)/$$kind.log"; status=1; \
+		elif grep -q '^FAIL  reset-crossing: cannot run: ' $(RESET_CROSSING_BAD)/$$kind.log; then \
+			echo "PASS  reset-crossing-cannot-run $$kind: $$(grep -m1 '^FAIL' $(RESET_CROSSING_BAD)/$$kind.log | cut -c 23-)"; \
+		else \
+			echo "FAIL  reset-crossing-cannot-run $$kind: failed without 'cannot run', log in $(RESET_CROSSING_BAD)/$$kind.log"; status=1; \
+		fi; \
+		rm -f $$netlist; \
+	done; \
+	exit $$status

@@ -362,3 +362,98 @@ start; scan shift and capture, memory BIST and the enables' timing (by reasoning
 After the review the top's clock gates were taken out (doc/plan.rst, Power recovery, As built), so
 the skid buffer and the CFG shadow of P2 and P4 are revision 3's again; the unit proofs
 (make lp-proofs) and the gate activity check cover the partition's gates that remain.
+
+ECO 3 review
+============
+
+ECO 3 (revision 4, release 1.5; doc/plan.rst, ECO 3) was reviewed by one reviewer who had only the
+requirements, that plan section as committed in ``58c0de7`` and ``eco/eco3/rtl.patch`` with the RTL
+before and after it; the interface description, this review and the bench were not given. The
+reviewer wired the two reset synchronizers, the APB slave and the register file as the top does,
+drove them from an APB bench in Verilator (two-state) against revision 3, revision 4, revision 4
+with a late first capture in the new synchronizer, and the fixes below, and ran four-state power-up
+cases in the project's four-state simulator and a proof of the plan's metal mapping of ``ID`` in
+Yosys. The sweeps started a sample reset of 10 to 100 ns at every 1 ns from 21 ns before the setup
+phase of a write, or of a read of ``CTRL``, to 260 ns after it, at eight ``smp_clk`` phases (33,720
+cases for each revision and kind). The reviewer's harness and runs are not in the project.
+
+Cases worked with no fault found: F1 itself (with ``apb_presetn`` high, the APB outputs changed only
+at ``apb_pclk`` edges in all 67,440 sweep cases of revision 4, against 19,320 changes between edges
+on revision 3); a sample reset at or above the minimum length of G3 in every phase of a read and of
+a write (the outcomes are ``OKAY`` with the access carried out before the reset, or ``apb_pslverr``
+with the access either not carried out or carried out and then cleared by the reset; never after the
+reset, never twice); ``CTRL`` bit 2 across a sample reset (an acknowledge after a read cut by the
+reset never clears it); the first access after a sample reset; both resets in the four orders of
+assertion and release; ``apb_presetn`` alone while the sample half is busy; ``smp_clk`` stopped
+before, during and just after a sample reset; memory BIST (its start path is untouched, by reading);
+scan shift and capture through the changed synchronizer and the bypasses (by reasoning); four-state
+power-up with both resets or ``apb_presetn`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's metal mapping changed read-data bits 0 and 2 only, but ``8'h03`` to ``8'h04``
+       clears bit 1 as well: ``ID`` would read 0x0F1C_0606. The reviewer's proof of the mapping
+       against revision 4's register file failed on ``access_rdata[1]`` alone.
+     - high
+     - Bit 1's next value is ANDed with not ``id_select`` on one more ``nor2b_1`` spare
+       (``spare_g13_nor2b_1_0``). The change stage's first run with the old mapping had already
+       failed the equivalence proof on ``apb_prdata[1]``.
+     - the equivalence proof of the ECO netlist against revision 4's RTL (make equiv
+       LEVEL=fantail_olc_eco3) and the sign-off's equiv and rtl checks; the bench's ``ID`` check
+       (version 4) in gate simulation
+   * - G2
+     - The new synchronizer clears to "sample domain in reset" with the APB reset, and ``refuse``
+       did not wait for ``settle``: a transfer set up in the first three ``apb_pclk`` cycles after
+       ``apb_presetn`` rises ended at once with ``apb_pslverr``, where revision 3 waited and
+       carried it out, and a master that held ``apb_psel`` through the APB reset got
+       ``apb_pready`` with ``apb_pslverr`` while the slave was still in reset.
+     - medium
+     - Revision 4's RTL patch: ``refuse <= apb_psel && !apb_pready && !smp_ready && settle[1]``,
+       on a spare ``mux2_1`` in metal. No transfer is then refused after an APB reset alone or
+       after both resets released together, and the port answers nothing during its own reset;
+       the reviewer's sample-reset sweeps gave the same outcomes case for case.
+     - the bench's revision 4 reset tests (make eco3-case): accesses in the first cycles after
+       each reset ends
+   * - G3
+     - The APB half now learns of a sample reset two or three ``apb_pclk`` edges late, so the
+       reset must last until the request has fallen: longer than 4 x T(apb_pclk) - 2 x T(smp_clk)
+       (64 ns at the stated clocks). With 40 ns, a write accepted just before the reset ended with
+       ``apb_pslverr`` and was then carried out, and a cut ``CTRL`` read could be carried out after
+       the reset, so that a later acknowledge cleared bit 2 for a reset software never saw.
+     - medium
+     - The interface states the sample reset's minimum as at least 16 ``smp_clk`` cycles and 4
+       ``apb_pclk`` periods, with this reason; 4 periods exceed the bound at any clock ratio.
+     - the bench's reset tests at the minimum length; the timed window sweep covers the assertion
+       only, not the length (open)
+   * - G4
+     - With only a sample reset after power-up, ``apb_pready``, ``apb_pslverr`` and
+       ``apb_prdata`` stay unknown: revision 3 reset the APB half with either reset.
+     - low
+     - The interface and the integration notes say that ``apb_presetn`` is applied at power-up
+       before any APB access (as the resets' rule already asked).
+     - the four-state reset check, which applies the APB reset in each of its three orders
+   * - G5
+     - ``olc_ready_sync`` was written inside ``olc_apb_slave.sv``, against the rule of one module
+       a file.
+     - low
+     - The patch puts it in ``rtl/common/olc_ready_sync.sv`` and adds it to the design description.
+     - synthesis of level ``fantail_olc_eco3`` and the sign-off's design check
+   * - G6
+     - Also in revision 3: a write that timed out while ``smp_clk`` was stopped is carried out
+       when the clock returns. Revision 3's sample reset cleared the stale request directly;
+       revision 4's clears it only while ``apb_pclk`` runs.
+     - low
+     - Open, for a later revision: drop ``request`` at the time-out. The interface already says
+       that a timed-out write may take effect late.
+     - none; open
+
+F1 of the ECO 2 review is closed by revision 4: see the ECO 3 record (runs/eco3.rst) for the timed
+sweep, the reset-crossing check and the reset tests.

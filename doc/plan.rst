@@ -2195,8 +2195,10 @@ into registers that sample it as data. In revision 4 the APB half is reset by ``
 alone, and the sample domain's reset reaches it only as data, through a two-flop synchronizer in
 ``apb_pclk`` (``u_apb_slave.u_smp_ready_sync``, module ``olc_ready_sync``) that only the APB reset
 clears, so that the sample reset's assertion passes two ``apb_pclk`` registers like its release.
-``ID[7:0]`` reads 4. The behaviour at the ports is in the Fantail-OLC interface, revision 4
-(sections Resets and Sample reset record).
+``ID[7:0]`` reads 4. The APB half's refusal register waits, like a transfer, for the two cycles
+after its own reset, so that the slave answers nothing during and just after an APB reset, while
+the new synchronizer still shows the sample domain in reset. The behaviour at the ports is in the
+Fantail-OLC interface, revision 4 (sections Resets and Sample reset record).
 
 The RTL change is ``eco/eco3/rtl.patch`` and the bench's ``eco/eco3/bench.patch``, applied by make
 after ECO 1's, ECO 2's and the low-power patches on a copy (``build/eco3/src``, ``make
@@ -2205,13 +2207,18 @@ in the metal layers alone; the partition does not change, and release 1.5's part
 1.4's low-power partition. This section was written from the patch, its synthesis (stage
 ``01_synth`` of level ``fantail_olc_eco3``), release 1.4's routed netlist and database, and queries
 on that database that change nothing (the change stage with ``ECO3_MAP_ONLY``, which stops before
-the first edit), and committed before the change stage's first layout run.
+the first edit), and committed (``58c0de7``) before the change stage's first layout run. Three things
+changed it after that commit, each before the recorded sign-off runs (section As built, below): the
+first layout run stopped on a net wired on a held layer; the review (doc/design_review.rst, ECO 3
+review) found that the version change missed read-data bit 1 (G1) and that the refusal register
+answered during and just after an APB reset (G2, a change of the RTL patch); and the new module went
+into a file of its own (G5). The text below gives the final mapping.
 
 Logic that the change needs
 ---------------------------
 
-Synthesis of revision 4's top against revision 3's (both of level ``fantail_olc_eco3`` and
-``fantail_olc_lp``, stage ``01_synth``) keeps the same 3,355 registers under the same names; the
+Synthesis of revision 4's top against revision 3's (stage ``01_synth`` of levels
+``fantail_olc_eco3`` and ``fantail_olc_lp``) keeps the same 3,355 registers under the same names; the
 two synchronizer flops of ``u_apb_slave.u_smp_ready_sync`` stay, as ``meta`` and ``held``, and lose
 only their scan bypass mux. The rest of the difference in the cell counts is synthesis's own spread
 between two runs of a changed netlist. By function, the change needs:
@@ -2231,20 +2238,25 @@ between two runs of a changed netlist. By function, the change needs:
      - two flops in ``apb_pclk`` (``clknet_leaf_0_apb_pclk``) reset by the sample domain's reset
        (``net5670``, ``net5654``), the first fed a constant 1 (``net199``), and a scan bypass mux
        that passes the sample reset in scan mode
-     - the first flop's data pin moves to the sample domain's reset (``net5670``, which its reset
-       pin left), both reset pins to a leaf of the APB domain's reset tree with two free loads
-       (``net1842``), and the mux's scan input to the second flop's output, so that the mux passes
-       that flop in either mode
+     - the first flop's data pin moves to a leaf of the sample domain's reset tree (``net2910``,
+       which the mux's scan input leaves), both reset pins to a leaf of the APB domain's reset tree
+       with two free loads (``net1842``), and the mux's scan input to the second flop's output, so
+       that the mux passes that flop in either mode. ``net5670``, which only loses the first flop's
+       reset pin and is wired on Metal5, keeps its wiring less the branch to that pin.
    * - ``ID[7:0]`` from 3 to 4
-     - read-data bits 0 and 2 load ``is_top ? top_rdata : 0`` in ``EXECUTE``; for word address 0
-       (``ID``) bit 0 is 1 and bit 2 is 0
-     - ``id_select`` = ``EXECUTE`` and word address bits 5:2 all 0; bit 0's next value ANDed with
-       not ``id_select``; bit 2's ORed with (bit 0's next value and ``id_select``). In ``EXECUTE``
-       with address bits 5:2 at 0, revision 3's bit 0 is 1 exactly for a top access, so ``is_top``
-       needs no new gate.
+     - read-data bits 0 to 2 load ``is_top ? top_rdata : 0`` in ``EXECUTE``; for address 0
+       (``ID``) bits 0 and 1 are 1 and bit 2 is 0
+     - ``id_select`` = ``EXECUTE`` and ``access_address[5:2]`` (byte-address bits 5:2) all 0;
+       bit 0's and bit 1's next values ANDed with not ``id_select``; bit 2's ORed with (bit 0's
+       next value and ``id_select``). In ``EXECUTE`` with those bits at 0, revision 3's bit 0 is 1
+       exactly for a top access, so ``is_top`` needs no new gate.
+   * - refusal waits for ``settle[1]``
+     - ``refuse`` loads ``apb_psel && !apb_pready && !smp_ready``
+     - its data pin takes a spare ``mux2_1`` that passes that value while ``settle[1]`` is 1 and
+       its tie-low input otherwise
 
-The ID change takes four spares: ``nor2_1`` (``id_select``), ``nor2b_1`` (bit 0), ``a21oi_1`` and
-``inv_1`` (bit 2). No register is added, so no spare register joins a clock leaf, the clock tree
+The ID change takes five spares: ``nor2_1`` (``id_select``), ``nor2b_1`` (bit 0), ``nor2b_1``
+(bit 1), ``a21oi_1`` and ``inv_1`` (bit 2); the refusal one ``mux2_1``. No register is added, so no spare register joins a clock leaf, the clock tree
 keeps every sink of release 1.4, and no scan chain changes: the two synchronizer flops keep their
 places in chain 19 (``apb_pclk``).
 
@@ -2266,19 +2278,24 @@ the kind, among all 20 groups, nearest the mean place of the cells on the gate's
      - ``_01119_`` (3); one other net answers, a buffered copy with 6 loads
    * - not (word address bits 5:2 all 0), over ``u_apb_slave.access_address[5:2]``
      - ``_01121_`` (2)
-   * - read-data bits 0 and 2, next values (data pins)
-     - ``_01430_`` (1), ``_01464_`` (1)
-   * - the sample domain's reset at the synchronizer's first flop
-     - ``net5670``
+   * - read-data bits 0, 1 and 2, next values (data pins)
+     - ``_01430_`` (1), ``_01446_`` (1), ``_01464_`` (1)
+   * - ``refuse``'s next value, ``settle[1]``
+     - ``_16223_`` (1), ``u_apb_slave.settle[1]`` (3)
+   * - the sample domain's reset tree's leaf nearest the synchronizer's first flop with a free load
+       and no wiring on a held layer
+     - ``net2910``
    * - the APB reset tree's leaf nearest that flop with two free loads
      - ``net1842``
    * - ``apb_presetn`` at the AND
      - ``net5237`` (the port's ``buf_4``)
 
-and the spares: ``id_select`` ``spare_g13_nor2_1_1`` (26 um from its anchor), bit 0
-``spare_g06_nor2b_1_0`` (39 um), bit 2 ``spare_g06_a21oi_1_0`` (40 um) and ``spare_g06_inv_1_0``
-(15 um), all within 45 um of the read-data registers at (2340, 711). The change therefore uses 4 of
-the top's 480 spares and leaves 476; the spare reach check judges the rest after the change.
+and the spares (``build/fantail_olc_eco3/eco3_spares.tsv``): ``id_select`` ``spare_g13_nor2_1_1``
+(26 um from its anchor), bit 0 ``spare_g06_nor2b_1_0`` (39 um), bit 1 ``spare_g13_nor2b_1_0``
+(77 um), bit 2 ``spare_g06_a21oi_1_0`` (38 um) and ``spare_g06_inv_1_0`` (15 um), all within 90 um
+of the read-data registers at (2340, 711), and the refusal ``spare_g15_mux2_1_0`` (114 um, the
+nearest free ``mux2_1``). The change uses 6 of the top's 480 spares and leaves 474; the spare reach
+check judges the rest after the change.
 
 Masks
 -----
@@ -2298,7 +2315,8 @@ bit 0 has 3.148 ns of setup slack and 0.354 ns of hold, bit 2 2.982 and 0.367 ns
 synchronizer's reset pins (recovery from ``smp_rst_n``, bounded to 8 ns) 6.913 ns; the
 sample-ready flops' reset pins 4.832 and 4.526 ns. With the spares within 45 um, the ID change adds
 two gates to bit 2's path and one to bit 0's and a few tens of micrometres of wire: expected losses
-below 0.4 ns of setup, with hold unchanged or better. The sample domain's reset into the first
+below 0.4 ns of setup, with hold unchanged or better. (Written before the first layout run; the
+routed figures are in As built.) The sample domain's reset into the first
 synchronizer flop is a crossing path bounded to 8 ns (``set_max_delay`` between the clocks) and
 runs about 25 um from ``net5670``'s tree; the moved reset pins are recovery paths inside
 ``apb_pclk`` (20 ns). The stage ``paths_func`` and ``paths_shift`` report each of them on the
@@ -2337,3 +2355,60 @@ Checks of the change
   mutants at the release bars on revision 4's RTL.
 - Both release 1.5 levels (the low-power partition and the ECO 3 top) signed off with the release
   bars, and the own checks on the release 1.5 layouts.
+
+As built
+--------
+
+One run of the change stage started before that commit (04:50 UTC) and stopped on a script error
+while resolving its nets, before its first edit. The first layout run (04:56 UTC, commit
+``58c0de7``'s mapping) routed the change and then stopped before writing a database: the sample domain's reset leaf at the first synchronizer flop, ``net5670``, is
+wired on Metal5, and a net whose pins change is routed again, which would change a held mask. The
+first flop's data pin now takes another leaf (the ``tree_leaf`` query skips nets wired on a held
+layer: ``net2910``), and a net that only loses pins and is wired on a held layer keeps its wiring
+less the branch that reached the lost pin, found by ``flow/eco3/trim.py`` on the base's DEF and
+written back into the database before the route (``net5670``: a Via1, a Metal2 patch, a Via2, a
+Metal3 segment and a Via3 off, no held layer touched). The review's findings G1 (bit 1) and G2
+(refusal) added two spares and changed the RTL patch; the equivalence proof of the run before them
+had failed on ``apb_prdata[1]``, as G1 said.
+
+The change stage on the final mapping (``make final LEVEL=fantail_olc_eco3``,
+``build/fantail_olc_eco3/reports/eco3_change.txt``) used 6 spares, touched 27 nets (among them 6 tie
+nets, one net removed, ``_01189_``, and one trimmed), left one output open (the AND ``_17736_``),
+routed with no violation and no antenna, and needed one round of restoring neighbours: 8 neighbours
+moved by the router, 7 kept its wiring because their old wiring broke a rule beside the new wires.
+The touched nets are wired on Metal1 to Metal4 and Via1 to Via3 alone. The netlist is proved equal to
+revision 4's RTL (``make equiv LEVEL=fantail_olc_eco3``, 05:15 UTC).
+
+New and moved paths on the routed change (stages ``paths_func`` and ``paths_shift``), against
+release 1.4's top (the same script with ``ECO3_BEFORE``), functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup slack, slow (ns), release 1.4 / ECO 3
+     - Hold slack, fast (ns), release 1.4 / ECO 3
+   * - read-data bit 0 (``spare_g06_nor2b_1_0``)
+     - 3.148 / 2.600
+     - 0.354 / 0.453
+   * - read-data bit 1 (``spare_g13_nor2b_1_0``)
+     - 2.915 / 2.252
+     - 0.392 / 0.479
+   * - read-data bit 2 (``a21oi_1`` and ``inv_1``)
+     - 2.982 / 2.558
+     - 0.367 / 0.465
+   * - ``refuse`` (``spare_g15_mux2_1_0``)
+     - 9.455 / 8.857
+     - 0.151 / 0.272
+   * - first synchronizer flop, data (the sample reset, bounded to 8 ns between the clocks)
+     - none (a constant) / 6.908
+     - no hold check between the clocks
+   * - synchronizer flops' reset pins (recovery and removal in ``apb_pclk``)
+     - 4.832 and 4.526 from the sample reset / 17.568
+     - none / 0.553
+   * - APB reset synchronizer's reset pins (recovery from the port, bounded to 8 ns before, 20 ns now)
+     - 6.913 from ``smp_rst_n`` / 19.379 from ``apb_presetn``
+     - no hold check from the reset ports
+
+The read-data bits lost 0.42 to 0.66 ns of setup, more than the 0.4 ns expected for bit 1, whose
+spare sits 77 um from its anchor; every path keeps more than 2.2 ns.

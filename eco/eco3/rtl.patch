@@ -1,4 +1,45 @@
-diff -ru a/rtl/top/fantail_olc.sv b/rtl/top/fantail_olc.sv
+diff -ru a/designs/fantail_olc.json b/designs/fantail_olc.json
+--- a/designs/fantail_olc.json
++++ b/designs/fantail_olc.json
+@@ -4,6 +4,7 @@
+     "rtl/olc_pkg.sv",
+     "rtl/common/olc_clock_gate.sv",
+     "rtl/common/olc_march_bist.sv",
++    "rtl/common/olc_ready_sync.sv",
+     "rtl/common/olc_reset_sync.sv",
+     "rtl/common/olc_sram_256x32.sv",
+     "rtl/common/olc_sram_256x64.sv",
+diff -ruN a/rtl/common/olc_ready_sync.sv b/rtl/common/olc_ready_sync.sv
+--- a/rtl/common/olc_ready_sync.sv
++++ b/rtl/common/olc_ready_sync.sv
+@@ -0,0 +1,26 @@
++// Another domain's reset state taken into this clock as data: a two-flop synchronizer that this
++// domain's own reset clears, so that the other reset's assertion passes through both flops like its
++// release. No scan bypass: both flops are scan registers of this domain.
++module olc_ready_sync (
++  input  logic clk,
++  input  logic rst_n,
++  input  logic ready_in,
++  output logic ready_out
++);
++
++  logic meta;
++  logic held;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      meta <= 1'b0;
++      held <= 1'b0;
++    end else begin
++      meta <= ready_in;
++      held <= meta;
++    end
++  end
++
++  assign ready_out = held;
++
++endmodule
+diff -ruN a/rtl/top/fantail_olc.sv b/rtl/top/fantail_olc.sv
 --- a/rtl/top/fantail_olc.sv
 +++ b/rtl/top/fantail_olc.sv
 @@ -154,9 +154,9 @@
@@ -14,7 +55,7 @@ diff -ru a/rtl/top/fantail_olc.sv b/rtl/top/fantail_olc.sv
  
    olc_reset_sync u_apb_reset_sync (
      .clk(apb_pclk),
-diff -ru a/rtl/top/olc_apb_slave.sv b/rtl/top/olc_apb_slave.sv
+diff -ruN a/rtl/top/olc_apb_slave.sv b/rtl/top/olc_apb_slave.sv
 --- a/rtl/top/olc_apb_slave.sv
 +++ b/rtl/top/olc_apb_slave.sv
 @@ -3,8 +3,9 @@
@@ -50,49 +91,23 @@ diff -ru a/rtl/top/olc_apb_slave.sv b/rtl/top/olc_apb_slave.sv
    );
  
    olc_sync u_acknowledge_sync (
-@@ -89,8 +91,8 @@
+@@ -89,10 +91,12 @@
    assign apb_pready = finish || complete || refuse;
    assign apb_pslverr = apb_pready && (error || refuse);
  
 -  // Refusal while the sample domain is in reset. A sample reset holds the transfer control below
 -  // in reset too, so this register has no reset and answers from the port and the reset view.
-+  // Refusal while the sample domain is in reset, as the synchronizer shows it. This register has no
-+  // reset: it answers from the port and that view, which the APB reset clears.
++  // Refusal while the sample domain is in reset, as the synchronizer shows it, once the two cycles
++  // after our own reset have passed. This register has no reset: it answers from the port, that view
++  // and settle, which the APB reset clears, so that it answers nothing during and just after the APB
++  // reset, when the synchronizer also shows the sample domain in reset.
    always_ff @(posedge apb_pclk) begin
-     refuse <= apb_psel && !apb_pready && !smp_ready;
-   end
-@@ -216,3 +218,30 @@
+-    refuse <= apb_psel && !apb_pready && !smp_ready;
++    refuse <= apb_psel && !apb_pready && !smp_ready && settle[1];
    end
  
- endmodule
-+
-+// Another domain's reset state taken into this clock as data: a two-flop synchronizer that this
-+// domain's own reset clears, so that the other reset's assertion passes through both flops like its
-+// release. No scan bypass: both flops are scan registers of this domain.
-+module olc_ready_sync (
-+  input  logic clk,
-+  input  logic rst_n,
-+  input  logic ready_in,
-+  output logic ready_out
-+);
-+
-+  logic meta;
-+  logic held;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      meta <= 1'b0;
-+      held <= 1'b0;
-+    end else begin
-+      meta <= ready_in;
-+      held <= meta;
-+    end
-+  end
-+
-+  assign ready_out = held;
-+
-+endmodule
-diff -ru a/rtl/top/olc_register_file.sv b/rtl/top/olc_register_file.sv
+   // Transfer control
+diff -ruN a/rtl/top/olc_register_file.sv b/rtl/top/olc_register_file.sv
 --- a/rtl/top/olc_register_file.sv
 +++ b/rtl/top/olc_register_file.sv
 @@ -134,7 +134,7 @@

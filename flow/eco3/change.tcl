@@ -5,7 +5,8 @@
 # a register; the input of a cell that comes from a port), the gate list (eco3(gates)) is mapped onto
 # free spare cells of the named groups (the free spare of its kind nearest the cells on its nets),
 # spare pins move from the tie nets to the change's nets, released pins move to their new nets
-# (eco3(reconnect)), and only the touched nets are routed again. No cell is added, moved, resized or
+# (eco3(reconnect)), and only the touched nets are routed again, but for a net that only lost pins
+# and is wired on a held layer: it keeps its wiring less the branches to the lost pins (flow/eco3/trim.py). No cell is added, moved, resized or
 # removed. The router moves neighbours to make way; every neighbour goes back to its wiring from
 # before but those that then break a rule beside the new wires, as in the spare stage.
 #
@@ -199,13 +200,46 @@ proc port_input { port inst_name pin } {
   return [lindex $found 0]
 }
 
+# Names among NAMES whose wiring in DEF uses a held layer (a net that gains a pin is routed again,
+# so it must have none)
+proc nets_on_held_layers { def names } {
+  global eco3
+  set channel [open $def r]
+  set text [read $channel]
+  close $channel
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set found {}
+  set section [string range $text [string first "\nNETS " $text] end]
+  foreach statement [split $section ";"] {
+    if { ![regexp {^\s*-\s+(\S+)} $statement -> name] } {
+      continue
+    }
+    set name [string map {\\ {}} $name]
+    if { ![dict exists $wanted $name] } {
+      continue
+    }
+    foreach held $eco3(held_layers) {
+      if { [regexp "(ROUTED|NEW)\\s+$held\\s" $statement] || [regexp "\\)\\s+${held}_" $statement] } {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # The net of the buffer tree that feeds INST/PIN, with room for COUNT more loads under the fanout
-# limit, whose loads lie nearest NEAR (mean place of its loads); ties broken by name
+# limit and no wiring on a held layer in the base, whose loads lie nearest NEAR (mean place of its
+# loads); ties broken by name
 proc tree_leaf { inst_name pin near_name count } {
   global fanout_limit
   set root [through_buffers [net_on $inst_name $pin]]
   lassign [spare_centre [inst_named $near_name]] near_x near_y
   set best {}
+  set candidates {}
   set queue [list $root]
   set seen [dict create]
   while { [llength $queue] > 0 } {
@@ -231,10 +265,14 @@ proc tree_leaf { inst_name pin near_name count } {
       }
     }
     if { $loads > 0 && $loads + $count <= $fanout_limit } {
-      set distance [expr { hypot($xs / $loads - $near_x, $ys / $loads - $near_y) }]
-      if { $best eq {} || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && [string compare [$net getName] [lindex $best 1]] < 0) } {
-        set best [list $distance [$net getName]]
-      }
+      lappend candidates [list [expr { hypot($xs / $loads - $near_x, $ys / $loads - $near_y) }] [$net getName]]
+    }
+  }
+  set held [nets_on_held_layers $::env(ECO3_BASE_BUILD)/final.def [lmap candidate $candidates { lindex $candidate 1 }]]
+  foreach candidate [lsort -real -index 0 [lsort -index 1 $candidates]] {
+    if { [lsearch -exact $held [lindex $candidate 1]] < 0 } {
+      set best $candidate
+      break
     }
   }
   if { $best eq {} } {
@@ -335,10 +373,16 @@ proc touch { net } {
   global touched
   dict set touched [$net getName] $net
 }
+# Pins that each net lost (their boxes) and the nets that gained a pin
+set lost_pins [dict create]
+set gained [dict create]
 proc attach { iterm name } {
+  global lost_pins gained
   set old [$iterm getNet]
   if { $old ne "NULL" } {
     touch $old
+    set box [$iterm getBBox]
+    dict lappend lost_pins [$old getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     $iterm disconnect
   }
   set net [net_named $name]
@@ -351,6 +395,7 @@ proc attach { iterm name } {
   }
   $iterm connect $net
   touch $net
+  dict set gained [$net getName] 1
 }
 set new_registers {}
 set removed_nets {}
@@ -426,6 +471,114 @@ dict for { name net } $touched {
   }
 }
 
+# Layers of the named nets' wiring in a DEF
+proc wiring_layers { def names } {
+  set channel [open $def r]
+  set text [read $channel]
+  close $channel
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set layers [dict create]
+  set section [string range $text [string first "\nNETS " $text] end]
+  foreach statement [split $section ";"] {
+    if { ![regexp {^\s*-\s+(\S+)} $statement -> name] } {
+      continue
+    }
+    set name [string map {\\ {}} $name]
+    if { ![dict exists $wanted $name] } {
+      continue
+    }
+    foreach { - layer } [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $statement] {
+      dict set layers $layer 1
+    }
+    foreach { - via } [regexp -all -inline {\)\s+([A-Za-z]\S*)} $statement] {
+      if { $via ni {NEW RECT MASK VIRTUAL} } {
+        dict set layers $via 1
+      }
+    }
+  }
+  return [lsort [dict keys $layers]]
+}
+# A touched net that only lost pins and is wired on a held layer keeps its wiring but for the branches
+# that reached the lost pins (flow/eco3/trim.py on the base's DEF), so that no held mask changes; it is
+# not routed again
+proc held_layer { layer } {
+  global eco3
+  foreach held $eco3(held_layers) {
+    if { $layer eq $held || [string match ${held}_* $layer] } {
+      return 1
+    }
+  }
+  return 0
+}
+set trimmed {}
+set tech_db [[ord::get_db] getTech]
+dict for { name net } $touched {
+  if { [dict exists $gained $name] || ![dict exists $lost_pins $name] || [is_tie_net $net] } {
+    continue
+  }
+  set base_layers [wiring_layers $::env(ECO3_BASE_BUILD)/final.def [list $name]]
+  set on_held 0
+  foreach layer $base_layers {
+    if { [held_layer $layer] } {
+      set on_held 1
+    }
+  }
+  if { !$on_held } {
+    continue
+  }
+  set boxes [concat {*}[dict get $lost_pins $name]]
+  set lines [split [string trim [exec python3 flow/eco3/trim.py $::env(ECO3_BASE_BUILD)/final.def $name {*}$boxes]] \n]
+  set summary [lindex $lines end]
+  if { ![regexp {^removed (\d+) (\S+)$} $summary -> count layers] } {
+    error "trim of $name: no summary in: $summary"
+  }
+  foreach layer [split $layers ,] {
+    if { [held_layer $layer] } {
+      error "trim of $name would take wiring off held layer $layer"
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach line [lrange $lines 0 end-1] {
+    set fields [split $line]
+    set layer [$tech_db findLayer [lindex $fields 1]]
+    if { $layer eq "NULL" } {
+      error "trim of $name: no layer in: $line"
+    }
+    $encoder newPath $layer ROUTED
+    switch -- [lindex $fields 0] {
+      segment {
+        $encoder addPoint [lindex $fields 2] [lindex $fields 3]
+        $encoder addPoint [lindex $fields 4] [lindex $fields 5]
+      }
+      via {
+        set via [$tech_db findVia [lindex $fields 4]]
+        if { $via eq "NULL" } {
+          error "trim of $name: no technology via in: $line"
+        }
+        $encoder addPoint [lindex $fields 2] [lindex $fields 3]
+        $encoder addTechVia $via
+      }
+      patch {
+        $encoder addPoint [lindex $fields 2] [lindex $fields 3]
+        $encoder addRect {*}[lrange $fields 4 7]
+      }
+      default {
+        error "trim of $name: cannot read: $line"
+      }
+    }
+  }
+  $encoder end
+  puts "trimmed $name: $count wiring elements off, [llength $lines] left less one"
+  lappend trimmed $name
+  dict unset touched $name
+}
+
 # Touched nets lose their wiring and are routed on the change's layers; tie nets on the tie layers
 set tie_names {}
 set signal_names {}
@@ -461,36 +614,6 @@ check_placement -verbose
 set routed_def $build_dir/eco3_routed.def
 write_def $routed_def
 
-# Layers that the touched nets' new wiring uses, read back from the routed DEF
-proc wiring_layers { def names } {
-  set channel [open $def r]
-  set text [read $channel]
-  close $channel
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted $name 1
-  }
-  set layers [dict create]
-  set section [string range $text [string first "\nNETS " $text] end]
-  foreach statement [split $section ";"] {
-    if { ![regexp {^\s*-\s+(\S+)} $statement -> name] } {
-      continue
-    }
-    set name [string map {\\ {}} $name]
-    if { ![dict exists $wanted $name] } {
-      continue
-    }
-    foreach { - layer } [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $statement] {
-      dict set layers $layer 1
-    }
-    foreach { - via } [regexp -all -inline {\)\s+([A-Za-z]\S*)} $statement] {
-      if { $via ni {NEW RECT MASK VIRTUAL} } {
-        dict set layers $via 1
-      }
-    }
-  }
-  return [lsort [dict keys $layers]]
-}
 set used_layers [wiring_layers $routed_def [dict keys $touched]]
 puts "touched nets' wiring: $used_layers"
 
@@ -548,6 +671,11 @@ for { set round 0 } { 1 } { incr round } {
     }
   }
   set named [lsort -unique $named]
+  foreach name $named {
+    if { [lsearch -exact $trimmed $name] >= 0 } {
+      error "trimmed net $name breaks a rule in the spliced layout, see $spliced_drc"
+    }
+  }
   if { [llength $named] == 0 || $round >= $eco3(restore_rounds) } {
     error "$count violations left in the spliced layout after round $round, see $spliced_drc"
   }
@@ -567,7 +695,7 @@ puts $channel "# name\tnet\tquery"
 puts $channel [join $resolved_rows \n]
 close $channel
 set channel [open $build_dir/eco3_nets.txt w]
-puts $channel [join [lsort [concat [dict keys $touched] $removed_nets]] \n]
+puts $channel [join [lsort [concat [dict keys $touched] $removed_nets $trimmed]] \n]
 close $channel
 set channel [open $build_dir/eco3_open_outputs.txt w]
 puts $channel [join $opened \n]
@@ -614,8 +742,9 @@ close $channel
 write_figures $report_dir/eco3_change.txt [list \
   gates [llength [dict keys $chosen]] \
   registers [expr { [llength $new_registers] / 2 }] \
-  nets_touched [expr { [dict size $touched] + [llength $removed_nets] }] \
+  nets_touched [expr { [dict size $touched] + [llength $removed_nets] + [llength $trimmed] }] \
   nets_removed [llength $removed_nets] \
+  nets_trimmed [llength $trimmed] \
   outputs_left_open [llength $opened] \
   tie_nets_touched [llength $tie_names] \
   route_violations $violations \

@@ -25,7 +25,8 @@ read_spef -corner fast $report_dir/fast.spef
 foreach { corner check } { slow max fast min } {
   puts $path_report "== $mode $corner [expr { $check eq "max" ? "setup" : "hold" }]"
   foreach { inst pin checks } $eco3(path_ends) {
-    if { [expr { $check eq "max" ? "setup" : "hold" }] ni $checks } {
+    set kind [expr { $check eq "max" ? "setup" : "hold" }]
+    if { $kind ni $checks && "$kind/$mode" ni $checks } {
       continue
     }
     set end_pin [get_pins [string map {[ \\[ ] \\]} $inst]/$pin]

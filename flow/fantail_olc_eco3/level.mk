@@ -17,6 +17,8 @@ BLOCK_LIBS_TYP := $(PARTITION_BUILD)/olc_partition_typ.lib
 # top's own RTL, with the partition as a black box
 DESIGN_JSON := $(ECO3_SOURCE)/designs/fantail_olc.json
 RTL_FILES ?= $(addprefix $(ECO3_SOURCE)/,$(filter-out rtl/partition/%,$(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); print(" ".join(f for f in map(os.path.expandvars, design["files"]) if not f.startswith(os.environ["PDK_ROOT"])))' designs/fantail_olc.json)) rtl/partition/olc_partition.sv)
+# Revision 4's new file, which the frozen design description does not list
+RTL_FILES += $(ECO3_SOURCE)/rtl/common/olc_ready_sync.sv
 RTL_INCLUDES ?=
 RTL_PARAMETERS ?=
 SYNTH_KEEP_MODULES := olc_sync olc_reset_sync olc_ready_sync
