@@ -455,5 +455,33 @@ power-up with both resets or ``apb_presetn`` alone.
        that a timed-out write may take effect late.
      - none; open
 
+One more finding came from the project's own four-state reset check on the changed netlist, after
+the review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G7
+     - Power-up in four states with ``smp_rst_n`` applied first and ``apb_presetn`` later: no reset
+       has cleared the APB half, its ``request`` is unknown (on silicon, whatever it powered up
+       to), and the sample half, once out of its reset, takes it as an access with unknown address
+       and data. On the netlist ``dump_tvalid`` and the register file went unknown, and reads after
+       the APB reset got no answer in 2,000 cycles (70,867 unknown control outputs). Revision 3
+       cleared the APB half with either reset. The RTL run of the same order passed, since the
+       RTL's ``if`` takes an unknown condition as false.
+     - medium
+     - Revision 4's RTL patch: ``request`` is held low while ``smp_ready`` is low, whatever the
+       state, on a spare ``mux2_1`` in metal. ``smp_ready`` comes from registers whose data is the
+       sample domain's reset, so it is known two ``apb_pclk`` edges into a sample reset even
+       without an APB reset, and the request is low before the sample half leaves a reset of the
+       minimum length. Where the state is known, every branch already cleared the request then.
+     - the four-state reset check on the final netlist, order ``smp_first`` (make eco3-checks)
+
 F1 of the ECO 2 review is closed by revision 4: see the ECO 3 record (runs/eco3.rst) for the timed
 sweep, the reset-crossing check and the reset tests.

@@ -2197,7 +2197,9 @@ alone, and the sample domain's reset reaches it only as data, through a two-flop
 clears, so that the sample reset's assertion passes two ``apb_pclk`` registers like its release.
 ``ID[7:0]`` reads 4. The APB half's refusal register waits, like a transfer, for the two cycles
 after its own reset, so that the slave answers nothing during and just after an APB reset, while
-the new synchronizer still shows the sample domain in reset. The behaviour at the ports is in the
+the new synchronizer still shows the sample domain in reset, and the request into the sample
+domain is held low while the synchronizer shows the sample domain in reset, whatever the APB half's
+state. The behaviour at the ports is in the
 Fantail-OLC interface, revision 4 (sections Resets and Sample reset record).
 
 The RTL change is ``eco/eco3/rtl.patch`` and the bench's ``eco/eco3/bench.patch``, applied by make
@@ -2211,8 +2213,10 @@ the first edit), and committed (``58c0de7``) before the change stage's first lay
 changed it after that commit, each before the recorded sign-off runs (section As built, below): the
 first layout run stopped on a net wired on a held layer; the review (doc/design_review.rst, ECO 3
 review) found that the version change missed read-data bit 1 (G1) and that the refusal register
-answered during and just after an APB reset (G2, a change of the RTL patch); and the new module went
-into a file of its own (G5). The text below gives the final mapping.
+answered during and just after an APB reset (G2, a change of the RTL patch), and the new module went
+into a file of its own (G5); and the four-state reset check on the changed netlist found that a
+sample reset alone at power-up let the unreset APB half's unknown request into the sample domain
+(G7, a change of the RTL patch). The text below gives the final mapping.
 
 Logic that the change needs
 ---------------------------
@@ -2254,9 +2258,14 @@ between two runs of a changed netlist. By function, the change needs:
      - ``refuse`` loads ``apb_psel && !apb_pready && !smp_ready``
      - its data pin takes a spare ``mux2_1`` that passes that value while ``settle[1]`` is 1 and
        its tie-low input otherwise
+   * - request low while the sample domain shows in reset
+     - ``request``'s next value is 0 then only where the transfer state is known
+     - its data pin takes a second spare ``mux2_1`` that passes the next value while ``smp_ready``
+       is 1 and its tie-low input otherwise
 
 The ID change takes five spares: ``nor2_1`` (``id_select``), ``nor2b_1`` (bit 0), ``nor2b_1``
-(bit 1), ``a21oi_1`` and ``inv_1`` (bit 2); the refusal one ``mux2_1``. No register is added, so no spare register joins a clock leaf, the clock tree
+(bit 1), ``a21oi_1`` and ``inv_1`` (bit 2); the refusal and the request one ``mux2_1`` each. No
+register is added, so no spare register joins a clock leaf, the clock tree
 keeps every sink of release 1.4, and no scan chain changes: the two synchronizer flops keep their
 places in chain 19 (``apb_pclk``).
 
@@ -2282,6 +2291,8 @@ the kind, among all 20 groups, nearest the mean place of the cells on the gate's
      - ``_01430_`` (1), ``_01446_`` (1), ``_01464_`` (1)
    * - ``refuse``'s next value, ``settle[1]``
      - ``_16223_`` (1), ``u_apb_slave.settle[1]`` (3)
+   * - ``request``'s next value, ``smp_ready`` (the bypass mux's output)
+     - by pin of the request register and of the mux
    * - the sample domain's reset tree's leaf nearest the synchronizer's first flop with a free load
        and no wiring on a held layer
      - ``net2910``
@@ -2293,9 +2304,9 @@ the kind, among all 20 groups, nearest the mean place of the cells on the gate's
 and the spares (``build/fantail_olc_eco3/eco3_spares.tsv``): ``id_select`` ``spare_g13_nor2_1_1``
 (26 um from its anchor), bit 0 ``spare_g06_nor2b_1_0`` (39 um), bit 1 ``spare_g13_nor2b_1_0``
 (77 um), bit 2 ``spare_g06_a21oi_1_0`` (38 um) and ``spare_g06_inv_1_0`` (15 um), all within 90 um
-of the read-data registers at (2340, 711), and the refusal ``spare_g15_mux2_1_0`` (114 um, the
-nearest free ``mux2_1``). The change uses 6 of the top's 480 spares and leaves 474; the spare reach
-check judges the rest after the change.
+of the read-data registers at (2340, 711), the refusal ``spare_g15_mux2_1_0`` (114 um, the
+nearest free ``mux2_1``) and the request ``spare_g10_mux2_1_0`` (142 um). The change uses 7 of the
+top's 480 spares and leaves 473; the spare reach check judges the rest after the change.
 
 Masks
 -----
@@ -2369,7 +2380,13 @@ less the branch that reached the lost pin, found by ``flow/eco3/trim.py`` on the
 written back into the database before the route (``net5670``: a Via1, a Metal2 patch, a Via2, a
 Metal3 segment and a Via3 off, no held layer touched). The review's findings G1 (bit 1) and G2
 (refusal) added two spares and changed the RTL patch; the equivalence proof of the run before them
-had failed on ``apb_prdata[1]``, as G1 said.
+had failed on ``apb_prdata[1]``, as G1 said. The own four-state reset check (``make
+eco3-checks``, 05:40 UTC) then failed on the changed netlist in the order that applies the sample
+reset first: the APB half, which no reset had cleared, kept an unknown ``request``, the sample half
+took it after its reset, and ``dump_tvalid`` and the register file went unknown (70,867 unknown
+control outputs). The request is now held low while the synchronizer shows the sample domain in
+reset (G7, design review), which a sample reset of its minimum length makes known before the sample
+half leaves reset; the check then passed in all three orders.
 
 The change stage on the final mapping (``make final LEVEL=fantail_olc_eco3``,
 ``build/fantail_olc_eco3/reports/eco3_change.txt``) used 6 spares, touched 27 nets (among them 6 tie

@@ -107,6 +107,21 @@ diff -ruN a/rtl/top/olc_apb_slave.sv b/rtl/top/olc_apb_slave.sv
    end
  
    // Transfer control
+@@ -144,6 +148,14 @@
+       end else if (request && (acknowledge_seen || !smp_ready)) begin
+         request <= 1'b0;
+       end
++
++      // While the synchronizer shows the sample domain in reset the request is low, whatever the
++      // state: a request left from before an APB reset that has not come yet (the sample reset
++      // alone at power-up) never reaches the sample half. Where the state is known, every branch
++      // above already clears the request then.
++      if (!smp_ready) begin
++        request <= 1'b0;
++      end
+     end
+   end
+ 
 diff -ruN a/rtl/top/olc_register_file.sv b/rtl/top/olc_register_file.sv
 --- a/rtl/top/olc_register_file.sv
 +++ b/rtl/top/olc_register_file.sv

@@ -21,6 +21,8 @@ set eco3(nets) {
   rdata1_next   {pin {u_register_file.access_rdata[1]$_DFFE_PP_} D}
   refuse_next   {pin {u_apb_slave.refuse$_SDFF_PP0_} D}
   settle        {pin {u_apb_slave.settle[1]$_DFF_PN0_} Q}
+  request_next  {pin {u_apb_slave.request$_DFFE_PN0P_} D}
+  smp_ready     {pin {u_apb_slave.u_smp_ready_sync/_01_} X}
   rdata2_next   {pin {u_register_file.access_rdata[2]$_DFFE_PP_} D}
   sample_reset  {tree_leaf {u_apb_slave.u_smp_ready_sync/meta$_DFF_PN0_} RESET_B {u_apb_slave.u_smp_ready_sync/meta$_DFF_PN0_} 1}
   apb_reset     {tree_leaf {u_apb_slave.waiting$_DFFE_PN0P_} RESET_B {u_apb_slave.u_smp_ready_sync/meta$_DFF_PN0_} 2}
@@ -42,6 +44,9 @@ set eco3(gate_groups) {}
 # The APB slave's refusal waits for settle[1], as a transfer does, so that it answers nothing during
 # and just after the APB reset, while the synchronizer still shows the sample domain in reset:
 #   refuse'   = settle[1] ? refuse : 0, on a spare mux whose other input stays on its tie net
+# The request is held low while the synchronizer shows the sample domain in reset, whatever the
+# state, so that an APB half that no APB reset has cleared yet never sends one to the sample half:
+#   request'  = smp_ready ? request : 0, on a second spare mux
 set eco3(gates) {
   id_select nor2_1  {A @not_execute B @not_word_zero Y eco3_id_select}
   rdata0    nor2b_1 {A eco3_id_select B_N @rdata0_next Y eco3_rdata0}
@@ -49,6 +54,7 @@ set eco3(gates) {
   rdata2_n  a21oi_1 {A1 @rdata0_next A2 eco3_id_select B1 @rdata2_next Y eco3_rdata2_n}
   rdata2    inv_1   {A eco3_rdata2_n Y eco3_rdata2}
   refuse    mux2_1  {A1 @refuse_next S @settle X eco3_refuse}
+  request   mux2_1  {A1 @request_next S @smp_ready X eco3_request}
 }
 
 # Released pins that move to a net: instance, pin, net.
@@ -62,6 +68,7 @@ set eco3(reconnect) {
   {u_register_file.access_rdata[1]$_DFFE_PP_} D eco3_rdata1
   {u_register_file.access_rdata[2]$_DFFE_PP_} D eco3_rdata2
   {u_apb_slave.refuse$_SDFF_PP0_} D eco3_refuse
+  {u_apb_slave.request$_DFFE_PN0P_} D eco3_request
   {u_apb_reset_sync/meta$_DFF_PN0_} RESET_B @apb_presetn
   {u_apb_reset_sync/held$_DFF_PN0_} RESET_B @apb_presetn
   {u_apb_reset_sync/_01_} A1 @apb_presetn
@@ -90,6 +97,7 @@ set eco3(path_ends) {
   {u_register_file.access_rdata[1]$_DFFE_PP_} D {setup hold}
   {u_register_file.access_rdata[2]$_DFFE_PP_} D {setup hold}
   {u_apb_slave.refuse$_SDFF_PP0_} D {setup hold}
+  {u_apb_slave.request$_DFFE_PN0P_} D {setup hold}
   {u_apb_slave.u_smp_ready_sync/meta$_DFF_PN0_} D {setup}
   {u_apb_slave.u_smp_ready_sync/meta$_DFF_PN0_} RESET_B {setup hold/func}
   {u_apb_slave.u_smp_ready_sync/held$_DFF_PN0_} RESET_B {setup hold/func}
