@@ -3,11 +3,16 @@ Fantail-OLC interface
 =====================
 
 This page gives what is seen at the ports and registers of both levels, ``fantail_olc`` and
-``olc_partition``, in revision 3 of the design (release 1.3). Revision 2 (releases 1.1 and 1.2)
-differs only in bit 2 of ``CTRL``, which it lacks, and the version in ``ID`` (section Sample reset
-record). Revision 1 (release 1.0, commit ``e56f981``) differs from revision 2 only in the event
-counters and the version in ``ID`` (section Event counters). The behaviour behind it is in the plan. ``N`` is the parameter ``CHANNELS``,
-the number of channels in each partition.
+``olc_partition``, in revision 4 of the design (release 1.5). Revision 3 (releases 1.3 and 1.4)
+differs in how a sample reset meets the APB slave, and in the version in ``ID``. There
+``smp_rst_n`` also reset the APB half of the slave, asynchronously: it cleared ``apb_prdata`` and
+ended every transfer in progress with ``apb_pslverr``, answered or not, and when it fell just before
+the edge at which a transfer completed it could end that transfer without error and with read data
+0 (section Resets). Revision 2 (releases 1.1 and 1.2) differs from revision 3 only in bit 2 of
+``CTRL``, which it lacks, and the version in ``ID`` (section Sample reset record). Revision 1
+(release 1.0, commit ``e56f981``) differs from revision 2 only in the event counters and the
+version in ``ID`` (section Event counters). The behaviour behind it is in the plan. ``N`` is the
+parameter ``CHANNELS``, the number of channels in each partition.
 
 Top-level ports
 ===============
@@ -127,7 +132,8 @@ in the constraints and in the plan.
      - 1
      - static
      - west
-     - Scan mode: reset synchronizers bypassed, clock gates open in shift
+     - Scan mode: reset synchronizers bypassed (not the APB half's view of the sample reset,
+       section Resets), clock gates open in shift
    * - ``scan_in``
      - in
      - 20
@@ -215,8 +221,17 @@ Partition ports
 Resets
 ======
 
-Both resets are active low, asserted asynchronously and released through two flops in the top
-(and two more in each partition for ``smp_rst_n``). ``scan_mode`` bypasses the synchronizers.
+Both resets are active low and asserted asynchronously. ``smp_rst_n`` resets the sample domain and
+is released through two ``smp_clk`` flops in the top (and two more in each partition).
+``apb_presetn`` alone resets the APB half of the slave, that is the registers behind
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` and its side of the handshake, and is released
+through two ``apb_pclk`` flops. ``scan_mode`` bypasses these synchronizers.
+
+The APB half learns of a sample reset only as data. The sample domain's reset passes two more
+flops in ``apb_pclk``, which only ``apb_presetn`` clears and which have no scan bypass, so a sample
+reset reaches the APB half at ``apb_pclk`` edges, its assertion as well as its release. While
+``apb_presetn`` is high, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` change only at
+``apb_pclk`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -227,32 +242,124 @@ Both resets are active low, asserted asynchronously and released through two flo
    * - ``smp_rst_n``
      - 16 ``smp_clk`` cycles and 4 ``apb_pclk`` cycles
      - ``dump_tvalid`` and ``dump_tlast`` fall; the bank stops (time base stopped and not armed,
-       registers at their reset values); every APB access, and one that was waiting for its
-       answer, ends in its access phase with ``apb_pslverr``. It also resets the APB slave.
+       registers at their reset values). The APB half runs on and keeps ``apb_prdata``; it ends
+       the transfers in progress and refuses new ones as given below (A sample reset and a
+       transfer).
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles and 4 ``smp_clk`` cycles
-     - ``apb_pready`` and ``apb_pslverr`` fall and the APB slave starts idle. The sample domain
-       runs on and keeps streaming. A register access already taken is carried out in the sample
-       domain, or not if the reset withdraws it before the sample domain has seen it (in the
-       last ``smp_clk`` cycles before the reset); either way its answer is discarded. The four
-       ``smp_clk`` cycles need ``smp_clk`` running: ``apb_presetn`` alone while ``smp_clk`` is
-       stopped is outside this interface, and a system that may stop ``smp_clk`` applies
-       ``smp_rst_n`` with it.
+     - ``apb_pready`` and ``apb_pslverr`` fall, ``apb_prdata`` clears to 0 and the APB slave starts
+       idle. The sample domain runs on and keeps streaming. A register access already taken is
+       carried out in the sample domain, or not if the reset withdraws it before the sample domain
+       has seen it (in the last ``smp_clk`` cycles before the reset); either way its answer is
+       discarded. The four ``smp_clk`` cycles need ``smp_clk`` running: ``apb_presetn`` alone while
+       ``smp_clk`` is stopped is outside this interface, and a system that may stop ``smp_clk``
+       applies ``smp_rst_n`` with it.
+   * - both
+     - the longer of the two
+     - as ``smp_rst_n`` in the sample domain and as ``apb_presetn`` in the APB half
 
-The resets may be applied in any order, alone or together, at power-up and later. A transfer
-started in the two ``apb_pclk`` cycles after the APB slave leaves reset waits until they have
-passed. The stream's consumer is reset with ``smp_rst_n``. Every sample reset sets bit 2 of
-``CTRL``, which stays set until software acknowledges it (section Sample reset record);
-``apb_presetn`` alone leaves that bit as it is.
+The resets may be applied in any order, alone or together, at power-up and later. At power-up
+``apb_presetn`` is applied before the first APB access: until then ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are unknown, because the sample reset no longer resets the APB
+half (design review, ECO 3, G4). The sample domain does not depend on it: while the APB half's
+view of the sample domain shows it in reset, its request into the sample domain is held low
+whatever its state, so a sample reset of the shortest length leaves nothing unknown for the sample
+domain to take (design review, ECO 3, G7). The stream's consumer is reset with ``smp_rst_n``. Every sample
+reset sets bit 2 of ``CTRL``, which stays set until software acknowledges it (section Sample reset
+record); ``apb_presetn`` alone leaves that bit as it is.
+
+Shortest assertion
+------------------
+
+Every register that a reset clears is cleared asynchronously, so neither reset needs a clock edge
+to take effect. The lengths are set by the handshake between the two halves, as worked out from the RTL:
+
+- A sample reset must last until the APB half has dropped any request that the sample half could
+  otherwise take once it leaves reset. The synchronizer holds the assertion from the second
+  ``apb_pclk`` edge after it, or the third if its first flop resolves late, and the APB half drops
+  its request at the next edge: at most 4 ``apb_pclk`` periods after the assertion. The sample half's
+  request synchronizer first samples the request at the third ``smp_clk`` edge after the release,
+  at least 2 ``smp_clk`` periods after it. The reset must therefore last longer than 4
+  T(``apb_pclk``) - 2 T(``smp_clk``), which is 64 ns at 50 and 125 MHz, and 4 ``apb_pclk`` cycles
+  exceed this at any ratio of the clocks. With a shorter reset a write that ended with
+  ``apb_pslverr`` can be carried out after the reset (design review, ECO 3, G3). The 16
+  ``smp_clk`` cycles are revision 3's figure and stay; revision 4's logic needs none of them.
+- ``apb_presetn`` withdraws a request that the sample half may be running. The sample half sees
+  the request fall at the second ``smp_clk`` edge after the assertion, or the third, and marks a
+  running access withdrawn at the next, so the reset lasts 4 ``smp_clk`` cycles with ``smp_clk``
+  running. The APB half needs no edge of its own clock to reset; the 4 ``apb_pclk`` cycles are
+  revision 3's figure.
+
+A sample reset and a transfer
+-----------------------------
+
+Here edges are the rising edges of ``apb_pclk``, counted from the fall of ``smp_rst_n``: edge 1 is
+the first edge after it. A transfer ends at the edge at which the master samples ``apb_pready``
+high. The APB half sees the sample domain in reset from edge 3 on, 40 to 60 ns after the fall at
+50 MHz (derived from the RTL). At edge 3 it ends a transfer that is still waiting for its answer,
+and from edge 3 until it sees the release it refuses every transfer that it takes. A transfer ends
+with its answer only if the register file carried it out before the reset and the answer reached
+the APB half by edge 2. If the first flop of the synchronizer resolves late, the APB half sees the
+reset one edge later, and every edge number from 2 on in this paragraph and in the table below is
+one larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase of the transfer when ``smp_rst_n`` falls
+     - Outcome
+   * - Not yet taken; its setup phase ends at edge 1 or 2
+     - Taken, never carried out; ends at edge 4 with ``apb_pslverr``
+   * - Not yet taken; its setup phase ends at edge 3 or later
+     - Refused: ends at the next edge with ``apb_pslverr``, never carried out
+   * - Taken, and its answer has not reached the APB half by edge 2
+     - Ends at edge 4 with ``apb_pslverr``. It may have been carried out before the reset: a
+       register that the reset clears reads its reset value afterwards, and a coefficient word may
+       hold the new value. Nothing is carried out after the reset.
+   * - Taken, and its answer reaches the APB half by edge 2; or answered and completing
+     - Ends with its answer, at the edge at which it would have ended without the reset or at
+       edge 3, whichever comes first: ``apb_pslverr`` as the register file gave it, and in a read
+       the data in ``apb_prdata``
+   * - Refused, with ``apb_pready`` and ``apb_pslverr`` high at the fall
+     - Ends at the next edge with ``apb_pslverr``, as without the reset
+
+``apb_prdata`` changes only at the edge at which the APB half takes an answer from the sample
+domain, one or more cycles before ``apb_pready`` rises (in a read to the read data, in a write to a
+value with no meaning), and it clears to 0 with ``apb_presetn``. A sample reset leaves it as it is,
+so in every transfer that ends with ``apb_pslverr`` it still holds the last answer taken. For
+example, software reads ``ID``, and a sample reset then meets its read of ``EPOCH_LEN`` before the
+answer has reached the APB half: the read ends at edge 4 with ``apb_pslverr`` and ``apb_prdata``
+holding the ``ID`` value.
+
+When ``smp_rst_n`` is released, the sample domain leaves reset at the second ``smp_clk`` edge, or
+the third, and the APB half sees it at the second ``apb_pclk`` edge after that, or the third.
+Every transfer taken until then is refused, and the first one accepted is the one whose setup
+phase ends at the next edge. At 125 and 50 MHz that is the third or fourth ``apb_pclk`` edge after
+the release (48 to 76 ns after it), depending on the phase of the two clocks, and at the latest the
+sixth (104 ns) if both synchronizers resolve late. These figures are derived from the RTL. In the
+reset-transfers test on revision 4 (``make eco3-case`` of 2026-12-26, four-state simulation,
+``build/eco3/case``) the first transfer after 175 releases of ``smp_rst_n`` alone was accepted at
+the third edge 84 times and at the fourth 91 times. In the same run 150 transfers met a fall of
+``smp_rst_n`` at a known phase: 67 ended with their answer, 60 ended at edge 4 with
+``apb_pslverr`` and 23 were refused, each at the edge that the table gives.
+
+After ``apb_presetn``, alone or released together with ``smp_rst_n``, the APB half leaves reset at
+the second ``apb_pclk`` edge after the release, or the third, and waits two more edges, until its
+view of the sample domain shows it out of reset. A transfer set up in that time is neither taken
+nor refused: it waits and is taken at the fifth edge after the release, or the sixth (the fifth
+in each of the 10 releases of that run). If ``smp_rst_n`` is released later than ``apb_presetn``,
+a transfer that waits at that edge or is taken after it is refused until the APB half sees the
+release of ``smp_rst_n``, as above.
 
 APB transfers
 =============
 
 Every transfer ends with ``apb_pready``. It ends with ``apb_pslverr`` in these cases:
 
-- The sample domain is in reset. A transfer that starts then is refused: it ends in its access
-  phase and has no effect. One that was already waiting for its answer ends the same way
-  (section Resets).
+- The sample domain is in reset, as the APB half sees it. A transfer that starts then is refused:
+  it ends in its access phase and has no effect. One that was already waiting for its answer ends
+  with ``apb_pslverr`` too, unless its answer had already reached the APB half (section Resets, A
+  sample reset and a transfer).
 - A timed-out transfer is still pending (below). A transfer that starts then is refused.
 - The transfer has not ended 1,024 ``apb_pclk`` cycles after the edge that took it, for example
   because ``smp_clk`` is stopped (time-out). It then ends with ``apb_pslverr`` even when its
@@ -263,7 +370,8 @@ No read is refused by the register file, so a read ends with ``apb_pslverr`` onl
 three cases. A transfer that times out stays pending in the sample domain until its handshake
 has ended. It may still be carried out there when ``smp_clk`` runs again, so a timed-out write
 can take effect late. The answer of a timed-out read is discarded and is never returned to a
-later transfer. A sample reset ends a pending transfer as well.
+later transfer. A sample reset ends a pending transfer as well, at the third ``apb_pclk`` edge
+after it falls.
 
 Registers
 =========
@@ -287,8 +395,9 @@ Top registers
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x0F1C_0003 | N << 8``
-     - [31:16] ``0x0F1C``, [15:8] ``N``, [7:0] version, 3 (2 in revision 2, 1 in revision 1)
+     - ``0x0F1C_0004 | N << 8``
+     - [31:16] ``0x0F1C``, [15:8] ``N``, [7:0] version, 4 (3 in revision 3, 2 in revision 2, 1 in
+       revision 1)
    * - ``0x0004``
      - ``CTRL``
      - RW
@@ -519,7 +628,7 @@ writes to clear it, and after 3 more misses reads 8, which gives 13 for 8 missed
 Sample reset record
 -------------------
 
-Bit 2 of ``CTRL`` (revision 3) tells software that a sample reset has happened since it last
+Bit 2 of ``CTRL`` (revisions 3 and 4) tells software that a sample reset has happened since it last
 acknowledged one. Two registers of the sample domain, both cleared by the sample reset through
 the top's synchronizer, hold it:
 
@@ -565,11 +674,14 @@ Where a reset and an access can meet:
        the next read. The reset is never lost.
    * - Sample reset in any cycle of a transfer to ``CTRL``, before the register file has carried
        it out
-     - The transfer ends with ``apb_pslverr`` (section APB transfers) and is never carried out;
-       bit 2 reads 1 after the reset.
-   * - Sample reset after the register file has carried out an acknowledge, in the same transfer
-     - The acknowledge took effect and the reset then clears *acknowledged*: bit 2 reads 1. If the
-       answer had not yet reached the APB side, the transfer ends with ``apb_pslverr``.
+     - The transfer ends with ``apb_pslverr`` (section Resets, A sample reset and a transfer) and
+       is never carried out; bit 2 reads 1 after the reset.
+   * - Sample reset after the register file has carried out a read or an acknowledge, in the same
+       transfer
+     - An acknowledge took effect and the reset then clears *acknowledged*: bit 2 reads 1. The
+       transfer ends with its answer if that reached the APB half by the second ``apb_pclk`` edge
+       after the fall, and otherwise with ``apb_pslverr``. A read that ends with its answer shows
+       bit 2 as it was before the reset.
    * - ``apb_presetn`` alone, at any time
      - Neither register is reset. An access to ``CTRL`` already taken may or may not be carried
        out, and its answer is discarded (section Resets): an acknowledge may have taken effect, and
@@ -581,20 +693,21 @@ Where a reset and an access can meet:
        followed the read of ``CTRL``, since a sample reset ends the pending transfer and clears
        *CTRL read*.
    * - First access after a reset ends
-     - Section APB transfers applies; bit 2 reads 1 from the first access that is carried out.
+     - Section Resets gives the edge at which it is taken; bit 2 reads 1 from the first access that
+       is carried out.
 
 At power-up software applies both resets, so bit 2 reads 1 until the first acknowledge.
 
-**Limit.** ``smp_rst_n`` also resets the APB half of the slave, asynchronously. A sample reset that
-starts in a short window before the ``apb_pclk`` edge at which a transfer completes can clear
-``apb_prdata`` and ``apb_pslverr`` before ``apb_pready`` falls, so that the master takes that edge
-as a completion without error with read data 0 (a window of about 0.3 ns, 1.3 to 1.6 ns before the
-edge, in one gate-level simulation at the slow corner; design review, ECO 2, finding F1). A ``CTRL``
-read so cut short shows bit 2 at 0 although a reset has just begun; the bit still reads 1 at the next
-read, so the reset is not lost, but the round's counter values are then used once as if no reset had
-happened. A system that cannot rule this out applies ``smp_rst_n`` only while no APB transfer is in
-its access phase, or has software read ``CTRL`` once more whenever it reads 0 in every bit and use
-that second read: a reset in progress ends it with ``apb_pslverr`` or shows in it as bit 2 at 1.
+**What the record guarantees.** A transfer ends without ``apb_pslverr`` only with the answer of
+an access that the register file carried out, and ``apb_prdata`` then holds that answer: a sample
+reset never clears it or ends a transfer without error. So a ``CTRL`` read that ends without
+``apb_pslverr`` shows bit 2 as the register file had it when it carried out the read. If it shows
+0, no sample reset came between software's last acknowledge and that read, and the counter values
+read before it belong to one run of the bank. A sample reset that follows the read shows as bit 2
+at 1 in the next round. Revision 3 needed one more step here: there a sample reset that fell in a
+window of about 0.3 ns before the edge at which a read of ``CTRL`` completed could end it without
+error and with data 0 (design review, ECO 2, F1), so software read ``CTRL`` again whenever it read
+0 in every bit. Revision 4 needs no such step.
 
 Shared resources
 ================

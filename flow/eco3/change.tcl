@@ -129,6 +129,18 @@ proc query_spare { gate kind anchor used } {
       if { [dict exists $used $name] || ![spare_free $inst] } {
         continue
       }
+      # Every group keeps a free spare of each kind, so that the spares left reach as far as before
+      set others 0
+      foreach other [[block] getInsts] {
+        set other_name [$other getName]
+        if { $other_name ne $name && [string match "${group}_${kind}_*" $other_name] && ![regexp {_tie_} $other_name]
+             && ![dict exists $used $other_name] && [spare_free $other] } {
+          incr others
+        }
+      }
+      if { $others == 0 } {
+        continue
+      }
       lassign [spare_centre $inst] x y
       set distance [expr { hypot($x - [lindex $anchor 0], $y - [lindex $anchor 1]) }]
       set key [list $distance $name]
@@ -281,6 +293,79 @@ proc tree_leaf { inst_name pin near_name count } {
   return [net_named [lindex $best 1]]
 }
 
+# The tie-low net of a spare group with room for COUNT more loads under the tie fanout, whose tie
+# cell lies nearest NEAR; ties broken by name
+proc tie_net { near_name count } {
+  global spare
+  lassign [spare_centre [inst_named $near_name]] near_x near_y
+  set best {}
+  foreach net [[block] getNets] {
+    if { ![is_tie_net $net] } {
+      continue
+    }
+    set loads 0
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } elseif { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq {} || $loads + $count > $spare(tie_fanout) } {
+      continue
+    }
+    lassign [spare_centre $driver] x y
+    set distance [expr { hypot($x - $near_x, $y - $near_y) }]
+    if { $best eq {} || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && [string compare [$net getName] [lindex $best 1]] < 0) } {
+      set best [list $distance [$net getName]]
+    }
+  }
+  if { $best eq {} } {
+    error "no tie net with room for $count more loads"
+  }
+  return [net_named [lindex $best 1]]
+}
+
+# The input pin on net NET of the one cell in the combinational fan-in cone of INST/PIN (followed back
+# through cells that are not registers) that reads NET, as {instance pin}
+proc pin_in_cone { net inst_name pin } {
+  global eco3
+  set start [net_on $inst_name $pin]
+  set seen [dict create]
+  set queue [list $start]
+  set found {}
+  while { [llength $queue] > 0 } {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$current getName]] } {
+      continue
+    }
+    dict set seen [$current getName] 1
+    set driver [driver_of $current]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set cell [$driver getInst]
+    if { [string match $eco3(register_cells) [[$cell getMaster] getName]] || [[$cell getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      if { [[$iterm getNet] getName] eq [$net getName] } {
+        lappend found [list [$cell getName] [[$iterm getMTerm] getName]]
+      }
+      lappend queue [$iterm getNet]
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "[llength $found] pins on [$net getName] in the fan-in cone of $inst_name/$pin, 1 expected: $found"
+  }
+  return [lindex $found 0]
+}
+
 # A net by its function, from flow/eco3/query.py's answers for the base's netlist
 set channel [open $::env(ECO3_QUERIES) r]
 eval [read $channel]
@@ -307,11 +392,24 @@ foreach { name query } $eco3(nets) {
     pin { set net [net_on [lindex $query 1] [lindex $query 2]] }
     port_input { set net [port_input {*}[lrange $query 1 end]] }
     tree_leaf { set net [tree_leaf {*}[lrange $query 1 end]] }
+    tie_net { set net [tie_net {*}[lrange $query 1 end]] }
     default { error "net $name: unknown query $kind" }
   }
   dict set resolved $name [$net getName]
   lappend resolved_rows [join [list $name [$net getName] $query] "\t"]
   puts "net $name: [$net getName] ($query)"
+}
+# Pins by query: pin_in_cone NET INSTANCE PIN, NET a name of eco3(nets)
+set resolved_pins [dict create]
+foreach { name query } $eco3(pins) {
+  lassign $query kind net_name inst_name pin
+  if { $kind ne "pin_in_cone" } {
+    error "pin $name: unknown query $kind"
+  }
+  set found [pin_in_cone [net_named [dict get $resolved $net_name]] $inst_name $pin]
+  dict set resolved_pins $name $found
+  lappend resolved_rows [join [list $name [join $found /] $query] "\t"]
+  puts "pin $name: [join $found /] ($query)"
 }
 proc resolve { name } {
   global resolved
@@ -326,14 +424,21 @@ proc resolve { name } {
 }
 set gate_list {}
 foreach { gate kind gate_pins } $eco3(gates) {
-  set resolved_pins {}
+  set gate_resolved {}
   foreach { pin name } $gate_pins {
-    lappend resolved_pins $pin [resolve $name]
+    lappend gate_resolved $pin [resolve $name]
   }
-  lappend gate_list $gate $kind $resolved_pins
+  lappend gate_list $gate $kind $gate_resolved
 }
 set reconnect_list {}
 foreach { inst_name pin name } $eco3(reconnect) {
+  if { [string index $inst_name 0] eq "@" } {
+    set key [string range $inst_name 1 end]
+    if { ![dict exists $resolved_pins $key] } {
+      error "no pin query $inst_name in eco3(pins)"
+    }
+    lassign [dict get $resolved_pins $key] inst_name pin
+  }
   lappend reconnect_list $inst_name $pin [resolve $name]
 }
 set eco3(gates) $gate_list

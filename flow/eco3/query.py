@@ -40,8 +40,13 @@ def liberty_functions(path):
             pins = [(pin, function) for pin, function in
                     re.findall(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?function\s*:\s*\"([^\"]+)\"", body)]
         for pin, function in pins:
-            expression = function.replace("!", " 1 ^ ").replace("*", " & ").replace("+", " | ")
+            # Liberty's operators by precedence: ! (not), ^ (xor), * or & (and), + or | (or); Python's
+            # not binds looser than a comparison, so a negated name or group is bracketed whole
+            expression = re.sub(r"!\s*([A-Z][A-Z0-9_]*)", r"(not \1)", function)
+            expression = expression.replace("!", " not ").replace("^", " != ").replace("*", " and ").replace("&", " and ")
+            expression = expression.replace("+", " or ").replace("|", " or ")
             expression = re.sub(r"\b([A-Z][A-Z0-9_]*)\b", r"v['\1']", expression)
+            expression = f"int(bool({expression}))"
             functions[(name, pin)] = expression
     return functions
 
@@ -126,7 +131,7 @@ def main():
         for input_pin, input_net in pins.items():
             if input_pin in OUTPUTS or not input_net:
                 continue
-            if not re.search(r"\b" + input_pin + r"\b", functions[(kind, pin)].replace("v['", " ").replace("']", " ")):
+            if f"v['{input_pin}']" not in functions[(kind, pin)]:
                 continue
             sub = cone(input_net)
             if sub is None:
@@ -147,7 +152,7 @@ def main():
         for input_pin, input_net in pins.items():
             if input_pin not in OUTPUTS and input_net:
                 values[input_pin] = value(input_net, assignment, memo)
-        result = eval(functions[(kind, pin)], {}, {"v": values}) & 1
+        result = eval(functions[(kind, pin)], {}, {"v": values})
         memo[net] = result
         return result
 

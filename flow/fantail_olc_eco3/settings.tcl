@@ -14,58 +14,69 @@ source flow/fantail_olc_lp/settings.tcl
 #   tree_leaf INSTANCE PIN NEAR COUNT   the net of the buffer tree feeding INSTANCE/PIN with room for
 #                                       COUNT more loads and no wiring on a held layer, whose loads lie
 #                                       nearest NEAR
+#   tie_net NEAR COUNT                  the tie-low net of a spare group with room for COUNT more loads
+#                                       whose tie cell lies nearest NEAR
 set eco3(nets) {
-  not_execute   {function not_execute}
-  not_word_zero {function not_word_zero}
-  rdata0_next   {pin {u_register_file.access_rdata[0]$_DFFE_PP_} D}
-  rdata1_next   {pin {u_register_file.access_rdata[1]$_DFFE_PP_} D}
+  execute       {function execute}
+  id_word       {function id_word}
+  rdata2_next   {pin {u_register_file.access_rdata[2]$_DFFE_PP_} D}
   refuse_next   {pin {u_apb_slave.refuse$_SDFF_PP0_} D}
   settle        {pin {u_apb_slave.settle[1]$_DFF_PN0_} Q}
   request_next  {pin {u_apb_slave.request$_DFFE_PN0P_} D}
   smp_ready     {pin {u_apb_slave.u_smp_ready_sync/_01_} X}
-  rdata2_next   {pin {u_register_file.access_rdata[2]$_DFFE_PP_} D}
   sample_reset  {tree_leaf {u_apb_slave.u_smp_ready_sync/meta$_DFF_PN0_} RESET_B {u_apb_slave.u_smp_ready_sync/meta$_DFF_PN0_} 1}
   apb_reset     {tree_leaf {u_apb_slave.waiting$_DFFE_PN0P_} RESET_B {u_apb_slave.u_smp_ready_sync/meta$_DFF_PN0_} 2}
   apb_presetn   {port_input apb_presetn {u_apb_reset_sync/meta$_DFF_PN0_} RESET_B}
+  tie_low       {tie_net {u_register_file.access_rdata[0]$_DFFE_PP_} 2}
 }
 
-# Groups whose spares the change may take: all of them; the query takes the nearest free spare
+# Pins by query: pin_in_cone NET INSTANCE PIN is the input on NET (a name above) of the one cell in the
+# combinational fan-in cone of INSTANCE/PIN that reads it
+set eco3(pins) {
+  id_into_bit0 {pin_in_cone id_word {u_register_file.access_rdata[0]$_DFFE_PP_} D}
+  id_into_bit1 {pin_in_cone id_word {u_register_file.access_rdata[1]$_DFFE_PP_} D}
+}
+set eco3(register_cells) sg13g2_*df*
+
+# Groups whose spares the change may take: all of them; the query takes the nearest free spare of
+# the kind whose group keeps another free spare of that kind
 set eco3(groups) {spare_g00 spare_g01 spare_g02 spare_g03 spare_g04 spare_g05 spare_g06 spare_g07 spare_g08 spare_g09
   spare_g10 spare_g11 spare_g12 spare_g13 spare_g14 spare_g15 spare_g16 spare_g17 spare_g18 spare_g19}
 set eco3(gate_groups) {}
 
-# ID's version from 3 to 4: bits 0 and 1 of the read data's next value cleared and bit 2 set while
-# the register file executes an access to word 0 of the top (ID). In revision 3 the next value of
-# bit 0 is then 1 exactly for a top access (ID reads 3), and 0 for any other, so:
-#   id_select = EXECUTE and word address bits 5:2 all 0
-#   rdata0'   = rdata0 and not id_select
-#   rdata1'   = rdata1 and not id_select
-#   rdata2'   = rdata2 or (rdata0 and id_select)
+# ID's version from 3 to 4. In revision 3's netlist the ID term (an access to byte address 0) enters
+# read-data bits 0 and 1 as an input of one AND-OR-invert gate each, beside the EPOCH_LEN term; that
+# input goes to a tie-low net, so bits 0 and 1 read 0 for ID. Bit 2 takes the ID term in EXECUTE:
+#   rdata2' = rdata2 or (EXECUTE and id_word) = nand2(not rdata2, nand2(EXECUTE, id_word))
 # The APB slave's refusal waits for settle[1], as a transfer does, so that it answers nothing during
 # and just after the APB reset, while the synchronizer still shows the sample domain in reset:
-#   refuse'   = settle[1] ? refuse : 0, on a spare mux whose other input stays on its tie net
+#   refuse'  = refuse and settle[1]
 # The request is held low while the synchronizer shows the sample domain in reset, whatever the
 # state, so that an APB half that no APB reset has cleared yet never sends one to the sample half:
-#   request'  = smp_ready ? request : 0, on a second spare mux
+#   request' = request and smp_ready
+# The gates take only kinds of which every group has two (nand2_1, inv_1), and no group gives its last
+# of a kind: single spares (mux2_1, nor2b_1) taken by earlier mappings left registers over the spare
+# reach bound of 400 um from the nearest free one (make eco3-checks, 05:55 and 06:02 UTC).
 set eco3(gates) {
-  id_select nor2_1  {A @not_execute B @not_word_zero Y eco3_id_select}
-  rdata0    nor2b_1 {A eco3_id_select B_N @rdata0_next Y eco3_rdata0}
-  rdata1    nor2b_1 {A eco3_id_select B_N @rdata1_next Y eco3_rdata1}
-  rdata2_n  a21oi_1 {A1 @rdata0_next A2 eco3_id_select B1 @rdata2_next Y eco3_rdata2_n}
-  rdata2    inv_1   {A eco3_rdata2_n Y eco3_rdata2}
-  refuse    mux2_1  {A1 @refuse_next S @settle X eco3_refuse}
-  request   mux2_1  {A1 @request_next S @smp_ready X eco3_request}
+  id_exec_n nand2_1 {A @execute B @id_word Y eco3_id_exec_n}
+  rdata2_i  inv_1   {A @rdata2_next Y eco3_rdata2_i}
+  rdata2    nand2_1 {A eco3_rdata2_i B eco3_id_exec_n Y eco3_rdata2}
+  refuse_n  nand2_1 {A @refuse_next B @settle Y eco3_refuse_n}
+  refuse    inv_1   {A eco3_refuse_n Y eco3_refuse}
+  request_n nand2_1 {A @request_next B @smp_ready Y eco3_request_n}
+  request   inv_1   {A eco3_request_n Y eco3_request}
 }
 
-# Released pins that move to a net: instance, pin, net.
-#   The read-data registers take the new next values.
+# Released pins that move to a net: instance (or @pin query), pin, net.
+#   The ID term's inputs in bits 0 and 1 go to a tie-low net; read-data bit 2, the refusal and the
+#   request take their new next values.
 #   The APB synchronizer's flops and its scan mux take apb_presetn alone, the AND with smp_rst_n left
 #   with its output open.
 #   The sample-ready synchronizer's first flop takes the sample domain's reset as data; both its flops
 #   are reset by the APB domain's reset; its scan mux passes the second flop in either mode.
 set eco3(reconnect) {
-  {u_register_file.access_rdata[0]$_DFFE_PP_} D eco3_rdata0
-  {u_register_file.access_rdata[1]$_DFFE_PP_} D eco3_rdata1
+  @id_into_bit0 - @tie_low
+  @id_into_bit1 - @tie_low
   {u_register_file.access_rdata[2]$_DFFE_PP_} D eco3_rdata2
   {u_apb_slave.refuse$_SDFF_PP0_} D eco3_refuse
   {u_apb_slave.request$_DFFE_PN0P_} D eco3_request
