@@ -403,9 +403,9 @@ power-up with both resets or ``apb_presetn`` alone.
        clears bit 1 as well: ``ID`` would read 0x0F1C_0606. The reviewer's proof of the mapping
        against revision 4's register file failed on ``access_rdata[1]`` alone.
      - high
-     - Bit 1's next value is ANDed with not ``id_select`` on one more ``nor2b_1`` spare
-       (``spare_g13_nor2b_1_0``). The change stage's first run with the old mapping had already
-       failed the equivalence proof on ``apb_prdata[1]``.
+     - The ID term's input into bit 1, like bit 0's, moves to a tie-low net (the final mapping
+       needs no spare for bits 0 and 1; doc/plan.rst, ECO 3). The change stage's first run with the
+       old mapping had already failed the equivalence proof on ``apb_prdata[1]``.
      - the equivalence proof of the ECO netlist against revision 4's RTL (make equiv
        LEVEL=fantail_olc_eco3) and the sign-off's equiv and rtl checks; the bench's ``ID`` check
        (version 4) in gate simulation
@@ -417,7 +417,7 @@ power-up with both resets or ``apb_presetn`` alone.
        ``apb_pready`` with ``apb_pslverr`` while the slave was still in reset.
      - medium
      - Revision 4's RTL patch: ``refuse <= apb_psel && !apb_pready && !smp_ready && settle[1]``,
-       on a spare ``mux2_1`` in metal. No transfer is then refused after an APB reset alone or
+       on a ``nand2_1`` and an ``inv_1`` spare in metal. No transfer is then refused after an APB reset alone or
        after both resets released together, and the port answers nothing during its own reset;
        the reviewer's sample-reset sweeps gave the same outcomes case for case.
      - the bench's revision 4 reset tests (make eco3-case): accesses in the first cycles after
@@ -477,7 +477,7 @@ the review:
        RTL's ``if`` takes an unknown condition as false.
      - medium
      - Revision 4's RTL patch: ``request`` is held low while ``smp_ready`` is low, whatever the
-       state, on a spare ``mux2_1`` in metal. ``smp_ready`` comes from registers whose data is the
+       state, on a ``nand2_1`` and an ``inv_1`` spare in metal. ``smp_ready`` comes from registers whose data is the
        sample domain's reset, so it is known two ``apb_pclk`` edges into a sample reset even
        without an APB reset, and the request is low before the sample half leaves a reset of the
        minimum length. Where the state is known, every branch already cleared the request then.

@@ -588,7 +588,9 @@ assertion is asynchronous, release passes two flops, and ``scan_mode`` bypasses 
 synchronizer. Each partition releases its copy through two more flops. The APB slave's
 synchronizer takes both reset ports (their AND), so either reset clears the APB half of the
 register crossing. The slave sees the sample domain's reset through a reset synchronizer of its
-own in ``apb_pclk``, which only the sample reset clears.
+own in ``apb_pclk``, which only the sample reset clears. This is revisions 1 to 3 (releases 1.0 to
+1.4); revision 4 (release 1.5, section ECO 3) resets the APB half by ``apb_presetn`` alone and
+takes the sample reset into ``apb_pclk`` as data through two flops that only the APB reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -2216,7 +2218,8 @@ review) found that the version change missed read-data bit 1 (G1) and that the r
 answered during and just after an APB reset (G2, a change of the RTL patch), and the new module went
 into a file of its own (G5); and the four-state reset check on the changed netlist found that a
 sample reset alone at power-up let the unreset APB half's unknown request into the sample domain
-(G7, a change of the RTL patch). The text below gives the final mapping.
+(G7, a change of the RTL patch); and the spare reach check found that taking a group's single
+``mux2_1`` or ``nor2b_1`` left registers beyond its bound. The text below gives the final mapping.
 
 Logic that the change needs
 ---------------------------
@@ -2249,23 +2252,21 @@ between two runs of a changed netlist. By function, the change needs:
        reset pin and is wired on Metal5, keeps its wiring less the branch to that pin.
    * - ``ID[7:0]`` from 3 to 4
      - read-data bits 0 to 2 load ``is_top ? top_rdata : 0`` in ``EXECUTE``; for address 0
-       (``ID``) bits 0 and 1 are 1 and bit 2 is 0
-     - ``id_select`` = ``EXECUTE`` and ``access_address[5:2]`` (byte-address bits 5:2) all 0;
-       bit 0's and bit 1's next values ANDed with not ``id_select``; bit 2's ORed with (bit 0's
-       next value and ``id_select``). In ``EXECUTE`` with those bits at 0, revision 3's bit 0 is 1
-       exactly for a top access, so ``is_top`` needs no new gate.
+       (``ID``) bits 0 and 1 are 1 and bit 2 is 0. The ID term (``access_address[15:2]`` all 0)
+       enters bits 0 and 1 as the third input of one ``a21oi_1`` each, beside ``EPOCH_LEN``'s term
+     - that input of each of the two gates moves to a spare group's tie-low net, so bits 0 and 1
+       read 0 for ``ID``; bit 2's next value is ORed with (``EXECUTE`` and the ID term):
+       ``nand2(not rdata2, nand2(EXECUTE, id))``, an ``inv_1`` and two ``nand2_1``
    * - refusal waits for ``settle[1]``
      - ``refuse`` loads ``apb_psel && !apb_pready && !smp_ready``
-     - its data pin takes a spare ``mux2_1`` that passes that value while ``settle[1]`` is 1 and
-       its tie-low input otherwise
+     - its next value ANDed with ``settle[1]``: a ``nand2_1`` and an ``inv_1``
    * - request low while the sample domain shows in reset
      - ``request``'s next value is 0 then only where the transfer state is known
-     - its data pin takes a second spare ``mux2_1`` that passes the next value while ``smp_ready``
-       is 1 and its tie-low input otherwise
+     - its next value ANDed with ``smp_ready``: a ``nand2_1`` and an ``inv_1``
 
-The ID change takes five spares: ``nor2_1`` (``id_select``), ``nor2b_1`` (bit 0), ``nor2b_1``
-(bit 1), ``a21oi_1`` and ``inv_1`` (bit 2); the refusal and the request one ``mux2_1`` each. No
-register is added, so no spare register joins a clock leaf, the clock tree
+The change takes seven spares, of two kinds: ``nand2_1`` 4 and ``inv_1`` 3. Every group holds two of
+each, and the query takes no group's last spare of a kind, so every group keeps its whole mix and
+the spares left reach as far as release 1.4's. No register is added, so no spare register joins a clock leaf, the clock tree
 keeps every sink of release 1.4, and no scan chain changes: the two synchronizer flops keep their
 places in chain 19 (``apb_pclk``).
 
@@ -2274,21 +2275,27 @@ Every net is found by query on the routed database (``eco3(nets)`` in
 (``flow/eco3/query.py`` on release 1.4's final netlist: its cone, followed to register outputs,
 reads those registers alone and its truth table equals the query's), the net on a named register's
 pin, the input of a cell that comes from a port through buffers, and the leaf of a reset tree with
-room under the fanout limit of 8 nearest a register. Spares are found as in ECO 2: the free spare of
-the kind, among all 20 groups, nearest the mean place of the cells on the gate's nets. On release
-1.4's database the queries answer:
+room under the fanout limit of 8 nearest a register, the tie-low net of the spare group nearest a
+register with room under the tie fanout, and the one input on a given net of a cell in a register's
+combinational fan-in cone. Spares are found as in ECO 2, the free spare of the kind nearest the mean
+place of the cells on the gate's nets among all 20 groups, but for a group's last free spare of its
+kind. On release 1.4's database the queries answer:
 
 .. list-table::
    :header-rows: 1
 
    * - Query
      - Net (loads before)
-   * - not (state is ``EXECUTE``), over ``u_register_file.state[2:0]``
-     - ``_01119_`` (3); one other net answers, a buffered copy with 6 loads
-   * - not (word address bits 5:2 all 0), over ``u_apb_slave.access_address[5:2]``
-     - ``_01121_`` (2)
-   * - read-data bits 0, 1 and 2, next values (data pins)
-     - ``_01430_`` (1), ``_01446_`` (1), ``_01464_`` (1)
+   * - state is ``EXECUTE``, over ``u_register_file.state[2:0]``
+     - ``_01342_`` (6); one other net answers, a buffered copy with 6 loads
+   * - the ID term, ``access_address[15:2]`` all 0, over those 14 registers
+     - ``_01400_`` (4)
+   * - its input in the fan-in cone of read-data bit 0, of bit 1
+     - ``_17947_`` pin B1, ``_17984_`` pin B1 (both ``a21oi_1``)
+   * - the spare tie-low net nearest read-data bit 0 with room for 2 loads
+     - ``spare_g06_tie_5_lo``
+   * - read-data bit 2's next value (data pin)
+     - ``_01464_`` (1)
    * - ``refuse``'s next value, ``settle[1]``
      - ``_16223_`` (1), ``u_apb_slave.settle[1]`` (3)
    * - ``request``'s next value, ``smp_ready`` (the bypass mux's output)
@@ -2301,12 +2308,13 @@ the kind, among all 20 groups, nearest the mean place of the cells on the gate's
    * - ``apb_presetn`` at the AND
      - ``net5237`` (the port's ``buf_4``)
 
-and the spares (``build/fantail_olc_eco3/eco3_spares.tsv``): ``id_select`` ``spare_g13_nor2_1_1``
-(26 um from its anchor), bit 0 ``spare_g06_nor2b_1_0`` (39 um), bit 1 ``spare_g13_nor2b_1_0``
-(77 um), bit 2 ``spare_g06_a21oi_1_0`` (38 um) and ``spare_g06_inv_1_0`` (15 um), all within 90 um
-of the read-data registers at (2340, 711), the refusal ``spare_g15_mux2_1_0`` (114 um, the
-nearest free ``mux2_1``) and the request ``spare_g10_mux2_1_0`` (142 um). The change uses 7 of the
-top's 480 spares and leaves 473; the spare reach check judges the rest after the change.
+and the spares (``build/fantail_olc_eco3/eco3_spares.tsv``): for bit 2 ``spare_g13_nand2_1_0``
+(``EXECUTE`` and ID, 21 um from its anchor), ``spare_g06_inv_1_0`` and ``spare_g06_nand2_1_0`` (49
+and 20 um), all within 60 um of the read-data registers at (2340, 711); for the refusal
+``spare_g15_nand2_1_0`` and ``spare_g15_inv_1_0`` (112 and 47 um), for the request
+``spare_g10_nand2_1_0`` and ``spare_g10_inv_1_0`` (140 and 59 um). The change uses 7 of the top's 360
+spare gates and registers (480 cells with the tie cells) and leaves 353; the spare reach check
+judges the rest after the change.
 
 Masks
 -----
@@ -2379,7 +2387,7 @@ layer: ``net2910``), and a net that only loses pins and is wired on a held layer
 less the branch that reached the lost pin, found by ``flow/eco3/trim.py`` on the base's DEF and
 written back into the database before the route (``net5670``: a Via1, a Metal2 patch, a Via2, a
 Metal3 segment and a Via3 off, no held layer touched). The review's findings G1 (bit 1) and G2
-(refusal) added two spares and changed the RTL patch; the equivalence proof of the run before them
+(refusal) changed the mapping and the RTL patch; the equivalence proof of the run before them
 had failed on ``apb_prdata[1]``, as G1 said. The own four-state reset check (``make
 eco3-checks``, 05:40 UTC) then failed on the changed netlist in the order that applies the sample
 reset first: the APB half, which no reset had cleared, kept an unknown ``request``, the sample half
@@ -2388,13 +2396,23 @@ control outputs). The request is now held low while the synchronizer shows the s
 reset (G7, design review), which a sample reset of its minimum length makes known before the sample
 half leaves reset; the check then passed in all three orders.
 
-The change stage on the final mapping (``make final LEVEL=fantail_olc_eco3``,
-``build/fantail_olc_eco3/reports/eco3_change.txt``) used 6 spares, touched 27 nets (among them 6 tie
-nets, one net removed, ``_01189_``, and one trimmed), left one output open (the AND ``_17736_``),
-routed with no violation and no antenna, and needed one round of restoring neighbours: 8 neighbours
-moved by the router, 7 kept its wiring because their old wiring broke a rule beside the new wires.
-The touched nets are wired on Metal1 to Metal4 and Via1 to Via3 alone. The netlist is proved equal to
-revision 4's RTL (``make equiv LEVEL=fantail_olc_eco3``, 05:15 UTC).
+The spare reach check on that layout (05:55 UTC) failed: with two of the groups' single ``mux2_1``
+taken (refusal and request), a register of the dump queue lay 438.9 um from the nearest free
+``mux2_1``, over the bound of 400 um. The same gates on ``nand2_1`` and ``inv_1`` then failed on the
+``nor2b_1`` that bits 0 and 1 took (411.8 um, 06:02 UTC). The query now takes no group's last spare
+of a kind, which rules out every single spare. Bits 0 and 1 needed no spare at all: the ID term
+enters each as one input of an ``a21oi_1``, which moves to a tie-low net, and bit 2, the refusal and
+the request take ``nand2_1`` and ``inv_1``.
+
+The change stage on the final mapping (``make final LEVEL=fantail_olc_eco3`` of commit
+``2312498``, ``build/fantail_olc_eco3/reports/eco3_change.txt``) used 7 spares, touched 29 nets
+(among them 7 tie nets, one net removed, ``_01189_``, and one trimmed, ``net5670``), left one output
+open (the AND ``_17736_``), routed with no violation and no antenna, and needed two rounds of
+restoring neighbours: 11 neighbours moved by the router, 9 kept the router's wiring because their
+old wiring broke a rule beside the new wires. The touched nets are wired on Metal1 to Metal4 and
+Via1 to Via3 alone. The netlist is proved equal to revision 4's RTL (``make equiv
+LEVEL=fantail_olc_eco3``, 06:04 UTC), the spare reach check passes (367.6 um, the same register and
+kind as release 1.4's) and the four-state reset check passes in its three orders.
 
 New and moved paths on the routed change (stages ``paths_func`` and ``paths_shift``), against
 release 1.4's top (the same script with ``ECO3_BEFORE``), functional mode:
@@ -2405,27 +2423,30 @@ release 1.4's top (the same script with ``ECO3_BEFORE``), functional mode:
    * - Endpoint
      - Setup slack, slow (ns), release 1.4 / ECO 3
      - Hold slack, fast (ns), release 1.4 / ECO 3
-   * - read-data bit 0 (``spare_g06_nor2b_1_0``)
-     - 3.148 / 2.600
-     - 0.354 / 0.453
-   * - read-data bit 1 (``spare_g13_nor2b_1_0``)
-     - 2.915 / 2.252
-     - 0.392 / 0.479
-   * - read-data bit 2 (``a21oi_1`` and ``inv_1``)
-     - 2.982 / 2.558
-     - 0.367 / 0.465
-   * - ``refuse`` (``spare_g15_mux2_1_0``)
-     - 9.455 / 8.857
-     - 0.151 / 0.272
+   * - read-data bit 0 (ID term tied low)
+     - 3.148 / 3.144
+     - 0.354 / 0.355
+   * - read-data bit 1 (ID term tied low)
+     - 2.915 / 2.907
+     - 0.392 / 0.392
+   * - read-data bit 2 (``nand2_1``, ``inv_1``, ``nand2_1``)
+     - 2.982 / 2.666
+     - 0.367 / 0.453
+   * - ``refuse`` (``nand2_1``, ``inv_1``)
+     - 9.455 / 8.848
+     - 0.151 / 0.243
+   * - ``request`` (``nand2_1``, ``inv_1``)
+     - 8.541 / 7.758
+     - 0.216 / 0.363
    * - first synchronizer flop, data (the sample reset, bounded to 8 ns between the clocks)
      - none (a constant) / 6.908
      - no hold check between the clocks
    * - synchronizer flops' reset pins (recovery and removal in ``apb_pclk``)
-     - 4.832 and 4.526 from the sample reset / 17.568
+     - 4.832 and 4.526 from the sample reset / 17.567
      - none / 0.553
    * - APB reset synchronizer's reset pins (recovery from the port, bounded to 8 ns before, 20 ns now)
      - 6.913 from ``smp_rst_n`` / 19.379 from ``apb_presetn``
      - no hold check from the reset ports
 
-The read-data bits lost 0.42 to 0.66 ns of setup, more than the 0.4 ns expected for bit 1, whose
-spare sits 77 um from its anchor; every path keeps more than 2.2 ns.
+Read-data bit 2 lost 0.32 ns of setup, within the 0.4 ns expected; the APB paths lost up to 0.78 ns
+of their 20 ns period. Every path keeps more than 2.6 ns.

@@ -44,6 +44,21 @@ fantail_olc_eco2,setup_slack_ns,0.597175
 fantail_olc_eco2,synth_cells,19907
 fantail_olc_eco2,timed_endpoints,17160
 fantail_olc_eco2,wire_length_um,1.4868e+06
+fantail_olc_eco3,bench_epoch_cycles,2000
+fantail_olc_eco3,bench_words_per_channel_epoch,16
+fantail_olc_eco3,cell_area_um2,409142
+fantail_olc_eco3,core_area_um2,7.82192e+06
+fantail_olc_eco3,die_area_um2,7.82192e+06
+fantail_olc_eco3,excepted_endpoints,2194
+fantail_olc_eco3,exceptions,20
+fantail_olc_eco3,hold_slack_ns,0.093698
+fantail_olc_eco3,max_delays_ns,68
+fantail_olc_eco3,period_ns,8
+fantail_olc_eco3,power_mw,116.949
+fantail_olc_eco3,setup_slack_ns,0.586708
+fantail_olc_eco3,synth_cells,19835
+fantail_olc_eco3,timed_endpoints,17164
+fantail_olc_eco3,wire_length_um,1.48014e+06
 fantail_olc_lp,bench_epoch_cycles,2000
 fantail_olc_lp,bench_words_per_channel_epoch,16
 fantail_olc_lp,cell_area_um2,409142
