@@ -199,6 +199,10 @@ include eco/eco1/case.mk
 
 # The failing case of ECO 2 on release 1.2's RTL, and the same run on the ECO's
 include eco/eco2/case.mk
+include eco/eco3/case.mk
+
+# The sample reset swept against the end of an APB transfer, on release 1.4's and ECO 3's routed tops
+include checks/eco3_window/window.mk
 
 # Clock-gate activity of the low-power RTL on the bench's workload
 include lp/gate_activity.mk
@@ -266,7 +270,7 @@ ECO3_CHECKS = CHECK_DIR=build/checks_eco3 CHECK_PARTITION_BUILD=build/olc_partit
 	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb CHECK_START_UTILIZATION=0.63 \
 	CHECK_TOP_SPARES_USED=build/fantail_olc_eco3/eco3_spares.tsv
 ECO3_FIGURES = FIGURES_PARTITION=olc_partition_lp FIGURES_TOP=fantail_olc_eco3 FIGURES_CHECK_DIR=build/checks_eco3 \
-	FIGURES_SPARES=1 FIGURES_LOW_POWER=1
+	FIGURES_SPARES=1 FIGURES_LOW_POWER=olc_partition_lp
 
 .PHONY: eco3 eco3-equiv eco3-checks eco3-checks-bad print-eco3-checks run-pictures-eco3 handoff-eco3
 # The ECO 3 top on release 1.4's layouts
@@ -325,8 +329,9 @@ signoff:
 	step lp-top $(MAKE) place final mode-sdc LEVEL=fantail_olc_lp THREADS=$(THREADS); \
 	step eco3-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco3 THREADS=$(THREADS); \
 	step eco3-case $(MAKE) eco3-case THREADS=$(THREADS); \
-	step eco3-window-1.4 $(MAKE) eco3-window ECO3_WINDOW_LEVEL=fantail_olc_lp THREADS=$(THREADS); \
-	step eco3-window $(MAKE) eco3-window ECO3_WINDOW_LEVEL=fantail_olc_eco3 THREADS=$(THREADS); \
+	step eco3-case-bad $(MAKE) eco3-case-bad THREADS=$(THREADS); \
+	step eco3-window-1.4 $(MAKE) eco3-window-bad THREADS=$(THREADS); \
+	step eco3-window $(MAKE) eco3-window ECO3_WINDOW_LAYOUT=eco3 THREADS=$(THREADS); \
 	step reset-crossing-1.4 $(MAKE) check-reset-crossing-1.4 THREADS=$(THREADS); \
 	step lp-gate-activity $(MAKE) lp-gate-activity THREADS=$(THREADS); \
 	step lp-gate-activity-bad $(MAKE) lp-gate-activity-bad THREADS=$(THREADS); \
@@ -530,6 +535,29 @@ before-after-lp:
 		$(if $(AFTER_CHECK_DIR),--after-check-dir $(AFTER_CHECK_DIR)) \
 		$(if $(AFTER_PARTITION_POWER),--after-partition-power $(AFTER_PARTITION_POWER)) \
 		$(if $(AFTER_TOP_POWER),--after-top-power $(AFTER_TOP_POWER))
+
+# Before-and-after table of release 1.5 against release 1.4, from the build folders of a make
+# signoff-1.4 run (BEFORE_BUILD) and a make signoff run (AFTER_BUILD). Each input can be named apart
+# (AFTER_REPORT, AFTER_CHECKS_LOG, AFTER_CHECK_DIR, AFTER_REACH_LOG and so on). BEFORE_PATHS_FUNC and
+# BEFORE_PATHS_SHIFT add ECO 3's paths measured on release 1.4's top.
+.PHONY: before-after-eco3
+before-after-eco3:
+	@test -n "$(BEFORE_BUILD)" -a -n "$(AFTER_BUILD)" || { echo "before-after-eco3: set BEFORE_BUILD and AFTER_BUILD"; exit 1; }
+	@python3 flow/eco3/before_after.py $(BEFORE_BUILD) olc_partition_lp fantail_olc_lp \
+		$(AFTER_BUILD) olc_partition_lp fantail_olc_eco3 \
+		$(if $(BEFORE_REPORT),--before-report $(BEFORE_REPORT)) \
+		$(if $(BEFORE_CHECKS_LOG),--before-checks-log $(BEFORE_CHECKS_LOG)) \
+		$(if $(BEFORE_CHECK_DIR),--before-check-dir $(BEFORE_CHECK_DIR)) \
+		$(if $(BEFORE_REACH_LOG),--before-reach-log $(BEFORE_REACH_LOG)) \
+		$(if $(BEFORE_PATHS_FUNC),--before-paths-func $(BEFORE_PATHS_FUNC)) \
+		$(if $(BEFORE_PATHS_SHIFT),--before-paths-shift $(BEFORE_PATHS_SHIFT)) \
+		$(if $(AFTER_REPORT),--after-report $(AFTER_REPORT)) \
+		$(if $(AFTER_CHECKS_LOG),--after-checks-log $(AFTER_CHECKS_LOG)) \
+		$(if $(AFTER_CHECK_DIR),--after-check-dir $(AFTER_CHECK_DIR)) \
+		$(if $(AFTER_REACH_LOG),--after-reach-log $(AFTER_REACH_LOG)) \
+		$(if $(AFTER_SPARES),--after-spares $(AFTER_SPARES)) \
+		$(if $(AFTER_PATHS_DIR),--after-paths-dir $(AFTER_PATHS_DIR)) \
+		$(if $(ALLOW_OLDER_LOGS),--allow-older-logs)
 
 # Release 1.2: release 1.1 as above, then spare cells in both levels' routed layouts (partition first,
 # the top on the spared partition's views), the spared netlists proved equal to ECO 1's RTL, the

@@ -7,7 +7,8 @@ FIGURES_TOP name the two configurations (olc_partition and fantail_olc by defaul
 the own checks' folder (build/checks); configurations with a [frozen] table add the ECO's figures.
 FIGURES_SPARES=1 adds the spare reach check's rows, from RELEASE_DIR/spare-reach.log, and names the
 frozen rows after the spares. FIGURES_LOW_POWER=1 gives each frozen row as the drop-in check against
-release 1.3 with the level's power goal.
+release 1.3 with the level's power goal; FIGURES_LOW_POWER=LEVEL... does so for the levels named, and
+the other levels' frozen rows add their power where their report has it.
 Every row must find its figure: a missing report, figure or line is a FAIL row, and any FAIL row
 gives exit 1.
 """
@@ -26,7 +27,8 @@ CHECK_DIR = os.environ.get("FIGURES_CHECK_DIR", "build/checks")
 DESIGNS = {PARTITION: "olc_partition", TOP: "fantail_olc"}
 ECO_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 SPARES = os.environ.get("FIGURES_SPARES", "") == "1"
-LOW_POWER = os.environ.get("FIGURES_LOW_POWER", "") == "1"
+LOW_POWER_SETTING = os.environ.get("FIGURES_LOW_POWER", "")
+LOW_POWER = LEVELS if LOW_POWER_SETTING == "1" else tuple(LOW_POWER_SETTING.split())
 
 
 class Missing(Exception):
@@ -215,14 +217,16 @@ def sections(reports, log, spare_log):
                 continue
             frozen = check_status(reports, level, "frozen")
             goals = check_status(reports, level, "goals")
-            if LOW_POWER:
+            if level in LOW_POWER:
                 power = figure(reports, level, "power_mw")
                 result.append((f"Drop-in for release 1.3 and power goal of {level}", "pass, pass",
                                f"{frozen}, {goals}; power {power:.3f} mW", frozen == "pass" and goals == "pass",
                                "sign-off frozen (ports, pins, pin order, outline), goals"))
                 continue
             values = ", ".join(f"{name} {figure(reports, level, name):.0f}" for name in ECO_FIGURES)
-            kind = "Spare cells" if SPARES else "ECO"
+            if LOW_POWER and "power_mw" in reports[level].get("figures", {}):
+                values += f", power {figure(reports, level, 'power_mw'):.3f} mW"
+            kind = "Spare cells" if SPARES and "_eco" not in level else "ECO"
             result.append((f"{kind} of {level}: frozen check, goals", "pass, pass", f"{frozen}, {goals}; {values}",
                            frozen == "pass" and goals == "pass", "sign-off frozen, goals"))
         return result
