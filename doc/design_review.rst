@@ -269,8 +269,12 @@ and scan.
        ``apb_presetn`` alone and ends a transfer at a sample reset through a two-flop synchronizer
        in ``apb_pclk``, a change of the APB slave for a later revision. The interface (section
        Sample reset record) states the window and the software rule's limit.
-     - none; open. The project's bench runs without delays and cannot show it; the reviewer's
-       gate-level sweep is not part of the project.
+     - Closed in revision 4 (release 1.5, ECO 3 review below): ``make eco3-window`` shows the
+       window on release 1.4's top (slow corner 2.05 to 3.00 ns before the edge, fast 0.80 to 1.10
+       ns; runs/eco3_window_1.4.txt) and no failing step on release 1.5's at either corner
+       (runs/eco3_window_eco3.txt); the reset-crossing check fails on release 1.4's top and passes
+       on release 1.5's (runs/reset_crossing.txt); the revision 4 reset tests (``make eco3-case``)
+       fail on release 1.4's RTL and pass on revision 4's.
    * - F2
      - ``smp_clk`` stops during a ``DROPPED`` read, which times out; ``apb_presetn`` alone follows
        with ``smp_clk`` still stopped. The APB half then sees the handshake idle, takes a ``CTRL``

@@ -10,49 +10,58 @@ which is left to the chip. The block holds four placed copies of the hardened pa
 description. These notes give what the integrator receives, how the supply connects, and which
 clock edge the port budgets count from.
 
-These notes describe release 1.4, the low-power implementation of revision 3 of the bank. It has
-release 1.3's function, register interface (``ID[7:0]`` still reads 3), outline, ports, pins, pin
-order and supply taps, so a chip set up for release 1.3 takes it in the same place. The partition
-gates the clocks of register groups that load seldom (the correlator's high accumulator parts, the
-NCO rates and chip history, the missed-epoch counters), and both levels are laid out anew: the
-partition from the patched RTL, the top from revision 3's RTL on the new partition's views, each
-with its own spare groups (Fantail-OLC plan, Power recovery: release 1.4). For the integrator:
+These notes describe release 1.5, revision 4 of the bank: release 1.4 with the APB slave reset by
+``apb_presetn`` alone and the sample reset taken into ``apb_pclk`` through a synchronizer, so that
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` change only at ``apb_pclk`` edges, and
+``ID[7:0]`` reading 4 (Resets and Registers and revisions, below; Fantail-OLC interface, revision
+4). The change is ECO 3, made in the metal layers alone on release 1.4's routed top, on seven of its
+spare cells; the partition is release 1.4's low-power partition, file for file (Fantail-OLC plan,
+ECO 3). For the integrator:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.4 against release 1.3
-   * - Outline, ports, pins, pin order
-     - unchanged; every pin is copied shape for shape from release 1.3's layout
-   * - Supply taps
-     - the same ten taps, carrying about 25% less current in all (Supply, below)
-   * - LEF abstracts
-     - the same pins, shapes and obstructions, but for the antenna figures and one partition
-       supply strap (Hand-off package, below)
-   * - Liberty views of both levels
-     - new: the same pins and arcs, with other values
-   * - Stream consumer latency
-     - 21 ps later at the slow corner (Stream clock reference, below)
-   * - SDC
-     - release 1.3's constraints, each port delay on another reference pin
-   * - GDS, netlists, SPEF, supply reports
-     - new
+     - Release 1.5 against release 1.4
+   * - Outline, ports, pins, pin order, supply taps
+     - unchanged (the frozen check of the ECO 3 top holds them, with every cell and place)
+   * - Resets
+     - ``smp_rst_n`` no longer resets the APB half; apply ``apb_presetn`` at power-up before the
+       first APB access (Resets, below)
+   * - ``ID[7:0]``
+     - reads 4
+   * - Partition files
+     - the same bytes as release 1.4's (GDS, LEF, Liberty views, netlist, SPEF, SDC, spare table);
+       its supply reports name release 1.5's run
+   * - Top abstract, SDC
+     - the same bytes as release 1.4's
+   * - Top GDS, netlist, SPEF, Liberty views, supply reports, spare table
+     - new: ECO 3's wiring; the Liberty views keep every pin and all but one arc (Hand-off package,
+       below)
    * - Spare tables
-     - new: 18 groups in the partition and 20 at the top, every spare free (Spare cells, below)
+     - the top's lists the seven spares that ECO 3 used on their new nets (ECO 3 on the spares,
+       below)
+
+Release 1.4 was the low-power implementation of revision 3, with release 1.3's function, register
+interface (``ID[7:0]`` reads 3), outline, pins, pin order and supply taps; the partition gates the
+clocks of register groups that load seldom (the correlator's high accumulator parts, the NCO rates
+and chip history, the missed-epoch counters), and both levels were laid out anew (Fantail-OLC plan,
+Power recovery: release 1.4).
 
 Release 1.3 was release 1.2 with ECO 2, a change made in the metal layers alone on spare cells of
 release 1.2's routed top: bit 2 of ``CTRL`` records every sample reset until software acknowledges
 it, and ``ID[7:0]`` reads 3 (Registers and revisions, below; Fantail-OLC interface, section Sample
 reset record). Its partition was release 1.2's spared partition, file for file. Release 1.4 builds
-the same function from revision 3's RTL, so ECO 2's wiring of spares is not in its layout. The
+the same function from revision 3's RTL, so ECO 2's wiring of spares is not in its layout, nor in
+release 1.5's, which starts from release 1.4's. The
 sections ECO 2 on the spares and, where they say so, Spare cells describe release 1.3's layout and
 are kept as its record. Release 1.2 had added groups of spare cells to release 1.1 (revision 2),
 which ECO 1 had made on release 1.0's layouts.
 
-The package of release 1.4 is built by ``make handoff-lp`` as a step of the release run (``make
-signoff`` from a clean checkout). The figures below come from these runs (2026-12-26, UTC) unless
-a figure names another:
+The package of release 1.5 is built by ``make handoff-eco3`` as a step of the release run (``make
+signoff`` from a clean checkout); ``make handoff-lp`` (in a ``make signoff-1.4`` run) still builds
+release 1.4's. The figures below come from these runs (2026-12-26, UTC) unless a figure names
+another:
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +69,15 @@ a figure names another:
    * - Run
      - What it is
      - Result
+   * - the ECO 3 top's record run
+     - ``signoff run signoff/fantail_olc_eco3.toml --record``, every check, 06:06 to 06:47, on the
+       layout of commit ``2312498``
+     - SIGNOFF PASS, 31 checks, bank 116.95 mW, 38 nets rerouted (bound 45)
+   * - release-8, the release run of release 1.5
+     - ``make signoff`` of the release commit (README, section Release 1.5) from a clean checkout
+       into an empty build folder: rebuilds every layout, makes ECO 3, signs off both release 1.5
+       levels with the release bars and collects the package with these notes
+     - every step passing (06:52 to 08:29), both levels SIGNOFF PASS, 34 figures, none failed
    * - the low-power partition's record run
      - ``signoff run signoff/olc_partition_lp.toml --record``, every check, the kit's extra DRC
        rules among them (862 rules), 00:10 to 00:44, on the layout of commit ``f462232`` (the
@@ -92,15 +110,34 @@ Figures of release 1.2 come from release-3 (``make signoff`` of commit ``0cdeb85
 Hand-off package
 ================
 
-``make handoff-lp`` collects the package of release 1.4 from the low-power partition and top into
-``build/handoff_lp`` and writes ``MANIFEST.tsv`` there: each file's size and SHA-256, the level and
+``make handoff-eco3`` collects the package of release 1.5 from the low-power partition and the ECO 3
+top into ``build/handoff_eco3``, and ``make handoff-lp`` release 1.4's into ``build/handoff_lp``; each
+writes ``MANIFEST.tsv`` there: each file's size and SHA-256, the level and
 stage that built it and when, whether a second build gave the same bytes, the commit and the run.
 The package holds the same 32 files as release 1.3's, the two spare tables among them (Spare
 tables, below). ``make handoff-eco2`` still collects release 1.3's package into
 ``build/handoff_eco2`` (``make signoff-1.3`` builds its layouts), ``make handoff-spares`` release
 1.2's, ``make handoff-eco1`` release 1.1's and ``make handoff`` release 1.0's.
 
-We compared the test package of 2026-12-26 01:27 (``make handoff-lp HANDOFF_RUN=test``, built from
+Release 1.5's package (release-8) against release 1.4's (release-7), file by file by SHA-256, the
+top's Liberty views pin by pin and arc by arc: of the 32 files, 15 repeat release 1.4's bytes, every
+partition file but its two supply reports (GDS, LEF, three Liberty views, netlist, three SPEF, two
+SDC, spare table), the top's LEF abstract and its two SDC files. The top's GDS, netlist, SPEF and
+spare table carry ECO 3's wiring; the spare table lists the seven spares that ECO 3 used on their new
+nets. The top's Liberty views keep all 210 pins and 822 of their 823 arcs: the recovery arc of
+``smp_rst_n`` against ``apb_pclk`` is gone, since the sample reset no longer reaches a register of
+``apb_pclk`` as a reset. At the slow corner ``apb_psel``'s setup against ``apb_pclk`` grows by up to
+0.56 ns (the refusal and the request now pass two more gates), ``apb_presetn``'s recovery by 0.17 ns,
+``apb_pready``'s and ``apb_pslverr``'s clock-to-output by 14 ps, and every other value moves by 10 ps
+or less. The supply reports name the new run; the tap currents are release 1.4's (Supply, below).
+The interface description is revision 4's. In the package that release-8 collected, the integration
+notes were still release 1.4's text (the release commit ``db5cc81`` did not yet carry these notes);
+a second collection from release-8's layouts at the commit that does (runs/handoff_manifest_eco3.tsv)
+gives all other 31 files with the same bytes as release-8's. A chip set up on release 1.4 keeps its
+floorplan, abstracts and SDC, and must take the new GDS, netlist, SPEF and Liberty views and be timed
+again with them.
+
+For release 1.4, we compared the test package of 2026-12-26 01:27 (``make handoff-lp HANDOFF_RUN=test``, built from
 the layouts of the record runs) with release-5's package of release 1.3, file by file by SHA-256,
 the abstracts pin by pin and shape by shape, the Liberty views pin by pin and arc by arc, and the
 SDC files line by line. Release-6 collects its package from a rebuild of the same layouts; the
@@ -385,48 +422,68 @@ package:
      - 57.06
 
 The rails carry 97.46 mA at the workload and 121.83 mA at 1.25 times (release 1.3: 162.36 mA).
+Release 1.5's tap currents are release 1.4's to the last digit given (``make eco3-checks`` in
+release-8, against release-7's table): ECO 3 moves the top's workload power from 116.920 to 116.921
+mW in the supply reports' own accounting.
 Every tap carries less than at release 1.3, so stubs sized for release 1.3's currents also carry
 release 1.4's. The chip's stubs to each tap must carry these currents within its own EM rules.
 
 Resets
 ======
 
-``smp_rst_n`` and ``apb_presetn`` are asynchronous, active low, and may be applied in any order,
-alone or together, at power-up and later. Hold ``smp_rst_n`` low for at least 16 ``smp_clk``
-cycles and 4 ``apb_pclk`` cycles, and ``apb_presetn`` for at least 4 cycles of each clock, with
-both clocks running. The sample reset stops the bank, drops ``dump_tvalid`` and resets the APB
-slave as well; APB accesses during it end with ``apb_pslverr``. The APB reset alone leaves the
-bank streaming. Reset the stream's consumer with ``smp_rst_n``. The interface description
-(section Resets) gives what each reset does at the ports.
+``smp_rst_n`` and ``apb_presetn`` are asynchronous and active low. Hold ``smp_rst_n`` low for at
+least 16 ``smp_clk`` cycles and 4 ``apb_pclk`` cycles, and ``apb_presetn`` for at least 4 cycles of
+each clock, with both clocks running. Apply ``apb_presetn`` at power-up before the first APB access:
+in revision 4 nothing else resets the APB half, and its outputs are unknown until then. After that
+the resets may be applied in any order, alone or together. Reset the stream's consumer with
+``smp_rst_n``.
 
-The event counters start again from 0 after a sample reset. In revision 3 bit 2 of ``CTRL`` records
-every sample reset until software acknowledges it, and software keeps its counts by the rule of
-the interface description (section Sample reset record); the chip need not tell software of a
-sample reset. The record has one limit (same section, Limit): a sample reset that starts in a
-window of a fraction of a nanosecond before the ``apb_pclk`` edge at which a transfer completes can
-end that transfer without ``apb_pslverr`` and with read data 0. A chip that cannot keep
+In release 1.5 (revision 4) the sample reset stops the bank and drops ``dump_tvalid`` but no longer
+resets the APB slave: the APB half sees it through a two-flop synchronizer in ``apb_pclk``, two or
+three ``apb_pclk`` edges after each edge of the reset, and the outputs behind ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr`` change only at ``apb_pclk`` edges. A transfer that a sample reset
+meets ends with its answer if the answer had reached the APB half, with ``apb_pslverr`` otherwise,
+and transfers are refused from the third edge after the reset's assertion until the APB half sees
+its release; ``apb_prdata`` keeps the last answer taken (interface description, revision 4, section
+Resets, with the outcome in each phase of a transfer). The shortest sample reset comes from that
+handshake: it must outlast 4 ``apb_pclk`` periods less 2 ``smp_clk`` periods (64 ns at 50 and 125
+MHz), so that the APB half has dropped its request before the sample domain leaves reset; the 4
+``apb_pclk`` cycles cover it at any ratio of the clocks. The APB reset alone leaves the bank
+streaming. ``apb_presetn`` is not to be applied alone while ``smp_clk`` is stopped.
+
+The event counters start again from 0 after a sample reset. Bit 2 of ``CTRL`` (revisions 3 and 4)
+records every sample reset until software acknowledges it, and software keeps its counts by the
+rule of the interface description (section Sample reset record); the chip need not tell software of
+a sample reset. In releases 1.3 and 1.4 (revision 3) the record has one limit, which revision 4
+removes: a sample reset that starts in a window of a few nanoseconds before the ``apb_pclk`` edge at
+which a transfer completes can end that transfer without ``apb_pslverr`` and with read data 0
+(release 1.4's top: 2.05 to 3.00 ns before the edge at the slow corner, ``make eco3-window
+ECO3_WINDOW_LAYOUT=1.4``, runs/eco3_window_1.4.txt). A chip on those releases that cannot keep
 ``smp_rst_n`` away from APB transfers has its software read ``CTRL`` once more whenever it reads 0
 in every bit. Releases 1.1 and 1.2 (revision 2) have no record: there the chip must tell software
-of every sample reset, as their notes say. ``apb_presetn`` is not to be applied alone while
-``smp_clk`` is stopped (interface description, section Resets).
+of every sample reset, as their notes say.
 
 Registers and revisions
 =======================
 
-Three revisions of the bank build from the same tree. Release 1.0 is revision 1, releases 1.1 and
-1.2 are revision 2, since the spare cells change no function, and releases 1.3 and 1.4 are revision
-3, since release 1.4's clock gates keep each unit's function at its ports. Revisions 1 and 2 differ
+Four revisions of the bank build from the same tree. Release 1.0 is revision 1, releases 1.1 and
+1.2 are revision 2, since the spare cells change no function, releases 1.3 and 1.4 are revision 3,
+since release 1.4's clock gates keep each unit's function at its ports, and release 1.5 is revision
+4, which changes the resets of the APB slave and the version alone. Revisions 1 and 2 differ
 only in the event counters, ``DROPPED`` and each channel's ``MISSED`` (interface description,
 section Event counters); revision 3 adds bit 2 of ``CTRL`` to revision 2 (section Sample reset
 record), whose reset value is therefore ``0x4``. Software tells them apart by the version in bits
-7:0 of the ``ID`` register at ``0x0000``, which reads 1, 2 and 3. Software written for revision 2
-runs on revision 3 unchanged, since it writes 0 to ``CTRL`` bit 2 (an arm or a stop does), which
+7:0 of the ``ID`` register at ``0x0000``, which reads 1, 2, 3 and 4. Software written for revision 3
+runs on revision 4 unchanged, and may drop the extra read of ``CTRL`` that revision 3's limit asked
+for (Resets, above). Software written for revision 2 runs on revision 3 unchanged, since it writes 0 to ``CTRL`` bit 2 (an arm or a stop does), which
 changes nothing. Software written for revision 1, which clears a counter by a write after reading
 it, counts wrongly on revision 2 without any error: the write changes nothing, so every later read
 counts the same events again. Such software must be changed before it runs on revision 2. The
 interface description (section Event counters) gives one method that serves both revisions. The
-views and figures in these notes are those of release 1.4, from the runs named at the start. Release
-1.3's package, which ``make handoff-eco2`` builds, has its own views of both levels, and its figures
+views and figures in these notes are those of release 1.5, from the runs named at the start.
+Release 1.4's package, which ``make handoff-lp`` builds (in ``make signoff-1.4``), has the same
+partition files and its own top files, and its figures are those of release-7. Release 1.3's
+package, which ``make handoff-eco2`` builds, has its own views of both levels, and its figures
 are those of release-5. Release 1.2's package, which ``make handoff-spares`` builds, has its own top
 views, and its figures are those of release-3. Release 1.1's package, which ``make handoff-eco1``
 builds, has its own views, and its figures are those of release-2. Release 1.0's package, which
@@ -596,7 +653,9 @@ recovery: release 1.4, As built). The stage places the groups in fill sites and 
 removes no other cell, and every spare input is tied, so the function stays that of the RTL. In
 release 1.4 the partition holds 18 groups (432 spare and tie cells), as in releases 1.2 and 1.3, and
 the top 20 groups (480 cells) against 15 (360 cells), since its groups may spread 60 um round their
-place and cover groups are placed for a 350 um reach. Every spare of both levels is free. The places
+place and cover groups are placed for a 350 um reach. Release 1.5 keeps these layouts and groups;
+ECO 3 used seven of the top's spares (ECO 3 on the spares, below), and every other spare of both
+levels is free. The places
 are new (no spare keeps the place of its namesake in release 1.3). The partition's groups are part
 of its one layout, so each of ``u_part0`` to ``u_part3`` has them, and a change to a partition spare
 is made in all four copies.
@@ -752,73 +811,113 @@ TopMetal2, Via4, TopVia1 and TopVia2 to release 1.2's (the ECO 2 top's record ru
 removed, resized or moved, 45 nets rerouted against the plan's bound of 60). The two cells whose
 loads moved to spares (``eco1_cell_36``, ``_18523_``) stay in place with open outputs.
 
+ECO 3 on the spares
+-------------------
+
+Release 1.5 takes seven of the top's spares for revision 4 (Fantail-OLC plan, ECO 3); the
+partition's spares are all left. Each was found by query as the free spare of its kind nearest the
+cells on its nets, with no group giving its last spare of a kind, so every group keeps its whole mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use
+   * - ``spare_g13_nand2_1_0``, ``spare_g06_inv_1_0``, ``spare_g06_nand2_1_0``
+     - read-data bit 2 ORed with the ``ID`` term in ``EXECUTE`` (version 4)
+   * - ``spare_g15_nand2_1_0``, ``spare_g15_inv_1_0``
+     - the refusal register's next value ANDed with ``settle[1]``
+   * - ``spare_g10_nand2_1_0``, ``spare_g10_inv_1_0``
+     - the request's next value ANDed with the synchronizer's view of the sample domain
+
+The rest of the change moves pins between existing nets: the APB reset synchronizer's two flops and
+its scan bypass to ``apb_presetn`` (the AND ``_17736_`` of both resets keeps its inputs, its output
+open), the sample-ready synchronizer's first data pin to a leaf of the sample reset's tree and both
+its reset pins to a leaf of the APB reset's, and the ``ID`` term's input into read-data bits 0 and 1
+to the tie-low net ``spare_g06_tie_5_lo``. No register is added, so no clock tree and no scan chain
+changes. Left: 353 of the top's 360 spare gates and registers (and all its 120 tie cells) and all
+of the partition's. The farthest register from a free spare of each kind stays 367.6 um at the top
+(bound 400 um). ECO 3 changed the masks of Metal1 to Metal4 and Via1 to Via3; the frozen check
+holds every base layer and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 to release
+1.4's (no cell added, removed, resized or moved, 38 nets rerouted against the plan's bound of 45).
+One net that only lost a pin and is wired on Metal5 (``net5670``) keeps its wiring less the branch
+to that pin.
+
 What was run
 ============
+
+Release 1.5, in release-8 unless the row names another run:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - the low-power levels, their views and the merged GDS
-     - built by ``make place final LEVEL=olc_partition_lp`` and ``LEVEL=fantail_olc_lp``; the
-       release run rebuilds them
-   * - the low-power partition's sign-off, with the frozen check against release 1.3's partition
-       (ports, pins, pin order, outline), DRC with the extra rules and LVS
-     - the low-power partition's record run, SIGNOFF PASS, 30 checks
-   * - the low-power top's sign-off, with the frozen check against release 1.3's top, DRC with the
-       extra rules and LVS of the merged GDS, the bank's power goal of 132.5 mW
-     - the low-power top's record run, SIGNOFF PASS, 31 checks, 116.95 mW
-   * - both netlists against the low-power RTL (``make lp-equiv``, and the sign-off's equiv and rtl
-       checks)
-     - proved, the partition in 8 s and the top in 11 s (2026-12-25 23:47); the sign-off's checks
-       in the record runs
-   * - the changed units (correlator, both NCOs, channel registers) against revision 3's, cycle
-       for cycle at their ports from equal states (``make lp-proofs``, ``make lp-proofs-bad``)
-     - proved by k-induction and pdr on z3 (2026-12-26 00:30); each proof ends in a
-       counterexample on a wrong edit
-   * - each clock gate's open clocks on the workload (``make lp-gate-activity``), and with every
-       high-part gate forced open (``make lp-gate-activity-bad``)
-     - within every bound; the forced-open gates fail it (Power recovery record)
-   * - the partition's extra bench of two restarts with no dump between them
-       (``signoff run signoff/olc_partition_lp.toml --only design,bench,coverage,mutants``,
-       00:50 to 01:00)
-     - passing; catches mutant 101, 19 of 20 control mutants caught
+   * - ECO 3 on release 1.4's routed top, its views and the merged GDS
+     - built by ``make final LEVEL=fantail_olc_eco3`` (the release run rebuilds release 1.4's
+       levels first, byte for byte)
+   * - the ECO 3 top's sign-off, with the frozen check against release 1.4's top (ports, pins, pin
+       order, outline, placement, clock tree, base layers, Metal5 and above), DRC and LVS of the
+       merged GDS, the bank's power goal of 132.5 mW
+     - the record run and release-8, SIGNOFF PASS, 31 checks, 116.95 mW
+   * - the partition's sign-off (release 1.4's partition)
+     - release-8, SIGNOFF PASS
+   * - the ECO 3 netlist against revision 4's RTL (``make eco3-equiv``, and the sign-off's equiv
+       and rtl checks)
+     - proved
+   * - the revision 4 reset tests on release 1.4's RTL and on revision 4's (``make eco3-case``,
+       ``make eco3-case-bad``)
+     - fail on release 1.4 in 174 of 186 cases, all of the changed kinds; pass on revision 4;
+       the bad input (revision 4 with review finding G2 put back) fails
+   * - the timed sweep of the sample reset over the last ``apb_pclk`` period of a read, a write
+       and a refused write at both corners (``make eco3-window``)
+     - no failing step in 2,406 on the ECO 3 top; release 1.4's top shows the window
+       (runs/eco3_window_1.4.txt, and ``make eco3-window-bad`` in the release run)
+   * - the reset-crossing check on the final netlists (``make check-reset-crossing``,
+       ``make check-reset-crossing-1.4``, ``make check-reset-crossing-bad``)
+     - passes on release 1.5's top, fails on release 1.4's with five violations, and on its bad
+       input with the two expected
    * - flat timing, four-state reset on the RTL and the final netlists in three reset orders,
-       scan flush through every chain of both levels, utilization, TopMetal2 spacing
-     - ``make lp-checks``, every check passing; setup +0.578 ns, hold +0.039 ns
-   * - clock tree over both levels at three corners
-     - ``make lp-checks``, insertion 2.008 ns, skew 0.369 ns, top sinks 0.097 ns after the
-       partitions' mean (slow corner)
-   * - EM and IR report of each level and rail, and the tap currents
-       (``make check-supply-runs check-em check-ir``)
-     - ``make lp-checks``, every item within target (Supply, above)
-   * - memory BIST of all 16 SRAMs on the final netlists of both levels together
-       (``make check-bist-netlist``)
-     - ``make lp-checks``, 16 of 16 SRAMs pass
-   * - top timing views against flat timing at ten ports, setup and hold at three corners
-       (``make check-top-views``)
-     - ``make lp-checks``, passing; largest difference 6 ps against the 20 ps allowed
-   * - spare reach (``make check-spare-reach``) and its bad input
-     - ``make lp-checks``, 280.7 um in the partition (bound 300 um), 367.6 um at the top (bound
-       400 um); the bad input fails
-   * - every own check on its bad input (``make lp-checks-bad``)
-     - each fails as expected
-   * - the test package against release 1.3's package
-     - compared as described under Hand-off package; the release run's package against the test
-       package is in the README, section Release 1.4
-   * - ECO 2's reset-record test (``make eco2-case``) and the counters' wrap (``make eco2-wrap``)
-     - run on release 1.3's sources only; on release 1.4 the changed units are proved equal to
-       revision 3's instead
-   * - the release runs of releases 1.3 to 1.0 (``make signoff-1.3`` to ``signoff-1.0``)
-     - not run again for release 1.4; release-5, release-3, release-2 and release-1 hold their
-       results
+       scan flush through every chain of both levels, utilization, TopMetal2 spacing, clock tree,
+       EM and IR with the tap table, memory BIST of all 16 SRAMs on the final netlists, top views
+       against flat timing, spare reach over the spares left and the used-spares table
+     - ``make eco3-checks`` in release-8, every check passing (flat setup +0.578 ns and hold +0.039 ns, insertion 2.008 ns and skew
+       0.369 ns at the slow corner, IR 0.512% and 0.559%, EM 50.2%, spare reach 367.6 um), and each on its bad
+       input failing (``make eco3-checks-bad``)
+   * - the package against release 1.4's (release-7's)
+     - compared as described under Hand-off package
+   * - the release runs of releases 1.4 to 1.0 (``make signoff-1.4`` to ``signoff-1.0``)
+     - not run again for release 1.5; release-7, release-5, release-3, release-2 and release-1
+       hold their results. The release 1.5 run rebuilds every level of releases 1.0 to 1.4 on the
+       way, as the starts of the frozen checks.
+
+The rows of release 1.4, kept as its record: the low-power levels were built by ``make place final
+LEVEL=olc_partition_lp`` and ``LEVEL=fantail_olc_lp``; their record runs passed (the partition 30
+checks, the top 31, 116.95 mW); both netlists were proved equal to the low-power RTL (``make
+lp-equiv``) and the changed units to revision 3's (``make lp-proofs``, each failing on a wrong
+edit); every clock gate stayed within its bounds on the workload (``make lp-gate-activity``); the
+partition's extra bench catches mutant 101; ``make lp-checks`` passed every own check (setup +0.578
+ns, hold +0.039 ns flat; insertion 2.008 ns, skew 0.369 ns) and ``make lp-checks-bad`` failed each
+on its bad input.
 
 Known misses and limits
 =======================
 
-The sign-off's pending list is empty for both levels of release 1.4. These are known and stay as
+The sign-off's pending list is empty for both levels of release 1.5. These are known and stay as
 they are:
+
+- A write that timed out while ``smp_clk`` was stopped is carried out when the clock returns (design
+  review, ECO 3, G6; also in revisions 1 to 3). Revision 4's sample reset clears the stale request
+  only while ``apb_pclk`` runs.
+- A sample reset shorter than 4 ``apb_pclk`` periods less 2 ``smp_clk`` periods can let a write
+  that ended with ``apb_pslverr`` be carried out after the reset (G3); the stated shortest length
+  covers it.
+- The APB outputs are unknown from power-up until the first ``apb_presetn`` (G4).
+- The timed sweep (``make eco3-window``) moves the sample reset's start, not its length, with an
+  ideal APB master that samples at the port's clock edge, one set of SDF values a corner and no
+  on-chip variation.
+- In release 1.5 the top's mutants are those of release 1.4 (1, 11, 24 and 105 survive in the ECO 3
+  top's record run); every mutant drawn in the APB slave and the new synchronizer was caught.
 
 - The bench does not catch every mutant of the design. In the record runs the low-power
   partition's sign-off found 5 survivors (10, 15 and 93, as at release 1.3, and 35 and 101) and the
@@ -844,10 +943,9 @@ they are:
 - The worst EM figure rose from 40.3% to 50.2% of the DC limit (target 60%), on the clock stub's
   via at the stub buffer, because the low-power partition's clock pin is heavier (Supply, above).
   The figure grows with the load of the four clock pins on the stub.
-- A sample reset that starts in a short window before the ``apb_pclk`` edge at which an APB
-  transfer completes can end it without ``apb_pslverr`` and with read data 0 (design review,
-  ECO 2, F1; Resets, above). The bench, without delays, cannot show it; no project run covers it.
-  Release 1.4 keeps revision 3's APB slave, so F1 stays open.
+- Releases 1.0 to 1.4 only: a sample reset that starts in a short window before the ``apb_pclk``
+  edge at which an APB transfer completes can end it without ``apb_pslverr`` and with read data 0
+  (design review, ECO 2, F1; Resets, above); release 1.5 closes it.
 - The sign-off leaves the kit's extra DRC rules out of a release run of this size, so a release
   run checks the deck's main rules only (590 rules at each level in release-2). On the release 1.4
   layouts the whole deck with the extra rules (862 rules) passed at both levels in their record

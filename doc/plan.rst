@@ -2450,3 +2450,11 @@ release 1.4's top (the same script with ``ECO3_BEFORE``), functional mode:
 
 Read-data bit 2 lost 0.32 ns of setup, within the 0.4 ns expected; the APB paths lost up to 0.78 ns
 of their 20 ns period. Every path keeps more than 2.6 ns.
+
+The ECO 3 top's record run (``signoff run signoff/fantail_olc_eco3.toml --record``, 06:06 to 06:47
+UTC) and the release run release-8 (``make signoff`` of ``db5cc81``, 06:52 to 08:29 UTC, which
+rebuilt the same layout byte for byte) both end in SIGNOFF PASS: frozen within the bounds above
+(no cell added, removed, resized or moved, 38 nets rerouted against 45, every held layer
+unchanged), bank 116.95 mW against the goal of 132.5, setup +0.587 ns and hold +0.094 ns at the top,
+flat +0.578 and +0.039 ns, the clock tree's insertion and skew release 1.4's (2.008 and 0.369 ns at
+the slow corner), spare reach 367.6 um over the 353 spares left (release-8; runs/eco3.rst).

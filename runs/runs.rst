@@ -364,6 +364,45 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - 0
      - 0
      - 409,142
+   * - eco3-dev (58c0de7 to 2312498)
+     - top ECO 3
+     - builds of the level, not recorded: stopped on a held-layer net (Metal5), then equivalence
+       failed on apb_prdata[1] (G1), the four-state reset check failed (G7), spare reach failed
+       twice on single spares (runs/eco3.rst)
+     - +0.587
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - --
+   * - eco3-top-record (2312498)
+     - top ECO 3
+     - whole sign-off with --record, SIGNOFF PASS, 31 checks, bank 116.95 mW, 38 nets rerouted
+     - +0.587
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 409,142
+   * - release-8 (db5cc81)
+     - partition low power
+     - make signoff of release 1.5: every earlier layout, ECO 3, its case, the timed window, the
+       reset-crossing check, equivalence, own checks, sign-off with the release bars, SIGNOFF PASS, 31 checks, 22.433 mW
+     - +1.074
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 644,515
+   * - release-8 (db5cc81)
+     - top ECO 3
+     - make signoff: as above, SIGNOFF PASS, 32 checks, bank 116.95 mW, 38 nets rerouted
+     - +0.587
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 409,142
 
 
 Records

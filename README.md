@@ -7,7 +7,129 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
 
-![Final top of release 1.4, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-lp in the release run release-7 from the low-power top of commit 8d7637f)](runs/top.png)
+![Final top of release 1.5, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-eco3 in the release run release-8 from the ECO 3 top of commit db5cc81)](runs/top.png)
+
+## Release 1.5
+
+**Release 1.5 is commit `db5cc81`.** It is revision 4 of the bank: release 1.4 with the fault
+F1 of the design review closed. The APB half of the slave is reset by `apb_presetn` alone, and a
+sample reset reaches it only as data, through a two-flop synchronizer in `apb_pclk`, so the
+registers behind `apb_prdata`, `apb_pready` and `apb_pslverr` change only at `apb_pclk` edges;
+`ID[7:0]` reads 4. The change is ECO 3, made in the metal layers alone on release 1.4's routed top,
+on seven spare cells; the partition is release 1.4's low-power partition, file for file. Both
+release 1.5 levels are signed off: in the release run release-8, `make signoff THREADS=8` from a
+clean checkout of that commit into an empty build folder (06:52:19 to 08:29:55 UTC on 2026-12-26), the partition's sign-off
+(signoff/olc_partition_lp.toml) and the ECO 3 top's (signoff/fantail_olc_eco3.toml), with the
+release bars, each end in SIGNOFF PASS, the frozen check against release 1.4's top and the power
+goal included. The ECO netlist is proved equal to revision 4's RTL, the bench with revision 4's
+reset tests passes on the RTL and both netlists, the timed sweep finds no failing step on the ECO 3
+top at either corner, the reset-crossing check passes on it and fails on release 1.4's, the
+project's own checks pass on the release 1.5 layouts and each fails on its bad input, and the
+hand-off package is built from those layouts. Every figure in this section is release-8's unless it
+names another run: runs/release-8.txt holds the run's steps and table, runs/eco3.rst the steps, how
+the change came to its form, the record run and the checks of the change, runs/eco3_case.txt,
+runs/eco3_window_1.4.txt, runs/eco3_window_eco3.txt and runs/reset_crossing.txt the ECO's own
+checks, runs/before_after_eco3.txt the whole before-and-after table, runs/handoff_manifest_eco3.tsv
+the package's manifest. Commits after `db5cc81` change only documents and records.
+
+### What changed against 1.4, and why
+
+F1 (design review, ECO 2 review) had stood since release 1.0: `apb_reset_n = apb_presetn &&
+smp_rst_n` reset the APB half asynchronously at a sample reset, so in a window before the edge at
+which a transfer completes the master saw `apb_pready` high, `apb_pslverr` low and `apb_prdata` 0,
+and a refused write could end without error. The project's timed gate-level sweep (`make
+eco3-window`, with the top's own SDF) shows that window on release 1.4's top: a sample reset
+starting 2.05 to 3.00 ns before the completing edge at the slow corner (0.80 to 1.10 ns at the fast)
+ends a read of `CTRL` with 0 and no error, and a refused write without error; the reviewer's earlier
+run had put it at 1.30 to 1.60 ns. A software rule stood in for the fix. Revision 4
+(`eco/eco3/rtl.patch`; doc/plan.rst, ECO 3, committed before the first layout run; the interface
+description, revision 4, sections Resets and Sample reset record):
+
+- The APB reset synchronizer takes `apb_presetn` alone. The APB half's view of the sample domain
+  is `u_apb_slave.u_smp_ready_sync` (`olc_ready_sync`): two flops in `apb_pclk` that only the APB
+  reset clears, with the sample domain's reset as data, so the sample reset's assertion reaches the
+  APB half at `apb_pclk` edges like its release. A transfer that a sample reset meets ends with its
+  answer if the answer had reached the APB half, and with `apb_pslverr` otherwise; `apb_prdata` is
+  no longer cleared by it. The sample reset's shortest length is 16 `smp_clk` and 4 `apb_pclk`
+  cycles, derived from the handshake (longer than 4 periods of `apb_pclk` less 2 of `smp_clk`).
+- The refusal register waits for the two cycles after the APB reset, like a transfer (review G2),
+  and the request into the sample domain is held low while the synchronizer shows the sample domain
+  in reset (G7, found by the own four-state reset check on the changed netlist: a sample reset alone
+  at power-up let the unreset APB half's unknown request through).
+- `ID[7:0]` reads 4, so software can tell revision 4 apart. The software rule that F1 made
+  necessary is gone; `CTRL` bit 2 now records every sample reset with no window.
+
+In metal: three pins of the APB reset synchronizer move from the AND of both resets to
+`apb_presetn`; the sample-ready synchronizer's data pin takes a leaf of the sample reset's tree and
+its reset pins a leaf of the APB reset's; the ID term's input into read-data bits 0 and 1 moves to a
+tie-low net; bit 2 takes an `inv_1` and two `nand2_1`, the refusal and the request a `nand2_1` and
+an `inv_1` each (seven spares, of the kinds every group holds twice, no group giving its last). No cell is added, moved,
+resized or removed, no register joins a clock tree, and Metal5, TopMetal1, TopMetal2, Via4,
+TopVia1 and TopVia2 stay as release 1.4's: a net that only lost a pin and is wired on Metal5 keeps
+its wiring less that branch. One fresh reviewer worked the plan and patch (doc/design_review.rst,
+ECO 3 review): G1 (the version change had missed bit 1), G2, G3 (the shortest sample reset) and G5
+(one module a file) were fixed, G4 (the APB outputs are unknown until the first `apb_presetn`) is
+documented, G6 (a timed-out write carried out when a stopped `smp_clk` returns, also in revision 3)
+stays open.
+
+| Figure (release runs release-7 and release-8; make before-after-eco3) | Release 1.4 | Release 1.5 | Change |
+|---|---|---|---|
+| Setup slack, top / flat (slow) | +0.587 / +0.578 ns | +0.587 / +0.578 ns | +0.000 ns |
+| Hold slack, top / flat (fast) | +0.094 / +0.039 ns | +0.094 / +0.039 ns | +0.000 ns |
+| ECO 3's paths, worst setup (slow) / hold (fast) | -- | +2.666 ns (read-data bit 2) / +0.243 ns (`refuse`) | new paths |
+| `smp_clk` insertion / skew / top sinks after the partitions' mean (slow) | 2.008 / 0.369 / 0.097 ns | 2.008 / 0.369 / 0.097 ns | +0.000 ns |
+| `apb_pclk` mean arrival at the top's registers / port skew (func, slow) | 0.3743 / 0.0054 ns | 0.3745 / 0.0051 ns | +0.0002 / -0.0003 ns |
+| Largest spread of one clock's arrivals at the top's registers (any clock, mode, corner) | 0.124 ns | 0.124 ns | +0.000 ns |
+| Workload power, bank, typical corner | 116.948 mW | 116.949 mW | +0.001 mW |
+| IR drop at 1.25 times peak, both levels added, VDD / VSS | 0.512% / 0.559% | 0.512% / 0.559% | +0.000% |
+| Supply EM at 1.25 times peak, worst wire or via | 50.2% | 50.2% | +0.0% |
+| Cells added, removed, resized, moved (frozen check, each against its own start) | a new layout | 0, 0, 0, 0 against release 1.4's top | -- |
+| Nets rerouted (frozen check) | a new layout | 38 (bound 45) | -- |
+| Masks changed / held | all new | Metal1 to Metal4, Via1 to Via3 changed; base layers, Metal5, TopMetal1, TopMetal2, Via4, TopVia1, TopVia2 held | 7 of 13 metal and via masks |
+| Spares used / left at the top (gates and registers) | 0 / 360 | 7 / 353 | +7 used |
+| Spare reach, farthest register to a free spare of its kind | 367.6 um | 367.6 um | +0.0 um |
+| Placed cells / utilization (sign-off), top | 24,494 / 74.76% | 24,494 / 74.76% | +0 |
+| Line / branch coverage, top | 99.18% / 98.53% | 99.55% / 98.70% | +0.37% / +0.17% |
+| Mutants, all / control, top | 90.0% / 95.0% | 90.0% / 95.0% | +0.0% |
+
+The new paths lost at most 0.78 ns of setup against release 1.4's (doc/plan.rst, ECO 3, As built);
+every one keeps more than 2.6 ns. The top's coverage rose with the revision 4 reset tests; its mutant
+draw is release 1.4's, with the same survivors (1, 11, 24, 105), and every mutant drawn in the APB
+slave and the new synchronizer was caught. The partition is release 1.4's, file for file.
+
+### Figures, release 1.4 and release 1.5
+
+| Target | Limit | Release 1.4 (release-7) | Release 1.5 (release-8) | Check |
+|---|---|---|---|---|
+| F1: no transfer ends without error and with wrong data at a sample reset | no failing step | the window at both corners (runs/eco3_window_1.4.txt) | 0 of 2,406 steps fail, slow and fast | make eco3-window |
+| Each register's reset from its own clock's synchronizer | no violation | 5 violations | none | reset-crossing check |
+| Revision 4 reset tests (186 cases) | pass | 174 cases fail | pass | make eco3-case |
+| ECO netlist against revision 4's RTL | proved | -- | proved | make eco3-equiv, sign-off equiv and rtl |
+| Workload power, bank, typical corner | <= 132.5 mW | 116.95 mW | 116.95 mW | sign-off power and goals |
+| Setup slack, every mode and corner | >= 0 | partition +1.074 ns, top +0.587 ns, flat +0.578 ns | the same | sign-off slack, flat-timing check |
+| Hold slack, every mode and corner | >= 0 | partition +0.066 ns, top +0.094 ns, flat +0.039 ns | the same | sign-off slack, flat-timing check |
+| Sample-clock insertion / skew over both levels (slow) | <= 5.1 / 0.8 ns | 2.008 / 0.369 ns | 2.008 / 0.369 ns | clock-tree check |
+| Outline, ports, pins, pin order, placement, base layers, Metal5 and above | as release 1.4 | -- | unchanged; 38 nets rerouted (bound 45) | sign-off frozen and goals |
+| IR drop at 1.25 times peak, both levels added | <= 2% | 0.512% VDD, 0.559% VSS | the same | IR check |
+| Supply EM at 1.25 times peak, worst wire or via | <= 60% of the DC limit | 50.2% | 50.2% | EM check |
+| Largest tap current at 1.25 times peak | planned for 100 mA | 41.4 mA | 41.4 mA | tap table |
+| Router violations, antennas; DRC and LVS (kit decks) | clean | clean at both levels | clean at both levels | sign-off routing, antenna, drc, lvs |
+| Line and branch coverage | >= 90% | partition 100% / 99.40%, top 99.18% / 98.53% | partition the same, top 99.55% / 98.70% | sign-off coverage |
+| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 90.0%, top 90.0% / 95.0% | the same | sign-off mutants |
+| Gate simulation, both levels' netlists | bench passes | pass | pass (with the revision 4 reset tests) | sign-off gatesim |
+| Memory BIST, all 16 SRAMs, final netlists | pass | 16 of 16 | 16 of 16 | BIST check |
+| Four-state reset, final netlists, three orders | no unknown output | 0 of 3 failed | 0 of 3 failed | reset check |
+| Scan flush | every chain | 4 and 20 chains | 4 and 20 chains | scan check |
+| Top timing views against flat timing | within 20 ps | 66 of 66 | 66 of 66 | view check |
+| Spare reach, farthest register to a free spare of each kind | <= 300 / 400 um (plan) | partition 280.7 um, top 367.6 um | the same, over the spares left | spare reach check |
+| Clock gates open on the workload | within their bounds | 336 gates within 10 bounds | the same (partition unchanged) | make lp-gate-activity |
+
+What is closed: F1, with the timed sweep (no failing step on release 1.5's top at either corner; the
+window recorded on release 1.4's), the reset-crossing check (passes on release 1.5, fails on release
+1.4 with five violations), the revision 4 reset tests (fail on release 1.4 in 174 of 186 cases, pass
+on revision 4), the equivalence of the ECO netlist with revision 4's RTL, both release 1.5
+sign-offs, every own check on the release 1.5 layouts and the hand-off package. What is open is
+listed under Open items; signoff/pending is empty.
 
 ## Release 1.4
 
@@ -552,6 +674,36 @@ all three orders on the new netlists, and the bench's reset runs pass.
 signoff/pending is empty. None of the following stops a sign-off item; each is a known limit
 or an untested corner of the bench.
 
+Release 1.5:
+
+- G6 of the ECO 3 review, also in revisions 1 to 3: a write that timed out while `smp_clk` was
+  stopped is carried out when the clock returns; revision 3's sample reset cleared the stale
+  request at once, revision 4's clears it only while `apb_pclk` runs. The interface says that a
+  timed-out write may take effect late. The fix (drop the request at the time-out) is for a later
+  revision.
+- The sample reset's shortest length now depends on `apb_pclk` (G3): below 4 periods of `apb_pclk`
+  less 2 of `smp_clk` (64 ns at the stated clocks), a write that ended with `apb_pslverr` can still
+  be carried out after the reset. The interface states 16 `smp_clk` and 4 `apb_pclk` cycles, and
+  the bench tests the resets at that length; the timed sweep moves the reset's start, not its
+  length.
+- The APB outputs are unknown from power-up until the first `apb_presetn` (G4); the interface asks
+  for `apb_presetn` at power-up. The sample domain does not depend on it (G7).
+- The timed sweep's master is ideal: it samples the outputs exactly at the `apb_pclk` edge at the
+  port and drives 2 ns after it. Timing-check reports of the kit's models (flops held in reset
+  report violations, since the checks are not conditioned on the reset) are listed, not judged; an
+  unknown fails a step only where it reaches `apb_pready`, `apb_pslverr` or the data. Each corner
+  takes one set of SDF values, with no on-chip variation. The synchronizer flops' checks are left
+  out by name.
+- The reset-crossing check finds synchronizers by instance or output net name, checks a data
+  synchronizer's chain from stage to stage but not that nothing else reads its first stage, treats
+  macro outputs as register outputs, and does not look inside the partitions.
+- The ECO 3 bench merges two of release 1.4's bench runs into one (`+test=restart,long_epoch
+  +seed=8`; long_epoch ran with seed 9 before), since the sign-off takes at most 12 runs and the
+  reset tests needed one. It also delays the bench's APB master by 0.1 ns after the clock edge in
+  Verilator, where it had driven `apb_psel` at the edge itself; every run passed before and after.
+- The ECO's queries take the routed netlist's nets by function and structure, so a rebuilt release
+  1.4 top with other net names gives other nets; the equivalence proof judges the result.
+
 Release 1.4:
 
 - The top keeps no clock gates. Its tree is built below the drawn trunk from the nets that it is
@@ -620,13 +772,12 @@ Releases 1.3 and earlier:
     first idle cycle after a pass, which the bank's BIST rule never gives, and top 10 touches a
     queue SRAM whose contents cannot be seen after BIST. No new check was added; the bias-history
     check of `6f9e408` did not catch top 10.
-- Design review F1, open: the sample reset resets the APB half of the slave asynchronously, so a
-  sample reset that starts in a window of about 0.3 ns before the `apb_pclk` edge at which a
-  transfer completes can end it without `apb_pslverr` and with read data 0 (one gate-level
-  simulation of the reviewer's, not part of the project). A `CTRL` read cut so shows bit 2 at 0
-  once; the interface gives the window and a software rule that covers it (read `CTRL` again when
-  it reads 0 in every bit). The fix changes the APB slave's reset, which the spares cannot build.
-  No project run covers it: the bench runs without delays.
+- Design review F1, closed in release 1.5 (revision 4): in releases 1.0 to 1.4 the sample reset
+  resets the APB half of the slave asynchronously, so a sample reset that starts in a window before
+  the `apb_pclk` edge at which a transfer completes can end it without `apb_pslverr` and with read
+  data 0; `make eco3-window ECO3_WINDOW_LAYOUT=1.4` shows it on release 1.4's top (2.05 to 3.00 ns
+  before the edge at the slow corner; runs/eco3_window_1.4.txt). The interface of revisions 1 to
+  3 gives a software rule that covers it (read `CTRL` again when it reads 0 in every bit).
 - The counters' wrap from 65,535 to 0 and the epoch count's top bit are simulated only with values
   deposited near them (`make eco2-wrap`, a release step), not by counting; the run is not one of
   the sign-off's bench runs.
@@ -686,7 +837,8 @@ Releases 1.3 and earlier:
 
 ## Use
 
-    make signoff THREADS=8                          # release 1.4: every result of the release from committed files
+    make signoff THREADS=8                          # release 1.5: every result of the release from committed files
+    make signoff-1.4 THREADS=8                      # release 1.4's own sign-off, from the same tree
     make signoff-1.3 THREADS=8                      # release 1.3's own sign-off, from the same tree
     make signoff-1.2 THREADS=8                      # release 1.2's own sign-off, from the same tree
     make signoff-1.1 THREADS=8                      # release 1.1's own sign-off, from the same tree
@@ -721,14 +873,33 @@ Releases 1.3 and earlier:
     make power-breakdown LEVEL=olc_partition_spares BREAKDOWN_LEVEL=olc_partition_spares  # the same for another level
     make handoff-lp THREADS=8                       # the hand-off package of release 1.4 in build/handoff_lp
     make before-after-lp BEFORE_BUILD=... AFTER_BUILD=...  # release 1.4 against 1.3 from two release runs' build folders
+    make eco3 THREADS=8                             # release 1.4's levels, then ECO 3 on the low-power top (LEVEL=fantail_olc_eco3)
+    make eco3-case                                  # the revision 4 reset tests on release 1.4's RTL (must fail) and revision 4's (must pass)
+    make eco3-window ECO3_WINDOW_LAYOUT=eco3        # the timed sample-reset sweep on the ECO 3 top (=1.4: release 1.4's, which shows the window)
+    make eco3-window-bad                            # release 1.4's top at the slow corner, where the sweep must fail
+    make check-reset-crossing-1.4                   # the reset-crossing check on release 1.4's top, where it must fail
+    make eco3-equiv THREADS=8                       # the ECO 3 netlist against revision 4's RTL
+    make eco3-checks THREADS=8                      # the own checks, spare reach and reset crossings on the release 1.5 layouts
+    make eco3-checks-bad THREADS=8                  # each of them on its bad input, where it must fail
+    make handoff-eco3 THREADS=8                     # the hand-off package of release 1.5 in build/handoff_eco3
+    make before-after-eco3 BEFORE_BUILD=... AFTER_BUILD=...  # release 1.5 against 1.4 from two release runs' build folders
     make mode-sdc LEVEL=fantail_olc_eco1            # each mode's SDC written on the final database
     make equiv LEVEL=olc_partition_eco1             # equivalence of a level's final netlist with its RTL
-    signoff run signoff/olc_partition_lp.toml       # sign-off of a level, then signoff/fantail_olc_lp.toml
+    signoff run signoff/olc_partition_lp.toml       # sign-off of a level, then signoff/fantail_olc_eco3.toml
     bash .ci/run                                    # the test command
 
 `make rebuild` is `make signoff`. Each release target runs its steps into build/release with
 their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
-release-1 took 87 minutes with 8 threads, release-2 82, release-3 74, release-5 71 and release-7 78 (release-4 and release-6, the first runs of releases 1.3 and 1.4, each failed one step; runs/eco2.rst and runs/lp.rst, Release run).
+release-1 took 87 minutes with 8 threads, release-2 82, release-3 74, release-5 71, release-7 78 and release-8 98 (its timed sweep 11 of them, with `bash .ci/run` beside it at a lower priority) (release-4 and release-6, the first runs of releases 1.3 and 1.4, each failed one step; runs/eco2.rst and runs/lp.rst, Release run).
+
+`bash .ci/run` on commit `db5cc81` (release 1.5), from an empty build folder and an empty HOME,
+ended with 73 passed, 0 failed and 0 skipped in 42 minutes (06:53 to 07:35 UTC on 2026-12-26, 8
+threads for the flows, run beside release-8 at a lower priority). After release 1.4's steps below
+it makes ECO 3 on the low-power top of the same run, proves its netlist equal to revision 4's RTL,
+runs its frozen check against that top, spare reach over the spares left, the reset-crossing check
+on the ECO 3 top, on its bad input and on release 1.4's top (where it must fail), the four-state
+reset check on the changed netlist, the timed sample-reset sweep on the ECO 3 top (11 minutes), and
+the revision 4 reset tests with their bad input; it runs no whole sign-off of the ECO 3 top.
 
 `bash .ci/run` on commit `8d7637f` (release 1.4), from an empty build folder and an empty HOME,
 ended with 61 passed, 0 failed and 0 skipped in 25 minutes (02:50 to 03:15 UTC on 2026-12-26, 8
@@ -760,14 +931,16 @@ kit is read from `$PDK_ROOT` (default /opt/pdk).
 doc/plan.rst is the specification (with the floorplan, power plan and clock tree as built),
 doc/interface.rst the ports and registers, doc/design_review.rst the review table,
 doc/integration.rst the hand-off notes. rtl/, model/ and tb/ hold the design, its reference
-model and its bench (release 1.0's), eco/eco1/ and eco/eco2/ the ECOs' RTL and bench patches and
-their failing cases, lp/ the low-power RTL patch, the partition's extra bench, the gate activity
+model and its bench (release 1.0's), eco/eco1/, eco/eco2/ and eco/eco3/ the ECOs' RTL and bench
+patches and their failing cases, lp/ the low-power RTL patch, the partition's extra bench, the gate activity
 check and the unit proofs, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
 and the levels olc_partition_eco1 and fantail_olc_eco1) and the spares' (flow/spares/ and the
 levels olc_partition_spares and fantail_olc_spares) and ECO 2's (flow/eco2/ and the level
 fantail_olc_eco2) and the low-power levels' (flow/lp/, with the power breakdown and the
-before-and-after table, and the levels olc_partition_lp and fantail_olc_lp), the hand-off collection
+before-and-after table, and the levels olc_partition_lp and fantail_olc_lp) and ECO 3's (flow/eco3/
+and the level fantail_olc_eco3), the hand-off collection
 (flow/handoff.py) and the release table (flow/figures.py), checks/ the
-project's own checks, tests/cases/ their bad inputs, runs/ the run table, the records, the
-hand-off manifests, the supply report excerpts, runs/eco1.rst, runs/spares.rst, runs/eco2.rst and runs/lp.rst,
-and the pictures (of the release 1.4 layouts).
+project's own checks (checks/eco3_window/ the timed sample-reset sweep, checks/reset_crossing.py the
+reset-crossing check), tests/cases/ their bad inputs, runs/ the run table, the records, the
+hand-off manifests, the supply report excerpts, runs/eco1.rst, runs/spares.rst, runs/eco2.rst,
+runs/lp.rst and runs/eco3.rst, and the pictures (of the release 1.5 layouts).
