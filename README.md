@@ -30,7 +30,9 @@ names another run: runs/release-8.txt holds the run's steps and table, runs/eco3
 the change came to its form, the record run and the checks of the change, runs/eco3_case.txt,
 runs/eco3_window_1.4.txt, runs/eco3_window_eco3.txt and runs/reset_crossing.txt the ECO's own
 checks, runs/before_after_eco3.txt the whole before-and-after table, runs/handoff_manifest_eco3.tsv
-the package's manifest. Commits after `db5cc81` change only documents and records.
+the manifest of the package collected again from release-8's layouts at `8006c58`, whose
+integration notes are release 1.5's (release-8's own package carried release 1.4's notes, since
+`db5cc81` did not yet have these; the other 31 files are the same bytes). Commits after `db5cc81` change only documents and records.
 
 ### What changed against 1.4, and why
 
