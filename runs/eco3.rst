@@ -144,7 +144,7 @@ rerouted).
 The package that release-8 collected repeats release 1.4's bytes in 16 of 32 files, the integration
 notes among them, since ``db5cc81`` did not yet carry release 1.5's notes. A second collection from
 release-8's layouts at ``8006c58``, the commit that does (``python3 flow/handoff.py`` with
-release-8's build folders, 08:47), is runs/handoff_manifest_eco3.tsv. Its files were compared with
+release-8's build folders, 08:37), is runs/handoff_manifest_eco3.tsv. Its files were compared with
 release-8's package by SHA-256 with a short script, since flow/handoff.py compares only two packages
 of one commit: 31 of 32 are the same bytes, and only ``doc/integration.rst`` differs. Against
 release-7's package of release 1.4, 15 files repeat their bytes: every partition file but its two
