@@ -42,8 +42,9 @@ which a transfer completes the master saw `apb_pready` high, `apb_pslverr` low a
 and a refused write could end without error. The project's timed gate-level sweep (`make
 eco3-window`, with the top's own SDF) shows that window on release 1.4's top: a sample reset
 starting 2.05 to 3.00 ns before the completing edge at the slow corner (0.80 to 1.10 ns at the fast)
-ends a read of `CTRL` with 0 and no error, and a refused write without error; the reviewer's earlier
-run had put it at 1.30 to 1.60 ns. A software rule stood in for the fix. Revision 4
+ends a read of `CTRL` with 0 and no error, and a refused write without error (runs/eco3_window_1.4.txt,
+the whole sweep of 06:01 UTC; release-8's `make eco3-window-bad` found the same 22 failing steps of
+the slow read); the reviewer's earlier run had put it at 1.30 to 1.60 ns. A software rule stood in for the fix. Revision 4
 (`eco/eco3/rtl.patch`; doc/plan.rst, ECO 3, committed before the first layout run; the interface
 description, revision 4, sections Resets and Sample reset record):
 
