@@ -706,6 +706,9 @@ Release 1.5:
   Verilator, where it had driven `apb_psel` at the edge itself; every run passed before and after.
 - The ECO's queries take the routed netlist's nets by function and structure, so a rebuilt release
   1.4 top with other net names gives other nets; the equivalence proof judges the result.
+- `make signoff-1.4` to `make signoff-1.0` were not run again at release 1.5. release-8 rebuilt every
+  layout of releases 1.0 to 1.4 on the way, as the starts of the frozen checks (release 1.4's top
+  with the same `final.def` bytes as release-7's), but signed off none of them again.
 
 Release 1.4:
 
