@@ -56,6 +56,9 @@ LP_PATCHES := $(ECO2_PATCHES) lp/rtl.patch
 # ECO 3: the low-power copy with the patches of eco/eco3 on top (revision 4)
 ECO3_SOURCE := build/eco3/src
 ECO3_PATCHES := $(LP_PATCHES) eco/eco3/rtl.patch eco/eco3/bench.patch
+# 150 MHz grade: ECO 3's copy with the patches of f150 on top (revision 5)
+F150_SOURCE := build/f150/src
+F150_PATCHES := $(ECO3_PATCHES) f150/rtl.patch f150/bench.patch
 
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
@@ -177,6 +180,15 @@ eco3-source:
 		echo "[eco3] source"; \
 		flow/eco/source.sh $(ECO3_SOURCE) $(ECO3_PATCHES); \
 		echo "$$hash" > $(ECO3_SOURCE).hash; \
+	fi
+
+.PHONY: f150-source
+f150-source:
+	@hash=$$( { sha256sum $(F150_PATCHES) flow/eco/source.sh; find rtl tb model designs -type f | sort | xargs sha256sum; } | sha256sum); \
+	if [ "$$hash" != "$$(cat $(F150_SOURCE).hash 2> /dev/null)" ]; then \
+		echo "[f150] source"; \
+		flow/eco/source.sh $(F150_SOURCE) $(F150_PATCHES); \
+		echo "$$hash" > $(F150_SOURCE).hash; \
 	fi
 
 # Run times of the stages built so far

@@ -2458,3 +2458,172 @@ rebuilt the same layout byte for byte) both end in SIGNOFF PASS: frozen within t
 unchanged), bank 116.95 mW against the goal of 132.5, setup +0.587 ns and hold +0.094 ns at the top,
 flat +0.578 and +0.039 ns, the clock tree's insertion and skew release 1.4's (2.008 and 0.369 ns at
 the slow corner), spare reach 367.6 um over the 353 spares left (release-8; runs/eco3.rst).
+
+150 MHz grade (release 2.0)
+===========================
+
+The receiver's next front end samples at 150 MHz. Release 2.0 is the same bank with ``smp_clk`` at
+6.666 ns, a drop-in for release 1.5: the same outline, pins, pin order and supply taps. Four
+partitions of six channels, eight lags, 22-bit accumulators, the 16 SRAMs, every top unit, full scan
+and the clock gates of release 1.4 stay. Every limit of the specification holds as written but for
+the sample clock's period (uncertainty 0.2 ns for setup, 0.05 ns for hold). The RTL change is
+``f150/rtl.patch`` (revision 5), applied by make after ECO 3's patches on a copy
+(``build/f150/src``), and the bench change is ``f150/bench.patch``; releases 1.0 to 1.5 keep their
+sources, patches and flows, and release 1.5 stays the 125 MHz part. The levels are
+``olc_partition_f150`` and ``fantail_olc_f150``, laid out anew from synthesis to GDS. This section
+was written from the runs of release 1.5's RTL at 6.666 ns and committed before the first layout
+run of those levels.
+
+Where 150 MHz fails
+-------------------
+
+Release 1.5's RTL was synthesized and laid out at 6.666 ns with the low-power levels' flow and
+settings unchanged (levels ``olc_partition_f150_base`` and ``fantail_olc_f150_base``, constraints
+``*_f150_base.sdc``; runs/f150_start.rst). The table gives each class's worst setup slack at the slow
+corner after the clock tree and its repair, with placement parasitics, and the number of failing
+endpoints (stage ``path_classes``, rules in ``flow/f150/classes.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Partition (ns)
+     - Top (ns)
+     - Failing endpoints
+   * - Queue SRAM reads (512x64 to the wrapper's register)
+     - none
+     - -0.673
+     - 128
+   * - Bias history SRAM reads (256x32)
+     - none
+     - -0.012
+     - 1
+   * - Coefficient and dump SRAM reads (256x64, 256x32)
+     - more than +0.5
+     - none
+     - 0
+   * - Accumulators and their clock-gate enables
+     - +0.393, +0.322
+     - none
+     - 0
+   * - NCOs
+     - +0.318
+     - none
+     - 0
+   * - CORDIC rotation stage
+     - none
+     - -0.050
+     - 2
+   * - Bias filter multiplier
+     - none
+     - +0.094
+     - 0
+   * - Partition pins (``rsp_out`` to its budget)
+     - +0.191
+     - more than +0.5
+     - 0
+   * - Stream ports (``dump_tready`` to the output register)
+     - none
+     - +0.254
+     - 0
+   * - Hold at the fast corner
+     - +0.090
+     - +0.100
+     - 0
+
+The partition met 6.666 ns through routing without a change: setup +0.152 ns and hold +0.031 ns on
+its final database (``build/olc_partition_f150_base/reports/final.txt``), 32,894 cells and 65.5% of
+the free core, against release 1.5's 32,488 and 65.0%. The top reached 23,730 cells after repair,
+34.3% of the arm's free area, and stopped at global routing with 9 edges over capacity, all beside the
+bias estimator, west of its first SRAM and above its second. Its flat timing was therefore not run.
+Scaled from release 1.5 (release-8) by the frequency, the workload power is about 140 mW against the
+goal of 159.0, IR drop about 0.67% against 2%, and the worst EM figure, the 2x2 via array on the
+``smp_clk`` trunk's stub, about 60.2% of the DC limit against 60%: clock current scales with the
+clock, so the stub fails before any register is added.
+
+Changes
+-------
+
+Each fix goes where the cause is. No register is added between ``smp_data`` and the accumulators or
+on the epoch strobe: the sample path keeps its six cycles, equal for every partition and stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause
+     - Fix
+     - Cost
+   * - Queue SRAM reads
+     - The 512x64 macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, 6.77 ns with the
+       derate, more than the period.
+     - Two-cycle read. The wrapper's output register loads at the second edge after the macro's
+       read edge, and no read follows a read in the next cycle (writes may, since a write leaves the
+       macro's output as it is). A multicycle path of 2 from the macros, with the hold check kept
+       at the launch edge, and the assertion ``a_read_spaced`` in the wrapper. The queue adds a
+       stage before its skid buffer and counts it in the skid credit. The top's BIST leaves a
+       cycle without access after each read of its last element and compares one cycle later.
+     - Five flops and a few gates. One cycle more from a dump word to the stream. Pair reads at
+       most every other cycle, one word a cycle, which is the port's rate: the stream needs 384
+       words in 2,000 cycles at the shortest epoch, so the two macros need not be interleaved. The
+       top's BIST takes 512 cycles more.
+   * - Bias history SRAM reads
+     - The placer pulled the wrappers' output registers up to 350 um from the macros towards their
+       readers, so the read data crossed two repeaters.
+     - A placement region for each SRAM wrapper's output registers, a strip as wide as the output
+       pins just past the halo on the pin edge (``flow/fantail_olc_f150/global_place.tcl``).
+     - None.
+   * - CORDIC rotation stage
+     - A 27-bit add or subtract whose direction comes from the previous stage's phase sign.
+     - Repair by sizing, judged on the routed database; if it stays negative after the routed
+       repair, the direction is computed a cycle ahead in the phase stage.
+     - None expected.
+   * - Accumulators, NCOs, clock-gate enables, partition pins
+     - Met at 6.666 ns.
+     - The partition's port budgets stay as planned (inputs 3.0 ns, ``rsp_out`` 5.5 ns): an answer
+       leaves at 6.666 - 5.5 = 1.17 ns after the clock, crosses about 0.8 ns to the next partition
+       and arrives within its 3.0 ns input budget with 1.0 ns to spare.
+     - None.
+   * - Stream ports
+     - The 3.6 ns budget leaves 2.866 ns for the registers' offset from the mean arrival, the
+       output path and the input path from ``dump_tready``.
+     - The output registers and the queue's last stage stay at the notch pins, as placed by the
+       top's flow, and their clock arrival within the sign-off's port-register window (300 ps of
+       the mean at 6.666 ns).
+     - None.
+   * - Global routing beside the bias estimator
+     - Cells packed west of the first bias SRAM and above the second.
+     - Read from the congestion map of the first run at the top; the capture strips move the
+       SRAM output registers out of the crowded rows.
+     - None expected.
+   * - Clock trunk stub EM
+     - 2x2 cuts carry the 150 MHz clock current at 60.2% of the limit.
+     - Every trunk via array gets 2x3 cuts (``tree(via_cuts)``), 40% of the limit.
+     - None.
+   * - Hold at the fast corner
+     - Met, with the flow's hold repair.
+     - The flow's repair at both corners, as before.
+     - A few buffers.
+
+The supply grid needs no new vias: the whole bank's power and with it every supply current grows by
+at most the clock ratio, 1.2, and release 1.5's worst supply via is under 40% of its limit.
+
+Targets
+-------
+
+The clock tree keeps its targets (insertion at most 5.1 ns, skew at most 0.8 ns, the top's sinks
+near the partitions' mean). The bank's power budget of releases 1.4 and 1.5, 132.5 mW at 125 MHz, is
+held as energy per cycle: the top's configuration has a ``power_mw`` goal of 159.0 at 150 MHz,
+with each partition copy at the 150 MHz partition's own figure, and the partition's goal is 31.2 mW
+(26.0 scaled by 150/125). The spare cells keep release 1.2's mix, count and pattern, and the reach check keeps its
+bounds (300 um in the partition, 400 um at the top). What changes is the share of paths that a
+metal-only change through a spare at the bound can take. The reach model of the spare cells'
+section (``flow/spares/reach.py``, Metal3) adds 1.03 ns for 300 um each way and 1.27 ns for 400 um.
+At 125 MHz the tenth percentile of the registers' slack allowed 600 and 500 um. At 6.666 ns the
+partition's register slacks (``flow/spares/path_slack.tcl`` on ``olc_partition_f150_base``'s final
+database) have a median of 3.10 ns and a tenth percentile of 0.95 ns, which allows 280 um, and 89%
+of the 5,941 endpoints keep the 1.03 ns that the bound costs. The top's share is read on its routed
+layout. A change on a deeper path takes the nearest group's spares or a resized driver.
+
+The partition's pins stay where release 1.5 has them: its ports meet their budgets with margin, so
+moving them gains nothing, and the top's floorplan and its trunk to the partition clock pins stay.

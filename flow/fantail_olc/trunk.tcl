@@ -1,12 +1,17 @@
 # Drawn wiring of the clock trunk
 
-# 2x2 cut array between a metal layer and the next one up, from the kit's generate rule of that cut
+# Cut array between a metal layer and the next one up, from the kit's generate rule of that cut:
+# tree(via_cuts) rows and columns, 2x2 where the level sets none
 proc trunk_via { lower } {
   set tech [[ord::get_db] getTech]
   set bottom [$tech findLayer $lower]
   set cut [$bottom getUpperLayer]
   set top [$cut getUpperLayer]
-  set name trunk_[string tolower [$cut getName]]_2x2
+  lassign {2 2} rows columns
+  if { [info exists ::tree(via_cuts)] } {
+    lassign $::tree(via_cuts) rows columns
+  }
+  set name trunk_[string tolower [$cut getName]]_${rows}x${columns}
   set via [[block] findVia $name]
   if { $via ne "NULL" } {
     return $via
@@ -43,8 +48,8 @@ proc trunk_via { lower } {
   $params setYBottomEnclosure $bottom_y
   $params setXTopEnclosure $top_x
   $params setYTopEnclosure $top_y
-  $params setNumCutRows 2
-  $params setNumCutCols 2
+  $params setNumCutRows $rows
+  $params setNumCutCols $columns
   set via [odb::dbVia_create [block] $name]
   $via setViaGenerateRule $rule
   $via setViaParams $params

@@ -1,0 +1,3 @@
+# The low-power top's settings, unchanged
+
+source flow/fantail_olc_lp/settings.tcl
