@@ -37,7 +37,11 @@ foreach macro [[block] getInsts] {
     }
   }
   set outline [$macro getBBox]
-  set pin_mean [expr { [tcl::mathop::+ {*}$pin_y] / [llength $pin_y] }]
+  set pin_sum 0
+  foreach y $pin_y {
+    incr pin_sum $y
+  }
+  set pin_mean [expr { $pin_sum / [llength $pin_y] }]
   set halo [dbu $macros(halo_pin_side)]
   set depth [dbu $place(capture_depth)]
   if { abs($pin_mean - [$outline yMax]) < abs($pin_mean - [$outline yMin]) } {
@@ -47,8 +51,9 @@ foreach macro [[block] getInsts] {
     set y2 [expr { [$outline yMin] - $halo }]
     set y1 [expr { $y2 - $depth }]
   }
-  set x1 [expr { max([tcl::mathop::min {*}$pin_x], [$outline xMin]) }]
-  set x2 [expr { min([tcl::mathop::max {*}$pin_x], [$outline xMax]) }]
+  set pin_x [lsort -integer $pin_x]
+  set x1 [expr { max([lindex $pin_x 0], [$outline xMin]) }]
+  set x2 [expr { min([lindex $pin_x end], [$outline xMax]) }]
 
   set region [odb::dbRegion_create [block] ${wrapper}_capture]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
