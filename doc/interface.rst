@@ -3,16 +3,45 @@ Fantail-OLC interface
 =====================
 
 This page gives what is seen at the ports and registers of both levels, ``fantail_olc`` and
-``olc_partition``, in revision 4 of the design (release 1.5). Revision 3 (releases 1.3 and 1.4)
-differs in how a sample reset meets the APB slave, and in the version in ``ID``. There
-``smp_rst_n`` also reset the APB half of the slave, asynchronously: it cleared ``apb_prdata`` and
-ended every transfer in progress with ``apb_pslverr``, answered or not, and when it fell just before
-the edge at which a transfer completed it could end that transfer without error and with read data
-0 (section Resets). Revision 2 (releases 1.1 and 1.2) differs from revision 3 only in bit 2 of
-``CTRL``, which it lacks, and the version in ``ID`` (section Sample reset record). Revision 1
-(release 1.0, commit ``e56f981``) differs from revision 2 only in the event counters and the
-version in ``ID`` (section Event counters). The behaviour behind it is in the plan. ``N`` is the
-parameter ``CHANNELS``, the number of channels in each partition.
+``olc_partition``, in revision 5 of the design (release 2.0), which runs ``smp_clk`` at 150 MHz.
+Revision 4 (release 1.5) is the same bank at 125 MHz and stays the 125 MHz part. The two differ in
+the range and reset value of ``EPOCH_LEN``, the version in ``ID`` and a few latencies (section The
+150 MHz grade). The behaviour behind it is in the plan. ``N`` is the parameter ``CHANNELS``, the
+number of channels in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and ``ID[7:0]``
+     - Releases
+     - ``smp_clk``
+     - Change from the revision before
+   * - 5
+     - 2.0
+     - 150 MHz
+     - ``EPOCH_LEN`` range and reset value, two-cycle reads of the dump queue SRAMs, longer top
+       memory BIST (section The 150 MHz grade)
+   * - 4
+     - 1.5
+     - 125 MHz
+     - APB half of the slave reset by ``apb_presetn`` alone (section Resets)
+   * - 3
+     - 1.3, 1.4
+     - 125 MHz
+     - bit 2 of ``CTRL`` (section Sample reset record)
+   * - 2
+     - 1.1, 1.2
+     - 125 MHz
+     - event counters count modulo 2^16 and ignore writes (section Event counters)
+   * - 1
+     - 1.0 (commit ``e56f981``)
+     - 125 MHz
+     - --
+
+Every revision also changes the version in ``ID``. In revision 3 ``smp_rst_n`` also reset the APB
+half of the slave, asynchronously: it cleared ``apb_prdata`` and ended every transfer in progress
+with ``apb_pslverr``, answered or not, and when it fell just before the edge at which a transfer
+completed it could end that transfer without error and with read data 0 (section Resets).
 
 Top-level ports
 ===============
@@ -34,7 +63,7 @@ in the constraints and in the plan.
      - 1
      - --
      - south
-     - Sample clock, 125 MHz (25 MHz in scan shift)
+     - Sample clock, 150 MHz (125 MHz in revision 4, 25 MHz in scan shift)
    * - ``smp_rst_n``
      - in
      - 1
@@ -280,15 +309,18 @@ to take effect. The lengths are set by the handshake between the two halves, as 
   its request at the next edge: at most 4 ``apb_pclk`` periods after the assertion. The sample half's
   request synchronizer first samples the request at the third ``smp_clk`` edge after the release,
   at least 2 ``smp_clk`` periods after it. The reset must therefore last longer than 4
-  T(``apb_pclk``) - 2 T(``smp_clk``), which is 64 ns at 50 and 125 MHz, and 4 ``apb_pclk`` cycles
-  exceed this at any ratio of the clocks. With a shorter reset a write that ended with
-  ``apb_pslverr`` can be carried out after the reset (design review, ECO 3, G3). The 16
-  ``smp_clk`` cycles are revision 3's figure and stay; revision 4's logic needs none of them.
+  T(``apb_pclk``) - 2 T(``smp_clk``), which is 66.7 ns at 50 and 150 MHz (64 ns at 125 MHz), and 4
+  ``apb_pclk`` cycles exceed this at any ratio of the clocks. With a shorter reset a write that
+  ended with ``apb_pslverr`` can be carried out after the reset (design review, ECO 3, G3). The 16
+  ``smp_clk`` cycles are revision 3's figure and stay, although the logic of revisions 4 and 5
+  needs none of them. They set the length at both rates: 106.7 ns at 150 MHz and 128 ns at
+  125 MHz, against 80 ns for the 4 ``apb_pclk`` cycles.
 - ``apb_presetn`` withdraws a request that the sample half may be running. The sample half sees
   the request fall at the second ``smp_clk`` edge after the assertion, or the third, and marks a
   running access withdrawn at the next, so the reset lasts 4 ``smp_clk`` cycles with ``smp_clk``
-  running. The APB half needs no edge of its own clock to reset; the 4 ``apb_pclk`` cycles are
-  revision 3's figure.
+  running (26.7 ns at 150 MHz, 32 ns at 125 MHz). The APB half needs no edge of its own clock to
+  reset; the 4 ``apb_pclk`` cycles are revision 3's figure and set the length, 80 ns, at both
+  rates.
 
 A sample reset and a transfer
 -----------------------------
@@ -334,22 +366,32 @@ holding the ``ID`` value.
 When ``smp_rst_n`` is released, the sample domain leaves reset at the second ``smp_clk`` edge, or
 the third, and the APB half sees it at the second ``apb_pclk`` edge after that, or the third.
 Every transfer taken until then is refused, and the first one accepted is the one whose setup
-phase ends at the next edge. At 125 and 50 MHz that is the third or fourth ``apb_pclk`` edge after
-the release (48 to 76 ns after it), depending on the phase of the two clocks, and at the latest the
-sixth (104 ns) if both synchronizers resolve late. These figures are derived from the RTL. In the
-reset-transfers test on revision 4 (``make eco3-case`` of 2026-12-26, four-state simulation,
-``build/eco3/case``) the first transfer after 175 releases of ``smp_rst_n`` alone was accepted at
-the third edge 84 times and at the fourth 91 times. In the same run 150 transfers met a fall of
-``smp_rst_n`` at a known phase: 67 ended with their answer, 60 ended at edge 4 with
-``apb_pslverr`` and 23 were refused, each at the edge that the table gives.
+phase ends at the next edge. At 150 and 50 MHz that is the third or fourth ``apb_pclk`` edge after
+the release (46.7 to 73.3 ns after it), depending on the phase of the two clocks, and at the latest
+the fifth (100 ns) if both synchronizers resolve late. At 125 MHz it is also the third or fourth
+edge (48 to 76 ns), but at the latest the sixth (104 ns). The latest edge differs because the
+sample domain leaves reset at most three ``smp_clk`` periods after ``smp_rst_n`` rises. At 150 MHz
+that is 20.0 ns, so the APB half's synchronizer takes it by the second ``apb_pclk`` edge after the
+release, and at 125 MHz it is 24 ns, which can be after the second edge. These figures are derived
+from the RTL. In the reset-transfers test on revision 4 (``make eco3-case`` of 2026-12-26,
+four-state simulation, ``build/eco3/case``) the first transfer after 175 releases of ``smp_rst_n``
+alone was accepted at the third edge 84 times and at the fourth 91 times. In the same run 150
+transfers met a fall of ``smp_rst_n`` at a known phase: 67 ended with their answer, 60 ended at edge
+4 with ``apb_pslverr`` and 23 were refused, each at the edge that the table gives. The same test on
+revision 5 at 6.666 ns (``tools/sim.sh run`` of the bench's ``+test=reset_transfers +seed=13`` run
+on ``build/f150/src`` with ``+period_ns=6.666``, 2026-12-26 09:46 UTC, four-state simulation)
+passed all 168 cases. The first transfer after 157 releases of ``smp_rst_n`` alone was accepted at
+the third edge 71 times and at the fourth 86 times, and of 131 transfers that met a fall of
+``smp_rst_n`` at a known phase 59 ended with their answer, 49 at edge 4 with ``apb_pslverr`` and 23
+were refused.
 
 After ``apb_presetn``, alone or released together with ``smp_rst_n``, the APB half leaves reset at
 the second ``apb_pclk`` edge after the release, or the third, and waits two more edges, until its
 view of the sample domain shows it out of reset. A transfer set up in that time is neither taken
 nor refused: it waits and is taken at the fifth edge after the release, or the sixth (the fifth
-in each of the 10 releases of that run). If ``smp_rst_n`` is released later than ``apb_presetn``,
-a transfer that waits at that edge or is taken after it is refused until the APB half sees the
-release of ``smp_rst_n``, as above.
+in each of the 10 releases of each of those runs). If ``smp_rst_n`` is released later than
+``apb_presetn``, a transfer that waits at that edge or is taken after it is refused until the APB
+half sees the release of ``smp_rst_n``, as above.
 
 APB transfers
 =============
@@ -373,6 +415,9 @@ can take effect late. The answer of a timed-out read is discarded and is never r
 later transfer. A sample reset ends a pending transfer as well, at the third ``apb_pclk`` edge
 after it falls.
 
+The length of a transfer that ends with its answer is given in section Latencies against
+revision 4.
+
 Registers
 =========
 
@@ -395,9 +440,8 @@ Top registers
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x0F1C_0004 | N << 8``
-     - [31:16] ``0x0F1C``, [15:8] ``N``, [7:0] version, 4 (3 in revision 3, 2 in revision 2, 1 in
-       revision 1)
+     - ``0x0F1C_0005 | N << 8``
+     - [31:16] ``0x0F1C``, [15:8] ``N``, [7:0] version, 5 (each revision reads its own number)
    * - ``0x0004``
      - ``CTRL``
      - RW
@@ -407,8 +451,9 @@ Top registers
    * - ``0x0008``
      - ``EPOCH_LEN``
      - RW
-     - 125000
-     - [17:0] epoch length in cycles, 2,000 to 131,072
+     - 150000
+     - [17:0] epoch length in cycles, 2,000 to 262,143 (revision 4: reset 125000, 2,000 to
+       131,072)
    * - ``0x000C``
      - ``START_AT``
      - RW
@@ -478,7 +523,7 @@ Top registers
 Writes that end with ``apb_pslverr`` and change nothing:
 
 - ``CTRL`` arm while armed or running, or while memory BIST runs;
-- ``EPOCH_LEN`` outside 2,000 to 131,072, or while armed or running;
+- ``EPOCH_LEN`` outside 2,000 to 262,143 (131,072 in revision 4), or while armed or running;
 - ``START_AT`` while armed;
 - ``BIAS_CTRL`` with ``G`` = 0;
 - ``BIST_CTRL`` start unless the time base is stopped and not armed, the collector and
@@ -588,11 +633,13 @@ becomes the last. The result is exact as long as a counter counts at most 65,535
 two successful reads of it.
 
 A counter counts at most one event at each epoch boundary. While the bank runs, its boundaries
-are ``EPOCH_LEN`` cycles apart, so with the shortest epoch of 2,000 cycles (16 us at 125 MHz) a
-successful read of each counter at least once every 131,070,000 cycles, which is 1.05 s, is
-enough. At the 1 ms epoch this interval is 65.5 s. A stop raises no boundary. A start raises the
-boundary of epoch 0, which can count one in each enabled channel's ``MISSED`` but never counts in
-``DROPPED``, because it closes no epoch (Fantail-OLC plan, section Epoch time base). Each start
+are ``EPOCH_LEN`` cycles apart, so with the shortest epoch of 2,000 cycles (13.3 us at 150 MHz,
+16 us at 125 MHz) a successful read of each counter at least once every 131,070,000 cycles, which
+is 0.874 s at 150 MHz and 1.05 s at 125 MHz, is enough. At the 1 ms epoch this interval is 65.5 s,
+and at revision 5's longest epoch of 262,143 cycles it is 114.5 s. A stop raises no boundary. A
+start raises the boundary of epoch 0, which can count one in each enabled channel's ``MISSED`` but
+never counts in ``DROPPED``, because it closes no epoch (Fantail-OLC plan, section Epoch time
+base). Each start
 between two reads therefore adds one to the events that a ``MISSED`` can count between them, on
 top of the bound above.
 
@@ -628,7 +675,7 @@ writes to clear it, and after 3 more misses reads 8, which gives 13 for 8 missed
 Sample reset record
 -------------------
 
-Bit 2 of ``CTRL`` (revisions 3 and 4) tells software that a sample reset has happened since it last
+Bit 2 of ``CTRL`` (revisions 3 to 5) tells software that a sample reset has happened since it last
 acknowledged one. Two registers of the sample domain, both cleared by the sample reset through
 the top's synchronizer, hold it:
 
@@ -707,7 +754,7 @@ read before it belong to one run of the bank. A sample reset that follows the re
 at 1 in the next round. Revision 3 needed one more step here: there a sample reset that fell in a
 window of about 0.3 ns before the edge at which a read of ``CTRL`` completed could end it without
 error and with data 0 (design review, ECO 2, F1), so software read ``CTRL`` again whenever it read
-0 in every bit. Revision 4 needs no such step.
+0 in every bit. Revisions 4 and 5 need no such step.
 
 Shared resources
 ================
@@ -745,3 +792,221 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - ``CTRL``
      - arm by software, start by the time base
      - the time base starts in the first cycle in which it is armed and the sample counter equals ``START_AT``
+
+The 150 MHz grade
+=================
+
+Revision 5 runs ``smp_clk`` at 6.666 ns (150 MHz) instead of 8.0 ns. ``apb_pclk`` stays at 50 MHz
+and asynchronous, and scan shift at 25 MHz. Ports, addresses and register fields are those of
+revision 4, and so are the stream words, the outcomes of the resets, the event counters and the
+sample reset record. No register is added between ``smp_data`` and the accumulators or on the
+epoch strobe, so a sample still reaches every accumulator after six registers. Inside the top, a
+read of the dump queue's SRAMs now takes two cycles and the top's memory BIST leaves a cycle
+without access after each read of its last element. At the ports this shows only in the latencies
+below.
+
+What changes for software
+-------------------------
+
+- ``ID[7:0]`` reads 5. Software that runs on both grades chooses its epoch lengths and rate words
+  by it.
+- ``EPOCH_LEN`` takes 2,000 to 262,143 cycles and resets to 150,000, which is 1 ms at 150 MHz. The
+  125,000 that software for revision 4 writes for 1 ms gives 0.833 ms here. The shortest epoch
+  lasts 13.3 us and the longest 1.75 ms (revision 4: 16 us and 1.05 ms).
+- The carrier frequency word and the code rate word are steps per sample, in ``CARR_FREQ``,
+  ``CODE_RATE`` and the coefficient entries alike, so software computes them for 150 MHz. A step of
+  the frequency word is 150 MHz / 2^32, 0.0349 Hz (0.0291 Hz at 125 MHz), and the open-service code
+  at 0.511 Mchip/s takes a code rate word of 57,154 instead of 68,585. The lag spacing counts
+  fractions of a chip and needs no change, but one sample is now about 7.0 of its units instead
+  of 8.4.
+- With the shortest epoch, software reads each event counter at least every 0.874 s instead of
+  every 1.05 s (section Event counters).
+- Memory BIST takes 512 cycles more, though less time. Register accesses end no later, and each
+  epoch's dump reaches the stream one cycle later (section Latencies against revision 4).
+
+Counters and accumulators at the longest epoch
+----------------------------------------------
+
+We went through every counter and accumulator in revision 5's RTL whose reach depends on the epoch
+length or on the clock rate, at the longest epoch of 262,143 cycles. A correlator term is a sample
+(1 or 3 in magnitude) times a mixing value (1 or 2), so it is at most 6, and a sum over an epoch of
+``L`` cycles stays within ``6L``.
+
+Each accumulator is a 12-bit low part and a 10-bit high part, but the add runs across all 22 bits,
+so the split costs no range. At a dump strobe the low part restarts at 2048 plus the boundary
+sample's term, while the high part holds the closed epoch's bits until the drain releases the
+channel. The drain does so at most ``16N + 16`` cycles after the strobe (224 for ``N`` = 13), so
+the low part stays between 704 and 3,392 and no carry or borrow reaches the frozen high part. This
+bound counts cycles and holds at any clock rate and epoch length. The release clears the high
+part. From then on the sum carries into it, offset by 2048, and the drain removes the offset when
+it writes the dump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Largest at 262,143 cycles
+     - Margin
+   * - Accumulator, I or Q of a lag
+     - 22 bits, two's complement
+     - 1,572,858 in magnitude, held with the offset as 1,574,906 at most
+     - 522,245, a quarter of the range. Epochs up to 349,183 cycles would fit
+   * - Low part while the high part is frozen
+     - 12 bits, 0 to 4,095
+     - 704 to 3,392
+     - 703, whatever the epoch length
+   * - Prompt normalization shift in the bias estimator
+     - 3 bits, 0 to 7
+     - 6
+     - 1, and every 22-bit sum fits
+   * - Stream value after rotation
+     - 24 bits, saturating (27 inside the rotator)
+     - 2,224,357 in magnitude (1,572,858 times the square root of 2)
+     - 6,164,250, so it never saturates
+   * - Carrier phase and frequency word
+     - 32 bits each
+     - the phase wraps every turn by design, and the word is held between rate loads, never summed
+     - the word covers the whole sample rate
+   * - Code phase fraction and code rate word
+     - 24 bits each
+     - the fraction wraps every chip by design and each carry steps the code generator, which is
+       a shift register with no chip count
+     - the word reaches just under one chip a sample, 150 Mchip/s
+   * - ``EPOCH_LEN``
+     - 18 bits
+     - 262,143
+     - none, and larger values are refused, not cut
+   * - Cycles left to the next boundary, in the time base
+     - 18 bits (17 in revision 4)
+     - 262,142
+     - 1
+   * - Sample counter and ``START_AT``
+     - 32 bits
+     - wraps every 2^32 cycles by design, 28.6 s (34.4 s at 125 MHz)
+     - --
+   * - Epoch numbers (``EPOCH``, the partitions' ``EPOCH``, bits 63:48 of a stream word)
+     - 16 bits
+     - wrap every 65,536 epochs by design, 114.5 s at the longest epoch
+     - --
+   * - ``MISSED`` and ``DROPPED``
+     - 16 bits
+     - at most one count at each boundary
+     - read each at least every 65,535 epochs (section Event counters)
+
+The bus master's blackout (``16N + 32`` cycles), the drain, the coefficient fetch, the collector,
+the queue and the BIST controllers count cycles or words whose number does not depend on the
+epoch length, and the APB time-out counts ``apb_pclk``, which keeps its rate. The bench's
+long-epoch test passed at 262,143 cycles and 6.666 ns (``tools/sim.sh run`` of the bench's
+``+test=restart,long_epoch +seed=8`` run on ``build/f150/src`` with ``+period_ns=6.666``,
+2026-12-26 09:46 UTC, four-state simulation), with a largest lag-0 sum of 1,079,744 checked
+against the model. That is a strong signal, not the worst case, which only the table bounds.
+
+Latencies against revision 4
+----------------------------
+
+Every figure below was counted in the RTL of both copies (``build/eco3/src`` for revision 4 and
+``build/f150/src`` for revision 5), with ``smp_clk`` at 8.0 and 6.666 ns and ``apb_pclk`` at
+20 ns. APB lengths are ``apb_pclk`` cycles from the edge that ends the setup phase to the edge at
+which the master samples ``apb_pready`` high. The sample half acknowledges at its ``K``-th
+``smp_clk`` edge after the request rises: ``K`` = 6 for a top register, 7 for a partition write, 9
+for a bias memory read with the estimator idle and 16 - ``p`` for a read of partition ``p``. The
+handshake then returns to zero through both synchronizers before ``apb_pready`` rises. The
+lengths assume that no synchronizer resolves late. Each one that does adds a cycle of its own
+clock, and a transfer crosses four, so a transfer that meets no blackout takes at most 15 cycles in
+revision 4 and 14 in revision 5. A partition access also waits out the blackout after each
+boundary and any answer cycle that the collector has reserved (section Shared resources).
+
+At 6.666 ns three ``smp_clk`` periods equal one ``apb_pclk`` period to within 2 ps, so the
+handshake's crossings fall at the same ``apb_pclk`` edges whatever the phase of the two clocks, and
+each APB length in revision 5 is a single value. Only within about 10 ps of coinciding edges can a
+transfer take a cycle more or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Revision 4, 125 MHz
+     - Revision 5, 150 MHz
+     - How it was derived
+   * - Sample pins to every accumulator
+     - 6 cycles, 48 ns
+     - 6 cycles, 40 ns
+     - The sample router, the partitions' input stage and the correlator are the same in both
+       copies
+   * - Boundary to the first stream word, with channel 0 of ``u_part3`` valid
+     - ``b + 20N + 79``, 199 cycles for ``N`` = 6, 1,592 ns
+     - ``b + 20N + 80``, 200 cycles, 1,333 ns
+     - The collector's first read leaves at ``b + 16N + 34`` in both, and the queue adds a cycle
+       (next row). Simulated
+   * - Dump queue, pair read in the SRAMs to ``dump_tvalid``
+     - 4 cycles
+     - 5 cycles
+     - The wrapper's output register loads at the second edge after the macro's read edge, and
+       the skid buffer at the next (``read_stage3``)
+   * - An epoch of 384 words on the stream, every channel valid
+     - 387 cycles, 3,096 ns
+     - 387 cycles, 2,580 ns
+     - Pair reads two cycles apart still give a word each cycle. Simulated
+   * - APB, top register read or write
+     - 8 or 9 cycles, 160 or 180 ns
+     - 7 cycles, 140 ns
+     - ``K`` = 6. Simulated
+   * - APB, partition register write
+     - 8 or 9 cycles, 160 or 180 ns
+     - 8 cycles, 160 ns
+     - ``K`` = 7. Simulated
+   * - APB, bias memory read
+     - 9 or 10 cycles, 180 or 200 ns
+     - 8 cycles, 160 ns
+     - ``K`` = 9. Simulated
+   * - APB, read of ``u_part3``, ``u_part2`` or ``u_part1``
+     - 11 or 12 cycles, 220 or 240 ns
+     - 10 cycles, 200 ns
+     - ``K`` = 13 to 15. Simulated
+   * - APB, read of ``u_part0``
+     - 12 or 13 cycles, 240 or 260 ns
+     - 11 cycles, 220 ns
+     - ``K`` = 16. Simulated
+   * - APB time-out
+     - 1,024 cycles, 20.48 us
+     - the same
+     - ``apb_pclk`` alone
+   * - Shortest ``smp_rst_n``
+     - 16 ``smp_clk`` and 4 ``apb_pclk`` cycles, 128 ns
+     - the same cycles, 106.7 ns
+     - The handshake needs more than 4 T(``apb_pclk``) - 2 T(``smp_clk``), 64 and 66.7 ns
+       (section Shortest assertion)
+   * - Shortest ``apb_presetn``
+     - 4 ``apb_pclk`` and 4 ``smp_clk`` cycles, 80 ns
+     - the same, 80 ns
+     - The handshake needs 4 ``smp_clk`` cycles, 32 and 26.7 ns (section Shortest assertion)
+   * - Sample reset seen by the APB half
+     - ``apb_pclk`` edge 3 after the fall, 40 to 60 ns
+     - the same
+     - ``apb_pclk`` alone
+   * - First transfer accepted after ``smp_rst_n`` rises
+     - edge 3 or 4, 48 to 76 ns, at the latest edge 6, 104 ns
+     - edge 3 or 4, 46.7 to 73.3 ns, at the latest edge 5, 100 ns
+     - Section A sample reset and a transfer, and both reset-transfers runs
+   * - First transfer after ``apb_presetn`` rises
+     - edge 5 or 6
+     - the same
+     - ``apb_pclk`` alone, and both reset-transfers runs
+   * - Bank memory BIST, start to done
+     - 5,160 cycles, 41.3 us
+     - 5,672 cycles, 37.8 us
+     - The top's controller is busy for 5,124 and 5,636 cycles, its up(r0) element taking 512 and
+       1,024. The partitions' controllers run alongside for 2,564 cycles in both, and polling
+       them adds 36. Simulated
+
+``b`` is the cycle in which the boundary sample that closes the epoch is in S1, and the first-word
+figures hold under the plan's conditions (Fantail-OLC plan, section Dump collector). Each channel
+that the data pass passes over before the first valid one adds a cycle, and so does each hop of
+the response chain beyond ``u_part3``. The rows marked simulated were run in a four-state
+simulation of both copies (``tools/sim.sh run``, 2026-12-26 09:46 UTC) with a testbench written for
+this table and not kept in the repository. It swept the phase of ``apb_pclk`` in 0.1 ns steps over
+two ``smp_clk`` periods (160 and 133 steps) and found the lengths above, apart from one read of
+``u_part1`` in revision 4 that took 13 cycles where the edges of the two clocks coincided. With
+channel 0 of ``u_part0`` valid instead, the first word came after 220 and 221 cycles, and with
+channel 2 of ``u_part1`` after 215 and 216.
