@@ -223,6 +223,12 @@ include flow/lp/power.mk
 # Unit proofs of the low-power RTL against revision 3's
 include lp/proofs.mk
 
+# The own checks on the 150 MHz layouts
+include checks/f150.mk
+
+# Port latencies of revision 5 against revision 4, in RTL simulation
+include f150/latency/latency.mk
+
 # Small copies of both levels' final pictures for runs/, made from the final layouts by save_image
 # and reduced with ImageMagick; the committed files are this target's output
 .PHONY: run-pictures
@@ -321,14 +327,75 @@ handoff-eco3:
 	python3 flow/handoff.py build/handoff_eco3 "$(HANDOFF_RUN)" --partition-build build/olc_partition_lp \
 		--top-build build/fantail_olc_eco3 --check-dir build/checks_eco3 --spares $(handoff_compare)
 
+# Release 2.0, the 150 MHz grade: every layout of releases 1.0 to 1.5 (the 150 MHz levels take their
+# pins from release 1.5's and are held to its outline), the 150 MHz partition and top laid out from
+# revision 5, their netlists proved equal to the RTL, the unit proofs against revision 4, the latency
+# measurement against revision 4, the partition's sign-off, the own checks on the 150 MHz layouts with
+# their bad inputs, the top's sign-off, the hand-off from the 150 MHz layouts
+F150_FIGURES = FIGURES_PARTITION=olc_partition_f150 FIGURES_TOP=fantail_olc_f150 FIGURES_CHECK_DIR=build/checks_f150 \
+	FIGURES_SPARES=1 FIGURES_LOW_POWER="olc_partition_f150 fantail_olc_f150" FIGURES_DROP_IN="release 1.5" \
+	FIGURES_PERIOD=6.666
+
+.PHONY: signoff f150 f150-equiv run-pictures-f150 handoff-f150
+signoff:
+	@$(call release_start,release 2.0 sign-off); \
+	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
+	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
+	step eco1-partition $(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS); \
+	step eco1-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco1 THREADS=$(THREADS); \
+	step spares-partition $(MAKE) final mode-sdc LEVEL=olc_partition_spares THREADS=$(THREADS); \
+	step spares-top $(MAKE) final mode-sdc LEVEL=fantail_olc_spares THREADS=$(THREADS); \
+	step eco2-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco2 THREADS=$(THREADS); \
+	step lp-partition $(MAKE) place final mode-sdc LEVEL=olc_partition_lp THREADS=$(THREADS); \
+	step lp-top $(MAKE) place final mode-sdc LEVEL=fantail_olc_lp THREADS=$(THREADS); \
+	step eco3-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco3 THREADS=$(THREADS); \
+	step f150-partition $(MAKE) place final mode-sdc path_classes LEVEL=olc_partition_f150 THREADS=$(THREADS); \
+	step f150-top $(MAKE) place final mode-sdc path_classes LEVEL=fantail_olc_f150 THREADS=$(THREADS); \
+	step equiv-olc_partition_f150 $(MAKE) -s equiv LEVEL=olc_partition_f150 THREADS=$(THREADS); \
+	step equiv-fantail_olc_f150 $(MAKE) -s equiv LEVEL=fantail_olc_f150 THREADS=$(THREADS); \
+	step f150-proofs $(MAKE) f150-proofs; \
+	step f150-proofs-bad $(MAKE) f150-proofs-bad; \
+	step f150-latency $(MAKE) f150-latency; \
+	step signoff-olc_partition_f150 signoff run signoff/olc_partition_f150.toml --release -j $(THREADS); \
+	step checks $(MAKE) -k f150-checks THREADS=$(THREADS); \
+	step checks-bad $(MAKE) -k f150-checks-bad THREADS=$(THREADS); \
+	step signoff-fantail_olc_f150 signoff run signoff/fantail_olc_f150.toml --release -j $(THREADS); \
+	step handoff $(MAKE) handoff-f150 THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
+	step handoff-bad $(MAKE) handoff-manifest-bad HANDOFF_MANIFEST_BAD_PARTITION=build/olc_partition_f150 \
+		HANDOFF_MANIFEST_BAD_BUILDS="--top-build build/fantail_olc_f150 --check-dir build/checks_f150 --spares"; \
+	step pictures $(MAKE) run-pictures-f150; \
+	$(call release_end,release 2.0 sign-off); \
+	$(F150_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
+	exit $$status
+
+# The 150 MHz levels on the layouts of releases 1.0 to 1.5 (make eco3 first builds those)
+f150: eco3
+	$(MAKE) place final mode-sdc path_classes LEVEL=olc_partition_f150 THREADS=$(THREADS)
+	$(MAKE) place final mode-sdc path_classes LEVEL=fantail_olc_f150 THREADS=$(THREADS)
+
+f150-equiv:
+	$(MAKE) -s equiv LEVEL=olc_partition_f150 THREADS=$(THREADS)
+	$(MAKE) -s equiv LEVEL=fantail_olc_f150 THREADS=$(THREADS)
+
+run-pictures-f150:
+	convert build/olc_partition_f150/reports/final.png -resize 640x -colors 64 runs/partition.png
+	convert build/fantail_olc_f150/reports/final.png -resize 720x -colors 64 runs/top.png
+
+# Hand-off from the 150 MHz layouts, with each level's table of spare and tie cells
+handoff-f150:
+	$(MAKE) final mode-sdc LEVEL=olc_partition_f150 THREADS=$(THREADS)
+	$(MAKE) final mode-sdc LEVEL=fantail_olc_f150 THREADS=$(THREADS)
+	python3 flow/handoff.py build/handoff_f150 "$(HANDOFF_RUN)" --partition-build build/olc_partition_f150 \
+		--top-build build/fantail_olc_f150 --check-dir build/checks_f150 --spares $(handoff_compare)
+
 # Release 1.5: release 1.4 as below (every earlier layout, as the frozen checks' starts), then ECO 3
 # in metal on release 1.4's routed top, its failing case, the timed reset window on release 1.4's and
 # ECO 3's tops, the reset-crossing check on both, the low-power partition's and ECO 3 top's netlists
 # proved equal to their RTL, the partition's sign-off (release 1.5's partition is release 1.4's), the
 # own checks, spare reach over the spares left and the used-spares table on the release 1.5 layouts
 # with their bad inputs, the ECO 3 top's sign-off, the hand-off from the release 1.5 layouts
-.PHONY: signoff
-signoff:
+.PHONY: signoff-1.5
+signoff-1.5:
 	@$(call release_start,release 1.5 sign-off); \
 	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
 	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \

@@ -1003,10 +1003,12 @@ transfer take a cycle more or less.
 ``b`` is the cycle in which the boundary sample that closes the epoch is in S1, and the first-word
 figures hold under the plan's conditions (Fantail-OLC plan, section Dump collector). Each channel
 that the data pass passes over before the first valid one adds a cycle, and so does each hop of
-the response chain beyond ``u_part3``. The rows marked simulated were run in a four-state
-simulation of both copies (``tools/sim.sh run``, 2026-12-26 09:46 UTC) with a testbench written for
-this table and not kept in the repository. It swept the phase of ``apb_pclk`` in 0.1 ns steps over
-two ``smp_clk`` periods (160 and 133 steps) and found the lengths above, apart from one read of
-``u_part1`` in revision 4 that took 13 cycles where the edges of the two clocks coincided. With
+the response chain beyond ``u_part3``. The rows marked simulated come from ``make f150-latency`` (testbench
+``f150/latency/latency_tb.sv``, seed 1, 2026-12-26 10:00 UTC, table in ``runs/f150_latency.txt``).
+It swept the phase of ``apb_pclk`` in 0.1 ns steps over two ``smp_clk`` periods (160 and 133 steps)
+and found the lengths above, apart from three reads of ``u_part1`` in revision 4 that took 13 cycles
+with the edges of the two clocks coinciding, and one read of ``u_part3`` in revision 5 that took 9
+cycles with an ``apb_pclk`` edge 1 ps ahead of an ``smp_clk`` edge. How many such reads a sweep meets
+depends on the seed. With
 channel 0 of ``u_part0`` valid instead, the first word came after 220 and 221 cycles, and with
 channel 2 of ``u_part1`` after 215 and 216.

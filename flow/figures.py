@@ -8,7 +8,9 @@ the own checks' folder (build/checks); configurations with a [frozen] table add 
 FIGURES_SPARES=1 adds the spare reach check's rows, from RELEASE_DIR/spare-reach.log, and names the
 frozen rows after the spares. FIGURES_LOW_POWER=1 gives each frozen row as the drop-in check against
 release 1.3 with the level's power goal; FIGURES_LOW_POWER=LEVEL... does so for the levels named, and
-the other levels' frozen rows add their power where their report has it.
+the other levels' frozen rows add their power where their report has it. FIGURES_DROP_IN names the
+release that the drop-in rows compare with (release 1.3 by default); those rows list what the level's
+[frozen] table keeps. FIGURES_PERIOD adds a row of the sample clock's period from both reports.
 Every row must find its figure: a missing report, figure or line is a FAIL row, and any FAIL row
 gives exit 1.
 """
@@ -29,6 +31,8 @@ ECO_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "
 SPARES = os.environ.get("FIGURES_SPARES", "") == "1"
 LOW_POWER_SETTING = os.environ.get("FIGURES_LOW_POWER", "")
 LOW_POWER = LEVELS if LOW_POWER_SETTING == "1" else tuple(LOW_POWER_SETTING.split())
+DROP_IN = os.environ.get("FIGURES_DROP_IN", "release 1.3")
+PERIOD = os.environ.get("FIGURES_PERIOD", "")
 
 
 class Missing(Exception):
@@ -219,9 +223,9 @@ def sections(reports, log, spare_log):
             goals = check_status(reports, level, "goals")
             if level in LOW_POWER:
                 power = figure(reports, level, "power_mw")
-                result.append((f"Drop-in for release 1.3 and power goal of {level}", "pass, pass",
+                result.append((f"Drop-in for {DROP_IN} and power goal of {level}", "pass, pass",
                                f"{frozen}, {goals}; power {power:.3f} mW", frozen == "pass" and goals == "pass",
-                               "sign-off frozen (ports, pins, pin order, outline), goals"))
+                               f"sign-off frozen ({frozen_keep(level)}), goals"))
                 continue
             values = ", ".join(f"{name} {figure(reports, level, name):.0f}" for name in ECO_FIGURES)
             if LOW_POWER and "power_mw" in reports[level].get("figures", {}):
@@ -249,8 +253,29 @@ def sections(reports, log, spare_log):
                            f"{float(match.group(2)):.1f} um", match.group(1) == "PASS", "spare reach check"))
         return result
 
-    return [lambda: slack("setup"), lambda: slack("hold"), clock_tree, bench, outline, supply, taps, layout,
+    def period():
+        if not PERIOD:
+            return []
+        values = {level: figure(reports, level, "period_ns") for level in LEVELS}
+        return [("Sample clock period of both levels", f"{PERIOD} ns",
+                 ", ".join(f"{value:.3f} ns" for value in values.values()),
+                 all(abs(value - float(PERIOD)) < 0.0005 for value in values.values()), "sign-off timing")]
+
+    return [period, lambda: slack("setup"), lambda: slack("hold"), clock_tree, bench, outline, supply, taps, layout,
             function, own, eco, spares, verdicts]
+
+
+def frozen_keep(level):
+    """What a level's [frozen] table keeps, from its configuration."""
+    import tomllib
+    path = f"signoff/{level}.toml"
+    if not os.path.isfile(path):
+        raise Missing(f"no configuration {path}")
+    with open(path, "rb") as stream:
+        keep = tomllib.load(stream).get("frozen", {}).get("keep")
+    if not keep:
+        raise Missing(f"no [frozen] keep list in {path}")
+    return ", ".join(name.replace("_", " ") for name in keep)
 
 
 def largest_tap():

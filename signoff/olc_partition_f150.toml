@@ -106,7 +106,7 @@ reason = "scan_mode bypasses the reset synchronizer, and the tester holds the re
 [[extra_bench]]
 top = "olc_partition_restart_tb"
 files = ["build/f150/src/model/olc_model_pkg.sv", "lp/bench/olc_partition_restart_tb.sv"]
-plusargs = { restart_twice = "", period_ns = "6.666" }
+plusargs = { restart_twice = "" }
 
 [power]
 workload = "test=workload,seed=1"
