@@ -349,8 +349,8 @@ signoff:
 	step lp-partition $(MAKE) place final mode-sdc LEVEL=olc_partition_lp THREADS=$(THREADS); \
 	step lp-top $(MAKE) place final mode-sdc LEVEL=fantail_olc_lp THREADS=$(THREADS); \
 	step eco3-top $(MAKE) final mode-sdc LEVEL=fantail_olc_eco3 THREADS=$(THREADS); \
-	step f150-partition $(MAKE) place final mode-sdc path_classes LEVEL=olc_partition_f150 THREADS=$(THREADS); \
-	step f150-top $(MAKE) place final mode-sdc path_classes LEVEL=fantail_olc_f150 THREADS=$(THREADS); \
+	step f150-partition $(MAKE) place final mode-sdc path_classes final_classes LEVEL=olc_partition_f150 THREADS=$(THREADS); \
+	step f150-top $(MAKE) place final mode-sdc path_classes final_classes LEVEL=fantail_olc_f150 THREADS=$(THREADS); \
 	step equiv-olc_partition_f150 $(MAKE) -s equiv LEVEL=olc_partition_f150 THREADS=$(THREADS); \
 	step equiv-fantail_olc_f150 $(MAKE) -s equiv LEVEL=fantail_olc_f150 THREADS=$(THREADS); \
 	step f150-proofs $(MAKE) f150-proofs; \
@@ -370,8 +370,8 @@ signoff:
 
 # The 150 MHz levels on the layouts of releases 1.0 to 1.5 (make eco3 first builds those)
 f150: eco3
-	$(MAKE) place final mode-sdc path_classes LEVEL=olc_partition_f150 THREADS=$(THREADS)
-	$(MAKE) place final mode-sdc path_classes LEVEL=fantail_olc_f150 THREADS=$(THREADS)
+	$(MAKE) place final mode-sdc path_classes final_classes LEVEL=olc_partition_f150 THREADS=$(THREADS)
+	$(MAKE) place final mode-sdc path_classes final_classes LEVEL=fantail_olc_f150 THREADS=$(THREADS)
 
 f150-equiv:
 	$(MAKE) -s equiv LEVEL=olc_partition_f150 THREADS=$(THREADS)
@@ -380,6 +380,28 @@ f150-equiv:
 run-pictures-f150:
 	convert build/olc_partition_f150/reports/final.png -resize 640x -colors 64 runs/partition.png
 	convert build/fantail_olc_f150/reports/final.png -resize 720x -colors 64 runs/top.png
+
+# Workload power of the 150 MHz layouts at 125 MHz, for the comparison with release 1.5: the sign-off's
+# power check alone, on copies of revision 5's design descriptions and functional constraints with
+# smp_clk at 8.0 ns (uncertainty 0.24 ns, bounds of one period), into folders of their own
+F150_AT125 := build/f150/at125
+.PHONY: f150-power-125
+f150-power-125: f150-source
+	rm -rf $(F150_AT125)
+	mkdir -p $(F150_AT125)/designs
+	for name in olc_partition fantail_olc; do \
+		sed -e 's/"period_ns": 6.666/"period_ns": 8.0/; s/"target_ns": 6.666/"target_ns": 8.0/' \
+			$(F150_SOURCE)/designs/$$name.json > $(F150_AT125)/designs/$$name.json; \
+		sed -e 's/-period 6.666/-period 8.0/; s/-setup 0.2 /-setup 0.24 /; s/set_max_delay 6.666/set_max_delay 8.0/' \
+			constraints/$${name}_f150_func.sdc > $(F150_AT125)/$${name}_func.sdc; \
+		grep -q '"period_ns": 8.0' $(F150_AT125)/designs/$$name.json; \
+		grep -q -- '-period 8.0' $(F150_AT125)/$${name}_func.sdc; \
+		! grep -q '6\.666' $(F150_AT125)/$${name}_func.sdc; \
+	done
+	signoff run signoff/olc_partition_f150.toml --only power -D designs=$(F150_AT125)/designs \
+		-D func_sdc=$(F150_AT125)/olc_partition_func.sdc --out build/signoff-at125/olc_partition_f150
+	signoff run signoff/fantail_olc_f150.toml --only power -D designs=$(F150_AT125)/designs \
+		-D func_sdc=$(F150_AT125)/fantail_olc_func.sdc --out build/signoff-at125/fantail_olc_f150
 
 # Hand-off from the 150 MHz layouts, with each level's table of spare and tie cells
 handoff-f150:

@@ -1,9 +1,13 @@
 include = "signoff/fantail_olc_f150.limits.toml"
-design = "build/f150/src/designs/fantail_olc.json"
+design = "$designs/fantail_olc.json"
 
 # The partition's hand-off views; -D partition_views=FOLDER points at another copy
 [vars]
 partition_views = "build/olc_partition_f150"
+# Revision 5's design descriptions and functional constraints; make f150-power-125 points them at
+# copies for 125 MHz
+designs = "build/f150/src/designs"
+func_sdc = "constraints/fantail_olc_f150_func.sdc"
 
 [files]
 # Revision 5's RTL (f150/rtl.patch on release 1.5's sources), synthesized and laid out anew at 6.666 ns
@@ -31,7 +35,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fantail_olc_f150_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,5 +1,11 @@
 include = "signoff/olc_partition_f150.limits.toml"
-design = "build/f150/src/designs/olc_partition.json"
+design = "$designs/olc_partition.json"
+
+# Revision 5's design descriptions and functional constraints; make f150-power-125 points them at
+# copies for 125 MHz
+[vars]
+designs = "build/f150/src/designs"
+func_sdc = "constraints/olc_partition_f150_func.sdc"
 
 [files]
 # Revision 5's RTL (f150/rtl.patch on release 1.5's sources), synthesized and laid out anew at 6.666 ns
@@ -27,7 +33,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 [[mode]]
 name = "func"
-sdc = ["constraints/olc_partition_f150_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

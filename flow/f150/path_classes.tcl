@@ -9,9 +9,13 @@ source flow/f150/classes.tcl
 open_stage
 load_parasitics
 
+# Endpoints within this slack of failing, 0.5 ns unless the stage gives PATH_CLASS_WINDOW
 set window 0.5
-set table $report_dir/path_classes.txt
-set listing $report_dir/path_classes_paths.txt
+if { [info exists ::env(PATH_CLASS_WINDOW)] } {
+  set window $::env(PATH_CLASS_WINDOW)
+}
+set table $::env(STAGE_OUTPUT)
+set listing [file rootname $::env(STAGE_OUTPUT)]_paths.txt
 set out [open $table w]
 set paths [open $listing w]
 
@@ -61,6 +65,32 @@ foreach {check corner} {max slow min fast} {
   }
   puts $out ""
 }
+# Reads of each SRAM, from the macro whatever the endpoint's worst path is (a multicycle read's own
+# path is not its register's worst)
+puts $out "SRAM reads, worst path from each macro"
+puts $out [format "%-40s %9s %9s  %s" macro setup_ns hold_ns endpoint]
+set sram_names {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  lappend sram_names [get_full_name $cell]
+}
+if { [llength $sram_names] == 0 } {
+  error "no SRAM macro found"
+}
+foreach inst [lsort $sram_names] {
+  set sram_worst {}
+  foreach {check corner} {max slow min fast} {
+    set found [find_timing_paths -from [get_cells $inst] -path_delay $check -corner $corner -group_path_count 1]
+    if { [llength $found] == 0 } {
+      lappend sram_worst - -
+      continue
+    }
+    set end [lindex $found 0]
+    lappend sram_worst [format %.3f [get_property $end slack]] [get_full_name [get_property $end endpoint]]
+  }
+  puts $out [format "%-40s %9s %9s  %s" $inst [lindex $sram_worst 0] [lindex $sram_worst 2] [lindex $sram_worst 1]]
+}
+puts $out ""
+
 close $out
 close $paths
 puts [exec cat $table]

@@ -136,3 +136,12 @@ path_classes_AFTER := 11_repair
 path_classes_SCRIPT := flow/f150/path_classes.tcl
 path_classes_OUTPUT := $(BUILD_DIR)/reports/path_classes.txt
 path_classes_FILES := flow/f150/classes.tcl
+
+# The same classes on the final database, with extracted parasitics, over every endpoint within 10 ns
+REPORT_STAGES += final_classes
+final_classes_AFTER := 18_spare_insert
+final_classes_SCRIPT := flow/f150/path_classes.tcl
+final_classes_OUTPUT := $(BUILD_DIR)/reports/final_classes.txt
+final_classes_FILES := flow/f150/classes.tcl
+final_classes_RUN = PATH_CLASS_WINDOW=10.0 $(PNR_RUN)
+final_classes_VARIABLES = $(TOP) $(MACROS) 10.0
