@@ -489,3 +489,57 @@ the review:
 
 F1 of the ECO 2 review is closed by revision 4: see the ECO 3 record (runs/eco3.rst) for the timed
 sweep, the reset-crossing check and the reset tests.
+
+150 MHz grade review
+====================
+
+The 150 MHz grade (revision 5, release 2.0; doc/plan.rst, 150 MHz grade) was reviewed twice. The
+request's own text was reviewed before the work began, and its five findings (K1 to K5) shaped the
+plan. The plan, revision 5's interface and ``f150/rtl.patch`` were then given to one reviewer who
+had no part in them, with only the requirements, who worked the cases below through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The worst EM figure of release 1.5 is the 2x2 via array on the ``smp_clk`` trunk's stub
+       (0.0290 mA, 50.2% of the DC limit). Clock current scales with the clock, so at 150 MHz it is
+       60.2%, over the limit before any register is added; the request had put the cure under the
+       supply grid.
+     - high
+     - Every trunk via array has 2x3 cuts (``tree(via_cuts)`` of the 150 MHz top), and the EM check
+       counts the clock current at the level's own period.
+     - the EM check on the 150 MHz top (make f150-checks)
+   * - K2
+     - No power goal: the bank's budget of releases 1.4 and 1.5 (132.5 mW at 125 MHz) would have
+       been dropped.
+     - medium
+     - Held as energy per cycle: ``power_mw`` at most 159.0 at 150 MHz at the top, with the partition
+       copies at the 150 MHz partition's figure, and at most 31.2 in the partition.
+     - the sign-off's goals of both 150 MHz levels
+   * - K3
+     - The request let the partition's pins move while freezing them.
+     - low
+     - The drop-in is the bank's: the top's frozen check keeps ports, pins, pin order and outline,
+       the partition's keeps its ports and outline.
+     - the sign-off's frozen checks of both 150 MHz levels
+   * - K4
+     - The stream's budget was described as including the clock's insertion; the sign-off counts it
+       from the mean clock arrival at the port registers. Release 1.0's worst stream output used
+       about 3.4 ns of its period, and 2.866 ns remain at 150 MHz.
+     - medium
+     - The plan gives the budget as the sign-off counts it and keeps the output registers at the
+       notch pins.
+     - the port timing of the 150 MHz top
+   * - K5
+     - The requirement of at most 6 cycles from the sample pins to every accumulator was missing,
+       while the request invited added register stages; revision 4 uses all six.
+     - high
+     - No stage on the sample path or on the epoch strobe; cones there are fixed inside their stage.
+     - the bench (sample-aligned dumps against the model) and the interface's latency table
