@@ -543,3 +543,63 @@ had no part in them, with only the requirements, who worked the cases below thro
      - high
      - No stage on the sample path or on the epoch strobe; cones there are fixed inside their stage.
      - the bench (sample-aligned dumps against the model) and the interface's latency table
+
+The reviewer had the requirements, the plan section as committed in ``4abd307``, revision 5's
+interface as committed in ``87c2d8f`` and ``f150/rtl.patch`` with the RTL before and after it, and
+not the bench, this review or the runs. The reviewer built harnesses of the dump queue, the top's
+BIST and the whole top in Verilator, with an SRAM model whose output is valid only at the second edge
+after a read, ran a four-state power-up in the project's other simulator, proved properties of the
+queue and the top's BIST controller with SymbiYosys (abc pdr) and counted cells with a generic
+synthesis, on 2026-12-26 from 09:56 to 10:26 UTC. The harnesses and runs are not in the project.
+
+Cases worked with no fault found: the longest epoch (262,143 cycles) with every sample at
+magnitude 3, whose unrotated sums read exactly 1,572,858 and 786,429, with the counters and
+registers of the interface's table; 2,000-cycle epochs at full load (11 epochs of 384 words, the
+first word 200 cycles after the boundary); 30 stimulus mixes of 100,000 cycles and 14 runs of up to
+400,000 cycles on the queue with random resets, back-pressure, full and empty queue and pointer wrap
+(no data error, no read after a read); a proof, for every input sequence after reset, that neither
+queue macro is read in the cycle after a read, that skid pairs and reads in flight never exceed
+three, that every skid load and every BIST compare of a queue macro takes a word loaded at the edge
+before, and that ``bist_en`` switches only around cycles without access (three wrong edits of the RTL
+each fail it); the multicycle path's hold side (fast-corner clock-to-output at least 2.34 ns); memory
+BIST with 72 stuck-at faults and an upset at the start of each march element, all found; the
+partitions' BIST controller proved equal to revision 4's; sample resets at the shortest length
+(106.7 ns), APB resets and both together swept over 876 phases of APB transfers, with outcomes as
+the interface gives; sample resets in each cycle of a queue read; the APB latencies at 6.666 and
+20 ns; power-up from random and unknown states in three reset orders; scan shift and capture
+through the new registers (by reasoning: each has the sample reset and no path depends on capture
+speed); the budgets of uncertainty, stream, partition pins, via cuts and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan said that pair reads at most every other cycle still drain a word a cycle. With a
+       pair write taking the only free read slot, and the skid buffer's three pairs in a credit
+       loop now six cycles long, a single cycle of ``dump_tready`` low while the collector writes
+       a word a cycle later costs a stream cycle (98 handshakes in 99 ready cycles, against 99),
+       and pair writes every third cycle hold the drain at 2/3 of a word a cycle (67 words in 100
+       ready cycles, against 100). At full chip with random ``dump_tready`` at 80% and 95% duty,
+       2.2% and 2.8% of the ready cycles had ``dump_tvalid`` low with more than 16 words queued,
+       against none in revision 4. Every epoch was still delivered and ``DROPPED`` stayed 0.
+     - low
+     - No change to the RTL: the stream needs 0.19 of a word a cycle, and the drain keeps at least
+       2/3. The plan and the interface state the lower drain rate. A held pair write, which would
+       restore it, costs 128 flops.
+     - the drain measurement of both revisions in make f150-latency (runs/f150_latency.txt)
+   * - R2
+     - The plan gave the two-cycle read's cost as five flops and a few gates. The wrappers' 128
+       output registers now load only at the second edge, and the kit has no flop with an enable,
+       so each takes a multiplexer: eight flops and about 135 gates in all.
+     - low
+     - The plan's cost corrected. The capture strips hold the output registers and their
+       multiplexers beside the macros.
+     - the synthesis reports of the 150 MHz top and of release 1.5's RTL at 6.666 ns (level
+       ``fantail_olc_f150_base``): 3,366 flops against 3,355 (the eight above and the time base's
+       wider counter) and 20,582 cells against 20,215

@@ -2563,10 +2563,14 @@ on the epoch strobe: the sample path keeps its six cycles, equal for every parti
        at the launch edge, and the assertion ``a_read_spaced`` in the wrapper. The queue adds a
        stage before its skid buffer and counts it in the skid credit. The top's BIST leaves a
        cycle without access after each read of its last element and compares one cycle later.
-     - Five flops and a few gates. One cycle more from a dump word to the stream. Pair reads at
-       most every other cycle, one word a cycle, which is the port's rate: the stream needs 384
-       words in 2,000 cycles at the shortest epoch, so the two macros need not be interleaved. The
-       top's BIST takes 512 cycles more.
+     - Eight flops and about 135 gates: the wrappers' 128 output registers now load only at the
+       second edge, which the kit's flops without enable take as a multiplexer each (design review,
+       R2). One cycle more from a dump word to the stream. Pair reads at most every other cycle
+       give a word a cycle, the port's rate, while ``dump_tready`` stays high and the collector does
+       not write; a cycle of back-pressure or the collector's pair writes lower the drain rate, to
+       2/3 of a word a cycle with a pair write every third cycle (design review, R1). The stream
+       needs 384 words in 2,000 cycles at the shortest epoch, 0.19 of a word a cycle, so the two
+       macros need not be interleaved. The top's BIST takes 512 cycles more.
    * - Bias history SRAM reads
      - The placer pulled the wrappers' output registers up to 350 um from the macros towards their
        readers, so the read data crossed two repeaters.
