@@ -592,7 +592,10 @@ speed); the budgets of uncertainty, stream, partition pins, via cuts and power.
      - No change to the RTL: the stream needs 0.19 of a word a cycle, and the drain keeps at least
        2/3. The plan and the interface state the lower drain rate. A held pair write, which would
        restore it, costs 128 flops.
-     - the drain measurement of both revisions in make f150-latency (runs/f150_latency.txt)
+     - the drain measurement of both revisions in make f150-latency (runs/f150_latency.txt, 10:31
+       UTC): over 50 epochs at 80% and 95% duty, ``dump_tvalid`` low in 367 of 17,173 and 379 of
+       12,699 ready cycles with more than 16 words queued (none in revision 4), every word
+       delivered. Cases A and B have no directed test (open)
    * - R2
      - The plan gave the two-cycle read's cost as five flops and a few gates. The wrappers' 128
        output registers now load only at the second edge, and the kit has no flop with an enable,

@@ -947,7 +947,21 @@ transfer take a cycle more or less.
    * - An epoch of 384 words on the stream, every channel valid
      - 387 cycles, 3,096 ns
      - 387 cycles, 2,580 ns
-     - Pair reads two cycles apart still give a word each cycle. Simulated
+     - With ``dump_tready`` held high, pair reads two cycles apart still give a word each cycle.
+       Simulated
+   * - Dump stream with every channel valid, 2,000-cycle epochs and ``dump_tready`` high at
+       random in 80% of the cycles
+     - An epoch's 384 words take 460 to 501 cycles. ``dump_tvalid`` is never low in a ready
+       cycle while more than 16 words are queued (0 of 16,400 such cycles)
+     - 471 to 506 cycles. ``dump_tvalid`` is low in 367 of 17,173 such cycles (2.14%), 0.46% of
+       all ready cycles
+     - No read follows a read at once, and a pair write holds the next read back, so the skid
+       buffer can run empty while the collector writes. Simulated over 50 epochs, every word
+       delivered and ``DROPPED`` 0
+   * - The same with ``dump_tready`` high in 95% of the cycles
+     - 396 to 416 cycles, and 0 of 6,631 such cycles
+     - 403 to 430 cycles, and 379 of 12,699 such cycles (2.98%), 0.40% of all ready cycles
+     - As above
    * - APB, top register read or write
      - 8 or 9 cycles, 160 or 180 ns
      - 7 cycles, 140 ns
@@ -1004,11 +1018,15 @@ transfer take a cycle more or less.
 figures hold under the plan's conditions (Fantail-OLC plan, section Dump collector). Each channel
 that the data pass passes over before the first valid one adds a cycle, and so does each hop of
 the response chain beyond ``u_part3``. The rows marked simulated come from ``make f150-latency`` (testbench
-``f150/latency/latency_tb.sv``, seed 1, 2026-12-26 10:00 UTC, table in ``runs/f150_latency.txt``).
+``f150/latency/latency_tb.sv``, seed 1, 2026-12-26 10:31 UTC, table in ``runs/f150_latency.txt``).
 It swept the phase of ``apb_pclk`` in 0.1 ns steps over two ``smp_clk`` periods (160 and 133 steps)
 and found the lengths above, apart from three reads of ``u_part1`` in revision 4 that took 13 cycles
 with the edges of the two clocks coinciding, and one read of ``u_part3`` in revision 5 that took 9
 cycles with an ``apb_pclk`` edge 1 ps ahead of an ``smp_clk`` edge. How many such reads a sweep meets
-depends on the seed. With
+depends on the seed. With more than 16 words queued, words wait in the SRAMs, since the skid
+buffer with its reads in flight, the output register and the pair being assembled hold at most
+nine. Revision 5 loses about seven such ready cycles an epoch (2.11% to 3.33% of them over seeds 1
+to 4), and the last word of an epoch still leaves the stream within about 710 cycles of the
+boundary, far inside the shortest epoch of 2,000 cycles. With
 channel 0 of ``u_part0`` valid instead, the first word came after 220 and 221 cycles, and with
 channel 2 of ``u_part1`` after 215 and 216.

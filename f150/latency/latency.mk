@@ -1,5 +1,6 @@
 # Latencies at the ports of revision 4 (ECO 3's copy) and revision 5 (the 150 MHz copy), each at the
-# clock periods of its own design description, for the interface's comparison of the two grades
+# clock periods of its own design description, for the interface's comparison of the two grades, and
+# the dump stream's drain with dump_tready random at 80% and 95%
 #
 # make f150-latency          every run on both copies, table in build/f150/latency/latency.txt
 # make f150-latency-record   that table into runs/

@@ -1,4 +1,4 @@
-# Port latencies of two copies of the top from f150/latency/latency_tb.sv, in one table
+# Port latencies and the stream's drain of two copies of the top from f150/latency/latency_tb.sv, in one table
 
 import argparse
 import concurrent.futures
@@ -18,7 +18,10 @@ RUNS = [
     ("u_part1", ["+test=stream", "+channel=1.2"]),
     ("u_part0", ["+test=stream", "+channel=0.0"]),
     ("all", ["+test=stream", "+channel=all"]),
+    ("drain80", ["+test=drain", "+duty=80"]),
+    ("drain95", ["+test=drain", "+duty=95"]),
 ]
+DRAIN_RUNS = ("drain80", "drain95")
 
 TRANSFERS = [
     ("top_read", "APB, top register read (ID)"),
@@ -34,6 +37,11 @@ TRANSFERS = [
 # A length seen in at most this share of the steps is listed with its phase
 RARE_SHARE = 0.05
 WORDS_PER_CHANNEL = 16
+PARTITIONS = 4
+EPOCH_CYCLES = 2000
+QUEUED_WORDS = 16
+# A drain run's share of ready cycles may stray this far from its duty, in percent
+DUTY_TOLERANCE = 2.0
 
 HEADER = re.compile(r"^MEASURE test (\S+) seed (\d+) smp_clk ([\d.]+) ns apb_pclk ([\d.]+) ns ID ([0-9a-f]{8})$")
 TRANSFER = re.compile(r"^MEASURE transfer (\w+) (\d+) steps:((?: \d+x\d+\[-?[\d.]+,-?[\d.]+\])+)$")
@@ -42,6 +50,9 @@ BIST = re.compile(r"^MEASURE bist start_to_done (\d+) top_march (\d+) partition_
 CHANNELS = re.compile(r"^MEASURE channels (\S+) enabled (\d+)$")
 BOUNDARY = re.compile(r"^MEASURE boundary collector_issue (\d+) queue_read (\d+) first_word (\d+)$")
 EPOCH = re.compile(r"^MEASURE epoch words (\d+) cycles (\d+)$")
+DRAIN = re.compile(r"^MEASURE drain duty (\d+) epochs (\d+) cycles (\d+) ready (\d+) handshakes (\d+) queued (\d+) "
+                   r"stalled (\d+) written (\d+) deepest (\d+) dropped ([0-9a-f]{8})$")
+DRAIN_FIELDS = ("duty", "epochs", "cycles", "ready", "handshakes", "queued", "stalled", "written", "deepest")
 
 
 class CannotRun(Exception):
@@ -159,9 +170,60 @@ def parse_stream(lines, log_path):
     return enabled, boundaries, epochs
 
 
+# A drain run: every channel, every epoch whole, every word written taken, nothing dropped
+def parse_drain(lines, log_path, duty, identity):
+    enabled = []
+    boundaries = []
+    epochs = []
+    drains = []
+    for line in lines:
+        for pattern, found in ((CHANNELS, enabled), (BOUNDARY, boundaries), (EPOCH, epochs), (DRAIN, drains)):
+            match = pattern.match(line)
+            if match:
+                found.append(match)
+                break
+        else:
+            raise Failed(f"unparsed line '{line}', log in {log_path}")
+    channels = PARTITIONS * ((identity >> 8) & 0xFF)
+    if len(enabled) != 1 or int(enabled[0].group(2)) != channels:
+        raise Failed(f"not exactly one 'MEASURE channels' line with all {channels} channels, log in {log_path}")
+    if len(drains) != 1:
+        raise Failed(f"{len(drains)} 'MEASURE drain' lines, one expected, log in {log_path}")
+    drain = dict(zip(DRAIN_FIELDS, (int(value) for value in drains[0].groups()[:-1])))
+    drain["dropped"] = int(drains[0].group(10), 16)
+    words = WORDS_PER_CHANNEL * channels
+    problems = []
+    if drain["duty"] != duty:
+        problems.append(f"ran at {drain['duty']}%, not {duty}%")
+    if drain["epochs"] < 1 or drain["cycles"] != drain["epochs"] * EPOCH_CYCLES:
+        problems.append(f"{drain['cycles']} cycles counted for {drain['epochs']} epochs of {EPOCH_CYCLES}")
+    if len(epochs) != drain["epochs"] or len(boundaries) != drain["epochs"]:
+        problems.append(f"{len(boundaries)} boundaries and {len(epochs)} epochs on the stream, {drain['epochs']} expected")
+    short = [int(epoch.group(1)) for epoch in epochs if int(epoch.group(1)) != words]
+    if short:
+        problems.append(f"an epoch of {short[0]} words, {words} expected")
+    if drain["handshakes"] != drain["epochs"] * words or drain["written"] != drain["epochs"] * words:
+        problems.append(f"{drain['written']} words written and {drain['handshakes']} taken, {drain['epochs'] * words} expected")
+    if drain["dropped"] != 0:
+        problems.append(f"DROPPED reads {drains[0].group(10)}")
+    if drain["cycles"] and abs(100.0 * drain["ready"] / drain["cycles"] - duty) > DUTY_TOLERANCE:
+        problems.append(f"ready in {drain['ready']} of {drain['cycles']} cycles at {duty}%")
+    if not drain["stalled"] <= drain["queued"] <= drain["ready"] or drain["ready"] == 0:
+        problems.append(f"{drain['stalled']} stalled, {drain['queued']} queued and {drain['ready']} ready cycles")
+    if problems:
+        raise Failed(f"{'; '.join(problems)}, log in {log_path}")
+    drain["epoch_cycles"] = [int(epoch.group(2)) for epoch in epochs]
+    drain["words"] = words
+    return drain
+
+
 def spread(values):
     values = sorted(set(values))
     return f"{values[0]}" if len(values) == 1 else f"{values[0]} to {values[-1]}"
+
+
+def share(part, whole):
+    return f"{part / whole:.2%}" if whole else "--"
 
 
 def lengths_cell(steps, lengths):
@@ -235,6 +297,8 @@ def main():
                     results[(name, run)] = parse_transfers(lines, log_path)
                 elif test == "bist":
                     results[(name, run)] = parse_bist(lines, log_path)
+                elif test == "drain":
+                    results[(name, run)] = parse_drain(lines, log_path, int(plusargs[1].split("=")[1]), identity)
                 else:
                     results[(name, run)] = parse_stream(lines, log_path)
             except Failed as error:
@@ -249,7 +313,7 @@ def main():
     # Table
     names = [copy[0] for copy in copies]
     stream_runs = ("u_part3", "u_part1", "u_part0", "all")
-    rows = [["Latency (cycles)"] + [f"Revision {identities[name] & 0xFF}, {copy[4]:.3f} ns" for name, copy in zip(names, copies)]]
+    rows = [["Figure (cycles)"] + [f"Revision {identities[name] & 0xFF}, {copy[4]:.3f} ns" for name, copy in zip(names, copies)]]
     for run, label in (("u_part3", "Boundary to first word, u_part3 channel 0"),
                        ("u_part1", "Boundary to first word, u_part1 channel 2"),
                        ("u_part0", "Boundary to first word, u_part0 channel 0"),
@@ -267,6 +331,19 @@ def main():
     rows.append(["Bank memory BIST, start to done"] + [str(results[(name, "bist")][0]) for name in names])
     rows.append(["Top BIST controller busy"] + [str(results[(name, "bist")][1]) for name in names])
     rows.append(["Partition BIST controllers busy"] + [spread(results[(name, "bist")][2:]) for name in names])
+    for run in DRAIN_RUNS:
+        drains = [results[(name, run)] for name in names]
+        label = f"Drain at {drains[0]['duty']}% dump_tready"
+        rows.append([f"{label}, ready cycles and handshakes"] + [
+            f"{drain['ready']:,} and {drain['handshakes']:,}" for drain in drains])
+        rows.append([f"{label}, ready with over {QUEUED_WORDS} words queued"] + [f"{drain['queued']:,}" for drain in drains])
+        rows.append([f"{label}, of those with dump_tvalid low"] + [
+            f"{drain['stalled']:,} ({share(drain['stalled'], drain['queued'])} of those, "
+            f"{share(drain['stalled'], drain['ready'])} of all ready cycles)" for drain in drains])
+        rows.append([f"{label}, epochs on the stream"] + [
+            f"{drain['epochs']} of {drain['words']} words in {spread(drain['epoch_cycles'])}, DROPPED {drain['dropped']}"
+            for drain in drains])
+        rows.append([f"{label}, most words queued"] + [str(drain["deepest"]) for drain in drains])
 
     epochs = spread(len(results[(name, run)][1]) for name in names for run in stream_runs)
     steps = " and ".join(str(results[(name, "transfers")]["top_read"][0]) for name in names)
@@ -286,6 +363,13 @@ def main():
         f"setup phase to the edge at which apb_pready is taken high, as length x transfers over {steps}",
         f"phase steps of 0.1 ns. A length seen in at most {RARE_SHARE:.0%} of the steps gives the time from the nearest",
         "smp_clk rising edge to that setup edge. BIST figures count smp_clk cycles.",
+        "",
+        "Drain runs enable every channel and drive dump_tready high at random in 80% or 95% of the cycles",
+        "from the first boundary on, from a seed of their own, so that both copies see the same pattern. Over",
+        f"{spread(results[(name, run)]['epochs'] for name in names for run in DRAIN_RUNS)} epochs of 2,000 cycles from that boundary they count the ready cycles, the handshakes,",
+        f"the ready cycles with more than {QUEUED_WORDS} words in the queue (queue_level) and those of them with",
+        "dump_tvalid low. Each run checks that every epoch's words reach the stream, that the stream takes",
+        "every word written into the queue, and that DROPPED reads 0 at the end.",
         "",
     ]
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Latencies at the ports of one copy of fantail_olc, in cycles of its own clocks
+// Latencies and the dump stream's drain at the ports of one copy of fantail_olc, in cycles of its own clocks
 module f150_latency_tb;
 
   // Registers and fields
@@ -9,6 +9,7 @@ module f150_latency_tb;
   localparam logic [15:0] EPOCH_LEN = 16'h0008;
   localparam logic [15:0] START_AT = 16'h000C;
   localparam logic [15:0] SAMPLE_COUNT = 16'h0010;
+  localparam logic [15:0] DROPPED = 16'h0018;
   localparam logic [15:0] BIST_CTRL = 16'h002C;
   localparam logic [15:0] BIST_STATUS = 16'h0030;
   localparam logic [15:0] BIAS_STATE = 16'h1000;
@@ -39,6 +40,13 @@ module f150_latency_tb;
   localparam int EPOCHS = 5;
   localparam int DRAIN_CYCLES = 1000;
 
+  // Drain runs: the window counts this many epoch periods from the first closing boundary. A ready
+  // cycle with dump_tvalid low counts as stalled while the queue holds more than QUEUED_WORDS, since
+  // the skid buffer with the reads in flight, the output register and the pair being assembled hold
+  // at most nine words, so that the rest wait in the SRAMs.
+  localparam int DRAIN_EPOCHS = 50;
+  localparam int QUEUED_WORDS = 16;
+
   real smp_period;
   real apb_period;
   real apb_shift = 0.0;
@@ -60,6 +68,7 @@ module f150_latency_tb;
   wire [63:0] dump_tdata;
   wire dump_tvalid;
   wire dump_tlast;
+  logic dump_tready = 1'b1;
   wire [19:0] scan_out;
 
   fantail_olc dut (
@@ -79,7 +88,7 @@ module f150_latency_tb;
     .dump_tdata(dump_tdata),
     .dump_tvalid(dump_tvalid),
     .dump_tlast(dump_tlast),
-    .dump_tready(1'b1),
+    .dump_tready(dump_tready),
     .scan_en(1'b0),
     .scan_mode(1'b0),
     .scan_in(20'd0),
@@ -323,7 +332,7 @@ module f150_latency_tb;
   int epochs_seen = 0;
 
   always @(posedge smp_clk) begin
-    if (dump_tvalid === 1'b1) begin
+    if (dump_tvalid === 1'b1 && dump_tready === 1'b1) begin
       if (epoch_first < 0) epoch_first = smp_cycle;
       epoch_words++;
       if (dump_tlast === 1'b1) begin
@@ -372,6 +381,72 @@ module f150_latency_tb;
     if (epochs_seen != EPOCHS) $error("%0d epochs on the stream after %0d boundaries", epochs_seen, EPOCHS);
   endtask
 
+  // Drain counts over the window. dump_tready is high until the window opens and random from then
+  // on, from a seed of its own, so that both copies see the same pattern after the first boundary.
+  int ready_duty = 100;
+  integer ready_seed = 1;
+  longint drain_start = -1;
+  bit drain_armed = 1'b0;
+  int ready_cycles = 0;
+  int handshakes = 0;
+  int queued_cycles = 0;
+  int stalled_cycles = 0;
+  int written = 0;
+  int deepest = 0;
+
+  always @(posedge smp_clk) begin
+    if (drain_armed && drain_start < 0 && dut.u_time_base.strobe === 1'b1 && dut.u_time_base.restart === 1'b0) begin
+      drain_start = smp_cycle;
+    end
+    if (drain_start >= 0 && smp_cycle < drain_start + DRAIN_EPOCHS * EPOCH_CYCLES) begin
+      if (dump_tready === 1'b1) ready_cycles++;
+      if (dump_tready === 1'b1 && dump_tvalid === 1'b1) handshakes++;
+      if (dump_tready === 1'b1 && dut.u_dump_queue.queue_level > QUEUED_WORDS) queued_cycles++;
+      if (dump_tready === 1'b1 && dut.u_dump_queue.queue_level > QUEUED_WORDS && dump_tvalid !== 1'b1) stalled_cycles++;
+      if (dut.u_dump_queue.queue_write === 1'b1) written++;
+      if (int'(dut.u_dump_queue.queue_level) > deepest) deepest = int'(dut.u_dump_queue.queue_level);
+    end
+    if (drain_start >= 0) begin
+      dump_tready <= ($unsigned($random(ready_seed)) % 100) < ready_duty;
+    end
+  end
+
+  // Every channel valid, dump_tready high in +duty percent of the cycles
+  task automatic measure_drain(input int channels, input int seed);
+    int duty;
+    logic [31:0] count;
+    logic [31:0] dropped;
+    if (!$value$plusargs("duty=%d", duty) || duty < 1 || duty > 100) $fatal(1, "+duty=1..100 missing");
+    for (int i = 0; i < PARTITIONS * channels; i++) begin
+      write_register(channel_address(i / channels, i % channels, CHANNEL_CFG),
+                     CFG_ENABLED | 32'((i % STREAMS) << 1) | 32'((i / STREAMS) << 4));
+    end
+    $display("MEASURE channels all enabled %0d", PARTITIONS * channels);
+
+    ready_seed = 1000 * seed + duty;
+    ready_duty = duty;
+    drain_armed = 1'b1;
+    write_register(EPOCH_LEN, EPOCH_CYCLES);
+    read_register(SAMPLE_COUNT, count);
+    write_register(START_AT, count + START_LEAD);
+    write_register(CTRL, CTRL_ARM);
+    fork
+      wait (boundaries == DRAIN_EPOCHS);
+      repeat (START_LEAD + (DRAIN_EPOCHS + 1) * EPOCH_CYCLES) @(posedge smp_clk);
+    join_any
+    disable fork;
+    if (boundaries != DRAIN_EPOCHS) $error("%0d boundaries, %0d expected", boundaries, DRAIN_EPOCHS);
+    repeat (DRAIN_CYCLES) @(posedge smp_clk);
+    write_register(CTRL, CTRL_STOP);
+    while (smp_cycle < drain_start + DRAIN_EPOCHS * EPOCH_CYCLES) @(posedge smp_clk);
+    read_register(DROPPED, dropped);
+    if (boundaries != DRAIN_EPOCHS) $error("%0d boundaries after the stop, %0d expected", boundaries, DRAIN_EPOCHS);
+    if (epochs_seen != DRAIN_EPOCHS) $error("%0d epochs on the stream after %0d boundaries", epochs_seen, DRAIN_EPOCHS);
+    $display("MEASURE drain duty %0d epochs %0d cycles %0d ready %0d handshakes %0d queued %0d stalled %0d written %0d deepest %0d dropped %h",
+             duty, DRAIN_EPOCHS, DRAIN_EPOCHS * EPOCH_CYCLES, ready_cycles, handshakes, queued_cycles, stalled_cycles, written,
+             deepest, dropped);
+  endtask
+
   initial begin
     string test;
     logic [31:0] id;
@@ -399,6 +474,7 @@ module f150_latency_tb;
       "transfers": measure_transfers();
       "bist": measure_bist();
       "stream": measure_stream(int'(id[15:8]));
+      "drain": measure_drain(int'(id[15:8]), seed);
       default: $fatal(1, "unknown test %s", test);
     endcase
     $display("MEASURE done");
