@@ -119,6 +119,21 @@ olc_partition_eco1,setup_slack_ns,0.762411
 olc_partition_eco1,synth_cells,26968
 olc_partition_eco1,timed_endpoints,27503
 olc_partition_eco1,wire_length_um,1.73958e+06
+olc_partition_f150,bench_epoch_cycles,2000
+olc_partition_f150,bench_words_per_channel_epoch,16
+olc_partition_f150,cell_area_um2,649751
+olc_partition_f150,core_area_um2,1.22568e+06
+olc_partition_f150,die_area_um2,1.25978e+06
+olc_partition_f150,excepted_endpoints,2898
+olc_partition_f150,exceptions,8
+olc_partition_f150,hold_slack_ns,0.053236
+olc_partition_f150,max_delays_ns,26.666
+olc_partition_f150,period_ns,6.666
+olc_partition_f150,power_mw,26.8322
+olc_partition_f150,setup_slack_ns,0.290118
+olc_partition_f150,synth_cells,27483
+olc_partition_f150,timed_endpoints,27563
+olc_partition_f150,wire_length_um,1.74923e+06
 olc_partition_lp,bench_epoch_cycles,2000
 olc_partition_lp,bench_words_per_channel_epoch,16
 olc_partition_lp,cell_area_um2,644515

@@ -154,7 +154,7 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 workload = "test=workload,seed=1"
 sources.VDD = [["TopMetal2", 534.00, 22.00], ["TopMetal2", 1170.00, 22.00], ["TopMetal2", 1950.00, 22.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1718.00]]
 sources.VSS = [["TopMetal2", 551.00, 7.00], ["TopMetal2", 1187.00, 7.00], ["TopMetal2", 1967.00, 7.00], ["TopMetal2", 6.00, 728.00], ["TopMetal2", 6.00, 1748.00]]
-# Each partition copy draws what the low-power partition's own power run gives on the same workload
-# at the typical corner, rounded up: 22.433 mW (signoff/olc_partition_lp.toml, whole run with --record
-# of 2026-12-26 00:44 UTC, power_mw 22.433)
-macro_mw.olc_partition = 22.44
+# Each partition copy draws what the 150 MHz partition's own power run gives on the same workload at
+# the typical corner, rounded up: 26.832 mW (signoff/olc_partition_f150.toml, whole run with --record
+# of 2026-12-26 10:22 to 11:04 UTC, power_mw 26.832)
+macro_mw.olc_partition = 26.84
