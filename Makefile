@@ -223,6 +223,9 @@ include flow/lp/power.mk
 # Unit proofs of the low-power RTL against revision 3's
 include lp/proofs.mk
 
+# Proofs of revision 5 against revision 4
+include f150/proofs.mk
+
 # The own checks on the 150 MHz layouts
 include checks/f150.mk
 
