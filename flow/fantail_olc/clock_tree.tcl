@@ -255,8 +255,13 @@ detailed_placement
 set_routing
 estimate_parasitics -placement
 set apb_net [[[block] findBTerm apb_pclk] getNet]
+# A level may name the cells that drive the sink clusters
+set leaf_option {}
+if { [info exists tree(leaf_buffers)] } {
+  set leaf_option [list -sink_clustering_buffer $tree(leaf_buffers)]
+}
 clock_tree_synthesis -clk_nets [list [$arm_net getName] [$apb_net getName]] \
-  -buf_list $tree(buffers) -sink_clustering_size $tree(cluster_size) -max_skew $tree(max_skew)
+  -buf_list $tree(buffers) -sink_clustering_size $tree(cluster_size) -max_skew $tree(max_skew) {*}$leaf_option
 detailed_placement
 
 # Balance

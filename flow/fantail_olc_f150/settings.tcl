@@ -8,3 +8,8 @@ set tree(via_cuts) {2 3}
 # SRAM output registers in a strip along the pin edge, this deep past the halo
 set place(capture_macros) RM_IHPSG13_1P_*
 set place(capture_depth) 15.12
+
+# Sink clusters driven by buf_8. With buf_4 allowed there the tree builder gave the top seven levels
+# below the branch end and the top's registers came 0.22 ns after the partitions' mean (budget
+# 0.15); with buf_8 at the clusters it gives six, 0.12 ns on the routed top.
+set tree(leaf_buffers) sg13g2_buf_8
