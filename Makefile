@@ -83,16 +83,18 @@ SDC_FILES = $(SDC) $(shell sed -n 's|^source \(constraints/[^ ]*\).*|\1|p' $(SDC
 PNR_COMMON_FILES = flow/common/stage.tcl flow/common/kit.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) tools/tools.mk \
 	$(wildcard $(BLOCK_VIEWS))
 
-# Constraints of each mode, written on the level's final database for the hand-off
+# Constraints of each mode, written on the level's final database for the hand-off; a level names
+# its own file of a mode in MODE_SDC_mode
 HANDOFF_MODES := func shift
-mode_sdc_files = constraints/$(TOP)_$(1).sdc $(shell sed -n 's|^source \(constraints/[^ ]*\).*|\1|p' constraints/$(TOP)_$(1).sdc)
+mode_sdc_file = $(or $(MODE_SDC_$(1)),constraints/$(TOP)_$(1).sdc)
+mode_sdc_files = $(call mode_sdc_file,$(1)) $(shell sed -n 's|^source \(constraints/[^ ]*\).*|\1|p' $(call mode_sdc_file,$(1)))
 define mode_sdc
 REPORT_STAGES += sdc_$(1)
 sdc_$(1)_AFTER := $(lastword $(STAGES))
 sdc_$(1)_SCRIPT := flow/common/mode_sdc.tcl
 sdc_$(1)_OUTPUT := $(BUILD_DIR)/$(TOP)_$(1).sdc
 sdc_$(1)_FILES = $(call mode_sdc_files,$(1))
-sdc_$(1)_RUN = MODE_SDC=constraints/$(TOP)_$(1).sdc $$(PNR_RUN)
+sdc_$(1)_RUN = MODE_SDC=$(call mode_sdc_file,$(1)) $$(PNR_RUN)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,$(mode))))
 

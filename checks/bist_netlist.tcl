@@ -44,6 +44,10 @@ set partition_netlist [setting CHECK_PARTITION_NETLIST]
 set out [setting CHECK_OUT]
 set cycle_limit [setting CHECK_CYCLE_LIMIT 6000]
 set threads [setting CHECK_THREADS 3]
+set smp_period [setting CHECK_SMP_PERIOD]
+if { ![string is double -strict $smp_period] || $smp_period <= 0 } {
+  stop "the limits give no smp_clk period: $smp_period"
+}
 set kit_dir [setting PDK_ROOT]/ihp-sg13g2/libs.ref
 set here [file dirname [file normalize [info script]]]
 set root [file dirname $here]
@@ -206,7 +210,7 @@ set log [file join $out simulation.log]
 set started [clock milliseconds]
 set status [catch {
   exec $sim run --top bist_netlist_tb --define FUNCTIONAL {*}$defines --gate --threads $threads --limit 600 \
-    {*}$models {*}$netlists {*}$bench +limit=$cycle_limit > $log 2>@1
+    {*}$models {*}$netlists {*}$bench +limit=$cycle_limit +smp_period_ns=$smp_period > $log 2>@1
 } message]
 set seconds [expr { ([clock milliseconds] - $started) / 1000.0 }]
 set lines [split [read_file $log] "\n"]
@@ -357,7 +361,7 @@ set length "no end"
 if { $timeout } {
   set length "no done within $cycle_limit smp_clk cycles"
 } elseif { $cycles ne "" } {
-  set length "done read $cycles smp_clk cycles ([format %.1f [expr { $cycles * 8.0 / 1000 }]] us) after the start"
+  set length "done read $cycles smp_clk cycles ([format %.1f [expr { $cycles * $smp_period / 1000 }]] us) after the start"
 }
 if { [llength $failed] == 0 && $failures == 0 } {
   pass bist-netlist "$total of $total SRAMs pass, $length, simulation [format %.1f $seconds] s, log in $log"

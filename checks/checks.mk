@@ -27,6 +27,13 @@ CHECK_DESIGN ?= designs/fantail_olc.json
 CHECK_CUT_CHAIN ?= 1
 # The partition's starting utilization in its plan, where it is not release 1.0's 0.62
 CHECK_START_UTILIZATION ?=
+# The top's constraints by mode where they are not constraints/fantail_olc_MODE.sdc, as a list of
+# mode and file (func constraints/fantail_olc_f150_func.sdc shift constraints/fantail_olc_shift.sdc)
+CHECK_MODE_SDCS ?=
+
+# The functional smp_clk period of the top's limits, in ns, or the reason that it cannot be read.
+# The simulations run their sample clock at it, and the timing checks hold the constraints to it.
+CHECK_SMP_PERIOD = $(shell python3 checks/clock_period.py $(CHECK_TOP_LIMITS) smp_clk func)
 
 # Layout scripts keep to OpenROAD's commands and run in the place-and-route tool
 CHECK_LAYOUT_RUN = $(PNR_RUN)
@@ -95,17 +102,18 @@ check-scan-bad: check-netlists
 
 # Four-state reset check of the top's RTL, and of its netlists once they are final
 check-reset:
-	@CHECK_OUT=$(CHECK_DIR)/reset_x/rtl CHECK_DESIGN=$(CHECK_DESIGN) tclsh checks/reset_x.tcl
+	@CHECK_OUT=$(CHECK_DIR)/reset_x/rtl CHECK_DESIGN=$(CHECK_DESIGN) CHECK_SMP_PERIOD="$(CHECK_SMP_PERIOD)" \
+		tclsh checks/reset_x.tcl
 
 check-reset-netlist: check-netlists
 	@CHECK_OUT=$(CHECK_DIR)/reset_x/netlist CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)" \
-		tclsh checks/reset_x.tcl
+		CHECK_SMP_PERIOD="$(CHECK_SMP_PERIOD)" tclsh checks/reset_x.tcl
 
 check-reset-bad:
 	@mkdir -p $(CHECK_DIR)/bad
 	@echo "FAIL  reset-x RTL with olc_reset_sync.patch, first resets both:" > $(CHECK_DIR)/bad/reset_expected.txt
 	$(call expect_failure,reset-x-bad,$(CHECK_DIR)/bad/reset.log,$(CHECK_DIR)/bad/reset_expected.txt,\
-		env CHECK_OUT=$(CHECK_DIR)/bad/reset CHECK_DESIGN=$(CHECK_DESIGN) \
+		env CHECK_OUT=$(CHECK_DIR)/bad/reset CHECK_DESIGN=$(CHECK_DESIGN) CHECK_SMP_PERIOD="$(CHECK_SMP_PERIOD)" \
 		CHECK_PATCH=tests/cases/reset_x_bad/olc_reset_sync.patch tclsh checks/reset_x.tcl)
 
 # TopMetal2 spacing of the top's layout
@@ -148,7 +156,9 @@ CHECK_RESULT_FILTER := grep -E '^(PASS|FAIL|      |Error|\[ERROR)'
 
 FLAT = CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_FLAT_PARTITION_NETLIST) \
 	CHECK_TOP_SPEF="$(CHECK_FLAT_TOP_SPEF)" CHECK_PARTITION_SPEF="$(CHECK_FLAT_PARTITION_SPEF)" \
-	CHECK_PARTITIONS="$(CHECK_PARTITIONS)"
+	CHECK_PARTITIONS="$(CHECK_PARTITIONS)" CHECK_MODE_SDCS="$(CHECK_MODE_SDCS)" CHECK_SMP_PERIOD="$(CHECK_SMP_PERIOD)"
+# The functional constraints with a setup uncertainty above any slack
+CHECK_FLAT_BAD_SDC ?= tests/cases/flat_timing_bad/fantail_olc_func.sdc
 
 .PHONY: check-flat-timing check-clock-tree check-flat-timing-bad check-clock-tree-bad check-flat-parasitics-bad
 check-flat-timing:
@@ -168,7 +178,7 @@ check-clock-tree:
 
 check-flat-timing-bad:
 	$(call expect_failure,flat-timing-bad,$(CHECK_DIR)/bad/flat_timing.log,tests/cases/flat_timing_bad/expected.txt,\
-		env $(FLAT) CHECK_MODE=func CHECK_CORNERS=slow CHECK_SDC=tests/cases/flat_timing_bad/fantail_olc_func.sdc \
+		env $(FLAT) CHECK_MODE=func CHECK_CORNERS=slow CHECK_SDC=$(CHECK_FLAT_BAD_SDC) \
 		$(CHECK_LAYOUT_RUN) checks/flat_timing.tcl)
 
 # The partition's slow parasitics without one net's: the count of drivers without parasitics must
@@ -252,15 +262,16 @@ check-ir-bad:
 		{ echo "FAIL  ir-bad: the report fantail_olc_VDD.txt does not show the failing sum"; exit 1; }
 
 # The flow's final gate on a damaged copy of the partition's final database, with the parasitics
-# of its build
+# of its build and the settings and constraints of the level CHECK_GATE_LEVEL
+CHECK_GATE_LEVEL ?= olc_partition
 .PHONY: check-gate-bad
 check-gate-bad:
-ifeq ($(LEVEL),olc_partition)
+ifeq ($(LEVEL),$(CHECK_GATE_LEVEL))
 	$(call expect_failure,gate-bad,$(CHECK_DIR)/bad/gate.log,tests/cases/flow_gate_bad/expected.txt,\
 		env STAGE=gate STAGE_INPUT=$(CHECK_PARTITION_LAYOUT) STAGE_OUTPUT=$(CHECK_DIR)/bad/gate.txt \
 		BUILD_DIR=$(CHECK_PARTITION_BUILD) $(CHECK_LAYOUT_RUN) tests/cases/flow_gate_bad/damage.tcl)
 else
-	@$(MAKE) -s check-gate-bad LEVEL=olc_partition
+	@$(MAKE) -s check-gate-bad LEVEL=$(CHECK_GATE_LEVEL)
 endif
 
 # Floorplan and scan targets of a placed level: make check-floorplan FLOORPLAN_LEVEL=... FLOORPLAN_DEF=...
@@ -313,7 +324,8 @@ CHECK_BIST_THREADS ?= 2
 CHECK_BIST_CYCLES ?= 6000
 CHECK_SOURCE ?=
 BIST_NETLIST = CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_FLAT_PARTITION_NETLIST) \
-	CHECK_THREADS=$(CHECK_BIST_THREADS) CHECK_CYCLE_LIMIT=$(CHECK_BIST_CYCLES) CHECK_SOURCE=$(CHECK_SOURCE)
+	CHECK_THREADS=$(CHECK_BIST_THREADS) CHECK_CYCLE_LIMIT=$(CHECK_BIST_CYCLES) CHECK_SOURCE=$(CHECK_SOURCE) \
+	CHECK_SMP_PERIOD="$(CHECK_SMP_PERIOD)"
 
 .PHONY: check-bist-netlist check-bist-netlist-bad
 check-bist-netlist:

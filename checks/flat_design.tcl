@@ -102,15 +102,48 @@ proc load_flat { item corners } {
   }
 }
 
+# The top's constraints of a mode: constraints/fantail_olc_MODE.sdc, or the file that
+# CHECK_MODE_SDCS (a list of mode and file) names for it
+proc mode_sdc { item mode } {
+  if { ![info exists ::env(CHECK_MODE_SDCS)] || $::env(CHECK_MODE_SDCS) eq "" } {
+    return constraints/fantail_olc_$mode.sdc
+  }
+  if { [llength $::env(CHECK_MODE_SDCS)] % 2 != 0 || ![dict exists $::env(CHECK_MODE_SDCS) $mode] } {
+    stop $item "no constraints named for mode $mode in '$::env(CHECK_MODE_SDCS)'"
+  }
+  return [dict get $::env(CHECK_MODE_SDCS) $mode]
+}
+
+# The functional smp_clk must have the limits' period (CHECK_SMP_PERIOD, ns), so that a level is
+# never timed with another grade's constraints
+proc need_period { item } {
+  need_env $item CHECK_SMP_PERIOD
+  set period $::env(CHECK_SMP_PERIOD)
+  if { ![string is double -strict $period] || $period <= 0 } {
+    stop $item "the limits give no smp_clk period: $period"
+  }
+  set clock [get_clocks -quiet smp_clk]
+  if { [llength $clock] != 1 } {
+    stop $item "the constraints define no clock smp_clk"
+  }
+  set defined [get_property $clock period]
+  if { abs($defined - $period) > 1e-4 } {
+    stop $item [format "the constraints give smp_clk a period of %.4f ns, the limits %.4f ns" $defined $period]
+  }
+}
+
 # Constraints of the top in one mode (CHECK_SDC for another file), timed behind the built trees
 proc read_mode { item mode } {
-  set sdc constraints/fantail_olc_$mode.sdc
+  set sdc [mode_sdc $item $mode]
   if { [info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" } {
     set sdc $::env(CHECK_SDC)
   }
   need_file $item $sdc
   set ::clock_tree_built 1
   read_sdc $sdc
+  if { $mode eq "func" } {
+    need_period $item
+  }
   set_propagated_clock [all_clocks]
 
   # Sign-off derates, whatever the SDC sets

@@ -26,6 +26,10 @@ proc setting { name } {
 }
 
 set out [setting CHECK_OUT]
+set smp_period [setting CHECK_SMP_PERIOD]
+if { ![string is double -strict $smp_period] || $smp_period <= 0 } {
+  stop "the limits give no smp_clk period: $smp_period"
+}
 set kit_dir [setting PDK_ROOT]/ihp-sg13g2/libs.ref
 set here [file dirname [file normalize [info script]]]
 set root [file dirname $here]
@@ -105,7 +109,7 @@ foreach order {both smp_first apb_first} {
   set log [file join $out reset_x_$order.log]
   set status [catch {
     exec $sim run --top reset_x_tb --define FUNCTIONAL --gate --limit 600 {*}$models {*}$design_files \
-      [file join $here reset_x_tb.sv] +order=$order > $log 2>@1
+      [file join $here reset_x_tb.sv] +order=$order +smp_period_ns=$smp_period > $log 2>@1
   } message]
   set channel [open $log r]
   set lines [split [read $channel] "\n"]

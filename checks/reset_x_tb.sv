@@ -11,7 +11,6 @@
 
 module reset_x_tb;
 
-  localparam real SMP_PERIOD = 8.0;
   localparam real APB_PERIOD = 20.0;
   localparam int SMP_RESET_SMP_CYCLES = 16;
   localparam int SMP_RESET_APB_CYCLES = 4;
@@ -69,10 +68,15 @@ module reset_x_tb;
     .scan_out(scan_out)
   );
 
-  // Clocks, asynchronous to each other
+  // Clocks, asynchronous to each other. The sample clock's period is the level's, in ns.
+  real smp_period;
+
   initial begin
+    if (!$value$plusargs("smp_period_ns=%f", smp_period) || smp_period <= 0.0) begin
+      $fatal(1, "no sample clock period (+smp_period_ns=)");
+    end
     smp_clk = 1'b0;
-    forever #(SMP_PERIOD / 2) smp_clk = !smp_clk;
+    forever #(smp_period / 2) smp_clk = !smp_clk;
   end
 
   initial begin

@@ -10,12 +10,12 @@ import tomllib
 
 import numpy
 
+import clock_period
 import supply_report
 
 SCALE = 1.25
 SHARE = 0.60
 RAILS = ("VDD", "VSS")
-FREQUENCY = 125e6
 VOLTS = 1.2
 
 failures = 0
@@ -373,8 +373,8 @@ def pin_capacitance(libraries, cell, pin):
 
 
 # Clock trunk from the block pin to the partitions' clock pins, each stage's wire and pin
-# capacitance charged once a cycle
-def clock_trunk(top_text, units, tech, cell_lef, spef, libraries):
+# capacitance charged once a cycle of the limits' functional smp_clk
+def clock_trunk(top_text, units, tech, cell_lef, spef, libraries, frequency):
     layers, order, tech_vias = tech
     vias = read_def_vias(top_text, units, tech_vias)
     outputs = set()
@@ -434,7 +434,7 @@ def clock_trunk(top_text, units, tech, cell_lef, spef, libraries):
                     for instance, pin in re.findall(r"\( (\S+) (\S+) \)", nets[name].split("+")[0])
                     if instance != "PIN" and (cells.get(instance), pin) not in outputs)
         charged = capacitance[name] + loads
-        current = charged * VOLTS * FREQUENCY * SCALE
+        current = charged * VOLTS * frequency * SCALE
         wires, placed, tapers = read_routing(nets[name], units, ndr)
         if tapers:
             narrow.append(f"{name} has {tapers} pieces at the default width")
@@ -578,7 +578,7 @@ def layout(level, def_path, ir_dir):
 def main():
     parts = os.environ.get("CHECK_EM_PARTS", "trunk partition top").split()
     needed = {
-        "trunk": ["CHECK_TOP_DEF", "CHECK_TOP_SPEF_SLOW", "CHECK_SLOW_LIBS"],
+        "trunk": ["CHECK_TOP_DEF", "CHECK_TOP_SPEF_SLOW", "CHECK_SLOW_LIBS", "CHECK_TOP_LIMITS"],
         "partition": ["CHECK_PARTITION_IR", "CHECK_PARTITION_DEF", "CHECK_TOP_DEF"],
         "top": ["CHECK_TOP_IR", "CHECK_TOP_DEF", "CHECK_TOP_CONFIG", "CHECK_TOP_REPORT", "CHECK_PARTITION_REPORT"],
     }
@@ -600,9 +600,10 @@ def main():
 
             # Clock trunk: the top's layout and parasitics alone
             if part == "trunk":
+                frequency = 1e9 / clock_period.period_ns(os.environ["CHECK_TOP_LIMITS"], "smp_clk", "func")
                 libraries = [open(need(path)).read() for path in os.environ["CHECK_SLOW_LIBS"].split()]
                 findings = clock_trunk(top_text, top_units, tech, os.path.join(kit, "sg13g2_stdcell.lef"),
-                                       os.environ["CHECK_TOP_SPEF_SLOW"], libraries)
+                                       os.environ["CHECK_TOP_SPEF_SLOW"], libraries, frequency)
                 findings["run"] = (f"{supply_report.file_stamp(os.environ['CHECK_TOP_DEF'])}; "
                                    f"{supply_report.file_stamp(os.environ['CHECK_TOP_SPEF_SLOW'])}")
 
@@ -638,8 +639,8 @@ def main():
                 findings["layout"] = layout("fantail_olc", os.environ["CHECK_TOP_DEF"], os.environ["CHECK_TOP_IR"])
                 findings["rails"] = rails
             supply_report.save(out, findings_of[part], findings)
-        except (CannotRun, supply_report.NotWritten, OSError, tomllib.TOMLDecodeError, json.JSONDecodeError,
-                AttributeError) as error:
+        except (CannotRun, clock_period.CannotRun, supply_report.NotWritten, OSError, tomllib.TOMLDecodeError,
+                json.JSONDecodeError, AttributeError) as error:
             fail(part, f"cannot run: {error}")
             cannot = True
 

@@ -343,10 +343,11 @@ if { $side eq "model" } {
 
 # Functional constraints with the port budgets counted from the clock at the pin, since the view has
 # no registers to take a mean arrival from. The flat design then needs its clocks propagated by hand.
-set sdc constraints/fantail_olc_func.sdc
+set sdc [mode_sdc $item func]
 need_file $item $sdc
 set ::clock_tree_built 0
 read_sdc $sdc
+need_period $item
 set_propagated_clock [all_clocks]
 
 # The view's arcs are written underated, and a setup or hold arc of the view holds data and clock

@@ -2629,5 +2629,10 @@ database) have a median of 3.10 ns and a tenth percentile of 0.95 ns, which allo
 of the 5,941 endpoints keep the 1.03 ns that the bound costs. The top's share is read on its routed
 layout. A change on a deeper path takes the nearest group's spares or a resized driver.
 
+The outline is release 1.5's, so the partition's starting utilization follows from the netlist:
+revision 5 synthesized at 6.666 ns, with scan flops counted, takes 621,866 um2 of the 977,923 um2
+free core, 63.6% at the start, against release 1.5's 63.1% and the specification's 62%. The own
+utilization check holds the start to 63.6%.
+
 The partition's pins stay where release 1.5 has them: its ports meet their budgets with margin, so
 moving them gains nothing, and the top's floorplan and its trunk to the partition clock pins stay.

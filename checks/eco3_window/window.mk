@@ -1,12 +1,12 @@
 # Sample reset swept against the end of an APB transfer on a routed top, with SDF delays from the
 # top's own extraction at the slow and the fast corner
 #
-# make eco3-window [ECO3_WINDOW_LAYOUT=eco3|1.4]   ECO 3's top by default, or release 1.4's
+# make eco3-window [ECO3_WINDOW_LAYOUT=eco3|1.4|f150]   ECO 3's top by default, release 1.4's or the
+#   150 MHz top
 # make eco3-window-record [ECO3_WINDOW_LAYOUT=...]   the last summary of that layout into runs/
 # make eco3-window-bad   release 1.4's top at the slow corner, CTRL read only, which must fail
 
 ECO3_WINDOW_LAYOUT ?= eco3
-ECO3_WINDOW_PARTITION ?= build/olc_partition_lp
 ECO3_WINDOW_STEP_PS ?= 50
 # One apb_pclk period before the completing edge; a wider span reaches resets that the APB half sees
 # before the transfer ends
@@ -16,10 +16,13 @@ ECO3_WINDOW_JOBS ?= 3
 ECO3_WINDOW_CORNERS ?= slow fast
 ECO3_WINDOW_KINDS ?= read write refused
 
-# Layouts by name: the routed top, the sources of its partition RTL and the make target of that copy
-eco3_window_top = $(if $(filter 1.4,$(1)),build/fantail_olc_lp,$(if $(filter eco3,$(1)),build/fantail_olc_eco3))
-eco3_window_source = $(if $(filter 1.4,$(1)),$(LP_SOURCE),$(if $(filter eco3,$(1)),$(ECO3_SOURCE)))
-eco3_window_source_target = $(if $(filter 1.4,$(1)),lp-source,$(if $(filter eco3,$(1)),eco3-source))
+# Layouts by name: the routed top, the sources of its partition RTL, the make target of that copy
+# and the partition's views. smp_clk runs at the period of the top's final constraints.
+eco3_window_top = $(if $(filter 1.4,$(1)),build/fantail_olc_lp,$(if $(filter eco3,$(1)),build/fantail_olc_eco3,$(if $(filter f150,$(1)),build/fantail_olc_f150)))
+eco3_window_source = $(if $(filter 1.4,$(1)),$(LP_SOURCE),$(if $(filter eco3,$(1)),$(ECO3_SOURCE),$(if $(filter f150,$(1)),$(F150_SOURCE))))
+eco3_window_source_target = $(if $(filter 1.4,$(1)),lp-source,$(if $(filter eco3,$(1)),eco3-source,$(if $(filter f150,$(1)),f150-source)))
+ECO3_WINDOW_PARTITION ?=
+eco3_window_partition = $(or $(ECO3_WINDOW_PARTITION),$(if $(filter f150,$(1)),build/olc_partition_f150,build/olc_partition_lp))
 ECO3_WINDOW_TOP ?= $(call eco3_window_top,$(ECO3_WINDOW_LAYOUT))
 ECO3_WINDOW_SOURCE ?= $(call eco3_window_source,$(ECO3_WINDOW_LAYOUT))
 ECO3_WINDOW_DIR ?= build/eco3/window_$(ECO3_WINDOW_LAYOUT)
@@ -32,7 +35,7 @@ ECO3_WINDOW_SIM := tools/sim.sh run
 # $(1) layout name, $(2) top, $(3) partition RTL copy, $(4) output folder, $(5) corners, $(6) kinds,
 # $(7) the command named in the summary
 define eco3_window_run
-python3 checks/eco3_window/window.py --label "layout $(1)" --top $(2) --partition $(ECO3_WINDOW_PARTITION) \
+python3 checks/eco3_window/window.py --label "layout $(1)" --top $(2) --partition $(call eco3_window_partition,$(1)) \
 	--source $(3) --out $(4) --sta "$(ECO3_WINDOW_STA)" --sim "$(ECO3_WINDOW_SIM)" --jobs $(ECO3_WINDOW_JOBS) \
 	--step-ps $(ECO3_WINDOW_STEP_PS) --span-ps $(ECO3_WINDOW_SPAN_PS) --corners "$(5)" --kinds "$(6)" --command "$(7)"
 endef
@@ -43,7 +46,7 @@ eco3_window_settings = $(foreach setting,ECO3_WINDOW_STEP_PS ECO3_WINDOW_SPAN_PS
 
 .PHONY: eco3-window eco3-window-record eco3-window-bad
 eco3-window: $(call eco3_window_source_target,$(ECO3_WINDOW_LAYOUT))
-	@[ -n "$(ECO3_WINDOW_TOP)" ] || { echo "FAIL  eco3-window: cannot run: ECO3_WINDOW_LAYOUT is 1.4 or eco3, not '$(ECO3_WINDOW_LAYOUT)'"; exit 1; }
+	@[ -n "$(ECO3_WINDOW_TOP)" ] || { echo "FAIL  eco3-window: cannot run: ECO3_WINDOW_LAYOUT is 1.4, eco3 or f150, not '$(ECO3_WINDOW_LAYOUT)'"; exit 1; }
 	@rm -rf $(ECO3_WINDOW_DIR)
 	@mkdir -p $(ECO3_WINDOW_DIR)
 	@$(call eco3_window_run,$(ECO3_WINDOW_LAYOUT),$(ECO3_WINDOW_TOP),$(ECO3_WINDOW_SOURCE),$(ECO3_WINDOW_DIR),\
@@ -63,7 +66,7 @@ eco3-window-record:
 	echo "runs/eco3_window_$(ECO3_WINDOW_LAYOUT).txt from $$summary"
 
 # Release 1.4's top, whose APB half a sample reset clears at any time, must show the window
-ECO3_WINDOW_BAD_DIR := build/eco3/window_bad
+ECO3_WINDOW_BAD_DIR ?= build/eco3/window_bad
 eco3-window-bad: lp-source
 	@rm -rf $(ECO3_WINDOW_BAD_DIR)
 	@mkdir -p $(ECO3_WINDOW_BAD_DIR)/run

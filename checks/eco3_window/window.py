@@ -91,7 +91,12 @@ def write_sdf(args, corner, folder):
         match = re.match(r"^WINDOW unannotated open outputs (\d+)$", line)
         if match:
             figures["open_outputs"] = int(match.group(1))
-    if result.returncode != 0 or not os.path.exists(sdf) or len(figures) != 5:
+        match = re.match(r"^WINDOW period smp_clk ([\d.]+)$", line)
+        if match and float(match.group(1)) > 0:
+            figures["smp_period"] = match.group(1)
+    if result.returncode == 0 and "smp_period" not in figures:
+        raise CannotRun(f"static timing at {corner} gave no period of smp_clk, log in {folder}/{corner}.sdf.log")
+    if result.returncode != 0 or not os.path.exists(sdf) or len(figures) != 6:
         raise CannotRun(f"static timing at {corner} ended with status {result.returncode}, log in {folder}/{corner}.sdf.log")
     return sdf, figures
 
@@ -204,10 +209,10 @@ def design_files(args):
     return [BENCH, os.path.join(args.top, "final.v")] + models[:-1] + [functional] + partition
 
 
-def simulate(args, files, corner, sdf, kind, name, plusargs):
+def simulate(args, files, corner, sdf, period, kind, name, plusargs):
     log_path = os.path.join(args.out, "runs", f"{corner}_{kind}_{name}.log")
     command = shlex.split(args.sim) + ["--top", "eco3_window_tb", "--limit", str(args.limit), "--threads", "1"] + files + [
-        f"+kind={kind}", f"+sdf={sdf}", f"+mtm={CORNERS[corner]}"] + plusargs
+        f"+kind={kind}", f"+sdf={sdf}", f"+mtm={CORNERS[corner]}", f"+smp_period_ns={period}"] + plusargs
     with open(log_path, "w") as stream:
         try:
             status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=args.limit + 60).returncode
@@ -246,7 +251,7 @@ def read_run(status, lines, log_path):
 
 
 def reference(args, files, corner, sdf, kind, figures):
-    status, lines, log_path = simulate(args, files, corner, sdf, kind, "reference", [])
+    status, lines, log_path = simulate(args, files, corner, sdf, figures["smp_period"], kind, "reference", [])
     own, checks = read_run(status, lines, log_path)
     found = [REFERENCE.match(line) for line in own if line.startswith("WINDOW reference")]
     if len(found) != 1 or not found[0]:
@@ -309,8 +314,8 @@ def judge(kind, groups):
     return ""
 
 
-def step(args, files, corner, sdf, kind, end_edge, offset):
-    status, lines, log_path = simulate(args, files, corner, sdf, kind, f"{offset:05d}",
+def step(args, files, corner, sdf, period, kind, end_edge, offset):
+    status, lines, log_path = simulate(args, files, corner, sdf, period, kind, f"{offset:05d}",
                                        [f"+edge={end_edge}", f"+offset_ps={offset}"])
     own, checks = read_run(status, lines, log_path)
     found = [STEP.match(line) for line in own if line.startswith("WINDOW step")]
@@ -419,7 +424,8 @@ def main():
         offsets = list(range(0, args.span_ps + 1, args.step_ps))
         results = {}
         with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
-            futures = {(corner, kind, offset): pool.submit(step, args, files, corner, sdfs[corner], kind,
+            futures = {(corner, kind, offset): pool.submit(step, args, files, corner, sdfs[corner],
+                                                           figures[corner]["smp_period"], kind,
                                                            references[(corner, kind)]["end_edge"], offset)
                        for corner in corners for kind in kinds for offset in offsets}
             for key, future in futures.items():

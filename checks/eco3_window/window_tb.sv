@@ -4,13 +4,13 @@
 module eco3_window_tb;
 
   localparam real APB_HALF = 10.0;
-  localparam real SMP_HALF = 4.0;
   // Clocks start once both resets have reached every register from X
   localparam real CLOCK_START = 200.0;
   // The master drives 2 ns after its edge, inside the ports' input budget of 0 to 9 ns
   localparam real DRIVE = 2.0;
-  // The swept reset lasts 16 smp_clk cycles, the interface's shortest
-  localparam real RESET_LENGTH = 128.0;
+  // The swept reset lasts the interface's shortest: 16 smp_clk and 4 apb_pclk cycles
+  localparam int RESET_SMP_CYCLES = 16;
+  localparam int RESET_APB_CYCLES = 4;
   localparam int RELEASE_EDGE = 8;
   localparam int SETUP_EDGE = 16;
   localparam int TRANSFER_EDGE = 64;
@@ -25,6 +25,11 @@ module eco3_window_tb;
   localparam logic [31:0] CTRL_SET = 32'h0000_0001;
   localparam logic [31:0] WORD_BEFORE = 32'h5A5A_0F0F;
   localparam logic [31:0] WORD_WRITTEN = 32'hA5A5_F0F0;
+  localparam logic [31:0] EPOCH_LEN_AT_RESET = 32'(olc_pkg::EPOCH_LEN_RESET);
+
+  // smp_clk at the period that the layout was timed at (+smp_period_ns), set before the clocks start
+  real smp_half = 0.0;
+  real reset_length = 0.0;
 
   logic apb_pclk = 1'b0;
   logic smp_clk = 1'b0;
@@ -50,7 +55,7 @@ module eco3_window_tb;
 
   initial begin
     #(CLOCK_START);
-    forever #(SMP_HALF) smp_clk = ~smp_clk;
+    forever #(smp_half) smp_clk = ~smp_clk;
   end
 
   fantail_olc dut (
@@ -201,7 +206,7 @@ module eco3_window_tb;
       #(edge_time(complete_edge) - offset_ps / 1000.0);
       smp_rst_n = 1'b0;
       reset_fell = $realtime;
-      #(RESET_LENGTH);
+      #(reset_length);
       smp_rst_n = 1'b1;
     end
   end
@@ -226,9 +231,13 @@ module eco3_window_tb;
     if (!$value$plusargs("kind=%s", kind)) kind = "";
     if (!$value$plusargs("sdf=%s", sdf_file)) sdf_file = "";
     if (!$value$plusargs("mtm=%s", mtm)) mtm = "";
+    if ($value$plusargs("smp_period_ns=%f", smp_half)) smp_half = smp_half / 2.0;
+    reset_length = RESET_SMP_CYCLES * 2.0 * smp_half;
+    if (reset_length < RESET_APB_CYCLES * 2.0 * APB_HALF) reset_length = RESET_APB_CYCLES * 2.0 * APB_HALF;
     reference = !$test$plusargs("edge=");
-    if (!(kind inside {"read", "write", "refused"}) || sdf_file == "" || !(mtm inside {"MAXIMUM", "MINIMUM"})) begin
-      give_up($sformatf("plusargs kind=%s sdf=%s mtm=%s", kind, sdf_file, mtm));
+    if (!(kind inside {"read", "write", "refused"}) || sdf_file == "" || !(mtm inside {"MAXIMUM", "MINIMUM"})
+        || smp_half <= 0.0) begin
+      give_up($sformatf("plusargs kind=%s sdf=%s mtm=%s smp_period_ns=%f", kind, sdf_file, mtm, 2.0 * smp_half));
     end
     $sdf_annotate(sdf_file, dut, , , mtm);
 
@@ -246,7 +255,7 @@ module eco3_window_tb;
         setup_access(1'b1, CTRL, 32'h0000_0005, 1'b0, '0);
         setup_access(1'b0, CTRL, '0, 1'b1, CTRL_SET);
         // Another value on apb_prdata before the read under test
-        setup_access(1'b0, EPOCH_LEN, '0, 1'b1, 32'd125000);
+        setup_access(1'b0, EPOCH_LEN, '0, 1'b1, EPOCH_LEN_AT_RESET);
         write = 1'b0;
         address = CTRL;
         wdata = '0;
@@ -261,7 +270,7 @@ module eco3_window_tb;
         expect_data = '0;
       end
       default: begin
-        setup_access(1'b0, EPOCH_LEN, '0, 1'b1, 32'd125000);
+        setup_access(1'b0, EPOCH_LEN, '0, 1'b1, EPOCH_LEN_AT_RESET);
         write = 1'b1;
         address = EPOCH_LEN;
         wdata = 32'd0;

@@ -42,6 +42,14 @@ puts $channel $text
 close $channel
 read_sdc $sdc
 
+# The bench runs smp_clk at the period that the layout was timed at
+set clock [get_clocks -quiet smp_clk]
+if { [llength $clock] != 1 } {
+  puts "WINDOW cannot run: $build/final.sdc defines no clock smp_clk"
+  exit 1
+}
+puts [format "WINDOW period smp_clk %.4f" [get_property $clock period]]
+
 # The reset arcs of the flops carry the window, and OpenSTA leaves clear and preset arcs out
 # unless told
 set sta_preset_clear_arcs_enabled 1

@@ -5,6 +5,8 @@ TOP := fantail_olc
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SDC ?= constraints/fantail_olc_f150_func.sdc
 LEVEL_FLOW := fantail_olc
+# The hand-off's functional constraints are the level's own
+MODE_SDC_func := $(SDC)
 PARTITION_BUILD := build/olc_partition_f150
 
 # Partition views, from the 150 MHz partition's hand-off

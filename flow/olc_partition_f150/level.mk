@@ -4,6 +4,8 @@ TOP := olc_partition
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SDC ?= constraints/olc_partition_f150_func.sdc
 LEVEL_FLOW := olc_partition
+# The hand-off's functional constraints are the level's own
+MODE_SDC_func := $(SDC)
 02_floorplan_SCRIPT := flow/olc_partition_lp/floorplan.tcl
 
 # Sources: the 150 MHz copy (revision 5)
