@@ -53,12 +53,17 @@ $(F150_FLAT_BAD_SDC): tests/cases/flat_timing_bad/fantail_olc_func.sdc
 	@grep -qx 'source constraints/fantail_olc_f150_func.sdc' $@ \
 		|| { rm -f $@; echo "FAIL  f150-checks-bad: cannot run: $< sources no functional constraints"; exit 1; }
 
-# The same in CI, without the timed reset window and its bad input, which take most of the time
+# The same in CI, without the timed reset window, which takes most of the time, and without the
+# supply checks: the top's power and IR runs count each partition copy by the partition's whole
+# sign-off, which CI does not run
+F150_CI_CHECKS := check-scan check-reset check-reset-netlist check-topmetal2 check-utilization check-flat-timing \
+	check-clock-tree check-bist-netlist check-top-views check-spare-reach check-reset-crossing lp-gate-activity
+F150_CI_CHECKS_BAD := check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-flat-parasitics-bad \
+	check-clock-tree-bad check-gate-bad check-bist-netlist-bad check-top-views-bad check-spare-reach-bad \
+	check-reset-crossing-bad check-reset-crossing-cannot-run lp-gate-activity-bad
 .PHONY: f150-checks-ci f150-checks-bad-ci
 f150-checks-ci:
-	$(MAKE) -k checks check-spare-reach check-reset-crossing lp-gate-activity \
-		$(F150_CHECKS) $(F150_GATE_ACTIVITY) THREADS=$(THREADS)
+	$(MAKE) -k $(F150_CI_CHECKS) $(F150_CHECKS) $(F150_GATE_ACTIVITY) THREADS=$(THREADS)
 
 f150-checks-bad-ci: $(F150_FLAT_BAD_SDC)
-	$(MAKE) -k checks-bad check-spare-reach-bad check-reset-crossing-bad check-reset-crossing-cannot-run \
-		lp-gate-activity-bad $(F150_CHECKS) $(F150_GATE_ACTIVITY) THREADS=$(THREADS)
+	$(MAKE) -k $(F150_CI_CHECKS_BAD) $(F150_CHECKS) $(F150_GATE_ACTIVITY) THREADS=$(THREADS)
