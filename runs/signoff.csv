@@ -59,6 +59,22 @@ fantail_olc_eco3,setup_slack_ns,0.586708
 fantail_olc_eco3,synth_cells,19835
 fantail_olc_eco3,timed_endpoints,17164
 fantail_olc_eco3,wire_length_um,1.48014e+06
+fantail_olc_f150,bench_epoch_cycles,2000
+fantail_olc_f150,bench_words_per_channel_epoch,16
+fantail_olc_f150,cell_area_um2,420201
+fantail_olc_f150,core_area_um2,7.82192e+06
+fantail_olc_f150,die_area_um2,7.82192e+06
+fantail_olc_f150,excepted_endpoints,2464
+fantail_olc_f150,exceptions,22
+fantail_olc_f150,hold_slack_ns,0.096358
+fantail_olc_f150,max_delays_ns,66.666
+fantail_olc_f150,multicycles,3
+fantail_olc_f150,period_ns,6.666
+fantail_olc_f150,power_mw,143.255
+fantail_olc_f150,setup_slack_ns,0.669756
+fantail_olc_f150,synth_cells,20582
+fantail_olc_f150,timed_endpoints,17228
+fantail_olc_f150,wire_length_um,1.53513e+06
 fantail_olc_lp,bench_epoch_cycles,2000
 fantail_olc_lp,bench_words_per_channel_epoch,16
 fantail_olc_lp,cell_area_um2,409142
