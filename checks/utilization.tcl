@@ -243,9 +243,9 @@ figure utilization [format %.3f $utilization]
 set item "utilization $level $label"
 if { $level eq "olc_partition" && $start } {
   if { abs($utilization - $start_target) > $start_tolerance } {
-    fail $item [format "%.3f of the free core at the start, the plan starts at %.2f" $utilization $start_target]
+    fail $item [format "%.3f of the free core at the start, the plan starts at %g" $utilization $start_target]
   } else {
-    pass $item [format "%.3f of the free core at the start (plan %.2f)" $utilization $start_target]
+    pass $item [format "%.3f of the free core at the start (plan %g)" $utilization $start_target]
   }
 } else {
   pass $item [format "%.3f of the %s (reported, no target)" $utilization $where]

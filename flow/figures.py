@@ -129,7 +129,7 @@ def sections(reports, log, spare_log):
     def outline():
         match = line(log, r"utilization olc_partition start: ([\d.]+) of the free core at the start(?: \(plan|, the plan starts at) ([\d.]+)")
         start, plan = float(match.group(1)), float(match.group(2))
-        result = [("Partition starting utilization", f"{100 * plan:.0f}% (plan)", f"{100 * start:.1f}%",
+        result = [("Partition starting utilization", f"{100 * plan:.4g}% (plan)", f"{100 * start:.1f}%",
                    abs(start - plan) <= 0.005, "utilization check")]
         for level, limit in ((TOP, 7822000), (PARTITION, 1260000)):
             area = figure(reports, level, "die_area_um2")
@@ -295,8 +295,9 @@ def main():
         sys.exit("use: python3 flow/figures.py RELEASE_DIR")
     log_path = os.path.join(sys.argv[1], "checks.log")
     log = open(log_path).read().splitlines() if os.path.isfile(log_path) else []
+    # Spare reach has a log of its own in releases 1.2 to 1.5, and runs among the own checks since
     spare_path = os.path.join(sys.argv[1], "spare-reach.log")
-    spare_log = open(spare_path).read().splitlines() if os.path.isfile(spare_path) else []
+    spare_log = open(spare_path).read().splitlines() if os.path.isfile(spare_path) else log
     reports = load_reports()
     table = []
     for section in sections(reports, log, spare_log):
