@@ -234,6 +234,9 @@ include checks/f150.mk
 # Port latencies of revision 5 against revision 4, in RTL simulation
 include f150/latency/latency.mk
 
+# Before-and-after table of release 2.0 against release 1.5
+include f150/before_after.mk
+
 # Small copies of both levels' final pictures for runs/, made from the final layouts by save_image
 # and reduced with ImageMagick; the committed files are this target's output
 .PHONY: run-pictures
@@ -336,7 +339,8 @@ handoff-eco3:
 # pins from release 1.5's and are held to its outline), the 150 MHz partition and top laid out from
 # revision 5, their netlists proved equal to the RTL, the unit proofs against revision 4, the latency
 # measurement against revision 4, the partition's sign-off, the own checks on the 150 MHz layouts with
-# their bad inputs, the top's sign-off, the hand-off from the 150 MHz layouts
+# their bad inputs, the top's sign-off, both levels' power at 125 MHz for the comparison with release
+# 1.5, the hand-off from the 150 MHz layouts
 F150_FIGURES = FIGURES_PARTITION=olc_partition_f150 FIGURES_TOP=fantail_olc_f150 FIGURES_CHECK_DIR=build/checks_f150 \
 	FIGURES_SPARES=1 FIGURES_LOW_POWER="olc_partition_f150 fantail_olc_f150" FIGURES_DROP_IN="release 1.5" \
 	FIGURES_PERIOD=6.666
@@ -365,6 +369,7 @@ signoff:
 	step checks $(MAKE) -k f150-checks THREADS=$(THREADS); \
 	step checks-bad $(MAKE) -k f150-checks-bad THREADS=$(THREADS); \
 	step signoff-fantail_olc_f150 signoff run signoff/fantail_olc_f150.toml --release -j $(THREADS); \
+	step f150-power-125 $(MAKE) f150-power-125; \
 	step handoff $(MAKE) handoff-f150 THREADS=$(THREADS) HANDOFF_RUN="make signoff of $$(git rev-parse --short HEAD)"; \
 	step handoff-bad $(MAKE) handoff-manifest-bad HANDOFF_MANIFEST_BAD_PARTITION=build/olc_partition_f150 \
 		HANDOFF_MANIFEST_BAD_BUILDS="--top-build build/fantail_olc_f150 --check-dir build/checks_f150 --spares"; \
