@@ -1,8 +1,9 @@
 # Fantail-OLC
 
 Fantail-OLC is the FDMA open-loop correlator bank of a radio-occultation receiver, in IHP
-SG13G2 at 125 MHz. Six 2-bit sample streams are broadcast to four identical hardened
-partitions (`olc_partition`, six channels each). Every channel mixes its stream with a carrier
+SG13G2, in two speed grades: release 2.0 samples at 150 MHz, release 1.5 at 125 MHz. Six 2-bit
+sample streams are broadcast to four identical hardened partitions (`olc_partition`, six channels
+each). Every channel mixes its stream with a carrier
 NCO, correlates it at eight lags into 22-bit accumulators and dumps them each epoch. The top
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
