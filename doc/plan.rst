@@ -2636,3 +2636,73 @@ utilization check holds the start to 63.6%.
 
 The partition's pins stay where release 1.5 has them: its ports meet their budgets with margin, so
 moving them gains nothing, and the top's floorplan and its trunk to the partition clock pins stay.
+
+As built
+--------
+
+The first layouts of both levels followed the plan. Two changes came from their reports
+(runs/f150.rst):
+
+- The partition's repair after the tree and at global routing aims 0.15 ns above zero
+  (``cts(setup_margin)``). Aimed at zero, the routed partition kept +0.025 ns, on a path from a
+  channel's enable through four repair buffers into the carrier NCO's phase, launched 0.19 ns after
+  its capture clock; with the margin it keeps +0.290 ns in the sign-off.
+- The top's tree drives its sink clusters with ``sg13g2_buf_8`` (``tree(leaf_buffers)``). With
+  ``buf_4`` allowed there the tree builder gave seven levels below the branch end, one more than
+  release 1.5's, and every top register came after the partitions' mean latency by more than the
+  clock budget (0.224 ns against 0.15). Trees of ``buf_8`` and ``buf_16`` alone gave five levels but
+  left one gcell edge over capacity at a bias SRAM's control pins, where a ``buf_16`` leaf drove the
+  BIST clock pin alone; more rounds of global routing and more Metal2 capacity did not clear it.
+  ``buf_8`` at the clusters gives six levels and 0.121 ns.
+
+Figures of the 150 MHz layouts (the record runs of both levels, ``make f150-checks`` of 11:38 UTC
+and the levels' reports, 2026-12-26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - Setup / hold slack, sign-off (ns)
+     - +0.290 / +0.053
+     - +0.670 / +0.096
+   * - Flat timing, setup (slow) / hold (fast) (ns)
+     - +0.244 / +0.012, over both levels
+     - --
+   * - Queue SRAM reads as two-cycle paths / bias SRAM reads, setup (ns)
+     - --
+     - +5.474 / +0.652 (``final_classes``)
+   * - Coefficient and dump SRAM reads, setup (ns)
+     - +0.622 to +0.695
+     - --
+   * - Workload power at 150 MHz (mW)
+     - 26.83 (goal 31.2)
+     - 143.25, the bank (goal 159.0)
+   * - Cells placed / utilization (sign-off)
+     - 33,023 / 68.7%
+     - 25,278 / 74.9%
+   * - Starting utilization of the free core
+     - 63.6%
+     - 33.3% of the arm
+   * - ``smp_clk`` insertion / skew over both levels (slow) (ns)
+     - 2.074 / 0.371
+     - top's registers 0.121 from the partitions' mean
+   * - IR drop at 1.25 times peak, both levels, VDD / VSS
+     - 0.627% / 0.679%
+     -
+   * - Worst supply EM at 1.25 times peak
+     - 51.3%, a Via1 array of 7 cuts
+     - 37.3% (wire), 35.5% (via); trunk stub 2x3 via 30.4%
+   * - Largest tap current at 1.25 times peak
+     - --
+     - 50.1 mA (``VSS`` west tap W2)
+   * - Spare reach, farthest register to a spare of each kind
+     - 290.1 um (bound 300)
+     - 349.6 um (bound 400)
+
+The register slacks at the slow corner on the final layouts (``flow/spares/path_slack.tcl``) have
+a median of 3.03 ns and a tenth percentile of 0.99 ns over the partition's 5,941 data pins, and 2.84
+and 1.29 ns over the top's 3,443; 89.4% of the partition's and 90.3% of the top's keep the slack
+that a change through a spare at the reach bound costs (1.03 and 1.27 ns). At 125 MHz the share was
+over 90% at twice those lengths.

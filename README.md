@@ -8,7 +8,111 @@ NCO, correlates it at eight lags into 22-bit accumulators and dumps them each ep
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
 
-![Final top of release 1.5, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-eco3 in the release run release-8 from the ECO 3 top of commit db5cc81)](runs/top.png)
+![Final top of release 2.0, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-f150 in the release run release-9 from the 150 MHz top of commit 378981e)](runs/top.png)
+
+## Release 2.0
+
+**Release 2.0 is commit `378981e`.** It is the 150 MHz grade of the bank, revision 5: `smp_clk` at
+6.666 ns instead of 8.0 ns, with the same function, four partitions of six channels, every SRAM at
+its size, full scan and the clock gates of release 1.4, and a drop-in for release 1.5 with the same
+outline, ports, pins, pin order and supply taps. Release 1.5 stays the 125 MHz part, and `make
+signoff-1.5` still builds and signs it off from this tree. Both 150 MHz levels are laid out anew
+from revision 5's RTL (levels `olc_partition_f150` and `fantail_olc_f150`) and signed off at
+6.666 ns: their record runs (`signoff run --record`) end in SIGNOFF PASS, the partition's with 30
+checks (10:22 to 11:04 UTC on 2026-12-26) and the top's with 31 (11:32 to 12:26 UTC), the frozen
+checks against release 1.5's layouts and the power goals included. The release run release-9 is
+`make signoff THREADS=8` of that commit from a clean checkout into an empty build folder;
+runs/release-9.txt holds its steps and table. Both netlists are proved equal to revision 5's RTL,
+the partition and the changed units to revision 4's, the locked bench with the 150 MHz patch passes
+on the RTL and both netlists, and the project's own checks pass on the 150 MHz layouts and fail on
+their bad inputs. runs/f150_start.rst records release 1.5's RTL at 6.666 ns, runs/f150.rst the
+runs that decided the layouts, runs/f150_latency.txt the latencies and drain rate of both
+revisions, runs/before_after_f150.txt the whole before-and-after table.
+
+### What changed against 1.5, and why
+
+Release 1.5's RTL laid out at 6.666 ns with the same flow met the period in the partition but not
+at the top (runs/f150_start.rst): the dump queue's 512x64 SRAMs take 6.42 to 6.56 ns from clock to
+output at the slow corner, 6.77 ns with the derate, so their reads failed by 0.67 ns on 128
+endpoints, and a bias SRAM read and a CORDIC stage missed by a few picoseconds. The plan (doc/plan.rst,
+150 MHz grade, committed before the first layout run of the new levels) and revision 5
+(`f150/rtl.patch`, the interface description's section The 150 MHz grade):
+
+- A read of the queue SRAMs takes two cycles. The wrapper's output register loads at the second
+  edge after the read and no read follows a read at once, so the macro's output holds; the
+  constraints carry a multicycle path of 2 from the macros with the hold check at the launch edge,
+  and the assertion `a_read_spaced` and a property proof (`make f150-proofs`) cover it. The queue
+  adds a stage before its skid buffer, the top's BIST leaves a cycle without access after each read
+  of its last element, and the first stream word of an epoch leaves one cycle later. The queue's
+  reads keep +5.47 ns as two-cycle paths.
+- Each SRAM's output registers at the top are held by a placement region in a strip along the
+  macro's pin edge; the bias SRAM reads keep +0.65 ns.
+- `EPOCH_LEN` reaches 262,143 cycles and resets to 150,000, 1 ms at 150 MHz; no accumulator,
+  counter or word overflows at the longest epoch (the interface's table, and the bench's new
+  `longest_epoch` test at the largest sums). `ID[7:0]` reads 5. The carrier and code rate words are
+  per sample, so software computes them for 150 MHz.
+- No register stage is added on the sample path: samples still reach every accumulator after six
+  registers.
+- The clock trunk's via arrays have 2x3 cuts: the stub's 2x2 array would carry the 150 MHz clock
+  current at 60.2% of the DC limit; it is at 30.4%. The top's tree drives its sink clusters with
+  `buf_8`, which gave six levels instead of seven and brought the top's registers within 0.121 ns
+  of the partitions' mean latency (budget 0.15).
+- The partition's repair aims 0.15 ns above zero after the tree and at global routing.
+
+A reviewer who had only the requirements, the interface, the plan and the patch worked the cases of
+the review through them (doc/design_review.rst, 150 MHz grade review). R1: the queue now drains more
+slowly under back-pressure and collector writes, down to 2/3 of a word a cycle; no requirement is
+missed (0.19 of a word a cycle is needed) and the lower rate is stated and measured
+(runs/f150_latency.txt). R2: the two-cycle read costs eight flops and about 135 gates, not five
+flops. K1 to K5 came from the review of the request itself.
+
+| Figure (record runs and `make f150-checks` of 2026-12-26; runs/before_after_f150.txt) | Release 1.5 (125 MHz) | Release 2.0 (150 MHz) |
+|---|---|---|
+| Setup slack, partition / top / flat (slow) | +1.074 / +0.587 / +0.578 ns | +0.290 / +0.670 / +0.244 ns |
+| Hold slack, partition / top / flat (fast) | +0.066 / +0.094 / +0.039 ns | +0.053 / +0.096 / +0.012 ns |
+| `smp_clk` insertion / skew over both levels (slow) | 2.008 / 0.369 ns | 2.074 / 0.371 ns |
+| Top's registers from the partitions' mean latency (slow) | 0.097 ns | 0.121 ns |
+| Workload power, bank, typical corner | 116.95 mW at 125 MHz | 143.25 mW at 150 MHz (goal 159.0); 121.49 mW at 125 MHz |
+| Energy per cycle, bank | 935 pJ | 955 pJ |
+| Partition's power | 22.43 mW | 26.83 mW (goal 31.2) |
+| IR drop at 1.25 times peak, both levels, VDD / VSS | 0.512% / 0.559% | 0.627% / 0.679% |
+| Supply EM at 1.25 times peak, worst wire or via | 50.2% (trunk stub via) | 51.3% (a partition Via1); stub 30.4% |
+| Largest tap current at 1.25 times peak | 41.4 mA | 50.1 mA |
+| First stream word after the boundary | 199 cycles, 1,592 ns | 200 cycles, 1,333 ns |
+| Bank memory BIST | 5,160 cycles | 5,672 cycles |
+| Line / branch coverage, top | 99.55% / 98.70% | 99.56% / 98.72% |
+| Mutants, all / control, partition and top | 90.0% / 90.0%, 90.0% / 95.0% | 90.0% / 95.0%, 90.0% / 95.0% |
+
+### Figures of release 2.0
+
+| Target | Limit | Release 2.0 | Check |
+|---|---|---|---|
+| Sample clock | 6.666 ns | 6.666 ns at both levels | sign-off timing |
+| Setup slack, every mode and corner | >= 0 | partition +0.290 ns, top +0.670 ns, flat +0.244 ns | sign-off slack, flat-timing check |
+| Hold slack, every mode and corner | >= 0 | partition +0.053 ns, top +0.096 ns, flat +0.012 ns | sign-off slack, flat-timing check |
+| Sample-clock insertion / skew over both levels (slow) | <= 5.1 / 0.8 ns | 2.074 / 0.371 ns | clock-tree check |
+| Outline, ports, pins, pin order of the bank | as release 1.5 | unchanged | sign-off frozen |
+| Workload power at 150 MHz, bank | <= 159.0 mW | 143.25 mW | sign-off power and goals |
+| IR drop at 1.25 times peak, both levels added | <= 2% | 0.627% VDD, 0.679% VSS | IR check |
+| Supply EM at 1.25 times peak, worst wire or via | <= 60% of the DC limit | 51.3% | EM check |
+| Clock trunks | twice minimum width, EM within the limit | every piece, stub via 30.4% | EM check |
+| Largest tap current at 1.25 times peak | planned for 100 mA | 50.1 mA | tap table |
+| Throughput, shortest epoch | 16 words per channel per epoch, 2,000 cycles | 16, 2,000 | sign-off bench figures |
+| Router violations, antennas; DRC and LVS (kit decks) | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
+| Line and branch coverage | >= 90% | partition 100% / 99.40%, top 99.56% / 98.72% | sign-off coverage |
+| Mutants caught, all / control logic | >= 85% / 70% | 90.0% / 95.0% at both levels | sign-off mutants |
+| Gate simulation, both netlists | bench passes | pass | sign-off gatesim |
+| Memory BIST, all 16 SRAMs, final netlists | pass | 16 of 16 | BIST check |
+| Four-state reset, final netlists, three orders | no unknown output | 0 of 3 failed | reset check |
+| Scan flush | every chain | 4 and 20 chains | scan check |
+| Top timing views against flat timing | within 20 ps | 66 of 66 | view check |
+| Timed sample-reset sweep on the top, slow and fast | no failing step | 0 of 2,406 | make f150-checks (eco3-window) |
+| Spare reach | <= 300 / 400 um (plan) | partition 290.1 um, top 349.6 um | spare reach check |
+
+What is closed: both 150 MHz levels signed off at 6.666 ns with the release bars, the drop-in for
+release 1.5, the power budget as energy per cycle, every own check on the 150 MHz layouts, the
+proofs and the latency measurement against revision 4. What is open is listed under Open items;
+signoff/pending is empty.
 
 ## Release 1.5
 
