@@ -109,6 +109,20 @@ flops. K1 to K5 came from the review of the request itself.
 | Timed sample-reset sweep on the top, slow and fast | no failing step | 0 of 2,406 | make f150-checks (eco3-window) |
 | Spare reach | <= 300 / 400 um (plan) | partition 290.1 um, top 349.6 um | spare reach check |
 
+### Rebuilding each release
+
+`make signoff THREADS=8` is release 2.0: it builds every layout of releases 1.0 to 1.5, which the
+150 MHz levels take their pins from and are frozen against, then both 150 MHz levels, proves their
+netlists equal to revision 5's RTL, runs the proofs against revision 4 and the latency measurement,
+both sign-offs with the release bars, the own checks with their bad inputs, both levels' power at
+125 MHz, the hand-off (build/handoff_f150) and the manifest's bad inputs, and ends with the table of
+figures (build/release/figures.txt). `make signoff-1.5 THREADS=8` is release 1.5's sign-off as
+release-8 ran it (build/handoff_eco3), and `make signoff-1.4` to `make signoff-1.0` the earlier
+releases' as their release runs ran them, all from the same tree; none was run again at release 2.0.
+Two top-flow scripts gained a setting for the 150 MHz top, whose default keeps the earlier tops'
+behaviour: the trunk's via arrays (`tree(via_cuts)`, 2x2 unless set) and the cells that drive the
+tree's sink clusters (`tree(leaf_buffers)`, the tree builder's choice unless set).
+
 What is closed: both 150 MHz levels signed off at 6.666 ns with the release bars, the drop-in for
 release 1.5, the power budget as energy per cycle, every own check on the 150 MHz layouts, the
 proofs and the latency measurement against revision 4. What is open is listed under Open items;
@@ -782,6 +796,37 @@ all three orders on the new netlists, and the bench's reset runs pass.
 signoff/pending is empty. None of the following stops a sign-off item; each is a known limit
 or an untested corner of the bench.
 
+Release 2.0:
+
+- The dump queue drains more slowly than release 1.5's under back-pressure and collector writes
+  (review R1): `dump_tvalid` is low in 2.1% to 3.3% of the ready cycles that find more than 16
+  words queued, at random `dump_tready` of 80% and 95% (runs/f150_latency.txt); the two directed
+  cases of the review (one cycle of back-pressure costing a later cycle, pair writes every third
+  cycle holding the drain at 2/3 of a word a cycle) have no test in the project. No requirement
+  is missed; a held pair write would restore the rate for 128 flops.
+- Flat hold slack at the fast corner is +0.012 ns, on the partitions' dump SRAM data inputs; the
+  partition's own sign-off gives +0.053 ns.
+- Mutant survivors are those of release 1.5, renumbered: top 12 (a queue SRAM's enable in the top
+  BIST's March state never set), 1, 25 and 105, and partition 10, 15, 35 and 93 (see Releases 1.3
+  and earlier below for their reasons). Top 12 and partition 10 lie in `olc_march_bist`, which
+  revision 5 changed. A March without access to a queue SRAM still passes on a fault-free macro,
+  and the queue's contents cannot be read after BIST, so no port shows top 12; a test would need a
+  fault in the macro, which the bench does not inject. Revision 5's BIST is proved equal to revision
+  4's at the partition's parameters (make f150-proofs), and its top controller's timing only in the
+  netlist BIST simulation.
+- The bench's `long_epoch` test runs 131,072 samples; the longest epoch, 262,143, is run by the new
+  `longest_epoch` test with the largest sums, since a second run at that length would pass the
+  bench's time budget.
+- The proofs against revision 4 leave out the bias SRAMs' compare timing in the top BIST (covered by
+  the netlist BIST simulation) and the queue's word order against revision 4 (covered by the bench).
+- The hand-off manifest compares files only within one commit's packages, so which files repeat
+  release 1.5's bytes (none) was found by comparing each file's SHA-256 with release-8's manifest
+  (doc/integration.rst, Hand-off package).
+- The top's 125 MHz power (121.49 mW) comes from the sign-off's power check at 8.0 ns on copies of
+  revision 5's design descriptions and constraints (`make f150-power-125`), with the partition
+  copies corrected from the partition's own 125 MHz run by arithmetic (runs/before_after_f150.txt).
+- The timed window sweep's bad input is still release 1.4's top: no 150 MHz layout has the window.
+
 Release 1.5:
 
 - G6 of the ECO 3 review, also in revisions 1 to 3: a write that timed out while `smp_clk` was
@@ -948,7 +993,8 @@ Releases 1.3 and earlier:
 
 ## Use
 
-    make signoff THREADS=8                          # release 1.5: every result of the release from committed files
+    make signoff THREADS=8                          # release 2.0: every result of the release from committed files
+    make signoff-1.5 THREADS=8                      # release 1.5's own sign-off (release-8's run), from the same tree
     make signoff-1.4 THREADS=8                      # release 1.4's own sign-off, from the same tree
     make signoff-1.3 THREADS=8                      # release 1.3's own sign-off, from the same tree
     make signoff-1.2 THREADS=8                      # release 1.2's own sign-off, from the same tree
@@ -994,9 +1040,20 @@ Releases 1.3 and earlier:
     make eco3-checks-bad THREADS=8                  # each of them on its bad input, where it must fail
     make handoff-eco3 THREADS=8                     # the hand-off package of release 1.5 in build/handoff_eco3
     make before-after-eco3 BEFORE_BUILD=... AFTER_BUILD=...  # release 1.5 against 1.4 from two release runs' build folders
+    make f150 THREADS=8                             # release 1.5's levels, then the 150 MHz levels (LEVEL=olc_partition_f150, fantail_olc_f150)
+    make f150-equiv THREADS=8                       # both 150 MHz netlists against revision 5's RTL
+    make f150-proofs                                # revision 5's units against revision 4's; f150-proofs-bad on wrong edits
+    make f150-latency                               # latencies and drain rate of revision 5 against revision 4 (runs/f150_latency.txt)
+    make f150-checks THREADS=8                      # the own checks, spare reach, reset crossings, gate activity and the timed window on the 150 MHz layouts
+    make f150-checks-bad THREADS=8                  # each of them on its bad input, where it must fail
+    make f150-power-125                             # both 150 MHz levels' power check at 125 MHz, after their sign-off runs
+    make handoff-f150 THREADS=8                     # the hand-off package of release 2.0 in build/handoff_f150
+    make f150-classes-1.5 BEFORE_BUILD=...          # the path classes of release 1.5's layouts from its release run's folder
+    make before-after-f150 BEFORE_BUILD=... AFTER_BUILD=...  # release 2.0 against 1.5 from two release runs' build folders
+    make place path_classes LEVEL=fantail_olc_f150_base THREADS=8  # release 1.5's RTL at 6.666 ns, the start of the plan (and olc_partition_f150_base)
     make mode-sdc LEVEL=fantail_olc_eco1            # each mode's SDC written on the final database
     make equiv LEVEL=olc_partition_eco1             # equivalence of a level's final netlist with its RTL
-    signoff run signoff/olc_partition_lp.toml       # sign-off of a level, then signoff/fantail_olc_eco3.toml
+    signoff run signoff/olc_partition_f150.toml     # sign-off of a level, then signoff/fantail_olc_f150.toml
     bash .ci/run                                    # the test command
 
 `make rebuild` is `make signoff`. Each release target runs its steps into build/release with
@@ -1043,15 +1100,19 @@ doc/plan.rst is the specification (with the floorplan, power plan and clock tree
 doc/interface.rst the ports and registers, doc/design_review.rst the review table,
 doc/integration.rst the hand-off notes. rtl/, model/ and tb/ hold the design, its reference
 model and its bench (release 1.0's), eco/eco1/, eco/eco2/ and eco/eco3/ the ECOs' RTL and bench
-patches and their failing cases, lp/ the low-power RTL patch, the partition's extra bench, the gate activity
+patches and their failing cases, f150/ revision 5's RTL and bench patches (the 150 MHz grade) with
+its proofs against revision 4, its latency measurement and its before-and-after table, lp/ the low-power RTL patch, the partition's extra bench, the gate activity
 check and the unit proofs, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
 and the levels olc_partition_eco1 and fantail_olc_eco1) and the spares' (flow/spares/ and the
 levels olc_partition_spares and fantail_olc_spares) and ECO 2's (flow/eco2/ and the level
 fantail_olc_eco2) and the low-power levels' (flow/lp/, with the power breakdown and the
 before-and-after table, and the levels olc_partition_lp and fantail_olc_lp) and ECO 3's (flow/eco3/
-and the level fantail_olc_eco3), the hand-off collection
+and the level fantail_olc_eco3) and the 150 MHz levels' (flow/f150/, with the path classes, and
+the levels olc_partition_f150 and fantail_olc_f150, and the start levels olc_partition_f150_base and
+fantail_olc_f150_base), the hand-off collection
 (flow/handoff.py) and the release table (flow/figures.py), checks/ the
 project's own checks (checks/eco3_window/ the timed sample-reset sweep, checks/reset_crossing.py the
 reset-crossing check), tests/cases/ their bad inputs, runs/ the run table, the records, the
 hand-off manifests, the supply report excerpts, runs/eco1.rst, runs/spares.rst, runs/eco2.rst,
-runs/lp.rst and runs/eco3.rst, and the pictures (of the release 1.5 layouts).
+runs/lp.rst, runs/eco3.rst, runs/f150_start.rst and runs/f150.rst, and the pictures (of the release
+2.0 layouts).
