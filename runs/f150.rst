@@ -79,3 +79,23 @@ The last went into the level (``0a15435``): routed setup +0.631 ns and hold +0.0
 violation, the routed balance slowed one branch buffer to buf_8 and left the farthest top register
 0.096 ns from the partitions' mean; the own clock-tree check gives 0.121 ns (budget 0.15), insertion
 2.074 ns and skew 0.371 ns at the slow corner. The netlist is proved equal to revision 5's RTL.
+
+Record runs
+-----------
+
+The top's whole sign-off with ``--record`` on that layout (``0a15435``'s configuration, 11:32 to
+12:26 UTC) ended in SIGNOFF PASS with 31 checks: setup +0.670 ns and hold +0.096 ns at 6.666 ns,
+every clock item (the port registers within the window of the mean), the frozen check against
+release 1.5's top (ports, pins, pin order, outline), the bank at 143.25 mW at 150 MHz against the
+goal of 159.0 with each partition copy at 26.84 mW, coverage 99.56% of lines and 98.72% of branches,
+mutants 90.0% and 95.0% of control (survivors 1, 12, 25 and 105, release 1.5's 1, 11, 24 and 105
+renumbered), DRC and LVS clean. A first record run on the layout before the tree change was stopped
+at 11:26 once the own clock-tree check had failed on it.
+
+The own checks on the final layouts (``make f150-checks``, 11:38 to 11:59 UTC) all pass: flat timing
++0.244 ns setup and +0.012 ns hold, insertion 2.074 ns and skew 0.371 ns, the top's registers 0.121
+ns from the partitions' mean, IR 0.627% and 0.679% at 1.25 times the 150 MHz peak, the worst supply
+EM figure 51.3% (a partition Via1 array), the trunk stub's 2x3 via 30.4%, the largest tap 50.1 mA,
+scan flush of 4 and 20 chains, the four-state reset in three orders, BIST of the 16 SRAMs on the
+final netlists, the top's views against flat timing, spare reach 290.1 and 349.6 um, the reset
+crossings and the timed sample-reset sweep at both corners (0 of 2,406 steps fail).

@@ -404,6 +404,62 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - 0
      - 409,142
 
+   * - f150-start (4abd307)
+     - partition, release 1.5's RTL at 6.666 ns
+     - final (runs/f150_start.rst)
+     - +0.152
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 648,788
+   * - f150-start (4abd307)
+     - top, release 1.5's RTL at 6.666 ns
+     - global route: stopped, 9 edges over capacity beside the bias estimator; -0.686 after repair
+     - -0.686
+     - -81.715
+     - -0.022
+     - 9
+     - --
+     - 384,580 (arm)
+   * - f150-dev (4abd307 to c8e94db)
+     - partition 150 MHz
+     - final twice: +0.025 with repair aimed at zero, +0.175 with 0.15 ns of margin (runs/f150.rst)
+     - +0.175
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - --
+   * - f150-partition-record (dcb7385)
+     - partition 150 MHz
+     - whole sign-off with --record, SIGNOFF PASS, 30 checks, 26.83 mW
+     - +0.290
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 649,751
+   * - f150-dev (c8e94db to 0a15435)
+     - top 150 MHz
+     - routed, setup +0.652; the own clock-tree check failed the top sinks' budget (0.224 against
+       0.15); three trials of the top's tree in a scratch level, one edge over at global route each,
+       then buf_8 at the sink clusters (runs/f150.rst)
+     - +0.652
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - --
+   * - f150-top-record (0a15435)
+     - top 150 MHz
+     - whole sign-off with --record, SIGNOFF PASS, 31 checks, bank 143.25 mW at 150 MHz
+     - +0.670
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 420,201
 
 Records
 =======
