@@ -234,6 +234,9 @@ include checks/f150.mk
 # Port latencies of revision 5 against revision 4, in RTL simulation
 include f150/latency/latency.mk
 
+# Cases A and B of the 150 MHz review and the word order, on the dump queue alone
+include f150/queue/queue.mk
+
 # Before-and-after table of release 2.0 against release 1.5
 include f150/before_after.mk
 

@@ -595,7 +595,12 @@ speed); the budgets of uncertainty, stream, partition pins, via cuts and power.
      - the drain measurement of both revisions in make f150-latency (runs/f150_latency.txt, 10:31
        UTC): over 50 epochs at 80% and 95% duty, ``dump_tvalid`` low in 367 of 17,173 and 379 of
        12,699 ready cycles with more than 16 words queued (none in revision 4), every word
-       delivered. Cases A and B have no directed test (open)
+       delivered. Cases A and B are run on the dump queue alone in make f150-queue
+       (runs/f150_queue.txt, 12:45 UTC), with the kit's SRAM model and with a model whose word
+       arrives an edge after the read: in case A one low cycle of ``dump_tready`` gives 98
+       handshakes in 99 ready cycles at each of six phases (99 in revision 4), in case B 200 words
+       leave in 300 ready cycles at a steady level (300 in revision 4); every word is checked in
+       order against a reference FIFO, and make f150-queue-bad fails on wrong edits of the queue
    * - R2
      - The plan gave the two-cycle read's cost as five flops and a few gates. The wrappers' 128
        output registers now load only at the second edge, and the kit has no flop with an enable,

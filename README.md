@@ -800,10 +800,11 @@ Release 2.0:
 
 - The dump queue drains more slowly than release 1.5's under back-pressure and collector writes
   (review R1): `dump_tvalid` is low in 2.1% to 3.3% of the ready cycles that find more than 16
-  words queued, at random `dump_tready` of 80% and 95% (runs/f150_latency.txt); the two directed
-  cases of the review (one cycle of back-pressure costing a later cycle, pair writes every third
-  cycle holding the drain at 2/3 of a word a cycle) have no test in the project. No requirement
-  is missed; a held pair write would restore the rate for 128 flops.
+  words queued, at random `dump_tready` of 80% and 95% (runs/f150_latency.txt), and the review's
+  two directed cases show on the queue alone (`make f150-queue`, runs/f150_queue.txt): one cycle of
+  back-pressure costs a later cycle, and pair writes every third cycle hold the drain at 2/3 of a
+  word a cycle. No requirement is missed; a held pair write would restore the rate for 128 flops.
+  `make f150-queue` is not a step of `make signoff`.
 - Flat hold slack at the fast corner is +0.012 ns, on the partitions' dump SRAM data inputs; the
   partition's own sign-off gives +0.053 ns.
 - Mutant survivors are those of release 1.5, renumbered: top 12 (a queue SRAM's enable in the top
