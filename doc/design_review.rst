@@ -515,20 +515,22 @@ had no part in them, with only the requirements, who worked the cases below thro
      - high
      - Every trunk via array has 2x3 cuts (``tree(via_cuts)`` of the 150 MHz top), and the EM check
        counts the clock current at the level's own period.
-     - the EM check on the 150 MHz top (make f150-checks)
+     - the EM check on the 150 MHz top (make f150-checks, 11:38 UTC): the stub's 2x3 array at
+       30.4% of the DC limit, every trunk piece at twice the minimum width
    * - K2
      - No power goal: the bank's budget of releases 1.4 and 1.5 (132.5 mW at 125 MHz) would have
        been dropped.
      - medium
      - Held as energy per cycle: ``power_mw`` at most 159.0 at 150 MHz at the top, with the partition
        copies at the 150 MHz partition's figure, and at most 31.2 in the partition.
-     - the sign-off's goals of both 150 MHz levels
+     - the sign-off's goals of both 150 MHz levels: 143.25 mW at the top and 26.83 mW in the
+       partition (record runs)
    * - K3
      - The request let the partition's pins move while freezing them.
      - low
      - The drop-in is the bank's: the top's frozen check keeps ports, pins, pin order and outline,
        the partition's keeps its ports and outline.
-     - the sign-off's frozen checks of both 150 MHz levels
+     - the sign-off's frozen checks of both 150 MHz levels (record runs: pass)
    * - K4
      - The stream's budget was described as including the clock's insertion; the sign-off counts it
        from the mean clock arrival at the port registers. Release 1.0's worst stream output used
@@ -536,13 +538,15 @@ had no part in them, with only the requirements, who worked the cases below thro
      - medium
      - The plan gives the budget as the sign-off counts it and keeps the output registers at the
        notch pins.
-     - the port timing of the 150 MHz top
+     - the port timing of the 150 MHz top (record run: every port within its budget, the port
+       registers within the window of the mean arrival)
    * - K5
      - The requirement of at most 6 cycles from the sample pins to every accumulator was missing,
        while the request invited added register stages; revision 4 uses all six.
      - high
      - No stage on the sample path or on the epoch strobe; cones there are fixed inside their stage.
-     - the bench (sample-aligned dumps against the model) and the interface's latency table
+     - the bench (sample-aligned dumps against the model), the partition's proof against revision
+       4 (make f150-proofs) and the interface's latency table
 
 The reviewer had the requirements, the plan section as committed in ``4abd307``, revision 5's
 interface as committed in ``87c2d8f`` and ``f150/rtl.patch`` with the RTL before and after it, and
