@@ -1061,6 +1061,20 @@ Releases 1.3 and earlier:
 their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
 release-1 took 87 minutes with 8 threads, release-2 82, release-3 74, release-5 71, release-7 78 and release-8 98 (its timed sweep 11 of them, with `bash .ci/run` beside it at a lower priority) (release-4 and release-6, the first runs of releases 1.3 and 1.4, each failed one step; runs/eco2.rst and runs/lp.rst, Release run).
 
+`bash .ci/run` on commit `378981e` (release 2.0), from an empty build folder and an empty HOME,
+ended with 80 passed, 0 failed and 0 skipped in 33 minutes (12:39 to 13:12 UTC on 2026-12-26, 8
+threads for the flows, run beside release-9 at a lower priority). It runs the sign-off's lock,
+design, bench, coverage and mutants checks of both 150 MHz levels; builds every level of releases
+1.0 to 1.5 through GDS, since the 150 MHz levels take their pins and frozen starts from release
+1.5's layouts, with each netlist's equivalence, the ECO cases, spare reach and the reset-crossing
+checks; then both 150 MHz levels through detailed routing and GDS, their equivalence, frozen checks
+against release 1.5, early sign-off and floorplan checks, the proofs against revision 4 with their
+bad inputs, the latency measurement, and the own checks on the 150 MHz layouts with their bad
+inputs. It leaves out the earlier levels' frozen checks, release 1.5's timed window sweep (11
+minutes) and the own checks on release 1.0's layouts, which their make signoff-1.x targets run, and
+on the 150 MHz layouts the supply checks, whose top run counts the partition by its whole sign-off,
+and the timed window sweep; make signoff runs both. It runs no whole sign-off.
+
 `bash .ci/run` on commit `db5cc81` (release 1.5), from an empty build folder and an empty HOME,
 ended with 73 passed, 0 failed and 0 skipped in 42 minutes (06:53 to 07:35 UTC on 2026-12-26, 8
 threads for the flows, run beside release-8 at a lower priority). After release 1.4's steps below
