@@ -71,10 +71,15 @@ cells, release 1.2 added the spare cells to release 1.1 (revision 2), and ECO 1 
 on release 1.0's layouts. Revision 5 holds revision 4's function in its RTL, so release 2.0 needs no
 spare cell for it.
 
-The release run of release 2.0 (``make signoff`` from a clean checkout, which rebuilds every layout
-of releases 1.0 to 1.5 and of the 150 MHz levels, signs off both 150 MHz levels with the release
-bars and collects the package) has not been run yet. The figures below come from these runs on
-2026-12-26 (UTC), unless a figure names another:
+Release 2.0 is commit ``378981e``. Its release run release-9 (``make signoff THREADS=8`` from a
+clean checkout into an empty build folder, 12:38 to 14:40 UTC on 2026-12-26) rebuilt every layout
+of releases 1.0 to 1.5 and of the 150 MHz levels, signed off both 150 MHz levels with the release
+bars (SIGNOFF PASS, the partition's 31 checks and the top's 32, each comparing its figures with the
+record runs below), ran the own checks with their bad inputs and collected the package. It rebuilt
+the 150 MHz layouts byte for byte as the record runs had them, and its figures equal theirs. Its
+package carries these notes as they stood at ``378981e``, when the release run had not yet been
+run; they were brought to release-9 afterwards, and are otherwise the same. The figures below come
+from these runs on 2026-12-26 (UTC), unless a figure names another:
 
 .. list-table::
    :header-rows: 1
@@ -871,8 +876,9 @@ Release 2.0, on 2026-12-26, in the runs named at the start unless the row names 
      - no failing step in 2,406 on the 150 MHz top
    * - the package against release 1.5's (release-8's)
      - compared as described under Hand-off package; no file repeats
-   * - the release run of release 2.0 (``make signoff`` from a clean checkout)
-     - not run yet
+   * - the release run of release 2.0 (``make signoff`` from a clean checkout), release-9
+     - every step passed, both sign-offs SIGNOFF PASS with the release bars, 35 rows of figures and
+       none failed (runs/release-9.txt)
    * - the release runs of releases 1.5 to 1.0 (``make signoff-1.5`` to ``signoff-1.0``)
      - not run again for release 2.0; release-8, release-7, release-5, release-3, release-2 and
        release-1 hold their results
@@ -882,14 +888,12 @@ Known misses and limits
 
 The sign-off's pending list is empty. These are known and stay as they are:
 
-- Release 2.0 has not had its release run, so neither level has been signed off with the release
-  bars from a clean checkout yet. Both record runs passed every check on the layouts of the
-  package.
 - Under back-pressure while the collector writes, the stream drains at no less than 2/3 of a word a
   cycle, and ``dump_tvalid`` can be low in a ready cycle while words are queued (Stream drain,
   above). The two directed cases of design review R1 (one cycle of ``dump_tready`` low during a
-  write, and pair writes every third cycle) have no test of their own. The random runs of ``make
-  f150-latency`` cover the rate.
+  write, and pair writes every third cycle) are run on the queue alone by ``make f150-queue``
+  (runs/f150_queue.txt), outside the release run; the random runs of ``make f150-latency`` cover
+  the rate at full chip.
 - A write that timed out while ``smp_clk`` was stopped is carried out when the clock returns (design
   review, ECO 3, G6; in every revision). The sample reset clears the stale request only while
   ``apb_pclk`` runs.

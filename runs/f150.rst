@@ -99,3 +99,18 @@ EM figure 51.3% (a partition Via1 array), the trunk stub's 2x3 via 30.4%, the la
 scan flush of 4 and 20 chains, the four-state reset in three orders, BIST of the 16 SRAMs on the
 final netlists, the top's views against flat timing, spare reach 290.1 and 349.6 um, the reset
 crossings and the timed sample-reset sweep at both corners (0 of 2,406 steps fail).
+
+Release run
+-----------
+
+release-9 is ``make signoff THREADS=8`` of ``378981e`` in a clean clone with an empty build folder
+(12:38:52 to 14:40:34 UTC), with ``bash .ci/run`` of the same commit beside it at a lower priority
+(80 passed, 0 failed, 0 skipped, 12:39 to 13:12 UTC). Every step passed (runs/release-9.txt): the
+layouts of releases 1.0 to 1.5 (release 1.5's ``final.def`` files the same bytes as release-8's),
+both 150 MHz levels (the same bytes as the record runs' layouts), both equivalence proofs, the
+proofs against revision 4 and their bad inputs, the latency measurement, the partition's sign-off
+(31 checks, 13:02 to 13:28), the own checks and their bad inputs, the top's sign-off (32 checks,
+13:49 to 14:35), both levels' power at 125 MHz, the hand-off and its manifest's bad inputs. The
+table of figures has 35 rows and none failed. Its package's 32 files are the same bytes as the
+collection of 12:36 from the record runs' layouts. The before-and-after table against release-8 is
+runs/before_after_f150.txt.

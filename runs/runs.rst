@@ -460,6 +460,27 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - 0
      - 0
      - 420,201
+   * - release-9 (378981e)
+     - partition 150 MHz
+     - make signoff of release 2.0: every layout of releases 1.0 to 1.5, the 150 MHz levels,
+       equivalence, proofs, latency, own checks, sign-off with the release bars, SIGNOFF PASS, 31
+       checks, 26.83 mW
+     - +0.290
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 649,751
+   * - release-9 (378981e)
+     - top 150 MHz
+     - make signoff: as above, SIGNOFF PASS, 32 checks, bank 143.25 mW at 150 MHz, 121.49 mW at
+       125 MHz; CI on the same commit 80 passed in 33 minutes
+     - +0.670
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 420,201
 
 Records
 =======

@@ -20,14 +20,24 @@ signoff-1.5` still builds and signs it off from this tree. Both 150 MHz levels a
 from revision 5's RTL (levels `olc_partition_f150` and `fantail_olc_f150`) and signed off at
 6.666 ns: their record runs (`signoff run --record`) end in SIGNOFF PASS, the partition's with 30
 checks (10:22 to 11:04 UTC on 2026-12-26) and the top's with 31 (11:32 to 12:26 UTC), the frozen
-checks against release 1.5's layouts and the power goals included. The release run release-9 is
-`make signoff THREADS=8` of that commit from a clean checkout into an empty build folder;
-runs/release-9.txt holds its steps and table. Both netlists are proved equal to revision 5's RTL,
+checks against release 1.5's layouts and the power goals included. In the release run release-9,
+`make signoff THREADS=8` from a clean checkout of that commit into an empty build folder (12:38:52
+to 14:40:34 UTC on 2026-12-26), every step passes and both sign-offs end in SIGNOFF PASS with the
+release bars (the partition's 31 checks, the top's 32, each comparing its figures with the record),
+with 35 rows of figures and none failed; it rebuilt the 150 MHz layouts byte for byte as recorded,
+and release 1.5's layouts byte for byte as release-8 had them. Every figure in this section is
+release-9's unless it names another run: runs/release-9.txt holds its steps and table. Both
+netlists are proved equal to revision 5's RTL,
 the partition and the changed units to revision 4's, the locked bench with the 150 MHz patch passes
 on the RTL and both netlists, and the project's own checks pass on the 150 MHz layouts and fail on
 their bad inputs. runs/f150_start.rst records release 1.5's RTL at 6.666 ns, runs/f150.rst the
 runs that decided the layouts, runs/f150_latency.txt the latencies and drain rate of both
-revisions, runs/before_after_f150.txt the whole before-and-after table.
+revisions, runs/f150_queue.txt the queue's drain cases, runs/before_after_f150.txt the whole
+before-and-after table (release-8 against release-9), runs/handoff_manifest_f150.tsv the package's
+manifest. Release-9's package carries the integration notes as they stood at `378981e`, which say
+that the release run had not yet been run; the notes were brought to release-9 afterwards.
+Commits after `378981e` change only documents, records and the queue measurement (`make
+f150-queue`, not a release step).
 
 ### What changed against 1.5, and why
 
@@ -66,7 +76,7 @@ missed (0.19 of a word a cycle is needed) and the lower rate is stated and measu
 (runs/f150_latency.txt). R2: the two-cycle read costs eight flops and about 135 gates, not five
 flops. K1 to K5 came from the review of the request itself.
 
-| Figure (record runs and `make f150-checks` of 2026-12-26; runs/before_after_f150.txt) | Release 1.5 (125 MHz) | Release 2.0 (150 MHz) |
+| Figure (release-8 and release-9; runs/before_after_f150.txt) | Release 1.5 (125 MHz) | Release 2.0 (150 MHz) |
 |---|---|---|
 | Setup slack, partition / top / flat (slow) | +1.074 / +0.587 / +0.578 ns | +0.290 / +0.670 / +0.244 ns |
 | Hold slack, partition / top / flat (fast) | +0.066 / +0.094 / +0.039 ns | +0.053 / +0.096 / +0.012 ns |
@@ -81,7 +91,7 @@ flops. K1 to K5 came from the review of the request itself.
 | First stream word after the boundary | 199 cycles, 1,592 ns | 200 cycles, 1,333 ns |
 | Bank memory BIST | 5,160 cycles | 5,672 cycles |
 | Line / branch coverage, top | 99.55% / 98.70% | 99.56% / 98.72% |
-| Mutants, all / control, partition and top | 90.0% / 90.0%, 90.0% / 95.0% | 90.0% / 95.0%, 90.0% / 95.0% |
+| Mutants, all / control, partition and top | 90.0% / 90.0%, 90.0% / 95.0% | 90.0% / 90.0%, 90.0% / 95.0% |
 
 ### Figures of release 2.0
 
@@ -100,7 +110,7 @@ flops. K1 to K5 came from the review of the request itself.
 | Throughput, shortest epoch | 16 words per channel per epoch, 2,000 cycles | 16, 2,000 | sign-off bench figures |
 | Router violations, antennas; DRC and LVS (kit decks) | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
 | Line and branch coverage | >= 90% | partition 100% / 99.40%, top 99.56% / 98.72% | sign-off coverage |
-| Mutants caught, all / control logic | >= 85% / 70% | 90.0% / 95.0% at both levels | sign-off mutants |
+| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 90.0%, top 90.0% / 95.0% (the partition's record run, with its extra bench: 90.0% / 95.0%) | sign-off mutants |
 | Gate simulation, both netlists | bench passes | pass | sign-off gatesim |
 | Memory BIST, all 16 SRAMs, final netlists | pass | 16 of 16 | BIST check |
 | Four-state reset, final netlists, three orders | no unknown output | 0 of 3 failed | reset check |
@@ -1059,7 +1069,7 @@ Releases 1.3 and earlier:
 
 `make rebuild` is `make signoff`. Each release target runs its steps into build/release with
 their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
-release-1 took 87 minutes with 8 threads, release-2 82, release-3 74, release-5 71, release-7 78 and release-8 98 (its timed sweep 11 of them, with `bash .ci/run` beside it at a lower priority) (release-4 and release-6, the first runs of releases 1.3 and 1.4, each failed one step; runs/eco2.rst and runs/lp.rst, Release run).
+release-1 took 87 minutes with 8 threads, release-2 82, release-3 74, release-5 71, release-7 78, release-8 98 (its timed sweep 11 of them, with `bash .ci/run` beside it at a lower priority) and release-9 122 (both sign-offs 72 of them, with `bash .ci/run` beside it at a lower priority) (release-4 and release-6, the first runs of releases 1.3 and 1.4, each failed one step; runs/eco2.rst and runs/lp.rst, Release run).
 
 `bash .ci/run` on commit `378981e` (release 2.0), from an empty build folder and an empty HOME,
 ended with 80 passed, 0 failed and 0 skipped in 33 minutes (12:39 to 13:12 UTC on 2026-12-26, 8
