@@ -56,9 +56,10 @@ LP_PATCHES := $(ECO2_PATCHES) lp/rtl.patch
 # ECO 3: the low-power copy with the patches of eco/eco3 on top (revision 4)
 ECO3_SOURCE := build/eco3/src
 ECO3_PATCHES := $(LP_PATCHES) eco/eco3/rtl.patch eco/eco3/bench.patch
-# 150 MHz grade: ECO 3's copy with the patches of f150 on top (revision 5)
+# 150 MHz grade: ECO 3's copy with the patches of f150 on top (revision 5), and the corrections of
+# f150/fix
 F150_SOURCE := build/f150/src
-F150_PATCHES := $(ECO3_PATCHES) f150/rtl.patch f150/bench.patch
+F150_PATCHES := $(ECO3_PATCHES) f150/rtl.patch f150/bench.patch f150/fix/rtl.patch
 
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
