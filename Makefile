@@ -297,7 +297,7 @@ ECO3_CHECKS = CHECK_DIR=build/checks_eco3 CHECK_PARTITION_BUILD=build/olc_partit
 	CHECK_TOP_BUILD=build/fantail_olc_eco3 CHECK_PARTITION_LAYOUT=build/olc_partition_lp/19_final.odb \
 	CHECK_TOP_LAYOUT=build/fantail_olc_eco3/03_change.odb CHECK_DESIGN=$(ECO3_SOURCE)/designs/fantail_olc.json \
 	CHECK_SOURCE=$(ECO3_SOURCE) CHECK_PARTITION_START=build/olc_partition_lp/05_scan_swap.odb \
-	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb CHECK_START_UTILIZATION=0.63 \
+	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb \
 	CHECK_TOP_SPARES_USED=build/fantail_olc_eco3/eco3_spares.tsv
 ECO3_FIGURES = FIGURES_PARTITION=olc_partition_lp FIGURES_TOP=fantail_olc_eco3 FIGURES_CHECK_DIR=build/checks_eco3 \
 	FIGURES_SPARES=1 FIGURES_LOW_POWER=olc_partition_lp
@@ -469,14 +469,12 @@ signoff-1.5:
 	$(ECO3_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
 	exit $$status
 
-# Release 1.4: the low-power levels, whose own checks take the low-power copy. The low-power
-# partition keeps release 1.3's outline, and its start holds the room of the spare groups, so it
-# starts at 0.63 of the free core (doc/plan.rst, Power recovery, As built).
+# Release 1.4: the low-power levels, whose own checks take the low-power copy
 LP_CHECKS = CHECK_DIR=build/checks_lp CHECK_PARTITION_BUILD=build/olc_partition_lp \
 	CHECK_TOP_BUILD=build/fantail_olc_lp CHECK_PARTITION_LAYOUT=build/olc_partition_lp/19_final.odb \
 	CHECK_TOP_LAYOUT=build/fantail_olc_lp/18_spare_insert.odb CHECK_DESIGN=$(LP_SOURCE)/designs/fantail_olc.json \
 	CHECK_SOURCE=$(LP_SOURCE) CHECK_PARTITION_START=build/olc_partition_lp/05_scan_swap.odb \
-	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb CHECK_START_UTILIZATION=0.63
+	CHECK_TOP_START=build/fantail_olc_lp/05_scan_swap.odb
 LP_FIGURES = FIGURES_PARTITION=olc_partition_lp FIGURES_TOP=fantail_olc_lp FIGURES_CHECK_DIR=build/checks_lp \
 	FIGURES_SPARES=1 FIGURES_LOW_POWER=1
 

@@ -25,8 +25,6 @@ CHECK_PARTITION_START ?= build/olc_partition/05_scan_swap.odb
 CHECK_TOP_START ?= build/fantail_olc/05_scan_swap.odb
 CHECK_DESIGN ?= designs/fantail_olc.json
 CHECK_CUT_CHAIN ?= 1
-# The partition's starting utilization in its plan, where it is not release 1.0's 0.62
-CHECK_START_UTILIZATION ?=
 # The top's constraints by mode where they are not constraints/fantail_olc_MODE.sdc, as a list of
 # mode and file (func constraints/fantail_olc_f150_func.sdc shift constraints/fantail_olc_shift.sdc)
 CHECK_MODE_SDCS ?=
@@ -45,7 +43,7 @@ CHECK_TOP_NETLIST := $(CHECK_DIR)/fantail_olc/netlist.v
 .PHONY: check-utilization check-scan-bad check-reset-bad check-topmetal2-bad
 checks: check-scan check-reset check-reset-netlist check-topmetal2 check-utilization check-flat-timing check-clock-tree \
 	check-supply-runs check-em check-ir check-bist-netlist check-top-views
-checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-flat-parasitics-bad check-clock-tree-bad \
+checks-bad: check-scan-bad check-reset-bad check-topmetal2-bad check-utilization-bad check-flat-timing-bad check-flat-parasitics-bad check-clock-tree-bad \
 	check-em-bad check-ir-bad check-gate-bad check-bist-netlist-bad check-top-views-bad
 
 # A check that must fail, each line of a file beginning one of its FAIL lines
@@ -130,7 +128,6 @@ UTILIZATION_FILTER := grep -E '^(PASS|FAIL|utilization|      |Error)'
 check-utilization:
 	@status=0; \
 	CHECK_LEVEL=olc_partition CHECK_STAGE=start CHECK_START=1 CHECK_LAYOUT=$(CHECK_PARTITION_START) \
-		CHECK_START_UTILIZATION=$(CHECK_START_UTILIZATION) \
 		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
 	CHECK_LEVEL=olc_partition CHECK_STAGE=layout CHECK_LAYOUT=$(CHECK_PARTITION_LAYOUT) \
 		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
@@ -139,6 +136,18 @@ check-utilization:
 	CHECK_LEVEL=fantail_olc CHECK_STAGE=layout CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) CHECK_MACRO_LEFS=$(CHECK_PARTITION_LEF) \
 		$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
 	exit $$status
+
+# The partition's start with a blockage that takes 3% of its core
+.PHONY: check-utilization-bad
+check-utilization-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@CHECK_LAYOUT=$(CHECK_PARTITION_START) CHECK_OUTPUT=$(CHECK_DIR)/bad/crowded_start.odb \
+		$(CHECK_LAYOUT_RUN) tests/cases/utilization_bad/crowd.tcl > $(CHECK_DIR)/bad/crowded_start.log 2>&1 \
+		|| { tail -n 3 $(CHECK_DIR)/bad/crowded_start.log; \
+			echo "FAIL  utilization-bad: cannot run: no crowded copy of $(CHECK_PARTITION_START)"; exit 1; }
+	$(call expect_failure,utilization-bad,$(CHECK_DIR)/bad/utilization.log,tests/cases/utilization_bad/expected.txt,\
+		env CHECK_LEVEL=olc_partition CHECK_STAGE=start CHECK_START=1 CHECK_LAYOUT=$(CHECK_DIR)/bad/crowded_start.odb \
+		$(CHECK_LAYOUT_RUN) checks/utilization.tcl)
 
 # Flat timing and the clock tree across both levels: the top's final netlist with every partition
 # copy's own netlist and parasitics. The top writes its typical parasitics as the nominal extraction.
@@ -274,12 +283,24 @@ else
 	@$(MAKE) -s check-gate-bad LEVEL=$(CHECK_GATE_LEVEL)
 endif
 
-# Floorplan and scan targets of a placed level: make check-floorplan FLOORPLAN_LEVEL=... FLOORPLAN_DEF=...
-# FLOORPLAN_SETTINGS=... [FLOORPLAN_LEFS=...]
+# Floorplan and scan targets of a placed level, and a partition's utilization at its start:
+# make check-floorplan FLOORPLAN_LEVEL=... FLOORPLAN_DEF=... FLOORPLAN_SETTINGS=... [FLOORPLAN_LEFS=...]
+# [FLOORPLAN_START=... for olc_partition, the layout before placement]
 .PHONY: check-floorplan
 check-floorplan:
-	@CHECK_LEVEL=$(FLOORPLAN_LEVEL) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(FLOORPLAN_SETTINGS) \
-		CHECK_MACRO_LEFS="$(FLOORPLAN_LEFS)" $(CHECK_LAYOUT_RUN) checks/floorplan.tcl
+	@status=0; \
+	CHECK_LEVEL=$(FLOORPLAN_LEVEL) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(FLOORPLAN_SETTINGS) \
+		CHECK_MACRO_LEFS="$(FLOORPLAN_LEFS)" $(CHECK_LAYOUT_RUN) checks/floorplan.tcl || status=1; \
+	if [ "$(FLOORPLAN_LEVEL)" = olc_partition ]; then \
+		if [ -z "$(FLOORPLAN_START)" ]; then \
+			echo "FAIL  utilization: cannot run: no start layout (FLOORPLAN_START)"; \
+			status=1; \
+		else \
+			CHECK_LEVEL=olc_partition CHECK_STAGE=start CHECK_START=1 CHECK_LAYOUT=$(FLOORPLAN_START) CHECK_ITEM=utilization \
+				$(CHECK_LAYOUT_RUN) checks/utilization.tcl 2>&1 | $(UTILIZATION_FILTER) || status=1; \
+		fi; \
+	fi; \
+	exit $$status
 
 # The top's timing views: each corner's arcs, then interface ports timed through the view in a
 # wrapper and through the flat design, setup and hold, which must agree within the tolerance (ns).

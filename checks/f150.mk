@@ -12,14 +12,12 @@
 
 F150_CHECK_DIR := build/checks_f150
 
-# The partition keeps release 1.5's outline, floorplan and spare room, and revision 5's netlist
-# starts at 63.6% of its free core there (doc/plan.rst, 150 MHz grade, Targets). The top's BIST takes
-# 512 cycles more than release 1.5's (doc/plan.rst, 150 MHz grade, Changes).
+# The top's BIST takes 512 cycles more than release 1.5's (doc/plan.rst, 150 MHz grade, Changes).
 F150_CHECKS = CHECK_DIR=$(F150_CHECK_DIR) CHECK_PARTITION_BUILD=build/olc_partition_f150 \
 	CHECK_TOP_BUILD=build/fantail_olc_f150 CHECK_PARTITION_LAYOUT=build/olc_partition_f150/19_final.odb \
 	CHECK_TOP_LAYOUT=build/fantail_olc_f150/18_spare_insert.odb CHECK_DESIGN=$(F150_SOURCE)/designs/fantail_olc.json \
 	CHECK_SOURCE=$(F150_SOURCE) CHECK_PARTITION_START=build/olc_partition_f150/05_scan_swap.odb \
-	CHECK_TOP_START=build/fantail_olc_f150/05_scan_swap.odb CHECK_START_UTILIZATION=0.636 \
+	CHECK_TOP_START=build/fantail_olc_f150/05_scan_swap.odb \
 	CHECK_PARTITION_LIMITS=signoff/olc_partition_f150.limits.toml CHECK_TOP_LIMITS=signoff/fantail_olc_f150.limits.toml \
 	CHECK_MODE_SDCS="func constraints/fantail_olc_f150_func.sdc shift constraints/fantail_olc_shift.sdc" \
 	CHECK_BIST_CYCLES=6512 CHECK_GATE_LEVEL=olc_partition_f150 CHECK_FLAT_BAD_SDC=$(F150_FLAT_BAD_SDC)
@@ -58,7 +56,7 @@ $(F150_FLAT_BAD_SDC): tests/cases/flat_timing_bad/fantail_olc_func.sdc
 # sign-off, which CI does not run
 F150_CI_CHECKS := check-scan check-reset check-reset-netlist check-topmetal2 check-utilization check-flat-timing \
 	check-clock-tree check-bist-netlist check-top-views check-spare-reach check-reset-crossing lp-gate-activity
-F150_CI_CHECKS_BAD := check-scan-bad check-reset-bad check-topmetal2-bad check-flat-timing-bad check-flat-parasitics-bad \
+F150_CI_CHECKS_BAD := check-scan-bad check-reset-bad check-topmetal2-bad check-utilization-bad check-flat-timing-bad check-flat-parasitics-bad \
 	check-clock-tree-bad check-gate-bad check-bist-netlist-bad check-top-views-bad check-spare-reach-bad \
 	check-reset-crossing-bad check-reset-crossing-cannot-run lp-gate-activity-bad
 .PHONY: f150-checks-ci f150-checks-bad-ci

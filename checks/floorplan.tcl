@@ -33,7 +33,6 @@ if { ![file isfile $def_file] } {
 set target(olc_partition,chains) 4
 set target(fantail_olc,chains) 20
 set target(chain_length) 3000
-set target(utilization) 0.62
 set target(top_signal_layer) Metal5
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
@@ -241,7 +240,8 @@ foreach inst $srams {
   }
 }
 
-# Utilization
+# Utilization as placed, after repair, reported only: a partition's start is judged by
+# checks/utilization.tcl
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -260,17 +260,6 @@ set utilization [expr { $cell_area / $free_area }]
 figure cell_area_um2 [format %.1f $cell_area]
 figure free_core_um2 [format %.1f $free_area]
 figure utilization_free_core [format %.3f $utilization]
-if { $level eq "olc_partition" } {
-  if { ![info exists floorplan(utilization)] } {
-    fail utilization "the flow's settings give no floorplan(utilization)"
-  } elseif { abs($floorplan(utilization) - $target(utilization)) > 1e-6 } {
-    fail utilization "the flow starts at $floorplan(utilization), the plan at $target(utilization)"
-  } else {
-    pass utilization [format "flow starts at %.2f of the free core, %.3f as placed" $floorplan(utilization) $utilization]
-  }
-} else {
-  pass utilization [format "%.3f of the free core as placed (reported, no target)" $utilization]
-}
 
 # Keep-outs around every SRAM, wider on its pin side, and no cell inside one
 set halo_pin 0.0
@@ -718,7 +707,7 @@ if { [lsearch -glob $failures layers] < 0 } {
 
 # Verdict
 set failed [llength [lsort -unique $failures]]
-set checked [llength {utilization keepout pins macros chains layers}]
+set checked [llength {keepout pins macros chains layers}]
 puts "floorplan check $level: [expr { $checked - $failed }] passed, $failed failed"
 if { $failed } {
   exit 1

@@ -39,17 +39,10 @@ if { [file extension $path] ni {.odb .def} } {
   stop "$path is neither a database nor a DEF"
 }
 
-# Partition's starting utilization in the plan, and the deviation that the core's rounding to
-# whole rows and sites allows. A level whose plan starts elsewhere gives its own figure in
-# CHECK_START_UTILIZATION.
+# The specification's starting utilization of a partition's free core. A core sized for it is a
+# whole number of rows and sites, which the check allows for: the start may lie above it by half a
+# row and half a site column of the core.
 set start_target 0.62
-if { [info exists ::env(CHECK_START_UTILIZATION)] && $::env(CHECK_START_UTILIZATION) ne "" } {
-  set start_target $::env(CHECK_START_UTILIZATION)
-  if { ![string is double -strict $start_target] || $start_target <= 0 || $start_target >= 1 } {
-    stop "CHECK_START_UTILIZATION is '$start_target'"
-  }
-}
-set start_tolerance 0.005
 
 proc area { rect } {
   lassign $rect x1 y1 x2 y2
@@ -91,6 +84,16 @@ proc covered { rects } {
     }
   }
   return $total
+}
+
+# Row height and site width of the core, in database units
+proc core_grid {} {
+  set rows [[ord::get_db_block] getRows]
+  if { [llength $rows] == 0 } {
+    stop "the layout has no rows"
+  }
+  set site [[lindex $rows 0] getSite]
+  return [list [$site getHeight] [$site getWidth]]
 }
 
 proc rect_of { box } {
@@ -241,11 +244,21 @@ if { $level eq "fantail_olc" } {
 figure free_area_um2 [format %.1f $free]
 figure utilization [format %.3f $utilization]
 set item "utilization $level $label"
+if { [info exists ::env(CHECK_ITEM)] && $::env(CHECK_ITEM) ne "" } {
+  set item $::env(CHECK_ITEM)
+}
 if { $level eq "olc_partition" && $start } {
-  if { abs($utilization - $start_target) > $start_tolerance } {
-    fail $item [format "%.3f of the free core at the start, the plan starts at %g" $utilization $start_target]
+  lassign [core_grid] row_height site_width
+  lassign [rect_of [[ord::get_db_block] getCoreArea]] x1 y1 x2 y2
+  set scale [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set rounding [expr { (0.5 * $row_height * ($x2 - $x1) + 0.5 * $site_width * ($y2 - $y1)) / ($scale * $scale) / $free }]
+  figure start_limit [format %.4f [expr { $start_target + $rounding }]]
+  set text [format "%.1f%% of the free core at the start, the specification's %g%%" [expr { 100 * $utilization }] [expr { 100 * $start_target }]]
+  if { $utilization > $start_target + $rounding } {
+    fail $item [format "%s: over by %.2f%%, beyond the %.2f%% that whole rows and sites allow" $text \
+      [expr { 100 * ($utilization - $start_target) }] [expr { 100 * $rounding }]]
   } else {
-    pass $item [format "%.3f of the free core at the start (plan %g)" $utilization $start_target]
+    pass $item $text
   }
 } else {
   pass $item [format "%.3f of the %s (reported, no target)" $utilization $where]

@@ -6,7 +6,7 @@ SDC ?= constraints/olc_partition_f150_func.sdc
 LEVEL_FLOW := olc_partition
 # The hand-off's functional constraints are the level's own
 MODE_SDC_func := $(SDC)
-02_floorplan_SCRIPT := flow/olc_partition_lp/floorplan.tcl
+02_floorplan_SCRIPT := flow/olc_partition_f150/floorplan.tcl
 
 # Sources: the 150 MHz copy (revision 5)
 DESIGN_JSON := $(F150_SOURCE)/designs/olc_partition.json

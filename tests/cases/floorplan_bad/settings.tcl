@@ -1,5 +1,4 @@
 # Flow settings that break the plan's targets
-set floorplan(utilization) 0.70
 set macros(halo_pin_side) 24.0
 set macros(halo_other_side) 6.0
 set routing(signal_layers) Metal2-TopMetal1
