@@ -185,12 +185,14 @@ eco3-source:
 		echo "$$hash" > $(ECO3_SOURCE).hash; \
 	fi
 
+# The 150 MHz copy, with the top that the partition's own runs wrap around its netlist
 .PHONY: f150-source
 f150-source:
-	@hash=$$( { sha256sum $(F150_PATCHES) flow/eco/source.sh; find rtl tb model designs -type f | sort | xargs sha256sum; } | sha256sum); \
+	@hash=$$( { sha256sum $(F150_PATCHES) flow/eco/source.sh f150/fix/hardened_top.py; find rtl tb model designs -type f | sort | xargs sha256sum; } | sha256sum); \
 	if [ "$$hash" != "$$(cat $(F150_SOURCE).hash 2> /dev/null)" ]; then \
 		echo "[f150] source"; \
 		flow/eco/source.sh $(F150_SOURCE) $(F150_PATCHES); \
+		python3 f150/fix/hardened_top.py $(F150_SOURCE); \
 		echo "$$hash" > $(F150_SOURCE).hash; \
 	fi
 
