@@ -59,7 +59,7 @@ ECO3_PATCHES := $(LP_PATCHES) eco/eco3/rtl.patch eco/eco3/bench.patch
 # 150 MHz grade: ECO 3's copy with the patches of f150 on top (revision 5), and the corrections of
 # f150/fix
 F150_SOURCE := build/f150/src
-F150_PATCHES := $(ECO3_PATCHES) f150/rtl.patch f150/bench.patch f150/fix/rtl.patch
+F150_PATCHES := $(ECO3_PATCHES) f150/rtl.patch f150/bench.patch f150/fix/rtl.patch f150/fix/bench.patch
 
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
@@ -233,6 +233,7 @@ include f150/proofs.mk
 
 # The own checks on the 150 MHz layouts
 include checks/f150.mk
+include f150/fix/fix.mk
 
 # Port latencies of revision 5 against revision 4, in RTL simulation
 include f150/latency/latency.mk

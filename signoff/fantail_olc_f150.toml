@@ -150,8 +150,12 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 # writes from its settings; copy them again after a change of the outline or the taps. Every tap
 # touches the die edge: south taps are TopMetal2 stubs from the edge to their rail's lowest strap,
 # west taps the ends of straps.
+# The sustained workload: every channel on all lags with the dumps draining, from the accumulators'
+# first sample of epoch 1 to the write that stops the bank, both printed by the bench
 [power]
 workload = "test=workload,seed=1"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
 sources.VDD = [["TopMetal2", 534.00, 22.00], ["TopMetal2", 1170.00, 22.00], ["TopMetal2", 1950.00, 22.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1718.00]]
 sources.VSS = [["TopMetal2", 551.00, 7.00], ["TopMetal2", 1187.00, 7.00], ["TopMetal2", 1967.00, 7.00], ["TopMetal2", 6.00, 728.00], ["TopMetal2", 6.00, 1748.00]]
 # Each partition copy draws what the 150 MHz partition's own power run gives on the same workload at

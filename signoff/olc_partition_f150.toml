@@ -114,5 +114,9 @@ top = "olc_partition_restart_tb"
 files = ["build/f150/src/model/olc_model_pkg.sv", "lp/bench/olc_partition_restart_tb.sv"]
 plusargs = { restart_twice = "" }
 
+# The sustained workload: every channel on all lags with the dumps draining, from the accumulators'
+# first sample of epoch 1 to the write that stops the bank, both printed by the bench
 [power]
 workload = "test=workload,seed=1"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
