@@ -372,6 +372,7 @@ signoff:
 	step f150-proofs $(MAKE) f150-proofs; \
 	step f150-proofs-bad $(MAKE) f150-proofs-bad; \
 	step f150-latency $(MAKE) f150-latency; \
+	step f150-fix-tests $(MAKE) f150-fix-tests; \
 	step signoff-olc_partition_f150 signoff run signoff/olc_partition_f150.toml --release -j $(THREADS); \
 	step checks $(MAKE) -k f150-checks THREADS=$(THREADS); \
 	step checks-bad $(MAKE) -k f150-checks-bad THREADS=$(THREADS); \

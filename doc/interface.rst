@@ -3,7 +3,7 @@ Fantail-OLC interface
 =====================
 
 This page gives what is seen at the ports and registers of both levels, ``fantail_olc`` and
-``olc_partition``, in revision 5 of the design (release 2.0), which runs ``smp_clk`` at 150 MHz.
+``olc_partition``, in revision 5 of the design (release 2.1), which runs ``smp_clk`` at 150 MHz.
 Revision 4 (release 1.5) is the same bank at 125 MHz and stays the 125 MHz part. The two differ in
 the range and reset value of ``EPOCH_LEN``, the version in ``ID`` and a few latencies (section The
 150 MHz grade). The behaviour behind it is in the plan. ``N`` is the parameter ``CHANNELS``, the
@@ -17,7 +17,7 @@ number of channels in each partition.
      - ``smp_clk``
      - Change from the revision before
    * - 5
-     - 2.0
+     - 2.0, 2.1
      - 150 MHz
      - ``EPOCH_LEN`` range and reset value, two-cycle reads of the dump queue SRAMs, longer top
        memory BIST (section The 150 MHz grade)
@@ -38,7 +38,10 @@ number of channels in each partition.
      - 125 MHz
      - --
 
-Every revision also changes the version in ``ID``. In revision 3 ``smp_rst_n`` also reset the APB
+Release 2.0 reads the same ``ID`` as release 2.1 but behaves differently in two ways: its
+partitions keep 6 channels whatever ``CHANNELS`` the top is given, and a transfer whose answer
+comes near the time-out can end at the 1,026th edge after its take, or after the 1,025th without
+``apb_pslverr``. Every revision also changes the version in ``ID``. In revision 3 ``smp_rst_n`` also reset the APB
 half of the slave, asynchronously: it cleared ``apb_prdata`` and ended every transfer in progress
 with ``apb_pslverr``, answered or not, and when it fell just before the edge at which a transfer
 completed it could end that transfer without error and with read data 0 (section Resets).
@@ -356,8 +359,9 @@ one larger.
      - Ends at the next edge with ``apb_pslverr``, as without the reset
 
 ``apb_prdata`` changes only at the edge at which the APB half takes an answer from the sample
-domain, one or more cycles before ``apb_pready`` rises (in a read to the read data, in a write to a
-value with no meaning), and it clears to 0 with ``apb_presetn``. A sample reset leaves it as it is,
+domain, at or before the edge at which ``apb_pready`` rises, and before it except when a sample
+reset ends the transfer at edge 3 (in a read to the read data, in a write to a value with no
+meaning), and it clears to 0 with ``apb_presetn``. A sample reset leaves it as it is,
 so in every transfer that ends with ``apb_pslverr`` it still holds the last answer taken. For
 example, software reads ``ID``, and a sample reset then meets its read of ``EPOCH_LEN`` before the
 answer has reached the APB half: the read ends at edge 4 with ``apb_pslverr`` and ``apb_prdata``
@@ -391,7 +395,14 @@ view of the sample domain shows it out of reset. A transfer set up in that time 
 nor refused: it waits and is taken at the fifth edge after the release, or the sixth (the fifth
 in each of the 10 releases of each of those runs). If ``smp_rst_n`` is released later than
 ``apb_presetn``, a transfer that waits at that edge or is taken after it is refused until the APB
-half sees the release of ``smp_rst_n``, as above.
+half sees the release of ``smp_rst_n``, as above. If the reset withdrew an access that the sample half was
+running, the first transfer is still taken at the fifth or sixth edge, but the sample half carries
+it out only once the withdrawn access has ended, and the transfer is longer by the rest of that
+access. The longest such wait is about 250 ``apb_pclk`` cycles at ``N = 6``: a bias memory read
+that waits out the estimator's longest busy stretch of about 745 ``smp_clk`` cycles, its data pass
+and update sweep (729 cycles in the bench's workload run with a monitor on a copy of the bench,
+and 16 more with the updated estimates in slots 10 to 13; Fantail-OLC plan, section Bias
+estimator).
 
 APB transfers
 =============
@@ -403,9 +414,10 @@ Every transfer ends with ``apb_pready``. It ends with ``apb_pslverr`` in these c
   with ``apb_pslverr`` too, unless its answer had already reached the APB half (section Resets, A
   sample reset and a transfer).
 - A timed-out transfer is still pending (below). A transfer that starts then is refused.
-- The transfer has not ended 1,024 ``apb_pclk`` cycles after the edge that took it, for example
-  because ``smp_clk`` is stopped (time-out). It then ends with ``apb_pslverr`` even when its
-  answer arrived in its last cycles.
+- The transfer has not ended by the 1,024th ``apb_pclk`` edge after the edge that took it, for
+  example because ``smp_clk`` is stopped (time-out). It ends at the 1,025th ``apb_pclk`` edge
+  after the edge that took it, with ``apb_pslverr``, even when its answer arrived in its last
+  cycles, and an answer that arrives later is dropped.
 - A write that the register file refuses (the list in section Registers). It changes nothing.
 
 No read is refused by the register file, so a read ends with ``apb_pslverr`` only in the first
@@ -447,7 +459,8 @@ Top registers
      - RW
      - ``0x4``
      - write: [0] arm, [1] stop, [2] acknowledge a sample reset; read: [0] armed, [1] running,
-       [2] sample reset seen (section Sample reset record)
+       [2] sample reset seen (section Sample reset record). Arm and stop in one write while
+       stopped leave the time base stopped and not armed.
    * - ``0x0008``
      - ``EPOCH_LEN``
      - RW
@@ -468,7 +481,8 @@ Top registers
      - ``EPOCH``
      - RO
      - 0
-     - [15:0] number of the epoch in progress
+     - [15:0] number of the epoch in progress; after a stop, that of the epoch that the stop ended,
+       until the next start
    * - ``0x0018``
      - ``DROPPED``
      - RO
@@ -478,12 +492,15 @@ Top registers
      - ``STATUS``
      - RO
      - ``0x4``
-     - [0] collector busy, [1] estimator busy, [2] queue empty, [26:16] queue level
+     - [0] collector busy, [1] estimator busy, [2] queue empty (level 0), [26:16] queue level: the
+       words that the collector has written into the queue and the consumer has not yet taken,
+       the output register's word included
    * - ``0x0020``
      - ``BIAS_CTRL``
      - RW
      - 3
-     - [2:0] filter gain shift ``G``, 1 to 7
+     - [2:0] filter gain shift ``G``, 1 to 7. Each estimate's filter step takes the gain in force
+       when it runs, so one update can use both the old and the new gain.
    * - ``0x0024``
      - ``BIAS_VALID0``
      - RO
@@ -498,7 +515,7 @@ Top registers
      - ``BIST_CTRL``
      - WO
      - --
-     - [0] start memory BIST of the whole bank
+     - [0] start memory BIST of the whole bank; reads 0
    * - ``0x0030``
      - ``BIST_STATUS``
      - RO
@@ -523,7 +540,8 @@ Top registers
 Writes that end with ``apb_pslverr`` and change nothing:
 
 - ``CTRL`` arm while armed or running, or while memory BIST runs;
-- ``EPOCH_LEN`` outside 2,000 to 262,143 (131,072 in revision 4), or while armed or running;
+- ``EPOCH_LEN`` whose written 32-bit value lies outside 2,000 to 262,143 (131,072 in revision 4),
+  or while armed or running;
 - ``START_AT`` while armed;
 - ``BIAS_CTRL`` with ``G`` = 0;
 - ``BIST_CTRL`` start unless the time base is stopped and not armed, the collector and
@@ -541,7 +559,9 @@ Channel registers
 -----------------
 
 Channel ``c`` of a partition, word address ``0x400 + 16*c + r``. Writes to ``r`` = 0 to 5 mark
-the channel reconfigured: they take effect at the next epoch boundary (see the plan).
+the channel reconfigured: they take effect at the next epoch boundary (see the plan). A write to a
+channel at or above ``N`` is ignored and ends without error, and a ``CFG`` write there never
+counts as another channel's last written ``CFG``.
 
 .. list-table::
    :header-rows: 1
@@ -619,8 +639,8 @@ Event counters
 --------------
 
 ``DROPPED`` counts the epochs that the collector drops for lack of room in the dump queue, and
-each channel's ``MISSED`` counts the epochs at whose start the channel found no coefficient entry
-with a matching tag (Fantail-OLC plan, sections Dump collector and Rate updates from the
+each channel's ``MISSED`` counts the epochs at whose start the channel, enabled in the epoch that
+opens, found no coefficient entry with a matching tag, so a disabled channel never counts (Fantail-OLC plan, sections Dump collector and Rate updates from the
 coefficient memory). Both count modulo 2^16, from 0 after the sample reset, and only that reset
 clears them. For ``DROPPED`` it is ``smp_rst_n`` through the top's synchronizer. For ``MISSED`` it
 is the partition's ``smp_rst_n`` port, which the top drives from the same synchronizer and which
@@ -983,8 +1003,8 @@ transfer take a cycle more or less.
      - 11 cycles, 220 ns
      - ``K`` = 16. Simulated
    * - APB time-out
-     - 1,024 cycles, 20.48 us
-     - the same
+     - 1,025 cycles, 20.5 us, and 1,026 when the answer had come but its handshake had not ended
+     - 1,025 cycles, 20.5 us, in every case
      - ``apb_pclk`` alone
    * - Shortest ``smp_rst_n``
      - 16 ``smp_clk`` and 4 ``apb_pclk`` cycles, 128 ns
@@ -1005,7 +1025,8 @@ transfer take a cycle more or less.
      - Section A sample reset and a transfer, and both reset-transfers runs
    * - First transfer after ``apb_presetn`` rises
      - edge 5 or 6
-     - the same
+     - the same; after a reset that withdrew a running access, carried out once that access has
+       ended, up to about 250 cycles later (section Resets)
      - ``apb_pclk`` alone, and both reset-transfers runs
    * - Bank memory BIST, start to done
      - 5,160 cycles, 41.3 us

@@ -3,7 +3,7 @@ Fantail-OLC plan
 =====================
 
 Fantail-OLC is the open-loop correlator bank of a radio-occultation receiver. Six streams of
-2-bit real samples at 125 MHz (fore, aft and navigation antennas, each at L1 and L2) are
+2-bit real samples at 150 MHz (fore, aft and navigation antennas, each at L1 and L2) are
 broadcast to four identical partitions of ``N`` channels each. A channel mixes one stream down
 with a carrier NCO, correlates it against a local ranging code at eight lags and accumulates
 sixteen 22-bit sums (8 lags, I and Q) over an epoch of 1 ms (programmable down to 2,000 cycles).
@@ -14,9 +14,9 @@ over APB3.
 
 This page is the specification. Ports and registers are in the interface description, the
 review of this plan in the design review table, and the hand-off views in the integration notes.
-It describes revision 2 of the design (release 1.1), which ECO 1 makes from revision 1 (release
-1.0, commit ``e56f981``) by changing the event counters (section Registers and the APB crossing).
-Both revisions build from the same tree, and the ``ID`` register gives the revision.
+It describes revision 5 of the design, the 150 MHz grade (release 2.1). The sections after
+Sizing record how each release came about, and the interface description lists what earlier
+revisions do differently. The ``ID`` register gives the revision.
 
 Names and levels
 ================
@@ -31,7 +31,7 @@ Names and levels
    * - Partition level
      - ``olc_partition``, instances ``u_part0`` to ``u_part3``
    * - Sample clock
-     - ``smp_clk``, 125 MHz (8.0 ns)
+     - ``smp_clk``, 150 MHz (6.666 ns)
    * - APB clock
      - ``apb_pclk``, 50 MHz (20.0 ns), asynchronous to ``smp_clk``
    * - Modes
@@ -121,12 +121,12 @@ cycle. A sample's count is the counter's value while the sample sits in S1. The 
 at the second rising edge of ``smp_clk`` after ``smp_rst_n`` rises has count 0 (the top's reset
 synchronizer releases at that edge).
 
-Software writes ``EPOCH_LEN`` (2,000 to 131,072 cycles, 125,000 for 1 ms) and ``START_AT``
+Software writes ``EPOCH_LEN`` (2,000 to 262,143 cycles, 150,000 for 1 ms) and ``START_AT``
 and then arms the time base. When the sample counter equals ``START_AT`` while armed, that
 sample becomes the boundary sample of epoch 0: the strobe is raised with the restart flag, and
 every ``EPOCH_LEN`` samples after that a strobe is raised without it, for epochs 1, 2 and so
 on. The 16-bit epoch number wraps. A stop command ends the run at once: no further strobe is
-raised, and the epoch in progress is never dumped.
+raised, and the epoch in progress is never dumped. A stop also disarms the time base.
 
 Starting restarts every accumulator without a dump, so the first epoch delivered is whole.
 At a start every enabled channel starts as if newly configured (phases and rates from its
@@ -152,7 +152,7 @@ Carrier NCO
 -----------
 
 The carrier phase ``p`` is 32 bits, ``p(n+1) = p(n) + f(n)``, where ``f`` is the 32-bit
-frequency word (slot frequency plus predicted Doppler, in units of 125 MHz / 2^32). The top
+frequency word (slot frequency plus predicted Doppler, in units of 150 MHz / 2^32). The top
 three bits ``p[31:29]`` select a mixing value from this table, which samples ``cos`` and
 ``sin`` at the centres of eight 45-degree sectors:
 
@@ -195,17 +195,20 @@ Code NCO and lags
 
 The code phase is a 24-bit fraction of a chip ``c``, ``c(n+1) = c(n) + r(n)`` with the
 24-bit code rate ``r`` (chips per sample times 2^24; the open-service code at 0.511 Mchip/s
-is 68,585). Each carry out of the fraction steps a 9-stage Fibonacci generator once. The
+is 57,154). Each carry out of the fraction steps a 9-stage Fibonacci generator once. The
 generator state ``g[8:0]`` steps as ``g <= {g[7:0], ^(g & taps)}`` and its output chip is
-``g[8]``. The reset values of the code registers give the 511-chip open-service ranging code
-(taps for ``1 + x^5 + x^9``, all ones initial state). A chip bit of 0 means +1 and 1 means -1.
+``g[8]``. The reset values of the code registers (taps for ``1 + x^5 + x^9``, all-ones initial
+state) give the 511-chip open-service ranging code two chips late, because the GLONASS interface
+control document takes the chip from the seventh stage of that register and this generator from
+the ninth. Initial state ``0x1FC`` gives the code in the document's phase at code phase 0. A chip
+bit of 0 means +1 and 1 means -1.
 
 A 16-chip history keeps the generator's output chips: ``h[0]`` is the current chip and
 ``h[j]`` the chip ``j`` steps earlier. When the channel starts, the history is filled with
 the initial state's output chip.
 
 The eight lags sit ``d`` apart, with the lag spacing register ``d`` in units of 2^-11 chip
-(1 to 4095; one sample is about 8.4 units and one chip 2048). Lag ``k`` (0 to 7) uses the
+(1 to 4095; one sample is about 7.0 units and one chip 2048). Lag ``k`` (0 to 7) uses the
 code at phase ``c - k*d``: with ``m = k*d``, ``a = m >> 11`` and ``b = m mod 2048``, lag ``k``
 takes ``h[a + borrow]`` with ``borrow = (c[23:13] < b)``. Lag 0 is the latest chip and lag 7
 the earliest. ``a + borrow`` is at most 15.
@@ -419,7 +422,7 @@ The collector's first header read leaves the bus master in cycle ``b + 16N + 34`
 is the cycle in which the boundary sample that closes the epoch is in S1. When no register
 access uses the request bus from 40 cycles before the boundary until the epoch's first word has
 left, the estimator is idle, the queue is empty and ``dump_tready`` is high, ``dump_tvalid``
-rises for the first word in cycle ``b + 20N + 79`` (199 for ``N = 6``), and the first words of
+rises for the first word in cycle ``b + 20N + 80`` (200 for ``N = 6``), and the first words of
 consecutive epochs are exactly ``EPOCH_LEN`` cycles apart. Register accesses on the request bus
 go ahead of the collector and delay the rest of the dump, so the spacing of the epochs' last
 words varies by a few cycles.
@@ -498,6 +501,15 @@ epoch ``E``:
 4. angle: ``theta = atan2(si, sr)`` by the vectoring CORDIC below;
 5. history: the estimate's history word for epoch ``E`` is written.
 
+The sweep visits the 56 estimates one a cycle and spends 17 more cycles on each that it updates,
+with the CORDIC of one estimate running beside the filter of the next. ``STATUS`` bit 1 therefore
+stays set for at most ``57 + 17P`` cycles after the epoch's last word has been written into the
+queue, for ``P`` estimates updated. ``P`` is at most ``2 * floor(4N / 3)``, so this is 329 cycles
+for ``N = 6``, and every bias memory read waits for it. (Derived from the RTL. The bench's workload
+run, whose 16 estimates lie in slots 0 to 3, showed 313 cycles in a four-state simulation of
+2026-12-27 with a monitor added to a copy of the bench; estimates in slots 10 to 13 are visited
+16 cycles later.)
+
 An estimate without both prompts in an epoch keeps its state, angle and valid flag. An
 estimate becomes valid when its angle and history are written, so ``BIAS_VALID`` read during
 an update can show some estimates updated and others not. Slots 14 and 15 and streams 6 and
@@ -551,7 +563,11 @@ zero, and drops the late answer, so that it cannot complete a later access with 
 
 An access whose request is stable in the APB slave at a rising edge of ``smp_clk`` is taken by
 the register file in the cycle that the third such edge opens. A partition access then leaves
-the bus master in the cycle that the fifth edge opens, unless the blackout holds it.
+the bus master in the cycle that the fifth edge opens, unless the blackout holds it. A top
+register acts later: a read returns the value of the cycle that the fourth edge opens
+(``SAMPLE_COUNT`` too), a stop suppresses every strobe from the cycle that the fifth edge opens,
+and an arm starts the time base from the cycle that the sixth edge opens. A ``START_AT`` up to two
+cycles after the third edge's cycle therefore waits for the sample counter to wrap.
 
 Partition registers are reached through the bus master. A write ends on APB once the bus
 master has issued it; a read once its answer has arrived.
@@ -564,9 +580,8 @@ separated by a time-out. Revision 1 clears a counter with any write. Software th
 event between its read and the clearing write, and a timed-out clearing write that is carried
 out later can clear counts that software never saw. In revision 2 a read that fails loses
 nothing, because the next read counts the same events, and a write has no effect at any time.
-ECO 1 changes only the counters and the version and adds no register, so the bank has none that
-records a sample reset. Software learns of each sample reset from the system that drives
-``smp_rst_n`` instead (Fantail-OLC integration notes, section Resets).
+Bit 2 of ``CTRL`` records each sample reset until software acknowledges it (interface
+description, section Sample reset record).
 
 Memory BIST
 ===========
@@ -585,12 +600,9 @@ Clocks, resets and test
 
 ``smp_clk`` clocks everything but the APB slave. Each reset is synchronized in the top:
 assertion is asynchronous, release passes two flops, and ``scan_mode`` bypasses the
-synchronizer. Each partition releases its copy through two more flops. The APB slave's
-synchronizer takes both reset ports (their AND), so either reset clears the APB half of the
-register crossing. The slave sees the sample domain's reset through a reset synchronizer of its
-own in ``apb_pclk``, which only the sample reset clears. This is revisions 1 to 3 (releases 1.0 to
-1.4); revision 4 (release 1.5, section ECO 3) resets the APB half by ``apb_presetn`` alone and
-takes the sample reset into ``apb_pclk`` as data through two flops that only the APB reset clears.
+synchronizer. Each partition releases its copy through two more flops. The APB half of the slave
+is reset by ``apb_presetn`` alone, through its own synchronizer, and takes the sample domain's
+reset into ``apb_pclk`` as data through two flops that only the APB reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +612,7 @@ takes the sample reset into ``apb_pclk`` as data through two flops that only the
      - Clears
    * - ``smp_rst_n``
      - 16 ``smp_clk`` cycles and 4 ``apb_pclk`` cycles
-     - everything in ``smp_clk``: time base (stopped, not armed), partitions, collector, estimator valid flags, queue, stream outputs, register file; and the APB slave's transfer control and its half of the handshake
+     - everything in ``smp_clk``: time base (stopped, not armed), partitions, collector, estimator valid flags, queue, stream outputs, register file, and the sample half of the handshake
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles and 4 ``smp_clk`` cycles
      - the APB slave and its half of the handshake
@@ -611,8 +623,8 @@ takes the sample reset into ``apb_pclk`` as data through two flops that only the
 While ``smp_rst_n`` is asserted the stream sends nothing, and every APB access ends with
 ``apb_pslverr`` in its access phase. A transfer that was waiting for its answer when the sample
 reset came ends the same way. The refusal comes from a register with no reset of its own, set
-from ``apb_psel`` and the slave's view of the sample reset, because the transfer control is held
-in reset at that time. While ``apb_presetn`` alone is asserted, the sample domain runs on: the bank
+from ``apb_psel`` and the slave's view of the sample reset, so that it answers nothing during and
+just after an APB reset either. While ``apb_presetn`` alone is asserted, the sample domain runs on: the bank
 keeps correlating and streaming, and a request already taken by the register file completes
 with its answer discarded. No port accepts a transfer while the logic behind it is in reset.
 The stream's consumer is reset with ``smp_rst_n``. A sample reset stops a partition's drain at
@@ -620,15 +632,12 @@ once: a dump word not written by the last rising edge of ``smp_clk`` before ``sm
 keeps the buffer's previous contents.
 
 The resets may be applied in any order, alone or together, at power-up as later. Until the APB
-slave has been reset, its request, address and data are undefined, and if the sample domain ran
-with them it would carry out one undefined register access. Because the sample reset clears the
-APB half as well, this cannot happen even when ``apb_presetn`` is never asserted. The four-state
-reset check on the placed netlists runs three orders (both resets together, the APB reset first,
-and the sample reset released before the APB reset was ever asserted). The last order left
-``dump_tvalid``, ``dump_tlast`` and ``apb_pready`` unknown in the RTL frozen at ``fa82d31``,
-which had the APB slave reset by ``apb_presetn`` alone, and passes with the shared reset. The
-shared reset came in before release 1.0, so both revisions have it and neither needs a reset
-order.
+slave has been reset, its request, address and data are undefined. While its view of the sample
+domain shows that domain in reset, the request is held low whatever its state, so the sample
+domain never takes an undefined access when it leaves reset, and ``apb_presetn`` is applied before
+the first APB access (interface description, section Resets). The four-state reset check on the
+placed netlists runs three orders (both resets together, the sample reset first and the APB reset
+first) and checks each domain's control outputs once that domain's first reset has acted.
 
 Full scan: in ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz.
 Clock gates take ``scan_en`` as their test enable. Chains never mix clocks and hold at most
