@@ -342,10 +342,11 @@ handoff-eco3:
 	python3 flow/handoff.py build/handoff_eco3 "$(HANDOFF_RUN)" --partition-build build/olc_partition_lp \
 		--top-build build/fantail_olc_eco3 --check-dir build/checks_eco3 --spares $(handoff_compare)
 
-# Release 2.0, the 150 MHz grade: every layout of releases 1.0 to 1.5 (the 150 MHz levels take their
+# Release 2.1, the 150 MHz grade: every layout of releases 1.0 to 1.5 (the 150 MHz levels take their
 # pins from release 1.5's and are held to its outline), the 150 MHz partition and top laid out from
-# revision 5, their netlists proved equal to the RTL, the unit proofs against revision 4, the latency
-# measurement against revision 4, the partition's sign-off, the own checks on the 150 MHz layouts with
+# revision 5 with the corrections of f150/fix, their netlists proved equal to the RTL, the unit proofs
+# against revision 4, the latency measurement against revision 4, the corrections' tests against
+# release 2.0's RTL, the partition's sign-off, the own checks on the 150 MHz layouts with
 # their bad inputs, the top's sign-off, both levels' power at 125 MHz for the comparison with release
 # 1.5, the hand-off from the 150 MHz layouts
 F150_FIGURES = FIGURES_PARTITION=olc_partition_f150 FIGURES_TOP=fantail_olc_f150 FIGURES_CHECK_DIR=build/checks_f150 \
@@ -354,7 +355,7 @@ F150_FIGURES = FIGURES_PARTITION=olc_partition_f150 FIGURES_TOP=fantail_olc_f150
 
 .PHONY: signoff f150 f150-equiv run-pictures-f150 handoff-f150
 signoff:
-	@$(call release_start,release 2.0 sign-off); \
+	@$(call release_start,release 2.1 sign-off); \
 	step partition $(MAKE) place final mode-sdc LEVEL=olc_partition THREADS=$(THREADS); \
 	step top $(MAKE) place final mode-sdc LEVEL=fantail_olc THREADS=$(THREADS); \
 	step eco1-partition $(MAKE) final mode-sdc LEVEL=olc_partition_eco1 THREADS=$(THREADS); \
@@ -382,7 +383,7 @@ signoff:
 	step handoff-bad $(MAKE) handoff-manifest-bad HANDOFF_MANIFEST_BAD_PARTITION=build/olc_partition_f150 \
 		HANDOFF_MANIFEST_BAD_BUILDS="--top-build build/fantail_olc_f150 --check-dir build/checks_f150 --spares"; \
 	step pictures $(MAKE) run-pictures-f150; \
-	$(call release_end,release 2.0 sign-off); \
+	$(call release_end,release 2.1 sign-off); \
 	$(F150_FIGURES) python3 flow/figures.py $(RELEASE_DIR) | tee $(RELEASE_DIR)/figures.txt || status=1; \
 	exit $$status
 

@@ -127,10 +127,10 @@ def sections(reports, log, spare_log):
         ]
 
     def outline():
-        match = line(log, r"utilization olc_partition start: ([\d.]+) of the free core at the start(?: \(plan|, the plan starts at) ([\d.]+)")
-        start, plan = float(match.group(1)), float(match.group(2))
-        result = [("Partition starting utilization", f"{100 * plan:.4g}% (plan)", f"{100 * start:.1f}%",
-                   abs(start - plan) <= 0.005, "utilization check")]
+        match = line(log, r"(PASS|FAIL)  utilization olc_partition start: ([\d.]+)% of the free core at the start, the specification's ([\d.]+)%")
+        verdict, start, target = match.group(1), float(match.group(2)), float(match.group(3))
+        result = [("Partition starting utilization", f"<= {target:g}% (whole rows and sites aside)", f"{start:.1f}%",
+                   verdict == "PASS", "utilization check")]
         for level, limit in ((TOP, 7822000), (PARTITION, 1260000)):
             area = figure(reports, level, "die_area_um2")
             result.append((f"Outline of {level} (die_area_um2)", f"<= {limit:,} um2", f"{area:,.0f} um2",

@@ -158,7 +158,7 @@ from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
 sources.VDD = [["TopMetal2", 534.00, 22.00], ["TopMetal2", 1170.00, 22.00], ["TopMetal2", 1950.00, 22.00], ["TopMetal2", 6.00, 758.00], ["TopMetal2", 6.00, 1718.00]]
 sources.VSS = [["TopMetal2", 551.00, 7.00], ["TopMetal2", 1187.00, 7.00], ["TopMetal2", 1967.00, 7.00], ["TopMetal2", 6.00, 728.00], ["TopMetal2", 6.00, 1748.00]]
-# Each partition copy draws what the 150 MHz partition's own power run gives on the same workload at
-# the typical corner, rounded up: 26.832 mW (signoff/olc_partition_f150.toml, whole run with --record
-# of 2026-12-26 10:22 to 11:04 UTC, power_mw 26.832)
-macro_mw.olc_partition = 26.84
+# Each partition copy draws what the 150 MHz partition's own power run gives in the same window at
+# the typical corner, rounded up: 31.447 mW (signoff run signoff/olc_partition_f150.toml --only
+# power,goals of 2026-12-27 01:20 UTC on the release 2.1 layout; the whole run repeats it)
+macro_mw.olc_partition = 31.45
