@@ -10,18 +10,24 @@ which is left to the chip. The block holds four placed copies of the hardened pa
 description. These notes give what the integrator receives, how the supply connects, and which
 clock edge the port budgets count from.
 
-These notes describe release 2.0, the 150 MHz grade of the bank. It is revision 5, which runs
+These notes describe release 2.1, the 150 MHz grade of the bank. It is revision 5, which runs
 ``smp_clk`` at 6.666 ns instead of 8.0 ns, and it is a drop-in for release 1.5, with the same
 outline, ports, pins, pin order and supply taps. Release 1.5 stays the 125 MHz part, and its own
-package carries its notes. Both levels of release 2.0 are laid out anew from revision 5's RTL
-(levels ``olc_partition_f150`` and ``fantail_olc_f150``; Fantail-OLC plan, 150 MHz grade (release
-2.0)), so every file of the package is new. For the integrator:
+package carries its notes. Both levels of release 2.1 are laid out anew from revision 5's RTL with
+two corrections (levels ``olc_partition_f150`` and ``fantail_olc_f150``; Fantail-OLC plan, 150 MHz
+grade (release 2.0)), so every file of the package is new. Release 2.1 replaces release 2.0, whose
+package has both faults: its partitions keep 6 channels whatever ``CHANNELS`` the top is given,
+and a transfer whose answer comes near the APB time-out can end at the 1,026th ``apb_pclk`` edge
+after its take, or after the 1,025th without ``apb_pslverr``. Release 2.1 ends every such transfer
+at the 1,025th edge with ``apb_pslverr``. The package's figures for power, IR drop, EM and the tap
+currents are taken in the sustained window of the workload, every channel on all lags with the
+dumps draining, where release 2.0's averaged the whole run. For the integrator:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.0 against release 1.5
+     - Release 2.1 against release 1.5
    * - Clock
      - ``smp_clk`` at 150 MHz (6.666 ns), with an uncertainty of 0.2 ns for setup and 0.05 ns for
        hold (release 1.5: 8.0 ns and 0.24 ns). ``apb_pclk`` stays at 50 MHz and asynchronous, and

@@ -2638,10 +2638,15 @@ database) have a median of 3.10 ns and a tenth percentile of 0.95 ns, which allo
 of the 5,941 endpoints keep the 1.03 ns that the bound costs. The top's share is read on its routed
 layout. A change on a deeper path takes the nearest group's spares or a resized driver.
 
-The outline is release 1.5's, so the partition's starting utilization follows from the netlist:
-revision 5 synthesized at 6.666 ns, with scan flops counted, takes 621,866 um2 of the 977,923 um2
-free core, 63.6% at the start, against release 1.5's 63.1% and the specification's 62%. The own
-utilization check holds the start to 63.6%.
+The outline is release 1.5's, so the partition's starting utilization follows from the netlist.
+Revision 5 synthesized at 6.666 ns, with scan flops counted, takes 593,155 um2 of the 977,923 um2
+free core, 60.7%, against the specification's 62%. Each tie cell drives up to six constant pins from
+the floorplan on (792 ties for 4,748 pins). Detailed placement splits them beside their loads and
+repair merges neighbours again, which leaves 858 ties, as many as a tie for each pin left after
+repair (that start took 25,800 um2 more, 63.6%). Global placement aims at a density of 0.67, release
+1.5's 0.70 scaled by the lower start, so that the corner east of the dump SRAMs, where the dump
+buses turn north to the request pins, routes as before. The utilization check fails a start above
+62% by more than half a row and half a site column of the core (62.22%).
 
 The partition's pins stay where release 1.5 has them: its ports meet their budgets with margin, so
 moving them gains nothing, and the top's floorplan and its trunk to the partition clock pins stay.
