@@ -481,6 +481,36 @@ and the fast corner for hold, on extracted parasitics where the stage is final.
      - 0
      - 0
      - 420,201
+   * - fix21-dev (df2a7bc)
+     - partition 150 MHz
+     - global route stopped: shared ties at density 0.70, 3 gcell edges one to two tracks over at
+       the east dump SRAM's corner (runs/fix21.rst)
+     - +0.227
+     - 0
+     - +0.081
+     - 3
+     - --
+     - --
+   * - fix21-partition-record (cb34e5b)
+     - partition 150 MHz
+     - whole sign-off with --record, SIGNOFF OPEN, 29 checks passed, power goal open (31.45 mW in
+       the sustained window), start 60.7%
+     - +0.251
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 646,364
+   * - fix21-top-record (cb34e5b)
+     - top 150 MHz
+     - whole sign-off with --record, SIGNOFF OPEN, 29 checks passed, power goal and levels open
+       (bank 162.91 mW in the sustained window)
+     - +0.394
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 421,200
 
 Records
 =======

@@ -60,21 +60,23 @@ fantail_olc_eco3,synth_cells,19835
 fantail_olc_eco3,timed_endpoints,17164
 fantail_olc_eco3,wire_length_um,1.48014e+06
 fantail_olc_f150,bench_epoch_cycles,2000
+fantail_olc_f150,bench_sustained_from_ns,75158
+fantail_olc_f150,bench_sustained_to_ns,143311
 fantail_olc_f150,bench_words_per_channel_epoch,16
-fantail_olc_f150,cell_area_um2,420201
+fantail_olc_f150,cell_area_um2,421202
 fantail_olc_f150,core_area_um2,7.82192e+06
 fantail_olc_f150,die_area_um2,7.82192e+06
 fantail_olc_f150,excepted_endpoints,2464
 fantail_olc_f150,exceptions,22
-fantail_olc_f150,hold_slack_ns,0.096358
+fantail_olc_f150,hold_slack_ns,0.106802
 fantail_olc_f150,max_delays_ns,66.666
 fantail_olc_f150,multicycles,3
 fantail_olc_f150,period_ns,6.666
-fantail_olc_f150,power_mw,143.255
-fantail_olc_f150,setup_slack_ns,0.669756
-fantail_olc_f150,synth_cells,20582
+fantail_olc_f150,power_mw,162.913
+fantail_olc_f150,setup_slack_ns,0.394103
+fantail_olc_f150,synth_cells,20626
 fantail_olc_f150,timed_endpoints,17228
-fantail_olc_f150,wire_length_um,1.53513e+06
+fantail_olc_f150,wire_length_um,1.55937e+06
 fantail_olc_lp,bench_epoch_cycles,2000
 fantail_olc_lp,bench_words_per_channel_epoch,16
 fantail_olc_lp,cell_area_um2,409142
@@ -136,20 +138,22 @@ olc_partition_eco1,synth_cells,26968
 olc_partition_eco1,timed_endpoints,27503
 olc_partition_eco1,wire_length_um,1.73958e+06
 olc_partition_f150,bench_epoch_cycles,2000
+olc_partition_f150,bench_sustained_from_ns,75158
+olc_partition_f150,bench_sustained_to_ns,143311
 olc_partition_f150,bench_words_per_channel_epoch,16
-olc_partition_f150,cell_area_um2,649751
+olc_partition_f150,cell_area_um2,646364
 olc_partition_f150,core_area_um2,1.22568e+06
 olc_partition_f150,die_area_um2,1.25978e+06
 olc_partition_f150,excepted_endpoints,2898
 olc_partition_f150,exceptions,8
-olc_partition_f150,hold_slack_ns,0.053236
+olc_partition_f150,hold_slack_ns,0.045025
 olc_partition_f150,max_delays_ns,26.666
 olc_partition_f150,period_ns,6.666
-olc_partition_f150,power_mw,26.8322
-olc_partition_f150,setup_slack_ns,0.290118
+olc_partition_f150,power_mw,31.4475
+olc_partition_f150,setup_slack_ns,0.250732
 olc_partition_f150,synth_cells,27483
 olc_partition_f150,timed_endpoints,27563
-olc_partition_f150,wire_length_um,1.74923e+06
+olc_partition_f150,wire_length_um,1.73263e+06
 olc_partition_lp,bench_epoch_cycles,2000
 olc_partition_lp,bench_words_per_channel_epoch,16
 olc_partition_lp,cell_area_um2,644515

@@ -26,6 +26,11 @@ rev4_units=(olc_march_bist olc_time_base olc_register_file)
 changed_files=(olc_pkg.sv common/olc_march_bist.sv common/olc_sram_512x64.sv top/olc_dump_queue.sv
   top/olc_bank_bist.sv top/olc_register_file.sv top/olc_time_base.sv)
 
+# Files that the corrections of f150/fix change, after the 150 MHz patch: each must be revision 4's
+# file with those corrections alone, which make f150-fix-tests tests against release 2.0's RTL
+fix_patch=f150/fix/rtl.patch
+fix_files=(top/fantail_olc.sv top/olc_apb_slave.sv)
+
 # Wrong edits, each of which its proof must find: proof, task, edited file, sed expression
 bad_runs=(
   "olc_march_bist|bad|common/olc_march_bist.sv|s/assign gap = SPACED_READS \&\& /assign gap = /"
@@ -184,11 +189,46 @@ if [ "$mode" = proofs ]; then
         note="$note; instantiates the changed $instances"
       fi
       line PASS "$unit" file cmp SAME 0 "$note"
+    elif printf '%s\n' "${fix_files[@]}" | grep -qx "$file"; then
+      continue
     elif [ "$expected_change" = 0 ]; then
       line FAIL "$unit" file cmp CHANGED 0 "changed, and no proof covers it"
       failed=1
     fi
   done
+
+  # The corrections, applied to revision 4's files alone
+  rm -rf "$out/fix"
+  mkdir -p "$out/fix"
+  for file in "${fix_files[@]}"; do
+    mkdir -p "$out/fix/rtl/$(dirname "$file")"
+    cp "$rev4_rtl/$file" "$out/fix/rtl/$file"
+  done
+  python3 - "$fix_patch" "$out/fix/rtl.patch" << 'PYTHON' || fail "cannot run: no RTL sections in $fix_patch"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+sections = re.split(r"(?m)^(?=diff )", text)
+kept = [section for section in sections if section.startswith("diff ") and " a/rtl/" in section.splitlines()[0]]
+if not kept:
+    sys.exit(1)
+open(sys.argv[2], "w").write("".join(kept))
+PYTHON
+  if ! patch -p1 -s -d "$out/fix" < "$out/fix/rtl.patch" > "$out/fix/patch.log" 2>&1; then
+    line FAIL f150/fix file patch NOAPPLY 0 "$fix_patch does not apply to revision 4's files, log in $out/fix/patch.log"
+    failed=1
+  else
+    for file in "${fix_files[@]}"; do
+      unit=$(basename "$file" .sv)
+      if cmp -s "$out/fix/rtl/$file" "$rev5_rtl/$file"; then
+        line PASS "$unit" file cmp FIX 0 "revision 4's file with the corrections of $fix_patch alone; tested by make f150-fix-tests, not proved"
+      else
+        line FAIL "$unit" file cmp CHANGED 0 "differs from revision 4's file with the corrections of $fix_patch"
+        failed=1
+      fi
+    done
+  fi
 
   # The package changes two limits, read only by the time base and the register file
   package_changes=$(diff "$rev4_rtl/olc_pkg.sv" "$rev5_rtl/olc_pkg.sv" | grep '^[<>]')
