@@ -1,16 +1,128 @@
 # Fantail-OLC
 
 Fantail-OLC is the FDMA open-loop correlator bank of a radio-occultation receiver, in IHP
-SG13G2, in two speed grades: release 2.0 samples at 150 MHz, release 1.5 at 125 MHz. Six 2-bit
+SG13G2, in two speed grades: release 2.1 samples at 150 MHz, release 1.5 at 125 MHz. Six 2-bit
 sample streams are broadcast to four identical hardened partitions (`olc_partition`, six channels
 each). Every channel mixes its stream with a carrier
 NCO, correlates it at eight lags into 22-bit accumulators and dumps them each epoch. The top
 (`fantail_olc`) collects the dumps, removes the inter-frequency bias and streams them out on a
 64-bit AXI4-Stream, with configuration over APB3.
 
-![Final top of release 2.0, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-f150 in the release run release-9 from the 150 MHz top of commit 378981e)](runs/top.png)
+![Final top of release 2.1, an L of 3173.76 x 2464.56 um less the north-east notch, with the four partition copies in the west and the top's SRAMs in the east arm (runs/top.png, made by make run-pictures-f150 from the release 2.1 top, of 2026-12-27)](runs/top.png)
+
+## Release 2.1
+
+**Release 2.1 is commit `aaacecb`.** It is release 2.0's 150 MHz grade, revision 5, with two RTL
+faults mended and two targets judged as the requirements ask, laid out once more at both levels
+from the corrected RTL in release 1.5's outline, with its ports, pins, pin order and supply taps.
+`ID` still reads revision 5 (0x0F1C0605). What changed against release 2.0:
+
+- The top passes `CHANNELS` to its four partitions. Release 2.0's partitions kept `olc_pkg`'s 6
+  whatever the top was given, so a top built with 13 channels answered `INFO` with 6 and streamed
+  channels 0 to 5 of each partition only. At 6 the netlist is unchanged. The hardened partition has
+  no parameter, so the partition's own sign-off wraps its netlist in a copy of the top without the
+  override (`f150/fix/hardened_top.py`).
+- The APB slave's time-out counts every waiting cycle and comes before the answer, so every
+  transfer that has not completed by the 1,024th `apb_pclk` edge after its take ends at the 1,025th
+  with `apb_pslverr`, and a later answer is dropped. Release 2.0 ended such a transfer at the
+  1,026th edge when the answer had been taken but its handshake had not ended, and let an answer
+  that came near the deadline end it after the deadline without error.
+- Each mend has a test in the bench (`f150/fix/bench.patch`): a time-out test in the registers run
+  and, built with 13 channels, a channels test and the workload. `make f150-fix-tests` shows them
+  failing on release 2.0's RTL and passing on release 2.1's (runs/fix21.rst).
+- Power, IR drop, EM and the tap currents are taken in the sustained window of the workload,
+  every channel on all lags with the dumps draining (from the accumulators' first sample of epoch
+  1 to the write that stops the bank, which the bench prints), not over the whole run, whose
+  configuration writes and drain took half of it.
+- The partition's start is held to the specification's 62%. Release 2.0 started at 63.6%, and the
+  utilization check had been set to that figure. A tie cell now drives six constant pins from the
+  floorplan on, where one for each pin put 25,800 um2 into the start that placement's repair merged
+  away again (858 ties in both), and the start is 60.7%.
+
+Both levels' whole sign-offs with `--record` end in SIGNOFF OPEN, every check passing but the
+power goals, which signoff/pending lists: the partition's record run 29 checks passed (01:36 to
+02:24 UTC on 2026-12-27), the top's 29 checks passed with the levels check open behind the partition (02:24 to 03:23 UTC). The plan's budget of releases 1.4 and 1.5,
+held as energy per cycle (31.2 mW for the partition, 159.0 mW for the bank), was set on the whole
+run's average; in the sustained window the partition draws 31.45 mW and the bank 162.91 mW,
+0.8% and 2.5% over, and no power was cut. EM and IR stay within their limits at 1.25 times that
+power, so the grid is unchanged. Release 2.1 is therefore not signed off. No release run of this commit is recorded yet.
+
+Every figure of release 2.1 below comes from those record runs and from `make f150-checks` (02:24
+to 02:57 UTC), on the layouts that commit `df2a7bc` builds with the RTL of `75c9c7a`, unless it
+names another run; runs/fix21.rst is the run record.
+
+| Figure | Release 2.0 (release-9) | Release 2.1 (record runs and make f150-checks of 2026-12-27) |
+|---|---|---|
+| Setup slack, partition / top / flat (slow) | +0.290 / +0.670 / +0.244 ns | +0.251 / +0.394 / +0.175 ns |
+| Hold slack, partition / top / flat (fast) | +0.053 / +0.096 / +0.012 ns | +0.045 / +0.107 / +0.031 ns |
+| `smp_clk` insertion / skew over both levels (slow) | 2.074 / 0.371 ns | 2.149 / 0.342 ns |
+| Top's registers from the partitions' mean latency (slow) | 0.121 ns | 0.089 ns |
+| Partition's start, of the free core | 63.6% | 60.7% |
+| Power basis | whole workload run | sustained window, 75.2 to 143.3 us of the run |
+| Partition's power, typical corner | 26.83 mW (goal 31.2) | 31.45 mW (goal 31.2, open) |
+| Bank's power, typical corner | 143.25 mW (goal 159.0) | 162.91 mW (goal 159.0, open) |
+| IR drop at 1.25 times peak, both levels, VDD / VSS | 0.627% / 0.679% | 0.703% / 0.812% |
+| Supply EM at 1.25 times peak, worst wire or via | 51.3% (a partition Via1) | 56.4% (a partition `VSS` Via1); stub 31.4% |
+| Largest tap current at 1.25 times peak | 50.1 mA | 57.8 mA (`VSS` W2) |
+| Line / branch coverage, partition and top | 100% / 99.40%, 99.56% / 98.72% | 100% / 99.40%, 99.56% / 98.72% |
+| Mutants, all / control, partition and top (own bench) | 90.0% / 90.0%, 90.0% / 95.0% | 90.0% / 90.0%, 90.0% / 95.0% |
+| Spare reach, partition / top | 290.1 / 349.6 um | 276.4 / 351.2 um |
+
+### Figures of release 2.1
+
+| Target | Limit | Release 2.1 | Check |
+|---|---|---|---|
+| Sample clock | 6.666 ns | 6.666 ns at both levels | sign-off timing |
+| Setup slack, every mode and corner | >= 0 | partition +0.251 ns, top +0.394 ns, flat +0.175 ns | sign-off slack, flat-timing check |
+| Hold slack, every mode and corner | >= 0 | partition +0.045 ns, top +0.107 ns, flat +0.031 ns | sign-off slack, flat-timing check |
+| Sample-clock insertion / skew over both levels (slow) | <= 5.1 / 0.8 ns | 2.149 / 0.342 ns | clock-tree check |
+| Partition's starting utilization | 62% | 60.7% | utilization check |
+| Outline, ports, pins, pin order of the bank | as release 1.5 | unchanged | sign-off frozen |
+| Power in the sustained workload, bank / partition (plan's budget) | <= 159.0 / 31.2 mW | 162.91 / 31.45 mW, **missed**, listed in signoff/pending | sign-off power and goals |
+| IR drop at 1.25 times peak, both levels added | <= 2% | 0.703% VDD, 0.812% VSS | IR check |
+| Supply EM at 1.25 times peak, worst wire or via | <= 60% of the DC limit | 56.4% | EM check |
+| Clock trunks | twice minimum width, EM within the limit | every piece, stub via 31.4% | EM check |
+| Largest tap current at 1.25 times peak | planned for 100 mA | 57.8 mA | tap table (runs/supply_reports_f150.txt) |
+| Throughput, shortest epoch | 16 words per channel per epoch, 2,000 cycles | 16, 2,000 | sign-off bench figures |
+| Router violations, antennas; DRC and LVS (kit decks) | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
+| Line and branch coverage | >= 90% | partition 100% / 99.40%, top 99.56% / 98.72% | sign-off coverage |
+| Mutants caught, all / control logic | >= 85% / 70% | partition 90.0% / 90.0% (95.0% with its extra bench), top 90.0% / 95.0% | sign-off mutants |
+| Gate simulation, both netlists | bench passes | pass | sign-off gatesim |
+| Memory BIST, all 16 SRAMs, final netlists | pass | 16 of 16 | BIST check |
+| Four-state reset, final netlists, three orders | no unknown output | 0 of 3 failed | reset check |
+| Scan flush | every chain | 4 and 20 chains | scan check |
+| Top timing views against flat timing | within 20 ps | 66 of 66 | view check |
+| Timed sample-reset sweep on the top, slow and fast | no failing step | 0 of 2,406 | make f150-checks (eco3-window) |
+| Spare reach | <= 300 / 400 um (plan) | partition 276.4 um, top 351.2 um | spare reach check |
+
+### Rebuilding each release
+
+`make signoff THREADS=8` is release 2.1: it builds every layout of releases 1.0 to 1.5, which the
+150 MHz levels take their pins from and are frozen against, then both 150 MHz levels from the
+corrected RTL, proves their netlists equal to it, runs the proofs and the latency measurement
+against revision 4, `make f150-fix-tests`, both sign-offs with the release bars, the own checks
+with their bad inputs, both levels' power at 125 MHz, the hand-off (build/handoff_f150) and the
+manifest's bad inputs, and ends with the table of figures (build/release/figures.txt). With the
+power goals open its sign-off steps cannot pass the release bars, which allow nothing open.
+Release 2.0 is rebuilt by `make signoff` at its commit `378981e`; its RTL has both faults and it
+was not rebuilt for release 2.1. `make signoff-1.5 THREADS=8` is release 1.5's sign-off as release-8
+ran it, and `make signoff-1.4` to `make signoff-1.0` the earlier releases' as their release runs
+ran them, all from this tree; none was run again at release 2.1. The utilization check now fails
+the starts of releases 1.3 to 1.5 (63.1%), so their `make signoff-1.x` would fail that check;
+release 1.0's start (62.15%) passes.
+
+What is closed: both RTL faults with their tests, the 150 MHz layouts from the corrected RTL with
+every sign-off check but the power goals, the partition's start at 60.7%, IR drop, EM and the tap
+currents at 1.25 times the sustained workload. What is open: the power goals of both levels
+(signoff/pending), and the items under Open items.
 
 ## Release 2.0
+
+Release 2.0 has the two RTL faults that release 2.1 mends (the top passes no `CHANNELS` to its
+partitions, and a transfer whose answer comes near the APB time-out ends at the 1,026th edge, or
+after the 1,025th without `apb_pslverr`). It was not rebuilt for release 2.1. Its power, IR, EM and
+tap figures below average the whole workload run, and its partition started at 63.6% of the free
+core, against the specification's 62%.
 
 **Release 2.0 is commit `378981e`.** It is the 150 MHz grade of the bank, revision 5: `smp_clk` at
 6.666 ns instead of 8.0 ns, with the same function, four partitions of six channels, every SRAM at
@@ -119,10 +231,11 @@ flops. K1 to K5 came from the review of the request itself.
 | Timed sample-reset sweep on the top, slow and fast | no failing step | 0 of 2,406 | make f150-checks (eco3-window) |
 | Spare reach | <= 300 / 400 um (plan) | partition 290.1 um, top 349.6 um | spare reach check |
 
-### Rebuilding each release
+### Rebuilding release 2.0
 
-`make signoff THREADS=8` is release 2.0: it builds every layout of releases 1.0 to 1.5, which the
-150 MHz levels take their pins from and are frozen against, then both 150 MHz levels, proves their
+At commit `378981e`, `make signoff THREADS=8` is release 2.0: it builds every layout of releases
+1.0 to 1.5, which the 150 MHz levels take their pins from and are frozen against, then both 150 MHz
+levels, proves their
 netlists equal to revision 5's RTL, runs the proofs against revision 4 and the latency measurement,
 both sign-offs with the release bars, the own checks with their bad inputs, both levels' power at
 125 MHz, the hand-off (build/handoff_f150) and the manifest's bad inputs, and ends with the table of
@@ -135,10 +248,15 @@ tree's sink clusters (`tree(leaf_buffers)`, the tree builder's choice unless set
 
 What is closed: both 150 MHz levels signed off at 6.666 ns with the release bars, the drop-in for
 release 1.5, the power budget as energy per cycle, every own check on the 150 MHz layouts, the
-proofs and the latency measurement against revision 4. What is open is listed under Open items;
-signoff/pending is empty.
+proofs and the latency measurement against revision 4. At release 2.0 signoff/pending was empty.
 
 ## Release 1.5
+
+Release 1.5's sources have the same two RTL faults as release 2.0 (the top passes no `CHANNELS` to
+its partitions, and the APB time-out's length and outcome depend on the handshake), and release 1.5
+was not rebuilt with the mends: its layouts and package keep them. Its power, IR and EM figures
+average the whole workload run, and its partition starts at 63.1% of the free core, which the
+utilization check now fails.
 
 **Release 1.5 is commit `db5cc81`.** It is revision 4 of the bank: release 1.4 with the fault
 F1 of the design review closed. The APB half of the slave is reset by `apb_presetn` alone, and a
@@ -803,8 +921,35 @@ all three orders on the new netlists, and the bench's reset runs pass.
 
 ## Open items and known weaknesses
 
-signoff/pending is empty. None of the following stops a sign-off item; each is a known limit
-or an untested corner of the bench.
+signoff/pending lists the power goals of both 150 MHz levels, missed in the sustained window
+(Release 2.1, above). None of the following stops a sign-off item; each is a known limit or an
+untested corner of the bench.
+
+Release 2.1:
+
+- Power: the partition draws 31.45 mW and the bank 162.91 mW in the sustained window of the
+  workload, 0.8% and 2.5% over the plan's budget of 31.2 and 159.0 mW, which was set on the whole
+  run's average. No power was cut, so neither level is signed off, and `make signoff`'s sign-off
+  steps cannot pass the release bars.
+- The top's `CHANNELS` is exercised at 13 only in the project's simulator runs of
+  `make f150-fix-tests` (the channels test, the workload and the time-out test, each built with
+  13 channels). The bench's other tests fail at 13 channels on their own assumptions (entries
+  written in time for the coefficients test, a write's distance to a boundary in the bias, stall
+  and restart tests, two epochs in the queue in the reset-record test); none points at the RTL.
+  Only 6 channels are laid out.
+- The corrections to `fantail_olc.sv` and `olc_apb_slave.sv` are tested (`make f150-fix-tests`
+  and the bench's time-out test in every sign-off bench and gate run), not proved; `make
+  f150-proofs` holds both files to revision 4's with those corrections alone.
+- The estimator's longest busy time after an epoch's last word (329 cycles at 6 channels) and the
+  longest wait of the first transfer after an `apb_presetn` that withdrew a running access (about
+  250 `apb_pclk` cycles) are derived from the RTL and measured in one workload run with a monitor
+  added to a scratch copy of the bench, which is not kept.
+- The bench's runs take 54 to 65 s in all against the sign-off's advice of 40 s, which makes gate
+  simulation and mutants slower; they took 58 s before the time-out and channels tests.
+- The utilization check's allowance for whole rows and sites is 0.22% of the free core; release
+  1.0's start (62.15%) lies within it, releases 1.3 to 1.5 (63.1%) and 2.0 (63.6%) fail it.
+- The windowed power figures of the top rest on each partition copy at the partition's own
+  windowed figure (31.45 mW), as before with the whole-run figure.
 
 Release 2.0:
 
@@ -1004,7 +1149,8 @@ Releases 1.3 and earlier:
 
 ## Use
 
-    make signoff THREADS=8                          # release 2.0: every result of the release from committed files
+    make signoff THREADS=8                          # release 2.1: every result of the release from committed files
+    make f150-fix-tests                             # the corrections' tests on release 2.1's RTL (must pass) and release 2.0's (must fail)
     make signoff-1.5 THREADS=8                      # release 1.5's own sign-off (release-8's run), from the same tree
     make signoff-1.4 THREADS=8                      # release 1.4's own sign-off, from the same tree
     make signoff-1.3 THREADS=8                      # release 1.3's own sign-off, from the same tree
@@ -1126,7 +1272,8 @@ doc/interface.rst the ports and registers, doc/design_review.rst the review tabl
 doc/integration.rst the hand-off notes. rtl/, model/ and tb/ hold the design, its reference
 model and its bench (release 1.0's), eco/eco1/, eco/eco2/ and eco/eco3/ the ECOs' RTL and bench
 patches and their failing cases, f150/ revision 5's RTL and bench patches (the 150 MHz grade) with
-its proofs against revision 4, its latency measurement and its before-and-after table, lp/ the low-power RTL patch, the partition's extra bench, the gate activity
+its proofs against revision 4, its latency measurement and its before-and-after table, and in
+f150/fix the corrections of release 2.1 with their tests, lp/ the low-power RTL patch, the partition's extra bench, the gate activity
 check and the unit proofs, constraints/ the SDC by level and mode, flow/ the stage scripts with the ECO's (flow/eco/
 and the levels olc_partition_eco1 and fantail_olc_eco1) and the spares' (flow/spares/ and the
 levels olc_partition_spares and fantail_olc_spares) and ECO 2's (flow/eco2/ and the level
@@ -1139,5 +1286,5 @@ fantail_olc_f150_base), the hand-off collection
 project's own checks (checks/eco3_window/ the timed sample-reset sweep, checks/reset_crossing.py the
 reset-crossing check), tests/cases/ their bad inputs, runs/ the run table, the records, the
 hand-off manifests, the supply report excerpts, runs/eco1.rst, runs/spares.rst, runs/eco2.rst,
-runs/lp.rst, runs/eco3.rst, runs/f150_start.rst and runs/f150.rst, and the pictures (of the release
-2.0 layouts).
+runs/lp.rst, runs/eco3.rst, runs/f150_start.rst, runs/f150.rst and runs/fix21.rst, and the pictures
+(of the release 2.1 layouts).
