@@ -49,8 +49,8 @@ dumps draining, where release 2.0's averaged the whole run. For the integrator:
    * - ``ID[7:0]``
      - reads 5
    * - Supply currents
-     - 1.22 times release 1.5's at the rails, 149.23 mA on ``VDD`` at 1.25 times the workload
-       against 121.83 mA, with a new tap table (Supply, below)
+     - 169.70 mA on ``VDD`` at 1.25 times the sustained workload, against release 1.5's 121.83 mA
+       over its whole workload run, with a new tap table (Supply, below)
    * - Pins
      - none changed: the top's frozen check holds ports, pins, pin order and outline against
        release 1.5's top, and the partition's holds its ports and outline against release 1.5's
@@ -77,15 +77,8 @@ cells, release 1.2 added the spare cells to release 1.1 (revision 2), and ECO 1 
 on release 1.0's layouts. Revision 5 holds revision 4's function in its RTL, so release 2.0 needs no
 spare cell for it.
 
-Release 2.0 is commit ``378981e``. Its release run release-9 (``make signoff THREADS=8`` from a
-clean checkout into an empty build folder, 12:38 to 14:40 UTC on 2026-12-26) rebuilt every layout
-of releases 1.0 to 1.5 and of the 150 MHz levels, signed off both 150 MHz levels with the release
-bars (SIGNOFF PASS, the partition's 31 checks and the top's 32, each comparing its figures with the
-record runs below), ran the own checks with their bad inputs and collected the package. It rebuilt
-the 150 MHz layouts byte for byte as the record runs had them, and its figures equal theirs. Its
-package carries these notes as they stood at ``378981e``, when the release run had not yet been
-run; they were brought to release-9 afterwards, and are otherwise the same. The figures below come
-from these runs on 2026-12-26 (UTC), unless a figure names another:
+Release 2.1 is commit ``aaacecb``. The figures below come from these runs on 2026-12-27 (UTC), on
+the layouts that commit ``df2a7bc`` builds, unless a figure names another:
 
 .. list-table::
    :header-rows: 1
@@ -95,26 +88,24 @@ from these runs on 2026-12-26 (UTC), unless a figure names another:
      - Result
    * - the 150 MHz partition's record run
      - ``signoff run signoff/olc_partition_f150.toml --record``, every check, the kit's extra DRC
-       rules among them (862 rules), 10:22 to 11:04, on the layout of commit ``c8e94db`` with the
-       configuration of ``dcb7385``
-     - SIGNOFF PASS, 30 checks, setup +0.290 ns and hold +0.053 ns, workload power 26.83 mW
-       against the goal of 31.2
+       rules among them, 01:36 to 02:24
+     - SIGNOFF OPEN, 29 checks passed and the power goal open as listed: setup +0.251 ns and hold
+       +0.045 ns, 31.45 mW in the sustained window against the goal of 31.2
    * - the 150 MHz top's record run
      - ``signoff run signoff/fantail_olc_f150.toml --record``, every check, the extra DRC rules
-       among them, 11:32 to 12:20, on the layout of commit ``0a15435``
-     - SIGNOFF PASS, 31 checks, setup +0.670 ns and hold +0.096 ns, bank 143.25 mW against the
-       goal of 159.0
-   * - ``make f150-checks`` of 11:38 to 11:59
-     - The project's own checks on the 150 MHz layouts, after ``make f150-checks-bad`` (ended
-       11:35)
+       among them, 02:24 to 03:23
+     - SIGNOFF OPEN, 29 checks passed, the power goal open as listed and the levels check open
+       behind the partition's: setup +0.394 ns and hold +0.107 ns, bank 162.91 mW against the goal
+       of 159.0
+   * - ``make f150-checks`` of 02:24 to 02:57 and ``make f150-checks-bad``
+     - The project's own checks on the 150 MHz layouts, and each on its bad input
      - every check passing, every bad input failing as expected
-   * - ``make f150-latency`` of 10:31 to 10:32
-     - Latencies and the stream's drain rate of revisions 4 and 5 in RTL simulation
-     - the interface description's table, and runs/f150_latency.txt
-   * - the package of 12:36
-     - ``make handoff-f150`` with these notes, from the layouts of the record runs, compared with
-       release 1.5's package (Hand-off package, below); its manifest names the commit
-     - 32 files
+   * - ``make f150-fix-tests``
+     - The corrections' tests on release 2.1's RTL and on release 2.0's
+     - passing on release 2.1's RTL, failing on release 2.0's as expected (runs/fix21.rst)
+
+Release 2.0 (commit ``378981e``, release run release-9 of 2026-12-26) has both faults and its own
+package, which carries its notes. Its figures averaged power over the whole workload run.
 
 Figures of release 1.5 come from release-8, its release run (``make signoff`` of commit ``db5cc81``,
 2026-12-26 06:52 to 08:29), and from the ECO 3 top's record run (06:06 to 06:47); figures of release
@@ -124,7 +115,7 @@ from release-2.
 Hand-off package
 ================
 
-``make handoff-f150`` collects the package of release 2.0 from the 150 MHz partition and top into
+``make handoff-f150`` collects the package of release 2.1 from the 150 MHz partition and top into
 ``build/handoff_f150``, and writes ``MANIFEST.tsv`` there: each file's size and SHA-256, the level and
 stage that built it and when, whether a second build gave the same bytes, the commit and the run.
 The package holds the same 32 files as release 1.5's, the two spare tables among them (Spare
@@ -133,7 +124,7 @@ tables, below). The packages of the earlier releases are still built by their ow
 ``make handoff-lp`` for release 1.4, ``make handoff-eco2`` for release 1.3, ``make handoff-spares``
 for release 1.2, ``make handoff-eco1`` for release 1.1 and ``make handoff`` for release 1.0.
 
-We compared release 2.0's package (``make handoff-f150`` of 12:36) with release 1.5's (release-8)
+We compared release 2.0's package (``make handoff-f150`` of 2026-12-26 12:36) with release 1.5's (release-8)
 file by file by SHA-256, the abstracts pin by pin and shape by shape, the Liberty views pin by pin
 and arc by arc, and the SDC files line by line. None of the 32 files repeats release 1.5's bytes.
 The collection's own comparison takes only a second package of the same commit, so it refused
@@ -313,43 +304,44 @@ the whole L, so the chip routes nothing across it.
 The bank's IR figures count from ideal sources at the taps. The drop in the chip's ring and stubs
 comes on top of them and is the chip's to judge. The plan's limits are 1.1% for the top and 0.5%
 for a partition at the workload power, 2% for both together at 1.25 times. The supply checks
-(Fantail-OLC plan, Power plan, Checks) in ``make f150-checks`` of 11:38 measured these, with
-release 1.5's from release-8's supply reports:
+(Fantail-OLC plan, Power plan, Checks) in ``make f150-checks`` of 2026-12-27 02:24 UTC measured these
+at the power of the sustained window of the workload, every channel on all lags with the dumps
+draining. Release 1.5's figures, from release-8's supply reports, average the whole workload run,
+which holds about half as much correlation, so the two columns are not like for like:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 2.0
-     - Release 1.5
+     - Release 2.1, sustained window
+     - Release 1.5, whole run
    * - IR drop of the top at the workload, ``VDD`` / ``VSS``
-     - 0.451% / 0.504%
+     - 0.519% / 0.601%
      - 0.371% / 0.421%
    * - IR drop of a partition at the workload, ``VDD`` / ``VSS``
-     - 0.051% / 0.039%
+     - 0.043% / 0.049%
      - 0.038% / 0.026%
    * - IR drop of both levels at 1.25 times, ``VDD`` / ``VSS``
-     - 0.627% / 0.679%
+     - 0.703% / 0.812%
      - 0.512% / 0.559%
    * - Worst supply wire at 1.25 times, of the DC limit
-     - 37.3%, top, ``VSS``, Metal4 at x = 2354.84 um, y = 45.00 to 59.39 um
+     - 47.0%, top, ``VSS``, Metal1 at 2176.19, 975.66 um
      - 31.7%, top, ``VDD``, Metal1
    * - Worst supply via at 1.25 times, of the DC limit
-     - 51.3%, partition, ``VDD``, Via1 array of 7 cuts at 957.68, 1190.70 um
+     - 56.4%, partition, ``VSS``, Via1 array of 7 cuts at 897.68, 1164.24 um
      - 40.3%, partition, ``VDD``, Via1
    * - Worst via of the clock trunk, of the DC limit
-     - 30.4%, the 2x3 array on the stub net at the stub buffer
+     - 31.4%, the 2x3 array on the stub net at the stub buffer
      - 50.2%, the 2x2 array in the same place
 
-The worst EM figure of the bank is now the partition's supply via, 8.7 points under the target of
-60%. The clock trunk's vias have 2x3 cuts at 150 MHz (Fantail-OLC plan, 150 MHz grade, Changes), and
-the stub charges 117.0 fF a cycle against 154.7 fF, since the 150 MHz partition's clock pin presents
-22.0 fF in its typical view against 32.5 fF.
+The worst EM figure of the bank is the partition's supply via, 3.6 points under the target of 60%.
+The clock trunk's vias have 2x3 cuts at 150 MHz (Fantail-OLC plan, 150 MHz grade, Changes), and the
+stub charges 121.0 fF a cycle.
 
-The top's power run counts each partition copy at 26.84 mW (the 150 MHz partition's own 26.83 mW,
-rounded up) and the top's own cells and SRAMs at 35.89 mW, 143.22 mW in all, and the top's solver
-carries 143.0 mW (release 1.5: 117.0 mW). The current out of each tap, as the EM check derives
-it from that run (``make f150-checks`` of 11:38, ``supply/taps.csv``), with release 1.5's from
+The top's power run counts each partition copy at 31.45 mW (the 150 MHz partition's own 31.447 mW
+in the window, rounded up) and the top's own cells and SRAMs at 37.11 mW, 162.91 mW in all, and the
+top's solver carries 163.0 mW. The current out of each tap, as the EM check derives it from that run
+(``make f150-checks``, ``supply/taps.csv``; runs/supply_reports_f150.txt), with release 1.5's from
 release-8's package:
 
 .. list-table::
@@ -364,69 +356,70 @@ release-8's package:
    * - VDD
      - S1, south
      - 534.0, 22.0
-     - 17.79
-     - 22.24
+     - 20.26
+     - 25.32
      - 18.20
    * - VDD
      - S2, south
      - 1170.0, 22.0
-     - 20.17
-     - 25.21
+     - 22.80
+     - 28.50
      - 20.51
    * - VDD
      - S3, south, beside the neck
      - 1950.0, 22.0
-     - 26.93
-     - 33.66
+     - 30.03
+     - 37.54
      - 27.03
    * - VDD
      - W1, west
      - 6.0, 758.0
-     - 16.66
-     - 20.83
+     - 19.02
+     - 23.77
      - 17.07
    * - VDD
      - W2, west
      - 6.0, 1718.0
-     - 37.83
-     - 47.29
+     - 43.65
+     - 54.56
      - 39.01
    * - VSS
      - S1, south
      - 551.0, 7.0
-     - 16.65
-     - 20.81
+     - 18.92
+     - 23.65
      - 17.00
    * - VSS
      - S2, south
      - 1187.0, 7.0
-     - 17.94
-     - 22.43
+     - 20.25
+     - 25.31
      - 18.22
    * - VSS
      - S3, south, beside the neck
      - 1967.0, 7.0
-     - 24.60
-     - 30.75
+     - 27.46
+     - 34.33
      - 24.71
    * - VSS
      - W1, west
      - 6.0, 728.0
-     - 20.07
-     - 25.09
+     - 22.85
+     - 28.56
      - 20.53
    * - VSS
      - W2, west
      - 6.0, 1748.0
-     - 40.12
-     - 50.15
+     - 46.27
+     - 57.84
      - 41.36
 
-The rails carry 119.38 mA at the workload and 149.23 mA at 1.25 times (release 1.5: 97.46 and
-121.83 mA). Every tap carries 1.21 to 1.25 times its release 1.5 current, so stubs sized for release
-1.5 or 1.4 must be checked again. Every tap still carries less than at release 1.3 (162.36 mA at
-1.25 times, release-5), so stubs sized for release 1.3's currents also carry release 2.0's. The
-chip's stubs to each tap must carry these currents within its own EM rules.
+The rails carry 135.76 mA at the workload and 169.70 mA at 1.25 times (release 1.5, whole run: 97.46
+and 121.83 mA). Every tap carries 1.39 to 1.40 times its release 1.5 figure, and the rails more than
+at release 1.3 (162.36 mA at 1.25 times, release-5, whole run), so stubs sized for an earlier release
+must be checked again. The largest, west tap W2 of ``VSS``, carries 57.84 mA, within the 100 mA that
+the taps near the neck are planned for. The chip's stubs to each tap must carry these currents
+within its own EM rules.
 
 Resets
 ======
@@ -483,8 +476,11 @@ only in the event counters, ``DROPPED`` and each channel's ``MISSED``: software 
 1, which clears a counter by a write after reading it, counts the same events again on every later
 revision without any error, and must be changed (interface description, section Event counters).
 
-The views and figures in these notes are release 2.0's, from the runs named at the start. Each
-earlier release keeps its own package and figures:
+The sections Supply, Known misses and limits and What was run give release 2.1's figures. The
+sections Hand-off package, Partition timing views, Top timing views, Stream clock reference and
+Spare cells still quote release 2.0's runs (release-9 and its record runs), whose layouts release
+2.1 replaces with ones of the same outline, pins and flow; their figures for release 2.1 come only
+from its release run. Each earlier release keeps its own package and figures:
 
 .. list-table::
    :header-rows: 1
@@ -836,63 +832,58 @@ layout below it. Their packages' notes list the spares used and their nets.
 What was run
 ============
 
-Release 2.0, on 2026-12-26, in the runs named at the start unless the row names another:
+Release 2.1, on 2026-12-27 (UTC), in the runs named at the start unless the row names another:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Both 150 MHz levels from revision 5's RTL, their views and the merged GDS
+   * - Both 150 MHz levels from the corrected RTL, their views and the merged GDS
      - built by ``make place final mode-sdc path_classes final_classes LEVEL=olc_partition_f150``
-       (layout of ``c8e94db``, 09:43) and ``LEVEL=fantail_olc_f150`` (layout of ``0a15435``,
-       11:29). ``make handoff-f150`` (11:59, 12:30, and 12:36 for the package) found every layout
-       stage up to date, and its first run wrote only the partition's shift SDC and the top's
-       functional SDC, whose inputs had changed since the layouts were built
-   * - the netlists against revision 5's RTL (``make equiv LEVEL=olc_partition_f150`` at 09:54 and
-       ``LEVEL=fantail_olc_f150`` at 11:32)
+       (00:45) and ``LEVEL=fantail_olc_f150`` (00:48), with the flow of ``df2a7bc``
+   * - the netlists against the corrected RTL (``make f150-equiv``, 03:13)
      - proved
-   * - revision 5's changed units against revision 4's (``make f150-proofs``, ``make
-       f150-proofs-bad``, ended 11:20 and 11:24)
-     - proved, and each wrong edit fails
-   * - latencies and drain rate of both revisions (``make f150-latency``)
-     - as in the interface description, section Latencies against revision 4, and under Stream
-       drain above
+   * - revision 5's changed units against revision 4's (``make f150-proofs``, 03:13 to 03:22)
+     - proved; ``fantail_olc.sv`` and ``olc_apb_slave.sv`` are revision 4's files with the
+       corrections alone, tested by ``make f150-fix-tests`` and not proved
+   * - the corrections' tests (``make f150-fix-tests``, 01:17)
+     - each passing on release 2.1's RTL and failing on release 2.0's as expected
    * - the partition's sign-off, with the frozen check against release 1.5's partition (ports,
        outline), DRC with the extra rules and LVS, the partition's power goal of 31.2 mW
-     - the record run, SIGNOFF PASS, 30 checks, 26.83 mW; mutants 90.0% (survivors 10, 15, 35 and
-       93, four of release 1.4's five)
+     - the record run, SIGNOFF OPEN, 29 checks passed, the power goal open (31.45 mW); mutants
+       90.0% (survivors 10, 15, 35 and 93)
    * - the top's sign-off, with the frozen check against release 1.5's top (ports, pins, pin order,
        outline), DRC and LVS of the merged GDS, the bank's power goal of 159.0 mW
-     - the record run, SIGNOFF PASS, 31 checks, 143.25 mW, no change in any of the frozen items,
-       DRC with the extra rules and LVS passing with the partition a black box; mutants 90.0%
-       (survivors 1, 12, 25 and 105)
+     - the record run, SIGNOFF OPEN, 29 checks passed, the power goal open (162.91 mW) and the levels
+       check behind the partition's open goal; mutants 90.0% (survivors 1, 12, 25 and 105)
    * - flat timing, four-state reset on the RTL and the final netlist in three reset orders, scan
        flush through every chain of both levels, utilization, TopMetal2 spacing, clock tree, EM and
        IR with the tap table, memory BIST of all 16 SRAMs on the final netlists, top views against
-       flat timing, spare reach, reset crossings, clock gate activity on the workload
-     - ``make f150-checks``, every check passing: flat setup +0.244 ns (a correlator's clock
-       gate enable) and hold +0.012 ns (a dump SRAM's data input), insertion 2.074 ns and skew
-       0.371 ns at the slow corner with the top's registers 0.121 ns from the partitions' mean
-       (budget 0.15), IR 0.627% and 0.679%, EM 51.3%, BIST done 5,698 cycles after the start,
-       spare reach 290.1 and 349.6 um, the partition's start at 63.6%. Each check fails on its bad
-       input (``make f150-checks-bad``).
-   * - the timed sweep of the sample reset over the last ``apb_pclk`` period of a read, a write
-       and a refused write at both corners (part of ``make f150-checks``)
-     - no failing step in 2,406 on the 150 MHz top
-   * - the package against release 1.5's (release-8's)
-     - compared as described under Hand-off package; no file repeats
-   * - the release run of release 2.0 (``make signoff`` from a clean checkout), release-9
-     - every step passed, both sign-offs SIGNOFF PASS with the release bars, 35 rows of figures and
-       none failed (runs/release-9.txt)
-   * - the release runs of releases 1.5 to 1.0 (``make signoff-1.5`` to ``signoff-1.0``)
-     - not run again for release 2.0; release-8, release-7, release-5, release-3, release-2 and
-       release-1 hold their results
+       flat timing, spare reach, reset crossings, clock gate activity on the workload, the timed
+       sweep of the sample reset
+     - ``make f150-checks``, every check passing: flat setup +0.175 ns and hold +0.031 ns,
+       insertion 2.149 ns and skew 0.342 ns at the slow corner with the top's registers 0.089 ns
+       from the partitions' mean (budget 0.15), IR 0.703% and 0.812%, EM 56.4%, BIST done 5,698
+       cycles after the start, spare reach 276.4 and 351.2 um, the partition's start at 60.7%, no
+       failing step in 2,406 of the sweep. Each check fails on its bad input (``make
+       f150-checks-bad``).
+   * - latencies and drain rate of both revisions (``make f150-latency``)
+     - not run again outside the release run; the corrections change no latency of the table but
+       the time-out's
+   * - the package and its comparison with release 2.0's
+     - collected only by the release run; not compared with release 2.0's package, which was not
+       rebuilt
+   * - the release runs of releases 2.0 and 1.5 to 1.0
+     - not run again for release 2.1; release-9, release-8, release-7, release-5, release-3,
+       release-2 and release-1 hold their results
 
 Known misses and limits
 =======================
 
-The sign-off's pending list is empty. These are known and stay as they are:
+The sign-off's pending list holds the power goals of both levels: in the sustained window the
+partition draws 31.45 mW against 31.2 and the bank 162.91 mW against 159.0, a budget that was set on
+the whole workload run's average, and no power was cut. The rest are known and stay as they are:
 
 - Under back-pressure while the collector writes, the stream drains at no less than 2/3 of a word a
   cycle, and ``dump_tvalid`` can be low in a ready cycle while words are queued (Stream drain,
@@ -928,9 +919,9 @@ The sign-off's pending list is empty. These are known and stay as they are:
   (Timing of a spare change, above).
 - The top carries no clock gates. The plan's gates on the skid buffer and the ``CFG`` shadow were
   taken out in release 1.4, since the top's tree builder hung them at leaf depth (Fantail-OLC plan,
-  Power recovery: release 1.4, As built). The bank meets its power goal without them.
-- The worst EM figure is 51.3% of the DC limit (target 60%), on a Via1 array of the partition's
-  ``VDD`` grid (Supply, above).
+  Power recovery: release 1.4, As built).
+- The worst EM figure is 56.4% of the DC limit (target 60%), on a Via1 array of the partition's
+  ``VSS`` grid (Supply, above).
 - The sign-off leaves the kit's extra DRC rules out of a release run of this size, so a release
   run checks the deck's main rules only (590 rules at each level in release-2). Both 150 MHz levels
   passed the whole deck with the extra rules (862 rules) in their record runs, with the partition a
