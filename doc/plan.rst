@@ -2669,8 +2669,9 @@ The first layouts of both levels followed the plan. Two changes came from their 
   BIST clock pin alone; more rounds of global routing and more Metal2 capacity did not clear it.
   ``buf_8`` at the clusters gives six levels and 0.121 ns.
 
-Figures of the 150 MHz layouts (the record runs of both levels, ``make f150-checks`` of 11:38 UTC
-and the levels' reports, 2026-12-26):
+Figures of the 150 MHz layouts of release 2.1 (the record runs of both levels, ``make
+f150-checks`` of 02:24 UTC and the levels' reports, 2026-12-27). Power, IR and EM are taken in the
+sustained window of the workload:
 
 .. list-table::
    :header-rows: 1
@@ -2679,43 +2680,38 @@ and the levels' reports, 2026-12-26):
      - Partition
      - Top
    * - Setup / hold slack, sign-off (ns)
-     - +0.290 / +0.053
-     - +0.670 / +0.096
+     - +0.251 / +0.045
+     - +0.394 / +0.107
    * - Flat timing, setup (slow) / hold (fast) (ns)
-     - +0.244 / +0.012, over both levels
+     - +0.175 / +0.031, over both levels
      - --
-   * - Queue SRAM reads as two-cycle paths / bias SRAM reads, setup (ns)
-     - --
-     - +5.474 / +0.652 (``final_classes``)
-   * - Coefficient and dump SRAM reads, setup (ns)
-     - +0.622 to +0.695
-     - --
-   * - Workload power at 150 MHz (mW)
-     - 26.83 (goal 31.2)
-     - 143.25, the bank (goal 159.0)
-   * - Cells placed / utilization (sign-off)
-     - 33,023 / 68.7%
-     - 25,278 / 74.9%
+   * - Workload power at 150 MHz, sustained window (mW)
+     - 31.45 (goal 31.2, missed)
+     - 162.91, the bank (goal 159.0, missed)
+   * - Cells / cell area, final layout (sign-off)
+     - 646,364 um2
+     - 421,202 um2
    * - Starting utilization of the free core
-     - 63.6%
+     - 60.7%
      - 33.3% of the arm
    * - ``smp_clk`` insertion / skew over both levels (slow) (ns)
-     - 2.074 / 0.371
-     - top's registers 0.121 from the partitions' mean
+     - 2.149 / 0.342
+     - top's registers 0.089 from the partitions' mean
    * - IR drop at 1.25 times peak, both levels, VDD / VSS
-     - 0.627% / 0.679%
+     - 0.703% / 0.812%
      -
    * - Worst supply EM at 1.25 times peak
-     - 51.3%, a Via1 array of 7 cuts
-     - 37.3% (wire), 35.5% (via); trunk stub 2x3 via 30.4%
+     - 56.4%, a ``VSS`` Via1 array of 7 cuts
+     - 47.0% (wire), 38.9% (via); trunk stub 2x3 via 31.4%
    * - Largest tap current at 1.25 times peak
      - --
-     - 50.1 mA (``VSS`` west tap W2)
+     - 57.84 mA (``VSS`` west tap W2)
    * - Spare reach, farthest register to a spare of each kind
-     - 290.1 um (bound 300)
-     - 349.6 um (bound 400)
+     - 276.4 um (bound 300)
+     - 351.2 um (bound 400)
 
-The register slacks at the slow corner on the final layouts (``flow/spares/path_slack.tcl``) have
+The register slacks at the slow corner on release 2.0's final layouts (``flow/spares/path_slack.tcl``;
+not measured again on release 2.1's) have
 a median of 3.03 ns and a tenth percentile of 0.99 ns over the partition's 5,941 data pins, and 2.84
 and 1.29 ns over the top's 3,443; 89.4% of the partition's and 90.3% of the top's keep the slack
 that a change through a spare at the reach bound costs (1.03 and 1.27 ns). At 125 MHz the share was
