@@ -118,3 +118,28 @@ layouts (``signoff run --only power,goals`` and ``--only power,ir,goals`` into b
 EM and IR stay within their limits, so the grid is unchanged. The power goals are the plan's budget
 of release 1.4, 15% below release 1.3 on the whole run's average, held as energy per cycle. In the
 window both levels are over it, by 0.8% and 2.5%, and signoff/pending lists both. No power was cut.
+
+Proofs and equivalence
+======================
+
+``make f150-equiv`` (03:13) proved both netlists equal to the corrected RTL. ``make f150-proofs``
+(03:13 to 03:22) first failed both corrected files as changed without a proof; it now holds each to
+revision 4's file with the corrections of ``f150/fix/rtl.patch`` alone, and that comparison failed
+as it should on a copy of ``olc_apb_slave.sv`` with one line added::
+
+    PASS  fantail_olc            file      cmp          FIX         0 s  revision 4's file with the corrections of f150/fix/rtl.patch alone; tested by make f150-fix-tests, not proved
+    FAIL  olc_apb_slave          file      cmp          CHANGED     0 s  differs from revision 4's file with the corrections of f150/fix/rtl.patch
+
+Record runs
+===========
+
+``signoff run --record`` at both levels, on the layouts of ``df2a7bc``::
+
+    SIGNOFF OPEN olc_partition_f150 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN fantail_olc_f150 (not signed off): 29 passed; open: levels, goals; not applicable: rebuilt, faults, record
+
+The partition (01:36 to 02:24 UTC): setup +0.251 ns, hold +0.045 ns, 100% of lines and 99.40% of
+branches, mutants 90.0% and 90.0% by the design's own bench (survivors 10, 15, 35 and 93, as at
+release 2.0). The top (02:24 to 03:23 UTC): setup +0.394 ns, hold +0.107 ns, 99.56% and 98.72%,
+mutants 90.0% and 95.0% (survivors 1, 12, 25 and 105, as at release 2.0). The top's levels check
+is open because the partition's run is, and lists no row of its own.
