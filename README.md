@@ -1204,7 +1204,7 @@ Releases 1.3 and earlier:
     make f150-checks THREADS=8                      # the own checks, spare reach, reset crossings, gate activity and the timed window on the 150 MHz layouts
     make f150-checks-bad THREADS=8                  # each of them on its bad input, where it must fail
     make f150-power-125                             # both 150 MHz levels' power check at 125 MHz, after their sign-off runs
-    make handoff-f150 THREADS=8                     # the hand-off package of release 2.0 in build/handoff_f150
+    make handoff-f150 THREADS=8                     # the hand-off package of release 2.1 in build/handoff_f150
     make f150-classes-1.5 BEFORE_BUILD=...          # the path classes of release 1.5's layouts from its release run's folder
     make before-after-f150 BEFORE_BUILD=... AFTER_BUILD=...  # release 2.0 against 1.5 from two release runs' build folders
     make place path_classes LEVEL=fantail_olc_f150_base THREADS=8  # release 1.5's RTL at 6.666 ns, the start of the plan (and olc_partition_f150_base)
@@ -1216,6 +1216,14 @@ Releases 1.3 and earlier:
 `make rebuild` is `make signoff`. Each release target runs its steps into build/release with
 their logs, and ends with the table of figures and verdicts (build/release/figures.txt).
 release-1 took 87 minutes with 8 threads, release-2 82, release-3 74, release-5 71, release-7 78, release-8 98 (its timed sweep 11 of them, with `bash .ci/run` beside it at a lower priority) and release-9 122 (both sign-offs 72 of them, with `bash .ci/run` beside it at a lower priority) (release-4 and release-6, the first runs of releases 1.3 and 1.4, each failed one step; runs/eco2.rst and runs/lp.rst, Release run).
+
+`bash .ci/run` on commit `7c7394c` (release 2.1's `aaacecb` with the CI fix below), from an empty
+build folder and an empty HOME, ended with 81 passed, 0 failed and 0 skipped in 56 minutes (04:14 to
+05:10 UTC on 2026-12-27, 8 threads for the flows, run beside release-10 at a lower priority). Over
+release 2.0's steps it adds `make f150-fix-tests`, and the floorplan checks judge each partition's
+start against 62%. On `aaacecb` itself it ended with 80 passed and 1 failed: the top's verification
+run and its frozen check wrote into one folder, and the frozen check emptied it while the
+verification ran; each now has a folder of its own.
 
 `bash .ci/run` on commit `378981e` (release 2.0), from an empty build folder and an empty HOME,
 ended with 80 passed, 0 failed and 0 skipped in 33 minutes (12:39 to 13:12 UTC on 2026-12-26, 8
