@@ -1218,8 +1218,8 @@ their logs, and ends with the table of figures and verdicts (build/release/figur
 release-1 took 87 minutes with 8 threads, release-2 82, release-3 74, release-5 71, release-7 78, release-8 98 (its timed sweep 11 of them, with `bash .ci/run` beside it at a lower priority) and release-9 122 (both sign-offs 72 of them, with `bash .ci/run` beside it at a lower priority) (release-4 and release-6, the first runs of releases 1.3 and 1.4, each failed one step; runs/eco2.rst and runs/lp.rst, Release run).
 
 `bash .ci/run` on commit `7c7394c` (release 2.1's `aaacecb` with the CI fix below), from an empty
-build folder and an empty HOME, ended with 81 passed, 0 failed and 0 skipped in 56 minutes (04:14 to
-05:10 UTC on 2026-12-27, 8 threads for the flows, run beside release-10 at a lower priority). Over
+build folder and an empty HOME, ended with 81 passed, 0 failed and 0 skipped in 48 minutes (04:14 to
+05:02 UTC on 2026-12-27, 8 threads for the flows, run beside release-10 at a lower priority). Over
 release 2.0's steps it adds `make f150-fix-tests`, and the floorplan checks judge each partition's
 start against 62%. On `aaacecb` itself it ended with 80 passed and 1 failed: the top's verification
 run and its frozen check wrote into one folder, and the frozen check emptied it while the
