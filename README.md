@@ -45,7 +45,14 @@ power goals, which signoff/pending lists: the partition's record run 29 checks p
 held as energy per cycle (31.2 mW for the partition, 159.0 mW for the bank), was set on the whole
 run's average; in the sustained window the partition draws 31.45 mW and the bank 162.91 mW,
 0.8% and 2.5% over, and no power was cut. EM and IR stay within their limits at 1.25 times that
-power, so the grid is unchanged. Release 2.1 is therefore not signed off. No release run of this commit is recorded yet.
+power, so the grid is unchanged. Release 2.1 is therefore not signed off. In the release run release-10, `make signoff THREADS=8`
+from a clean checkout of `aaacecb` into an empty build folder (03:24:22 to 06:15:46 UTC on
+2026-12-27), every step passes but the two sign-offs, which end in SIGNOFF FAIL with the release
+bars because those allow nothing open: each fails only its power goal (the top its levels check as
+well, behind the partition's verdict), with 30 checks passed at each level and every record
+comparison equal (19 and 20 figures). Its table has 35 rows, 4 failed, all of them those verdicts
+and goals (runs/release-10.txt). It rebuilt the 150 MHz layouts and release 1.5's byte for byte as
+the record runs and this session's build had them.
 
 Every figure of release 2.1 below comes from those record runs and from `make f150-checks` (02:24
 to 02:57 UTC), on the layouts that commit `df2a7bc` builds with the RTL of `75c9c7a`, unless it
