@@ -874,6 +874,11 @@ Release 2.1, on 2026-12-27 (UTC), in the runs named at the start unless the row 
    * - the package and its comparison with release 2.0's
      - collected only by the release run; not compared with release 2.0's package, which was not
        rebuilt
+   * - the release run of release 2.1 (``make signoff`` of ``aaacecb`` from a clean checkout),
+       release-10, 03:24 to 06:15
+     - every step passing but both sign-offs, which fail with the release bars on the open power
+       goals alone (the top's levels check behind the partition's), the records equal; the package
+       collected (runs/release-10.txt)
    * - the release runs of releases 2.0 and 1.5 to 1.0
      - not run again for release 2.1; release-9, release-8, release-7, release-5, release-3,
        release-2 and release-1 hold their results
